@@ -1,0 +1,193 @@
+..
+   ---------------------------------------------------------------------------
+   design_review.rst : Ishizuchi-VBW plan findings, fixes and tests
+   ---------------------------------------------------------------------------
+
+==============================
+Ishizuchi-VBW Design Review
+==============================
+
+1 Findings
+==========
+
+Before design work the plan of Ishizuchi-VBW was worked through with concrete
+cases: area and pin counts against the floorplan, timing budgets across
+boundaries and corners, the clock and power plans, and the design's own
+hazards. Every finding was shown with a failing case, and the plan was fixed
+for each. Findings R1 to R10 come from the first reading and R11 to R15 from a
+second reading of the fixed plan. The table gives the failing case, its
+severity, the fix that the specification now holds, and the test or run that
+covers it. Bench runs are named by their ``+test`` argument, and ``make model``
+runs the protocol models.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 15 10
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R1
+     - Tile A misses in set S at cycle 0 and tile B hits the LRU way of S at
+       cycle 4. A takes that way as its victim at cycle 6, before B's hit is
+       registered, and B then writes its result under A's tag.
+     - high
+     - Misses block. The missing tile cancels every younger tile and waits
+       until every older tile has retired before it chooses a victim, so no
+       tile in flight holds a way.
+     - +test=sameset, pipeline model
+     - not run yet
+   * - R2
+     - Overdraw, where each slice's next tile has the address of a tile still
+       in flight. Waiting for the encoder spaces such tiles 8 to 9 cycles
+       apart, about 889 tiles per 1000 cycles against 990.
+     - high
+     - Per-pixel forwarding in every lane group and forwarding of the result
+       record at the encoder, so same-address tiles still enter every 4
+       cycles.
+     - +test=overdraw, pipeline model
+     - not run yet
+   * - R3
+     - All 32 raw slots hold lines outside the current set. A tile that needs
+       a third plane, or a fill that returns a raw tile, finds no slot, the
+       pipeline stalls for good and ``rast_ready`` stays 0.
+     - high
+     - Issue waits while fewer than 2 raw slots are free, and the slice
+       evicts the next occupied raw line in round-robin order.
+     - +test=raw
+     - not run yet
+   * - R4
+     - Tile A is accepted at cycle 0 and tile B at cycle 10. B's record read
+       at cycle 16 meets A's record write at cycle 16 on a single-port macro.
+     - medium
+     - Tiles issue on a 4-cycle slot grid, so reads and writes fall on
+       different phases. Fills, evictions and raw sequences use the macros
+       only while issue is stopped.
+     - SRAM wrapper assertion, +test=gaps
+     - not run yet
+   * - R5
+     - ``rst_core_n`` falls and the fabric side sees it 2.5 to 5 ns later. A
+       fast-clear command written in that window gets OKAY while the
+       sequencer is in reset, and is lost.
+     - high
+     - The core side of the command handshake answers accepted or refused.
+       ``ahb_hreadyout`` is held low until the answer, and a refusal gives
+       ERROR.
+     - +test=reset_core, +test=reset_fabric, +test=ahb
+     - not run yet
+   * - R6
+     - The kit-update ECO cannot replace xp33 cells in place. Eighteen
+       functions exist only at xp33, and other replacements are about twice
+       as wide (NAND3xp33 0.270 um, NAND3x1 0.594 um), so neighbours move and
+       the frozen placement fails.
+     - high
+     - The frozen design is synthesized with every xp cell barred, as the
+       platform's dont-use list already does. SLVT flops and latches swap to LVT cells of the same
+       footprint. Resized and inserted cells are listed under ``except``
+       with their reasons.
+     - kit-update ECO at both levels, banned instances before and after,
+       ``[frozen]`` placement
+     - not run yet
+   * - R7
+     - One-register spine hops with a two-cycle credit loop pass one item
+       every two cycles. Raster-order tiles reach about 667 per 1000 cycles,
+       and the last eviction hop carries half a beat per cycle.
+     - medium
+     - End-to-end credits for tile delivery and fill return over plain
+       spine registers that always advance, and two-entry buffers on every
+       eviction merge input.
+     - +test=workload in raster order, +test=evict_sat
+     - not run yet
+   * - R8
+     - The latency table began at the pipeline register instead of the
+       slice-edge register and merged two register stages. Counted properly,
+       the record write fell at cycle 17 to 18 at 16 lanes.
+     - high
+     - The table starts at the slice-edge register, the record is written at
+       cycle 15 (see R12), and ``LANES`` stays at 16.
+     - latency assertion in the slice RTL, +test=workload
+     - not run yet
+   * - R9
+     - Eight 16.72-um macros with four 10-um channels need 173.8 um in the
+       sketched 166-um core, and record A with the tag macro needs 126 um
+       below the north row, where 96 um remain.
+     - medium
+     - The macros are placed first and the outline is derived from them. The
+       tag macro joins the north row at its west end, the records stand in
+       the south corners, and the top outline, spine and trunk follow.
+     - CI floorplan check, layout picture of the first placed run
+     - not run yet
+   * - R10
+     - At 8 lanes a slice has no spare cycle. One miss in 125 tiles at a far
+       column gives 984 tiles per 1000 cycles, and 25% first-touch misses
+       give about 667.
+     - medium
+     - ``LANES`` stays at 16, which leaves four spare cycles for each tile.
+     - +test=workload, +test=misses
+     - not run yet
+   * - R11
+     - Tiles A, B, A in one slice. The second A reads its record while the
+       first A is still being written, and the lane groups hold B's winners,
+       so it misses the first A's result.
+     - high
+     - A match with any tile in flight other than the youngest stalls issue
+       until that tile has written its record.
+     - +test=overdraw (A-B-A case), pipeline model
+     - not run yet
+   * - R12
+     - Tiles 8 cycles apart. The second tile's record read at cycle 14 meets
+       the first tile's write at cycle 14 on the single-port macros.
+     - medium
+     - The record is written at cycle 15, and the slot grid restarts when a
+       tile arrives at an empty pipeline. The latency is 15 cycles, within
+       17.
+     - +test=gaps, SRAM wrapper assertion, pipeline model
+     - not run yet
+   * - R13
+     - A clear or a flush had no defined order against tiles already
+       accepted, so an earlier tile could land after a clear or be missed by
+       a flush.
+     - high
+     - A command starts only after every earlier accepted tile has left the
+       distributor, ``rast_ready`` is 0 until it ends, and slices keep
+       arrival order.
+     - +test=clear_flush
+     - not run yet
+   * - R14
+     - A COMMAND write during a core reset waits for an answer that the core
+       side never gives, and the AHB bus hangs.
+     - high
+     - The fabric side watches a synchronized ``core_ready``. It answers
+       ERROR at once while it is 0 and withdraws a pending request when it
+       falls. The core side holds ``core_ready`` at 0 for 32 cycles after its
+       reset.
+     - +test=reset_core
+     - not run yet
+   * - R15
+     - After a core reset alone, tiles run with the reset values of the
+       configuration copy instead of the programmed ones, so evictions go to
+       the wrong L2 region.
+     - high
+     - The core reloads its configuration copy through a handshake before
+       ``rast_ready`` rises.
+     - +test=reset_core
+     - not run yet
+
+2 Other changes
+===============
+
+Two further corrections were made to the plan while the fixes were worked out:
+
+* The valid bits of the 256 cache lines are held in flops, so a reset or a
+  flush clears every line at once and the tag macro is written only on
+  allocation.
+* The input FIFO has 8 entries and keeps each tile until it retires, so a tile
+  cancelled by a miss or a raw sequence is issued again from the FIFO.
+
+One deviation from the plan remains to be measured. A slice takes a raw tile
+about every 18 cycles rather than the 16 planned, because the raw macros are
+single-port and the sequence needs 8 read and 8 write cycles plus the
+turnaround. The rate is to be measured on ``+test=raw``, which has not been run yet.
