@@ -1,0 +1,308 @@
+.. ----------------------------------------------------------------------------
+.. models.rst : Murphi protocol models of the slice
+.. ----------------------------------------------------------------------------
+
+=============================================
+Ishizuchi-VBW protocol models
+=============================================
+
+1 Design
+========
+
+Two Murphi models check the slice protocols ahead of the RTL of
+``vbw_tag_pipe``, ``vbw_hazard``, ``vbw_fill`` and ``vbw_evict_packer``.
+``murphi/vbw_messages.m`` models the messages between one slice, the spine
+and L2. ``murphi/vbw_pipeline.m`` models the slice tile pipeline cycle by
+cycle with its input FIFO, in-flight table, tag table, winner banks, write
+register and raw store. Both are checked with rumur, and data is reduced to a
+version number per tile address, so a tile that reads anything other than the
+latest write of its own address is an error. ``make model`` runs both models
+and ``make model-mutants`` runs the mutants of section 6, each of which must
+fail.
+
+2 Message model
+===============
+
+2.1 Contents
+------------
+
+The slice has one set with one way free and two tile addresses that share
+it, so every miss evicts the other tile. The top sends write tiles, tiles with
+no passing pixel and flush markers with tile credits. Every message that
+reaches a state that does not expect it is an assertion. The agents and
+messages are listed below.
+
+============================  =============================================
+Agent                         Messages and storage
+============================  =============================================
+top                           tiles and flush markers, tile credits (2)
+slice                         input FIFO (2), one line, pending-eviction
+                              table (2 entries), eviction credits (2),
+                              fill-request credits (2), fill buffer
+spine                         eviction merge buffer (2), fill-request merge
+                              buffer (2), evict_credit and fill_req_credit
+                              return, evict_ack return, fill response stage
+L2 port and L2                write-port FIFO (2), read request register,
+                              memory of two beats per tile
+============================  =============================================
+
+An eviction and a fill each carry two beats (record and mask). Every beat
+moves in its own rule, so the spine, the port and L2 take any delay. The run
+offers four tiles or flush markers from a dirty line of the first address.
+
+2.2 Properties
+--------------
+
+The properties below are checked in every reachable state.
+
+===================================  =========================================
+Property                             Rule checked
+===================================  =========================================
+one owner of a tile                  a valid line has no eviction beat in the
+                                     spine, the port or the pending table,
+                                     except while its own beats are sent
+fill returned a stale write          every fill beat equals the last write
+                                     that the slice accepted for that tile
+slice line holds the latest write    a hit reads the last accepted write
+flush left a stale tile in L2        after flush_done, L2 holds the last
+                                     write of every tile
+fill response out of order           response beats arrive in request order
+evict_ack out of send order          each acknowledgement belongs to the
+                                     oldest pending eviction
+credits conserved                    credits plus buffer entries plus returns
+                                     equal the buffer size on every link
+unexpected message                   evict_ack with no pending eviction,
+                                     fill response outside a fill, credit
+                                     beyond its buffer, tile without a FIFO
+                                     entry
+every tile retires (liveness)        from every state a state with all
+                                     queues empty is reachable
+deadlock                             no state without an enabled rule
+                                     other than the completed run
+===================================  =========================================
+
+Two cover points confirm that a fill was held by an unacknowledged eviction
+of the same tile and that both pending-table entries were in use.
+
+3 Pipeline model
+================
+
+3.1 Contents
+------------
+
+The pipeline model has one set of two ways holding addresses 0 and 1, with
+address 2 missing. Every combination of line formats (one plane or raw, in
+the cache and in L2) is a start state. Four tiles arrive at any cycles, each
+with an address and one of three outcomes: no passing pixel, a one-plane or
+two-plane result, or a raw result. The stage timing of the model is given
+below, counted from acceptance into the slice-edge register at cycle 0.
+
+=======  ============================================================
+Cycle    Step in the model
+=======  ============================================================
+1        issue on the 4-cycle slot grid, hazard check, tag read way 0
+1-4      tag macro read, one way a cycle
+6        hit or miss, record and mask read on a hit
+7        raw line seen: cancel younger tiles, raw sequence alone
+9-12     winner bank batch 0 to 3 written (forwarded or from SRAM)
+13       write register loaded, turn-raw decision cancels younger tiles
+14-21    raw rows written from the winner banks (turn-raw tile only)
+15       record written
+=======  ============================================================
+
+The slot grid restarts at an empty pipeline. A tile that matches the
+youngest in-flight tile forwards from its winner banks and write register. A
+tile that matches an older in-flight tile stalls until its record read falls
+after that tile's write (the older tile has reached cycle 11). Issue also
+waits while a miss, a raw sequence or a turning-raw tile owns the SRAMs, and
+while fewer than ``RAW_RESERVE`` raw slots are free. A miss cancels younger
+tiles, waits for older tiles to retire, then evicts the victim (an invalid
+way, else the LRU way) and fills the line in one step. The run uses
+``RAW_SLOTS`` = ``RAW_RESERVE`` = 2.
+
+3.2 Properties
+--------------
+
+The assertions and invariants below are checked in every reachable state.
+
+=========================================  ==================================
+Property                                   Rule checked
+=========================================  ==================================
+tile read stale data                       every tile reads the latest write
+                                           of its address (SRAM, forward or
+                                           raw rows)
+tile read mixed data                       all four batches and the encoder
+                                           input come from one tile result
+tile read another tile's data              the data belongs to the address
+raw rows taken from another tile's         a turning-raw tile writes its own
+winners                                    winners
+record, tag macro accessed twice in one    single-port macros see one access
+cycle, raw row macros used twice           a cycle
+no free raw slot                           a raw turn or raw fill always
+                                           finds a slot
+tile missed again after its own fill       the replay after a fill hits
+one line per tile address                  ownership in the tag table
+clean line matches L2                      write-back data
+raw slot held by exactly its line          free list and line state agree
+every tile retires (liveness)              no livelock
+=========================================  ==================================
+
+Cover points must be hit, or the run fails. They confirm the review
+interleavings: a miss followed four cycles later by a same-set hit on the LRU
+way (R1), a same-address tile forwarded at the slot rate (R2), A-B-A at the
+slot rate with the second A stalled, a tile issued eight cycles behind the
+youngest tile (the record read at cycle 14 of the older tile), a tile
+turning raw with younger tiles cancelled, and a raw line drained for the
+reserve (R3).
+
+4 Run results
+=============
+
+The results below are from ``make model`` with rumur v2025.02.02-1, two
+checker threads, ``cc -O2 -mcx16``.
+
+==============  ===========  ===========  ===========  ========  =========
+Model           State size   States       Rules fired  Time      Result
+==============  ===========  ===========  ===========  ========  =========
+vbw_messages    181 bits     334,582      1,392,041    3 s       no error
+vbw_pipeline    244 bits     4,548,844    8,390,447    111 s     no error
+==============  ===========  ===========  ===========  ========  =========
+
+Every cover point of both models was hit, and the liveness property was
+proved in both. About half of the pipeline run is the liveness proof. The
+whole target took 2 min 9 s of wall time.
+
+5 Modelling decisions
+=====================
+
+The decisions below were taken in writing the models. The RTL follows each
+one.
+
+* The miss sequence starts in the cycle after the last older tile has
+  written its record. Starting it in the same cycle put the fill's record
+  write on the cycle of the older tile's write at cycle 15 (section 6, case
+  M1).
+* A tile cancelled at cycle 13 by an older tile turning raw must not write
+  its winner bank in that cycle. Only the tile at cycle 9 can collide, on
+  batch 0, which the raw tile still needs for its rows.
+* The raw reserve counts claims, not tiles in flight. A claim is a tile
+  turning raw or a miss fill returning raw. A raw turn and a miss both cancel
+  every younger tile, so at most two claims are outstanding (an older tile
+  turning raw and a younger tile already waiting in its miss). The reserve
+  of 2 covers them.
+* A tile replayed after its own fill is exempt from the raw reserve wait.
+  Its line either took the slot that the fill needed or left the reserve
+  untouched.
+* A tile that matches an older in-flight tile may issue once that tile has
+  reached cycle 11, because its own record read at cycle 6 then falls after
+  the write at cycle 15. The hazard check does not know whether the older
+  tile will write, so it stalls in either case.
+* Valid bits are flops. Invalidation by eviction or the raw drain does not
+  write the tag macro.
+* The fill and eviction of a miss are one step in the pipeline model. Their
+  beat-level timing is covered by the message model.
+
+6 Counterexamples and testbench cases
+=====================================
+
+Each counterexample below was produced by a run, either of the model as it
+stood or of a mutant that breaks one stated rule. ``make model-mutants``
+reruns every case except M1, which came from the first version of the miss
+sequence, and fails if a mutant is not caught. Each row is a testbench case.
+
+====  ==========================  ==============================  ====================================
+Case  Run                         Counterexample                  Rule and testbench case
+====  ==========================  ==============================  ====================================
+M1    pipeline, first version     tile A (address 0) issued at    Miss sequence starts after the last
+                                  cycle 1, tile C (address 2,     older record write. Test: hit A then
+                                  same set) 4 cycles later        same-set miss C four cycles later;
+                                  misses and filled its line in   the SRAM wrapper assertion must stay
+                                  A's write cycle 15              quiet and both tiles read back.
+M2    pipeline, RAW_SLOTS = 1     older tile turns raw at cycle   Reserve of 2 raw slots. Test: 30 of
+      and RAW_RESERVE = 1         13 and takes the last slot      32 slots used, a two-plane hit that
+                                  while a younger tile waits in   turns raw, then four cycles later a
+                                  its miss; its fill returns      miss on a tile stored raw in L2;
+                                  raw with no slot                both must complete and read back.
+M3    pipeline, MUTANT 6          drain evicts the line that the  Replay after its own fill skips the
+      (replay not exempt)         waiting tile has just filled;   reserve wait. Test: 31 slots used,
+                                  the tile misses again (a        miss on a raw tile whose slot is
+                                  livelock at 2 slots, and by     next in round-robin order; the
+                                  argument a wasted fill at 32)   replay must hit at once.
+M4    pipeline, MUTANT 5          tile P turns raw at 13, tile    Cancel gates the winner bank write
+      (bank write not gated)      Q at 9 overwrites batch 0;      of the cancelled tile. Test:
+                                  P's raw rows 0 and 1 hold Q's   one-plane tile P turning raw, tile
+                                  winners                         Q on another address 4 cycles later;
+                                                                  read P back after a flush.
+M5    pipeline, MUTANT 2          A at 0, B at 4, A at 8: the     Stall on a match with an older
+      (hazard only on the         second A reads the record at    in-flight tile. Test: A-B-A at the
+      youngest tile)              cycle 14, before the first A    slot rate, then A-B-A-A; read back.
+                                  writes at 15
+M6    pipeline, MUTANT 3          same-address tiles 4 cycles     Forward from the youngest tile.
+      (no forwarding)             apart never issue at the slot   Test: 64 same-address tiles back to
+                                  rate (R2 cover not hit)         back; 4 cycles per tile and the
+                                                                  final data checked.
+M7    pipeline, WRITE_STAGE 14    tiles 8 cycles apart: the       Record write at cycle 15. Test:
+                                  younger reads at 14 while the   tiles 8 and 9 cycles apart and
+                                  older writes at 14              random gaps with the wrapper
+                                                                  assertion on (R4).
+M8    pipeline, MUTANT 4          tiles issued on consecutive     4-cycle slot grid restarted only at
+      (no slot grid)              cycles share the tag macro      an empty pipeline. Test: gaps of 0
+                                  (R4 failing case)               to 16 cycles between tiles.
+M9    pipeline, MUTANT 1          a miss that does not cancel     Miss cancels younger tiles (R1).
+      (no cancel on miss)         the tile 4 cycles behind it     Test: miss on A, then at +4 a hit
+                                  writes the tag while that       on the LRU way of the same set;
+                                  tile's lookup is in progress    both read back correctly.
+M10   messages, MUTANT 1          the slice fills tile 0 while    No fill of a tile while its
+      (fill without the           its eviction beats are still    eviction has unacknowledged beats.
+      acknowledgement wait)       in the merge buffer; the fill   Test: evict tile X, request X at
+                                  returns the old data            once with the L2 write port held
+                                                                  not ready; X must read back new.
+M11   messages, MUTANT 2          an eviction beat sent without   Send only with a credit. Test:
+      (beat without credit)       an evict_credit overflows the   eviction saturation with the merge
+                                  merge buffer                    buffer full.
+====  ==========================  ==============================  ====================================
+
+Every mutant run of ``make model-mutants`` (3 min 20 s in all) failed with
+the expected message, as listed below.
+
+=======================  ===========  ====================================
+Mutant                   States       First error
+=======================  ===========  ====================================
+messages MUTANT 1        61,817       fill returned a stale write
+messages MUTANT 2        7,837        credits conserved
+pipeline MUTANT 1        261,723      tag macro accessed twice
+pipeline MUTANT 2        1,746,775    tile read stale data
+pipeline MUTANT 3        3,893,317    R2 cover not hit
+pipeline MUTANT 4        770          tag macro accessed twice
+pipeline MUTANT 5        1,627,979    raw rows taken from another tile's
+                                      winners
+pipeline MUTANT 6        909,665      tile missed again after its own fill
+pipeline RAW_SLOTS 1     1,419,640    no free raw slot
+pipeline WRITE_STAGE 14  864,874      record macro accessed twice
+=======================  ===========  ====================================
+
+7 What the models leave out
+===========================
+
+The models are small, and the cases below are not checked by them.
+
+* Four ways, 64 sets, 32 raw slots and an 8-entry FIFO are reduced to two
+  ways of one set, two raw slots and four tiles per run (pipeline), and one
+  way with two tiles (messages). The 32-slot round-robin drain is argued in
+  section 5, not checked.
+* With two ways and two raw slots every miss that needs a slot evicts a line
+  that holds one, so the passing run never runs out of slots. Exhaustion is
+  reached only with one slot (case M2), where a reserve of 2 cannot be
+  modelled. That the reserve of 2 is enough rests on the claim count of
+  section 5.
+* Pixel values, depth tests and the encoder are abstracted to three tile
+  outcomes. Clear tiles (full mask, ALWAYS) that skip the fill are not
+  modelled, and nor are flush markers in the pipeline model.
+* Raw evictions and fills of beats 2 to 15 and the 448-to-256 gearbox are
+  not modelled. The message model uses two beats a transfer.
+* Other slices' traffic on the spine appears only as arbitrary delay, and
+  the weighted round robin is not modelled.
+* Resets, scan and the LRU of more than two ways are not modelled.
+* The message model checks one slice. Ordering between slices at L2 rests
+  on the crossbar rule that a read follows every accepted write to the
+  same address.

@@ -1,0 +1,665 @@
+-- ----------------------------------------------------------------------------
+-- vbw_pipeline.m : slice tile pipeline, hazards and forwarding
+-- ----------------------------------------------------------------------------
+
+-- ============================================================================
+-- Sizes
+-- ============================================================================
+
+-- One set of two ways holds three tile addresses, so a lookup can miss with
+-- both ways valid. Data is a version number per tile address.
+const
+  ADDRS        : 3;
+  WAYS         : 2;
+  TILES        : 4;
+  BATCHES      : 4;
+  RAW_SLOTS    : 2;
+  RAW_RESERVE  : RAW_SLOTS;
+  READ_STAGE   : 6;
+  WRITE_STAGE  : 15;
+  LAST_STAGE   : 21;
+
+-- Mutants for make model-mutants: 1 no cancel on a miss, 2 hazard check on
+-- the youngest tile only, 3 no forwarding, 4 no slot grid, 5 no winner bank
+-- gate on a raw cancel, 6 replay after a fill not exempt from the reserve.
+const
+  MUTANT       : 0;
+
+type
+  addr_t    : 0..ADDRS-1;
+  way_t     : 0..WAYS-1;
+  ver_t     : 0..TILES+1;
+  index_t   : 0..TILES-1;
+  count_t   : 0..TILES;
+  stage_t   : 0..LAST_STAGE;
+  batch_t   : 0..BATCHES-1;
+  slot_t    : 0..RAW_SLOTS-1;
+  grid_t    : 0..3;
+  slots_t   : 0..RAW_SLOTS;
+  effect_t  : enum { NO_PASS, PLANE, RAW };
+  phase_t   : enum { QUEUED, PIPE, MISS, RAW_SEQ, DONE };
+
+  data_t : record
+    addr : addr_t;
+    ver  : ver_t;
+  end;
+
+  tile_t : record
+    addr    : addr_t;
+    effect  : effect_t;
+    phase   : phase_t;
+    stage   : stage_t;
+    way     : way_t;
+    forward : boolean;
+    input   : data_t;
+    old_raw : boolean;
+    to_raw  : boolean;
+    slot    : slot_t;
+    rows_ok : boolean;
+    run     : 0..1;
+    refill  : boolean;
+  end;
+
+  line_t : record
+    valid : boolean;
+    addr  : addr_t;
+    dirty : boolean;
+    raw   : boolean;
+    slot  : slot_t;
+    data  : data_t;
+  end;
+
+-- ============================================================================
+-- State
+-- ============================================================================
+
+var
+  fifo        : array [index_t] of tile_t;
+  queued      : count_t;
+  offered     : count_t;
+  grid        : grid_t;
+  lines       : array [way_t] of line_t;
+  lru         : way_t;
+  raw_free    : array [slot_t] of boolean;
+  raw_rows    : array [slot_t] of data_t;
+  raw_next    : slot_t;
+  bank        : array [batch_t] of data_t;
+  write_reg   : data_t;
+  l2_data     : array [addr_t] of data_t;
+  l2_raw      : array [addr_t] of boolean;
+  latest      : array [addr_t] of ver_t;
+
+-- ============================================================================
+-- Helpers
+-- ============================================================================
+
+function bad(): ver_t;
+begin
+  return TILES + 1;
+end;
+
+function result(t: tile_t; v: data_t): data_t;
+var r: data_t;
+begin
+  r := v;
+  if v.ver = bad() | v.addr != t.addr then
+    r.ver := bad();
+  elsif t.effect != NO_PASS then
+    r.ver := v.ver + 1;
+  end;
+  return r;
+end;
+
+function in_pipe(i: index_t): boolean;
+begin
+  return i < queued & fifo[i].phase = PIPE;
+end;
+
+function busy(): boolean;
+begin
+  return exists i: index_t do
+    i < queued & (fifo[i].phase = PIPE | fifo[i].phase = MISS | fifo[i].phase = RAW_SEQ)
+  end;
+end;
+
+function owns_srams(): boolean;
+begin
+  return exists i: index_t do
+    i < queued & (fifo[i].phase = MISS | fifo[i].phase = RAW_SEQ |
+                  (fifo[i].phase = PIPE & fifo[i].to_raw))
+  end;
+end;
+
+function older_done(i: index_t): boolean;
+begin
+  return forall j: index_t do j >= i | j >= queued | fifo[j].phase = DONE end;
+end;
+
+function free_slots(): slots_t;
+var n: slots_t;
+begin
+  n := 0;
+  for s: slot_t do
+    if raw_free[s] then n := n + 1; end;
+  end;
+  return n;
+end;
+
+procedure take_slot(var taken: slot_t);
+var found: boolean;
+begin
+  found := false;
+  for s: slot_t do
+    if !found & raw_free[s] then
+      raw_free[s] := false;
+      taken := s;
+      found := true;
+    end;
+  end;
+  assert found "no free raw slot";
+end;
+
+procedure clear_tile(var t: tile_t);
+begin
+  undefine t.stage;
+  undefine t.way;
+  undefine t.forward;
+  undefine t.input;
+  undefine t.old_raw;
+  undefine t.to_raw;
+  undefine t.slot;
+  undefine t.rows_ok;
+  undefine t.run;
+end;
+
+-- Cancel every younger tile in the pipeline; it replays from the FIFO.
+procedure cancel_younger(i: index_t);
+begin
+  for j: index_t do
+    if j > i & j < queued & fifo[j].phase = PIPE then
+      fifo[j].phase := QUEUED;
+      clear_tile(fifo[j]);
+    end;
+  end;
+end;
+
+procedure evict(w: way_t);
+begin
+  if lines[w].valid then
+    if lines[w].dirty then
+      if lines[w].raw then
+        l2_data[lines[w].addr] := raw_rows[lines[w].slot];
+      else
+        l2_data[lines[w].addr] := lines[w].data;
+      end;
+      l2_raw[lines[w].addr] := lines[w].raw;
+    end;
+    if lines[w].raw then
+      raw_free[lines[w].slot] := true;
+      undefine raw_rows[lines[w].slot];
+    end;
+  end;
+  undefine lines[w];
+  lines[w].valid := false;
+end;
+
+procedure check_data(t: tile_t);
+begin
+  assert t.input.addr = t.addr "tile read another tile's data";
+  assert t.input.ver != bad() "tile read mixed data";
+  assert t.input.ver = latest[t.addr] "tile read stale data";
+end;
+
+-- Retire bookkeeping shared by every path that ends a tile.
+procedure finish(i: index_t);
+begin
+  check_data(fifo[i]);
+  if fifo[i].effect != NO_PASS then
+    latest[fifo[i].addr] := latest[fifo[i].addr] + 1;
+  end;
+  lru := (fifo[i].way + 1) % WAYS;
+  fifo[i].phase := DONE;
+  clear_tile(fifo[i]);
+end;
+
+-- ============================================================================
+-- One clock cycle
+-- ============================================================================
+
+procedure cycle(arrive: boolean; a: addr_t; e: effect_t);
+var
+  record_reads  : 0..TILES;
+  record_writes : 0..TILES;
+  tag_reads     : 0..TILES;
+  tag_writes    : 0..TILES;
+  raw_users     : 0..TILES;
+  issued        : boolean;
+  next          : count_t;
+  youngest      : count_t;
+  stall         : boolean;
+  hit           : boolean;
+  w             : way_t;
+  k             : batch_t;
+  v             : data_t;
+  s             : slot_t;
+  found         : boolean;
+  settled       : array [index_t] of boolean;
+begin
+  record_reads := 0;
+  record_writes := 0;
+  tag_reads := 0;
+  tag_writes := 0;
+  raw_users := 0;
+  issued := false;
+
+  -- older tiles retired before this cycle
+  for i: index_t do
+    settled[i] := older_done(i);
+  end;
+
+  -- issue decision on the state at the start of the cycle
+  next := queued;
+  for i: index_t do
+    if i < queued & next = queued & fifo[i].phase = QUEUED then
+      next := i;
+    end;
+  end;
+
+  if next < queued & !owns_srams() then
+    stall := false;
+    if busy() & grid != 0 & MUTANT != 4 then
+      stall := true;
+    end;
+
+    youngest := queued;
+    for i: index_t do
+      if in_pipe(i) then youngest := i; end;
+    end;
+
+    if youngest < queued then
+      if fifo[youngest].addr = fifo[next].addr & MUTANT != 3 then
+        fifo[next].forward := true;
+      else
+        fifo[next].forward := false;
+        for i: index_t do
+          if in_pipe(i) & fifo[i].addr = fifo[next].addr & fifo[i].stage <= WRITE_STAGE - READ_STAGE + 1 then
+            if MUTANT != 2 | i = youngest | MUTANT = 3 then
+              stall := true;
+              if i < youngest & fifo[youngest].stage = 5 & fifo[i].stage = 9 then
+                cover "A-B-A at the slot rate stalls the second A" true;
+              end;
+            end;
+          end;
+        end;
+      end;
+    else
+      fifo[next].forward := false;
+    end;
+
+    -- A tile replayed after its own fill is exempt: its line either holds
+    -- the slot that the fill took or the fill left the reserve untouched.
+    if free_slots() < RAW_RESERVE & (!fifo[next].refill | MUTANT = 6) then
+      stall := true;
+      -- Drain first, then free a slot in round-robin order.
+      if !busy() then
+        found := false;
+        s := raw_next;
+        for n: slot_t do
+          if !found & !raw_free[s] then
+            found := true;
+            for x: way_t do
+              if lines[x].valid & lines[x].raw & lines[x].slot = s then
+                evict(x);
+              end;
+            end;
+            raw_next := (s + 1) % RAW_SLOTS;
+          end;
+          s := (s + 1) % RAW_SLOTS;
+        end;
+        assert found "raw reserve short with no raw line";
+        cover "raw line drained for the reserve" true;
+      end;
+    end;
+
+    if stall then
+      undefine fifo[next].forward;
+    else
+      if !busy() then
+        grid := 0;
+      end;
+      fifo[next].phase := PIPE;
+      fifo[next].stage := 1;
+      fifo[next].to_raw := false;
+      issued := true;
+      if fifo[next].forward then
+        if fifo[youngest].stage = 5 then
+          cover "same address back to back forwards at the slot rate" true;
+        end;
+      elsif youngest < queued then
+        if fifo[youngest].stage = 9 then
+          cover "tile issued eight cycles behind the youngest tile" true;
+        end;
+      end;
+    end;
+  end;
+
+  -- stages, oldest tile first, so a cancel acts on younger tiles this cycle
+  for i: index_t do
+    if i < queued then
+      switch fifo[i].phase
+
+      case PIPE:
+        alias t: fifo[i] do
+        if t.stage <= 4 then
+          tag_reads := tag_reads + 1;
+        end;
+
+        if t.stage = READ_STAGE then
+          hit := false;
+          for x: way_t do
+            if lines[x].valid & lines[x].addr = t.addr then
+              hit := true;
+              w := x;
+            end;
+          end;
+          if hit then
+            t.way := w;
+            record_reads := record_reads + 1;
+            t.old_raw := lines[w].raw;
+            if t.old_raw then
+              t.slot := lines[w].slot;
+            elsif !t.forward then
+              t.input := lines[w].data;
+            end;
+          else
+            assert !t.refill "tile missed again after its own fill";
+            for j: index_t do
+              if j = i + 1 & j < queued & fifo[j].phase = PIPE & fifo[j].stage = 2 then
+                if lines[lru].valid & lines[lru].addr = fifo[j].addr then
+                  cover "miss then same-set hit on the LRU way" true;
+                end;
+              end;
+            end;
+            if MUTANT != 1 then
+              cancel_younger(i);
+            end;
+            t.phase := MISS;
+            clear_tile(t);
+          end;
+
+        elsif t.stage = 7 then
+          if t.old_raw then
+            assert !t.forward "forwarded from a tile whose line is raw";
+            cancel_younger(i);
+            t.phase := RAW_SEQ;
+            t.run := 0;
+            undefine t.stage;
+          end;
+
+        elsif t.stage >= 9 & t.stage <= 12 then
+          k := t.stage - 9;
+          if t.forward then
+            v := bank[k];
+            if k = 0 then
+              t.input := v;
+            elsif v != t.input then
+              t.input.ver := bad();
+            end;
+          end;
+          bank[k] := result(t, t.input);
+
+        elsif t.stage = 13 then
+          if t.forward & write_reg != t.input then
+            t.input.ver := bad();
+          end;
+          write_reg := result(t, t.input);
+          if t.effect = RAW then
+            t.to_raw := true;
+            t.rows_ok := true;
+            -- Without the gate the tile at stage 9 of this cycle overwrites
+            -- batch 0 of the winner bank that the raw rows are taken from.
+            if MUTANT = 5 then
+              for j: index_t do
+                if j > i & in_pipe(j) then
+                  if fifo[j].stage = 9 then
+                    if fifo[j].forward then
+                      bank[0] := result(fifo[j], bank[0]);
+                    else
+                      bank[0] := result(fifo[j], fifo[j].input);
+                    end;
+                  end;
+                end;
+              end;
+            end;
+            cancel_younger(i);
+            cover "tile turns raw and cancels younger tiles" exists j: index_t do
+              j > i & j < queued & fifo[j].phase = QUEUED end;
+          end;
+
+        elsif t.stage >= 14 then
+          if t.to_raw then
+            raw_users := raw_users + 1;
+            if (t.stage - 14) % 2 = 0 then
+              if bank[(t.stage - 14) / 2] != write_reg then
+                t.rows_ok := false;
+              end;
+            end;
+          end;
+        end;
+
+        if t.phase != PIPE then
+          -- left the pipeline at stage 6 or 7
+        elsif t.stage = WRITE_STAGE then
+          if t.effect != NO_PASS then
+            record_writes := record_writes + 1;
+            lines[t.way].dirty := true;
+            if t.to_raw then
+              take_slot(t.slot);
+              lines[t.way].raw := true;
+              lines[t.way].slot := t.slot;
+              undefine lines[t.way].data;
+            else
+              lines[t.way].data := write_reg;
+            end;
+          end;
+          if !t.to_raw then
+            finish(i);
+          end;
+        elsif t.stage = LAST_STAGE then
+          assert t.rows_ok "raw rows taken from another tile's winners";
+          raw_rows[t.slot] := write_reg;
+          finish(i);
+        end;
+        end;
+
+      case RAW_SEQ:
+        alias t: fifo[i] do
+        if settled[i] then
+          raw_users := raw_users + 1;
+          if t.run = 0 then
+            t.input := raw_rows[t.slot];
+            t.run := 1;
+          else
+            record_writes := record_writes + 1;
+            v := result(t, t.input);
+            if t.effect = RAW then
+              raw_rows[t.slot] := v;
+              lines[t.way].dirty := true;
+            elsif t.effect = PLANE then
+              raw_free[t.slot] := true;
+              undefine raw_rows[t.slot];
+              lines[t.way].raw := false;
+              undefine lines[t.way].slot;
+              lines[t.way].data := v;
+              lines[t.way].dirty := true;
+            end;
+            finish(i);
+          end;
+        end;
+        end;
+
+      case MISS:
+        alias t: fifo[i] do
+        if settled[i] then
+          w := lru;
+          for x: way_t do
+            if !lines[x].valid then w := x; end;
+          end;
+          evict(w);
+          lines[w].valid := true;
+          lines[w].addr := t.addr;
+          lines[w].dirty := false;
+          lines[w].raw := l2_raw[t.addr];
+          if l2_raw[t.addr] then
+            take_slot(lines[w].slot);
+            raw_rows[lines[w].slot] := l2_data[t.addr];
+          else
+            lines[w].data := l2_data[t.addr];
+          end;
+          tag_writes := tag_writes + 1;
+          record_writes := record_writes + 1;
+          t.phase := QUEUED;
+          clear_tile(t);
+          t.refill := true;
+        end;
+        end;
+
+      else
+      end;
+    end;
+  end;
+
+  -- single-port macros
+  assert record_reads + record_writes <= 1 "record macro accessed twice in one cycle";
+  assert tag_reads + tag_writes <= 1 "tag macro accessed twice in one cycle";
+  assert raw_users <= 1 "raw row macros used twice in one cycle";
+
+  -- advance
+  for i: index_t do
+    if in_pipe(i) then
+      fifo[i].stage := fifo[i].stage + 1;
+    end;
+  end;
+  grid := (grid + 1) % 4;
+
+  -- retire from the head, return the tile credit
+  while queued > 0 & fifo[0].phase = DONE do
+    for i: index_t do
+      if i + 1 < queued then
+        fifo[i] := fifo[i + 1];
+      end;
+    end;
+    queued := queued - 1;
+    undefine fifo[queued];
+  end;
+
+  -- arrival into the slice-edge register
+  if arrive then
+    fifo[queued].addr := a;
+    fifo[queued].effect := e;
+    fifo[queued].phase := QUEUED;
+    fifo[queued].refill := false;
+    queued := queued + 1;
+    offered := offered + 1;
+  end;
+
+  -- canonical idle state
+  if !busy() then
+    grid := 0;
+    undefine bank;
+    undefine write_reg;
+  end;
+end;
+
+-- ============================================================================
+-- Rules
+-- ============================================================================
+
+ruleset a: addr_t; e: effect_t do
+  rule "tile arrives"
+    offered < TILES
+  ==>
+  begin
+    cycle(true, a, e);
+  end;
+end;
+
+rule "cycle without arrival"
+  queued > 0
+==>
+begin
+  cycle(false, 0, NO_PASS);
+end;
+
+rule "run complete"
+  queued = 0 & offered = TILES
+==>
+begin
+end;
+
+-- ============================================================================
+-- Start states
+-- ============================================================================
+
+-- Way 0 holds address 0 and way 1 address 1, the LRU way; address 2 misses.
+-- Way order is symmetric, so only the formats are chosen.
+ruleset raw0: boolean; raw1: boolean; raw2: boolean do
+  startstate "warm set"
+  begin
+    undefine fifo;
+    queued := 0;
+    offered := 0;
+    grid := 0;
+    lru := 1;
+    undefine bank;
+    undefine write_reg;
+    undefine raw_rows;
+    raw_next := 0;
+    for s: slot_t do raw_free[s] := true; end;
+    for x: addr_t do
+      l2_data[x].addr := x;
+      l2_data[x].ver := 0;
+      latest[x] := 0;
+    end;
+    l2_raw[0] := raw0;
+    l2_raw[1] := raw1;
+    l2_raw[2] := raw2;
+    for w: way_t do
+      if l2_raw[w] & free_slots() = 0 then
+        l2_raw[w] := false;
+      end;
+      undefine lines[w];
+      lines[w].valid := true;
+      lines[w].addr := w;
+      lines[w].dirty := false;
+      lines[w].raw := l2_raw[w];
+      if l2_raw[w] then
+        take_slot(lines[w].slot);
+        raw_rows[lines[w].slot] := l2_data[w];
+      else
+        lines[w].data := l2_data[w];
+      end;
+    end;
+  end;
+end;
+
+-- ============================================================================
+-- Properties
+-- ============================================================================
+
+invariant "one line per tile address"
+  forall x: way_t do forall y: way_t do
+    x = y | !lines[x].valid | !lines[y].valid | lines[x].addr != lines[y].addr
+  end end;
+
+invariant "clean line matches L2"
+  forall x: way_t do
+    !lines[x].valid | lines[x].dirty | lines[x].raw | lines[x].data = l2_data[lines[x].addr]
+  end;
+
+invariant "raw slot held by exactly its line"
+  forall s: slot_t do
+    raw_free[s] = !(exists x: way_t do lines[x].valid & lines[x].raw & lines[x].slot = s end)
+  end;
+
+liveness "every tile retires" queued = 0;
