@@ -1,0 +1,812 @@
+// ----------------------------------------------------------------------------
+// vbw_slice_ctrl.sv : issue, pipeline stages and slice sequences
+// ----------------------------------------------------------------------------
+
+module vbw_slice_ctrl #(
+  parameter int LANES = 16
+) (
+  input  logic              clk,
+  input  logic              rst_n,
+
+  // Input FIFO
+  input  logic              cand_valid,
+  input  logic              cand_bypass,
+  input  logic [2:0]        cand_index,
+  input  logic [12:0]       cand_addr,
+  input  logic              cand_flush,
+  output logic              fifo_issue,
+  output logic              fifo_rewind,
+  output logic [2:0]        fifo_rewind_index,
+  output logic              fifo_retire,
+  output logic [2:0]        fifo_read_index,
+  input  logic [12:0]       fifo_read_addr,
+  input  logic              fifo_read_full,
+  output logic [2:0]        fifo_age_index,
+  input  logic [4:0]        fifo_age,
+  input  logic              fifo_contended,
+
+  // Hazard table
+  input  logic              hazard_forward,
+  input  logic              hazard_stall,
+  output logic              hazard_issue,
+  output logic              hazard_cancel,
+  output logic [3:0]        hazard_cancel_stage,
+
+  // Tag pipeline
+  output logic              lookup_probe,
+  output logic              lookup_start,
+  output logic [5:0]        lookup_set,
+  output logic [6:0]        lookup_tag,
+  output logic              lookup_cancel,
+  input  logic              lookup_hit,
+  input  logic [1:0]        lookup_way,
+  output logic              touch,
+  output logic [5:0]        touch_set,
+  output logic [1:0]        touch_way,
+  output logic [5:0]        victim_set,
+  input  logic [1:0]        victim_way,
+  input  logic              victim_valid,
+  output logic [7:0]        query_line,
+  input  logic              query_valid,
+  output logic              tag_read,
+  output logic [7:0]        tag_read_line,
+  output logic              tag_alloc,
+  output logic [7:0]        tag_alloc_line,
+  output logic [6:0]        tag_alloc_tag,
+  output logic              tag_invalidate,
+  output logic [7:0]        tag_invalidate_line,
+  output logic              tag_invalidate_all,
+
+  // Record, mask and state SRAM requests
+  output logic              record_read,
+  output logic              record_write,
+  output logic              record_write_raw,
+  output logic [7:0]        record_addr,
+  input  logic [7:0]        record_state,
+
+  // Depth lanes
+  output logic              tile_load,
+  output logic              lanes_load,
+  output logic              lanes_forward,
+  output logic              lanes_use_raw,
+  output logic              lanes_batch_valid,
+  output logic [1:0]        lanes_batch,
+  output logic [1:0]        lanes_entry,
+  output logic              lanes_step,
+  output logic              lanes_bank_hold,
+  output logic [1:0]        lanes_result_entry,
+  input  logic [LANES-1:0]  lanes_result_pass,
+
+  // Tile encoder
+  output logic              encoder_base_load,
+  output logic              encoder_decide,
+  output logic              encoder_forward,
+  output logic              encoder_raw_finish,
+  output logic              encoder_raw_any_pass,
+  output logic              encoder_raw_all_pass,
+  output logic [4:0]        encoder_raw_slot,
+  input  logic              encoder_write_needed,
+  input  logic              encoder_turn_raw,
+  input  logic              encoder_raw_now,
+
+  // Raw store
+  output logic              raw_engine_active,
+  output logic              raw_engine_read,
+  output logic              raw_engine_write,
+  output logic [7:0]        raw_engine_addr,
+  output logic              raw_engine_half,
+  output logic [2:0]        raw_engine_row,
+  output logic              raw_use_raw_ids,
+  output logic              raw_alloc,
+  output logic [7:0]        raw_alloc_line,
+  input  logic [4:0]        raw_alloc_slot,
+  output logic              raw_release,
+  output logic [4:0]        raw_release_index,
+  output logic              raw_release_all,
+  input  logic              raw_free_low,
+  output logic              raw_reserve_next,
+  input  logic              raw_reserve_occupied,
+  input  logic [7:0]        raw_reserve_line,
+
+  // Eviction packer
+  input  logic              packer_ready,
+  input  logic              packer_rows_done,
+  input  logic              packer_all_acked,
+  output logic              packer_start,
+  output logic [5:0]        packer_set,
+
+  // Fill
+  output logic              fill_start,
+  output logic [7:0]        fill_line,
+  output logic [12:0]       fill_addr,
+  output logic              fill_zero,
+  input  logic              fill_done,
+
+  // Flush
+  output logic              flush_done
+);
+
+
+  localparam int STAGES = 14;
+
+  localparam logic [1:0] FORMAT_RAW = 2'd2;
+
+  typedef enum logic [4:0] {
+    IDLE,
+    DRAIN,
+    MISS_VICTIM,
+    MISS_FILL,
+    MISS_WAIT,
+    MISS_TAG,
+    RAW_START,
+    RAW_ROWS,
+    RAW_FINISH,
+    RAW_WRITE,
+    BANK_WAIT,
+    BANK_ROWS,
+    FLUSH_LINE,
+    FLUSH_NEXT,
+    FLUSH_CLEAR,
+    FLUSH_ACK,
+    RESERVE_SCAN,
+    EVICT_READ,
+    EVICT_WAIT,
+    EVICT_CHECK,
+    EVICT_ROWS,
+    EVICT_FREE,
+    SETTLE
+  } state_t;
+
+  typedef enum logic [1:0] {
+    TASK_MISS,
+    TASK_RAW,
+    TASK_FLUSH,
+    TASK_RESERVE
+  } task_t;
+
+  // Pipeline stages
+  logic [STAGES:1]  stage_valid;
+  logic [2:0]       stage_index   [1:STAGES];
+  logic [STAGES:1]  stage_forward;
+  logic [STAGES:1]  stage_fresh;
+  logic [5:0]       stage_set     [1:STAGES];
+  logic [1:0]       stage_way     [1:STAGES];
+  logic             hit6;
+
+  // Issue and retire
+  logic [1:0]       phase;
+  logic             grid_open;
+  logic             pipe_empty;
+  logic             issue_tile;
+  logic             issue_flush;
+  logic             replay_exempt;
+  logic             retire_tile;
+  logic             write_tile;
+  logic             bank_last;
+
+  // Cancel
+  logic             cancel_at13;
+  logic             cancel_at7;
+  logic             cancel_at6;
+  logic             cancel;
+  logic [3:0]       kill_stage;
+  logic [2:0]       cancel_index;
+  logic [7:0]       cancel_line;
+  logic [5:0]       cancel_set;
+  task_t            cancel_task;
+
+  // Sequences
+  state_t           state;
+  state_t           evict_return;
+  task_t            pending;
+  logic [2:0]       seq_index;
+  logic [7:0]       seq_line;
+  logic [5:0]       seq_set;
+  logic [7:0]       evict_line;
+  logic [7:0]       walk_line;
+  logic [4:0]       row_count;
+  logic [4:0]       row_slot;
+  logic             row_any_pass;
+  logic             row_all_pass;
+  logic             row_read;
+  logic             row_write;
+  logic [2:0]       read_row;
+  logic [2:0]       write_row;
+  logic [7:0]       half_pass;
+
+  // Registered lane controls
+  logic [STAGES:1]  next_valid;
+  logic             pipe_batch_valid;
+  logic [1:0]       pipe_batch;
+  logic             pipe_step;
+  logic             raw_lanes;
+  logic             raw_batch_valid;
+  logic [1:0]       raw_batch;
+  logic             raw_step;
+  logic             raw_next_active;
+  logic [4:0]       raw_next_count;
+  logic             raw_next_compute;
+  logic [2:0]       raw_next_row;
+
+  // ==========================================================================
+  // Stage tracking
+  // ==========================================================================
+
+  assign pipe_empty = !(|stage_valid);
+
+  // The slot grid restarts only at an empty pipeline, so an issue never meets
+  // a cancel at stage 6, 7 or 13.
+  assign grid_open = pipe_empty || (phase == 2'd0);
+
+  always_comb begin
+    next_valid[1] = issue_tile;
+    for (int s = 1; s < STAGES; s++) begin
+      next_valid[s+1] = stage_valid[s] && !(cancel && (s <= int'(kill_stage)));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage_valid <= '0;
+      phase       <= 2'd0;
+    end else begin
+      stage_valid <= next_valid;
+      if (issue_tile && pipe_empty) begin
+        phase <= 2'd1;
+      end else begin
+        phase <= phase + 2'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stage_index[1]   <= cand_index;
+    stage_forward[1] <= hazard_forward;
+    stage_fresh[1]   <= cand_bypass;
+    stage_set[1]     <= {cand_addr[8:6], cand_addr[2:0]};
+    stage_way[1]     <= 2'd0;
+    for (int s = 1; s < STAGES; s++) begin
+      stage_index[s+1]   <= stage_index[s];
+      stage_forward[s+1] <= stage_forward[s];
+      stage_fresh[s+1]   <= stage_fresh[s];
+      stage_set[s+1]     <= stage_set[s];
+      stage_way[s+1]     <= stage_way[s];
+    end
+    stage_way[6] <= lookup_way;
+    hit6         <= lookup_hit;
+  end
+
+  // ==========================================================================
+  // Issue
+  // ==========================================================================
+
+  // The tile replayed after its own fill may issue below the raw reserve: its
+  // line either holds the slot that the fill took or the fill took none.
+  assign issue_tile = (state == IDLE) && cand_valid && !cand_flush && grid_open && !hazard_stall &&
+                      (!raw_free_low || replay_exempt);
+  assign issue_flush = (state == IDLE) && cand_valid && cand_flush;
+
+  assign lookup_probe = (state == IDLE) && cand_valid;
+  assign lookup_start = issue_tile;
+  assign lookup_set   = {cand_addr[8:6], cand_addr[2:0]};
+  assign lookup_tag   = {cand_addr[12:9], cand_addr[5:3]};
+  assign hazard_issue = issue_tile;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      replay_exempt <= 1'b0;
+    end else if (state == MISS_TAG) begin
+      replay_exempt <= 1'b1;
+    end else if (issue_tile || cancel) begin
+      replay_exempt <= 1'b0;
+    end
+  end
+
+  // ==========================================================================
+  // Cancel
+  // ==========================================================================
+
+  // A tile turning raw (stage 13) cancels the younger tiles and stays. A raw
+  // line (stage 7) leaves the pipeline for the raw sequence, and a miss
+  // (stage 6) leaves it to be replayed after the fill. The oldest wins.
+  assign cancel_at13 = stage_valid[13] && encoder_raw_now;
+  assign cancel_at7  = stage_valid[7] && !stage_forward[7] && (record_state[1:0] == FORMAT_RAW);
+  assign cancel_at6  = stage_valid[6] && !hit6;
+
+  always_comb begin
+    cancel       = 1'b1;
+    cancel_task  = TASK_RAW;
+    kill_stage   = 4'd12;
+    cancel_index = stage_index[13] + 3'd1;
+    cancel_set   = stage_set[13];
+    cancel_line  = {stage_set[13], stage_way[13]};
+    if (cancel_at13) begin
+      kill_stage = 4'd12;
+    end else if (cancel_at7) begin
+      kill_stage   = 4'd7;
+      cancel_index = stage_index[7] + 3'd1;
+      cancel_set   = stage_set[7];
+      cancel_line  = {stage_set[7], stage_way[7]};
+    end else if (cancel_at6) begin
+      cancel_task  = TASK_MISS;
+      kill_stage   = 4'd6;
+      cancel_index = stage_index[6];
+      cancel_set   = stage_set[6];
+      cancel_line  = {stage_set[6], stage_way[6]};
+    end else begin
+      cancel = 1'b0;
+    end
+  end
+
+  assign fifo_rewind         = cancel;
+  assign fifo_rewind_index   = cancel_index;
+  assign hazard_cancel       = cancel;
+  assign hazard_cancel_stage = kill_stage;
+  assign lookup_cancel       = cancel;
+  assign lanes_bank_hold     = cancel_at13;
+
+  // ==========================================================================
+  // Retire
+  // ==========================================================================
+
+  assign retire_tile = stage_valid[14] && !encoder_turn_raw;
+  assign write_tile  = retire_tile && encoder_write_needed;
+  assign bank_last   = (state == BANK_ROWS) && (row_count[2:0] == 3'd7);
+
+  assign fifo_issue  = issue_tile || issue_flush;
+  assign fifo_retire = retire_tile || (state == RAW_WRITE) || bank_last ||
+                       ((state == FLUSH_ACK) && packer_all_acked);
+
+  always_comb begin
+    touch     = 1'b0;
+    touch_set = stage_set[14];
+    touch_way = stage_way[14];
+    if (retire_tile) begin
+      touch = 1'b1;
+    end else if ((state == RAW_WRITE) || bank_last) begin
+      touch     = 1'b1;
+      touch_set = seq_line[7:2];
+      touch_way = seq_line[1:0];
+    end
+  end
+
+  // ==========================================================================
+  // Record SRAM requests
+  // ==========================================================================
+
+  always_comb begin
+    record_read      = 1'b0;
+    record_write     = 1'b0;
+    record_write_raw = 1'b0;
+    record_addr      = 8'd0;
+    if (stage_valid[5] && lookup_hit) begin
+      record_read = 1'b1;
+      record_addr = {stage_set[5], lookup_way};
+    end
+    if (write_tile) begin
+      record_write = 1'b1;
+      record_addr  = {stage_set[14], stage_way[14]};
+    end
+    case (state)
+      BANK_WAIT: begin
+        record_write     = 1'b1;
+        record_write_raw = 1'b1;
+        record_addr      = {stage_set[14], stage_way[14]};
+      end
+      EVICT_READ: begin
+        record_read = 1'b1;
+        record_addr = evict_line;
+      end
+      RAW_WRITE: begin
+        record_write = encoder_write_needed;
+        record_addr  = seq_line;
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  // ==========================================================================
+  // Lanes and encoder
+  // ==========================================================================
+
+  always_comb begin
+    fifo_read_index    = seq_index;
+    tile_load          = 1'b0;
+    lanes_load         = 1'b0;
+    lanes_forward      = 1'b0;
+    lanes_result_entry = 2'd0;
+    encoder_base_load  = 1'b0;
+
+    // The tile's operands are read from the FIFO one stage ahead of the lane
+    // load, so the load cycle starts from registers.
+    if (stage_valid[6]) begin
+      fifo_read_index = stage_index[6];
+      tile_load       = 1'b1;
+    end
+    if (stage_valid[7]) begin
+      lanes_load    = 1'b1;
+      lanes_forward = stage_forward[7];
+    end
+    // The base and tile registers of a tile turning raw feed its row
+    // write-back, so the younger tile at stage 9 must not reload them.
+    if (stage_valid[9]) begin
+      fifo_read_index   = stage_index[9];
+      encoder_base_load = !cancel_at13;
+    end
+    case (state)
+      RAW_START: begin
+        encoder_base_load = 1'b1;
+      end
+      BANK_ROWS: begin
+        lanes_result_entry = row_count[2:1];
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  // Batch controls are registered from the next stage state and the next
+  // row count, because they fan out to every lane's operand select.
+  assign raw_next_active = (state == RAW_START) || ((state == RAW_ROWS) && (row_count != 5'd15));
+  assign raw_next_count  = (state == RAW_START) ? 5'd0 : (row_count + 5'd1);
+
+  always_comb begin
+    raw_next_compute = 1'b0;
+    raw_next_row     = 3'd0;
+    if ((raw_next_count >= 5'd2) && (raw_next_count < 5'd6)) begin
+      raw_next_compute = 1'b1;
+      raw_next_row     = 3'(raw_next_count - 5'd2);
+    end else if ((raw_next_count >= 5'd10) && (raw_next_count < 5'd14)) begin
+      raw_next_compute = 1'b1;
+      raw_next_row     = 3'(raw_next_count - 5'd6);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pipe_batch_valid <= 1'b0;
+      pipe_batch       <= 2'd0;
+      pipe_step        <= 1'b0;
+      raw_lanes        <= 1'b0;
+      raw_batch_valid  <= 1'b0;
+      raw_batch        <= 2'd0;
+      raw_step         <= 1'b0;
+    end else begin
+      pipe_batch_valid <= |next_valid[11:8];
+      pipe_batch       <= {next_valid[10] || next_valid[11], next_valid[9] || next_valid[11]};
+      pipe_step        <= |next_valid[10:8];
+      raw_lanes        <= raw_next_active;
+      raw_batch_valid  <= raw_next_active && raw_next_compute;
+      raw_batch        <= raw_next_active ? raw_next_row[2:1] : 2'd0;
+      raw_step         <= raw_next_active && raw_next_compute && raw_next_row[0] && (raw_next_row != 3'd7);
+    end
+  end
+
+  assign lanes_use_raw     = raw_lanes;
+  assign lanes_batch_valid = pipe_batch_valid || raw_batch_valid;
+  assign lanes_batch       = pipe_batch | raw_batch;
+  assign lanes_entry       = pipe_batch;
+  assign lanes_step        = pipe_step || raw_step;
+
+  assign encoder_decide  = stage_valid[13];
+  assign encoder_forward = stage_forward[13];
+
+  // ==========================================================================
+  // Raw rows
+  // ==========================================================================
+
+  // A raw line reads rows 0-3, evaluates and writes them back, then rows
+  // 4-7, so that reads and write-backs of the single-port row macros never
+  // meet. A row is written four cycles after its read.
+  always_comb begin
+    row_read    = 1'b0;
+    row_write   = 1'b0;
+    read_row    = 3'd0;
+    write_row   = 3'd0;
+    if (row_count < 5'd4) begin
+      row_read = 1'b1;
+      read_row = row_count[2:0];
+    end else if ((row_count >= 5'd8) && (row_count < 5'd12)) begin
+      row_read = 1'b1;
+      read_row = 3'(row_count - 5'd4);
+    end
+    if ((row_count >= 5'd4) && (row_count < 5'd8)) begin
+      row_write = 1'b1;
+      write_row = 3'(row_count - 5'd4);
+    end else if ((row_count >= 5'd12) && (row_count < 5'd16)) begin
+      row_write = 1'b1;
+      write_row = 3'(row_count - 5'd8);
+    end
+  end
+
+  assign raw_engine_active = state == RAW_ROWS;
+  assign raw_engine_read   = (state == RAW_ROWS) && row_read;
+  assign raw_engine_write  = ((state == RAW_ROWS) && row_write) || (state == BANK_ROWS);
+  assign raw_engine_row    = (state == BANK_ROWS) ? row_count[2:0] : (row_write ? write_row : read_row);
+  assign raw_engine_addr   = {row_slot, raw_engine_row};
+  assign raw_engine_half   = raw_engine_row[0];
+  assign raw_use_raw_ids   = state == RAW_ROWS;
+
+  assign half_pass = write_row[0] ? lanes_result_pass[15:8] : lanes_result_pass[7:0];
+
+  assign encoder_raw_finish   = state == RAW_FINISH;
+  assign encoder_raw_any_pass = row_any_pass;
+  assign encoder_raw_all_pass = row_all_pass;
+  assign encoder_raw_slot     = row_slot;
+
+  // ==========================================================================
+  // Sequences
+  // ==========================================================================
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state        <= IDLE;
+      evict_return <= IDLE;
+      pending      <= TASK_MISS;
+      seq_index    <= 3'd0;
+      seq_line     <= 8'd0;
+      seq_set      <= 6'd0;
+      evict_line   <= 8'd0;
+      walk_line    <= 8'd0;
+      row_count    <= 5'd0;
+      row_slot     <= 5'd0;
+      row_any_pass <= 1'b0;
+      row_all_pass <= 1'b0;
+      flush_done   <= 1'b0;
+    end else begin
+      flush_done <= 1'b0;
+      case (state)
+        IDLE: begin
+          if (cancel_at13) begin
+            state <= BANK_WAIT;
+          end else if (cancel) begin
+            state     <= DRAIN;
+            pending   <= cancel_task;
+            seq_index <= cancel_at7 ? stage_index[7] : cancel_index;
+            seq_line  <= cancel_line;
+            seq_set   <= cancel_set;
+          end else if (issue_flush) begin
+            state   <= DRAIN;
+            pending <= TASK_FLUSH;
+          end else if (raw_free_low && !replay_exempt) begin
+            state   <= DRAIN;
+            pending <= TASK_RESERVE;
+          end
+        end
+
+        // A cancel during the drain comes from a tile older than any earlier
+        // canceller, so its task replaces the pending one.
+        DRAIN: begin
+          if (cancel_at13) begin
+            state <= BANK_WAIT;
+          end else if (cancel) begin
+            pending   <= cancel_task;
+            seq_index <= cancel_at7 ? stage_index[7] : cancel_index;
+            seq_line  <= cancel_line;
+            seq_set   <= cancel_set;
+          end else if (pipe_empty) begin
+            case (pending)
+              TASK_MISS:  state <= MISS_VICTIM;
+              TASK_RAW:   state <= RAW_START;
+              TASK_FLUSH: state <= FLUSH_LINE;
+              default:    state <= RESERVE_SCAN;
+            endcase
+            walk_line <= 8'd0;
+          end
+        end
+
+        // Miss
+        MISS_VICTIM: begin
+          seq_line <= {seq_set, victim_way};
+          if (victim_valid) begin
+            evict_line   <= {seq_set, victim_way};
+            evict_return <= MISS_FILL;
+            state        <= EVICT_READ;
+          end else begin
+            state <= MISS_FILL;
+          end
+        end
+
+        MISS_FILL: begin
+          state <= MISS_WAIT;
+        end
+
+        MISS_WAIT: begin
+          if (fill_done) begin
+            state <= MISS_TAG;
+          end
+        end
+
+        MISS_TAG: begin
+          state <= SETTLE;
+        end
+
+        // Raw line
+        RAW_START: begin
+          row_slot     <= record_state[7:3];
+          row_count    <= 5'd0;
+          row_any_pass <= 1'b0;
+          row_all_pass <= 1'b1;
+          state        <= RAW_ROWS;
+        end
+
+        RAW_ROWS: begin
+          row_count <= row_count + 5'd1;
+          if (row_write) begin
+            row_any_pass <= row_any_pass || (|half_pass);
+            row_all_pass <= row_all_pass && (&half_pass);
+          end
+          if (row_count == 5'd15) begin
+            state <= RAW_FINISH;
+          end
+        end
+
+        RAW_FINISH: begin
+          state <= RAW_WRITE;
+        end
+
+        RAW_WRITE: begin
+          state <= SETTLE;
+        end
+
+        // Tile turning raw
+        BANK_WAIT: begin
+          seq_line  <= {stage_set[14], stage_way[14]};
+          row_slot  <= raw_alloc_slot;
+          row_count <= 5'd0;
+          state     <= BANK_ROWS;
+        end
+
+        BANK_ROWS: begin
+          row_count <= row_count + 5'd1;
+          if (bank_last) begin
+            state <= SETTLE;
+          end
+        end
+
+        // Flush walk
+        FLUSH_LINE: begin
+          if (query_valid) begin
+            evict_line   <= walk_line;
+            evict_return <= FLUSH_NEXT;
+            state        <= EVICT_READ;
+          end else begin
+            state <= FLUSH_NEXT;
+          end
+        end
+
+        FLUSH_NEXT: begin
+          walk_line <= walk_line + 8'd1;
+          if (walk_line == 8'd255) begin
+            state <= FLUSH_CLEAR;
+          end else begin
+            state <= FLUSH_LINE;
+          end
+        end
+
+        FLUSH_CLEAR: begin
+          state <= FLUSH_ACK;
+        end
+
+        FLUSH_ACK: begin
+          if (packer_all_acked) begin
+            flush_done <= 1'b1;
+            state      <= SETTLE;
+          end
+        end
+
+        // Raw slot reserve
+        RESERVE_SCAN: begin
+          if (raw_reserve_occupied) begin
+            evict_line   <= raw_reserve_line;
+            evict_return <= SETTLE;
+            state        <= EVICT_READ;
+          end
+        end
+
+        // Line eviction
+        EVICT_READ: begin
+          state <= EVICT_WAIT;
+        end
+
+        EVICT_WAIT: begin
+          state <= EVICT_CHECK;
+        end
+
+        EVICT_CHECK: begin
+          if (!record_state[2]) begin
+            state <= EVICT_FREE;
+          end else if (packer_ready) begin
+            state <= EVICT_ROWS;
+          end
+        end
+
+        EVICT_ROWS: begin
+          if (packer_rows_done) begin
+            state <= EVICT_FREE;
+          end
+        end
+
+        EVICT_FREE: begin
+          state <= evict_return;
+        end
+
+        // The free-slot flag is registered, so one cycle passes before issue
+        // looks at it again.
+        SETTLE: begin
+          state <= IDLE;
+        end
+
+        default: begin
+          state <= IDLE;
+        end
+      endcase
+    end
+  end
+
+  // ==========================================================================
+  // Sequence requests
+  // ==========================================================================
+
+  assign victim_set = seq_set;
+  assign query_line = walk_line;
+
+  assign tag_read      = state == EVICT_READ;
+  assign tag_read_line = evict_line;
+
+  assign tag_alloc      = state == MISS_TAG;
+  assign tag_alloc_line = seq_line;
+  assign tag_alloc_tag  = {fifo_read_addr[12:9], fifo_read_addr[5:3]};
+
+  assign tag_invalidate      = state == EVICT_FREE;
+  assign tag_invalidate_line = evict_line;
+  assign tag_invalidate_all  = state == FLUSH_CLEAR;
+
+  assign packer_start = (state == EVICT_CHECK) && record_state[2] && packer_ready;
+  assign packer_set   = evict_line[7:2];
+
+  assign fill_start = state == MISS_FILL;
+  assign fill_line  = seq_line;
+  assign fill_addr  = fifo_read_addr;
+  assign fill_zero  = fifo_read_full;
+
+  assign raw_alloc      = state == BANK_WAIT;
+  assign raw_alloc_line = {stage_set[14], stage_way[14]};
+
+  always_comb begin
+    raw_release       = 1'b0;
+    raw_release_index = record_state[7:3];
+    if ((state == EVICT_FREE) && (record_state[1:0] == FORMAT_RAW)) begin
+      raw_release = 1'b1;
+    end
+    if ((state == RAW_WRITE) && row_all_pass) begin
+      raw_release       = 1'b1;
+      raw_release_index = row_slot;
+    end
+  end
+
+  assign raw_release_all  = state == FLUSH_CLEAR;
+  assign raw_reserve_next = state == RESERVE_SCAN;
+
+  // ==========================================================================
+  // Checks
+  // ==========================================================================
+
+  assign fifo_age_index = stage_index[14];
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      // An uncontended compressed hit writes its record at most 17 cycles
+      // after acceptance at the slice-edge register.
+      if (write_tile && stage_fresh[14] && !fifo_contended) begin
+        assert (({1'b0, fifo_age} + 6'd1) <= 6'd17);
+      end
+      assert (!(issue_tile && cancel));
+      assert (!(record_read && record_write));
+      assert (!(issue_tile && hazard_forward && hazard_stall));
+      assert ((state != BANK_WAIT) || (stage_valid[14] && encoder_turn_raw));
+    end
+  end
+
+endmodule

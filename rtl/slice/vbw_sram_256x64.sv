@@ -1,0 +1,59 @@
+// ----------------------------------------------------------------------------
+// vbw_sram_256x64.sv : mask and raw row SRAM wrapper, registered read data
+// ----------------------------------------------------------------------------
+
+module vbw_sram_256x64 (
+  input  logic          clk,
+  input  logic          rst_n,
+  input  logic          scan_en,
+  input  logic          read_en,
+  input  logic          write_en,
+  input  logic [7:0]    addr,
+  input  logic [63:0]   write_data,
+  output logic [63:0]   read_data
+);
+
+  logic         read_pending;
+  logic         capture_clk;
+  logic [63:0]  macro_data;
+
+  // Macro
+  fakeram_256x64 u_macro (
+    .clk     (clk),
+    .ce_in   (read_en | write_en),
+    .we_in   (write_en),
+    .addr_in (addr),
+    .wd_in   (write_data),
+    .rd_out  (macro_data)
+  );
+
+  // Read data capture
+  // The macro output is valid only in the cycle after a read, so the capture
+  // register is clocked only then and holds the word afterwards.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_pending <= 1'b0;
+    end else begin
+      read_pending <= read_en;
+    end
+  end
+
+  vbw_clock_gate u_capture_gate (
+    .clk       (clk),
+    .enable    (read_pending),
+    .scan_en   (scan_en),
+    .gated_clk (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
+    read_data <= macro_data;
+  end
+
+  // Single port rule
+  always @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(read_en && write_en));
+    end
+  end
+
+endmodule
