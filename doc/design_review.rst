@@ -15,10 +15,15 @@ cases: area and pin counts against the floorplan, timing budgets across
 boundaries and corners, the clock and power plans, and the design's own
 hazards. Every finding was shown with a failing case, and the plan was fixed
 for each. Findings R1 to R10 come from the first reading and R11 to R15 from a
-second reading of the fixed plan. The table gives the failing case, its
-severity, the fix that the specification now holds, and the test or run that
-covers it. Bench runs are named by their ``+test`` argument, and ``make model``
-runs the protocol models.
+second reading of the fixed plan. R16 to R19 are rules that the protocol model
+runs added, each shown by a counterexample of the model (cases M1 to M4 of the
+protocol models document). The table gives the failing case, its severity, the
+fix that the specification now holds, and the test or run that covers it.
+Bench runs are named by their ``+test`` argument. ``make model`` runs the
+protocol models, and ``make model-mutants`` runs the mutants that break one
+rule each and must fail. The status column gives the state of the bench runs
+and the ECO run. The results of the model runs are given in the protocol
+models document, section 4.
 
 .. list-table::
    :header-rows: 1
@@ -38,7 +43,8 @@ runs the protocol models.
      - Misses block. The missing tile cancels every younger tile and waits
        until every older tile has retired before it chooses a victim, so no
        tile in flight holds a way.
-     - +test=sameset, pipeline model
+     - +test=sameset, ``make model``, ``make model-mutants`` (pipeline
+       MUTANT 1)
      - not run yet
    * - R2
      - Overdraw, where each slice's next tile has the address of a tile still
@@ -48,7 +54,8 @@ runs the protocol models.
      - Per-pixel forwarding in every lane group and forwarding of the result
        record at the encoder, so same-address tiles still enter every 4
        cycles.
-     - +test=overdraw, pipeline model
+     - +test=overdraw, ``make model``, ``make model-mutants`` (pipeline
+       MUTANT 3)
      - not run yet
    * - R3
      - All 32 raw slots hold lines outside the current set. A tile that needs
@@ -56,7 +63,8 @@ runs the protocol models.
        pipeline stalls for good and ``rast_ready`` stays 0.
      - high
      - Issue waits while fewer than 2 raw slots are free, and the slice
-       evicts the next occupied raw line in round-robin order.
+       evicts the next occupied raw line in round-robin order (see R17 and
+       R18).
      - +test=raw
      - not run yet
    * - R4
@@ -66,7 +74,8 @@ runs the protocol models.
      - Tiles issue on a 4-cycle slot grid, so reads and writes fall on
        different phases. Fills, evictions and raw sequences use the macros
        only while issue is stopped.
-     - SRAM wrapper assertion, +test=gaps
+     - +test=gaps (SRAM wrapper assertion), ``make model-mutants``
+       (pipeline MUTANT 4)
      - not run yet
    * - R5
      - ``rst_core_n`` falls and the fabric side sees it 2.5 to 5 ns later. A
@@ -88,8 +97,7 @@ runs the protocol models.
        platform's dont-use list already does. SLVT flops and latches swap to LVT cells of the same
        footprint. Resized and inserted cells are listed under ``except``
        with their reasons.
-     - kit-update ECO at both levels, banned instances before and after,
-       ``[frozen]`` placement
+     - ECO run at both levels
      - not run yet
    * - R7
      - One-register spine hops with a two-cycle credit loop pass one item
@@ -108,7 +116,7 @@ runs the protocol models.
      - high
      - The table starts at the slice-edge register, the record is written at
        cycle 15 (see R12), and ``LANES`` stays at 16.
-     - latency assertion in the slice RTL, +test=workload
+     - +test=workload (latency assertion in the slice RTL)
      - not run yet
    * - R9
      - Eight 16.72-um macros with four 10-um channels need 173.8 um in the
@@ -118,7 +126,7 @@ runs the protocol models.
      - The macros are placed first and the outline is derived from them. The
        tag macro joins the north row at its west end, the records stand in
        the south corners, and the top outline, spine and trunk follow.
-     - CI floorplan check, layout picture of the first placed run
+     - CI floorplan check
      - not run yet
    * - R10
      - At 8 lanes a slice has no spare cycle. One miss in 125 tiles at a far
@@ -134,8 +142,10 @@ runs the protocol models.
        so it misses the first A's result.
      - high
      - A match with any tile in flight other than the youngest stalls issue
-       until that tile has written its record.
-     - +test=overdraw (A-B-A case), pipeline model
+       until that tile reaches cycle 11, so that the new tile's record read
+       falls after that tile's write.
+     - +test=overdraw (A-B-A case), ``make model``, ``make model-mutants``
+       (pipeline MUTANT 2)
      - not run yet
    * - R12
      - Tiles 8 cycles apart. The second tile's record read at cycle 14 meets
@@ -144,7 +154,8 @@ runs the protocol models.
      - The record is written at cycle 15, and the slot grid restarts when a
        tile arrives at an empty pipeline. The latency is 15 cycles, within
        17.
-     - +test=gaps, SRAM wrapper assertion, pipeline model
+     - +test=gaps (SRAM wrapper assertion), ``make model``,
+       ``make model-mutants`` (pipeline WRITE_STAGE 14)
      - not run yet
    * - R13
      - A clear or a flush had no defined order against tiles already
@@ -175,6 +186,49 @@ runs the protocol models.
        ``rast_ready`` rises.
      - +test=reset_core
      - not run yet
+   * - R16
+     - Tile A hits and tile C, in the same set, misses 4 cycles later. C's
+       miss sequence starts in the cycle of A's record write at cycle 15, and
+       the fill's record write meets A's write on the single-port record
+       macro (case M1).
+     - high
+     - The miss sequence starts in the cycle after the last older tile's
+       record write.
+     - ``make model``, +test=sameset (SRAM wrapper assertion). No mutant of
+       ``make model-mutants`` repeats this case.
+     - not run yet
+   * - R17
+     - With a reserve of one raw slot, an older tile turns raw at cycle 13 and
+       takes the last slot while a younger tile waits in its miss. The fill
+       returns a raw tile and finds no slot (case M2).
+     - high
+     - The reserve stays at 2 and counts claims, not tiles in flight. A claim
+       is a tile turning raw or a fill returning raw, and each cancels every
+       younger tile, so at most two are outstanding.
+     - ``make model-mutants`` (pipeline RAW_SLOTS 1), +test=raw. The
+       passing ``make model`` run cannot use up its two slots, so that 2 is
+       enough rests on the claim count.
+     - not run yet
+   * - R18
+     - A tile misses on a raw tile with the reserve nearly used. After its
+       fill the reserve drain evicts the line just filled for it, and its
+       replay misses again, a livelock with two slots and a wasted fill with
+       32 (case M3).
+     - medium
+     - The tile replayed after its own fill is exempt from the reserve wait
+       once.
+     - ``make model``, ``make model-mutants`` (pipeline MUTANT 6), +test=raw
+     - not run yet
+   * - R19
+     - Tile P turns raw at cycle 13 and cancels tile Q, issued 4 cycles later
+       and at cycle 9 in the same cycle. Q still writes entry 0 of the winner
+       banks, and P's raw rows 0 and 1 then hold Q's winners (case M4).
+     - high
+     - The turn-raw cancel gates, in the same cycle, the winner-bank write of
+       the tile at cycle 9 with its compare stage in flight, and the reload of
+       the encoder base by that tile.
+     - ``make model``, ``make model-mutants`` (pipeline MUTANT 5), +test=raw
+     - not run yet
 
 2 Other changes
 ===============
@@ -187,7 +241,21 @@ Two further corrections were made to the plan while the fixes were worked out:
 * The input FIFO has 8 entries and keeps each tile until it retires, so a tile
   cancelled by a miss or a raw sequence is issued again from the FIFO.
 
-One deviation from the plan remains to be measured. A slice takes a raw tile
-about every 18 cycles rather than the 16 planned, because the raw macros are
-single-port and the sequence needs 8 read and 8 write cycles plus the
-turnaround. The rate is to be measured on ``+test=raw``, which has not been run yet.
+The RTL as built departs from the reviewed plan in the points below. They are
+stated in the specification and have not been through a review.
+
+* Tiles on an existing raw line retire every 29 cycles in the slice RTL smoke
+  test, against 16 in the plan and the earlier estimate of 18. ``+test=raw``
+  has not been run yet.
+* A tile turning raw writes its rows at cycles 16 to 23, two cycles later than
+  the pipeline model.
+* Only ``LANES`` = 16 is implemented.
+* The first synthesis gave 62,797 cells per slice (slice flow run 01) and
+  22,355 cells of the top's own, against estimates of 26,000 and 12,000. The
+  slice outline grew to 196.128 x 179.280 um, and the spine of the 2:1 top
+  shrank from 116 um to about 39 um.
+* The read port has a two-entry request queue instead of a register, and the
+  spine nodes register the core reset for the slices in parallel rather than
+  in a chain.
+* After ``rst_fabric_n`` rises, ``ahb_hreadyout`` is held low for 2 cycles, and
+  a COMMAND write waits for 3 quiet cycles of the previous handshake.

@@ -32,27 +32,42 @@ The block relies on the L2 crossbar for the rules below.
    response crosses a core reset.
 
 The block keeps ``l2r_rsp_ready`` at 1 whenever it is out of core reset, so the
-crossbar never has to hold a response for it. It uses a 32-MiB region of L2 (a
-512-byte slot for each of the 256 x 256 tiles), selected by ``L2_BASE``.
+crossbar never has to hold a response for it. Read requests leave a two-entry
+queue in the order they reach it, at up to one per cycle, and write beats leave
+a four-entry FIFO in the same way. The block uses a 32-MiB region of L2 (a
+512-byte slot for each of the 256 x 256 tiles), selected by ``L2_BASE``. A new
+``L2_BASE`` applies from the next accepted command or core reset. Dirty lines
+filled under the old value are written back to the new region once a command
+has applied it, so software flushes before it changes ``L2_BASE`` (interface
+specification, section 7.4).
 
 3 Port timing
 =============
 
-The port budgets are listed below by interface. Each applies as input delay
+The port budgets of ``func`` are listed below by interface, and the last row
+gives the one budget of ``shift``. Each applies as input delay
 and output delay to every signal of its interface, because each ready and
 request output goes to the same neighbour as the inputs. Every input is driven
 by ``BUFx4_ASAP7_75t_R`` and every output drives 5 fF.
 
-=================== ========== ============ ==========================
-Interface           Ports      Clock        Budget, in and out
-=================== ========== ============ ==========================
-raster link         ``rast_*`` clk_core     470 ps
-L2 write port       ``l2w_*``  clk_core     425 ps
-L2 read port        ``l2r_*``  clk_core     380 ps
-AHB-Lite            ``ahb_*``  clk_fabric   1.0 ns
-other ports         all        clk_core     470 ps in ``func``
-scan                all        both         2.0 ns in ``shift``
-=================== ========== ============ ==========================
+=================== =========== ============ ==========================
+Interface           Ports       Clock        Budget, in and out
+=================== =========== ============ ==========================
+raster link         ``rast_*``  clk_core     470 ps
+L2 write port       ``l2w_*``   clk_core     425 ps
+L2 read port        ``l2r_*``   clk_core     380 ps
+AHB-Lite            ``ahb_*``   clk_fabric   1.0 ns
+scan                ``scan_*``  both         470 ps
+every port, shift   all         both         2.0 ns
+=================== =========== ============ ==========================
+
+The resets are asynchronous and have no budget of their own. Each pin reaches
+its synchronizers within one period of its clock. ``rst_core_n`` also forces
+``rast_ready``, ``l2w_valid``, ``l2r_req_valid`` and ``l2r_rsp_ready`` low
+through logic alone, across the die from the southwest corner, and these
+paths are bounded to two ``clk_core`` periods, which the minimum reset width of
+three cycles covers. ``rst_fabric_n`` forces the AHB outputs in the same way
+within one ``clk_fabric`` period.
 
 4 Clocks and resets
 ===================
@@ -63,7 +78,8 @@ the south edge. The two clocks are asynchronous, and the block requires no
 phase relation between them. In ``shift`` mode both run at 100 MHz.
 
 Both resets are active low and may be asserted and released at any time
-relative to their clocks. Their minimum widths are listed below.
+relative to their clocks. The slices leave core reset one cycle after the top,
+through a register at each spine node. Their minimum widths are listed below.
 
 ================== ============================
 Reset              Minimum low time
@@ -71,6 +87,14 @@ Reset              Minimum low time
 ``rst_core_n``     3 ``clk_core`` cycles
 ``rst_fabric_n``   3 ``clk_fabric`` cycles
 ================== ============================
+
+After ``rst_fabric_n`` rises, ``ahb_hreadyout`` stays low for the 2
+``clk_fabric`` cycles of the synchronizer, so that a transfer started at once
+waits instead of reaching a slave still in reset. The master sees this wait
+only when the fabric drives ``ahb_hready`` from ``ahb_hreadyout`` in those
+cycles, as a single-slave bus does. A fabric whose multiplexor selects another
+slave's ready there must instead keep the block unselected for 2 ``clk_fabric``
+cycles after ``rst_fabric_n`` rises.
 
 5 Pins
 ======
@@ -93,8 +117,11 @@ west    ``clk_core``, ``rst_core_n``                                 1 um to 9 u
 west    ``scan_*``                                                   the height of the spine
 ======= ============================================================ ===================================================
 
-The east edge carries 586 pins, about 0.2 um apart along the spine. The north
-edge carries 258 pins, the south edge 84 and the west edge 75.
+The east edge carries 586 pins within the height of the spine rows, about
+37 um for the outline derived in the specification, section 8.2. That is about
+0.063 um a pin averaged over M4 and M6, or about two tracks a pin, and it is to
+be confirmed by the first top placement. The north edge carries 258 pins, the
+south edge 84 and the west edge 75.
 
 5.2 Slice
 ---------
@@ -102,6 +129,9 @@ edge carries 258 pins, the south edge 84 and the west edge 75.
 The slice has all its pins on its south edge, centred, with ``clk`` at the
 midpoint. The south row of slices is placed in MX, so its pins face north onto
 the spine, and the west to east order of the pins is the same in both rows.
+Every slice input except ``clk``, ``rst_n`` and ``scan_en`` is registered at
+the slice edge, and every output comes from a flop. ``rst_n`` comes from the
+spine node of the slice's column.
 
 6 Layers and power
 ==================

@@ -49,7 +49,7 @@ l2r_req_ready   in    1     clk_core   read request ready
 l2r_req_addr    out   27    clk_core   beat address
 l2r_req_tag     out   7     clk_core   {slice[2:0], beat[3:0]}
 l2r_rsp_valid   in    1     clk_core   response valid
-l2r_rsp_ready   out   1     clk_core   1 whenever the core is out of reset, forced to 0 while ``rst_core_n`` is 0
+l2r_rsp_ready   out   1     clk_core   1 out of core reset (section 8.1), forced to 0 while ``rst_core_n`` is 0
 l2r_rsp_tag     in    7     clk_core   tag of the request being answered
 l2r_rsp_data    in    256   clk_core   response beat
 ahb_hsel        in    1     clk_fabric slave select
@@ -59,7 +59,7 @@ ahb_hwrite      in    1     clk_fabric 1 for a write
 ahb_hsize       in    3     clk_fabric transfer size, only word (3'b010) is legal
 ahb_hwdata      in    32    clk_fabric write data
 ahb_hready      in    1     clk_fabric bus ready
-ahb_hreadyout   out   1     clk_fabric slave ready
+ahb_hreadyout   out   1     clk_fabric slave ready, low for 2 cycles after ``rst_fabric_n`` rises
 ahb_hresp       out   1     clk_fabric 0 OKAY, 1 ERROR
 ahb_hrdata      out   32    clk_fabric read data
 scan_en         in    1     both       0 in ``func``, 1 in ``shift``
@@ -84,14 +84,16 @@ In the RTL, ``scan_out[35:32]`` and the ``scan_out`` of every slice are tied to
 ====================
 
 The slice has the parameter ``LANES``, which is 16 and is not overridden at the
-top. Its ports are listed below. The credit and acknowledge inputs
-and outputs are one-cycle pulses, one pulse per item.
+top. Only 16 is implemented. Its ports are listed below. The credit and
+acknowledge inputs and outputs are one-cycle pulses, one pulse per item.
+Every input except ``clk``, ``rst_n`` and ``scan_en`` is registered at the
+slice edge, and every output comes from a flop.
 
 ================ ===== ===== ===== ======================================================================
 Port             Dir   Width Clock Description
 ================ ===== ===== ===== ======================================================================
 clk              in    1           ``clk_core``
-rst_n            in    1     clk   synchronous reset, active low, from the top's pipelined core reset
+rst_n            in    1     clk   synchronous reset, active low, from the spine node of the column
 scan_en          in    1     clk   scan enable
 scan_in          in    4     clk   scan chain inputs
 scan_out         out   4     clk   scan chain outputs, tied to 0 in the RTL
@@ -114,9 +116,11 @@ flush_done       out   1     clk   the flush walk has ended and every beat it se
 
 After reset the top holds 8 tile credits for each slice, and each slice holds 2
 eviction credits and 2 fill request credits. An input FIFO entry is freed when
-its tile retires (record written, or nothing to write) or when a flush marker
-finishes. The slice accepts a fill response beat in any cycle, because it
-reserves its fill buffer before it requests.
+its tile retires (record written, nothing to write, or the last raw row
+written) or when a flush marker finishes. The slice accepts a fill response
+beat in any cycle, because it requests a fill only with its pipeline drained
+and writes each beat straight into its memories. Responses to one slice arrive
+in request order, and a beat outside a fill or out of beat order is an error.
 
 4 Tiles and the depth test
 ==========================
@@ -219,8 +223,8 @@ read request tag     {slice[2:0], beat[3:0]}
 
 The top rebuilds x = {lx, slice[1:0]} and y = {ly, slice[2]} from a slice's
 local address. ``L2_BASE`` is taken from the configuration copy (section 7.4),
-not from the register. Each tile owns a slot of 16 beats of 32 bytes (512
-bytes) in L2.
+not from the register, when the beat or request enters the L2 port. Each tile
+owns a slot of 16 beats of 32 bytes (512 bytes) in L2.
 
 6 L2 tile slot
 ==============
@@ -322,9 +326,28 @@ Offset Name         Access     Reset        Fields
 -------------
 
 Reads complete with no wait state. IDLE and BUSY transfers get a zero-wait
-OKAY. A write to a RW register completes with no wait state. A COMMAND write
-holds ``ahb_hreadyout`` low until the core side answers, and then completes
-with OKAY when the command is accepted or ERROR when it is refused.
+OKAY. A write to a RW register completes with no wait state.
+
+A COMMAND write is refused in its address phase while the fabric side sees
+``core_ready`` at 0. Otherwise its value is checked in the data phase, which
+takes one wait state. A valid command then waits until the command channel is
+idle, that is until both answer lines of the previous handshake have been low
+for 3 ``clk_fabric`` cycles, and raises its request. It completes with OKAY
+when the core accepts it, and with ERROR when the core refuses it or when the
+fabric side sees ``core_ready`` fall while it waits. The cycles with
+``ahb_hreadyout`` low are listed below, at the clock periods of section 2 and
+including the first cycle of an ERROR response.
+
+========================================== ======================== ==============
+COMMAND write                              ``ahb_hreadyout`` low    Response
+========================================== ======================== ==============
+while ``core_ready`` is seen at 0          1 cycle                  ERROR
+with a value other than 1 or 2             2 cycles                 ERROR
+accepted, channel idle                     4 or 5 cycles            OKAY
+refused, channel idle                      5 or 6 cycles            ERROR
+right after another command                up to 5 cycles more      as above
+first after a fabric reset                 2 cycles more            as above
+========================================== ======================== ==============
 
 ERROR is the usual two-cycle response, with ``ahb_hreadyout`` low in the first
 cycle. It is returned for:
@@ -369,13 +392,22 @@ waits 8 ``clk_fabric`` cycles after the OKAY and then polls until the bit is 0.
 ----------------------
 
 The core side keeps a copy of L2_BASE, CLEAR_DEPTH, CLEAR_ID and CLEAR_RECT,
-and every command and every L2 address uses the copy. The copy is loaded when a
-command is accepted, and after every core reset by a reload (section 8.1). A
-write to one of these registers takes effect at the next accepted command or
-core reset. A flush therefore writes back to the L2_BASE programmed when it was
-accepted. Every dirty line is written to the region held in the copy when it
-is evicted, so software changes L2_BASE only after a flush. To apply a new L2_BASE without touching the buffer, software issues a
-fast clear with x0 > x1. A fabric reset alone leaves the copy unchanged.
+and every command and every L2 address uses the copy. When a COMMAND write
+raises its request, the fabric side freezes the register values in a held
+configuration, and the core copies it when it accepts the command. After every
+core reset the core reloads its copy from the registers (section 8.1). A write
+to one of these registers therefore takes effect at the next accepted command
+or core reset. A refused command and a fabric reset alone leave the copy
+unchanged.
+
+The L2 address of a beat or request is formed from the copy when it enters the
+L2 port, not when its line was filled. A dirty line filled under an old
+L2_BASE is therefore written back to the region of the new one once a command
+has applied it, and a flush accepted after the register write already uses the
+new value. To move the buffer to a new region, software must flush with the old
+L2_BASE in place, wait until STATUS.flush_busy is 0, and only then write
+L2_BASE. A fast clear with x0 > x1 then applies the new value without touching
+any tile.
 
 8 Resets
 ========
@@ -388,28 +420,41 @@ alone clears the whole core, the top's core side and all slices. The tile
 pipelines are emptied, every cache line is invalidated without write-back (dirty
 data is lost), credits are restored, the L2 port FIFOs are emptied and a running
 command is dropped. The L2 crossbar port is reset with ``rst_core_n``, so no
-response crosses a core reset.
+response crosses a core reset. The slices leave reset one ``clk_core`` cycle
+after the top's core side, because each spine node registers the synchronized
+reset for the slices of its column.
 
 On leaving reset, the core side reloads its configuration copy from the
 fabric's registers through a handshake. The reload waits while the fabric side
 is in reset. ``rast_ready`` stays 0 until the reload is complete.
 
-The core side has a ``core_ready`` flop. It is 0 in reset and rises 32
-``clk_core`` cycles after the synchronized reset ends, once the reload is
-complete. The fabric side sees it through a two-flop synchronizer, and STATUS
+The core side has a ``core_ready`` flop. It is 0 in reset and rises at the 33rd
+``clk_core`` edge after the synchronized reset ends, or later if the reload has
+not completed by then. ``rast_ready`` rises at the same edge, which is the 35th
+after the pin rises when the synchronizer resolves at once. ``l2r_rsp_ready``
+rises at the third edge after the pin rises.
+
+The fabric side sees ``core_ready`` through a two-flop synchronizer, and STATUS
 shows that view. A COMMAND write while the fabric side sees ``core_ready`` at 0
 gets ERROR at once. A COMMAND write still waiting when the fabric side sees
-``core_ready`` fall gets ERROR, and its request is withdrawn. The core side
-ignores requests while ``core_ready`` is 0, so a command is never accepted
-silently and the bus never hangs.
+``core_ready`` fall gets ERROR, and its request is withdrawn. A command that
+the core accepted before its reset took effect gets OKAY and is then dropped
+by the reset. The core side ignores requests while ``core_ready`` is 0, so a
+command is never accepted silently and the bus never hangs.
 
 8.2 Fabric reset
 ----------------
 
 ``rst_fabric_n`` must stay low for at least 3 ``clk_fabric`` cycles. A fabric
-reset alone returns the registers to their reset values. While it is asserted,
+reset alone returns the registers to their reset values. While the pin is low,
 ``ahb_hreadyout`` is 1 and ``ahb_hresp`` is OKAY, every transfer is ignored,
-writes have no effect and reads return 0. The core keeps its configuration
+writes have no effect and reads return 0. After the pin rises,
+``ahb_hreadyout`` is held low until the synchronized reset ends, which takes
+the 2 ``clk_fabric`` cycles of the synchronizer. An access started in the first
+cycle therefore waits 2 cycles and then completes normally, instead of reaching
+a slave that is still in reset. The command channel counts as idle only 3
+cycles after the synchronized reset ends, so the first COMMAND write can wait
+2 cycles more than on an idle channel. The core keeps its configuration
 copy, and tiles and a running command go on. The core side of each handshake is
 reset by a synchronized copy of the fabric reset, so neither side waits for a
 handshake that the other has forgotten. A COMMAND write cut short by a fabric
@@ -427,10 +472,10 @@ Ports               In core reset              After core reset              In 
 rast_ready          0                          1 once the reload is complete unchanged          unchanged
 l2w_valid           0                          0 until a beat is ready       unchanged          unchanged
 l2r_req_valid       0                          0 until a request is ready    unchanged          unchanged
-l2r_rsp_ready       0                          1                             unchanged          unchanged
-AHB reads           complete, core_ready is 0  complete                      ignored, read 0    complete
-AHB RW writes       complete, taken by reload  complete                      ignored            complete
-AHB COMMAND writes  ERROR                      ERROR until core_ready is 1   ignored            complete
+l2r_rsp_ready       0                          1 from the third edge         unchanged          unchanged
+AHB reads           complete, core_ready is 0  complete                      ignored, read 0    complete after 2 waits
+AHB RW writes       complete, taken by reload  complete                      ignored            complete after 2 waits
+AHB COMMAND writes  ERROR                      ERROR until core_ready is 1   ignored            complete after 2 waits
 =================== ========================== ============================= ================== ==================
 
 ``rast_ready``, ``l2w_valid``, ``l2r_req_valid`` and ``l2r_rsp_ready`` are
@@ -438,7 +483,7 @@ forced to 0 by the ``rst_core_n`` pin itself, so they fall in the cycle the pin
 falls, before the synchronizer has seen it. Any port may be used in the first
 cycle after its reset ends. A tile held on ``rast_valid`` is accepted as soon as
 ``rast_ready`` rises, and an AHB access in the first ``clk_fabric`` cycle after
-``rst_fabric_n`` rises completes normally.
+``rst_fabric_n`` rises waits 2 cycles and then completes normally.
 
 9 Ordering
 ==========
@@ -457,7 +502,8 @@ must accept any order.
      - Both go to the same slice and take effect in arrival order. The later
        tile forwards from the youngest tile in flight when that tile has the
        same address, and otherwise stalls until the older tile of that address
-       has written. The order is kept.
+       is far enough along (cycle 11) for its record write to come first. The
+       order is kept.
    * - Tiles to different addresses
      - Free. Their evictions and fills may leave in any order.
    * - A fill against an eviction of the same tile
@@ -483,9 +529,17 @@ must accept any order.
    * - A configuration write while a command runs
      - Completes with OKAY and takes effect at the next accepted command or
        core reset. The running command keeps its copy.
+   * - A change of L2_BASE against dirty lines
+     - Lines filled under the old value are written back to the new region once
+       an accepted command has applied it. Software flushes before it writes
+       L2_BASE (section 7.4).
+   * - Two COMMAND writes in a row
+     - The second waits until the first handshake has been quiet for 3
+       ``clk_fabric`` cycles and is then accepted or refused on its own.
    * - A COMMAND write during a core reset
-     - ERROR, at once or on withdrawal (section 8.1). Never accepted silently,
-       and the bus never hangs.
+     - ERROR, at once or on withdrawal (section 8.1). A command that the core
+       accepted before its reset took effect gets OKAY, and the reset then
+       drops it. Never accepted silently, and the bus never hangs.
    * - A configuration write against the reload after a core reset
      - Free. A write that completes before the reload samples the registers is
        taken, and a later one takes effect at the next command.
@@ -498,3 +552,17 @@ must accept any order.
 With tiles spread evenly over the eight slices, L2 always ready and the working
 set held in the caches after warm-up, the block accepts at least 990 tiles per
 1000 ``clk_core`` cycles in steady state.
+
+The rates of one slice are listed below. The raw-line rate departs from the
+requirements, which give one raw tile every 16 cycles.
+
+=========================================== ====================== =====================================
+Case                                        Rate                   Source
+=========================================== ====================== =====================================
+compressed tiles, same address or not       one every 4 cycles     slot grid, forwarding
+tiles on an existing raw line               one every 29 cycles    measured, slice RTL smoke test
+a tile turning raw                          next issue 24 cycles   RTL schedule
+                                            after its own
+eviction beats of one slice                 2 every 7 cycles       credit loop, derived from the RTL
+fill requests of one slice                  2 every 5 cycles       credit loop, derived from the RTL
+=========================================== ====================== =====================================

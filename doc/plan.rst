@@ -21,18 +21,33 @@ and the connection to its neighbours in the integration notes
 (``doc/integration.rst``).
 
 The block is closed on ASAP7 at the slow corner (SS, 0.63 V, 100 C) with 5% OCV,
-and hold is also closed at the fast corner. The hierarchy has two levels, listed
-below. The slice is hardened once and placed eight times, and the top holds the
-slices and its own logic flat.
+and hold is also closed at the fast corner. The hierarchy has two levels. The
+slice is hardened once and placed eight times, and the top holds the slices and
+its own logic flat. The levels are listed below with the plan's cell estimate
+and the count of the first synthesis.
 
-========= ============= ============================ ============================ ==========
-Level     Module        Sign-off configuration       Cell estimate                Macros
-========= ============= ============================ ============================ ==========
-slice     ``vbw_slice`` ``signoff/vbw_slice.toml``   26,000                       11 SRAMs
-top       ``vbw_top``   ``signoff/vbw_top.toml``     12,000 of its own            8 slices
-========= ============= ============================ ============================ ==========
+========= ============= ========================== ========== ================ ==========
+Level     Module        Sign-off configuration     Estimate   First synthesis  Macros
+========= ============= ========================== ========== ================ ==========
+slice     ``vbw_slice`` ``signoff/vbw_slice.toml`` 26,000     62,797           11 SRAMs
+top       ``vbw_top``   ``signoff/vbw_top.toml``   12,000     22,355           8 slices
+========= ============= ========================== ========== ================ ==========
 
-The block therefore holds about 220,000 cells and 88 SRAM macros.
+The slice count comes from the synthesis stage of slice flow run 01, the first
+run of the slice flow on the real RTL. It maps to LVT, RVT and SLVT cells at SS
+and includes the buffers that ABC inserts. It has 10,380 flops, and 14.4% of
+its cells are SLVT. The lanes (three 37-bit plane sums per lane, with operands
+replicated for each group) and the 8-entry input FIFO of 201-bit tiles are its
+largest parts. The top count is a first yosys synthesis of the top's own logic
+with RVT cells at SS and the slices as black boxes. It has 11,211 flops, of
+which 6,024 hold the two-entry buffers of the eleven eviction merge inputs.
+
+Both counts depart from the estimates. The slice is 2.4 times its estimate and
+already above the 52,000 cells of its sign-off limits, and the top is 1.9
+times its estimate and close to its limit of 24,000. Scan, clock tree, hold
+and timing repair still add cells to both. The block comes to
+8 x 62,797 + 22,355 = 524,731 cells and 88 SRAM macros, against about 220,000
+instances in the requirements.
 
 2 Clocks and modes
 ==================
@@ -60,35 +75,61 @@ clocks.
 ``rst_core_n`` and ``rst_fabric_n`` are asserted and released asynchronously at
 the pins and pass a two-flop synchronizer (``vbw_reset_sync``) in their own
 domain. Every flop then uses a synchronous reset, because no ASAP7 scan flop has
-an asynchronous one. The synchronized core reset reaches the slices through a
-pipeline register at each spine node as the slice input ``rst_n``. The four
-core-side ready and valid outputs are also gated by the ``rst_core_n`` pin.
+an asynchronous one. A second synchronizer of ``rst_fabric_n`` in ``clk_core``
+resets the core half of the command handshake.
+
+Each spine node registers the synchronized core reset and drives the ``rst_n``
+of the two slices in its column, so every slice leaves reset one ``clk_core``
+cycle after the top's core side. The four node registers are fed in parallel
+from the synchronizer rather than chained. A chain would hold the far slices
+in reset up to four cycles longer than the distributor, and with a reset of
+three cycles a late tile credit from such a slice could reach a distributor
+that had already restored its counters.
+
+The four core-side ready and valid outputs are forced low by the ``rst_core_n``
+pin itself. The AHB outputs are forced to an idle OKAY by the ``rst_fabric_n``
+pin, and ``ahb_hreadyout`` stays low until the synchronized fabric reset ends.
 What each port does during and after each reset is given in the interface
 specification, section 8.
+
+Inside the slice, ``rst_n`` is not registered again and reaches about 10,000
+flops from the slice pin (section 11).
 
 4 Top
 =====
 
+4.1 Units
+---------
+
 The top's own logic sits in a horizontal spine between the two rows of slices.
-Its units are listed below.
+All core-side logic runs on ``clk_core``. The AHB slave, the register file and
+the fabric halves of the three crossings run on ``clk_fabric``. The units are
+listed below.
 
 ======================== =============================================================================
 Unit                     Function
 ======================== =============================================================================
-``vbw_rast_in``          two-entry skid register on the raster link, ``rast_ready`` from a flop
-``vbw_distributor``      in-order tile delivery, 8 credits per slice, command ordering, flush markers
+``vbw_rast_in``          two-entry skid register for the 203 used bits of a tile, ``rast_ready`` from a flop
+``vbw_distributor``      source select (raster, clear, flush marker), head register, 8 credit counters
 ``vbw_fast_clear``       walks the clear rectangle and issues one clear tile per cycle
-``vbw_core_ctrl``        ``core_ready``, command acceptance and command sequencing
-``vbw_ahb_slave``        AHB-Lite slave on ``clk_fabric``, wait states for COMMAND writes
+``vbw_core_ctrl``        32-cycle hold and ``core_ready``, accept or refuse, command sequence
+``vbw_ahb_slave``        AHB-Lite slave on ``clk_fabric``, error rules, wait states for COMMAND writes
 ``vbw_csr``              registers on ``clk_fabric``
-``vbw_cdc_command``      four-phase command handshake between the clocks
-``vbw_cdc_config``       configuration copy and its reload handshake
-``vbw_cdc_status``       status bits into ``clk_fabric``
-``vbw_spine_node``       one per column: tile stage, eviction and fill request merges, fill and ack return
-``vbw_spine_merge``      weighted round-robin merge of three inputs
-``vbw_merge_buffer``     two-entry input buffer with credit return
-``vbw_l2_port``          4-entry write FIFO with the slice of each beat, read request and response registers
+``vbw_cdc_command``      four-phase command handshake with one-hot request and answer lines
+``vbw_cdc_config``       held configuration, reload handshake, core configuration copy
+``vbw_cdc_status``       three synchronizers for STATUS
+``vbw_spine_node``       one per column: tile stage, credit and flush return, merges, return stages, slice reset
+``vbw_spine_merge``      three input buffers, weighted round robin, downstream credit counter
+``vbw_merge_buffer``     two-entry buffer with clock-gated entries and credit return
+``vbw_l2_port``          4-entry write FIFO with the slice of each beat, 2-entry read request queue, response register
 ======================== =============================================================================
+
+Every single-bit crossing uses the synchronizer ``vbw_sync``. The only
+multi-bit crossing is the 95-bit held configuration (``L2_BASE``,
+``CLEAR_DEPTH``, ``CLEAR_ID`` and ``CLEAR_RECT``). The core samples it only
+after it sees the synchronized request or acknowledge that froze it. 65 clock
+gates cover every buffer entry, every 201-bit and 256-bit stage register, the
+write FIFO entries, the response register and both configuration copies.
 
 No ready signal crosses the die in one cycle. Tiles are delivered with
 end-to-end credits. The distributor holds one credit for each entry of each
@@ -98,13 +139,103 @@ for column 3 through that of node 2, so no hop is longer than one column pitch.
 
 Eviction beats and fill requests flow east to ``vbw_l2_port``. Node k merges
 three inputs (the node to its west, its north slice and its south slice) by a
-weighted round robin with weights 2k, 1 and 1, which gives every slice an equal
-share of the write port under saturation. Each merge input has a two-entry
-buffer with credit return, which covers the two-cycle credit loop, so a node
-passes one beat every cycle. Only one 256-bit eviction bus runs in each spine
-segment. Fill responses are broadcast west along the spine, and each node
-decodes the slice from the tag. The write FIFO records the slice of each beat
-and returns ``evict_ack`` to it when the L2 write port accepts the beat.
+weighted round robin. It keeps the west input for up to 2k grants in a row and
+then grants north and south once each, which gives every slice an equal share
+of the write port under saturation. When the preferred input is empty, the
+grant goes to the next requester in that order. Each merge passes its output
+straight into the next node's buffer, and the pop of that buffer is registered
+back at the sender, so every path crosses exactly one node spacing between
+registers. Only one 256-bit eviction bus runs in each spine segment.
+
+Fill responses and eviction acknowledges travel west, one register stage per
+node, and each node decodes its two slices from the tag or the acknowledge's
+slice field. The write FIFO records the slice of each beat and returns
+``evict_ack`` to it once the L2 write port accepts the beat. The head of the
+write FIFO is an output register, so ``l2w_addr`` and ``l2w_data`` come
+straight from flops. The read port has a two-entry request queue, which takes
+one request per cycle over its two-cycle credit loop. Both form the L2 address
+from the core's copy of ``L2_BASE`` as the beat or request enters the port.
+
+4.2 Paths
+---------
+
+The register stages of each top path are listed below for an uncontended
+transfer. Edges are counted in ``clk_core`` cycles, and column k is spine
+node k.
+
+============================ ======================================================== ===============================================
+Path                         Registers                                                Latency
+============================ ======================================================== ===============================================
+raster pin to slice          skid entry, head, distributor output, node 1 or 2 stage, slice-edge register 4 edges after the transfer
+                             node 0 or 3 stage for the end columns                    (columns 1, 2) or 5 edges (columns 0, 3)
+tile credit to distributor   node stage, pass stage for the end columns, distributor  usable 3 cycles after the slice's pulse
+                             input register, counter                                  (columns 1, 2) or 4 cycles (columns 0, 3)
+flush done to core control   node stage, pass stage for the end columns               1 or 2 edges
+eviction beat to L2          one 2-entry buffer per node from k to 3, write FIFO      ``l2w_valid`` 2 edges after the slice's beat
+                                                                                      (column 3) to 5 edges (column 0)
+fill request to L2           as for eviction beats, then the read request queue       as for eviction beats
+fill response to slice       response register, one stage per node going west         2 register stages (column 3) to 5 (column 0)
+evict acknowledge to slice   acknowledge register, one stage per node going west      2 register stages (column 3) to 5 (column 0)
+core reset to slices         synchronizer, one register per node                      slice ``rst_n`` one cycle behind the top
+============================ ======================================================== ===============================================
+
+4.3 Credits
+-----------
+
+Every link between the slices, the spine and the L2 port runs on credits. The
+counts and loops are listed below. The two slice-side loops are seen from the
+slice. They include the slice's own output stages and the register of the
+returned credit at the slice edge.
+
+================================== ======= ============================================ ====================================
+Credit                             Count   Loop                                         Rate
+================================== ======= ============================================ ====================================
+distributor to slice input FIFO    8       slice time plus 6 cycles (columns 1, 2)      1 tile per cycle over all slices
+                                           or 8 cycles (columns 0, 3)
+slice eviction beats to node       2       7 cycles from packer issue to reuse          2 beats per 7 cycles per slice
+slice fill requests to node        2       5 cycles from request to reuse               2 requests per 5 cycles per slice
+west node to merge buffer          2       2 cycles                                     1 beat per cycle
+node 3 to L2 write FIFO            4       2 cycles                                     1 beat per cycle
+node 3 to read request queue       2       2 cycles                                     1 request per cycle
+================================== ======= ============================================ ====================================
+
+The slice time is 15 cycles for a compressed hit, so a tile credit returns
+21 to 23 cycles after it was spent, and the 8 credits cover a slice's rate of
+one tile per 4 cycles. A slice alone writes back at most 2 beats every 7
+cycles, so the write port saturates only when four or more slices evict at
+once. The two slice-side loops are derived from the RTL and have not been
+measured.
+
+4.4 Command and configuration
+-----------------------------
+
+The AHB slave checks a COMMAND value in the data phase. It then waits until
+the command channel is idle, raises a clear or a flush request on one of two
+one-hot lines, held until the answer, and loads the held configuration from
+the registers at the same edge. The core sees the request through ``vbw_sync`` and answers in one
+cycle with ``accept`` or ``refuse``, held until the request falls. It does not
+answer while ``core_ready`` is 0. The fabric sees the answer through
+``vbw_sync``, drops the request and returns OKAY or ERROR. If it sees
+``core_ready`` fall while it waits, it withdraws the request and returns ERROR.
+The channel counts as idle again once both answer lines have been low for 3
+``clk_fabric`` cycles. That quiet time keeps a late answer to a withdrawn
+request from being taken as the answer to the next one.
+
+An accepted command loads the core's configuration copy from the held
+configuration, sets ``clear_busy`` or ``flush_busy`` and closes the raster link
+at the edge that ends the acceptance cycle, so a tile taken in that cycle is
+ahead of the command. The core waits until the skid register and the head
+register are empty. A clear then walks its rectangle through the distributor
+and ends when the last clear tile has left the head register. A flush sends one
+marker to each slice in slice order, each with that slice's credit, and ends
+when all eight ``flush_done`` pulses have arrived.
+
+After every core reset the core reloads its copy. It waits until the reload
+acknowledge is low, raises ``reload_request``, samples the held configuration
+when it sees the acknowledge, drops the request and is done when the
+acknowledge falls. The fabric acknowledges only out of its own reset and loads
+the held configuration as the acknowledge rises. ``core_ready`` needs both the
+32-cycle hold after the synchronized reset and a completed reload.
 
 5 Slice
 =======
@@ -112,161 +243,336 @@ and returns ``evict_ack`` to it when the L2 write port accepts the beat.
 5.1 Units
 ---------
 
-The slice is sized by ``LANES``, which is 16. Its units are listed below.
+The slice has the parameter ``LANES``. Only ``LANES`` = 16 is implemented, as
+four lane groups of four lanes working through four batches of 16 pixels on a
+fixed schedule. The requirements accept 8 to 16 lanes, but fewer than 16 break
+the latency and throughput targets (review items R8 and R10), so other values
+are not supported. This is a departure from the requirements.
+
+Every slice port except ``clk``, ``rst_n`` and ``scan_en`` is registered at the
+slice edge, and every SRAM output is registered in its wrapper before any logic
+reads it. Control flops use the synchronous reset ``rst_n``. Wide data
+registers have no reset and sit behind 55 clock gates. The units are listed
+below.
 
 ====================== ==========================================================================
 Unit                   Function
 ====================== ==========================================================================
-``vbw_tile_in``        8-entry input FIFO with tail, issue and retire pointers, credit return
-``vbw_hazard``         address compare against the tiles in flight, forward or stall decision
-``vbw_tag_pipe``       4-way lookup over 64 sets, true LRU per set, valid bits, victim choice
-``vbw_depth_lanes``    16 copies of ``vbw_lane`` in four groups, plane evaluation and compare
-``vbw_tile_encoder``   format decision and record assembly
-``vbw_raw_store``      32 raw slots of 8 rows, free list, per-pixel merge of 448-bit rows
-``vbw_evict_packer``   victim packing into 256-bit beats, pending-eviction table
-``vbw_fill``           fill requests and unpacking of fill beats into the SRAMs
-``vbw_slice_ctrl``     miss sequence, raw sequence, flush walk
+``vbw_slice``          slice-edge registers, SRAM request multiplexing
+``vbw_tile_in``        8-entry input FIFO with tail, issue and retire pointers, bypass, credit pulse
+``vbw_hazard``         4-entry table of tiles in flight, forward and stall decision
+``vbw_tag_pipe``       tag macro, 4-way lookup over 4 cycles, valid flops, true LRU, victim choice
+``vbw_depth_lanes``    4 lane groups with replicated operands, 16 copies of ``vbw_lane``
+``vbw_lane``           plane sums, clamp, compare, 4-entry winner bank
+``vbw_tile_encoder``   base and tile registers, format rule, write register, raw record
+``vbw_raw_store``      7 row macros, slot free list, slot owner table, reserve pointer, row merge
+``vbw_evict_packer``   beat sequence, raw word gearbox, output register, pending-eviction table
+``vbw_fill``           fill requests with credits, unpacking of fill beats into the macros
+``vbw_slice_ctrl``     stage tracking, issue and grid, cancels, retire, miss, raw, flush, reserve
+``vbw_sram_*``         macro wrappers with separate read and write requests
 ====================== ==========================================================================
 
 5.2 Pipeline
 ------------
 
-Cycles count from the slice-edge input register, where a tile is accepted at
-cycle 0. The cycles of an uncontended compressed hit are listed below.
+A tile enters the slice-edge register at edge 0, and edge n is the n-th
+``clk_core`` edge after it. A tile issued at edge 1 is in pipeline stage s
+from edge s. The steps of an uncontended compressed hit are listed below.
 
-======== ==========================================================================================
-Cycle    Step
-======== ==========================================================================================
-0        tile registered at the slice edge and written into the input FIFO
-1        tile issued (bypassing the FIFO when it holds nothing unissued), hazard check, tag read of way 0
-2 to 5   tag data of ways 0 to 3 compared as it arrives (ways 1 to 3 read at cycles 2 to 4)
-6        hit registered, reads of record A, record B and the mask issued
-7        record and mask data registered next to the macros
-8        plane parameters, mask and stored planes copied into the register of each lane group
-9 to 12  pixels 16k to 16k+15 evaluated and compared at cycle 9+k, winners kept in the group's winner bank
-13       format decided and the record assembled in the write register
-14       record held in the write register
-15       record A, record B and mask written
-======== ==========================================================================================
+========== ==========================================================================================
+Edge       Step
+========== ==========================================================================================
+0          tile registered at the slice edge
+1          tile issued, from the FIFO or past it when the FIFO holds nothing unissued, tag way 0 read
+1 to 5     tag ways 1 to 3 read at edges 2 to 4, way w registered at edge w + 2 and compared next
+6          hit and way registered, reads of record A, record B and mask sampled
+7          record, mask and line state registered, tile plane, coverage and function registered from the FIFO
+8          operands loaded into the register of each lane group
+9 to 12    lane stage A of batch k (pixels 16k to 16k+15) at edge 9+k, operand select and plane sums
+10 to 13   lane stage B of batch k at edge 10+k, clamp, compare, winner into winner bank entry k
+10         encoder base register loaded from the record registers, tile register from the FIFO
+14         format decided in the cycle from 13 to 14, record assembled in the write register
+15         record A, record B and mask written, tile retired, LRU updated
+========== ==========================================================================================
 
-The record is written 15 cycles after acceptance, within the specified 17. An
-assertion in the slice RTL checks that an uncontended compressed hit writes its
-record at most 17 cycles after acceptance. With eight lanes the lane phase alone
-would end at cycle 16, and a slice would have no spare cycle for misses, so
-``LANES`` stays at 16.
+The hazard check is made in the cycle before issue. The record is written 15
+cycles after acceptance, within the specified 17, and ``tile_credit`` is
+asserted in the cycle after the write. With eight lanes the lane stages alone
+would end at cycle 16 and leave a slice no spare cycle for misses.
 
-5.3 Slot grid
--------------
+5.3 Issue and slot grid
+-----------------------
 
-Tiles are issued on a grid of one slot every 4 cycles. A tile reads its record
-5 cycles after issue and writes it 14 cycles after issue. The two offsets differ
-modulo 4, so on the single-port record and mask macros a read and a write never
-fall in the same cycle. The tag reads of one tile occupy four consecutive
-cycles, which uses the tag macro fully. When a tile arrives at an empty
-pipeline, the grid restarts from that tile, so an uncontended tile never waits.
-Fills, evictions and the raw sequence use the macros only while issue is
-stopped. The SRAM wrappers assert that no macro is read and written in one
-cycle.
+A tile issues only while the slice control is idle, that is while no miss, raw,
+flush or reserve sequence runs. A two-bit phase counter runs freely. An issue
+into an empty pipeline (no tile in stages 1 to 14) sets it to 1, which restarts
+the grid, so an uncontended tile never waits. Otherwise a tile issues only at
+phase 0, that is 4, 8 or 12 cycles after the last issue. Record reads then fall on
+phase 2 (edge 6) and record writes on phase 3 (edge 15), so a read and a write
+never meet on the single-port record and mask macros.
+
+The tag macro reads way 0 of the candidate in every idle cycle that has one,
+so the read does not wait for the issue decision. Ways 1 to 3 are read on the
+three cycles after an issue, which the grid keeps free of the next issue. The
+valid bits of all 256 lines are flops, and the tag macro is written only when a
+miss allocates a line. Fills, evictions and the raw sequences use the macros
+only while issue is stopped.
 
 5.4 Hazards, forwarding and stalls
 ----------------------------------
 
-At issue the tile's address is compared with every tile in flight, at most four,
-in one cycle. When the youngest tile in flight has the same address, the new
-tile forwards from it, whatever older tiles hold. Each lane group takes the
-stored depth, ID and source of its pixels from that tile's winner bank instead
-of the SRAM record, and the encoder takes that tile's result record (format,
-planes and mask) from its write register and maps the sources through that
-tile's own choice of plane slots. Same-address tiles therefore still enter
-every 4 cycles. When only an older tile in flight has the same address, issue
-stalls until that tile has written its record, so that the new tile's record
-read falls after the write.
+The hazard table holds the address and stage of up to four tiles in flight,
+from issue to stage 14. In the cycle before issue the candidate's address is
+compared with every entry, and the result is one of the cases below.
+
+* When the youngest tile in flight (the lowest stage) has the same address,
+  the new tile forwards from it, whatever older tiles hold. Each lane takes
+  the stored depth of its pixels from its own winner bank entry, which still
+  holds that tile's winner, and the encoder takes its base (format, planes, IDs
+  and mask) from the write register. Same-address tiles therefore enter every
+  4 cycles.
+* When only an older tile has the same address, issue stalls until that tile
+  reaches cycle 11. The table stalls while the matching tile is at stage 9 or
+  below in the compare cycle, so the new tile issues at the earliest at the
+  edge where the older one enters stage 11, and its record read at its edge 6
+  falls after the older write at edge 15. The check does not know whether the
+  older tile will write, so it stalls in either case.
+* Otherwise the tile issues on the grid.
+
+The stall rule is the pipeline model's. Waiting until the older tile has
+written its record would also be safe, but it costs one more slot.
 
 5.5 Replay
 ----------
 
-A tile stays in the input FIFO from arrival until it retires (record written,
-or nothing to write), and only then returns its credit. A cancelled tile is
-issued again from the FIFO by moving the issue pointer back. The FIFO's 8
-entries cover the four tiles in flight and the credit round trip through the
-spine.
+A tile stays in the input FIFO from arrival until it retires, that is until its
+record is written, until it finishes with nothing to write, or until its last
+raw row is written. Only then does it return its credit. A flush marker retires
+when its flush ends. A cancelled tile is issued again from the FIFO by moving
+the issue pointer back. The 8 entries cover the four tiles in flight and the
+credit round trip through the spine (section 4.3).
 
-5.6 Raw sequence and raw slot reserve
--------------------------------------
+5.6 Cancels
+-----------
 
-A tile whose line is raw (known at cycle 7) or which turns raw (known at cycle
-13) cancels every younger tile in flight and completes alone. For a raw line the
-8 raw rows are read one per cycle from the seven raw macros as 448-bit rows, the
-lanes evaluate 8 pixels per cycle, and the rows are written back. A tile that
-turns raw writes its 8 rows from the winner banks. The sequence needs 8 read
-and 8 write cycles on the single-port raw macros plus the turnaround, so a
-slice takes a raw tile about every 18 cycles, against the 16 first planned.
-This is an estimate until the rate is measured on the raw run.
+Three events take tiles out of the pipeline. Their effects are listed below.
 
-The 32 raw slots are kept in a free list in flops. A line that turns raw takes a
-free slot, and a line that leaves raw frees it. Issue waits while fewer than 2
-slots are free, which covers one tile turning raw and one fill returning a raw
-tile. The slice then drains and evicts the occupied raw line that comes next in
-round-robin slot order, writing it back if it is dirty and invalidating it.
+================== ============================== ========================= ============== ============================================
+Event              Detected                       Cancels                   Issue pointer  Then
+================== ============================== ========================= ============== ============================================
+tile turns raw     encoder decision, 13 to 14     younger tiles (stage 12   tile + 1       the tile stays, raw rows from the winner
+                                                  and below)                               banks
+raw line           stage 7, stored format raw,    the tile and younger      tile + 1       drain, raw sequence from the raw rows
+                   tile not forwarded
+miss               stage 6                        the tile and younger      the tile       drain, miss sequence, replay
+================== ============================== ========================= ============== ============================================
 
-5.7 Misses
+The oldest event wins. A cancel that arrives while the slice drains for an
+earlier one comes from an older tile, so its task replaces the pending one.
+
+In the turn-raw cycle the cancel also gates the winner-bank write of the tile
+at stage 9, together with the compare stage that tile already has in flight,
+and it blocks the reload of the encoder base register by that tile. The banks,
+the write register and the tile register therefore keep the raw tile's data.
+Without the gate the younger tile would overwrite bank entry 0, which holds
+rows 0 and 1 of the raw tile (model case M4).
+
+5.7 Raw sequences
+-----------------
+
+A tile that turns raw writes its record at edge 15 as a raw record (the lowest
+free slot, dirty set, format 2), while the write register keeps the base
+planes, IDs and the source of every pixel. Row r is then written at edge
+16 + r, for edges 16 to 23, from winner bank entry r/2, half r mod 2. A pixel
+that passed takes the tile's ID, and any other pixel takes ID 0 or ID 1 of the
+base according to its source. The tile retires with its last row, and issue
+resumes at edge 25. The pipeline model wrote these rows at cycles 14 to 21, so
+the RTL writes them two cycles later than modelled.
+
+A tile on a raw line leaves the pipeline at stage 7. After the drain the
+encoder base and tile registers are loaded, and the lane groups still hold the
+tile's operands from stage 8. Rows 0 to 3 are read on four cycles, evaluated 8
+pixels a cycle through both lane stages into winner bank entry 0, and written
+back four cycles after their read. Rows 4 to 7 follow in the same way, 16
+cycles in all, so a read and a write-back never meet on the row macros. The
+merged row takes the new depth and the tile's ID where the pixel passed, and
+the stored pixel elsewhere. The stored IDs are delayed two cycles to meet the
+lane results. When every pixel passed, the line becomes one plane and its slot
+is freed. When none passed, the record is not written. Otherwise the raw record
+is written with dirty set.
+
+Tiles on an existing raw line retire every 29 cycles in the slice RTL smoke
+test. The requirements and the plan give 16 cycles, and the earlier estimate
+of the project was 18, so this is a departure. The 29 cycles are the pass to
+stage 7, the drain, the 16-cycle row schedule and the finish: issue at edge 1,
+cancel at stage 7, row reads and write-backs at edges 11 to 26, the record
+write at edge 28 and the next issue at edge 30.
+
+5.8 Raw slot reserve
+--------------------
+
+The 32 raw slots are kept in a free list in flops, with the owning line of
+each slot. A tile that turns raw or a fill that returns a raw tile takes the
+lowest free slot. A line frees its slot when it leaves raw, when it is evicted
+and when it is flushed.
+
+Issue waits while fewer than 2 slots are free. The reserve counts claims, not
+tiles in flight. A claim is a tile turning raw or a miss fill returning raw,
+and each cancels every younger tile, so at most two are outstanding: an older
+tile turning raw at cycle 13 and a younger tile already waiting in its miss. A
+reserve of 1 fails on that pair (model case M2).
+
+The tile replayed after its own fill may issue once below the reserve, because
+its line either holds the slot that the fill took or the fill took none.
+Without this exemption the reserve drain could evict the line just filled for
+it (model case M3).
+
+When the slice is idle with fewer than 2 free slots and no replay pending, it
+drains, steps a round-robin pointer to the next occupied slot and evicts that
+slot's line. The line is written back if it is dirty, then invalidated, and
+its slot is freed.
+
+5.9 Misses
 ----------
 
-A miss blocks. The tile that misses at cycle 6 cancels every younger tile and
-waits until every older tile has retired. It then chooses the victim (an
-invalid way first, otherwise the LRU way of the set), evicts it if it is dirty,
-requests the fill, writes the tag and valid bit, and issues again, now as a hit.
-The LRU state is updated when a tile retires. Because lookups are serialized and
-a miss drains the pipeline, no tile in flight can hold the victim way.
+A miss blocks. The tile that misses at stage 6 cancels every younger tile and
+waits until every older tile has retired. The miss sequence starts in the cycle
+after the last older tile's record write at edge 15, never in the same cycle,
+because the fill's record write would otherwise meet that write on the
+single-port macros (model case M1).
 
-A fill is requested for beats 0 and 1, and for beats 2 to 15 when the record is
-raw. A tile with a full mask and compare function ALWAYS requests no fill, and
-its line starts as an all-zero one-plane record. A fill is not requested while
-an eviction of the same tile address has beats that have not been acknowledged.
+The victim is the lowest invalid way, or else the LRU way of the set. The LRU
+state is a matrix of pairwise ages per set in flops, updated when a tile
+retires. A valid victim is evicted if it is dirty, and in any case it is
+invalidated and its raw slot freed. The fill then writes both records (a
+stored format of 3 is read as one plane, dirty clear, a new slot if raw), the
+mask (zero unless two planes) and, for a raw tile, beats 2 to 15 into the row
+macros. A tile with a full mask and compare function ALWAYS requests no fill
+and starts from an all-zero one-plane record. The fill is not requested while
+the pending-eviction table holds its tile address (model case M10). The tag is
+then written, the valid bit set and the tile replayed, now as a hit. Because
+lookups are serialized and a miss drains the pipeline, no tile in flight can
+hold the victim way.
 
-5.8 Evictions and flush
------------------------
+A fill requests beats 0 and 1 first and beats 2 to 15 only after beat 0 has
+returned a raw record. The slice accepts a response beat in any cycle, because
+a fill runs only with the pipeline drained and writes each beat straight into
+the macros.
 
-The packer sends the beats of a victim in ascending order, through a
-448-to-256-bit gearbox for raw rows. Its pending-eviction table has 4 entries,
-each holding a tile address and its count of unacknowledged beats, and it
-counts the ``evict_ack`` pulses in order. A new eviction waits while the table
-is full.
+5.10 Evictions and flush
+------------------------
 
-A flush marker drains the pipeline and then walks every line. Lines that are
-valid and dirty are evicted. All valid bits, dirty bits and raw slots are then
-cleared, and ``flush_done`` pulses once every beat sent by the walk has been
-acknowledged.
+A line eviction reads the tag and the record (2 cycles) and starts a packer job
+if the line is dirty. It waits until the packer has issued every beat, so that
+the record and row read registers stay stable, and then invalidates the line
+and frees its raw slot. The packer sends beat 0 for one plane, beats 0 and 1
+for two planes and beats 0 and 2 to 15 for raw, one per cycle while it holds a
+credit, through three register stages to ``evict_valid``.
+
+The pending-eviction table has 4 entries in send order. Each entry holds a tile
+address and counts the beats sent against the ``evict_ack`` pulses, which go to
+the oldest entry. It is freed when its count reaches zero after the job's last
+beat. A job waits for a free entry and for the previous job's last beat.
+
+A flush marker is taken at issue. The slice drains and then walks all 256
+lines in two cycles a line. Every valid line on the way goes through a line
+eviction, which writes it back if it is dirty and invalidates it. It then
+clears every valid bit and raw slot, and ``flush_done`` pulses and the marker
+retires once the pending table is empty and the packer idle.
+
+5.11 Raw word addressing
+------------------------
+
+The raw area of a tile is 56 words of 64 bits. Word w is bits 64w+63 to 64w of
+the 3584-bit concatenation of beats 2 to 15 (interface specification, section
+6.1). Word w is stored in row macro w mod 7 at address slot x 8 + w/7, with
+integer division. Raw row r of the L2 layout is then words 7r to 7r+6, held at
+one address (slot x 8 + r) in all seven macros, which the raw sequence reads
+and writes as one 448-bit row. A beat carries four consecutive words, which
+always fall in four different macros, so a fill writes and an eviction reads
+one beat per cycle with an address for each macro and no 448-bit row buffer.
+This per-word addressing is the 448-to-256-bit gearbox.
+
+5.12 Assertions
+---------------
+
+The slice RTL carries immediate assertions in ``always @(posedge clk)`` blocks,
+active out of reset and removed by ``chformal -remove`` before synthesis. They
+are listed below.
+
+======================== ======================================================================================
+Module                   Checks
+======================== ======================================================================================
+every SRAM wrapper       a macro is never read and written in one cycle
+``vbw_slice_ctrl``       a tile issued past the FIFO and never rewound writes its record at most 17 cycles after
+                         acceptance, no issue with a cancel, no record read with a record write, no issue that
+                         both forwards and stalls, the turn-raw state only with that tile at stage 14
+``vbw_tile_in``          no tile arrives at a full FIFO, no entry retires before it has issued
+``vbw_hazard``           a free entry at every issue, no issue with a cancel, never forward and stall together
+``vbw_tag_pipe``         at most one way hits, one use of the tag macro per cycle, no issue while a lookup reads
+``vbw_raw_store``        only a free slot is taken and only a used slot freed, one user of the row macros a cycle
+``vbw_fill``             responses only during a fill and in beat order, a start only when idle, no request
+                         for a tile that needs no fill
+``vbw_evict_packer``     a job only when ready, an acknowledge only with a pending entry, at most 2 credits
+======================== ======================================================================================
 
 6 Memories
 ==========
 
 Each slice contains the macros below. Every macro sits behind a wrapper
 (``vbw_sram_*``) with separate read and write requests. The macros have no
-write mask, and read data is valid only in the cycle after a read, where it is
-registered.
+write mask, and read data is valid only in the cycle after a read, where a
+clock-gated register captures it and then holds it.
 
-=================== ======================= ===== ================ =================================================
-Memory              Macro                   Count Word             Contents
-=================== ======================= ===== ================ =================================================
-record A            ``fakeram_256x128``     1     line             plane 0, ID 0, state (format, dirty, raw slot)
-record B            ``fakeram_256x128``     1     line             plane 1, ID 1
-select mask         ``fakeram_256x64``      1     line             per-pixel plane select
-tags                ``fakeram7_256x32``     1     line             tag in bits 6:0
-raw rows            ``fakeram_256x64``      7     8 x slot + row   one 448-bit row of 8 pixels (24-bit depth, 32-bit ID)
-=================== ======================= ===== ================ =================================================
+=================== ======================= ===== ======================= =================================================
+Memory              Macro                   Count Word address            Contents
+=================== ======================= ===== ======================= =================================================
+record A            ``fakeram_256x128``     1     line                    plane 0, ID 0, line state
+record B            ``fakeram_256x128``     1     line                    plane 1, ID 1
+select mask         ``fakeram_256x64``      1     line                    per-pixel plane select
+tags                ``fakeram7_256x32``     1     line                    tag in bits 6:0
+raw rows            ``fakeram_256x64``      7     slot x 8 + word / 7     words of the raw area (section 5.11)
+=================== ======================= ===== ======================= =================================================
 
-The line index is 4 x set + way. The valid bits of the 256 lines are flops, so a reset
-clears them all at once and the tag macro is written only on allocation. The
-line state is stored with the record and the LRU state in flops.
+The line index is 4 x set + way. The fields of the stored words are listed
+below.
+
+=================== =========== ============================================================
+Word                Bits        Field
+=================== =========== ============================================================
+record A            119:0       plane 0 and ID 0, as in bits 119:0 of L2 beat 0
+record A            121:120     format: 0 one plane, 1 two planes, 2 raw
+record A            122         dirty
+record A            127:123     raw slot
+record B            119:0       plane 1 and ID 1, zeros above
+tag                 6:0         tag, zeros above
+=================== =========== ============================================================
+
+An eviction builds beat 0 as {8'b0, B[119:0], 6'b0, A[121:120], A[119:0]}. The
+valid bits and the LRU state are flops.
 
 7 Protocol models
 =================
 
 The fill and eviction ordering between a slice, the spine and L2, and the
-slice's hazard pipeline, are model-checked in Murphi before their RTL is
-written. The models, what they leave out and what they found are described in
-``doc/models.rst``, and ``make model`` runs them outside CI.
+slice's hazard pipeline, are model-checked in Murphi. The models, what they
+leave out and what they found are described in the protocol models document
+(``doc/models.rst``), and ``make model`` runs them outside CI.
+
+The model runs added the four rules below, and the RTL follows them.
+
+* The miss sequence starts after the last older record write (section 5.9,
+  case M1).
+* The raw reserve of 2 counts claims, not tiles in flight (section 5.8, case
+  M2).
+* The tile replayed after its own fill is exempt from the reserve once
+  (section 5.8, case M3).
+* The turn-raw cancel gates the winner-bank write of the tile at cycle 9
+  (section 5.6, case M4).
+
+The stall on an older match until that tile reaches cycle 11 (section 5.4) is
+also the model's rule. Each counterexample is a testbench case, listed in the
+design review.
 
 8 Floorplan
 ===========
@@ -288,28 +594,27 @@ Macros                       Size (um)             Area (um2)
 total                                              8,778.00
 ============================ ===================== ============
 
-The cell area is estimated from 26,000 cells at 0.15 um2 each. That average
-assumes a fifth of the cells are scan flops (``SDFHx1``, 0.36 um2) and the rest
-average 0.10 um2, since the xp cells are barred and the smallest two-input gate
-is then 0.087 um2. The cell area is then 3,900 um2, and at 52% the core needs
-(8,778 + 3,900) / 0.52 = 24,381 um2.
+The cell area is that of the first synthesis in slice flow run 01, 8,622.6 um2
+with scan flops. At 52% the core then needs (8,778.0 + 8,622.6) / 0.52 =
+33,462.7 um2.
 
 The nine 42-um macros form a row along the north edge. The tag macro stands at
 the west end (MY, pins east), followed by the mask and the seven raw macros in
 four back-to-back pairs. Each pair is placed MY then R0, so the pin edges of
 both face a shared channel. The tag macro has a channel of its own, which gives
-five pin channels of 9 um. The row is 8.36 + 8 x 16.72 + 5 x 9 = 187.12 um long,
-and the core width is rounded up to 187.488 um, a multiple of 0.432 um (8 sites
-and 9 M5 tracks). The channels take up the rounding and become 9.073 um wide.
+five pin channels. With channels of 9.9 um the row is 8.36 + 8 x 16.72 +
+5 x 9.9 = 191.62 um long, and the core width is rounded up to 191.808 um, a
+multiple of 0.432 um (8 sites and 9 M5 tracks). The channels take up the
+rounding and become 9.937 um wide.
 
 Record A stands in the southwest corner (MY, pins east) and record B in the
 southeast corner (R0, pins west), both flush with the core edges and facing the
 lanes. Every macro has a 2-um halo, and the pin channels are kept free of
-standard cells. At 52% the core would be 24,381 / 187.488 = 130.04 um high. The
-height is taken on a 2.16-um grid (8 rows and 45 M4 tracks) and must hold the
-84-um record, the 42-um row and their halos, 130.0 um in all, so it becomes
-131.76 um and the utilization 51.3%. The die adds a 2.16-um margin on every
-side, 191.81 x 136.08 um.
+standard cells. At 52% the core is 33,462.7 / 191.808 = 174.46 um high. The
+height is taken to the nearest multiple of 2.16 um (8 rows and 45 M4 tracks),
+174.96 um, which holds the 84-um record, the 42-um row and their halos (130 um).
+The starting utilization is then 17,400.6 / (191.808 x 174.96) = 51.85%, and
+the die adds a 2.16-um margin on every side, 196.128 x 179.280 um.
 
 The north row is listed below from west to east. The raw macros stand in
 ascending order of the row bits they hold.
@@ -332,20 +637,21 @@ The logic fills the middle, with the raw merge directly below the raw row and
 the lanes between the record macros. SRAM read data is registered next to the
 macro pins, and the coverage mask and plane parameters reach the lanes through
 one register copy per group of four lanes. The slice pins are on the south
-edge, centred between the two record macros, with ``clk`` at the midpoint. The
-771 pins share about 150 um of free edge.
+edge, centred between the two record macros, with ``clk`` at the midpoint. At
+a pitch of 0.144 um on M5 the 771 pins take 111 um of the 154 um between the
+record halos.
 
-The outline rests on an estimated cell count and on the macros' abstract views,
-so it is an estimate. The first synthesis fixes the cell area, the outline is
-derived again from it, and the outline and pin placement are then fixed at RTL
-freeze. The figures are compared below.
+The outline follows the synthesized cell area until RTL freeze, when it and the
+pin placement are fixed. Because the macro sizes come from abstract views, the
+outline is an estimate until then. The outlines so far are compared below.
 
-=================== ========= ============ ================ ==============
-Source              Cells     Cells (um2)  Core (um)        Utilization
-=================== ========= ============ ================ ==============
-plan estimate       26,000    3,900        187.49 x 131.76  51.3%
-first synthesis     not run   not run      not run          not run
-=================== ========= ============ ================ ==============
+============================== ========= ============ ================= ==============
+Source                         Cells     Cells (um2)  Core (um)         Utilization
+============================== ========= ============ ================= ==============
+plan estimate                  26,000    3,900        187.49 x 131.76   51.3%
+slice flow run 01              62,797    8,622.6      191.808 x 174.960 51.85%
+``slice_place_01``, later RTL  62,246    8,514.9      191.808 x 172.800 52.2%
+============================== ========= ============ ================= ==============
 
 8.2 Top
 -------
@@ -353,16 +659,26 @@ first synthesis     not run   not run      not run          not run
 The top is a 2:1 rectangle. The slices stand in two rows of four, with the north
 row in R0 and the south row in MX, so all slice pins face a horizontal spine
 between the rows. Slices in a row are 10 um apart (12 um at most), and a 10-um
-margin runs round the edge. With the slice die of section 8.1 the width is
-10 + 4 x 191.81 + 3 x 10 + 10 = 817.23 um and the height 408.62 um. The spine
-between the rows is then 408.62 - 2 x 10 - 2 x 136.08 = 116.46 um high, and the
-column pitch is 201.81 um. The top's own cells need only a small part of the
-spine, which mostly carries the slice buses.
+margin runs round the edge.
 
-The spine holds every top unit. The distributor, fast-clear sequencer, AHB and
-CDC logic sit at its centre, the L2 port at its east end, and one spine node
-under each column at the column's centre line. Slice s stands in column s mod 4
-from the west, in the north row for s < 4.
+For a slice die of w x h the top is W = 4w + 3 x 10 + 2 x 10 = 4w + 50 wide and
+H = W/2 = 2w + 25 high, and the spine between the rows is
+H - 2 x 10 - 2h = 2(w - h) + 5. With the slice die of slice flow run 01
+(196.128 x 179.280 um) the top is 834.51 x 417.26 um and the spine
+2 x 16.85 + 5 = 38.70 um, about 39 um. The column pitch is 206.13 um, or
+206.50 um once the floorplan script has put it on the 0.432-um grid, which
+widens the channels to 10.368 um. With the rows on the 0.27-um grid the spine
+stays at about 39 um. The estimated outline had a slice 55.7 um wider than
+high and a spine of 116 um. The spine follows the slice outline until freeze,
+and the later outline of ``slice_place_01`` (177.12 um high) gives 43.0 um.
+
+The spine holds every top unit and carries the slice buses. The distributor,
+fast-clear sequencer, AHB and CDC logic sit at its centre, the L2 port at its
+east end, and one spine node under each column at the column's centre line.
+Slice s stands in column s mod 4 from the west, in the north row for s < 4.
+The top floorplan stage stops if the synthesized cells, grown by 35% for
+repair, clock tree and hold buffers and placed at 35% density, do not fit the
+spine.
 
 8.3 Routing layers
 ------------------
@@ -374,15 +690,15 @@ The top crosses the slices only on M7.
 ============
 
 ``clk_core`` enters at the southwest corner. A trunk runs up the west margin to
-the spine's centre line (204.31 um) and along the spine to the centre of the top
-(408.62 um), 612.92 um in all. From there an H-tree reaches the four spine nodes
-and the eight slice clock pins over equal lengths. It runs 201.81 um to the
-midpoint between two columns, 100.90 um to a column and 58.23 um across half the
-spine to the slice pins, 360.94 um in all. A slice clock pin is therefore
-973.9 um of wire from the root.
+the spine's centre line (208.63 um) and along the spine to the centre of the top
+(417.26 um), 625.88 um in all. From there an H-tree reaches the four spine nodes
+and the eight slice clock pins over equal lengths. It runs 206.13 um to the
+midpoint between two columns, 103.06 um to a column and 19.35 um across half the
+spine to the slice pins, 328.54 um in all. A slice clock pin is therefore
+954.4 um of wire from the root. These lengths follow the outline of section 8.2.
 
 An estimate for single-width M7 with LVT buffers gives about 347 ps over
-829 um, which scales to about 408 ps over 973.9 um, well above the 330-ps
+829 um, which scales to about 400 ps over 954.4 um, well above the 330-ps
 budget below. The trunk and the H-tree therefore run on M6 and M7 with a
 double-width rule, and the clock tree run shows whether that brings the slice
 pins within budget. The top's own flops are balanced to the mean flop arrival
@@ -428,9 +744,14 @@ and are estimates. The logic's power comes from the workload run's activity.
 The SRAM clock-to-output delay is 218 ps in the typical-only view, and 240 ps
 with the 10% derate that a typical-only view takes. That is a quarter of the
 period and an estimate, so every SRAM output is registered before any logic.
-Each slice port is registered at the slice edge. The longest top paths are then
-one spine hop of one column pitch (201.81 um) and the raster link, about 204 um
-from the north edge to the distributor at the spine centre.
+Every slice input except ``clk``, ``rst_n`` and ``scan_en`` is registered at the
+slice edge, and every slice output comes from a flop. The longest top paths are
+then one spine hop of one column pitch (206.13 um) and the raster link, about
+209 um from the north edge to the distributor at the spine centre.
+
+The slice's ``rst_n`` is the exception. It reaches about 10,000 synchronous
+reset inputs from the slice pin without a register, and in ``slice_place_01``
+every setup miss left after placement starts at it (worst slack -8.3 ps).
 
 The first placed timing at SS, with scan flops, clock gates, OCV and
 uncertainty, must reach a worst setup slack of -47 ps, 5% of the period. The
@@ -481,9 +802,14 @@ Run                 Purpose
 The workload run also gives the activity for power. Each counterexample of the
 protocol models becomes a directed case in one of these runs. CI runs the
 sign-off command's lock, design and bench checks, the flow through global
-placement of the slice, the main partition, the early sign-off check on every level, and a
-floorplan check that holds the placed design to the utilization, keep-outs,
-pin sides, macro orientations, scan chains and routing layers above.
+placement of the slice, the main partition, the early sign-off check on every
+level, and a floorplan check that holds the placed design to the utilization,
+keep-outs, pin sides, macro orientations, scan chains and routing layers above.
+
+The figures credited to the slice RTL smoke test come from a Verilator run of
+the slice alone, which is not part of the repository. It sent 1,362 tiles and
+5 flush markers and compared L2 beat by beat with a reference of the encoding
+rule after each flush.
 
 13 Kit update by ECO
 ====================
@@ -497,8 +823,8 @@ Eighteen complex functions (A2O1A1I, AOI32, AOI33, AOI222, OAI333 and others)
 exist only at xp33 drive, and every other xp33 cell's replacement is about
 twice as wide, so in-place replacement would move neighbours. The frozen design
 is therefore synthesized with the platform's bar on every xp cell (``*xp*``
-and ``*x1p*``) already in place. SLVT flops and latches are swapped for their LVT equivalents,
-which share the footprint.
+and ``*x1p*``) already in place. SLVT flops and latches are swapped for their
+LVT equivalents, which share the footprint.
 
 The ECO is a script on the frozen routed databases of both levels, which make
 rebuilds from the unchanged RTL and scripts. It swaps the banned instances,
