@@ -1,0 +1,17 @@
+# ----------------------------------------------------------------------------
+# Makefile : Ishizuchi-VBW build, flow and sign-off targets
+# ----------------------------------------------------------------------------
+
+SHELL      := /bin/bash
+BUILD      ?= build
+THREADS    ?= 8
+export TMPDIR := /tmp
+
+.PHONY: all model lint test
+
+all: test
+
+include flow/slice.mk
+include flow/top.mk
+include murphi/model.mk
+include flow/ci.mk

@@ -1,0 +1,58 @@
+# ----------------------------------------------------------------------------
+# settings.tcl : vbw_slice flow settings by stage
+# ----------------------------------------------------------------------------
+
+set design            vbw_slice
+set macro_masters     {fakeram_256x128 fakeram_256x64 fakeram7_256x32}
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+set top_parameters    {LANES 16}
+set vt_list           {LVT RVT SLVT}
+set flop_vt           LVT
+set dont_use          {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*}
+set clock_period_ps   943
+set slvt_share_max    0.32
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+set scan_enable_port  scan_en
+set sync_first_stage  *u_sync.stage1*       ;# never the last flop of a chain
+set scan_chains {
+  {scan_in[0] scan_out[0] clk_core}
+  {scan_in[1] scan_out[1] clk_core}
+  {scan_in[2] scan_out[2] clk_core}
+  {scan_in[3] scan_out[3] clk_core}
+}
+
+# ----------------------------------------------------------------------------
+# Timing
+# ----------------------------------------------------------------------------
+
+set flow_sdc          constraints/vbw_slice_func.sdc
+set clock_wire_layer  M5
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+set utilization       0.52
+set utilization_tol   0.01
+set core_margin       2.16                  ;# rows (0.27) and M4 tracks (0.048) both divide it
+set macro_halo        2.0
+set pin_channel       9.9                   ;# target before the width is rounded
+set min_row_width     14.0
+set min_route_layer   M2
+set max_route_layer   M6
+set top_supply_layer  M6
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+set place_density     0.60
+set setup_margin_ps   0

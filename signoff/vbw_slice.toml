@@ -1,0 +1,69 @@
+# ----------------------------------------------------------------------------
+# vbw_slice.toml : sign-off configuration of the slice
+# ----------------------------------------------------------------------------
+
+include = "signoff/vbw_slice.limits.toml"
+design  = "designs/vbw_slice.json"
+
+# ----------------------------------------------------------------------------
+# Implementation
+# ----------------------------------------------------------------------------
+
+[files]
+synth = "build/vbw_slice/1_synth.v"
+odb   = "build/vbw_slice/3_place.odb"
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/vbw_slice_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/vbw_slice_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------------
+
+# Every port meets a spine register of the top level: 60% of the period
+# outside for inputs and 50% for outputs in functional mode, 30% of the
+# 10 ns shift period each way.
+
+[[timing.port]]
+name      = "*"
+modes     = ["func"]
+input_ns  = [0.0, 0.565]
+output_ns = [0.0, 0.471]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5.0
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5.0
+
+# ----------------------------------------------------------------------------
+# Memories
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "fakeram7_256x32"
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the flow swaps every flop for a scan flop after synthesis and stitches the chains after global placement"
