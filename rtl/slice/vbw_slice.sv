@@ -41,6 +41,7 @@ module vbw_slice #(
   localparam logic [1:0] FORMAT_RAW = 2'd2;
 
   // Slice-edge registers
+  logic         rst_edge_n;
   logic         tile_valid_q;
   logic [200:0] tile_data_q;
   logic         tile_clk;
@@ -230,8 +231,14 @@ module vbw_slice #(
   // Slice-edge input registers
   // ==========================================================================
 
+  // The reset is registered at the edge like every other input, because it
+  // fans out to every control flop of the slice.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    rst_edge_n <= rst_n;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_edge_n) begin
       tile_valid_q      <= 1'b0;
       evict_credit_q    <= 1'b0;
       evict_ack_q       <= 1'b0;
@@ -276,7 +283,7 @@ module vbw_slice #(
 
   vbw_tile_in u_tile_in (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (rst_edge_n),
     .scan_en      (scan_en),
     .in_valid     (tile_valid_q),
     .in_data      (tile_data_q),
@@ -307,7 +314,7 @@ module vbw_slice #(
 
   vbw_hazard u_hazard (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (rst_edge_n),
     .cand_addr    (cand_addr),
     .issue        (hazard_issue),
     .cancel       (hazard_cancel),
@@ -318,7 +325,7 @@ module vbw_slice #(
 
   vbw_tag_pipe u_tag_pipe (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (rst_edge_n),
     .scan_en         (scan_en),
     .lookup_probe    (lookup_probe),
     .lookup_start    (lookup_start),
@@ -367,7 +374,7 @@ module vbw_slice #(
 
   vbw_sram_256x128 u_record_a (
     .clk        (clk),
-    .rst_n      (rst_n),
+    .rst_n      (rst_edge_n),
     .scan_en    (scan_en),
     .read_en    (ctrl_record_read),
     .write_en   (record_write),
@@ -378,7 +385,7 @@ module vbw_slice #(
 
   vbw_sram_256x128 u_record_b (
     .clk        (clk),
-    .rst_n      (rst_n),
+    .rst_n      (rst_edge_n),
     .scan_en    (scan_en),
     .read_en    (ctrl_record_read),
     .write_en   (record_write),
@@ -389,7 +396,7 @@ module vbw_slice #(
 
   vbw_sram_256x64 u_mask (
     .clk        (clk),
-    .rst_n      (rst_n),
+    .rst_n      (rst_edge_n),
     .scan_en    (scan_en),
     .read_en    (ctrl_record_read),
     .write_en   (mask_write),
@@ -425,7 +432,7 @@ module vbw_slice #(
     .LANES (LANES)
   ) u_lanes (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n         (rst_edge_n),
     .scan_en       (scan_en),
     .load          (lanes_load),
     .new_plane     (operand_plane),
@@ -451,7 +458,7 @@ module vbw_slice #(
 
   vbw_tile_encoder u_encoder (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (rst_edge_n),
     .scan_en      (scan_en),
     .base_load    (encoder_base_load),
     .record_a     (record_a),
@@ -485,7 +492,7 @@ module vbw_slice #(
     .LANES (LANES)
   ) u_raw_store (
     .clk              (clk),
-    .rst_n            (rst_n),
+    .rst_n            (rst_edge_n),
     .scan_en          (scan_en),
     .engine_active    (raw_engine_active),
     .engine_read      (raw_engine_read),
@@ -526,7 +533,7 @@ module vbw_slice #(
 
   vbw_evict_packer u_packer (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n         (rst_edge_n),
     .scan_en       (scan_en),
     .job_ready     (packer_ready),
     .job_start     (packer_start),
@@ -551,7 +558,7 @@ module vbw_slice #(
 
   vbw_fill u_fill (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n         (rst_edge_n),
     .start         (fill_start),
     .start_line    (fill_line),
     .start_addr    (fill_addr),
@@ -586,7 +593,7 @@ module vbw_slice #(
     .LANES (LANES)
   ) u_ctrl (
     .clk                  (clk),
-    .rst_n                (rst_n),
+    .rst_n                (rst_edge_n),
     .cand_valid           (cand_valid),
     .cand_bypass          (cand_bypass),
     .cand_index           (cand_index),

@@ -566,13 +566,17 @@ module vbw_top (
   // Slices
   // ==========================================================================
 
+  // Slice chains are gated with the scan enable, so that in functional mode
+  // the chain ports of the far slices carry no path across the die.
+  logic [3:0] slice_scan_out [8];
+
   for (genvar s = 0; s < 8; s++) begin : g_slice
     vbw_slice u_slice (
       .clk             (clk_core),
       .rst_n           (slice_rst_n[s % 4]),
       .scan_en         (scan_en),
-      .scan_in         (scan_in[4*s +: 4]),
-      .scan_out        (scan_out[4*s +: 4]),
+      .scan_in         (scan_in[4*s +: 4] & {4{scan_en}}),
+      .scan_out        (slice_scan_out[s]),
       .tile_valid      (slice_tile_valid[s]),
       .tile_data       (node_tile_word[s % 4]),
       .tile_credit     (slice_tile_credit[s]),
@@ -589,6 +593,8 @@ module vbw_top (
       .fill_rsp_data   (node_fill_data[s % 4]),
       .flush_done      (slice_flush_done[s])
     );
+
+    assign scan_out[4*s +: 4] = slice_scan_out[s] & {4{scan_en}};
   end
 
   assign scan_out[35:32] = 4'b0000;
