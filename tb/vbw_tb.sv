@@ -175,6 +175,7 @@ module vbw_tb;
   endfunction
 
   realtime  accept_times [$];
+  longint   accept_cycles [$];
   bit       log_accepts;
   bit       watch_ready;
 
@@ -187,8 +188,10 @@ module vbw_tb;
       else
         note("tile accepted in the first cycle of rast_ready after the core reset");
     end
-    if (rast_valid && rast_ready && log_accepts)
+    if (rast_valid && rast_ready && log_accepts) begin
       accept_times.push_back($realtime);
+      accept_cycles.push_back(core_cycle);
+    end
     if (rast_valid && rast_ready) begin
       void'(model.apply_tile(offered));
       tiles_accepted    <= tiles_accepted + 1;
@@ -631,6 +634,8 @@ module vbw_tb;
     rate = int'((count_end - count_start) * 1000 / 5000);
     note($sformatf("workload: %0d tiles accepted in a window of 5000 cycles", count_end - count_start));
     $display("FIGURE tiles_per_kcycle %0d", rate);
+    if (rate < 990)
+      fail($sformatf("workload: %0d tiles per 1000 cycles, at least 990 required", rate));
     if (tile_queue.size() == 0)
       fail("workload: the stream ended inside the measuring window");
     flush_check("workload flush");
@@ -730,6 +735,8 @@ module vbw_tb;
   // --------------------------------------------------------------------------
 
   task automatic run_backpressure();
+    bit accepted;
+
     // a dirty line evicted while the write port is held, then its tile again
     for (int round = 0; round < loop_bound(12); round++) begin
       int slice;
@@ -753,6 +760,23 @@ module vbw_tb;
     end
     flush_check("backpressure held evictions");
 
+    // Slice 6 flushes 32 dirty lines into a held write port, so its pending
+    // table fills and an eviction waits after its tag read. Line 0 has tag 0
+    // and every other line a different tag, so a tag word replaced during
+    // the wait sends the eviction to a wrong address.
+    send(8'd2, 8'd1, KIND_FULL);
+    for (int set = 0; set < loop_bound(8); set++)
+      for (int tag = 1; tag < loop_bound(set == 0 ? 4 : 5); tag++)
+        send(8'(2 + 4 * (set + 8 * tag)), 8'd1, KIND_FULL);
+    wait_tiles_sent("backpressure flush into a held port");
+    write_hold = 1'b1;
+    command(COMMAND_FLUSH, EXPECT_OKAY, accepted);
+    wait_core_cycles(300);
+    write_hold = 1'b0;
+    wait_idle("backpressure flush into a held port");
+    l2.check("backpressure flush into a held port");
+    model.mark_flushed();
+
     write_stall_percent = 20;
     write_long_percent  = 4;
     read_stall_percent  = 20;
@@ -772,7 +796,8 @@ module vbw_tb;
   // --------------------------------------------------------------------------
 
   task automatic run_raw();
-    int count;
+    int     count;
+    longint writes_start;
     // 48 tiles of slice 0, over a cleared rectangle
     clear_region(0, 0, 47, 7, "raw clear");
     for (int k = 0; k < loop_bound(8); k++)
@@ -841,6 +866,24 @@ module vbw_tb;
       send(8'(4 * k + 68), 8'(102), KIND_RANDOM, 30);
     end
     flush_check("raw turn then other tile");
+
+    // 30 raw lines leave 2 slots free, so the slice keeps them all. The long
+    // wait covers the fills and raw sequences still queued in the slice.
+    writes_start = l2.writes;
+    for (int k = 0; k < loop_bound(30); k++)
+      for (int step = 0; step < loop_bound(2); step++)
+        send(8'(4 * k + 3), 8'(160), KIND_RAW);
+    wait_tiles_sent("raw 30 lines in slice 3");
+    wait_core_cycles(1000);
+    count = 0;
+    foreach (model.slots[key])
+      if (model.slots[key].format == FORMAT_RAW && key_y(key) == 160)
+        count++;
+    if (count != 30)
+      fail($sformatf("raw: %0d of the 30 slice 3 tiles turned raw", count));
+    if (l2.writes != writes_start)
+      fail($sformatf("raw: %0d beats written back while slice 3 held 30 raw lines", l2.writes - writes_start));
+    flush_check("raw 30 lines in slice 3");
   endtask
 
   // --------------------------------------------------------------------------
@@ -864,9 +907,15 @@ module vbw_tb;
     count_end = tiles_accepted;
     rate = int'((count_end - count_start) * 1000 / 3000);
     $display("FIGURE overdraw_tiles_per_kcycle %0d", rate);
+    if (rate < 990)
+      fail($sformatf("overdraw: %0d tiles per 1000 cycles, at least 990 required", rate));
     if (tile_queue.size() == 0)
       fail("overdraw: the stream ended inside the measuring window");
     wait_tiles_sent("overdraw rotation");
+
+    // each slice alone at one address
+    for (int slice = 0; slice < loop_bound(8); slice++)
+      slice_rate(slice);
 
     // one address at full slice rate
     for (int k = 0; k < loop_bound(200); k++)
@@ -914,6 +963,30 @@ module vbw_tb;
     for (int k = 0; k < loop_bound(600); k++)
       send(8'(random.range(0, 7)), 8'(random.range(0, 3)), KIND_RANDOM, random.chance(80) ? 0 : random.range(1, 6));
     flush_check("overdraw flush");
+  endtask
+
+  // A slice takes one compressed tile every 4 cycles. The first 16 tiles
+  // fill the credits and the pipeline, so the rate is taken over the rest.
+  task automatic slice_rate(int slice);
+    string  label;
+    longint cycles;
+    label = $sformatf("overdraw slice %0d rate", slice);
+    wait_tiles_sent(label);
+    accept_cycles.delete();
+    log_accepts = 1'b1;
+    for (int k = 0; k < loop_bound(64); k++)
+      send(8'(8 + slice % 4), 8'(4 + slice / 4), k % 2 == 0 ? KIND_PARTIAL : KIND_FULL);
+    wait_tiles_sent(label);
+    log_accepts = 1'b0;
+    if (accept_cycles.size() != 64) begin
+      fail($sformatf("%s: %0d of 64 tiles accepted", label, accept_cycles.size()));
+      return;
+    end
+    cycles = accept_cycles[63] - accept_cycles[15];
+    if (cycles > 48 * 4)
+      fail($sformatf("%s: 48 tiles accepted in %0d cycles, at most 192 allowed", label, cycles));
+    else
+      note($sformatf("%s: 48 tiles accepted in %0d cycles", label, cycles));
   endtask
 
   // --------------------------------------------------------------------------
@@ -1097,6 +1170,10 @@ module vbw_tb;
     clear(2, 9, 6, 8, "clear_flush empty y");
     clear(255, 255, 0, 0, "clear_flush empty both");
     clear(7, 7, 7, 7, "clear_flush single tile");
+    clear(3, 9, 2, 12, "clear_flush empty x by one");
+    clear(1, 5, 2, 6, "clear_flush two columns");
+    clear(4, 3, 6, 2, "clear_flush empty y by one");
+    clear(5, 1, 5, 2, "clear_flush two rows");
     flush_check("clear_flush last flush");
   endtask
 
