@@ -1,0 +1,72 @@
+# Ishizuchi-VBW
+
+Ishizuchi-VBW is the compressed-depth visibility buffer writer of one raster
+partition of a desktop GPU's render backend. It takes one 8x8 tile per cycle
+from the rasterizer, depth-tests every covered pixel against the stored
+visibility buffer, and keeps per-pixel depth and visibility ID compressed (one
+plane, two planes with a select mask, or raw pixels) in eight slice caches
+backed by L2. It is implemented on ASAP7 for `clk_core` at 0.943 ns
+(1.06 GHz) at the slow corner. The top level `vbw_top` holds its own logic
+(raster input, distributor, fast clear, AHB-Lite registers on `clk_fabric`,
+the spine and the L2 ports) and eight copies of the hardened slice
+`vbw_slice`, each with 16 depth-test lanes and 11 SRAM macros (88 in all).
+
+![Slice vbw_slice after placement (run slice_place_01)](runs/slice_place_01.png)
+
+The specification is in `doc/plan.rst` (architecture, floorplan, clocking,
+budgets), `doc/interface.rst` (ports, formats, registers, ordering rules),
+`doc/integration.rst`, `doc/models.rst` (protocol models) and
+`doc/design_review.rst`.
+
+## Targets and results
+
+Each figure names the run that gave it; runs are listed in `runs/runs.csv`.
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Throughput, evenly spread workload | at least 990 tiles per 1000 cycles | 1000 | bench `+test=workload` (signoff bench) |
+| Overdraw throughput | not specified | 1000 tiles per 1000 cycles | bench `+test=overdraw` |
+| L2 write beats during a flush of all slices | about one a cycle | 1000 per 1000 cycles | bench `+test=evict_sat` |
+| One first-touch miss in 16 tiles | not specified | 669 tiles per 1000 cycles | bench `+test=misses` |
+| Compressed hit latency, slice edge to record write | at most 17 cycles | 15 cycles (RTL assertion) | bench, all runs |
+| Slice cells at first synthesis | about 26,000 | 62,246 | slice_place_01 |
+| Top's own cells at first synthesis | about 12,000 | see `runs/runs.csv` | top_place_01 |
+| Slice starting utilization | 52% | 52.2% | slice_place_01 |
+| Placed setup WNS at SS, slice | no worse than -47 ps | see `runs/runs.csv` | slice_place_02 |
+| Placed setup WNS at SS, top | no worse than -47 ps | see `runs/runs.csv` | top_place_01 |
+| Clock insertion, skew, IR drop, SLVT share, hold buffers | see `doc/plan.rst` | not measured yet | |
+
+## Status
+
+Closed: the specification and interface documents, the two Murphi models
+(`make model`), the full RTL of both levels, the reference model and the
+twelve-run testbench (sign-off `bench` passes), the slice flow through
+placement, and the top flow through placement.
+
+Open: clock trees, routing, GDS and full sign-off at both levels; the scan
+chains' shift simulation; the flat timing, insertion, skew, IR-drop and
+four-state scripts; coverage; the kit-update ECO. The design is not signed
+off. Both levels are well above the plan's cell estimates (see
+`doc/plan.rst`). Open items stand in `signoff/pending` with their figures.
+
+## Tools
+
+The project needs the installed tools `signoff` (the project's sign-off
+command), `yosys` (with `read_slang`), `openroad`, `verilator`, `iverilog`,
+`klayout` and, for `make model` only, `rumur` (Debian package). The ASAP7
+platform is read from `$FLOW_HOME/platforms/asap7`.
+
+## Commands
+
+The test command, which CI runs through `.ci/run`:
+
+```
+make ci
+```
+
+It runs `signoff run signoff/vbw_top.toml --only lock,design,bench,mutants`,
+the slice flow through placement with its floorplan and scan check (and that
+check's bad-input test), and `signoff run --early` on both levels.
+
+Other targets: `make slice-place`, `make slice-views`, `make top-place`,
+`make model` (outside CI, about three minutes).
