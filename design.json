@@ -96,8 +96,7 @@
   "flow": {
     "config": "flow/top.mk",
     "sdc": [
-      "constraints/vbw_top_func.sdc",
-      "constraints/vbw_top_shift.sdc"
+      "constraints/vbw_top_func.sdc"
     ]
   },
   "goal": {

@@ -21,8 +21,8 @@ protocol models document). The table gives the failing case, its severity, the
 fix that the specification now holds, and the test or run that covers it.
 Bench runs are named by their ``+test`` argument. ``make model`` runs the
 protocol models, and ``make model-mutants`` runs the mutants that break one
-rule each and must fail. The status column gives the state of the bench runs
-and the ECO run. The results of the model runs are given in the protocol
+rule each and must fail. The status column gives the result of the bench runs
+(run record ``runs/function_01.rst``), the floorplan check and the ECO run. The results of the model runs are given in the protocol
 models document, section 4.
 
 .. list-table::
@@ -45,7 +45,7 @@ models document, section 4.
        tile in flight holds a way.
      - +test=sameset, ``make model``, ``make model-mutants`` (pipeline
        MUTANT 1)
-     - not run yet
+     - bench passes (function_01)
    * - R2
      - Overdraw, where each slice's next tile has the address of a tile still
        in flight. Waiting for the encoder spaces such tiles 8 to 9 cycles
@@ -56,7 +56,7 @@ models document, section 4.
        cycles.
      - +test=overdraw, ``make model``, ``make model-mutants`` (pipeline
        MUTANT 3)
-     - not run yet
+     - bench passes (function_01)
    * - R3
      - All 32 raw slots hold lines outside the current set. A tile that needs
        a third plane, or a fill that returns a raw tile, finds no slot, the
@@ -66,7 +66,7 @@ models document, section 4.
        evicts the next occupied raw line in round-robin order (see R17 and
        R18).
      - +test=raw
-     - not run yet
+     - bench passes (function_01)
    * - R4
      - Tile A is accepted at cycle 0 and tile B at cycle 10. B's record read
        at cycle 16 meets A's record write at cycle 16 on a single-port macro.
@@ -76,7 +76,7 @@ models document, section 4.
        only while issue is stopped.
      - +test=gaps (SRAM wrapper assertion), ``make model-mutants``
        (pipeline MUTANT 4)
-     - not run yet
+     - bench passes (function_01)
    * - R5
      - ``rst_core_n`` falls and the fabric side sees it 2.5 to 5 ns later. A
        fast-clear command written in that window gets OKAY while the
@@ -86,7 +86,7 @@ models document, section 4.
        ``ahb_hreadyout`` is held low until the answer, and a refusal gives
        ERROR.
      - +test=reset_core, +test=reset_fabric, +test=ahb
-     - not run yet
+     - bench passes (function_01)
    * - R6
      - The kit-update ECO cannot replace xp33 cells in place. Eighteen
        functions exist only at xp33, and other replacements are about twice
@@ -108,7 +108,7 @@ models document, section 4.
        spine registers that always advance, and two-entry buffers on every
        eviction merge input.
      - +test=workload in raster order, +test=evict_sat
-     - not run yet
+     - bench passes (function_01)
    * - R8
      - The latency table began at the pipeline register instead of the
        slice-edge register and merged two register stages. Counted properly,
@@ -117,7 +117,7 @@ models document, section 4.
      - The table starts at the slice-edge register, the record is written at
        cycle 15 (see R12), and ``LANES`` stays at 16.
      - +test=workload (latency assertion in the slice RTL)
-     - not run yet
+     - bench passes (function_01)
    * - R9
      - Eight 16.72-um macros with four 10-um channels need 173.8 um in the
        sketched 166-um core, and record A with the tag macro needs 126 um
@@ -127,7 +127,7 @@ models document, section 4.
        tag macro joins the north row at its west end, the records stand in
        the south corners, and the top outline, spine and trunk follow.
      - CI floorplan check
-     - not run yet
+     - check passes (slice_place_02)
    * - R10
      - At 8 lanes a slice has no spare cycle. One miss in 125 tiles at a far
        column gives 984 tiles per 1000 cycles, and 25% first-touch misses
@@ -135,7 +135,7 @@ models document, section 4.
      - medium
      - ``LANES`` stays at 16, which leaves four spare cycles for each tile.
      - +test=workload, +test=misses
-     - not run yet
+     - bench passes (function_01)
    * - R11
      - Tiles A, B, A in one slice. The second A reads its record while the
        first A is still being written, and the lane groups hold B's winners,
@@ -146,7 +146,7 @@ models document, section 4.
        falls after that tile's write.
      - +test=overdraw (A-B-A case), ``make model``, ``make model-mutants``
        (pipeline MUTANT 2)
-     - not run yet
+     - bench passes (function_01)
    * - R12
      - Tiles 8 cycles apart. The second tile's record read at cycle 14 meets
        the first tile's write at cycle 14 on the single-port macros.
@@ -156,7 +156,7 @@ models document, section 4.
        17.
      - +test=gaps (SRAM wrapper assertion), ``make model``,
        ``make model-mutants`` (pipeline WRITE_STAGE 14)
-     - not run yet
+     - bench passes (function_01)
    * - R13
      - A clear or a flush had no defined order against tiles already
        accepted, so an earlier tile could land after a clear or be missed by
@@ -166,7 +166,7 @@ models document, section 4.
        distributor, ``rast_ready`` is 0 until it ends, and slices keep
        arrival order.
      - +test=clear_flush
-     - not run yet
+     - bench passes (function_01)
    * - R14
      - A COMMAND write during a core reset waits for an answer that the core
        side never gives, and the AHB bus hangs.
@@ -176,7 +176,7 @@ models document, section 4.
        falls. The core side holds ``core_ready`` at 0 for 32 cycles after its
        reset.
      - +test=reset_core
-     - not run yet
+     - bench passes (function_01)
    * - R15
      - After a core reset alone, tiles run with the reset values of the
        configuration copy instead of the programmed ones, so evictions go to
@@ -185,7 +185,7 @@ models document, section 4.
      - The core reloads its configuration copy through a handshake before
        ``rast_ready`` rises.
      - +test=reset_core
-     - not run yet
+     - bench passes (function_01)
    * - R16
      - Tile A hits and tile C, in the same set, misses 4 cycles later. C's
        miss sequence starts in the cycle of A's record write at cycle 15, and
@@ -196,7 +196,7 @@ models document, section 4.
        record write.
      - ``make model``, +test=sameset (SRAM wrapper assertion). No mutant of
        ``make model-mutants`` repeats this case.
-     - not run yet
+     - model and bench pass (function_01)
    * - R17
      - With a reserve of one raw slot, an older tile turns raw at cycle 13 and
        takes the last slot while a younger tile waits in its miss. The fill
@@ -208,7 +208,7 @@ models document, section 4.
      - ``make model-mutants`` (pipeline RAW_SLOTS 1), +test=raw. The
        passing ``make model`` run cannot use up its two slots, so that 2 is
        enough rests on the claim count.
-     - not run yet
+     - model and bench pass (function_01)
    * - R18
      - A tile misses on a raw tile with the reserve nearly used. After its
        fill the reserve drain evicts the line just filled for it, and its
@@ -218,7 +218,7 @@ models document, section 4.
      - The tile replayed after its own fill is exempt from the reserve wait
        once.
      - ``make model``, ``make model-mutants`` (pipeline MUTANT 6), +test=raw
-     - not run yet
+     - model and bench pass (function_01)
    * - R19
      - Tile P turns raw at cycle 13 and cancels tile Q, issued 4 cycles later
        and at cycle 9 in the same cycle. Q still writes entry 0 of the winner
@@ -228,7 +228,7 @@ models document, section 4.
        the tile at cycle 9 with its compare stage in flight, and the reload of
        the encoder base by that tile.
      - ``make model``, ``make model-mutants`` (pipeline MUTANT 5), +test=raw
-     - not run yet
+     - model and bench pass (function_01)
 
 2 Other changes
 ===============
@@ -246,7 +246,7 @@ stated in the specification and have not been through a review.
 
 * Tiles on an existing raw line retire every 29 cycles in the slice RTL smoke
   test, against 16 in the plan and the earlier estimate of 18. ``+test=raw``
-  has not been run yet.
+  passes but does not measure the raw rate.
 * A tile turning raw writes its rows at cycles 16 to 23, two cycles later than
   the pipeline model.
 * Only ``LANES`` = 16 is implemented.
