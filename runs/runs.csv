@@ -1,3 +1,5 @@
 run,level,stage reached,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 slice_place_01,vbw_slice,place,-8.3,-23.2,12.3,,,17620,ideal clocks at SS; area is cells and macros; misses all start at rst_n
 slice_place_02,vbw_slice,place,1.2,0.0,12.7,,,18353,ideal clocks at SS; scan enable buffered; area is cells and macros
+top_place_01,vbw_top,place,-169.6,-1243.0,15.1,,,6295.2,ideal clocks at SS; first slice views; area is the top's cells; misses are slice scan inputs in func mode; spine 27 um
+slice_place_03,vbw_slice,place,3.2,0.0,12.6,,,17981,ideal clocks at SS; reset registered at the edge; outline widened for a 60 um top spine; area is cells and macros

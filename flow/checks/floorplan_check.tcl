@@ -127,8 +127,10 @@ foreach {role count} {record_a 1 record_b 1 tag 1 north_row 8} {
   expect [expr {[dict exists $roles $role] && [dict get $roles $role] == $count}] "$count macro(s) in the role $role"
 }
 
-# North row: pairs MY then R0 across a pin channel of 8 to 10 um, pairs back
-# to back, and a pin channel after the tag macro
+# North row: pairs MY then R0 across a pin channel of 8 to 12 um, pairs back
+# to back, and a pin channel after the tag macro. The channels are wider than
+# the 8 um that the pins need because they take up the width that the top's
+# spine asks of the slice outline.
 set north_row [lmap entry [lsort -integer -index 0 $north_row] {lindex $entry 1}]
 set previous_edge ""
 foreach inst $north_row index [lsearch -all $north_row *] {
@@ -138,7 +140,7 @@ foreach inst $north_row index [lsearch -all $north_row *] {
   if {$previous_edge ne ""} {
     set gap [um [expr {[$box xMin] - $previous_edge}]]
     if {$index % 2 == 1} {
-      expect [expr {$gap >= 8.0 && $gap <= 10.0}] [format "pin channel %.3f um before [$inst getName]" $gap]
+      expect [expr {$gap >= 8.0 && $gap <= 12.0}] [format "pin channel %.3f um before [$inst getName]" $gap]
     } else {
       expect [expr {abs($gap) < 0.01}] [format "back-to-back gap %.3f um before [$inst getName]" $gap]
     }
@@ -148,7 +150,7 @@ foreach inst $north_row index [lsearch -all $north_row *] {
 foreach inst $macros {
   if {[role $inst] ne "tag"} continue
   set gap [um [expr {[[[lindex $north_row 0] getBBox] xMin] - [[$inst getBBox] xMax]}]]
-  expect [expr {$gap >= 8.0 && $gap <= 10.0}] [format "pin channel %.3f um after the tag macro" $gap]
+  expect [expr {$gap >= 8.0 && $gap <= 12.0}] [format "pin channel %.3f um after the tag macro" $gap]
 }
 
 # ----------------------------------------------------------------------------

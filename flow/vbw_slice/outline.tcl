@@ -45,8 +45,15 @@ foreach inst [$block getInsts] {
 # of rows and M4 tracks, so that flush macros keep their pins on track.
 set x_grid 0.432
 set y_grid 2.16
-set core_width  [expr {ceil($arranged_width / $x_grid) * $x_grid}]
-set core_height [expr {($macro_area + $cell_area) / $utilization / $core_width}]
+# The top is a 2:1 rectangle of two rows of four slices, so its spine height
+# is about twice the slice's width less its height, plus 5 um of channels and
+# margins. The core is widened until that spine reaches its planned height,
+# and the pin channels of the north row take up the extra width.
+set core_area_needed [expr {($macro_area + $cell_area) / $utilization}]
+set width_gap [expr {($spine_height - 5.0) / 2.0}]
+set spine_width [expr {($width_gap + sqrt($width_gap * $width_gap + 4.0 * $core_area_needed)) / 2.0}]
+set core_width  [expr {ceil(max($arranged_width, $spine_width) / $x_grid) * $x_grid}]
+set core_height [expr {$core_area_needed / $core_width}]
 set least_height [expr {$row_height + $record_height + 2 * $macro_halo}]
 if {$core_height < $least_height} {
   puts "warning: the west column needs [format %.1f $least_height] um, more than the utilization target allows"

@@ -45,6 +45,7 @@ set utilization_tol   0.01
 set core_margin       2.16                  ;# rows (0.27) and M4 tracks (0.048) both divide it
 set macro_halo        2.0
 set pin_channel       9.9                   ;# target before the width is rounded
+set spine_height      60.0                  ;# top spine that the slice outline must leave
 set min_row_width     14.0
 set min_route_layer   M2
 set max_route_layer   M6
