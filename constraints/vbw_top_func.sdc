@@ -1,0 +1,146 @@
+# ----------------------------------------------------------------------------
+# vbw_top_func.sdc : top level, functional mode (ps, fF)
+# ----------------------------------------------------------------------------
+
+source /opt/signoff/sdc.tcl
+
+# ----------------------------------------------------------------------------
+# Clocks
+# ----------------------------------------------------------------------------
+
+set core_period     943
+set fabric_period   2500
+
+create_clock -name clk_core   -period $core_period   [get_ports clk_core]
+create_clock -name clk_fabric -period $fabric_period [get_ports clk_fabric]
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold  8  [all_clocks]
+
+# Scan enable held off, so every scan flop takes D and every clock gate
+# follows its enable
+set_case_analysis 0 [get_ports scan_en]
+
+# ----------------------------------------------------------------------------
+# Drive, load and derates
+# ----------------------------------------------------------------------------
+
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+set_timing_derate -early 0.95
+set_timing_derate -late  1.05
+
+# Port delays count from the registers' mean clock arrival
+set core   [at_mean_arrival clk_core]
+set fabric [at_mean_arrival clk_fabric]
+
+# ----------------------------------------------------------------------------
+# Raster link, clk_core
+# ----------------------------------------------------------------------------
+
+set rast_in  [get_ports {rast_valid rast_data[*]}]
+set rast_out [get_ports rast_ready]
+set_input_delay  {*}$core -max 470 $rast_in
+set_input_delay  {*}$core -min 0   $rast_in
+set_output_delay {*}$core -max 470 $rast_out
+set_output_delay {*}$core -min 0   $rast_out
+
+# ----------------------------------------------------------------------------
+# L2 write port, clk_core
+# ----------------------------------------------------------------------------
+
+set l2w_in  [get_ports l2w_ready]
+set l2w_out [get_ports {l2w_valid l2w_addr[*] l2w_data[*]}]
+set_input_delay  {*}$core -max 425 $l2w_in
+set_input_delay  {*}$core -min 0   $l2w_in
+set_output_delay {*}$core -max 425 $l2w_out
+set_output_delay {*}$core -min 0   $l2w_out
+
+# ----------------------------------------------------------------------------
+# L2 read port, clk_core
+# ----------------------------------------------------------------------------
+
+set l2r_in  [get_ports {l2r_req_ready l2r_rsp_valid l2r_rsp_tag[*] l2r_rsp_data[*]}]
+set l2r_out [get_ports {l2r_req_valid l2r_req_addr[*] l2r_req_tag[*] l2r_rsp_ready}]
+set_input_delay  {*}$core -max 380 $l2r_in
+set_input_delay  {*}$core -min 0   $l2r_in
+set_output_delay {*}$core -max 380 $l2r_out
+set_output_delay {*}$core -min 0   $l2r_out
+
+# ----------------------------------------------------------------------------
+# AHB-Lite, clk_fabric
+# ----------------------------------------------------------------------------
+
+set ahb_in  [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*]
+                        ahb_hwdata[*] ahb_hready}]
+set ahb_out [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata[*]}]
+set_input_delay  {*}$fabric -max 1000 $ahb_in
+set_input_delay  {*}$fabric -min 0    $ahb_in
+set_output_delay {*}$fabric -max 1000 $ahb_out
+set_output_delay {*}$fabric -min 0    $ahb_out
+
+# ----------------------------------------------------------------------------
+# Scan ports, chain 35 on clk_fabric and the rest on clk_core
+# ----------------------------------------------------------------------------
+
+set core_chains {}
+for {set chain 0} {$chain < 35} {incr chain} { lappend core_chains $chain }
+set scan_core_in    [get_ports [concat scan_en [lmap chain $core_chains { string cat scan_in\[ $chain \] }]]]
+set scan_core_out   [get_ports [lmap chain $core_chains { string cat scan_out\[ $chain \] }]]
+set scan_fabric_in  [get_ports {scan_in[35]}]
+set scan_fabric_out [get_ports {scan_out[35]}]
+set_input_delay  {*}$core   -max 470 $scan_core_in
+set_input_delay  {*}$core   -min 0   $scan_core_in
+set_output_delay {*}$core   -max 470 $scan_core_out
+set_output_delay {*}$core   -min 0   $scan_core_out
+set_input_delay  {*}$fabric -max 470 $scan_fabric_in
+set_input_delay  {*}$fabric -min 0   $scan_fabric_in
+set_output_delay {*}$fabric -max 470 $scan_fabric_out
+set_output_delay {*}$fabric -min 0   $scan_fabric_out
+
+# ----------------------------------------------------------------------------
+# Resets
+# ----------------------------------------------------------------------------
+
+# rst_core_n is asynchronous at the pin and has no hold check. The zero
+# input delay only starts its paths. Its path to the clk_core synchronizer is
+# bounded to one clk_core period.
+set_input_delay {*}$core 0 [get_ports rst_core_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_core_n]
+set_false_path -hold -from [get_ports rst_core_n]
+
+# rst_core_n also gates rast_ready, l2w_valid, l2r_req_valid and l2r_rsp_ready
+# directly, from the southwest corner to the north and east edges. The pin
+# stays low for three clk_core cycles at least, so two periods, less the
+# output budget, bound these paths.
+set reset_gated [get_ports {rast_ready l2w_valid l2r_req_valid l2r_rsp_ready}]
+set_max_delay [expr {2 * $core_period}] -ignore_clock_latency -from [get_ports rst_core_n] -to $reset_gated
+
+# rst_fabric_n is asynchronous at the pin. It feeds the clk_fabric and
+# clk_core synchronizers and gates ahb_hreadyout, ahb_hresp and ahb_hrdata
+# directly. The zero input delay only starts its paths, and the bound of one
+# clk_fabric period, less the output budget at the AHB outputs, limits them.
+# It has no hold check.
+set_input_delay {*}$fabric 0 [get_ports rst_fabric_n]
+set_max_delay $fabric_period -ignore_clock_latency -from [get_ports rst_fabric_n]
+set_false_path -hold -from [get_ports rst_fabric_n]
+
+# ----------------------------------------------------------------------------
+# Clock crossings
+# ----------------------------------------------------------------------------
+
+set sync_inputs [get_pins {*_sync.stage1*/D}]
+set held_config [get_cells {u_cdc_config.held_config*}]
+
+# Single-bit handshake and status signals cross into two-flop synchronizers,
+# whose first stage may go metastable. Their delay is bounded to one clk_core
+# period, like that of the configuration data below.
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_fabric] -to $sync_inputs
+set_false_path -hold -from [get_clocks clk_fabric] -to $sync_inputs
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to $sync_inputs
+set_false_path -hold -from [get_clocks clk_core] -to $sync_inputs
+
+# The held configuration changes only as a handshake opens, and the core copies
+# it only after seeing that handshake's synchronized request or acknowledge,
+# two clk_core cycles or more later. One clk_core period keeps it ahead.
+set_max_delay $core_period -ignore_clock_latency -from $held_config -to [get_clocks clk_core]
+set_false_path -hold -from $held_config -to [get_clocks clk_core]
