@@ -11,7 +11,7 @@ backed by L2. It is implemented on ASAP7 for `clk_core` at 0.943 ns
 the spine and the L2 ports) and eight copies of the hardened slice
 `vbw_slice`, each with 16 depth-test lanes and 11 SRAM macros (88 in all).
 
-![Slice vbw_slice after placement (run slice_place_01)](runs/slice_place_01.png)
+![vbw_top after placement: eight slices around the spine (run top_place_02)](runs/top_place_02.png)
 
 The specification is in `doc/plan.rst` (architecture, floorplan, clocking,
 budgets), `doc/interface.rst` (ports, formats, registers, ordering rules),
@@ -24,16 +24,17 @@ Each figure names the run that gave it; runs are listed in `runs/runs.csv`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput, evenly spread workload | at least 990 tiles per 1000 cycles | 1000 | bench `+test=workload` (signoff bench) |
-| Overdraw throughput | not specified | 1000 tiles per 1000 cycles | bench `+test=overdraw` |
-| L2 write beats during a flush of all slices | about one a cycle | 1000 per 1000 cycles | bench `+test=evict_sat` |
-| One first-touch miss in 16 tiles | not specified | 669 tiles per 1000 cycles | bench `+test=misses` |
-| Compressed hit latency, slice edge to record write | at most 17 cycles | 15 cycles (RTL assertion) | bench, all runs |
-| Slice cells at first synthesis | about 26,000 | 62,246 | slice_place_01 |
-| Top's own cells at first synthesis | about 12,000 | see `runs/runs.csv` | top_place_01 |
-| Slice starting utilization | 52% | 52.2% | slice_place_01 |
-| Placed setup WNS at SS, slice | no worse than -47 ps | see `runs/runs.csv` | slice_place_02 |
-| Placed setup WNS at SS, top | no worse than -47 ps | see `runs/runs.csv` | top_place_01 |
+| Throughput, evenly spread workload | at least 990 tiles per 1000 cycles | 1000 | function_01 (`+test=workload`) |
+| Overdraw throughput | not specified | 1000 tiles per 1000 cycles | function_01 (`+test=overdraw`) |
+| L2 write beats during a flush of all slices | about one a cycle | 1000 per 1000 cycles | function_01 (`+test=evict_sat`) |
+| One first-touch miss in 16 tiles | not specified | 669 tiles per 1000 cycles | function_01 (`+test=misses`) |
+| Compressed hit latency, slice edge to record write | at most 17 cycles | assertion holds in every bench run (15 by design) | function_01 |
+| Slice cells at synthesis | about 26,000 | 69,278 | slice_place_03 |
+| Top's own cells at synthesis | about 12,000 | 31,111 | top_place_02 |
+| Slice starting utilization | 52% | 51.9% | slice_place_03 |
+| Placed setup WNS at SS, slice | no worse than -47 ps | +3.2 ps (TNS 0) | slice_place_03 |
+| Placed setup WNS at SS, top (`clk_core`) | no worse than -47 ps | -18.7 ps (TNS -138.7 ps) | top_place_02 |
+| Top spine height, 2:1 outline | about 60 um (plan) | 60.75 um | top_place_02 |
 | Clock insertion, skew, IR drop, SLVT share, hold buffers | see `doc/plan.rst` | not measured yet | |
 
 ## Status
