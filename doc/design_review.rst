@@ -124,10 +124,12 @@ models document, section 4.
        below the north row, where 96 um remain.
      - medium
      - The macros are placed first and the outline is derived from them. The
-       tag macro joins the north row at its west end, the records stand in
-       the south corners, and the top outline, spine and trunk follow.
+       tag macro joins the north row at its west end, and the records stand
+       in the south corners. The core is then widened until the top's spine
+       reaches 60 um, with the north row's pin channels taking up the extra
+       width, and the top outline, spine and trunk follow.
      - CI floorplan check
-     - check passes (slice_place_02)
+     - check passes (slice_place_03)
    * - R10
      - At 8 lanes a slice has no spare cycle. One miss in 125 tiles at a far
        column gives 984 tiles per 1000 cycles, and 25% first-touch misses
@@ -250,10 +252,11 @@ stated in the specification and have not been through a review.
 * A tile turning raw writes its rows at cycles 16 to 23, two cycles later than
   the pipeline model.
 * Only ``LANES`` = 16 is implemented.
-* The first synthesis gave 62,797 cells per slice (slice flow run 01) and
-  22,355 cells of the top's own, against estimates of 26,000 and 12,000. The
-  slice outline grew to 196.128 x 179.280 um, and the spine of the 2:1 top
-  shrank from 116 um to about 39 um.
+* Synthesis gives 69,278 cells per slice (slice_place_03) and 31,111
+  cells of the top's own (top_place_01), against estimates of 26,000 and
+  12,000. The slice outline is 204.768 x 177.120 um, widened on purpose so
+  that the 2:1 top keeps a spine of 60.75 um (top_place_02), against
+  116 um in the reviewed plan.
 * The read port has a two-entry request queue instead of a register, and the
   spine nodes register the core reset for the slices in parallel rather than
   in a chain.

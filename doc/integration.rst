@@ -117,11 +117,11 @@ west    ``clk_core``, ``rst_core_n``                                 1 um to 9 u
 west    ``scan_*``                                                   the height of the spine
 ======= ============================================================ ===================================================
 
-The east edge carries 586 pins within the height of the spine rows, about
-37 um for the outline derived in the specification, section 8.2. That is about
-0.063 um a pin averaged over M4 and M6, or about two tracks a pin, and it is to
-be confirmed by the first top placement. The north edge carries 258 pins, the
-south edge 84 and the west edge 75.
+The east edge carries 586 pins within the height of the spine rows, 58.59 um
+of the 60.75-um spine derived in the specification, section 8.2. That is
+0.100 um a pin, or about 3.6 tracks a pin counted over M4 and M6 together. The
+pins of top_place_02 were placed within these regions. The north edge carries
+258 pins, the south edge 84 and the west edge 75.
 
 5.2 Slice
 ---------
@@ -129,9 +129,9 @@ south edge 84 and the west edge 75.
 The slice has all its pins on its south edge, centred, with ``clk`` at the
 midpoint. The south row of slices is placed in MX, so its pins face north onto
 the spine, and the west to east order of the pins is the same in both rows.
-Every slice input except ``clk``, ``rst_n`` and ``scan_en`` is registered at
-the slice edge, and every output comes from a flop. ``rst_n`` comes from the
-spine node of the slice's column.
+Every slice input except ``clk`` and ``scan_en`` is registered at the slice
+edge, and every output comes from a flop. ``rst_n`` comes from a register in
+the spine node of the slice's column.
 
 6 Layers and power
 ==================

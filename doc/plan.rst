@@ -24,30 +24,32 @@ The block is closed on ASAP7 at the slow corner (SS, 0.63 V, 100 C) with 5% OCV,
 and hold is also closed at the fast corner. The hierarchy has two levels. The
 slice is hardened once and placed eight times, and the top holds the slices and
 its own logic flat. The levels are listed below with the plan's cell estimate
-and the count of the first synthesis.
+and the latest synthesized count.
 
-========= ============= ========================== ========== ================ ==========
-Level     Module        Sign-off configuration     Estimate   First synthesis  Macros
-========= ============= ========================== ========== ================ ==========
-slice     ``vbw_slice`` ``signoff/vbw_slice.toml`` 26,000     62,797           11 SRAMs
-top       ``vbw_top``   ``signoff/vbw_top.toml``   12,000     22,355           8 slices
-========= ============= ========================== ========== ================ ==========
+========= ============= ========================== ========== ========== ================== ==========
+Level     Module        Sign-off configuration     Estimate   Synthesis  Run                Macros
+========= ============= ========================== ========== ========== ================== ==========
+slice     ``vbw_slice`` ``signoff/vbw_slice.toml`` 26,000     69,278     ``slice_place_03`` 11 SRAMs
+top       ``vbw_top``   ``signoff/vbw_top.toml``   12,000     31,111     ``top_place_01``   8 slices
+========= ============= ========================== ========== ========== ================== ==========
 
-The slice count comes from the synthesis stage of slice flow run 01, the first
-run of the slice flow on the real RTL. It maps to LVT, RVT and SLVT cells at SS
-and includes the buffers that ABC inserts. It has 10,380 flops, and 14.4% of
-its cells are SLVT. The lanes (three 37-bit plane sums per lane, with operands
+The slice synthesis maps to LVT, RVT and SLVT cells at SS and includes the
+buffers that ABC inserts. It has 10,401 flops and 9,203.3 um2 of cells with
+scan flops, and SLVT cells are 19.2% of the total at synthesis and 13.9% after
+placement. The lanes (three 37-bit plane sums per lane, with operands
 replicated for each group) and the 8-entry input FIFO of 201-bit tiles are its
-largest parts. The top count is a first yosys synthesis of the top's own logic
-with RVT cells at SS and the slices as black boxes. It has 11,211 flops, of
-which 6,024 hold the two-entry buffers of the eleven eviction merge inputs.
+largest parts. The top's own logic is synthesized with the slices as black
+boxes. It has 11,211 flops, most of them in the two-entry buffers of the
+eviction merges and in the L2 write FIFO, and 65 clock gates. ``top_place_02``
+placed 36,680 cells of the top's own in 6,521.2 um2.
 
-Both counts depart from the estimates. The slice is 2.4 times its estimate and
-already above the 52,000 cells of its sign-off limits, and the top is 1.9
-times its estimate and close to its limit of 24,000. Scan, clock tree, hold
-and timing repair still add cells to both. The block comes to
-8 x 62,797 + 22,355 = 524,731 cells and 88 SRAM macros, against about 220,000
-instances in the requirements.
+Both counts are departures from the estimates. The slice is 2.7 times its
+estimate and above the 52,000 cells that its limits file plans. The top's own
+logic is 2.6 times its estimate at synthesis and 3.1 times after placement,
+above the 24,000 cells that its limits file plans. The sign-off size check
+allows 1.5 times the planned cells, buffers and ties aside. Clock tree, hold and timing repair still add cells to both.
+At synthesis the block comes to 8 x 69,278 + 31,111 = 585,335 cells and 88 SRAM
+macros, against about 220,000 instances in the requirements.
 
 2 Clocks and modes
 ==================
@@ -92,8 +94,9 @@ pin, and ``ahb_hreadyout`` stays low until the synchronized fabric reset ends.
 What each port does during and after each reset is given in the interface
 specification, section 8.
 
-Inside the slice, ``rst_n`` is not registered again and reaches about 10,000
-flops from the slice pin (section 11).
+Inside the slice, ``rst_n`` passes one edge register, like every other slice
+input, before it reaches the synchronous resets of about 10,000 flops
+(section 11).
 
 4 Top
 =====
@@ -176,7 +179,7 @@ eviction beat to L2          one 2-entry buffer per node from k to 3, write FIFO
 fill request to L2           as for eviction beats, then the read request queue       as for eviction beats
 fill response to slice       response register, one stage per node going west         2 register stages (column 3) to 5 (column 0)
 evict acknowledge to slice   acknowledge register, one stage per node going west      2 register stages (column 3) to 5 (column 0)
-core reset to slices         synchronizer, one register per node                      slice ``rst_n`` one cycle behind the top
+core reset to slices         synchronizer, one register per node                      slice logic two cycles behind the top
 ============================ ======================================================== ===============================================
 
 4.3 Credits
@@ -249,7 +252,7 @@ fixed schedule. The requirements accept 8 to 16 lanes, but fewer than 16 break
 the latency and throughput targets (review items R8 and R10), so other values
 are not supported. This is a departure from the requirements.
 
-Every slice port except ``clk``, ``rst_n`` and ``scan_en`` is registered at the
+Every slice port except ``clk`` and ``scan_en`` is registered at the
 slice edge, and every SRAM output is registered in its wrapper before any logic
 reads it. Control flops use the synchronous reset ``rst_n``. Wide data
 registers have no reset and sit behind 55 clock gates. The units are listed
@@ -594,27 +597,34 @@ Macros                       Size (um)             Area (um2)
 total                                              8,778.00
 ============================ ===================== ============
 
-The cell area is that of the first synthesis in slice flow run 01, 8,622.6 um2
-with scan flops. At 52% the core then needs (8,778.0 + 8,622.6) / 0.52 =
-33,462.7 um2.
+The cell area is that of the synthesis in ``slice_place_03``, 9,203.3 um2 with
+scan flops. At 52% the core then needs (8,778.0 + 9,203.3) / 0.52 =
+34,579.4 um2.
 
 The nine 42-um macros form a row along the north edge. The tag macro stands at
 the west end (MY, pins east), followed by the mask and the seven raw macros in
 four back-to-back pairs. Each pair is placed MY then R0, so the pin edges of
 both face a shared channel. The tag macro has a channel of its own, which gives
 five pin channels. With channels of 9.9 um the row is 8.36 + 8 x 16.72 +
-5 x 9.9 = 191.62 um long, and the core width is rounded up to 191.808 um, a
-multiple of 0.432 um (8 sites and 9 M5 tracks). The channels take up the
-rounding and become 9.937 um wide.
+5 x 9.9 = 191.62 um long.
+
+The core is made wider than the row needs, because the slice sets the spine of
+the top (section 8.2). A 60-um spine needs a slice (60 - 5) / 2 = 27.5 um wider
+than it is high, so the core width w solves w x (w - 27.5) = 34,579.4 um2,
+which gives 200.21 um. It is rounded up to 200.448 um, a multiple of 0.432 um
+(8 sites and 9 M5 tracks). The pin channels take up the extra width and become
+(200.448 - 8.36 - 8 x 16.72) / 5 = 11.665 um wide. The floorplan check accepts
+channels of 8 to 12 um.
 
 Record A stands in the southwest corner (MY, pins east) and record B in the
 southeast corner (R0, pins west), both flush with the core edges and facing the
 lanes. Every macro has a 2-um halo, and the pin channels are kept free of
-standard cells. At 52% the core is 33,462.7 / 191.808 = 174.46 um high. The
+standard cells. At 52% the core is 34,579.4 / 200.448 = 172.51 um high. The
 height is taken to the nearest multiple of 2.16 um (8 rows and 45 M4 tracks),
-174.96 um, which holds the 84-um record, the 42-um row and their halos (130 um).
-The starting utilization is then 17,400.6 / (191.808 x 174.96) = 51.85%, and
-the die adds a 2.16-um margin on every side, 196.128 x 179.280 um.
+172.80 um, which holds the 84-um record, the 42-um row and their halos (130 um).
+The starting utilization is then 17,981.3 / (200.448 x 172.80) = 51.9%, and
+the die adds a 2.16-um margin on every side, 204.768 x 177.120 um. These are
+the figures of ``slice_place_03``.
 
 The north row is listed below from west to east. The raw macros stand in
 ascending order of the row bits they hold.
@@ -638,20 +648,24 @@ the lanes between the record macros. SRAM read data is registered next to the
 macro pins, and the coverage mask and plane parameters reach the lanes through
 one register copy per group of four lanes. The slice pins are on the south
 edge, centred between the two record macros, with ``clk`` at the midpoint. At
-a pitch of 0.144 um on M5 the 771 pins take 111 um of the 154 um between the
+a pitch of 0.144 um on M5 the 771 pins take 111 um of the 163 um between the
 record halos.
 
 The outline follows the synthesized cell area until RTL freeze, when it and the
 pin placement are fixed. Because the macro sizes come from abstract views, the
-outline is an estimate until then. The outlines so far are compared below.
+outline is an estimate until then. The outlines so far are compared below,
+with the spine that each leaves in the 2:1 top. The spine is the rule of
+section 8.2 for the first two rows and the top floorplan's figure for the
+others.
 
-============================== ========= ============ ================= ==============
-Source                         Cells     Cells (um2)  Core (um)         Utilization
-============================== ========= ============ ================= ==============
-plan estimate                  26,000    3,900        187.49 x 131.76   51.3%
-slice flow run 01              62,797    8,622.6      191.808 x 174.960 51.85%
-``slice_place_01``, later RTL  62,246    8,514.9      191.808 x 172.800 52.2%
-============================== ========= ============ ================= ==============
+============================== ========= ============ ================= =========== ============
+Source                         Cells     Cells (um2)  Core (um)         Utilization Spine (um)
+============================== ========= ============ ================= =========== ============
+plan estimate                  26,000    3,900        187.49 x 131.76   51.3%       116
+slice flow run 01              62,797    8,622.6      191.808 x 174.960 51.85%      38.7
+``slice_place_02``             69,363    9,230.5      191.808 x 181.440 51.8%       27.0
+``slice_place_03``             69,278    9,203.3      200.448 x 172.800 51.9%       60.75
+============================== ========= ============ ================= =========== ============
 
 8.2 Top
 -------
@@ -661,16 +675,32 @@ row in R0 and the south row in MX, so all slice pins face a horizontal spine
 between the rows. Slices in a row are 10 um apart (12 um at most), and a 10-um
 margin runs round the edge.
 
-For a slice die of w x h the top is W = 4w + 3 x 10 + 2 x 10 = 4w + 50 wide and
-H = W/2 = 2w + 25 high, and the spine between the rows is
-H - 2 x 10 - 2h = 2(w - h) + 5. With the slice die of slice flow run 01
-(196.128 x 179.280 um) the top is 834.51 x 417.26 um and the spine
-2 x 16.85 + 5 = 38.70 um, about 39 um. The column pitch is 206.13 um, or
-206.50 um once the floorplan script has put it on the 0.432-um grid, which
-widens the channels to 10.368 um. With the rows on the 0.27-um grid the spine
-stays at about 39 um. The estimated outline had a slice 55.7 um wider than
-high and a spine of 116 um. The spine follows the slice outline until freeze,
-and the later outline of ``slice_place_01`` (177.12 um high) gives 43.0 um.
+For a slice die of w x h, a channel c and a margin m, the top is
+W = 4w + 3c + 2m wide and H = W/2 high, and the spine between the slice rows is
+H - 2h - 2m. With c = m = 10 um that is 2(w - h) + 5 um. The floorplan
+script puts the slice pitch and the west margin on the 0.432-um grid and the
+core rows on the 0.27-um grid. The channel and the west and east margins then
+become 10.368 um, the south margin 10.26 um and the north margin 10.206 um. The
+outline for the slice die of ``slice_place_03`` (204.768 x 177.120 um) is
+derived below.
+
+============================== ============================================= ============
+Figure                         Derivation                                    Value
+============================== ============================================= ============
+column pitch                   204.768 + 10.368                              215.136 um
+top width W                    4 x 204.768 + 3 x 10.368 + 2 x 10.368         870.912 um
+top height H                   W / 2                                         435.456 um
+spine                          435.456 - 2 x 177.120 - 10.26 - 10.206        60.750 um
+spine by the rule              2 x (204.768 - 177.120) + 5                   60.30 um
+spine rows                     (60.750 - 2 x 1.08 halo) / 0.27               217
+============================== ============================================= ============
+
+``top_place_02`` built this outline. Its floorplan stage asks 42.85 um of
+spine for the 890 bus nets at 60% of the M4 and M6 tracks, and 25.50 um for
+the grown cells, and both fit. The first, nearly square slice outlines left a
+spine of 27 to 39 um, and a global-route probe of the 27-um spine in
+``top_place_01`` ended with 18,181 overflows, so the slice was widened until
+the spine reaches 60 um. The spine follows the slice outline until freeze.
 
 The spine holds every top unit and carries the slice buses. The distributor,
 fast-clear sequencer, AHB and CDC logic sit at its centre, the L2 port at its
@@ -689,16 +719,17 @@ The top crosses the slices only on M7.
 9 Clock tree
 ============
 
-``clk_core`` enters at the southwest corner. A trunk runs up the west margin to
-the spine's centre line (208.63 um) and along the spine to the centre of the top
-(417.26 um), 625.88 um in all. From there an H-tree reaches the four spine nodes
-and the eight slice clock pins over equal lengths. It runs 206.13 um to the
-midpoint between two columns, 103.06 um to a column and 19.35 um across half the
-spine to the slice pins, 328.54 um in all. A slice clock pin is therefore
-954.4 um of wire from the root. These lengths follow the outline of section 8.2.
+``clk_core`` enters at the southwest corner. A trunk runs up the west margin
+to the spine's centre line (217.76 um) and along the spine to the centre of the
+top (435.46 um), 653.21 um in all. From there an H-tree reaches the four spine
+nodes and the eight slice clock pins over equal lengths. It runs one column
+pitch (215.14 um) to the midpoint between two columns, half a pitch (107.57 um)
+to a column and half the spine (30.38 um) to the slice pins, 353.08 um in all.
+A slice clock pin is therefore 1,006.3 um of wire from the root. These lengths
+follow the outline of section 8.2, as placed in ``top_place_02``.
 
 An estimate for single-width M7 with LVT buffers gives about 347 ps over
-829 um, which scales to about 400 ps over 954.4 um, well above the 330-ps
+829 um, which scales to about 421 ps over 1,006.3 um, well above the 330-ps
 budget below. The trunk and the H-tree therefore run on M6 and M7 with a
 double-width rule, and the clock tree run shows whether that brings the slice
 pins within budget. The top's own flops are balanced to the mean flop arrival
@@ -718,6 +749,12 @@ skew within ``clk_core``, whole block           100 ps specified
 spread of the eight slice pin arrivals          30 ps
 skew within one slice                           70 ps
 =============================================== ===================================
+
+The slice timing views of ``slice_place_03`` carry a trial clock tree whose
+longest insertion is 437 ps at SS and 284 ps at FF, above the 230-ps budget of
+a slice. Added to the 330 ps planned to the slice pin, the SS figure would give
+767 ps against the specified 595 ps, so the slice tree must be built to its
+budget. The top's own clock tree has not been built.
 
 ``clk_fabric`` enters beside the AHB pins on the south edge and drives only the
 AHB slave and registers at the spine centre, so it has a small tree of its own
@@ -744,20 +781,37 @@ and are estimates. The logic's power comes from the workload run's activity.
 The SRAM clock-to-output delay is 218 ps in the typical-only view, and 240 ps
 with the 10% derate that a typical-only view takes. That is a quarter of the
 period and an estimate, so every SRAM output is registered before any logic.
-Every slice input except ``clk``, ``rst_n`` and ``scan_en`` is registered at the
-slice edge, and every slice output comes from a flop. The longest top paths are
-then one spine hop of one column pitch (206.13 um) and the raster link, about
-209 um from the north edge to the distributor at the spine centre.
-
-The slice's ``rst_n`` is the exception. It reaches about 10,000 synchronous
-reset inputs from the slice pin without a register, and in ``slice_place_01``
-every setup miss left after placement starts at it (worst slack -8.3 ps).
+Every slice input except ``clk`` and ``scan_en`` is registered at the slice
+edge, and every slice output comes from a flop. The longest top paths are then
+one spine hop of one column pitch (215.136 um) and the raster link, about
+217.7 um from the north edge to the distributor at the spine's centre line.
 
 The first placed timing at SS, with scan flops, clock gates, OCV and
 uncertainty, must reach a worst setup slack of -47 ps, 5% of the period. The
 frozen design keeps a setup margin for the extra wire capacitance of the kit
 update (section 13). The port budgets are given in the integration notes,
 section 3.
+
+The latest placed timing of each level is listed below, at SS with ideal
+clocks.
+
+=========== ==================== ============ ============ ==========
+Level       Run                  Setup WNS    Setup TNS    Hold WNS
+=========== ==================== ============ ============ ==========
+slice       ``slice_place_03``   +3.2 ps      0 ps         +12.6 ps
+top         ``top_place_02``     -18.7 ps     -138.7 ps    +18.2 ps
+=========== ==================== ============ ============ ==========
+
+Both levels meet the -47-ps target. The worst slice path runs from the control
+state through 20 cells to the write data of a raw row macro. The reset paths
+that limited ``slice_place_01`` and ``slice_place_02`` no longer do, because
+``rst_n`` is now registered at the slice edge. The worst top path is a whole
+spine hop behind a 12-cell decode of a merge buffer's count. In
+``top_place_02`` the bounded path from the ``rst_core_n`` pin to ``rast_ready``
+misses its bound (two ``clk_core`` periods less the 470-ps output budget) by
+35.2 ps. Its port buffers have no rows near the north edge and are placed in
+the spine. Hold is with ideal clocks at both levels, and no level has been
+routed.
 
 The targets below are measured by the project's own scripts where the sign-off
 command does not measure them.

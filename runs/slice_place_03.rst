@@ -64,6 +64,6 @@ placement, exceptions, constrained and sdc passing.
 
 Clock tree, hold with ``scan_en`` free, routing and congestion of the slice
 were not run. The slice's timing views carry a trial clock tree's insertion
-(385 ps at SS), above the 230 ps that the plan gives a slice.
+(437 ps at SS, 284 ps at FF), above the 230 ps that the plan gives a slice.
 
 .. image:: slice_place_03.png
