@@ -15,3 +15,4 @@ include flow/slice.mk
 include flow/top.mk
 include murphi/model.mk
 include flow/ci.mk
+include flow/xcheck.mk
