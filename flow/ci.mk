@@ -5,7 +5,7 @@
 CI_OUT     := $(BUILD)/ci
 CI_JOBS    ?= 6
 
-.PHONY: ci ci-function ci-slice ci-top
+.PHONY: ci ci-function ci-slice ci-top ci-xcheck
 
 # Function checks
 ci-function:
@@ -22,12 +22,16 @@ ci-top:
 	$(MAKE) top-early-input
 	signoff run signoff/vbw_top.toml --early $(TOP_EARLY_INPUT) --out $(CI_OUT)/early_top
 
+# Four-state reset check and its bad-input run
+ci-xcheck:
+	$(MAKE) xcheck xcheck-fault
+
 # The function checks run beside the flow, each with its own threads.
 ci:
 	@mkdir -p $(CI_OUT)
 	@( $(MAKE) ci-function > $(CI_OUT)/function.log 2>&1; echo $$? > $(CI_OUT)/function.rc ) & \
 	passed=0; failed=0; \
-	for step in ci-slice ci-top; do \
+	for step in ci-slice ci-top ci-xcheck; do \
 	  if $(MAKE) $$step; then passed=$$((passed+1)); echo "ci: $$step passed"; \
 	  else failed=$$((failed+1)); echo "ci: $$step FAILED"; fi; \
 	done; \
