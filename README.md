@@ -35,20 +35,29 @@ Each figure names the run that gave it; runs are listed in `runs/runs.csv`.
 | Placed setup WNS at SS, slice | no worse than -47 ps | +3.2 ps (TNS 0) | slice_place_03 |
 | Placed setup WNS at SS, top (`clk_core`) | no worse than -47 ps | -18.7 ps (TNS -138.7 ps) | top_place_02 |
 | Top spine height, 2:1 outline | about 60 um (plan) | 60.75 um | top_place_02 |
-| Clock insertion, skew, IR drop, SLVT share, hold buffers | see `doc/plan.rst` | not measured yet | |
+| SLVT share, slice | at most 32% of cells | 19.2% at synthesis, 13.9% placed | slice_place_03 |
+| Clock insertion, skew, IR drop, hold buffers, top SLVT share | see `doc/plan.rst` | not measured yet | |
 
 ## Status
 
-Closed: the specification and interface documents, the two Murphi models
-(`make model`), the full RTL of both levels, the reference model and the
-twelve-run testbench (sign-off `bench` passes), the slice flow through
-placement, and the top flow through placement.
+Closed: the specification, interface and integration documents; the two
+Murphi models (`make model`); the full RTL of both levels at `LANES` = 16;
+the reference model and the twelve-run testbench, whose sign-off `bench` and
+`mutants` checks pass (run function_01); the four-state reset check
+(`make xcheck`); the slice flow through placement and timing views
+(slice_place_03); the top flow through placement with the eight slice
+abstracts (top_place_02). Placed timing at SS is within 5% of the period at
+both levels.
 
-Open: clock trees, routing, GDS and full sign-off at both levels; the scan
-chains' shift simulation; the flat timing, insertion, skew, IR-drop and
-four-state scripts; coverage; the kit-update ECO. The design is not signed
-off. Both levels are well above the plan's cell estimates (see
-`doc/plan.rst`). Open items stand in `signoff/pending` with their figures.
+Open: clock trees, routing, GDS and the full sign-off at both levels; the
+scan shift simulation; the flat timing, insertion, skew, IR-drop, SLVT and
+hold-buffer scripts; coverage; the kit-update ECO. The design is not signed
+off. Both levels are well above the plan's cell estimates (slice 69,278
+against 26,000, the top's own logic 31,111 against 12,000), the slice views'
+trial clock tree gives 437 ps of insertion against a 230 ps slice budget,
+and the reset bound from `rst_core_n` to `rast_ready` misses by 35.2 ps
+(top_place_02). Raw tiles on an existing raw line take 29 cycles each
+against the plan's 16 (slice RTL smoke test, not a repository run).
 
 ## Tools
 
@@ -66,8 +75,11 @@ make ci
 ```
 
 It runs `signoff run signoff/vbw_top.toml --only lock,design,bench,mutants`,
-the slice flow through placement with its floorplan and scan check (and that
-check's bad-input test), and `signoff run --early` on both levels.
+the slice flow through placement and views with its floorplan and scan check
+(and that check's bad-input test), `signoff run --early` on both levels, and
+the four-state reset check with its bad-input run. It takes about 20 minutes
+on 15 cores.
 
 Other targets: `make slice-place`, `make slice-views`, `make top-place`,
-`make model` (outside CI, about three minutes).
+`make top-check-fails`, `make xcheck`, and `make model` with
+`make model-mutants` (outside CI, about three and four minutes).
