@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# slice.mk : vbw_slice flow from synthesis to placement and views
+# slice.mk : vbw_slice flow from synthesis to clock tree and views
 # ----------------------------------------------------------------------------
 
 FLOW_HOME     ?= /opt/orfs/flow
@@ -130,3 +130,16 @@ slice-image: $(SLICE_DIR)/reports/3_place.png
 
 slice-clean:
 	rm -rf $(SLICE_DIR)
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+.PHONY: slice-cts
+
+SLICE_INPUTS_cts := $(FLOW_SCRIPTS)/cts.tcl $(SLICE_SDC) $(SLICE_COMMON)
+
+slice-cts: $(SLICE_DIR)/4_cts.odb
+
+$(SLICE_DIR)/4_cts.odb: $(SLICE_DIR)/3_place.odb $(SLICE_DIR)/sums/cts.sum
+	$(SLICE_ENV) $(OPENROAD) -log $(SLICE_DIR)/logs/4_cts.log $(FLOW_SCRIPTS)/cts.tcl

@@ -36,7 +36,9 @@ Each figure names the run that gave it; runs are listed in `runs/runs.csv`.
 | Placed setup WNS at SS, top (`clk_core`) | no worse than -47 ps | -18.7 ps (TNS -138.7 ps) | top_place_02 |
 | Top spine height, 2:1 outline | about 60 um (plan) | 60.75 um | top_place_02 |
 | SLVT share, slice | at most 32% of cells | 19.2% at synthesis, 13.9% placed | slice_place_03 |
-| Clock insertion, skew, IR drop, hold buffers, top SLVT share | see `doc/plan.rst` | not measured yet | |
+| Slice clock insertion, pin to flop or SRAM, SS | at most 230 ps (plan) | 370.8 ps flops, 440.1 ps SRAMs | slice_cts_01 |
+| Hold buffers, slice | under 10% of cell area | 1.72% | slice_cts_01 |
+| Block insertion and skew, IR drop, top SLVT share | see `doc/plan.rst` | not measured yet | |
 
 ## Status
 
@@ -53,8 +55,9 @@ Open: clock trees, routing, GDS and the full sign-off at both levels; the
 scan shift simulation; the flat timing, insertion, skew, IR-drop, SLVT and
 hold-buffer scripts; coverage; the kit-update ECO. The design is not signed
 off. Both levels are well above the plan's cell estimates (slice 69,278
-against 26,000, the top's own logic 31,111 against 12,000), the slice views'
-trial clock tree gives 437 ps of insertion against a 230 ps slice budget,
+against 26,000, the top's own logic 31,111 against 12,000), the first slice
+clock tree (slice_cts_01) reaches 370.8 ps to the flops and 440.1 ps to the
+SRAMs against the 230 ps slice budget,
 and the reset bound from `rst_core_n` to `rast_ready` misses by 35.2 ps
 (top_place_02). Raw tiles on an existing raw line take 29 cycles each
 against the plan's 16 (slice RTL smoke test, not a repository run).
