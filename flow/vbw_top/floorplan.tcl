@@ -39,17 +39,17 @@ proc snap_down {value grid} { return [expr {floor($value / $grid + 1e-6) * $grid
 # grid of sites and tracks. The 2:1 outline then fixes the spine, which must
 # still hold the grown cell area at the spine density. A wider channel, up to
 # its limit, buys spine height at half its added width.
-set core_x0 [snap_up $margin $slice_grid]
-set core_y0 [snap_up $margin $row_height]
+set field_x0 [snap_up $margin $slice_grid]
+set field_y0 [snap_up $margin $row_height]
 set pitch   [snap_up [expr {$slice_width + $channel}] $slice_grid]
 while 1 {
   set channel_used [expr {$pitch - $slice_width}]
-  set core_x1      [snap_up [expr {$core_x0 + 3 * $pitch + $slice_width}] $slice_grid]
-  set die_width    [expr {$core_x1 + $core_x0}]
+  set field_x1      [snap_up [expr {$field_x0 + 3 * $pitch + $slice_width}] $slice_grid]
+  set die_width    [expr {$field_x1 + $field_x0}]
   set die_height   [expr {round($die_width / $aspect * $um) / double($um)}]
-  set core_y1      [expr {$core_y0 + [snap_down [expr {$die_height - $margin - $core_y0}] $row_height]}]
-  set spine_ratio  [expr {$core_y1 - $core_y0 - 2 * $slice_height}]
-  set spine_cells  [expr {$cell_area * $cell_growth / $spine_density / ($core_x1 - $core_x0) + 2 * $spine_halo}]
+  set field_y1      [expr {$field_y0 + [snap_down [expr {$die_height - $margin - $field_y0}] $row_height]}]
+  set spine_ratio  [expr {$field_y1 - $field_y0 - 2 * $slice_height}]
+  set spine_cells  [expr {$cell_area * $cell_growth / $spine_density / ($field_x1 - $field_x0) + 2 * $spine_halo}]
   puts [format "floorplan: channel %.3f um, die %.3f x %.3f um, spine %.3f um (2:1), %.3f um needed for cells" \
     $channel_used $die_width $die_height $spine_ratio $spine_cells]
   if {$spine_ratio >= $spine_cells} break
@@ -75,6 +75,12 @@ if {$spine_buses > $spine_ratio} {
   puts [format "floorplan: warning, the spine is %.3f um short for its buses" [expr {$spine_buses - $spine_ratio}]]
 }
 
+# The core takes the whole die but a thin ring, so that the margins and the
+# channels hold rows for the port buffers, the clock trunk and repeaters.
+set core_x0 [snap_up $core_inset $slice_grid]
+set core_y0 [snap_up $core_inset $row_height]
+set core_x1 [expr {$die_width - $core_x0}]
+set core_y1 [expr {$core_y0 + [snap_down [expr {$die_height - 2 * $core_y0}] $row_height]}]
 initialize_floorplan -site asap7sc7p5t \
   -die_area  [list 0 0 $die_width $die_height] \
   -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]
@@ -87,27 +93,29 @@ source $::env(TOP_PLATFORM)/openRoad/make_tracks.tcl
 source $::env(TOP_SCRIPTS)/slices.tcl
 
 # ----------------------------------------------------------------------------
-# Spine rows and blockages
+# Rows and blockages
 # ----------------------------------------------------------------------------
 
-set spine_y0 [expr {$core_y0 + $slice_height + $spine_halo}]
-set spine_y1 [expr {$core_y1 - $slice_height - $spine_halo}]
+cut_rows -halo_width_x $spine_halo -halo_width_y $spine_halo -row_min_width $min_row_width
+
+set spine_y0 [expr {$field_y0 + $slice_height + $spine_halo}]
+set spine_y1 [expr {$field_y1 - $slice_height - $spine_halo}]
 set kept 0
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if {[to_um [$box yMin]] < $spine_y0 - 1e-6 || [to_um [$box yMax]] > $spine_y1 + 1e-6} {
-    odb::dbRow_destroy $row
-  } else {
+  if {[to_um [$box yMin]] >= $spine_y0 - 1e-6 && [to_um [$box yMax]] <= $spine_y1 + 1e-6} {
     incr kept
   }
 }
 puts [format "floorplan: %d spine rows, %.3f um between the slice rows" \
-  $kept [expr {$core_y1 - $core_y0 - 2 * $slice_height}]]
+  $kept [expr {$field_y1 - $field_y0 - 2 * $slice_height}]]
 
-# The top's cells stay in the spine. The slice rows are blocked over their
-# full width, channels and margins included.
-foreach {y0 y1} [list $core_y0 [expr {$core_y0 + $slice_height}] \
-                      [expr {$core_y1 - $slice_height}] $core_y1] {
+# Global placement keeps the top's logic in the spine: the slice rows are
+# blocked over the full width, margins and channels included. The placement
+# stage lifts these blockages before repair, so that port buffers and
+# repeaters legalize next to their pins instead of in the spine.
+foreach {y0 y1} [list $core_y0 [expr {$field_y0 + $slice_height + $spine_halo}] \
+                      [expr {$field_y1 - $slice_height - $spine_halo}] $core_y1] {
   odb::dbBlockage_create $block [expr {round($core_x0 * $um)}] [expr {round($y0 * $um)}] \
     [expr {round($core_x1 * $um)}] [expr {round($y1 * $um)}]
 }

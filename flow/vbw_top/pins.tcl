@@ -7,12 +7,17 @@ set um       [$block getDbUnitsPerMicron]
 set die      [$block getDieArea]
 set middle   [expr {([$die xMin] + [$die xMax]) / 2.0 / $um}]
 
-# The spine spans the rows
-set spine_y0 Inf
-set spine_y1 -Inf
-foreach row [$block getRows] {
-  set spine_y0 [expr {min($spine_y0, [[$row getBBox] yMin] / double($um))}]
-  set spine_y1 [expr {max($spine_y1, [[$row getBBox] yMax] / double($um))}]
+# The spine lies between the two slice rows
+set spine_y0 -Inf
+set spine_y1 Inf
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $slice_master} continue
+  set box [$inst getBBox]
+  if {[$inst getOrient] eq $north_orient} {
+    set spine_y1 [expr {min($spine_y1, [$box yMin] / double($um))}]
+  } else {
+    set spine_y0 [expr {max($spine_y0, [$box yMax] / double($um))}]
+  }
 }
 
 # The middle channel of each row lies on the die's centre line

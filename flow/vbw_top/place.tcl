@@ -30,6 +30,11 @@ switch $stage {
     write_db $::env(TOP_DIR)/3_1_global.odb
   }
   repair {
+    # Margins and channels open for port buffers and repeaters
+    foreach blockage [[ord::get_db_block] getBlockages] {
+      odb::dbBlockage_destroy $blockage
+    }
+
     estimate_parasitics -placement
     report_stage 3_2_before_repair
     # Buffering and repair pass over nets under case analysis, so the scan

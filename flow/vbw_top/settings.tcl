@@ -7,6 +7,8 @@
 # ----------------------------------------------------------------------------
 
 set margin            10.0             ;# die edge to the slices, every side
+set core_inset        2.16             ;# die edge to the rows, on the site and row grid
+set min_row_width     5.0              ;# shortest row kept beside a slice
 set channel           10.0             ;# between slices in a row, at least
 set channel_max       12.0
 set slice_grid        0.432            ;# sites (0.054) and M1 to M5 tracks (0.036, 0.048)

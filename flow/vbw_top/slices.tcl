@@ -19,12 +19,12 @@ if {[lsort -integer [dict keys $slices]] ne {0 1 2 3 4 5 6 7}} {
 # North row in R0 and south row in MX, so both rows have their pins on the spine
 dict for {index inst} $slices {
   set column [expr {$index % 4}]
-  set x [expr {$core_x0 + $column * $slice_pitch}]
+  set x [expr {$field_x0 + $column * $slice_pitch}]
   if {$index < 4} {
-    set y      [expr {$core_y1 - $slice_height}]
+    set y      [expr {$field_y1 - $slice_height}]
     set orient $north_orient
   } else {
-    set y      $core_y0
+    set y      $field_y0
     set orient $south_orient
   }
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
