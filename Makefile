@@ -16,3 +16,4 @@ include flow/top.mk
 include murphi/model.mk
 include flow/ci.mk
 include flow/xcheck.mk
+include flow/latency.mk

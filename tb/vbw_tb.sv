@@ -887,6 +887,64 @@ module vbw_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // raw_rate
+  // --------------------------------------------------------------------------
+
+  // A slice takes a raw tile every 16 cycles. The stream hits eight raw lines
+  // of slice 0 with tiles that pass some pixels but never all, so every line
+  // stays raw. The first 16 tiles fill the credits and the pipeline, so the
+  // rate is taken over the rest.
+  task automatic run_raw_rate();
+    int     count;
+    int     measured;
+    int     rate;
+    longint cycles;
+    longint fills_start;
+    clear_region(0, 0, 31, 1, "raw_rate clear");
+
+    // one plane to two planes, then raw
+    for (int step = 0; step < loop_bound(2); step++)
+      for (int line = 0; line < loop_bound(8); line++)
+        send(8'(4 * line), 8'd0, KIND_RAW);
+    wait_tiles_sent("raw_rate build");
+    count = 0;
+    for (int line = 0; line < loop_bound(8); line++)
+      if (model.peek(8'(4 * line), 8'd0).format == FORMAT_RAW)
+        count++;
+    if (count != 8)
+      fail($sformatf("raw_rate: %0d of the 8 lines of slice 0 turned raw", count));
+    wait_core_cycles(200);
+
+    fills_start = l2.fills;
+    accept_cycles.delete();
+    log_accepts = 1'b1;
+    for (int k = 0; k < loop_bound(80); k++)
+      send(8'(4 * (k % 8)), 8'd0, KIND_WRITE);
+    wait_tiles_sent("raw_rate stream");
+    log_accepts = 1'b0;
+    if (accept_cycles.size() != 80) begin
+      fail($sformatf("raw_rate: %0d of 80 tiles accepted", accept_cycles.size()));
+      return;
+    end
+    measured = 64;
+    cycles   = accept_cycles[79] - accept_cycles[15];
+    rate     = int'((cycles + measured - 1) / measured);
+    note($sformatf("raw_rate: %0d raw tiles accepted in %0d cycles", measured, cycles));
+    $display("FIGURE raw_cycles_per_tile %0d", rate);
+    if (cycles > 16 * measured)
+      fail($sformatf("raw_rate: %0d cycles per raw tile, at most 16 allowed", rate));
+    if (l2.fills != fills_start)
+      fail($sformatf("raw_rate: %0d fills during the stream, the raw lines must hit", l2.fills - fills_start));
+    count = 0;
+    for (int line = 0; line < loop_bound(8); line++)
+      if (model.peek(8'(4 * line), 8'd0).format == FORMAT_RAW)
+        count++;
+    if (count != 8)
+      fail($sformatf("raw_rate: %0d of the 8 lines still raw after the stream", count));
+    flush_check("raw_rate flush");
+  endtask
+
+  // --------------------------------------------------------------------------
   // overdraw
   // --------------------------------------------------------------------------
 
@@ -1679,7 +1737,7 @@ module vbw_tb;
       "misses":       watchdog_cycles = 40000;
       "evict_sat":    watchdog_cycles = 60000;
       "backpressure": watchdog_cycles = 150000;
-      "raw":          watchdog_cycles = 100000;
+      "raw":          watchdog_cycles = 120000;
       "overdraw":     watchdog_cycles = 60000;
       "sameset":      watchdog_cycles = 80000;
       "gaps":         watchdog_cycles = 60000;
@@ -1702,8 +1760,8 @@ module vbw_tb;
     rst_core_n = 1'b1;
     wait_core_ready();
 
-    if (!(test_name inside {"workload", "misses", "evict_sat", "backpressure", "raw", "overdraw", "sameset",
-                            "gaps", "clear_flush", "ahb", "reset_core", "reset_fabric"})) begin
+    if (!(test_name inside {"workload", "misses", "evict_sat", "backpressure", "raw", "overdraw",
+                            "sameset", "gaps", "clear_flush", "ahb", "reset_core", "reset_fabric"})) begin
       fail($sformatf("unknown test %s", test_name));
       finish_run();
     end
@@ -1745,10 +1803,12 @@ module vbw_tb;
     end
   end
 
+  // The raw run ends with the raw-tile rate
   initial begin : raw_run
     @(start_run);
     if (test_name == "raw") begin
       run_raw();
+      run_raw_rate();
       finish_run();
     end
   end
