@@ -246,9 +246,9 @@ Two further corrections were made to the plan while the fixes were worked out:
 The RTL as built departs from the reviewed plan in the points below. They are
 stated in the specification and have not been through a review.
 
-* Tiles on an existing raw line retire every 29 cycles in the slice RTL smoke
-  test, against 16 in the plan and the earlier estimate of 18. ``+test=raw``
-  passes but does not measure the raw rate.
+* Tiles on an existing raw line retire every 29 cycles, against 16 in the
+  plan and the earlier estimate of 18. ``+test=raw`` measures the rate and
+  fails on it, and the miss is listed in ``tb/pending``.
 * A tile turning raw writes its rows at cycles 16 to 23, two cycles later than
   the pipeline model.
 * Only ``LANES`` = 16 is implemented.

@@ -560,7 +560,7 @@ requirements, which give one raw tile every 16 cycles.
 Case                                        Rate                   Source
 =========================================== ====================== =====================================
 compressed tiles, same address or not       one every 4 cycles     slot grid, forwarding
-tiles on an existing raw line               one every 29 cycles    measured, slice RTL smoke test
+tiles on an existing raw line               one every 29 cycles    measured, ``+test=raw``
 a tile turning raw                          next issue 24 cycles   RTL schedule
                                             after its own
 eviction beats of one slice                 2 every 7 cycles       credit loop, derived from the RTL

@@ -404,8 +404,8 @@ lane results. When every pixel passed, the line becomes one plane and its slot
 is freed. When none passed, the record is not written. Otherwise the raw record
 is written with dirty set.
 
-Tiles on an existing raw line retire every 29 cycles in the slice RTL smoke
-test. The requirements and the plan give 16 cycles, and the earlier estimate
+Tiles on an existing raw line retire every 29 cycles in the testbench's raw
+run (``+test=raw``, ``FIGURE raw_cycles_per_tile``). The requirements and the plan give 16 cycles, and the earlier estimate
 of the project was 18, so this is a departure. The 29 cycles are the pass to
 stage 7, the drain, the 16-cycle row schedule and the finish: issue at edge 1,
 cancel at stage 7, row reads and write-backs at edges 11 to 26, the record
