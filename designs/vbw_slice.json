@@ -19,9 +19,17 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.943, "target_ns": 0.943}
+    {
+      "port": "clk",
+      "period_ns": 0.943,
+      "target_ns": 0.943
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "vbw_tb",
     "files": [
@@ -47,13 +55,41 @@
     "data": [],
     "seconds": 40,
     "instance": "dut.g_slice[0].u_slice",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=reset_core",
+      "+test=reset_fabric",
+      "+test=backpressure",
+      "+test=raw",
+      "+test=overdraw",
+      "+test=sameset",
+      "+test=gaps",
+      "+test=clear_flush",
+      "+test=ahb",
+      "+test=evict_sat",
+      "+test=misses"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "tb/vbw_model_pkg.sv",
-  "macros": ["fakeram_256x128", "fakeram_256x64", "fakeram7_256x32"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeram_256x64",
+    "fakeram7_256x32"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/slice.mk", "sdc": ["constraints/vbw_slice_func.sdc"]},
-  "goal": {"figure": "core_area_um2", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/slice.mk",
+    "sdc": [
+      "constraints/vbw_slice_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "core_area_um2",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

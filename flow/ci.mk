@@ -9,7 +9,7 @@ CI_JOBS    ?= 6
 
 # Function checks
 ci-function:
-	signoff run signoff/vbw_top.toml --only lock,design,bench,mutants -j $(CI_JOBS) --out $(CI_OUT)/function
+	signoff run signoff/vbw_top.toml --only lock,design,bench,mutants,coverage -j $(CI_JOBS) --out $(CI_OUT)/function
 
 # Slice through placement and views, floorplan check, early sign-off
 ci-slice:

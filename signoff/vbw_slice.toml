@@ -11,7 +11,8 @@ design  = "designs/vbw_slice.json"
 
 [files]
 synth = "build/vbw_slice/1_synth.v"
-odb   = "build/vbw_slice/3_place.odb"
+odb   = "build/vbw_slice/6_final.odb"
+gds   = "build/vbw_slice/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -57,6 +58,31 @@ name = "fakeram_256x64"
 
 [[macro]]
 name = "fakeram7_256x32"
+
+# ----------------------------------------------------------------------------
+# Power and drop
+# ----------------------------------------------------------------------------
+
+# The drop is judged at the slow corner of the specification's targets, where
+# leakage is highest. The slice is fed at its M6 pins.
+[power]
+mode     = "func"
+corner   = "SS"
+workload = "test=workload"
+
+# ----------------------------------------------------------------------------
+# Coverage
+# ----------------------------------------------------------------------------
+
+[[coverage.exclude]]
+module = "vbw_fill"
+text   = ["default: begin"]
+reason = "the fill state register takes only its five encoded states, so the recovery arm for the three unused codes is never reached"
+
+[[coverage.exclude]]
+module = "vbw_slice_ctrl"
+text   = ["default: begin"]
+reason = "the control state register takes only its 23 encoded states, so the recovery arm for the nine unused codes is never reached. The same text also takes out the empty default arms of the two decode cases, which are covered"
 
 # ----------------------------------------------------------------------------
 # Scan

@@ -2,7 +2,7 @@
 # vbw_top.toml : sign-off configuration of the top level
 # ----------------------------------------------------------------------------
 
-include = "signoff/vbw_top.limits.toml"
+include = ["signoff/vbw_top.limits.toml", "signoff/vbw_top_bumps.toml"]
 design  = "design.json"
 
 # ----------------------------------------------------------------------------
@@ -11,7 +11,8 @@ design  = "design.json"
 
 [files]
 synth = "build/vbw_top/1_synth.v"
-odb   = "build/vbw_top/3_3_detail.odb"
+odb   = "build/vbw_top/6_final.odb"
+gds   = "build/vbw_top/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -26,9 +27,11 @@ sdc  = ["constraints/vbw_top_shift.sdc"]
 # ----------------------------------------------------------------------------
 
 [[macro]]
-name = "vbw_slice"
-lef  = "build/vbw_slice/vbw_slice.lef"
-lib  = { slow = "build/vbw_slice/vbw_slice_ss.lib", typical = "build/vbw_slice/vbw_slice_tt.lib", fast = "build/vbw_slice/vbw_slice_ff.lib" }
+name   = "vbw_slice"
+lef    = "build/vbw_slice/vbw_slice.lef"
+gds    = "build/vbw_slice/6_final.gds"
+lib    = { SS = "build/vbw_slice/vbw_slice_ss.lib", TT = "build/vbw_slice/vbw_slice_tt.lib", FF = "build/vbw_slice/vbw_slice_ff.lib" }
+report = "build/signoff/vbw_slice/report.json"
 
 [[macro]]
 name = "fakeram_256x128"
@@ -38,6 +41,52 @@ name = "fakeram_256x64"
 
 [[macro]]
 name = "fakeram7_256x32"
+
+# ----------------------------------------------------------------------------
+# Power and drop
+# ----------------------------------------------------------------------------
+
+# The drop is judged at the slow corner of the specification's targets, where
+# leakage is highest. Each slice adds the power of its own run. The bump feed
+# points on M9 come from signoff/vbw_top_bumps.toml, written by
+# flow/vbw_top/bumps.tcl (make top-bumps).
+[power]
+mode     = "func"
+corner   = "SS"
+workload = "test=workload"
+
+# ----------------------------------------------------------------------------
+# Goals
+# ----------------------------------------------------------------------------
+
+# A slice takes a raw tile every 16 cycles, measured by the raw run
+[[goal]]
+figure = "bench_raw_cycles_per_tile"
+max    = 16
+
+# ----------------------------------------------------------------------------
+# Coverage
+# ----------------------------------------------------------------------------
+
+[[coverage.exclude]]
+module = "vbw_fill"
+text   = ["default: begin"]
+reason = "the fill state register takes only its five encoded states, so the recovery arm for the three unused codes is never reached"
+
+[[coverage.exclude]]
+module = "vbw_slice_ctrl"
+text   = ["default: begin"]
+reason = "the control state register takes only its 23 encoded states, so the recovery arm for the nine unused codes is never reached. The same text also takes out the empty default arms of the two decode cases, which are covered"
+
+[[coverage.exclude]]
+module = "vbw_core_ctrl"
+text   = ["default: begin"]
+reason = "the command state register takes only its six encoded states, so the recovery arm for the two unused codes is never reached"
+
+[[coverage.exclude]]
+module = "vbw_csr"
+text   = ["default: ;"]
+reason = "the AHB slave raises the register write only for L2_BASE, CLEAR_DEPTH, CLEAR_ID and CLEAR_RECT and answers every other write with an error, so the write case never sees another index"
 
 # ----------------------------------------------------------------------------
 # Scan
