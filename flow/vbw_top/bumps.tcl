@@ -9,9 +9,8 @@ read_db $database
 # Bumps sit where their own rail's M8 and M9 straps cross, so the bump pitch
 # is a whole number of mesh pitches. Two mesh pitches (43.2 um per rail) is a
 # micro-bump pitch, and ASAP7's thin M9 spreads the current of a coarser
-# array poorly. The VSS
-# array is offset by one mesh pitch in both directions, which leaves 30.5 um
-# between neighbouring VDD and VSS bumps.
+# array poorly. The VSS array is offset by one mesh pitch in both directions,
+# which leaves 30.5 um between neighbouring VDD and VSS bumps.
 set bump_pitch  43.2
 set pad_size    16.0
 set point_step  2.0
