@@ -112,7 +112,7 @@ listed below.
 ======================== =============================================================================
 Unit                     Function
 ======================== =============================================================================
-``vbw_rast_in``          two-entry skid register for the 203 used bits of a tile, ``rast_ready`` from a flop
+``vbw_rast_in``          input register and two-entry skid buffer for the 203 used bits of a tile, ``rast_ready`` from a flop
 ``vbw_distributor``      source select (raster, clear, flush marker), head register, 8 credit counters
 ``vbw_fast_clear``       walks the clear rectangle and issues one clear tile per cycle
 ``vbw_core_ctrl``        32-cycle hold and ``core_ready``, accept or refuse, command sequence
@@ -122,7 +122,7 @@ Unit                     Function
 ``vbw_cdc_config``       held configuration, reload handshake, core configuration copy
 ``vbw_cdc_status``       three synchronizers for STATUS
 ``vbw_spine_node``       one per column: tile stage, credit and flush return, merges, return stages, slice reset
-``vbw_spine_merge``      three input buffers, weighted round robin, downstream credit counter
+``vbw_spine_merge``      three input buffers, weighted round robin with a registered grant, downstream credit counter
 ``vbw_merge_buffer``     two-entry buffer with clock-gated entries and credit return
 ``vbw_l2_port``          4-entry write FIFO with the slice of each beat, 2-entry read request queue, response register
 ======================== =============================================================================
@@ -130,9 +130,10 @@ Unit                     Function
 Every single-bit crossing uses the synchronizer ``vbw_sync``. The only
 multi-bit crossing is the 95-bit held configuration (``L2_BASE``,
 ``CLEAR_DEPTH``, ``CLEAR_ID`` and ``CLEAR_RECT``). The core samples it only
-after it sees the synchronized request or acknowledge that froze it. 65 clock
+after it sees the synchronized request or acknowledge that froze it. 66 clock
 gates cover every buffer entry, every 201-bit and 256-bit stage register, the
-write FIFO entries, the response register and both configuration copies.
+raster input register, the write FIFO entries, the response register and both
+configuration copies.
 
 No ready signal crosses the die in one cycle. Tiles are delivered with
 end-to-end credits. The distributor holds one credit for each entry of each
@@ -145,10 +146,14 @@ three inputs (the node to its west, its north slice and its south slice) by a
 weighted round robin. It keeps the west input for up to 2k grants in a row and
 then grants north and south once each, which gives every slice an equal share
 of the write port under saturation. When the preferred input is empty, the
-grant goes to the next requester in that order. Each merge passes its output
-straight into the next node's buffer, and the pop of that buffer is registered
-back at the sender, so every path crosses exactly one node spacing between
-registers. Only one 256-bit eviction bus runs in each spine segment.
+grant goes to the next requester in that order. The grant is a register,
+decided one cycle ahead from the next state of the buffers, the pointer and the
+credit count, so the output multiplexer is selected straight from flops and
+the grants are the same, cycle for cycle, as those of a decision from the
+current state. Each merge passes its output straight into the next node's
+buffer, and the pop of that buffer is the next node's grant register, so every
+path crosses exactly one node spacing between registers. Only one 256-bit
+eviction bus runs in each spine segment.
 
 Fill responses and eviction acknowledges travel west, one register stage per
 node, and each node decodes its two slices from the tag or the acknowledge's
@@ -169,8 +174,9 @@ node k.
 ============================ ======================================================== ===============================================
 Path                         Registers                                                Latency
 ============================ ======================================================== ===============================================
-raster pin to slice          skid entry, head, distributor output, node 1 or 2 stage, slice-edge register 4 edges after the transfer
-                             node 0 or 3 stage for the end columns                    (columns 1, 2) or 5 edges (columns 0, 3)
+raster pin to slice          input register, head, distributor output, node 1 or 2    4 edges after the transfer
+                             stage, slice-edge register, and node 0 or 3 stage for    (columns 1, 2) or 5 edges (columns 0, 3)
+                             the end columns
 tile credit to distributor   node stage, pass stage for the end columns, distributor  usable 3 cycles after the slice's pulse
                              input register, counter                                  (columns 1, 2) or 4 cycles (columns 0, 3)
 flush done to core control   node stage, pass stage for the end columns               1 or 2 edges
@@ -227,11 +233,12 @@ request from being taken as the answer to the next one.
 An accepted command loads the core's configuration copy from the held
 configuration, sets ``clear_busy`` or ``flush_busy`` and closes the raster link
 at the edge that ends the acceptance cycle, so a tile taken in that cycle is
-ahead of the command. The core waits until the skid register and the head
-register are empty. A clear then walks its rectangle through the distributor
-and ends when the last clear tile has left the head register. A flush sends one
-marker to each slice in slice order, each with that slice's credit, and ends
-when all eight ``flush_done`` pulses have arrived.
+ahead of the command. The core waits until the raster input register, the
+skid buffer and the head register are empty. A clear then walks its rectangle
+through the distributor and ends when the last clear tile has left the head
+register. A flush sends one marker to each slice in slice order, each with
+that slice's credit, and ends when all eight ``flush_done`` pulses have
+arrived.
 
 After every core reset the core reloads its copy. It waits until the reload
 acknowledge is low, raises ``reload_request``, samples the held configuration
@@ -784,7 +791,11 @@ period and an estimate, so every SRAM output is registered before any logic.
 Every slice input except ``clk`` and ``scan_en`` is registered at the slice
 edge, and every slice output comes from a flop. The longest top paths are then
 one spine hop of one column pitch (215.136 um) and the raster link, about
-217.7 um from the north edge to the distributor at the spine's centre line.
+217.7 um from the north edge to the spine's centre line. The raster pins
+therefore reach only the input register of ``vbw_rast_in``, and its
+``rast_ready`` is computed without ``rast_valid``. Each spine hop starts at the
+flops of a merge (its registered grant, buffer entries and read pointers) and
+crosses only the output multiplexer.
 
 The first placed timing at SS, with scan flops, clock gates, OCV and
 uncertainty, must reach a worst setup slack of -47 ps, 5% of the period. The

@@ -149,18 +149,21 @@ module vbw_l2_port (
   assign read_addr  = {l2_base, read_beat[16:10], read_slice[2], read_beat[9:4], read_slice[1:0], read_beat[3:0]};
   assign read_pop   = l2r_req_valid & l2r_req_ready;
 
+  /* verilator lint_off PINCONNECTEMPTY */
   vbw_merge_buffer #(
     .WIDTH (34)
   ) u_request_queue (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .scan_en    (scan_en),
-    .push       (read_push),
-    .push_data  ({read_addr, read_slice, read_beat[3:0]}),
-    .pop        (read_pop),
-    .head_valid (l2r_req_valid),
-    .head_data  (request_head)
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .scan_en         (scan_en),
+    .push            (read_push),
+    .push_data       ({read_addr, read_slice, read_beat[3:0]}),
+    .pop             (read_pop),
+    .head_valid      (l2r_req_valid),
+    .head_valid_next (),
+    .head_data       (request_head)
   );
+  /* verilator lint_on PINCONNECTEMPTY */
 
   assign l2r_req_addr = request_head[33:7];
   assign l2r_req_tag  = request_head[6:0];

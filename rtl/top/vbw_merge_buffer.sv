@@ -12,16 +12,20 @@ module vbw_merge_buffer #(
   input  logic [WIDTH-1:0] push_data,
   input  logic             pop,
   output logic             head_valid,
+  output logic             head_valid_next,
   output logic [WIDTH-1:0] head_data
 );
 
   logic       write_pointer;
   logic       read_pointer;
   logic [1:0] count;
+  logic [1:0] count_next;
   logic [1:0] entry_enable;
   logic [1:0] entry_clk;
 
   // Pointers and occupancy
+  assign count_next = count + {1'b0, push} - {1'b0, pop};
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_pointer <= 1'b0;
@@ -30,11 +34,12 @@ module vbw_merge_buffer #(
     end else begin
       write_pointer <= write_pointer ^ push;
       read_pointer  <= read_pointer ^ pop;
-      count         <= count + {1'b0, push} - {1'b0, pop};
+      count         <= count_next;
     end
   end
 
-  assign head_valid = count != 2'd0;
+  assign head_valid      = count != 2'd0;
+  assign head_valid_next = count_next != 2'd0;
 
   // Entry storage
   assign entry_enable[0] = push & !write_pointer;

@@ -1,5 +1,5 @@
 // ----------------------------------------------------------------------------
-// vbw_rast_in.sv : raster link skid register
+// vbw_rast_in.sv : raster link input register and skid buffer
 // ----------------------------------------------------------------------------
 
 module vbw_rast_in (
@@ -16,37 +16,67 @@ module vbw_rast_in (
   output logic         empty
 );
 
-  logic       push;
-  logic       write_pointer;
-  logic       read_pointer;
-  logic [1:0] count;
-  logic [1:0] count_next;
-  logic [1:0] entry_enable;
-  logic [1:0] entry_clk;
+  logic         input_valid;
+  logic [202:0] input_tile;
+  logic         input_clk;
+  logic         skid_valid;
+  logic [202:0] skid_head;
+  logic         push;
+  logic         pop;
+  logic         write_pointer;
+  logic         read_pointer;
+  logic [1:0]   count;
+  logic [2:0]   held_next;
+  logic [1:0]   entry_enable;
+  logic [1:0]   entry_clk;
 
-  assign push       = rast_valid & rast_ready;
-  assign count_next = count + {1'b0, push} - {1'b0, tile_take};
+  // ==========================================================================
+  // Input register
+  // ==========================================================================
 
-  // Ready is registered, so the second entry takes the tile that arrives in
-  // the cycle after the first one filled.
+  // The link pins reach only this register, so the input budget and the wire
+  // from the north edge see no logic but the valid qualifier.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      input_valid <= 1'b0;
+    end else begin
+      input_valid <= rast_valid & rast_ready;
+    end
+  end
+
+  vbw_clock_gate u_input_gate (
+    .clk       (clk),
+    .enable    (rast_ready),
+    .scan_en   (scan_en),
+    .gated_clk (input_clk)
+  );
+
+  always_ff @(posedge input_clk) begin
+    input_tile <= rast_data;
+  end
+
+  // ==========================================================================
+  // Skid buffer
+  // ==========================================================================
+
+  // The distributor takes the input register directly while the buffer is
+  // empty. A tile it does not take moves into the buffer.
+  assign skid_valid = count != 2'd0;
+  assign pop        = tile_take & skid_valid;
+  assign push       = input_valid & !(tile_take & !skid_valid);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_pointer <= 1'b0;
       read_pointer  <= 1'b0;
       count         <= 2'd0;
-      rast_ready    <= 1'b0;
     end else begin
       write_pointer <= write_pointer ^ push;
-      read_pointer  <= read_pointer ^ tile_take;
-      count         <= count_next;
-      rast_ready    <= raster_open_next & (count_next != 2'd2);
+      read_pointer  <= read_pointer ^ pop;
+      count         <= count + {1'b0, push} - {1'b0, pop};
     end
   end
 
-  assign tile_valid = count != 2'd0;
-  assign empty      = count == 2'd0;
-
-  // Entry storage
   assign entry_enable[0] = push & !write_pointer;
   assign entry_enable[1] = push & write_pointer;
 
@@ -61,10 +91,41 @@ module vbw_rast_in (
     );
 
     always_ff @(posedge entry_clk[i]) begin
-      data <= rast_data;
+      data <= input_tile;
     end
   end
 
-  assign tile = read_pointer ? g_entry[1].data : g_entry[0].data;
+  assign skid_head  = read_pointer ? g_entry[1].data : g_entry[0].data;
+  assign tile_valid = skid_valid | input_valid;
+  assign tile       = skid_valid ? skid_head : input_tile;
+  assign empty      = !tile_valid;
+
+  // ==========================================================================
+  // Ready
+  // ==========================================================================
+
+  // Ready leaves rast_valid out of its cone, so it counts a transfer in every
+  // cycle that ready is high. Ready rises only when the tiles held after this
+  // cycle and one more transfer fit in the two buffer entries.
+  assign held_next = {1'b0, count} + {2'd0, input_valid} + {2'd0, rast_ready} - {2'd0, tile_take};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rast_ready <= 1'b0;
+    end else begin
+      rast_ready <= raster_open_next & (held_next <= 3'd1);
+    end
+  end
+
+  // ==========================================================================
+  // Checks
+  // ==========================================================================
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(push && !pop && (count == 2'd2)));
+      assert (!(tile_take && !tile_valid));
+    end
+  end
 
 endmodule

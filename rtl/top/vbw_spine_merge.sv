@@ -41,124 +41,151 @@ module vbw_spine_merge #(
   localparam logic [1:0] POINTER_RESET = HAS_WEST ? POINTER_WEST : POINTER_NORTH;
   localparam logic [1:0] POINTER_AFTER_SOUTH = HAS_WEST ? POINTER_WEST : POINTER_NORTH;
 
-  logic                     west_head_valid;
+  logic                     west_head_valid_next;
   logic [PAYLOAD_WIDTH+2:0] west_head;
-  logic                     north_head_valid;
+  logic                     north_head_valid_next;
   logic [PAYLOAD_WIDTH-1:0] north_head;
-  logic                     south_head_valid;
+  logic                     south_head_valid_next;
   logic [PAYLOAD_WIDTH-1:0] south_head;
   logic                     grant_west;
   logic                     grant_north;
   logic                     grant_south;
   logic                     grant_any;
-  logic                     can_send;
-  logic                     west_request;
-  logic                     north_request;
-  logic                     south_request;
+  logic                     pick_west;
+  logic                     pick_north;
+  logic                     pick_south;
+  logic                     can_send_next;
   logic [1:0]               pointer;
+  logic [1:0]               pointer_next;
   logic [2:0]               west_run;
+  logic [2:0]               west_run_next;
   logic [2:0]               credit_count;
+  logic [2:0]               credit_count_next;
   logic                     credit_return;
 
   // ==========================================================================
   // Input buffers
   // ==========================================================================
 
+  // The arbiter reads only the look-ahead valid of each buffer.
+  /* verilator lint_off PINCONNECTEMPTY */
   if (HAS_WEST) begin : g_west
     vbw_merge_buffer #(
       .WIDTH (PAYLOAD_WIDTH + 3)
     ) u_west_buffer (
-      .clk        (clk),
-      .rst_n      (rst_n),
-      .scan_en    (scan_en),
-      .push       (west_valid),
-      .push_data  (west_beat),
-      .pop        (grant_west),
-      .head_valid (west_head_valid),
-      .head_data  (west_head)
+      .clk             (clk),
+      .rst_n           (rst_n),
+      .scan_en         (scan_en),
+      .push            (west_valid),
+      .push_data       (west_beat),
+      .pop             (grant_west),
+      .head_valid      (),
+      .head_valid_next (west_head_valid_next),
+      .head_data       (west_head)
     );
   end else begin : g_no_west
-    assign west_head_valid = 1'b0;
-    assign west_head       = '0;
+    assign west_head_valid_next = 1'b0;
+    assign west_head            = '0;
   end
 
   vbw_merge_buffer #(
     .WIDTH (PAYLOAD_WIDTH)
   ) u_north_buffer (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .scan_en    (scan_en),
-    .push       (north_valid),
-    .push_data  (north_payload),
-    .pop        (grant_north),
-    .head_valid (north_head_valid),
-    .head_data  (north_head)
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .scan_en         (scan_en),
+    .push            (north_valid),
+    .push_data       (north_payload),
+    .pop             (grant_north),
+    .head_valid      (),
+    .head_valid_next (north_head_valid_next),
+    .head_data       (north_head)
   );
 
   vbw_merge_buffer #(
     .WIDTH (PAYLOAD_WIDTH)
   ) u_south_buffer (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .scan_en    (scan_en),
-    .push       (south_valid),
-    .push_data  (south_payload),
-    .pop        (grant_south),
-    .head_valid (south_head_valid),
-    .head_data  (south_head)
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .scan_en         (scan_en),
+    .push            (south_valid),
+    .push_data       (south_payload),
+    .pop             (grant_south),
+    .head_valid      (),
+    .head_valid_next (south_head_valid_next),
+    .head_data       (south_head)
   );
+  /* verilator lint_on PINCONNECTEMPTY */
 
   // ==========================================================================
   // Arbiter
   // ==========================================================================
 
-  // The returned credit is used in the cycle it arrives, which closes the
-  // loop to the next buffer in two cycles and keeps one beat per cycle.
-  assign can_send      = (credit_count != 3'd0) | credit_return;
-  assign west_request  = west_head_valid & can_send;
-  assign north_request = north_head_valid & can_send;
-  assign south_request = south_head_valid & can_send;
-
-  always_comb begin
-    grant_west  = 1'b0;
-    grant_north = 1'b0;
-    grant_south = 1'b0;
-    case (pointer)
-      POINTER_NORTH: begin
-        grant_north = north_request;
-        grant_south = !north_request & south_request;
-        grant_west  = !north_request & !south_request & west_request;
-      end
-      POINTER_SOUTH: begin
-        grant_south = south_request;
-        grant_west  = !south_request & west_request;
-        grant_north = !south_request & !west_request & north_request;
-      end
-      default: begin
-        grant_west  = west_request;
-        grant_north = !west_request & north_request;
-        grant_south = !west_request & !north_request & south_request;
-      end
-    endcase
-  end
-
+  // The grant is registered, so the output select comes straight from flops.
+  // It is decided a cycle ahead from the next state of the buffers, pointer
+  // and credits, which gives the same grant in every cycle as a decision
+  // made from the current state.
   assign grant_any = grant_west | grant_north | grant_south;
 
   // West keeps the grant for WEST_WEIGHT beats in a row, then each slice
   // gets one, which gives every slice upstream an equal share.
+  always_comb begin
+    pointer_next  = pointer;
+    west_run_next = west_run;
+    if (grant_west) begin
+      pointer_next  = (west_run == WEST_LAST) ? POINTER_NORTH : POINTER_WEST;
+      west_run_next = (west_run == WEST_LAST) ? 3'd0 : west_run + 3'd1;
+    end else if (grant_north) begin
+      pointer_next  = POINTER_SOUTH;
+      west_run_next = 3'd0;
+    end else if (grant_south) begin
+      pointer_next  = POINTER_AFTER_SOUTH;
+      west_run_next = 3'd0;
+    end
+  end
+
+  always_comb begin
+    pick_west  = 1'b0;
+    pick_north = 1'b0;
+    pick_south = 1'b0;
+    case (pointer_next)
+      POINTER_NORTH: begin
+        pick_north = north_head_valid_next;
+        pick_south = !north_head_valid_next & south_head_valid_next;
+        pick_west  = !north_head_valid_next & !south_head_valid_next & west_head_valid_next;
+      end
+      POINTER_SOUTH: begin
+        pick_south = south_head_valid_next;
+        pick_west  = !south_head_valid_next & west_head_valid_next;
+        pick_north = !south_head_valid_next & !west_head_valid_next & north_head_valid_next;
+      end
+      default: begin
+        pick_west  = west_head_valid_next;
+        pick_north = !west_head_valid_next & north_head_valid_next;
+        pick_south = !west_head_valid_next & !north_head_valid_next & south_head_valid_next;
+      end
+    endcase
+  end
+
+  // A pop seen at the output frees its credit for the next grant, which
+  // closes the loop to the next buffer in two cycles and keeps one beat per
+  // cycle.
+  assign credit_count_next = credit_count + {2'd0, credit_return} - {2'd0, grant_any};
+  assign can_send_next     = (credit_count_next != 3'd0) | out_pop;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      pointer  <= POINTER_RESET;
-      west_run <= 3'd0;
-    end else if (grant_west) begin
-      pointer  <= (west_run == WEST_LAST) ? POINTER_NORTH : POINTER_WEST;
-      west_run <= (west_run == WEST_LAST) ? 3'd0 : west_run + 3'd1;
-    end else if (grant_north) begin
-      pointer  <= POINTER_SOUTH;
-      west_run <= 3'd0;
-    end else if (grant_south) begin
-      pointer  <= POINTER_AFTER_SOUTH;
-      west_run <= 3'd0;
+      pointer     <= POINTER_RESET;
+      west_run    <= 3'd0;
+      grant_west  <= 1'b0;
+      grant_north <= 1'b0;
+      grant_south <= 1'b0;
+    end else begin
+      pointer     <= pointer_next;
+      west_run    <= west_run_next;
+      grant_west  <= pick_west & can_send_next;
+      grant_north <= pick_north & can_send_next;
+      grant_south <= pick_south & can_send_next;
     end
   end
 
@@ -178,7 +205,7 @@ module vbw_spine_merge #(
       credit_count  <= OUT_CREDITS;
     end else begin
       credit_return <= out_pop;
-      credit_count  <= credit_count + {2'd0, credit_return} - {2'd0, grant_any};
+      credit_count  <= credit_count_next;
     end
   end
 
