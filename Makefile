@@ -17,3 +17,4 @@ include murphi/model.mk
 include flow/ci.mk
 include flow/xcheck.mk
 include flow/latency.mk
+include flow/scan.mk

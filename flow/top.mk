@@ -84,7 +84,8 @@ $(TOP_DIR)/stamps/floorplan.md5: $(TOP_SCRIPTS)/floorplan.tcl $(TOP_SHARED)/scan
 $(TOP_DIR)/stamps/pdn.md5: $(TOP_SCRIPTS)/pdn.tcl top-force
 	$(top_stamp)
 $(TOP_DIR)/stamps/place.md5: $(TOP_SCRIPTS)/place.tcl $(TOP_SCRIPTS)/report.tcl \
-                             $(TOP_SHARED)/scan_stitch.tcl $(TOP_SCRIPTS)/scan_ports.tcl top-force
+                             $(TOP_SHARED)/scan_stitch.tcl $(TOP_SCRIPTS)/scan_ports.tcl \
+                             $(TOP_SCRIPTS)/lockups.tcl top-force
 	$(top_stamp)
 
 TOP_STAGE_DEPS := $(TOP_DIR)/stamps/common.md5 $(TOP_DIR)/stamps/sdc.md5 $(TOP_DIR)/stamps/slice.md5

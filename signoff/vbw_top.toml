@@ -97,3 +97,8 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "the flow swaps every flop for a scan flop and stitches the top's own chains after placement"
+
+[[allow]]
+what   = "latch"
+names  = ["lockup_*"]
+reason = "lockup latches of the top's scan chains, one where a chain steps from one slice column's clock branch to the next, open while the launching clock is low"

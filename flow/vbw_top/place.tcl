@@ -24,6 +24,7 @@ switch $stage {
     set scan_chains $top_scan_chains
     source $::env(TOP_SHARED)/scan_stitch.tcl
     source $::env(TOP_SCRIPTS)/scan_ports.tcl
+    source $::env(TOP_SCRIPTS)/lockups.tcl
 
     estimate_parasitics -placement
     report_stage 3_1_global
