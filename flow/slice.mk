@@ -137,7 +137,7 @@ slice-clean:
 
 .PHONY: slice-cts
 
-SLICE_INPUTS_cts := $(FLOW_SCRIPTS)/cts.tcl $(SLICE_SDC) $(SLICE_COMMON)
+SLICE_INPUTS_cts := $(FLOW_SCRIPTS)/cts.tcl $(FLOW_SCRIPTS)/corners.tcl $(SLICE_SDC) $(SLICE_COMMON)
 
 slice-cts: $(SLICE_DIR)/4_cts.odb
 
