@@ -247,8 +247,8 @@ The RTL as built departs from the reviewed plan in the points below. They are
 stated in the specification and have not been through a review.
 
 * Tiles on an existing raw line retire every 29 cycles, against 16 in the
-  plan and the earlier estimate of 18. ``+test=raw`` measures the rate and
-  fails on it, and the miss is listed in ``tb/pending``.
+  plan and the earlier estimate of 18. ``+test=raw`` measures the rate, and
+  the miss is listed in ``signoff/pending`` against the sign-off goal.
 * A tile turning raw writes its rows at cycles 16 to 23, two cycles later than
   the pipeline model.
 * Only ``LANES`` = 16 is implemented.
@@ -260,5 +260,11 @@ stated in the specification and have not been through a review.
 * The read port has a two-entry request queue instead of a register, and the
   spine nodes register the core reset for the slices in parallel rather than
   in a chain.
+* The raster link lands in a plain input register ahead of a two-entry skid
+  buffer, and each spine merge takes its select from grant flops computed a
+  cycle ahead (top_place_03). Ready stays registered and the port latency is
+  unchanged.
+* The slice's 55 clock gates are cloned in the layout by location, one copy
+  per group of at most 24 flops, to meet the 230 ps slice insertion budget.
 * After ``rst_fabric_n`` rises, ``ahb_hreadyout`` is held low for 2 cycles, and
   a COMMAND write waits for 3 quiet cycles of the previous handshake.
