@@ -18,3 +18,4 @@ include flow/ci.mk
 include flow/xcheck.mk
 include flow/latency.mk
 include flow/scan.mk
+include flow/top_cts.mk

@@ -102,9 +102,10 @@ set_output_delay {*}$fabric -min 0    $scan_fabric_out
 # ----------------------------------------------------------------------------
 
 # rst_core_n is asynchronous at the pin and has no hold check. The zero
-# input delay only starts its paths. Its path to the clk_core synchronizer is
-# bounded to one clk_core period.
-set_input_delay {*}$core 0 [get_ports rst_core_n]
+# input delay only starts its paths, on the ideal edge: from the mean arrival
+# the bound below would also carry the tree's latency at the launch. Its path
+# to the clk_core synchronizer is bounded to one clk_core period.
+set_input_delay -clock clk_core 0 [get_ports rst_core_n]
 set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_core_n]
 set_false_path -hold -from [get_ports rst_core_n]
 
@@ -120,7 +121,7 @@ set_max_delay [expr {2 * $core_period}] -ignore_clock_latency -from [get_ports r
 # directly. The zero input delay only starts its paths, and the bound of one
 # clk_fabric period, less the output budget at the AHB outputs, limits them.
 # It has no hold check.
-set_input_delay {*}$fabric 0 [get_ports rst_fabric_n]
+set_input_delay -clock clk_fabric 0 [get_ports rst_fabric_n]
 set_max_delay $fabric_period -ignore_clock_latency -from [get_ports rst_fabric_n]
 set_false_path -hold -from [get_ports rst_fabric_n]
 

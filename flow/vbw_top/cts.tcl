@@ -1,0 +1,464 @@
+# ----------------------------------------------------------------------------
+# cts.tcl : top clock trunk, H-tree, leaf trees and repair
+# ----------------------------------------------------------------------------
+
+source $::env(FLOW_SCRIPTS)/common.tcl
+source $::env(TOP_SCRIPTS)/tree.tcl
+set top_dir $::env(TOP_DIR)
+set reports $top_dir/reports
+set started [clock seconds]
+
+# ----------------------------------------------------------------------------
+# Settings
+# ----------------------------------------------------------------------------
+
+set trunk_buffer      BUFx16f_ASAP7_75t_L
+set trunk_segment     230.0            ;# um between trunk and H-tree buffers, at most
+set trunk_ndr         clock_trunk
+set region_buffer     BUFx12f_ASAP7_75t_L
+set pad_buffer        BUFx2_ASAP7_75t_L
+set pad_stage_ps      13.0             ;# first guess of one pad at SS
+set pad_rounds        3
+set tree_buffers      {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set tree_root_buffer  BUFx12f_ASAP7_75t_L
+set gate_master       ICGx2_ASAP7_75t_L
+set clock_wire_layer  M6
+set hold_margin_ps    6
+
+# ----------------------------------------------------------------------------
+# Session, slow and fast corners
+# ----------------------------------------------------------------------------
+
+define_corners ss ff
+read_lef $::env(TOP_TECH_LEF)
+foreach lef $::env(TOP_CELL_LEFS) { read_lef $lef }
+read_lef $::env(TOP_VIEW_LEF)
+source $::env(TOP_PLATFORM)/liberty_suppressions.tcl
+foreach lib $::env(TOP_LIBS_SS) { read_liberty -corner ss $lib }
+foreach lib $::env(TOP_LIBS_FF) { read_liberty -corner ff $lib }
+read_db $top_dir/3_3_detail.odb
+
+# Clock wires are estimated on M6, the trunk's layer. The estimate reads the
+# trunk's double width from its rule and halves the resistance.
+set_parasitic_rc
+set_layer_rc -layer M8 -resistance $m8_resistance -capacitance 1e-10
+set_layer_rc -layer M9 -resistance $m9_resistance -capacitance 1e-10
+
+read_top_sdc $::env(TOP_SDC)
+set_dont_use $::env(TOP_DONT_USE)
+set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_clock_layer-$max_route_layer
+
+set block [ord::get_db_block]
+set placed_cells [standard_cells]
+
+# ----------------------------------------------------------------------------
+# Slice clock pins and the spine
+# ----------------------------------------------------------------------------
+
+# Slice s stands in column s mod 4, north row first
+set slice_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $slice_master} continue
+  regexp {(\d+)\D*$} [$inst getName] -> index
+  dict set slice_pins $index [$inst findITerm clk]
+}
+set column_x {}
+set pin_y    {}
+for {set column 0} {$column < 4} {incr column} {
+  lassign [[dict get $slice_pins $column] getAvgXY] - north_x north_y
+  lassign [[dict get $slice_pins [expr {$column + 4}]] getAvgXY] - south_x south_y
+  if {$north_x != $south_x} {
+    error "cts: the clock pins of column $column stand at x [to_um $north_x] and [to_um $south_x]"
+  }
+  lappend column_x [to_um $north_x]
+  lappend pin_y [to_um $north_y] [to_um $south_y]
+}
+set spine_y [expr {([tcl::mathfunc::max {*}$pin_y] + [tcl::mathfunc::min {*}$pin_y]) / 2}]
+
+set spine_x0 Inf
+set spine_y0 Inf
+foreach row [$block getRows] {
+  set spine_x0 [expr {min($spine_x0, [to_um [[$row getBBox] xMin]])}]
+  set spine_y0 [expr {min($spine_y0, [to_um [[$row getBBox] yMin]])}]
+}
+
+# Sinks of clk_core other than the slices, and the clock gates of both clocks
+set core_net [$block findNet clk_core]
+set sinks {}
+foreach iterm [$core_net getITerms] {
+  if {![[[$iterm getInst] getMaster] isBlock]} { lappend sinks $iterm }
+}
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} { lappend gates $inst }
+}
+
+# ----------------------------------------------------------------------------
+# Trunk and H-tree
+# ----------------------------------------------------------------------------
+
+# The trunk rises from the corner pin up the west margin as one wire to the
+# spine's lowest row, since rows exist only in the spine, and is repeated
+# along the spine to the centre.
+set tree_insts {}
+set tree_nets  [list $core_net]
+set west_x   [expr {([lindex $column_x 0] + [lindex $column_x 1]) / 2}]
+set east_x   [expr {([lindex $column_x 2] + [lindex $column_x 3]) / 2}]
+set centre_x [expr {($west_x + $east_x) / 2}]
+
+set entry  [tree_buffer clk_core_trunk_0 [expr {$spine_x0 + 1.0}] [expr {$spine_y0 + 0.1}] $core_net]
+set centre [tree_run $entry clk_core_trunk clk_core_centre $centre_x $spine_y]
+
+# The slices' H-tree runs from the centre to the two halves and on to the four
+# column nodes. The top's own sinks get a second H-tree from the centre to a
+# region node under each column. It starts with the pads that balance them
+# to the slices, so that every top register shares them, and runs one micron
+# above the slices' tree, so that the two buffers at each node stand apart.
+set column_nodes {}
+set region_nodes {}
+set top_y    [expr {$spine_y + 1.0}]
+set top_root [tree_buffer clk_core_top $centre_x $top_y [[$centre findITerm Y] getNet]]
+foreach {side half_x} [list west $west_x east $east_x] {
+  set half     [tree_run $centre clk_core_$side clk_core_$side $half_x $spine_y]
+  set top_half [tree_run $top_root clk_core_top_$side clk_core_top_$side $half_x $top_y]
+  for {set column 0} {$column < 4} {incr column} {
+    set x [lindex $column_x $column]
+    if {($side eq "west") != ($x < $centre_x)} continue
+    dict set column_nodes $column [tree_run $half clk_core_column_$column clk_core_column_$column $x $spine_y]
+    dict set region_nodes $column [tree_run $top_half clk_core_region_$column clk_core_region_$column $x $top_y]
+  }
+}
+
+dict for {index pin} $slice_pins {
+  set node_net [[[dict get $column_nodes [expr {$index % 4}]] findITerm Y] getNet]
+  $pin disconnect
+  $pin connect $node_net
+}
+set trunk_cells [standard_cells]
+
+# ----------------------------------------------------------------------------
+# Trunk rule
+# ----------------------------------------------------------------------------
+
+# Double width and spacing on the trunk, the H-trees and the nets to the slice
+# pins, given ahead of the leaf trees so that every estimate reads them
+create_ndr -name $trunk_ndr -spacing *2 -width *2
+foreach net $tree_nets {
+  assign_ndr -ndr $trunk_ndr -net [$net getName]
+}
+
+# ----------------------------------------------------------------------------
+# Column regions
+# ----------------------------------------------------------------------------
+
+# Every other clk_core sink goes to the nearest column's region node, clock
+# gates and free registers on separate region buffers, so that each can be
+# delayed.
+set region_nets {}
+foreach iterm $sinks {
+  lassign [$iterm getAvgXY] - x
+  set nearest 0
+  for {set column 1} {$column < 4} {incr column} {
+    if {abs([to_um $x] - [lindex $column_x $column]) < abs([to_um $x] - [lindex $column_x $nearest])} {
+      set nearest $column
+    }
+  }
+  set kind [expr {[string match ICG* [[[$iterm getInst] getMaster] getName]] ? "gates" : "free"}]
+  if {![dict exists $region_nets $nearest $kind]} {
+    set node [dict get $region_nodes $nearest]
+    lassign [[$node findITerm Y] getAvgXY] - node_x node_y
+    dict set region_nets $nearest $kind [add_region_buffer clk_core_${kind}_$nearest \
+      [to_um $node_x] [to_um $node_y] [[$node findITerm Y] getNet]]
+  }
+  $iterm disconnect
+  $iterm connect [dict get $region_nets $nearest $kind]
+}
+
+# Every gated branch passes one clock gate, and the synthesized ICGx1 in RVT
+# is slow to drive the root buffer of its subtree.
+foreach gate $gates {
+  $gate swapMaster [[ord::get_db] findMaster $gate_master]
+}
+
+# ----------------------------------------------------------------------------
+# Leaf trees
+# ----------------------------------------------------------------------------
+
+# The trunk is finished, so only the region nets, the gated nets and the
+# fabric clock get trees. Gated nets are balanced later by pads.
+set leaf_nets [list clk_fabric]
+dict for {column kinds} $region_nets {
+  dict for {kind net} $kinds { lappend leaf_nets [$net getName] }
+}
+foreach gate $gates {
+  lappend leaf_nets [[[$gate findITerm GCLK] getNet] getName]
+}
+# The tree builder splits its net list on spaces, so escaped names go in bare.
+clock_tree_synthesis -clk_nets [join $leaf_nets " "] -root_buf $tree_root_buffer -buf_list $tree_buffers \
+  -sink_clustering_enable
+set leaf_cells [standard_cells]
+
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+set_propagated_clock [all_clocks]
+
+# ----------------------------------------------------------------------------
+# Balance to the slices
+# ----------------------------------------------------------------------------
+
+# The top's registers are balanced to the slices' mean register arrival at
+# SS, which is the column's pin arrival plus the slice view's insertion.
+set insertion_ss [view_insertion [lsearch -inline $::env(TOP_LIBS_SS) */vbw_slice_ss.lib]]
+set insertion_ff [view_insertion [lsearch -inline $::env(TOP_LIBS_FF) */vbw_slice_ff.lib]]
+
+# Registers are grouped by the points where pads can delay them: the top's
+# H-tree root, the column's region node, the region buffer, and for gated
+# registers their gate's clock input, where the enable check gains by the
+# pad. A pad goes as high as the groups below it allow, so that registers
+# share most of their clock path. The tree builder clones gates and region
+# buffers whose sinks lie far apart, so the groups are traced on the
+# finished tree.
+set column_of_net {}
+set point_pin     [dict create top [$top_root findITerm A]]
+dict for {column node} $region_nodes {
+  dict set column_of_net [[[$node findITerm Y] getNet] getName] $column
+  dict set point_pin column_$column [$node findITerm A]
+}
+set group_of     {}
+set group_column {}
+set group_path   {}
+foreach inst [$block getInsts] {
+  set clock_pin [$inst findITerm CLK]
+  if {$clock_pin eq "NULL" || [string match ICG* [[$inst getMaster] getName]]} continue
+  set gate ""
+  set net  [$clock_pin getNet]
+  while {$net ne "NULL" && ![dict exists $column_of_net [$net getName]]} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { set net NULL; break }
+    set branch [$driver getInst]
+    if {[string match ICG* [[$branch getMaster] getName]]} {
+      if {$gate eq ""} { set gate $branch }
+      set net [[$branch findITerm CLK] getNet]
+    } else {
+      set net [[$branch findITerm A] getNet]
+    }
+  }
+  if {$net eq "NULL"} continue
+  set column [dict get $column_of_net [$net getName]]
+  set path [list top column_$column [$branch getName]]
+  dict set point_pin [$branch getName] [$branch findITerm A]
+  if {$gate eq ""} {
+    set group free_[$branch getName]
+  } else {
+    set group [$gate getName]
+    lappend path $group
+    dict set point_pin $group [$gate findITerm CLK]
+  }
+  dict set group_column $group $column
+  dict set group_path   $group $path
+  dict set group_of [$inst getName] $group
+}
+
+# Mean mid latency at SS of every group, and of every column's slice pins
+proc measure_groups {} {
+  global group_of
+  estimate_parasitics -placement
+  set times {}
+  foreach pin [sta::all_registers -clock_pins] {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    set name [$inst getName]
+    if {[[$inst getMaster] isBlock]} {
+      regexp {(\d+)\D*$} $name -> index
+      dict lappend times pins_[expr {$index % 4}] [mid_latency $pin ss]
+    } elseif {[dict exists $group_of $name]} {
+      dict lappend times [dict get $group_of $name] [mid_latency $pin ss]
+    }
+  }
+  return [dict map {group values} $times { mean $values }]
+}
+
+# Pads go in over several rounds. The first covers half the need at a guessed
+# pad delay, the later ones the rest at the delay measured since.
+set pads_at [dict map {group path} $group_path { expr 0 }]
+set stage_ps $pad_stage_ps
+set balance_log {}
+for {set round 1} {$round <= $pad_rounds} {incr round} {
+  set means [measure_groups]
+  set needs {}
+  dict for {group column} $group_column {
+    dict set needs $group [expr {[dict get $means pins_$column] + $insertion_ss - [dict get $means $group]}]
+  }
+  if {$round > 1} {
+    set added 0
+    set gained 0.0
+    dict for {group count} $last_added {
+      if {$count <= 0} continue
+      incr added $count
+      set gained [expr {$gained + [dict get $last_needs $group] - [dict get $needs $group]}]
+    }
+    if {$added > 0} { set stage_ps [expr {$gained / $added}] }
+  }
+  set share [expr {$round == 1 ? 0.5 : 1.0}]
+
+  set assigned [dict map {group need} $needs { expr {0.0} }]
+  set added    [dict map {group need} $needs { expr 0 }]
+  for {set level 0} {$level < 4} {incr level} {
+    set least {}
+    dict for {group path} $group_path {
+      if {$level >= [llength $path]} continue
+      set key  [lindex $path $level]
+      set rest [expr {$share * [dict get $needs $group] - [dict get $assigned $group]}]
+      if {![dict exists $least $key] || $rest < [dict get $least $key]} { dict set least $key $rest }
+    }
+    dict for {key rest} $least {
+      set count [expr {max(0, int(round($rest / $stage_ps)))}]
+      insert_pads [dict get $point_pin $key] $count
+      dict for {group path} $group_path {
+        if {[lindex $path $level] ne $key} continue
+        dict set assigned $group [expr {[dict get $assigned $group] + $count * $stage_ps}]
+        dict incr added $group $count
+        dict incr pads_at $group $count
+      }
+    }
+  }
+  set last_needs $needs
+  set last_added $added
+  lappend balance_log [format "round %d: pad %.1f ps, needs %.1f to %.1f ps" $round $stage_ps \
+    [tcl::mathfunc::min {*}[dict values $needs]] [tcl::mathfunc::max {*}[dict values $needs]]]
+  puts [lindex $balance_log end]
+}
+set pad_cells [standard_cells]
+detailed_placement
+set final_means [measure_groups]
+
+# ----------------------------------------------------------------------------
+# Constraints after the tree
+# ----------------------------------------------------------------------------
+
+# Port budgets count from the mean register arrival, which exists only once
+# the tree is built, so the constraints are read a second time.
+set ::clock_tree_built 1
+read_top_sdc $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+timing_summary $reports/4_1_tree_timing.txt
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+foreach net $tree_nets { $net setDoNotTouch 1 }
+foreach inst $tree_insts { $inst setDoNotTouch 1 }
+
+repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_last_gasp
+set setup_cells [standard_cells]
+
+# Hold is repaired at both corners with scan_en free, so that the chains get
+# buffers too. The margin covers flat timing, where a block's hold reads a
+# few ps worse than alone.
+with_case_lifted $scan_enable_port {
+  repair_timing -hold -hold_margin $hold_margin_ps
+}
+set hold_cells [standard_cells]
+
+detailed_placement
+check_placement -verbose -report_file_name $reports/4_cts_violations.txt
+estimate_parasitics -placement
+check_constrained $reports/4_cts_check_setup.txt
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+set out [open $reports/4_cts_timing.txt w]
+foreach {label corner side} {setup_ss ss max hold_ss ss min hold_ff ff min setup_ff ff max} {
+  lassign [corner_slack $corner $side] worst total
+  puts $out [format "%-12s wns %8s ps  tns %10s ps" $label $worst $total]
+}
+with_case_lifted $scan_enable_port {
+  puts $out [format "%-12s wns %8s ps" shift_hold [sta::format_time [sta::worst_slack_cmd min] 1]]
+}
+foreach group {clk_core clk_fabric {path delay}} {
+  set worst [find_timing_paths -path_group [list $group] -group_path_count 1 -sort_by_slack]
+  puts $out [format "%-12s wns %8.1f ps  (setup, worst corner)" [string map {" " _} $group] \
+    [get_property [lindex $worst 0] slack]]
+}
+close $out
+
+# Slice clock pins and top registers, early and late rise at both corners
+set slice_rows {}
+set register_rows {}
+foreach pin [sta::all_registers -clock_pins] {
+  set inst [sta::sta_to_db_inst [$pin instance]]
+  set row [concat [pin_latency $pin ss] [pin_latency $pin ff] [list [sta::get_full_name $pin]]]
+  if {[[$inst getMaster] isBlock]} {
+    lappend slice_rows $row
+  } elseif {[dict exists $group_of [$inst getName]]} {
+    lappend register_rows $row
+  }
+}
+proc column_of {rows index} { lmap row $rows { lindex $row $index } }
+proc spread {values} { expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]} }
+
+set out [open $reports/4_cts_latency.txt w]
+puts $out "Slice clock pins, rise latency in ps"
+puts $out [format "  %8s %8s %8s %8s  %s" ss_early ss_late ff_early ff_late pin]
+foreach row [lsort -index 4 $slice_rows] {
+  puts $out [format "  %8.1f %8.1f %8.1f %8.1f  %s" {*}$row]
+}
+set slice_late [column_of $slice_rows 1]
+set top_early  [column_of $register_rows 0]
+set top_late   [column_of $register_rows 1]
+puts $out ""
+puts $out [format "%-40s %8.1f" "slice pin late max, ss" [tcl::mathfunc::max {*}$slice_late]]
+puts $out [format "%-40s %8.1f" "slice pin late spread, ss" [spread $slice_late]]
+puts $out [format "%-40s %8.1f" "slice view insertion mean, ss" $insertion_ss]
+puts $out [format "%-40s %8.1f" "slice view insertion mean, ff" $insertion_ff]
+puts $out [format "%-40s %8d"   "top registers" [llength $register_rows]]
+puts $out [format "%-40s %8.1f" "top register early min, ss" [tcl::mathfunc::min {*}$top_early]]
+puts $out [format "%-40s %8.1f" "top register late min, ss" [tcl::mathfunc::min {*}$top_late]]
+puts $out [format "%-40s %8.1f" "top register late max, ss" [tcl::mathfunc::max {*}$top_late]]
+puts $out [format "%-40s %8.1f" "top register late spread, ss" [spread $top_late]]
+puts $out ""
+puts $out "Groups, mean mid latency at ss against the column's slice mean"
+dict for {group column} $group_column {
+  puts $out [format "  %8.1f %8.1f %4d  %s" [dict get $final_means $group] \
+    [expr {[dict get $final_means pins_$column] + $insertion_ss}] [dict get $pads_at $group] $group]
+}
+puts $out ""
+puts $out [join $balance_log "\n"]
+close $out
+
+# The slices count with the insertion of their views
+file delete $reports/4_cts_skew.txt
+foreach corner {ss ff} {
+  report_clock_latency -clocks clk_core -scenes $corner -include_internal_latency -digits 1 >> $reports/4_cts_skew.txt
+  report_clock_skew -setup -scenes $corner -include_internal_latency -digits 1 >> $reports/4_cts_skew.txt
+  report_clock_skew -hold -scenes $corner -include_internal_latency -digits 1 >> $reports/4_cts_skew.txt
+}
+
+# Cells added by each step
+set final_cells [standard_cells]
+set out [open $reports/4_cts_cells.txt w]
+puts $out [format "%-26s %8s %10s" step cells area_um2]
+foreach {step before after} [list \
+    "trunk and H-tree" $placed_cells $trunk_cells \
+    "leaf trees"       $trunk_cells  $leaf_cells \
+    "balance pads"     $leaf_cells   $pad_cells \
+    "setup repair"     $pad_cells    $setup_cells \
+    "hold repair"      $setup_cells  $hold_cells] {
+  puts $out [format "%-26s %8d %10.1f" $step {*}[added_cells $before $after]]
+}
+puts $out [format "%-26s %8d %10.1f" "standard cells" [dict size $final_cells] [total_area $final_cells]]
+puts $out [format "%-26s %8d" "run time s" [expr {[clock seconds] - $started}]]
+close $out
+
+report_checks -path_delay max -group_path_count 20 -fields {slew capacitance fanout} \
+  -digits 1 > $reports/4_cts_setup_paths.txt
+report_checks -path_delay min -group_path_count 5 -digits 1 > $reports/4_cts_hold_paths.txt
+vt_shares $reports/4_cts_vt.txt
+foreach file {4_cts_timing 4_cts_cells 4_cts_latency} {
+  puts [exec cat $reports/$file.txt]
+}
+
+write_db $top_dir/4_cts.odb

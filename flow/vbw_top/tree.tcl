@@ -1,0 +1,239 @@
+# ----------------------------------------------------------------------------
+# tree.tcl : procedures of the top clock-tree stage
+# ----------------------------------------------------------------------------
+
+proc to_um {value} {
+  return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc to_dbu {value} {
+  return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+# Constraints, stopping on a lookup that matches nothing
+proc read_top_sdc {file} {
+  set commands {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
+  foreach command $commands {
+    rename ::$command ::lenient_$command
+    proc ::$command {args} [string map [list COMMAND $command] {
+      set found [::lenient_COMMAND {*}$args]
+      if {![llength $found] && "-quiet" ni $args} {
+        error "SDC: COMMAND $args matches nothing"
+      }
+      return $found
+    }]
+  }
+  set failed [catch {uplevel #0 [list read_sdc $file]} message]
+  foreach command $commands {
+    rename ::$command {}
+    rename ::lenient_$command ::$command
+  }
+  if {$failed} { error $message }
+}
+
+# ----------------------------------------------------------------------------
+# Trunk and H-tree buffers
+# ----------------------------------------------------------------------------
+
+# A buffer centred at x y (um) on the row there, fed from input_net. Its
+# output net takes the given name.
+proc tree_buffer {name x y input_net} {
+  set block  [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::trunk_buffer]
+  set row    ""
+  foreach candidate [$block getRows] {
+    set box [$candidate getBBox]
+    if {[to_um [$box yMin]] <= $y && $y < [to_um [$box yMax]]} { set row $candidate }
+  }
+  if {$row eq ""} { error "cts: no row at y $y for $name" }
+  set site   [[$row getSite] getWidth]
+  set origin [[$row getBBox] xMin]
+  set left   [expr {[to_dbu $x] - [$master getWidth] / 2}]
+  set left   [expr {$origin + round(double($left - $origin) / $site) * $site}]
+
+  set inst [odb::dbInst_create $block $master ${name}_buffer]
+  $inst setOrient [$row getOrient]
+  $inst setLocation $left [[$row getBBox] yMin]
+  $inst setPlacementStatus PLACED
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  [$inst findITerm A] connect $input_net
+  [$inst findITerm Y] connect $net
+  lappend ::tree_insts $inst
+  lappend ::tree_nets $net
+  return $inst
+}
+
+# Buffers from one tree buffer to x y in equal steps of at most
+# trunk_segment, on the row at y and the last one at x y. Returns the last.
+proc tree_run {from prefix name x y} {
+  set box   [$from getBBox]
+  set x0    [to_um [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set y0    [to_um [expr {([$box yMin] + [$box yMax]) / 2}]]
+  set steps [expr {max(1, int(ceil((abs($x - $x0) + abs($y - $y0)) / $::trunk_segment)))}]
+  for {set step 1} {$step <= $steps} {incr step} {
+    set input [[$from findITerm Y] getNet]
+    set label [expr {$step == $steps ? $name : "${prefix}_$step"}]
+    set from  [tree_buffer $label [expr {$x0 + ($x - $x0) * $step / double($steps)}] $y $input]
+  }
+  return $from
+}
+
+# A buffer that feeds one region of sinks from a column node
+proc add_region_buffer {name x y input_net} {
+  set block [ord::get_db_block]
+  set inst  [odb::dbInst_create $block [[ord::get_db] findMaster $::region_buffer] ${name}_buffer]
+  $inst setLocation [to_dbu $x] [to_dbu $y]
+  $inst setPlacementStatus PLACED
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  [$inst findITerm A] connect $input_net
+  [$inst findITerm Y] connect $net
+  return $net
+}
+
+# ----------------------------------------------------------------------------
+# Delay pads
+# ----------------------------------------------------------------------------
+
+# Puts count pad buffers between a pin and its net: behind a driver, or ahead
+# of a load. The pads stand on the pin and are legalized later.
+proc insert_pads {iterm count} {
+  if {$count <= 0} return
+  set block  [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::pad_buffer]
+  lassign [$iterm getAvgXY] - x y
+  set net [$iterm getNet]
+  $iterm disconnect
+  set chain {}
+  for {set step 0} {$step < $count} {incr step} {
+    set index [incr ::pad_index]
+    set inst [odb::dbInst_create $block $master clock_pad_$index]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    lappend chain $inst
+  }
+  set first_net [odb::dbNet_create $block clock_pad_net_[incr ::pad_index]]
+  $first_net setSigType CLOCK
+  if {[$iterm isOutputSignal]} {
+    $iterm connect $first_net
+    set previous $first_net
+    foreach inst [lrange $chain 0 end-1] {
+      [$inst findITerm A] connect $previous
+      set previous [odb::dbNet_create $block clock_pad_net_[incr ::pad_index]]
+      $previous setSigType CLOCK
+      [$inst findITerm Y] connect $previous
+    }
+    [[lindex $chain end] findITerm A] connect $previous
+    [[lindex $chain end] findITerm Y] connect $net
+  } else {
+    [[lindex $chain 0] findITerm A] connect $net
+    set previous ""
+    foreach inst $chain {
+      if {$previous ne ""} {
+        set link [odb::dbNet_create $block clock_pad_net_[incr ::pad_index]]
+        $link setSigType CLOCK
+        [$previous findITerm Y] connect $link
+        [$inst findITerm A] connect $link
+      }
+      set previous $inst
+    }
+    [$previous findITerm Y] connect $first_net
+    $iterm connect $first_net
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Latency
+# ----------------------------------------------------------------------------
+
+# Mean of the clock tree path's early and late rise at the slice clock pin,
+# in ps, read from a slice view
+proc view_insertion {file} {
+  set text [read [set channel [open $file]]]
+  close $channel
+  if {![regexp -indices {pin\s*\(\s*"?clk"?\s*\)} $text found]} {
+    error "cts: no clk pin in $file"
+  }
+  set clock_pin [string range $text [lindex $found 1] end]
+  if {[regexp -indices {\n\s*pin\s*\(} $clock_pin next]} {
+    set clock_pin [string range $clock_pin 0 [lindex $next 0]]
+  }
+  set values {}
+  foreach side {min max} {
+    set pattern [string map [list SIDE $side] \
+      {timing_type\s*:\s*SIDE_clock_tree_path\s*;\s*cell_rise\s*\(\s*scalar\s*\)\s*\{\s*values\s*\(\s*"([-0-9.eE]+)"}]
+    if {![regexp $pattern $clock_pin -> value]} {
+      error "cts: no ${side}_clock_tree_path rise for clk in $file"
+    }
+    lappend values $value
+  }
+  return [expr {([lindex $values 0] + [lindex $values 1]) / 2.0}]
+}
+
+# Early and late rise latency of a pin at a corner, in ps
+proc pin_latency {pin corner} {
+  sta::worst_slack_cmd max
+  sta::worst_slack_cmd min
+  set vertex [lindex [$pin vertices] 0]
+  set times {}
+  foreach side {min max} {
+    set found [::clock_arrival::edges $vertex rise $side]
+    set time ""
+    dict for {key value} $found {
+      lassign $key clock scene edge
+      if {$scene eq $corner && $edge eq "rise"} { set time [expr {$value * 1e12}] }
+    }
+    if {$time eq ""} { error "cts: no $side rise latency at [sta::get_full_name $pin] for $corner" }
+    lappend times $time
+  }
+  return $times
+}
+
+proc mid_latency {pin corner} {
+  lassign [pin_latency $pin $corner] early late
+  return [expr {($early + $late) / 2}]
+}
+
+proc mean {values} {
+  return [expr {[tcl::mathop::+ 0.0 {*}$values] / max(1, [llength $values])}]
+}
+
+# ----------------------------------------------------------------------------
+# Cell counts
+# ----------------------------------------------------------------------------
+
+# Standard cells and their areas in um2, by instance name
+proc standard_cells {} {
+  set block [ord::get_db_block]
+  set scale [expr {double([$block getDbUnitsPerMicron]) ** 2}]
+  set cells {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} continue
+    dict set cells [$inst getName] [expr {[$master getWidth] * [$master getHeight] / $scale}]
+  }
+  return $cells
+}
+
+proc added_cells {before after} {
+  set count 0
+  set area  0.0
+  dict for {name cell_area} $after {
+    if {[dict exists $before $name]} continue
+    incr count
+    set area [expr {$area + $cell_area}]
+  }
+  return [list $count $area]
+}
+
+proc total_area {cells} {
+  return [tcl::mathop::+ 0.0 {*}[dict values $cells]]
+}
+
+# Worst slack and total negative slack at one corner, in ps
+proc corner_slack {corner side} {
+  set scene [sta::find_scene $corner]
+  return [list [sta::format_time [sta::worst_slack_scene $scene $side] 1] \
+    [sta::format_time [sta::total_negative_slack_scene_cmd $scene $side] 1]]
+}
