@@ -12,6 +12,7 @@ export TMPDIR := /tmp
 all: test
 
 include flow/slice.mk
+include flow/route.mk
 include flow/top.mk
 include murphi/model.mk
 include flow/ci.mk

@@ -1,0 +1,87 @@
+# ----------------------------------------------------------------------------
+# route.mk : vbw_slice routing, final views and GDS
+# ----------------------------------------------------------------------------
+
+PYTHON_EXE     ?= python3
+KIT_PLATFORM   := $(FLOW_HOME)/platforms/asap7
+KLAYOUT_TECH   := $(KIT_PLATFORM)/KLayout/asap7.lyt
+
+# A level's settings, read with tclsh: $(call level_setting,LEVEL_DIR,NAME)
+level_setting   = $(shell printf 'source $(1)/settings.tcl\nputs $$%s\n' $(2) | tclsh)
+kit_vt_tag      = $(subst SLVT,SL,$(subst LVT,L,$(subst RVT,R,$(1))))
+
+.PHONY: slice-route slice-final slice-final-views
+
+slice-route:       $(SLICE_DIR)/5_1_grt.odb $(SLICE_DIR)/5_2_route.odb
+slice-final:       $(SLICE_DIR)/6_final.odb $(SLICE_DIR)/6_final.def $(SLICE_DIR)/6_final.v \
+                   $(SLICE_DIR)/6_final.spef $(SLICE_DIR)/6_final.gds
+slice-final-views: $(SLICE_DIR)/final/vbw_slice.lef $(SLICE_DIR)/final/vbw_slice_ss.lib \
+                   $(SLICE_DIR)/final/vbw_slice_tt.lib $(SLICE_DIR)/final/vbw_slice_ff.lib
+
+# ----------------------------------------------------------------------------
+# Input checksums
+# ----------------------------------------------------------------------------
+
+SLICE_INPUTS_grt         := $(FLOW_SCRIPTS)/global_route.tcl $(FLOW_SCRIPTS)/corners.tcl \
+                            $(SLICE_SDC) $(SLICE_COMMON)
+SLICE_INPUTS_route       := $(FLOW_SCRIPTS)/detail_route.tcl $(SLICE_COMMON)
+SLICE_INPUTS_final       := $(FLOW_SCRIPTS)/finish.tcl $(FLOW_SCRIPTS)/corners.tcl \
+                            $(SLICE_SDC) $(SLICE_COMMON)
+SLICE_INPUTS_gds         := $(FLOW_SCRIPTS)/stream.py $(SLICE_LEVEL)/settings.tcl
+SLICE_INPUTS_final_views := $(FLOW_SCRIPTS)/abstract.tcl $(SLICE_SDC) $(SLICE_COMMON)
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+$(SLICE_DIR)/5_1_grt.odb: $(SLICE_DIR)/4_cts.odb $(SLICE_DIR)/sums/grt.sum
+	$(SLICE_ENV) $(OPENROAD) -log $(SLICE_DIR)/logs/5_1_grt.log $(FLOW_SCRIPTS)/global_route.tcl
+
+$(SLICE_DIR)/5_2_route.odb: $(SLICE_DIR)/5_1_grt.odb $(SLICE_DIR)/sums/route.sum
+	$(SLICE_ENV) $(OPENROAD) -log $(SLICE_DIR)/logs/5_2_route.log $(FLOW_SCRIPTS)/detail_route.tcl
+
+# ----------------------------------------------------------------------------
+# Fill, netlist, DEF and parasitics
+# ----------------------------------------------------------------------------
+
+# One SPEF, because the platform's extraction rules hold a single RC corner
+$(SLICE_DIR)/6_final.odb $(SLICE_DIR)/6_final.def $(SLICE_DIR)/6_final.v $(SLICE_DIR)/6_final.spef &: \
+    $(SLICE_DIR)/5_2_route.odb $(SLICE_DIR)/sums/final.sum
+	$(SLICE_ENV) $(OPENROAD) -log $(SLICE_DIR)/logs/6_final.log $(FLOW_SCRIPTS)/finish.tcl
+
+# ----------------------------------------------------------------------------
+# GDS
+# ----------------------------------------------------------------------------
+
+# The platform ships no layout of the fakerams, so they stay empty cells and
+# are black boxes at sign-off. A level with hardened blocks lists their GDS
+# in its macro GDS.
+SLICE_VT        := $(call kit_vt_tag,$(call level_setting,$(SLICE_LEVEL),vt_list))
+SLICE_MACROS    := $(call level_setting,$(SLICE_LEVEL),macro_masters)
+SLICE_LEFS      := $(KIT_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+                   $(foreach vt,$(SLICE_VT),$(KIT_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                   $(foreach macro,$(SLICE_MACROS),$(KIT_PLATFORM)/lef/$(macro).lef)
+SLICE_CELL_GDS  := $(foreach vt,$(SLICE_VT),$(KIT_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+SLICE_MACRO_GDS ?=
+SLICE_EMPTY     ?= fakeram.*
+
+$(SLICE_DIR)/6_final.gds: $(SLICE_DIR)/6_final.def $(SLICE_DIR)/sums/gds.sum
+	$(PYTHON_EXE) $(FLOW_SCRIPTS)/stream.py --def $< --top vbw_slice --tech $(KLAYOUT_TECH) \
+	  --lef $(SLICE_LEFS) --gds $(SLICE_CELL_GDS) $(SLICE_MACRO_GDS) \
+	  --allow-empty '$(SLICE_EMPTY)' --out $@ > $(SLICE_DIR)/logs/6_final_gds.log
+
+# ----------------------------------------------------------------------------
+# Views of the routed slice for the top level
+# ----------------------------------------------------------------------------
+
+$(SLICE_DIR)/final/vbw_slice.lef: $(SLICE_DIR)/6_final.odb $(SLICE_DIR)/sums/final_views.sum
+	@mkdir -p $(@D)
+	$(SLICE_ENV) VIEW_DB=6_final VIEW=lef VIEW_FILE=$@ \
+	  $(OPENROAD) -log $(SLICE_DIR)/logs/final_view_lef.log $(FLOW_SCRIPTS)/abstract.tcl
+
+# One session a corner, each on the extracted parasitics
+$(SLICE_DIR)/final/vbw_slice_%.lib: $(SLICE_DIR)/6_final.odb $(SLICE_DIR)/6_final.spef \
+    $(SLICE_DIR)/sums/final_views.sum
+	@mkdir -p $(@D)
+	$(SLICE_ENV) VIEW_DB=6_final VIEW=$* VIEW_SPEF=$(SLICE_DIR)/6_final.spef VIEW_FILE=$@ \
+	  $(OPENROAD) -log $(SLICE_DIR)/logs/final_view_$*.log $(FLOW_SCRIPTS)/abstract.tcl
