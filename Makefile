@@ -20,3 +20,4 @@ include flow/xcheck.mk
 include flow/latency.mk
 include flow/scan.mk
 include flow/top_cts.mk
+include flow/checks.mk

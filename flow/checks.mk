@@ -1,0 +1,178 @@
+# ----------------------------------------------------------------------------
+# checks.mk : project checks of the targets outside sign-off
+# ----------------------------------------------------------------------------
+
+BUILD               ?= build
+CHECKS_DIR          := $(BUILD)/checks
+CHECKS_FAULTS       := $(CHECKS_DIR)/faults
+CHECKS_THREADS      ?= 2
+
+# ----------------------------------------------------------------------------
+# Inputs
+# ----------------------------------------------------------------------------
+
+CHECK_SLICE_DB      ?= $(SLICE_DIR)/6_final.odb
+CHECK_SLICE_V       ?= $(SLICE_DIR)/6_final.v
+CHECK_SLICE_SPEF_SS ?= $(SLICE_DIR)/6_final.spef
+CHECK_SLICE_SPEF_FF ?= $(SLICE_DIR)/6_final.spef
+CHECK_SLICE_PLACED  ?= $(SLICE_DIR)/3_place.odb
+CHECK_SLICE_STAGE   ?= $(SLICE_DIR)
+CHECK_TOP_DB        ?= $(TOP_DIR)/6_final.odb
+CHECK_TOP_V         ?= $(TOP_DIR)/6_final.v
+CHECK_TOP_SPEF_SS   ?= $(TOP_DIR)/6_final.spef
+CHECK_TOP_SPEF_FF   ?= $(TOP_DIR)/6_final.spef
+
+# Before the top has a clock tree, CHECK_DRY_RUN = 1 gives a dry run of flat
+# timing, which prints its figures and never passes.
+CHECK_DRY_RUN       ?= 0
+
+CHECK_ENV = FLOW_HOME=$(FLOW_HOME) FLOW_SCRIPTS=$(FLOW_SCRIPTS) LEVEL_DIR=$(SLICE_LEVEL) \
+            KIT_DIR=$(SLICE_DIR)/kit TOP_SCRIPTS=$(TOP_SCRIPTS)
+CHECK_OPENROAD = openroad -no_init -no_splash -threads $(CHECKS_THREADS) -exit
+CHECK_STA      = sta -no_init -no_splash -threads $(CHECKS_THREADS) -exit
+CHECK_VERDICTS = '^(flat_timing|clock_insertion|clock_skew|slvt_share|hold_buffers|slice_utilization|channel_width) |^flat timing|^report_clock_skew|^Error'
+
+CHECK_STEPS := check-flat-SS check-flat-FF check-slvt check-hold check-utilization check-channel
+CHECK_FAULT_STEPS := check-flat-fault check-slvt-fault check-hold-fault check-utilization-fault \
+                     check-channel-fault
+
+.PHONY: checks checks-fault checks-force check-slvt check-hold check-utilization check-channel \
+        $(CHECK_FAULT_STEPS)
+
+checks-force:
+
+# Every check runs, and the target fails if any of them failed
+checks checks-fault:
+	@mkdir -p $(CHECKS_DIR)
+	@passed=0; failed=0; \
+	for step in $(if $(filter checks,$@),$(CHECK_STEPS),$(CHECK_FAULT_STEPS)); do \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed+1)); echo "$@: $$step passed"; \
+	  else failed=$$((failed+1)); echo "$@: $$step FAILED"; fi; \
+	done; \
+	echo "$@: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# ----------------------------------------------------------------------------
+# Flat timing, clock insertion and skew
+# ----------------------------------------------------------------------------
+
+# The top's nets that reach a slice pin, joined with the slice port nets
+.PRECIOUS: $(CHECKS_DIR)/joined_%.spef
+$(CHECKS_DIR)/joined_%.spef: checks-force
+	@mkdir -p $(@D)
+	tclsh flow/checks/spef_stitch.tcl vbw_slice $(CHECK_TOP_V) \
+	  $(CHECK_SLICE_SPEF_$*) $(CHECK_TOP_SPEF_$*) $@
+
+# One session a mode and corner
+CHECK_FLAT = $(CHECK_ENV) FLAT_TOP_NETLIST=$(CHECK_TOP_V) FLAT_SLICE_NETLIST=$(CHECK_SLICE_V) \
+             FLAT_DRY_RUN=$(CHECK_DRY_RUN) $(CHECK_STA) flow/checks/flat_timing.tcl
+
+check-flat-%: $(CHECKS_DIR)/joined_%.spef
+	@failed=0; for mode in func shift; do \
+	  log=$(CHECKS_DIR)/flat_$${mode}_$*.log; \
+	  FLAT_MODE=$$mode FLAT_CORNER=$* FLAT_SDC=constraints/vbw_top_$$mode.sdc \
+	    FLAT_SLICE_SPEF=$(CHECK_SLICE_SPEF_$*) FLAT_JOINED_SPEF=$< $(CHECK_FLAT) > $$log 2>&1 || failed=1; \
+	  grep -E $(CHECK_VERDICTS) $$log; \
+	done; test $$failed -eq 0
+
+# ----------------------------------------------------------------------------
+# Cell shares at each level
+# ----------------------------------------------------------------------------
+
+check-slvt check-hold:
+	@mkdir -p $(CHECKS_DIR)
+	@script=$(if $(filter check-slvt,$@),slvt_share,hold_buffers); failed=0; \
+	for db in $(CHECK_SLICE_DB) $(CHECK_TOP_DB); do \
+	  log=$(CHECKS_DIR)/$${script}_$$(basename $$(dirname $$db)).log; \
+	  CHECK_DB=$$db $(CHECK_OPENROAD) flow/checks/$$script.tcl > $$log 2>&1 || failed=1; \
+	  grep -E $(CHECK_VERDICTS) $$log; \
+	done; test $$failed -eq 0
+
+# ----------------------------------------------------------------------------
+# Slice utilization and top channels
+# ----------------------------------------------------------------------------
+
+# The slice floorplan check measures the starting utilization on the placed
+# slice. Only its utilization item is judged here.
+check-utilization:
+	@mkdir -p $(CHECKS_DIR)
+	@$(CHECK_ENV) STAGE_DIR=$(CHECK_SLICE_STAGE) CHECK_DB=$(CHECK_SLICE_PLACED) \
+	  $(CHECK_OPENROAD) flow/checks/floorplan_check.tcl > $(CHECKS_DIR)/utilization.log 2>&1; \
+	line=$$(grep -E '^(pass|FAIL) starting utilization' $(CHECKS_DIR)/utilization.log); \
+	if [ -z "$$line" ]; then \
+	  grep -E '^Error' $(CHECKS_DIR)/utilization.log; \
+	  echo "slice_utilization no utilization figure in $(CHECKS_DIR)/utilization.log   FAIL"; exit 1; fi; \
+	echo "slice_utilization $${line#* }   $${line%% *}"; \
+	test "$${line%% *}" = pass
+
+check-channel:
+	@mkdir -p $(CHECKS_DIR)
+	@$(CHECK_ENV) CHECK_DB=$(CHECK_TOP_DB) $(CHECK_OPENROAD) flow/checks/channel_width.tcl \
+	  > $(CHECKS_DIR)/channel_width.log 2>&1; status=$$?; \
+	grep -E $(CHECK_VERDICTS)'|^check_slices' $(CHECKS_DIR)/channel_width.log; \
+	test $$status -eq 0
+
+# ----------------------------------------------------------------------------
+# Bad inputs, each of which must fail with its message
+# ----------------------------------------------------------------------------
+
+# expect_failure LOG PATTERN: the run must have failed and logged PATTERN
+expect_failure = if grep -qE '$(2)' $(1); then echo "$@: caught, $$(grep -m1 -E '$(2)' $(1))"; \
+                 else echo "$@: $(1) lacks '$(2)'"; exit 1; fi
+
+# A slice SPEF that is missing, and slice 3 clocked about 220 ps late
+check-flat-fault: $(CHECKS_DIR)/joined_SS.spef
+	@mkdir -p $(CHECKS_FAULTS)
+	@if FLAT_MODE=func FLAT_CORNER=SS FLAT_SDC=constraints/vbw_top_func.sdc \
+	  FLAT_SLICE_SPEF=$(CHECKS_FAULTS)/missing.spef FLAT_JOINED_SPEF=$< \
+	  $(CHECK_FLAT) > $(CHECKS_FAULTS)/flat_missing.log 2>&1; then \
+	  echo "$@: flat timing passed without a slice SPEF"; exit 1; fi
+	@$(call expect_failure,$(CHECKS_FAULTS)/flat_missing.log,missing input .*missing.spef)
+	@cat constraints/vbw_top_func.sdc tests/cases/flat_clock_fault.sdc > $(CHECKS_FAULTS)/late_slice.sdc
+	@if FLAT_MODE=func FLAT_CORNER=SS FLAT_SDC=$(CHECKS_FAULTS)/late_slice.sdc \
+	  FLAT_SLICE_SPEF=$(CHECK_SLICE_SPEF_SS) FLAT_JOINED_SPEF=$< \
+	  $(CHECK_FLAT) > $(CHECKS_FAULTS)/flat_late_slice.log 2>&1; then \
+	  echo "$@: flat timing passed a late slice clock"; exit 1; fi
+	@grep -E $(CHECK_VERDICTS) $(CHECKS_FAULTS)/flat_late_slice.log
+	@$(call expect_failure,$(CHECKS_FAULTS)/flat_late_slice.log,^clock_insertion .* FAIL$$)
+	@$(call expect_failure,$(CHECKS_FAULTS)/flat_late_slice.log,^clock_skew .* FAIL$$)
+
+# Every RVT cell of the slice swapped to SLVT
+check-slvt-fault:
+	@mkdir -p $(CHECKS_FAULTS)
+	@DAMAGE=slvt CHECK_DB=$(CHECK_SLICE_DB) DAMAGED_DB=$(CHECKS_FAULTS)/slvt.odb \
+	  $(CHECK_OPENROAD) flow/checks/damage_copy.tcl > $(CHECKS_FAULTS)/slvt_damage.log 2>&1
+	@if CHECK_DB=$(CHECKS_FAULTS)/slvt.odb $(CHECK_OPENROAD) flow/checks/slvt_share.tcl \
+	  > $(CHECKS_FAULTS)/slvt.log 2>&1; then echo "$@: SLVT check passed the damaged copy"; exit 1; fi
+	@$(call expect_failure,$(CHECKS_FAULTS)/slvt.log,^slvt_share .* FAIL$$)
+	@rm -f $(CHECKS_FAULTS)/slvt.odb
+
+# Hold buffers worth 12% of the slice's cell area added
+check-hold-fault:
+	@mkdir -p $(CHECKS_FAULTS)
+	@DAMAGE=hold CHECK_DB=$(CHECK_SLICE_DB) DAMAGED_DB=$(CHECKS_FAULTS)/hold.odb \
+	  $(CHECK_OPENROAD) flow/checks/damage_copy.tcl > $(CHECKS_FAULTS)/hold_damage.log 2>&1
+	@if CHECK_DB=$(CHECKS_FAULTS)/hold.odb $(CHECK_OPENROAD) flow/checks/hold_buffers.tcl \
+	  > $(CHECKS_FAULTS)/hold.log 2>&1; then echo "$@: hold check passed the damaged copy"; exit 1; fi
+	@$(call expect_failure,$(CHECKS_FAULTS)/hold.log,^hold_buffers .* FAIL$$)
+	@rm -f $(CHECKS_FAULTS)/hold.odb
+
+# The synthesized cell area given 10% too high
+check-utilization-fault:
+	@mkdir -p $(CHECKS_FAULTS)/slice/reports
+	@awk '$$1 == "cell_area_um2" { $$2 = $$2 * 1.1 } { print }' $(CHECK_SLICE_STAGE)/reports/synth_cells.txt \
+	  > $(CHECKS_FAULTS)/slice/reports/synth_cells.txt
+	@if $(MAKE) --no-print-directory check-utilization CHECK_SLICE_STAGE=$(CHECKS_FAULTS)/slice \
+	  CHECKS_DIR=$(CHECKS_FAULTS) > $(CHECKS_FAULTS)/utilization.txt 2>&1; then \
+	  echo "$@: utilization check passed the damaged cell area"; exit 1; fi
+	@$(call expect_failure,$(CHECKS_FAULTS)/utilization.txt,^slice_utilization starting utilization .* FAIL$$)
+
+# Slices 1 to 3 moved east, so the first north channel is 12.96 um
+check-channel-fault:
+	@mkdir -p $(CHECKS_FAULTS)
+	@DAMAGE=channel CHECK_DB=$(CHECK_TOP_DB) DAMAGED_DB=$(CHECKS_FAULTS)/channel.odb \
+	  $(CHECK_OPENROAD) flow/checks/damage_copy.tcl > $(CHECKS_FAULTS)/channel_damage.log 2>&1
+	@if $(CHECK_ENV) CHECK_DB=$(CHECKS_FAULTS)/channel.odb $(CHECK_OPENROAD) flow/checks/channel_width.tcl \
+	  > $(CHECKS_FAULTS)/channel.log 2>&1; then echo "$@: channel check passed the damaged copy"; exit 1; fi
+	@$(call expect_failure,$(CHECKS_FAULTS)/channel.log,^channel_width .* FAIL$$)
+	@rm -f $(CHECKS_FAULTS)/channel.odb
