@@ -12,15 +12,18 @@ set started [clock seconds]
 # Settings
 # ----------------------------------------------------------------------------
 
-set trunk_buffer      BUFx16f_ASAP7_75t_L
-set trunk_segment     230.0            ;# um between trunk and H-tree buffers, at most
+# A BUFx16f SLVT stage on the double-width rule took 31, 29 and 28 ps per
+# 100 um at 120, 150 and 180 um spacing (SS, placement estimate). BUFx24 was
+# no faster, and the LVT buffer was 17% slower.
+set trunk_buffer      BUFx16f_ASAP7_75t_SL
+set trunk_segment     180.0            ;# um between trunk and H-tree buffers, at most
 set trunk_ndr         clock_trunk
-set region_buffer     BUFx12f_ASAP7_75t_L
+set region_buffer     BUFx12f_ASAP7_75t_SL
 set pad_buffer        BUFx2_ASAP7_75t_L
 set pad_stage_ps      13.0             ;# first guess of one pad at SS
 set pad_rounds        3
-set tree_buffers      {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set tree_root_buffer  BUFx12f_ASAP7_75t_L
+set tree_buffers      {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set tree_root_buffer  BUFx12f_ASAP7_75t_SL
 set gate_master       ICGx2_ASAP7_75t_L
 set clock_wire_layer  M6
 set hold_margin_ps    6
@@ -75,12 +78,9 @@ for {set column 0} {$column < 4} {incr column} {
 }
 set spine_y [expr {([tcl::mathfunc::max {*}$pin_y] + [tcl::mathfunc::min {*}$pin_y]) / 2}]
 
-set spine_x0 Inf
-set spine_y0 Inf
-foreach row [$block getRows] {
-  set spine_x0 [expr {min($spine_x0, [to_um [[$row getBBox] xMin]])}]
-  set spine_y0 [expr {min($spine_y0, [to_um [[$row getBBox] yMin]])}]
-}
+set core_x0  [to_um [[$block getCoreArea] xMin]]
+set root_box [[$block findBTerm clk_core] getBBox]
+set root_y   [to_um [expr {([$root_box yMin] + [$root_box yMax]) / 2}]]
 
 # Sinks of clk_core other than the slices, and the clock gates of both clocks
 set core_net [$block findNet clk_core]
@@ -97,35 +97,33 @@ foreach inst [$block getInsts] {
 # Trunk and H-tree
 # ----------------------------------------------------------------------------
 
-# The trunk rises from the corner pin up the west margin as one wire to the
-# spine's lowest row, since rows exist only in the spine, and is repeated
-# along the spine to the centre.
+# The first trunk buffer stands in the margin rows beside the corner pin, so
+# that the port's driver sees only a few microns of wire. The trunk then
+# rises along the west margin to the spine and runs along it to the centre.
 set tree_insts {}
 set tree_nets  [list $core_net]
 set west_x   [expr {([lindex $column_x 0] + [lindex $column_x 1]) / 2}]
 set east_x   [expr {([lindex $column_x 2] + [lindex $column_x 3]) / 2}]
 set centre_x [expr {($west_x + $east_x) / 2}]
+set trunk_x  [expr {$core_x0 + 1.0}]
 
-set entry  [tree_buffer clk_core_trunk_0 [expr {$spine_x0 + 1.0}] [expr {$spine_y0 + 0.1}] $core_net]
-set centre [tree_run $entry clk_core_trunk clk_core_centre $centre_x $spine_y]
+set entry  [tree_buffer clk_core_entry $trunk_x $root_y $core_net]
+set centre [tree_run $entry clk_core_trunk clk_core_centre [list [list $trunk_x $spine_y] [list $centre_x $spine_y]]]
 
-# The slices' H-tree runs from the centre to the two halves and on to the four
-# column nodes. The top's own sinks get a second H-tree from the centre to a
-# region node under each column. It starts with the pads that balance them
-# to the slices, so that every top register shares them, and runs one micron
-# above the slices' tree, so that the two buffers at each node stand apart.
+# The H-tree runs from the centre to the two halves and on to the four column
+# nodes, each of which drives its two slice pins. The top's own sinks are
+# tapped at the column node's input, one stage ahead of the slice pins,
+# because their leaf trees and clock gates take longer than the wire to a pin.
 set column_nodes {}
-set region_nodes {}
-set top_y    [expr {$spine_y + 1.0}]
-set top_root [tree_buffer clk_core_top $centre_x $top_y [[$centre findITerm Y] getNet]]
+set column_taps  {}
 foreach {side half_x} [list west $west_x east $east_x] {
-  set half     [tree_run $centre clk_core_$side clk_core_$side $half_x $spine_y]
-  set top_half [tree_run $top_root clk_core_top_$side clk_core_top_$side $half_x $top_y]
+  set half [tree_run $centre clk_core_$side clk_core_$side [list [list $half_x $spine_y]]]
   for {set column 0} {$column < 4} {incr column} {
     set x [lindex $column_x $column]
     if {($side eq "west") != ($x < $centre_x)} continue
-    dict set column_nodes $column [tree_run $half clk_core_column_$column clk_core_column_$column $x $spine_y]
-    dict set region_nodes $column [tree_run $top_half clk_core_region_$column clk_core_region_$column $x $top_y]
+    set node [tree_run $half clk_core_column_$column clk_core_column_$column [list [list $x $spine_y]]]
+    dict set column_nodes $column $node
+    dict set column_taps  $column [[$node findITerm A] getNet]
   }
 }
 
@@ -140,7 +138,7 @@ set trunk_cells [standard_cells]
 # Trunk rule
 # ----------------------------------------------------------------------------
 
-# Double width and spacing on the trunk, the H-trees and the nets to the slice
+# Double width and spacing on the trunk, the H-tree and the nets to the slice
 # pins, given ahead of the leaf trees so that every estimate reads them
 create_ndr -name $trunk_ndr -spacing *2 -width *2
 foreach net $tree_nets {
@@ -151,24 +149,22 @@ foreach net $tree_nets {
 # Column regions
 # ----------------------------------------------------------------------------
 
-# Every other clk_core sink goes to the nearest column's region node, clock
-# gates and free registers on separate region buffers, so that each can be
-# delayed.
+# Every other clk_core sink goes to the nearest column's tap, clock gates and
+# free registers on separate region buffers, so that each can be delayed.
+# A lockup latch goes with its launching flop, because the chain step that it
+# guards must not gain the skew between two columns.
 set region_nets {}
 foreach iterm $sinks {
-  lassign [$iterm getAvgXY] - x
-  set nearest 0
-  for {set column 1} {$column < 4} {incr column} {
-    if {abs([to_um $x] - [lindex $column_x $column]) < abs([to_um $x] - [lindex $column_x $nearest])} {
-      set nearest $column
-    }
-  }
+  set inst [$iterm getInst]
+  if {[string match lockup_* [$inst getName]]} { set inst [launching_flop $inst] }
+  lassign [[$inst findITerm CLK] getAvgXY] - x
+  set nearest [nearest_column [to_um $x] $column_x]
   set kind [expr {[string match ICG* [[[$iterm getInst] getMaster] getName]] ? "gates" : "free"}]
   if {![dict exists $region_nets $nearest $kind]} {
-    set node [dict get $region_nodes $nearest]
-    lassign [[$node findITerm Y] getAvgXY] - node_x node_y
+    set node [dict get $column_nodes $nearest]
+    lassign [[$node findITerm A] getAvgXY] - node_x node_y
     dict set region_nets $nearest $kind [add_region_buffer clk_core_${kind}_$nearest \
-      [to_um $node_x] [to_um $node_y] [[$node findITerm Y] getNet]]
+      [to_um $node_x] [expr {[to_um $node_y] + 1.0}] [dict get $column_taps $nearest]]
   }
   $iterm disconnect
   $iterm connect [dict get $region_nets $nearest $kind]
@@ -210,20 +206,17 @@ set_propagated_clock [all_clocks]
 # SS, which is the column's pin arrival plus the slice view's insertion.
 set insertion_ss [view_insertion [lsearch -inline $::env(TOP_LIBS_SS) */vbw_slice_ss.lib]]
 set insertion_ff [view_insertion [lsearch -inline $::env(TOP_LIBS_FF) */vbw_slice_ff.lib]]
+lassign [view_tree_paths [lsearch -inline $::env(TOP_LIBS_SS) */vbw_slice_ss.lib]] view_early_ss view_late_ss
 
-# Registers are grouped by the points where pads can delay them: the top's
-# H-tree root, the column's region node, the region buffer, and for gated
-# registers their gate's clock input, where the enable check gains by the
-# pad. A pad goes as high as the groups below it allow, so that registers
-# share most of their clock path. The tree builder clones gates and region
-# buffers whose sinks lie far apart, so the groups are traced on the
-# finished tree.
-set column_of_net {}
-set point_pin     [dict create top [$top_root findITerm A]]
-dict for {column node} $region_nodes {
-  dict set column_of_net [[[$node findITerm Y] getNet] getName] $column
-  dict set point_pin column_$column [$node findITerm A]
-}
+# Registers are grouped by the points where pads can delay them: the region
+# buffer, and for gated registers their gate's clock input, where the enable
+# check gains by the pad. A pad goes as high as the groups below it allow, so
+# that registers share most of their clock path. The tree builder clones
+# gates and region buffers whose sinks lie far apart, so the groups are
+# traced on the finished tree, and a region buffer belongs to the column
+# nearest to it.
+set tap_nets  [lsort -unique [lmap net [dict values $column_taps] { $net getName }]]
+set point_pin {}
 set group_of     {}
 set group_column {}
 set group_path   {}
@@ -232,7 +225,7 @@ foreach inst [$block getInsts] {
   if {$clock_pin eq "NULL" || [string match ICG* [[$inst getMaster] getName]]} continue
   set gate ""
   set net  [$clock_pin getNet]
-  while {$net ne "NULL" && ![dict exists $column_of_net [$net getName]]} {
+  while {$net ne "NULL" && [$net getName] ni $tap_nets} {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} { set net NULL; break }
     set branch [$driver getInst]
@@ -244,8 +237,9 @@ foreach inst [$block getInsts] {
     }
   }
   if {$net eq "NULL"} continue
-  set column [dict get $column_of_net [$net getName]]
-  set path [list top column_$column [$branch getName]]
+  lassign [$branch getLocation] branch_x
+  set column [nearest_column [to_um $branch_x] $column_x]
+  set path [list [$branch getName]]
   dict set point_pin [$branch getName] [$branch findITerm A]
   if {$gate eq ""} {
     set group free_[$branch getName]
@@ -278,7 +272,9 @@ proc measure_groups {} {
 }
 
 # Pads go in over several rounds. The first covers half the need at a guessed
-# pad delay, the later ones the rest at the delay measured since.
+# pad delay, the later ones the rest at the delay measured since. Counts are
+# rounded down, because a pad can't be taken back and the insertion limit
+# binds the late side.
 set pads_at [dict map {group path} $group_path { expr 0 }]
 set stage_ps $pad_stage_ps
 set balance_log {}
@@ -311,7 +307,7 @@ for {set round 1} {$round <= $pad_rounds} {incr round} {
       if {![dict exists $least $key] || $rest < [dict get $least $key]} { dict set least $key $rest }
     }
     dict for {key rest} $least {
-      set count [expr {max(0, int(round($rest / $stage_ps)))}]
+      set count [expr {max(0, int(floor($rest / $stage_ps)))}]
       insert_pads [dict get $point_pin $key] $count
       dict for {group path} $group_path {
         if {[lindex $path $level] ne $key} continue
@@ -406,9 +402,15 @@ puts $out [format "  %8s %8s %8s %8s  %s" ss_early ss_late ff_early ff_late pin]
 foreach row [lsort -index 4 $slice_rows] {
   puts $out [format "  %8.1f %8.1f %8.1f %8.1f  %s" {*}$row]
 }
-set slice_late [column_of $slice_rows 1]
-set top_early  [column_of $register_rows 0]
-set top_late   [column_of $register_rows 1]
+set slice_early [column_of $slice_rows 0]
+set slice_late  [column_of $slice_rows 1]
+set top_early   [column_of $register_rows 0]
+set top_late    [column_of $register_rows 1]
+# Slice registers count as the pin's arrival plus the view's early or late
+# tree path
+set latest   [expr {max([tcl::mathfunc::max {*}$top_late], [tcl::mathfunc::max {*}$slice_late] + $view_late_ss)}]
+set earliest [expr {min([tcl::mathfunc::min {*}$top_early], [tcl::mathfunc::min {*}$slice_early] + $view_early_ss)}]
+set late_low [expr {min([tcl::mathfunc::min {*}$top_late], [tcl::mathfunc::min {*}$slice_late] + $view_early_ss)}]
 puts $out ""
 puts $out [format "%-40s %8.1f" "slice pin late max, ss" [tcl::mathfunc::max {*}$slice_late]]
 puts $out [format "%-40s %8.1f" "slice pin late spread, ss" [spread $slice_late]]
@@ -419,6 +421,10 @@ puts $out [format "%-40s %8.1f" "top register early min, ss" [tcl::mathfunc::min
 puts $out [format "%-40s %8.1f" "top register late min, ss" [tcl::mathfunc::min {*}$top_late]]
 puts $out [format "%-40s %8.1f" "top register late max, ss" [tcl::mathfunc::max {*}$top_late]]
 puts $out [format "%-40s %8.1f" "top register late spread, ss" [spread $top_late]]
+puts $out [format "%-40s %8.1f %8.1f" "slice view tree path early late, ss" $view_early_ss $view_late_ss]
+puts $out [format "%-40s %8.1f" "root to register late max, ss" $latest]
+puts $out [format "%-40s %8.1f" "register arrival spread late, ss" [expr {$latest - $late_low}]]
+puts $out [format "%-40s %8.1f" "register arrival spread early to late, ss" [expr {$latest - $earliest}]]
 puts $out ""
 puts $out "Groups, mean mid latency at ss against the column's slice mean"
 dict for {group column} $group_column {

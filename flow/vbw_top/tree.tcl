@@ -64,22 +64,53 @@ proc tree_buffer {name x y input_net} {
   return $inst
 }
 
-# Buffers from one tree buffer to x y in equal steps of at most
-# trunk_segment, on the row at y and the last one at x y. Returns the last.
-proc tree_run {from prefix name x y} {
-  set box   [$from getBBox]
-  set x0    [to_um [expr {([$box xMin] + [$box xMax]) / 2}]]
-  set y0    [to_um [expr {([$box yMin] + [$box yMax]) / 2}]]
-  set steps [expr {max(1, int(ceil((abs($x - $x0) + abs($y - $y0)) / $::trunk_segment)))}]
+# Buffers from one tree buffer along a path of corners {x y} (um), in equal
+# steps of at most trunk_segment, the last one on the last corner. Returns
+# the last buffer.
+proc tree_run {from prefix name corners} {
+  set box    [$from getBBox]
+  set points [list [list [to_um [expr {([$box xMin] + [$box xMax]) / 2}]] \
+                         [to_um [expr {([$box yMin] + [$box yMax]) / 2}]]]]
+  lappend points {*}$corners
+  set length 0.0
+  foreach start [lrange $points 0 end-1] end [lrange $points 1 end] {
+    set length [expr {$length + abs([lindex $end 0] - [lindex $start 0]) + abs([lindex $end 1] - [lindex $start 1])}]
+  }
+  set steps [expr {max(1, int(ceil($length / $::trunk_segment)))}]
   for {set step 1} {$step <= $steps} {incr step} {
-    set input [[$from findITerm Y] getNet]
+    lassign [path_point $points [expr {$length * $step / double($steps)}]] x y
     set label [expr {$step == $steps ? $name : "${prefix}_$step"}]
-    set from  [tree_buffer $label [expr {$x0 + ($x - $x0) * $step / double($steps)}] $y $input]
+    set from  [tree_buffer $label $x $y [[$from findITerm Y] getNet]]
   }
   return $from
 }
 
-# A buffer that feeds one region of sinks from a column node
+# The point at a distance along a path of corners
+proc path_point {points distance} {
+  foreach start [lrange $points 0 end-1] end [lrange $points 1 end] {
+    lassign $start x0 y0
+    lassign $end   x1 y1
+    set span [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    if {$distance <= $span + 1e-6 || $end eq [lindex $points end]} {
+      set part [expr {$span > 0 ? min(1.0, $distance / $span) : 1.0}]
+      return [list [expr {$x0 + ($x1 - $x0) * $part}] [expr {$y0 + ($y1 - $y0) * $part}]]
+    }
+    set distance [expr {$distance - $span}]
+  }
+}
+
+# Index of the slice column whose clock pin x (um) lies nearest to x
+proc nearest_column {x column_x} {
+  set nearest 0
+  for {set column 1} {$column < [llength $column_x]} {incr column} {
+    if {abs($x - [lindex $column_x $column]) < abs($x - [lindex $column_x $nearest])} {
+      set nearest $column
+    }
+  }
+  return $nearest
+}
+
+# A buffer that feeds one region of sinks from a column tap
 proc add_region_buffer {name x y input_net} {
   set block [ord::get_db_block]
   set inst  [odb::dbInst_create $block [[ord::get_db] findMaster $::region_buffer] ${name}_buffer]
@@ -90,6 +121,20 @@ proc add_region_buffer {name x y input_net} {
   [$inst findITerm A] connect $input_net
   [$inst findITerm Y] connect $net
   return $net
+}
+
+# The scan flop whose output a lockup latch holds, through buffers and
+# inverters that repair may have put on the chain
+proc launching_flop {latch} {
+  set net [[$latch findITerm D] getNet]
+  while {$net ne "NULL" && [set driver [$net getFirstOutput]] ne "NULL"} {
+    set inst   [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match SDFH* $master]} { return $inst }
+    if {![regexp {^(BUF|INV|HB)} $master]} break
+    set net [[$inst findITerm A] getNet]
+  }
+  error "cts: no launching flop found for [$latch getName]"
 }
 
 # ----------------------------------------------------------------------------
@@ -147,9 +192,9 @@ proc insert_pads {iterm count} {
 # Latency
 # ----------------------------------------------------------------------------
 
-# Mean of the clock tree path's early and late rise at the slice clock pin,
-# in ps, read from a slice view
-proc view_insertion {file} {
+# Early and late rise of the clock tree path at the slice clock pin, in ps,
+# read from a slice view
+proc view_tree_paths {file} {
   set text [read [set channel [open $file]]]
   close $channel
   if {![regexp -indices {pin\s*\(\s*"?clk"?\s*\)} $text found]} {
@@ -168,7 +213,11 @@ proc view_insertion {file} {
     }
     lappend values $value
   }
-  return [expr {([lindex $values 0] + [lindex $values 1]) / 2.0}]
+  return $values
+}
+
+proc view_insertion {file} {
+  return [mean [view_tree_paths $file]]
 }
 
 # Early and late rise latency of a pin at a corner, in ps
