@@ -20,7 +20,7 @@ ci-slice:
 # Top early sign-off on its synthesized netlist
 ci-top:
 	$(MAKE) top-early-input
-	signoff run signoff/vbw_top.toml --early $(TOP_EARLY_INPUT) --out $(CI_OUT)/early_top
+	signoff run signoff/vbw_top.toml --early $(TOP_EARLY_INPUT) -D slice_views=$(SLICE_DIR) --out $(CI_OUT)/early_top
 
 # Four-state reset check and its bad-input run
 ci-xcheck:

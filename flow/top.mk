@@ -16,8 +16,8 @@ TOP_RTL        ?= $(shell python3 -c 'import json; print(" ".join(json.load(open
 TOP_SDC        ?= constraints/vbw_top_func.sdc
 
 # Slice abstract from the slice flow
-TOP_SLICE_LEF    ?= $(BUILD)/vbw_slice/vbw_slice.lef
-TOP_SLICE_LIB_SS ?= $(BUILD)/vbw_slice/vbw_slice_ss.lib
+TOP_SLICE_LEF    ?= $(BUILD)/vbw_slice/final/vbw_slice.lef
+TOP_SLICE_LIB_SS ?= $(BUILD)/vbw_slice/final/vbw_slice_ss.lib
 
 # Cell libraries: the first threshold voltage gives the flops
 TOP_VT         ?= L R SL
@@ -70,7 +70,7 @@ $(TOP_DIR)/stamps/sdc.md5: $(TOP_SDC) top-force
 # The slice views are read, never built, from here: the slice flow makes them
 # in its own folder (make slice-views). A copy is taken when they change, so
 # that every stage of a run reads the same views.
-$(TOP_DIR)/stamps/slice.md5: top-force
+$(TOP_DIR)/stamps/slice.md5: top-force $(TOP_SLICE_LEF) $(TOP_SLICE_LIB_SS)
 	@mkdir -p $(@D) $(TOP_DIR)/slice
 	@md5sum $(TOP_SLICE_LEF) $(TOP_SLICE_LIB_SS) > $@.new
 	@if cmp -s $@.new $@ && test -f $(TOP_VIEW_LEF) -a -f $(TOP_VIEW_LIB_SS); then rm $@.new; else \

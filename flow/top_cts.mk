@@ -2,7 +2,7 @@
 # top_cts.mk : top-level clock tree and post-tree repair
 # ----------------------------------------------------------------------------
 
-TOP_SLICE_LIB_FF ?= $(BUILD)/vbw_slice/vbw_slice_ff.lib
+TOP_SLICE_LIB_FF ?= $(BUILD)/vbw_slice/final/vbw_slice_ff.lib
 TOP_VIEW_LIB_FF   = $(TOP_DIR)/slice/vbw_slice_ff.lib
 TOP_CELL_LIBS_FF  = $(call top_corner_libs,FF)
 TOP_LIBS_FF       = $(TOP_CELL_LIBS_FF) $(TOP_VIEW_LIB_FF)
@@ -10,7 +10,7 @@ TOP_LIBS_FF       = $(TOP_CELL_LIBS_FF) $(TOP_VIEW_LIB_FF)
 export TOP_LIBS_FF
 
 # The fast view is copied like the slow one, so that a run reads one pair
-$(TOP_DIR)/stamps/slice_ff.md5: top-force
+$(TOP_DIR)/stamps/slice_ff.md5: top-force $(TOP_SLICE_LIB_FF)
 	@mkdir -p $(@D) $(TOP_DIR)/slice
 	@md5sum $(TOP_SLICE_LIB_FF) > $@.new
 	@if cmp -s $@.new $@ && test -f $(TOP_VIEW_LIB_FF); then rm $@.new; else \

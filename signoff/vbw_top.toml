@@ -5,6 +5,10 @@
 include = ["signoff/vbw_top.limits.toml", "signoff/vbw_top_bumps.toml"]
 design  = "design.json"
 
+# The routed slice's views; CI, which routes nothing, names the placed ones
+[vars]
+slice_views = "build/vbw_slice/final"
+
 # ----------------------------------------------------------------------------
 # Implementation
 # ----------------------------------------------------------------------------
@@ -28,9 +32,9 @@ sdc  = ["constraints/vbw_top_shift.sdc"]
 
 [[macro]]
 name   = "vbw_slice"
-lef    = "build/vbw_slice/vbw_slice.lef"
+lef    = "$slice_views/vbw_slice.lef"
 gds    = "build/vbw_slice/6_final.gds"
-lib    = { SS = "build/vbw_slice/vbw_slice_ss.lib", TT = "build/vbw_slice/vbw_slice_tt.lib", FF = "build/vbw_slice/vbw_slice_ff.lib" }
+lib    = { SS = "$slice_views/vbw_slice_ss.lib", TT = "$slice_views/vbw_slice_tt.lib", FF = "$slice_views/vbw_slice_ff.lib" }
 report = "build/signoff/vbw_slice/report.json"
 
 [[macro]]
