@@ -21,3 +21,4 @@ include flow/latency.mk
 include flow/scan.mk
 include flow/top_cts.mk
 include flow/checks.mk
+include flow/signoff.mk
