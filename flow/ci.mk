@@ -22,9 +22,9 @@ ci-top:
 	$(MAKE) top-early-input
 	signoff run signoff/vbw_top.toml --early $(TOP_EARLY_INPUT) -D slice_views=$(SLICE_DIR) --out $(CI_OUT)/early_top
 
-# Four-state reset check and its bad-input run
+# Four-state reset check, latency check, and their bad-input runs
 ci-xcheck:
-	$(MAKE) xcheck xcheck-fault
+	$(MAKE) xcheck xcheck-fault latency latency-fault
 
 # The function checks run beside the flow, each with its own threads.
 ci:
