@@ -709,6 +709,15 @@ spine of 27 to 39 um, and a global-route probe of the 27-um spine in
 ``top_place_01`` ended with 18,181 overflows, so the slice was widened until
 the spine reaches 60 um. The spine follows the slice outline until freeze.
 
+The core reaches to 2.16 um inside the die edge, and its rows are cut around
+the slices with a 1.08-um halo, so rows remain in the margin ring and in the
+channels. Global placement keeps the top's logic in the spine, because
+placement blockages cover the slice rows over the full width. The blockages
+are lifted before repair, so port buffers, repeaters and the clock trunk stand
+next to their pins (``top_place_03``: slew faults on port nets fell from 98 to
+2, and the bound from ``rst_core_n`` to ``rast_ready`` went from -35.2 ps to
++20.5 ps).
+
 The spine holds every top unit and carries the slice buses. The distributor,
 fast-clear sequencer, AHB and CDC logic sit at its centre, the L2 port at its
 east end, and one spine node under each column at the column's centre line.
@@ -757,11 +766,22 @@ spread of the eight slice pin arrivals          30 ps
 skew within one slice                           70 ps
 =============================================== ===================================
 
-The slice timing views of ``slice_place_03`` carry a trial clock tree whose
-longest insertion is 437 ps at SS and 284 ps at FF, above the 230-ps budget of
-a slice. Added to the 330 ps planned to the slice pin, the SS figure would give
-767 ps against the specified 595 ps, so the slice tree must be built to its
-budget. The top's own clock tree has not been built.
+The slice tree starts at its ``clk`` pin. Each of the slice's 55 clock gates
+is cloned in the layout per group of at most 24 flops within 16 um and placed
+at the group's centre, the gated nets get no tree of their own, and each SRAM
+clock pin has its own buffer on the register tree. Tree buffers, clone gates
+and SRAM buffers are SLVT. ``slice_cts_02`` reaches the flops at 160.9 to
+210.4 ps and the SRAMs at 170.2 to 201.5 ps from the pin.
+
+The top's trunk starts at a buffer in the margin row beside the ``clk_core``
+pin. Its buffers (``BUFx16f`` SLVT) stand at most 180 um apart, at 28 to 31 ps
+per 100 um on the double-width rule. Each column node also feeds a region
+buffer one stage ahead of the slice pins, under which the leaf trees of the
+top's flops are built, and chains of pad buffers bring each group of top flops
+to the slices' mean flop arrival, read from the slice's timing view.
+``top_cts_01`` reached the slice pins at 359.7 to 363.9 ps, 34 ps after the
+planned 330 ps, and the latest register at 577.5 ps, within the specified
+595 ps.
 
 ``clk_fabric`` enters beside the AHB pins on the south edge and drives only the
 AHB slave and registers at the spine centre, so it has a small tree of its own
@@ -775,6 +795,14 @@ straps that form its power pins. The top adds M7 straps over the slices and an
 M8 and M9 mesh. The static IR drop of 3% per rail is shared as 1.0% inside a
 slice, from the slice's power pins, and 2.0% from the top's feed points to the
 slice pins, because the two drops add.
+
+The top is fed from a bump array on its M9 straps. A bump stands where its own
+rail's M8 and M9 straps cross, so the bump pitch is a whole number of mesh
+pitches (21.6 um). It is 43.2 um per rail, a micro-bump pitch, with the VSS
+array offset by one mesh pitch in both directions. Each 16-um pad feeds its
+M9 strap at points 2 um apart. ``flow/vbw_top/bumps.tcl`` writes these feed
+points from the top's database into ``signoff/vbw_top_bumps.toml``. The slice
+is fed at its M6 supply pins.
 
 For this analysis every SRAM is counted in every cycle at 1.4 mW per
 ``fakeram_256x128`` and 0.8 mW per ``fakeram_256x64`` or ``fakeram7_256x32``.
