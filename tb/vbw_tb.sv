@@ -867,23 +867,36 @@ module vbw_tb;
     end
     flush_check("raw turn then other tile");
 
-    // 30 raw lines leave 2 slots free, so the slice keeps them all. The long
-    // wait covers the fills and raw sequences still queued in the slice.
+    // 30 raw lines leave 2 slots free, so slices 0 and 3 keep them all. The
+    // long wait covers the fills and raw sequences still queued in the slices.
     writes_start = l2.writes;
     for (int k = 0; k < loop_bound(30); k++)
       for (int step = 0; step < loop_bound(2); step++)
-        send(8'(4 * k + 3), 8'(160), KIND_RAW);
-    wait_tiles_sent("raw 30 lines in slice 3");
+        for (int slice = 0; slice < loop_bound(4); slice += 3)
+          send(8'(4 * k + slice), 8'(160), KIND_RAW);
+    wait_tiles_sent("raw 30 lines in slices 0 and 3");
     wait_core_cycles(1000);
     count = 0;
     foreach (model.slots[key])
       if (model.slots[key].format == FORMAT_RAW && key_y(key) == 160)
         count++;
-    if (count != 30)
-      fail($sformatf("raw: %0d of the 30 slice 3 tiles turned raw", count));
+    if (count != 60)
+      fail($sformatf("raw: %0d of the 60 tiles of slices 0 and 3 turned raw", count));
     if (l2.writes != writes_start)
-      fail($sformatf("raw: %0d beats written back while slice 3 held 30 raw lines", l2.writes - writes_start));
-    flush_check("raw 30 lines in slice 3");
+      fail($sformatf("raw: %0d beats written back while slices 0 and 3 held 30 raw lines each",
+                     l2.writes - writes_start));
+
+    // A 31st raw line leaves one slot free, so each slice evicts exactly one
+    // dirty raw line (15 beats) to restore the reserve of 2
+    for (int step = 0; step < loop_bound(2); step++)
+      for (int slice = 0; slice < loop_bound(4); slice += 3)
+        send(8'(4 * 30 + slice), 8'(160), KIND_RAW);
+    wait_tiles_sent("raw 31st line in slices 0 and 3");
+    wait_core_cycles(500);
+    if (l2.writes - writes_start != 30)
+      fail($sformatf("raw: %0d beats written back after a 31st raw line in slices 0 and 3, expected 30",
+                     l2.writes - writes_start));
+    flush_check("raw 31 lines in slices 0 and 3");
   endtask
 
   // --------------------------------------------------------------------------
