@@ -20,5 +20,6 @@ include flow/xcheck.mk
 include flow/latency.mk
 include flow/scan.mk
 include flow/top_cts.mk
+include flow/top_route.mk
 include flow/checks.mk
 include flow/signoff.mk

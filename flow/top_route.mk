@@ -1,0 +1,94 @@
+# ----------------------------------------------------------------------------
+# top_route.mk : vbw_top routing, final views and GDS
+# ----------------------------------------------------------------------------
+
+# The shared stage scripts take the top's settings from route/settings.tcl,
+# which adds the slice views to the kit's Liberty
+TOP_ROUTE_ENV  = FLOW_HOME=$(FLOW_HOME) FLOW_SCRIPTS=$(TOP_SHARED) LEVEL_DIR=$(TOP_SCRIPTS)/route \
+                 STAGE_DIR=$(TOP_DIR) KIT_DIR=$(TOP_DIR)/kit THREADS=$(THREADS) \
+                 TOP_VIEW_LIB_SS=$(TOP_VIEW_LIB_SS) TOP_VIEW_LIB_FF=$(TOP_VIEW_LIB_FF)
+TOP_STAGE      = $(TOP_ROUTE_ENV) $(TOP_OPENROAD) $(1)
+
+.PHONY: top-route top-final top-views
+
+top-route: $(TOP_DIR)/5_1_grt.odb $(TOP_DIR)/5_2_route.odb
+top-final: $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.v \
+           $(TOP_DIR)/6_final.spef $(TOP_DIR)/6_final.gds
+top-views: $(TOP_DIR)/final/vbw_top.lef $(TOP_DIR)/final/vbw_top_ss.lib $(TOP_DIR)/final/vbw_top_ff.lib
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+
+TOP_ROUTE_COMMON := $(TOP_SCRIPTS)/route/settings.tcl $(TOP_SCRIPTS)/settings.tcl \
+                    $(TOP_SHARED)/common.tcl $(TOP_SHARED)/kit.tcl
+
+$(TOP_DIR)/stamps/grt.md5: $(TOP_SHARED)/global_route.tcl $(TOP_SHARED)/corners.tcl $(TOP_ROUTE_COMMON) top-force
+	$(top_stamp)
+$(TOP_DIR)/stamps/route.md5: $(TOP_SHARED)/detail_route.tcl $(TOP_ROUTE_COMMON) top-force
+	$(top_stamp)
+$(TOP_DIR)/stamps/final.md5: $(TOP_SHARED)/finish.tcl $(TOP_SHARED)/corners.tcl $(TOP_ROUTE_COMMON) top-force
+	$(top_stamp)
+$(TOP_DIR)/stamps/gds.md5: $(TOP_SHARED)/stream.py top-force
+	$(top_stamp)
+$(TOP_DIR)/stamps/views.md5: $(TOP_SCRIPTS)/views.tcl $(TOP_SHARED)/corners.tcl $(TOP_ROUTE_COMMON) top-force
+	$(top_stamp)
+
+# The slice layout is copied like its views, so that the GDS holds the slice
+# that the top was routed against
+TOP_SLICE_GDS ?= $(BUILD)/vbw_slice/6_final.gds
+TOP_VIEW_GDS   = $(TOP_DIR)/slice/vbw_slice.gds
+
+$(TOP_DIR)/stamps/slice_gds.md5: top-force
+	@mkdir -p $(@D) $(TOP_DIR)/slice
+	@md5sum $(TOP_SLICE_GDS) > $@.new
+	@if cmp -s $@.new $@ && test -f $(TOP_VIEW_GDS); then rm $@.new; else \
+	  cp $(TOP_SLICE_GDS) $(TOP_VIEW_GDS); mv $@.new $@; fi
+
+TOP_ROUTE_DEPS := $(TOP_STAGE_DEPS) $(TOP_DIR)/stamps/slice_ff.md5
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+$(TOP_DIR)/5_1_grt.odb: $(TOP_DIR)/4_cts.odb $(TOP_DIR)/stamps/grt.md5 $(TOP_ROUTE_DEPS)
+	$(call TOP_STAGE,$(TOP_SHARED)/global_route.tcl) $(call TOP_LOG,5_1_grt)
+
+$(TOP_DIR)/5_2_route.odb: $(TOP_DIR)/5_1_grt.odb $(TOP_DIR)/stamps/route.md5 $(TOP_ROUTE_DEPS)
+	$(call TOP_STAGE,$(TOP_SHARED)/detail_route.tcl) $(call TOP_LOG,5_2_route)
+
+# ----------------------------------------------------------------------------
+# Fill, netlist, DEF and parasitics
+# ----------------------------------------------------------------------------
+
+$(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.v $(TOP_DIR)/6_final.spef &: \
+    $(TOP_DIR)/5_2_route.odb $(TOP_DIR)/stamps/final.md5 $(TOP_ROUTE_DEPS)
+	$(call TOP_STAGE,$(TOP_SHARED)/finish.tcl) $(call TOP_LOG,6_final)
+
+# ----------------------------------------------------------------------------
+# GDS
+# ----------------------------------------------------------------------------
+
+# The slices stay instances of one vbw_slice cell, which takes its shapes
+# from the slice GDS. Their SRAMs have no layout and stay empty cells.
+TOP_CELL_GDS   := $(foreach vt,$(TOP_VT),$(TOP_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+TOP_EMPTY      ?= fakeram.*
+
+$(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final.def $(TOP_DIR)/stamps/gds.md5 $(TOP_DIR)/stamps/slice_gds.md5
+	$(PYTHON_EXE) $(TOP_SHARED)/stream.py --def $< --top vbw_top --tech $(KLAYOUT_TECH) \
+	  --lef $(TOP_TECH_LEF) $(TOP_CELL_LEFS) $(TOP_VIEW_LEF) --gds $(TOP_CELL_GDS) \
+	  --block-gds $(TOP_VIEW_GDS) --allow-empty '$(TOP_EMPTY)' --out $@ $(call TOP_LOG,6_final_gds)
+
+# ----------------------------------------------------------------------------
+# Views for integration
+# ----------------------------------------------------------------------------
+
+$(TOP_DIR)/final/vbw_top.lef: $(TOP_DIR)/6_final.odb $(TOP_DIR)/stamps/views.md5
+	@mkdir -p $(@D)
+	VIEW=lef VIEW_FILE=$@ $(call TOP_STAGE,$(TOP_SCRIPTS)/views.tcl) $(call TOP_LOG,final_view_lef)
+
+# One session a corner, each on the extracted parasitics
+$(TOP_DIR)/final/vbw_top_%.lib: $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.spef \
+    $(TOP_DIR)/stamps/views.md5 $(TOP_ROUTE_DEPS)
+	@mkdir -p $(@D)
+	VIEW=$* VIEW_FILE=$@ $(call TOP_STAGE,$(TOP_SCRIPTS)/views.tcl) $(call TOP_LOG,final_view_$*)
