@@ -5,6 +5,10 @@
 include = "signoff/vbw_slice.limits.toml"
 design  = "designs/vbw_slice.json"
 
+# A routed level of 60,000 to 90,000 cells takes each tool several times the
+# default time-outs
+patience = 3
+
 # ----------------------------------------------------------------------------
 # Implementation
 # ----------------------------------------------------------------------------

@@ -5,6 +5,10 @@
 include = ["signoff/vbw_top.limits.toml", "signoff/vbw_top_bumps.toml"]
 design  = "design.json"
 
+# A routed level of 60,000 to 90,000 cells takes each tool several times the
+# default time-outs
+patience = 3
+
 # The routed slice's views; CI, which routes nothing, names the placed ones
 [vars]
 slice_views = "build/vbw_slice/final"
