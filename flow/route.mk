@@ -10,9 +10,10 @@ KLAYOUT_TECH   := $(KIT_PLATFORM)/KLayout/asap7.lyt
 level_setting   = $(shell printf 'source $(1)/settings.tcl\nputs $$%s\n' $(2) | tclsh)
 kit_vt_tag      = $(subst SLVT,SL,$(subst LVT,L,$(subst RVT,R,$(1))))
 
-.PHONY: slice-route slice-final slice-final-views
+.PHONY: slice-route slice-repair slice-final slice-final-views
 
 slice-route:       $(SLICE_DIR)/5_1_grt.odb $(SLICE_DIR)/5_2_route.odb
+slice-repair:      $(SLICE_DIR)/5_3_repair.odb
 slice-final:       $(SLICE_DIR)/6_final.odb $(SLICE_DIR)/6_final.def $(SLICE_DIR)/6_final.v \
                    $(SLICE_DIR)/6_final.spef $(SLICE_DIR)/6_final.gds
 slice-final-views: $(SLICE_DIR)/final/vbw_slice.lef $(SLICE_DIR)/final/vbw_slice_ss.lib \
@@ -25,6 +26,8 @@ slice-final-views: $(SLICE_DIR)/final/vbw_slice.lef $(SLICE_DIR)/final/vbw_slice
 SLICE_INPUTS_grt         := $(FLOW_SCRIPTS)/global_route.tcl $(FLOW_SCRIPTS)/corners.tcl \
                             $(SLICE_SDC) $(SLICE_COMMON)
 SLICE_INPUTS_route       := $(FLOW_SCRIPTS)/detail_route.tcl $(SLICE_COMMON)
+SLICE_INPUTS_repair      := $(FLOW_SCRIPTS)/route_repair.tcl $(FLOW_SCRIPTS)/corners.tcl \
+                            $(SLICE_SDC) $(SLICE_COMMON)
 SLICE_INPUTS_final       := $(FLOW_SCRIPTS)/finish.tcl $(FLOW_SCRIPTS)/corners.tcl \
                             $(SLICE_SDC) $(SLICE_COMMON)
 SLICE_INPUTS_gds         := $(FLOW_SCRIPTS)/stream.py $(SLICE_LEVEL)/settings.tcl
@@ -39,6 +42,12 @@ $(SLICE_DIR)/5_1_grt.odb: $(SLICE_DIR)/4_cts.odb $(SLICE_DIR)/sums/grt.sum
 
 $(SLICE_DIR)/5_2_route.odb: $(SLICE_DIR)/5_1_grt.odb $(SLICE_DIR)/sums/route.sum
 	$(SLICE_ENV) $(OPENROAD) -log $(SLICE_DIR)/logs/5_2_route.log $(FLOW_SCRIPTS)/detail_route.tcl
+
+# Slew, setup and hold repaired on the extracted wires, then routed again.
+# Not yet in the path to the final stage: its routing pass costs as much as
+# the first one.
+$(SLICE_DIR)/5_3_repair.odb: $(SLICE_DIR)/5_2_route.odb $(SLICE_DIR)/sums/repair.sum
+	$(SLICE_ENV) $(OPENROAD) -log $(SLICE_DIR)/logs/5_3_repair.log $(FLOW_SCRIPTS)/route_repair.tcl
 
 # ----------------------------------------------------------------------------
 # Fill, netlist, DEF and parasitics

@@ -9,9 +9,10 @@ TOP_ROUTE_ENV  = FLOW_HOME=$(FLOW_HOME) FLOW_SCRIPTS=$(TOP_SHARED) LEVEL_DIR=$(T
                  TOP_VIEW_LIB_SS=$(TOP_VIEW_LIB_SS) TOP_VIEW_LIB_FF=$(TOP_VIEW_LIB_FF)
 TOP_STAGE      = $(TOP_ROUTE_ENV) $(TOP_OPENROAD) $(1)
 
-.PHONY: top-route top-final top-views
+.PHONY: top-route top-repair top-final top-views
 
 top-route: $(TOP_DIR)/5_1_grt.odb $(TOP_DIR)/5_2_route.odb
+top-repair: $(TOP_DIR)/5_3_repair.odb
 top-final: $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.v \
            $(TOP_DIR)/6_final.spef $(TOP_DIR)/6_final.gds
 top-views: $(TOP_DIR)/final/vbw_top.lef $(TOP_DIR)/final/vbw_top_ss.lib $(TOP_DIR)/final/vbw_top_ff.lib
@@ -26,6 +27,8 @@ TOP_ROUTE_COMMON := $(TOP_SCRIPTS)/route/settings.tcl $(TOP_SCRIPTS)/settings.tc
 $(TOP_DIR)/stamps/grt.md5: $(TOP_SHARED)/global_route.tcl $(TOP_SHARED)/corners.tcl $(TOP_ROUTE_COMMON) top-force
 	$(top_stamp)
 $(TOP_DIR)/stamps/route.md5: $(TOP_SHARED)/detail_route.tcl $(TOP_ROUTE_COMMON) top-force
+	$(top_stamp)
+$(TOP_DIR)/stamps/repair.md5: $(TOP_SHARED)/route_repair.tcl $(TOP_SHARED)/corners.tcl $(TOP_ROUTE_COMMON) top-force
 	$(top_stamp)
 $(TOP_DIR)/stamps/final.md5: $(TOP_SHARED)/finish.tcl $(TOP_SHARED)/corners.tcl $(TOP_ROUTE_COMMON) top-force
 	$(top_stamp)
@@ -56,6 +59,9 @@ $(TOP_DIR)/5_1_grt.odb: $(TOP_DIR)/4_cts.odb $(TOP_DIR)/stamps/grt.md5 $(TOP_ROU
 
 $(TOP_DIR)/5_2_route.odb: $(TOP_DIR)/5_1_grt.odb $(TOP_DIR)/stamps/route.md5 $(TOP_ROUTE_DEPS)
 	$(call TOP_STAGE,$(TOP_SHARED)/detail_route.tcl) $(call TOP_LOG,5_2_route)
+
+$(TOP_DIR)/5_3_repair.odb: $(TOP_DIR)/5_2_route.odb $(TOP_DIR)/stamps/repair.md5 $(TOP_ROUTE_DEPS)
+	$(call TOP_STAGE,$(TOP_SHARED)/route_repair.tcl) $(call TOP_LOG,5_3_repair)
 
 # ----------------------------------------------------------------------------
 # Fill, netlist, DEF and parasitics

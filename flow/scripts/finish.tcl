@@ -21,7 +21,20 @@ foreach vt $vt_list {
   lappend fillers FILLER_ASAP7_75t_[cell_suffix $vt] FILLERxp5_ASAP7_75t_[cell_suffix $vt]
 }
 filler_placement $fillers
+
+# global_connect passes over dont-touch cells, such as the top's trunk
+# buffers, so their supply pins are joined with the mark lifted
+set held {}
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} {
+    lappend held $inst
+    $inst setDoNotTouch 0
+  }
+}
 global_connect
+foreach inst $held {
+  $inst setDoNotTouch 1
+}
 check_placement -verbose -report_file_name $reports/6_final_violations.txt
 
 # Every site of every row must now hold a cell
