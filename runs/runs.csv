@@ -9,3 +9,4 @@ top_place_03,vbw_top,place,-35.0,-210.1,10.8,,,6506.8,ideal clocks at SS; rows k
 slice_cts_02,vbw_slice,cts,7.3,0.0,3.4,,,18773,propagated clocks SS and FF; gates cloned by location (741); flops 160.9 to 210.4 ps and SRAMs 170.2 to 201.5 ps from the pin against 230; hold buffers 1.89%; hold is the FF figure; area is cells and macros
 top_cts_01,vbw_top,cts,-6.2,-11.9,5.2,,,7960.6,propagated clocks SS and FF; trunk from the pin and H-tree; slice pins 363.9 ps; root to register 577.5 ps against 595; hold is the FF figure; area is the top's cells
 slice_route_01,vbw_slice,final,-13.9,-57.9,1.4,0,0,18807,extracted SPEF at SS and FF; 0 router violations in 6 passes (1 h 26 min, 26.2 GB); 68 slew faults on cloned gates' SE pins; hold is the FF figure; area is cells and macros
+top_route_01,vbw_top,global route,-0.3,-0.3,-7.8,0,,8028.7,global route with SS and FF repair; detailed route stopped in its first pass at session end; hold is the FF figure; area is the top's cells

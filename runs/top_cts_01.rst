@@ -14,7 +14,9 @@ top_cts_01: Top Clock Tree
 margin-row floorplan (top_place_03 outline, raster input register and merge
 grant flops in the RTL). The slice views came from the slice's clock-tree
 database of slice_cts_02 (``write_timing_model`` at SS, no driving cell:
-clock tree path 145.0 to 202.8 ps, mean 173.9 ps).
+clock tree path 145.0 to 202.8 ps, mean 173.9 ps). The placement under the
+tree, with these views and ideal clocks, gave a ``clk_core`` WNS of +54.3 ps
+(TNS 0) and 2 slew faults.
 
 ``flow/vbw_top/cts.tcl`` starts the trunk with a buffer in the margin row
 beside the ``clk_core`` pin, runs it up the west margin and along the spine to

@@ -11,7 +11,7 @@ backed by L2. It is implemented on ASAP7 for `clk_core` at 0.943 ns
 the spine and the L2 ports) and eight copies of the hardened slice
 `vbw_slice`, each with 16 depth-test lanes and 11 SRAM macros (88 in all).
 
-![vbw_top after placement: eight slices around the spine (run top_place_02)](runs/top_place_02.png)
+![vbw_top after placement: eight slices around the spine, port buffers in the middle channels (run top_place_03)](runs/top_place_03.png)
 
 The specification is in `doc/plan.rst` (architecture, floorplan, clocking,
 budgets), `doc/interface.rst` (ports, formats, registers, ordering rules),
@@ -20,54 +20,73 @@ budgets), `doc/interface.rst` (ports, formats, registers, ordering rules),
 
 ## Targets and results
 
-Each figure names the run that gave it; runs are listed in `runs/runs.csv`.
+Each figure names the run that gave it. Runs are listed in `runs/runs.csv`,
+with a record of each in `runs/`. The design is not signed off.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput, evenly spread workload | at least 990 tiles per 1000 cycles | 1000 | function_01 (`+test=workload`) |
-| Overdraw throughput | not specified | 1000 tiles per 1000 cycles | function_01 (`+test=overdraw`) |
-| L2 write beats during a flush of all slices | about one a cycle | 1000 per 1000 cycles | function_01 (`+test=evict_sat`) |
-| One first-touch miss in 16 tiles | not specified | 669 tiles per 1000 cycles | function_01 (`+test=misses`) |
-| Compressed hit latency, slice edge to record write | at most 17 cycles | assertion holds in every bench run (15 by design) | function_01 |
+| Throughput, evenly spread workload | at least 990 tiles per 1000 cycles | 1000 | sign-off bench (`+test=workload`) |
+| Raw tiles on an existing raw line | one every 16 cycles | one every 29 cycles (open) | sign-off bench (`+test=raw`) |
+| Compressed hit latency, slice edge to record write | at most 17 cycles | 15 cycles, 128 isolated tiles | `make latency` |
+| L2 write beats, flush of all slices | about one a cycle | 1000 per 1000 cycles | sign-off bench (`+test=evict_sat`) |
 | Slice cells at synthesis | about 26,000 | 69,278 | slice_place_03 |
-| Top's own cells at synthesis | about 12,000 | 31,111 | top_place_02 |
+| Top's own cells at synthesis | about 12,000 | 29,577 | top_place_03 RTL |
 | Slice starting utilization | 52% | 51.9% | slice_place_03 |
-| Placed setup WNS at SS, slice | no worse than -47 ps | +3.2 ps (TNS 0) | slice_place_03 |
-| Placed setup WNS at SS, top (`clk_core`) | no worse than -47 ps | -18.7 ps (TNS -138.7 ps) | top_place_02 |
-| Top spine height, 2:1 outline | about 60 um (plan) | 60.75 um | top_place_02 |
-| SLVT share, slice | at most 32% of cells | 19.2% at synthesis, 13.9% placed | slice_place_03 |
-| Slice clock insertion, pin to flop or SRAM, SS | at most 230 ps (plan) | 370.8 ps flops, 440.1 ps SRAMs | slice_cts_01 |
-| Hold buffers, slice | under 10% of cell area | 1.72% | slice_cts_01 |
-| Block insertion and skew, IR drop, top SLVT share | see `doc/plan.rst` | not measured yet | |
+| Plain channels between slices | at most 12 um | 10.368 um | top_place_03 |
+| Placed setup WNS at SS, slice | no worse than -47 ps | +3.2 ps | slice_place_03 |
+| Placed setup WNS at SS, top | no worse than -47 ps | +54.3 ps | top_cts_01 (its placement) |
+| Slice insertion, pin to flop or SRAM | at most 230 ps (plan) | 160.9 to 210.4 ps | slice_cts_02 |
+| Root to slice clock pin | 330 ps (plan) | 363.9 ps | top_cts_01 |
+| Root to any flop or macro, SS | at most 595 ps | 577.5 ps (placement estimate) | top_cts_01 |
+| Skew within `clk_core` | at most 100 ps | 72.8 ps late-arrival spread (placement estimate) | top_cts_01 |
+| Routed setup WNS at SS, slice | no negative slack | -13.9 ps (11 endpoints) | slice_route_01, sign-off |
+| Routed hold WNS, slice | no negative slack | +6.9 ps SS, +1.4 ps FF | slice_route_01 |
+| SLVT share | at most 32% of cells | slice 14.6%, top 5.5% | slice_cts_02, top_cts_01 |
+| Hold buffers | under 10% of cell area | slice 1.89%, top 6.3% | slice_cts_02, top_cts_01 |
+| Router violations, slice | none | 0 | slice_route_01 |
+| Flat timing, static IR drop, power | see `doc/plan.rst` | not measured yet | |
+
+## Outline and RTL freeze
+
+The RTL is frozen at commit `85fee1c` (raster input register and registered
+merge grant). From here on an RTL change needs a reason from a report, a
+review finding or a failing test. The slice outline and its pin placement
+are frozen with it:
+
+| Level | Die (um) | Die area (um2) | Run |
+|---|---|---|---|
+| `vbw_slice` | 204.768 x 177.120 | 36,268.5 | slice_place_03, routed in slice_route_01 |
+| `vbw_top` | 870.912 x 435.456 | 379,243.9 | top_place_03 |
 
 ## Status
 
-Closed: the specification, interface and integration documents; the two
-Murphi models (`make model`); the full RTL of both levels at `LANES` = 16;
-the reference model and the twelve-run testbench, whose sign-off `bench` and
-`mutants` checks pass (run function_01); the four-state reset check
-(`make xcheck`); the slice flow through placement and timing views
-(slice_place_03); the top flow through placement with the eight slice
-abstracts (top_place_02). Placed timing at SS is within 5% of the period at
-both levels.
+Closed: the specification and models; the RTL of both levels at
+`LANES` = 16; the twelve-run testbench with coverage and mutants; the flows
+of both levels through the clock tree; the slice routed to GDS with its
+routed timing views; scan chains at both levels with the shift simulation;
+the four-state reset check; the latency check.
 
-Open: clock trees, routing, GDS and the full sign-off at both levels; the
-scan shift simulation; the flat timing, insertion, skew, IR-drop, SLVT and
-hold-buffer scripts; coverage; the kit-update ECO. The design is not signed
-off. Both levels are well above the plan's cell estimates (slice 69,278
-against 26,000, the top's own logic 31,111 against 12,000), the first slice
-clock tree (slice_cts_01) reaches 370.8 ps to the flops and 440.1 ps to the
-SRAMs against the 230 ps slice budget,
-and the reset bound from `rst_core_n` to `rast_ready` misses by 35.2 ps
-(top_place_02). Raw tiles on an existing raw line take 29 cycles each
-against the plan's 16 (slice RTL smoke test, not a repository run).
+Open, with every sign-off miss listed in `signoff/pending`:
+
+- The first full `signoff run` of the slice (slice_route_01) fails on
+  routed setup (-13.9 ps at SS, 11 endpoints) and on slew at 65 `SE` pins of
+  the cloned clock gates. The repair stage after routing
+  (`make slice-repair`) is written but its routing pass has not been run to
+  the end.
+- The top is routed from the slice's clock-tree views, and its sign-off run
+  has not been made.
+- Raw tiles on a raw line take 29 cycles against 16 (a goal in the top's
+  sign-off configuration).
+- The slice and the top's own logic are well above the plan's cell
+  estimates. The locked limits allow 52,000 and 24,000 cells, and the size
+  check passes on the logic cells.
 
 ## Tools
 
 The project needs the installed tools `signoff` (the project's sign-off
-command), `yosys` (with `read_slang`), `openroad`, `verilator`, `iverilog`,
-`klayout` and, for `make model` only, `rumur` (Debian package). The ASAP7
-platform is read from `$FLOW_HOME/platforms/asap7`.
+command), `yosys` (with `read_slang`), `openroad`, `sta`, `verilator`,
+`iverilog`, `klayout` and, for `make model` only, `rumur` (Debian package).
+The ASAP7 platform is read from `$FLOW_HOME/platforms/asap7`.
 
 ## Commands
 
@@ -77,12 +96,20 @@ The test command, which CI runs through `.ci/run`:
 make ci
 ```
 
-It runs `signoff run signoff/vbw_top.toml --only lock,design,bench,mutants`,
-the slice flow through placement and views with its floorplan and scan check
-(and that check's bad-input test), `signoff run --early` on both levels, and
-the four-state reset check with its bad-input run. It takes about 20 minutes
-on 15 cores.
+It runs `signoff run signoff/vbw_top.toml --only
+lock,design,bench,mutants,coverage`, the slice flow through placement and
+views with its floorplan and scan check (and that check's bad-input test),
+`signoff run --early` on both levels, the four-state reset check and the
+latency check with their bad-input runs. It takes about 20 minutes on 15
+cores.
 
-Other targets: `make slice-place`, `make slice-views`, `make top-place`,
-`make top-check-fails`, `make xcheck`, and `make model` with
-`make model-mutants` (outside CI, about three and four minutes).
+`make signoff` rebuilds every level from a clean checkout to GDS, runs
+`signoff run` on the slice and then the top, and runs the project's own
+checks (`make checks`, `make scan-sim`, `make xcheck`, `make latency`). It
+prints what passed and what is pending, and takes several hours.
+
+Other targets: `make slice-cts`, `make slice-route`, `make slice-final`,
+`make slice-final-views`, `make top-place`, `make top-cts`,
+`make top-route`, `make top-final`, `make top-views`, `make checks-fault`,
+`make scan-sim-fault`, and `make model` with `make model-mutants` (outside
+CI).
