@@ -121,8 +121,19 @@ module vbw_rast_in (
   // Checks
   // ==========================================================================
 
+  // The state is arbitrary until the first reset has acted, so the checks
+  // start only after it. The flag is read by the checks alone.
+  bit reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+    if (rst_n && reset_seen) begin
       assert (!(push && !pop && (count == 2'd2)));
       assert (!(tile_take && !tile_valid));
     end
