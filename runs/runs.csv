@@ -10,3 +10,4 @@ slice_cts_02,vbw_slice,cts,7.3,0.0,3.4,,,18773,propagated clocks SS and FF; gate
 top_cts_01,vbw_top,cts,-6.2,-11.9,5.2,,,7960.6,propagated clocks SS and FF; trunk from the pin and H-tree; slice pins 363.9 ps; root to register 577.5 ps against 595; hold is the FF figure; area is the top's cells
 slice_route_01,vbw_slice,final,-13.9,-57.9,1.4,0,0,18807,extracted SPEF at SS and FF; 0 router violations in 6 passes (1 h 26 min, 26.2 GB); 68 slew faults on cloned gates' SE pins; hold is the FF figure; area is cells and macros
 top_route_01,vbw_top,global route,-0.3,-0.3,-7.8,0,,8028.7,global route with SS and FF repair; detailed route stopped in its first pass at session end; hold is the FF figure; area is the top's cells
+signoff_slice_01,vbw_slice,signoff,-13.9,-57.9,2.2,0,0,18807,SIGNOFF FAIL: 23 passed; gatesim slack clocks electrical record failed; IR 0.645%; power 54.3 mW; hold is the FF figure

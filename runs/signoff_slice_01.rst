@@ -31,21 +31,21 @@ passed.
 
 The figures below are sign-off's own, from ``report.json``.
 
-================================= ==================== ==================
-Figure                            signoff_slice_01     Limit
-================================= ==================== ==================
-Setup slack, func SS / TT / FF    -13.9 / +105.7 / +147.3 ps   0
-Hold slack, func SS / TT / FF     +8.6 / +8.4 / +2.2 ps        0
-Clock latency (SS)                198.0 ps
-Clock skew                        49.7 ps
-Clock pin slew (TT)               69.8 ps              60 ps
-Port skew                         18.7 ps
-Power, workload at SS             54.3 mW (42.9 mW SRAMs)
-Static IR drop                    0.645% (4.06 mV)     1.0%
-Router violations, DRC            0, 0
-Line and branch coverage          100%, 100%
-Mutants caught, all / control     93.3%, 95.0%
-================================= ==================== ==================
+================================== ============================ ========
+Figure                             signoff_slice_01             Limit
+================================== ============================ ========
+Setup slack, func SS / TT / FF     -13.9 / +105.7 / +147.3 ps   0
+Hold slack, func SS / TT / FF      +8.6 / +8.4 / +2.2 ps        0
+Clock latency (SS)                 198.0 ps
+Clock skew                         49.7 ps
+Clock pin slew (TT)                69.8 ps                      60 ps
+Port skew                          18.7 ps
+Power, workload at SS              54.3 mW (42.9 mW SRAMs)
+Static IR drop                     0.645% (4.06 mV)             1.0%
+Router violations, DRC             0, 0
+Line and branch coverage           100%, 100%
+Mutants caught, all / control      93.3%, 95.0%
+================================== ============================ ========
 
 3 Misses
 ========
