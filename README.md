@@ -39,12 +39,16 @@ with a record of each in `runs/`. The design is not signed off.
 | Root to slice clock pin | 330 ps (plan) | 363.9 ps | top_cts_01 |
 | Root to any flop or macro, SS | at most 595 ps | 577.5 ps (placement estimate) | top_cts_01 |
 | Skew within `clk_core` | at most 100 ps | 72.8 ps late-arrival spread (placement estimate) | top_cts_01 |
-| Routed setup WNS at SS, slice | no negative slack | -13.9 ps (11 endpoints) | slice_route_01, sign-off |
-| Routed hold WNS, slice | no negative slack | +6.9 ps SS, +1.4 ps FF | slice_route_01 |
-| SLVT share | at most 32% of cells | slice 14.6%, top 5.5% | slice_cts_02, top_cts_01 |
-| Hold buffers | under 10% of cell area | slice 1.89%, top 6.3% | slice_cts_02, top_cts_01 |
-| Router violations, slice | none | 0 | slice_route_01 |
-| Flat timing, static IR drop, power | see `doc/plan.rst` | not measured yet | |
+| Routed setup WNS at SS, slice | no negative slack | -13.9 ps (11 endpoints) | signoff_slice_01 |
+| Routed hold WNS, slice | no negative slack | +8.6 ps SS, +2.2 ps FF | signoff_slice_01 |
+| Slice clock latency and skew, routed | within the block's 595 ps and 100 ps | 198.0 ps, 49.7 ps | signoff_slice_01 |
+| Static IR drop, slice share | at most 1.0% | 0.645% | signoff_slice_01 |
+| Slice power, workload at SS | not specified | 54.3 mW (42.9 mW in SRAMs) | signoff_slice_01 |
+| SLVT share | at most 32% of cells | slice 15.08% routed, top 7.58% global-routed | `make check-slvt` on slice_route_01 and top_route_01 |
+| Hold buffers | under 10% of cell area | slice 2.22% routed, top 7.52% global-routed | `make check-hold` on slice_route_01 and top_route_01 |
+| Router violations and DRC, slice | none | 0 and 0 | signoff_slice_01 |
+| Scan chains, routed slice | every chain shifts | 4 chains of 2,601, 2,601, 2,601 and 2,598 flops | `make scan-sim-slice` |
+| Flat timing, top IR drop, top power | see `doc/plan.rst` | not measured: the top is not routed yet | |
 
 ## Outline and RTL freeze
 
@@ -68,18 +72,24 @@ the four-state reset check; the latency check.
 
 Open, with every sign-off miss listed in `signoff/pending`:
 
-- The first full `signoff run` of the slice (slice_route_01) fails on
-  routed setup (-13.9 ps at SS, 11 endpoints) and on slew at 65 `SE` pins of
-  the cloned clock gates. The repair stage after routing
-  (`make slice-repair`) is written but its routing pass has not been run to
+- The first full `signoff run` of the slice (signoff_slice_01) gives SIGNOFF
+  FAIL with 23 checks passed. It fails on routed setup (-13.9 ps at SS, 11
+  endpoints), on slew at up to 65 `SE` pins of the cloned clock gates, on
+  clock-pin slew at TT (69.8 ps against 60 ps), on gate simulation (an RTL
+  assertion that ran before the first reset, guarded since) and on the
+  missing `runs/signoff.csv` record. The repair stage after routing
+  (`make slice-repair`) is written, but its routing pass has not been run to
   the end.
-- The top is routed from the slice's clock-tree views, and its sign-off run
-  has not been made.
+- The top is globally routed without overflow (top_route_01), but its
+  detailed route had not ended when the session's runs stopped, so the top
+  has no GDS, no sign-off run and no flat timing yet. It was placed and routed
+  against the slice's clock-tree views, not the routed ones.
 - Raw tiles on a raw line take 29 cycles against 16 (a goal in the top's
   sign-off configuration).
 - The slice and the top's own logic are well above the plan's cell
   estimates. The locked limits allow 52,000 and 24,000 cells, and the size
   check passes on the logic cells.
+- The kit-update ECO has not been started.
 
 ## Tools
 
