@@ -831,26 +831,24 @@ frozen design keeps a setup margin for the extra wire capacitance of the kit
 update (section 13). The port budgets are given in the integration notes,
 section 3.
 
-The latest placed timing of each level is listed below, at SS with ideal
-clocks.
+The latest timing of each level is listed below, at SS.
 
-=========== ==================== ============ ============ ==========
-Level       Run                  Setup WNS    Setup TNS    Hold WNS
-=========== ==================== ============ ============ ==========
-slice       ``slice_place_03``   +3.2 ps      0 ps         +12.6 ps
-top         ``top_place_02``     -18.7 ps     -138.7 ps    +18.2 ps
-=========== ==================== ============ ============ ==========
+=========== ===================== ============ ============ ========== ===================================
+Level       Run                   Setup WNS    Setup TNS    Hold WNS   Parasitics and clocks
+=========== ===================== ============ ============ ========== ===================================
+slice       ``slice_place_03``    +3.2 ps      0 ps         +12.6 ps   placement, ideal clocks
+slice       ``signoff_slice_01``  -13.9 ps     -57.9 ps     +2.2 ps    extracted, propagated (hold at FF)
+top         ``top_cts_01``        -6.2 ps      -11.9 ps     +5.2 ps    placement, propagated (hold at FF)
+top         ``top_route_01``      -0.3 ps      -0.3 ps      -7.8 ps    global route, propagated (hold at FF)
+=========== ===================== ============ ============ ========== ===================================
 
-Both levels meet the -47-ps target. The worst slice path runs from the control
-state through 20 cells to the write data of a raw row macro. The reset paths
-that limited ``slice_place_01`` and ``slice_place_02`` no longer do, because
-``rst_n`` is now registered at the slice edge. The worst top path is a whole
-spine hop behind a 12-cell decode of a merge buffer's count. In
-``top_place_02`` the bounded path from the ``rst_core_n`` pin to ``rast_ready``
-misses its bound (two ``clk_core`` periods less the 470-ps output budget) by
-35.2 ps. Its port buffers have no rows near the north edge and are placed in
-the spine. Hold is with ideal clocks at both levels, and no level has been
-routed.
+Both levels met the -47-ps target at placement. The routed slice misses by
+13.9 ps on 11 paths from the fill beat counter and the control state to raw
+row write data, and no repair after routing has been run yet. The top's
+first placement (``top_place_02``) missed its ``rst_core_n`` to ``rast_ready``
+bound by 35.2 ps until the margins and channels were given rows
+(``top_place_03``), and its raster input and merge select paths until the RTL
+changes of section 4.
 
 The targets below are measured by the project's own scripts where the sign-off
 command does not measure them.
