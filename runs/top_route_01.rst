@@ -38,10 +38,11 @@ hour on one thread, because each buffer reran the router.
 2 Detailed Route
 ================
 
-The detailed route was still in its first pass when the session's runs had to
-end (70% with 8,979 violations after about 45 minutes, 10.4 GB, on a machine
-shared with the slice's sign-off run). The top therefore has no routed
-database, GDS or sign-off run yet.
+The detailed route ended its first pass with 15,027 violations, on a machine
+shared with the slice's sign-off run, and was stopped 20% into its second
+pass (12,171 violations, about 85 minutes in, 10.4 GB) to leave the machine
+to the landing checks. The top therefore has no routed database, GDS or
+sign-off run yet.
 
 3 Not Checked
 =============
