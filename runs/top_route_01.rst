@@ -38,9 +38,9 @@ hour on one thread, because each buffer reran the router.
 2 Detailed Route
 ================
 
-The detailed route ended its first pass with 15,027 violations, on a machine
+The detailed route ended its first pass (51 minutes) with 15,027 violations, on a machine
 shared with the slice's sign-off run, and was stopped 20% into its second
-pass (12,171 violations, about 85 minutes in, 10.4 GB) to leave the machine
+pass (12,171 violations, 68 minutes in, 11.7 GB at most) to leave the machine
 to the landing checks. The top therefore has no routed database, GDS or
 sign-off run yet.
 
