@@ -80,8 +80,8 @@ Open, with every sign-off miss listed in `signoff/pending`:
   missing `runs/signoff.csv` record. The repair stage after routing
   (`make slice-repair`) is written, but its routing pass has not been run to
   the end.
-- The top is globally routed without overflow (top_route_01), but its
-  detailed route had not ended when the session's runs stopped, so the top
+- The top is globally routed without overflow (top_route_01). Its detailed
+  route was stopped in its second pass (12,171 violations left), so the top
   has no GDS, no sign-off run and no flat timing yet. It was placed and routed
   against the slice's clock-tree views, not the routed ones.
 - Raw tiles on a raw line take 29 cycles against 16 (a goal in the top's
