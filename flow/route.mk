@@ -43,9 +43,8 @@ $(SLICE_DIR)/5_1_grt.odb: $(SLICE_DIR)/4_cts.odb $(SLICE_DIR)/sums/grt.sum
 $(SLICE_DIR)/5_2_route.odb: $(SLICE_DIR)/5_1_grt.odb $(SLICE_DIR)/sums/route.sum
 	$(SLICE_ENV) $(OPENROAD) -log $(SLICE_DIR)/logs/5_2_route.log $(FLOW_SCRIPTS)/detail_route.tcl
 
-# Slew, setup and hold repaired on the extracted wires, then routed again.
-# Not yet in the path to the final stage: its routing pass costs as much as
-# the first one.
+# Slew, setup and hold repaired on the extracted wires as an ECO: only new
+# and resized cells move, and only their nets are routed again
 $(SLICE_DIR)/5_3_repair.odb: $(SLICE_DIR)/5_2_route.odb $(SLICE_DIR)/sums/repair.sum
 	$(SLICE_ENV) $(OPENROAD) -log $(SLICE_DIR)/logs/5_3_repair.log $(FLOW_SCRIPTS)/route_repair.tcl
 
@@ -55,8 +54,8 @@ $(SLICE_DIR)/5_3_repair.odb: $(SLICE_DIR)/5_2_route.odb $(SLICE_DIR)/sums/repair
 
 # One SPEF, because the platform's extraction rules hold a single RC corner
 $(SLICE_DIR)/6_final.odb $(SLICE_DIR)/6_final.def $(SLICE_DIR)/6_final.v $(SLICE_DIR)/6_final.spef &: \
-    $(SLICE_DIR)/5_2_route.odb $(SLICE_DIR)/sums/final.sum
-	$(SLICE_ENV) $(OPENROAD) -log $(SLICE_DIR)/logs/6_final.log $(FLOW_SCRIPTS)/finish.tcl
+    $(SLICE_DIR)/5_3_repair.odb $(SLICE_DIR)/sums/final.sum
+	$(SLICE_ENV) FINAL_SOURCE=5_3_repair $(OPENROAD) -log $(SLICE_DIR)/logs/6_final.log $(FLOW_SCRIPTS)/finish.tcl
 
 # ----------------------------------------------------------------------------
 # GDS

@@ -4,7 +4,13 @@
 
 source $::env(FLOW_SCRIPTS)/common.tcl
 source $::env(FLOW_SCRIPTS)/corners.tcl
-open_stage_corners 5_2_route
+
+# A level with a repair stage after routing names it in FINAL_SOURCE
+set final_source 5_2_route
+if {[info exists ::env(FINAL_SOURCE)]} {
+  set final_source $::env(FINAL_SOURCE)
+}
+open_stage_corners $final_source
 set reports $stage_dir/reports
 set block   [ord::get_db_block]
 
