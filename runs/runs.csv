@@ -11,3 +11,5 @@ top_cts_01,vbw_top,cts,-6.2,-11.9,5.2,,,7960.6,propagated clocks SS and FF; trun
 slice_route_01,vbw_slice,final,-13.9,-57.9,1.4,0,0,18807,extracted SPEF at SS and FF; 0 router violations in 6 passes (1 h 26 min, 26.2 GB); 68 slew faults on cloned gates' SE pins; hold is the FF figure; area is cells and macros
 top_route_01,vbw_top,global route,-0.3,-0.3,-7.8,0,,8028.7,global route with SS and FF repair; detailed route stopped in its first pass at session end; hold is the FF figure; area is the top's cells
 signoff_slice_01,vbw_slice,signoff,-13.9,-57.9,2.2,0,0,18807,SIGNOFF FAIL: 23 passed; gatesim slack clocks electrical record failed; IR 0.645%; power 54.3 mW; hold is the FF figure
+slice_repair_01,vbw_slice,final,3.4,0.0,1.6,0,0,18812,repair after routing on extracted SPEF; 2 gates upsized; 11 slew and 26 hold buffers; every net routed again (0 violations in 8 passes); 28 slew faults left; hold is the FF figure
+signoff_slice_02,vbw_slice,signoff,3.4,0.0,1.6,0,0,18812,SIGNOFF FAIL: only electrical is a real miss (16 to 27 SE-pin slews over 320 ps); gatesim slack clocks record failed on stale pending rows; IR 0.647%; power 54.3 mW; hold is the FF figure
