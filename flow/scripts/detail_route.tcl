@@ -10,8 +10,12 @@ set reports $stage_dir/reports
 # Detailed routing
 # ----------------------------------------------------------------------------
 
-# Routing layers and guides are kept in the database from global routing
-set route_options [list -output_drc $reports/5_2_route_drc.rpt -drc_report_iter_step 5 -verbose 1]
+# Routing layers and guides are kept in the database from global routing.
+# The slice converges in six to eight passes. A route that stalls (the top
+# held 68 violations from its sixth pass on, at 11 minutes a pass) ends at
+# pass 20 and is saved for inspection below.
+set route_options [list -output_drc $reports/5_2_route_drc.rpt -drc_report_iter_step 5 -verbose 1 \
+  -droute_end_iter 20]
 detailed_route {*}$route_options
 
 # ----------------------------------------------------------------------------

@@ -8,6 +8,17 @@ open_stage_corners 4_cts
 set reports $stage_dir/reports
 
 # ----------------------------------------------------------------------------
+# Constraints
+# ----------------------------------------------------------------------------
+
+# Read ahead of routing, so that the router knows the clock nets and keeps
+# them to the clock layers
+set ::clock_tree_built 1
+read_constraints $flow_sdc
+set_propagated_clock [all_clocks]
+set_parasitic_rc
+
+# ----------------------------------------------------------------------------
 # Layers
 # ----------------------------------------------------------------------------
 
@@ -48,13 +59,9 @@ tee -file $reports/5_1_global_route.txt {
 }
 
 # ----------------------------------------------------------------------------
-# Constraints on routed parasitics
+# Routed parasitics
 # ----------------------------------------------------------------------------
 
-set ::clock_tree_built 1
-read_constraints $flow_sdc
-set_propagated_clock [all_clocks]
-set_parasitic_rc
 estimate_parasitics -global_routing
 corner_summary $reports/5_1_routed_timing.txt
 puts [exec cat $reports/5_1_routed_timing.txt]
@@ -106,6 +113,19 @@ global_route -end_incremental -congestion_report_file $reports/5_1_congestion_in
 
 # Setup, then what is left of hold, on routed estimates. Buffer removal is
 # off, because it would take out hold buffers.
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100 -skip_last_gasp \
+  -skip_buffer_removal
+with_case_lifted $scan_enable_port {
+  repair_timing -hold -hold_margin $hold_margin_ps
+}
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/5_1_congestion_incremental_2.rpt
+
+# That legalization moves cells beside the new buffers, flops among them, and
+# their clock nets are routed again. At the top this left one input-port path
+# 22.8 ps short of hold at FF, so one more round follows.
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100 -skip_last_gasp \
   -skip_buffer_removal

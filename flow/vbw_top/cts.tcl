@@ -139,8 +139,11 @@ set trunk_cells [standard_cells]
 # ----------------------------------------------------------------------------
 
 # Double width and spacing on the trunk, the H-tree and the nets to the slice
-# pins, given ahead of the leaf trees so that every estimate reads them
-create_ndr -name $trunk_ndr -spacing *2 -width *2
+# pins, given ahead of the leaf trees so that every estimate reads them. The
+# rule covers M6 and M7 only: double-width M4 and M5 segments met their vias
+# in shapes that the layers' rectangle-only rule forbids, and the detailed
+# router could not clear 60 of them.
+create_ndr -name $trunk_ndr -spacing {M6 *2 M7 *2} -width {M6 *2 M7 *2}
 foreach net $tree_nets {
   assign_ndr -ndr $trunk_ndr -net [$net getName]
 }
