@@ -781,7 +781,10 @@ top's flops are built, and chains of pad buffers bring each group of top flops
 to the slices' mean flop arrival, read from the slice's timing view.
 ``top_cts_01`` reached the slice pins at 359.7 to 363.9 ps, 34 ps after the
 planned 330 ps, and the latest register at 577.5 ps, within the specified
-595 ps.
+595 ps. These are the tree stage's estimates, which take every clock wire as
+M6 at double width. On global-route parasitics the same kind of tree
+reached the slice pins at 426 to 436 ps and the latest register at 696.2 ps
+(``top_route_02``), so the trunk as routed misses the 595 ps.
 
 ``clk_fabric`` enters beside the AHB pins on the south edge and drives only the
 AHB slave and registers at the spine centre, so it has a small tree of its own
@@ -838,13 +841,16 @@ Level       Run                   Setup WNS    Setup TNS    Hold WNS   Parasitic
 =========== ===================== ============ ============ ========== ===================================
 slice       ``slice_place_03``    +3.2 ps      0 ps         +12.6 ps   placement, ideal clocks
 slice       ``signoff_slice_01``  -13.9 ps     -57.9 ps     +2.2 ps    extracted, propagated (hold at FF)
+slice       ``signoff_slice_02``  +3.4 ps      0 ps         +1.6 ps    extracted, propagated (hold at FF)
 top         ``top_cts_01``        -6.2 ps      -11.9 ps     +5.2 ps    placement, propagated (hold at FF)
 top         ``top_route_01``      -0.3 ps      -0.3 ps      -7.8 ps    global route, propagated (hold at FF)
+top         ``top_route_02``      -16.5 ps     -38.3 ps     -22.8 ps   global route, propagated (hold at FF)
 =========== ===================== ============ ============ ========== ===================================
 
-Both levels met the -47-ps target at placement. The routed slice misses by
+Both levels met the -47-ps target at placement. The routed slice missed by
 13.9 ps on 11 paths from the fill beat counter and the control state to raw
-row write data, and no repair after routing has been run yet. The top's
+row write data, and the repair after routing (``slice_repair_01``) closed
+them. The top's
 first placement (``top_place_02``) missed its ``rst_core_n`` to ``rast_ready``
 bound by 35.2 ps until the margins and channels were given rows
 (``top_place_03``), and its raster input and merge select paths until the RTL

@@ -36,31 +36,37 @@ with a record of each in `runs/`. The design is not signed off.
 | Placed setup WNS at SS, slice | no worse than -47 ps | +3.2 ps | slice_place_03 |
 | Placed setup WNS at SS, top | no worse than -47 ps | +54.3 ps | top_cts_01 (its placement) |
 | Slice insertion, pin to flop or SRAM | at most 230 ps (plan) | 160.9 to 210.4 ps | slice_cts_02 |
-| Root to slice clock pin | 330 ps (plan) | 363.9 ps | top_cts_01 |
-| Root to any flop or macro, SS | at most 595 ps | 577.5 ps (placement estimate) | top_cts_01 |
-| Skew within `clk_core` | at most 100 ps | 72.8 ps late-arrival spread (placement estimate) | top_cts_01 |
-| Routed setup WNS at SS, slice | no negative slack | -13.9 ps (11 endpoints) | signoff_slice_01 |
-| Routed hold WNS, slice | no negative slack | +8.6 ps SS, +2.2 ps FF | signoff_slice_01 |
-| Slice clock latency and skew, routed | within the block's 595 ps and 100 ps | 198.0 ps, 49.7 ps | signoff_slice_01 |
-| Static IR drop, slice share | at most 1.0% | 0.645% | signoff_slice_01 |
-| Slice power, workload at SS | not specified | 54.3 mW (42.9 mW in SRAMs) | signoff_slice_01 |
+| Root to slice clock pin | 330 ps (plan) | 426.2 to 435.9 ps on global-route parasitics (360.5 ps tree estimate) | top_route_02 |
+| Root to any flop or macro, SS | at most 595 ps | 696.2 ps on global-route parasitics (588.5 ps tree estimate) | top_route_02 |
+| Skew within `clk_core` | at most 100 ps | 96.6 ps late-arrival spread (tree estimate) | top_route_02 |
+| Routed setup WNS at SS, slice | no negative slack | +3.4 ps | signoff_slice_02 |
+| Routed hold WNS, slice | no negative slack | +10.6 ps SS, +1.6 ps FF | signoff_slice_02 |
+| Slice clock latency and skew, routed | within the block's 595 ps and 100 ps | 198.0 ps, 50.3 ps | signoff_slice_02 |
+| Slice clock-pin slew at TT | at most 60 ps | 55.3 ps | signoff_slice_02 |
+| Slice slew, every pin | at most 320 ps | 16 to 27 pins over, worst 349.5 ps (open) | signoff_slice_02 |
+| Static IR drop, slice share | at most 1.0% | 0.647% | signoff_slice_02 |
+| Slice power, workload at SS | not specified | 54.3 mW (42.9 mW in SRAMs) | signoff_slice_02 |
 | SLVT share | at most 32% of cells | slice 15.08% routed, top 7.58% global-routed | `make check-slvt` on slice_route_01 and top_route_01 |
 | Hold buffers | under 10% of cell area | slice 2.22% routed, top 7.52% global-routed | `make check-hold` on slice_route_01 and top_route_01 |
-| Router violations and DRC, slice | none | 0 and 0 | signoff_slice_01 |
+| Router violations and DRC, slice | none | 0 and 0 | signoff_slice_02 |
 | Scan chains, routed slice | every chain shifts | 4 chains of 2,601, 2,601, 2,601 and 2,598 flops | `make scan-sim-slice` |
-| Flat timing, top IR drop, top power | see `doc/plan.rst` | not measured: the top is not routed yet | |
+| Flat timing, top IR drop, top power | see `doc/plan.rst` | not measured: the top's detailed route has not converged | top_route_02 |
 
 ## Outline and RTL freeze
 
 The RTL is frozen at commit `85fee1c` (raster input register and registered
 merge grant). From here on an RTL change needs a reason from a report, a
-review finding or a failing test. The slice outline and its pin placement
-are frozen with it:
+review finding or a failing test. One change followed, with its reason in
+the commit: `250b2f9` makes the raster input checks wait for the first
+reset. It changes no behaviour, but it did change the top's synthesized
+netlist (29,596 cells against 29,569), so the top was rebuilt from synthesis
+in top_route_02. The slice outline and its pin placement are frozen with
+the RTL:
 
 | Level | Die (um) | Die area (um2) | Run |
 |---|---|---|---|
-| `vbw_slice` | 204.768 x 177.120 | 36,268.5 | slice_place_03, routed in slice_route_01 |
-| `vbw_top` | 870.912 x 435.456 | 379,243.9 | top_place_03 |
+| `vbw_slice` | 204.768 x 177.120 | 36,268.5 | slice_place_03, routed in slice_route_01 and slice_repair_01 |
+| `vbw_top` | 870.912 x 435.456 | 379,243.9 | top_place_03, rebuilt in top_route_02 |
 
 ## Status
 
@@ -72,18 +78,21 @@ the four-state reset check; the latency check.
 
 Open, with every sign-off miss listed in `signoff/pending`:
 
-- The first full `signoff run` of the slice (signoff_slice_01) gives SIGNOFF
-  FAIL with 23 checks passed. It fails on routed setup (-13.9 ps at SS, 11
-  endpoints), on slew at up to 65 `SE` pins of the cloned clock gates, on
-  clock-pin slew at TT (69.8 ps against 60 ps), on gate simulation (an RTL
-  assertion that ran before the first reset, guarded since) and on the
-  missing `runs/signoff.csv` record. The repair stage after routing
-  (`make slice-repair`) is written, but its routing pass has not been run to
-  the end.
-- The top is globally routed without overflow (top_route_01). Its detailed
-  route was stopped in its second pass (12,171 violations left), so the top
-  has no GDS, no sign-off run and no flat timing yet. It was placed and routed
-  against the slice's clock-tree views, not the routed ones.
+- The slice, repaired after routing (slice_repair_01), fails sign-off only
+  on slew (signoff_slice_02): 16 to 27 pins over 320 ps, worst 349.5 ps,
+  nearly all `SE` pins of cloned clock gates in `u_tile_in`. Setup, hold,
+  clock-pin slew, gate simulation, IR drop, DRC and LVS pass. The next repair
+  must judge the new buffers' nets on global-route parasitics, and each
+  repair costs a full detailed route (about 80 minutes), because the router
+  does not route a routed database incrementally.
+- The top was rebuilt on the routed slice's views (top_route_02). Its
+  detailed route stalled at 68 violations, 60 of them rectangle-only faults
+  on double-width M4 and M5 segments of the clock trunk, and was stopped, so
+  the top has no GDS, no sign-off run and no flat timing yet. On
+  global-route parasitics its clock reaches the slice pins at up to 435.9 ps
+  and a register at 696.2 ps, against 595 ps, although the tree stage
+  estimated 588.5 ps. The trunk rule now covers M6 and M7 only, and the
+  router stops at pass 20.
 - Raw tiles on a raw line take 29 cycles against 16 (a goal in the top's
   sign-off configuration).
 - The slice and the top's own logic are well above the plan's cell
