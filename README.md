@@ -46,10 +46,10 @@ with a record of each in `runs/`. The design is not signed off.
 | Slice slew, every pin | at most 320 ps | 16 to 27 pins over, worst 349.5 ps (open) | signoff_slice_02 |
 | Static IR drop, slice share | at most 1.0% | 0.647% | signoff_slice_02 |
 | Slice power, workload at SS | not specified | 54.3 mW (42.9 mW in SRAMs) | signoff_slice_02 |
-| SLVT share | at most 32% of cells | slice 15.08% routed, top 7.58% global-routed | `make check-slvt` on slice_route_01 and top_route_01 |
-| Hold buffers | under 10% of cell area | slice 2.22% routed, top 7.52% global-routed | `make check-hold` on slice_route_01 and top_route_01 |
+| SLVT share | at most 32% of cells | slice 15.10% routed, top 7.82% global-routed | `make check-slvt` on slice_repair_01 and top_route_03 |
+| Hold buffers | under 10% of cell area | slice 2.23% routed, top 7.55% global-routed | `make check-hold` on slice_repair_01 and top_route_03 |
 | Router violations and DRC, slice | none | 0 and 0 | signoff_slice_02 |
-| Scan chains, routed slice | every chain shifts | 4 chains of 2,601, 2,601, 2,601 and 2,598 flops | `make scan-sim-slice` |
+| Scan chains, routed slice | every chain shifts | 4 chains of 2,601, 2,601, 2,601 and 2,598 flops | `make scan-sim-slice` on slice_repair_01 |
 | Flat timing, top IR drop, top power | see `doc/plan.rst` | not measured: the top's detailed route has not converged | top_route_02 |
 
 ## Outline and RTL freeze
