@@ -18,7 +18,7 @@ has the same LEF.
 
 The top had to start from synthesis. Commit ``250b2f9`` (the raster input
 checks wait for the first reset) states that the netlist does not change,
-but the top's synthesized netlist did: 29,596 cells against 29,569, with a
+but the top's synthesized netlist did: 29,604 cells against 29,577 in the synthesis report, with a
 different mapping throughout. The flag and its reset term change what ABC is
 given, although the checks themselves are removed. Equivalence with the RTL
 is not affected.

@@ -30,7 +30,7 @@ with a record of each in `runs/`. The design is not signed off.
 | Compressed hit latency, slice edge to record write | at most 17 cycles | 15 cycles, 128 isolated tiles | `make latency` |
 | L2 write beats, flush of all slices | about one a cycle | 1000 per 1000 cycles | sign-off bench (`+test=evict_sat`) |
 | Slice cells at synthesis | about 26,000 | 69,278 | slice_place_03 |
-| Top's own cells at synthesis | about 12,000 | 29,577 | top_place_03 RTL |
+| Top's own cells at synthesis | about 12,000 | 29,604 | top_route_02 |
 | Slice starting utilization | 52% | 51.9% | slice_place_03 |
 | Plain channels between slices | at most 12 um | 10.368 um | top_place_03 |
 | Placed setup WNS at SS, slice | no worse than -47 ps | +3.2 ps | slice_place_03 |
@@ -59,7 +59,7 @@ merge grant). From here on an RTL change needs a reason from a report, a
 review finding or a failing test. One change followed, with its reason in
 the commit: `250b2f9` makes the raster input checks wait for the first
 reset. It changes no behaviour, but it did change the top's synthesized
-netlist (29,596 cells against 29,569), so the top was rebuilt from synthesis
+netlist (29,604 cells against 29,577 in the synthesis report), so the top was rebuilt from synthesis
 in top_route_02. The slice outline and its pin placement are frozen with
 the RTL:
 
