@@ -72,8 +72,9 @@ models document, section 4.
        at cycle 16 meets A's record write at cycle 16 on a single-port macro.
      - medium
      - Tiles issue on a 4-cycle slot grid, so reads and writes fall on
-       different phases. Fills, evictions and raw sequences use the macros
-       only while issue is stopped.
+       different phases. Fills, evictions and turn-raw rows use the macros
+       only while issue is stopped, and the record write of a raw-line tile
+       waits one cycle for a record read.
      - +test=gaps (SRAM wrapper assertion), ``make model-mutants``
        (pipeline MUTANT 4)
      - bench passes (function_01)
@@ -241,14 +242,17 @@ Two further corrections were made to the plan while the fixes were worked out:
   flush clears every line at once and the tag macro is written only on
   allocation.
 * The input FIFO has 8 entries and keeps each tile until it retires, so a tile
-  cancelled by a miss or a raw sequence is issued again from the FIFO.
+  cancelled by a miss or a raw line is issued again from the FIFO.
 
 The RTL as built departs from the reviewed plan in the points below. They are
 stated in the specification and have not been through a review.
 
-* Tiles on an existing raw line retire every 29 cycles, against 16 in the
-  plan and the earlier estimate of 18. ``+test=raw`` measures the rate, and
-  the miss is listed in ``signoff/pending`` against the sign-off goal.
+* A tile on a raw line waits in a park for a raw row engine that runs beside
+  the pipeline, so tiles on an existing raw line retire every 16 cycles
+  (``+test=raw``). The park, its issue throttle and the stage-7 address match
+  (specification, section 5.7) are checked by ``make model`` and ``make
+  model-mutants`` (case M12) but have not been through a review. The model
+  has two ways and cannot show that the throttle is needed.
 * A tile turning raw writes its rows at cycles 16 to 23, two cycles later than
   the pipeline model.
 * Only ``LANES`` = 16 is implemented.

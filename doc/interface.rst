@@ -553,14 +553,16 @@ With tiles spread evenly over the eight slices, L2 always ready and the working
 set held in the caches after warm-up, the block accepts at least 990 tiles per
 1000 ``clk_core`` cycles in steady state.
 
-The rates of one slice are listed below. The raw-line rate departs from the
-requirements, which give one raw tile every 16 cycles.
+The rates of one slice are listed below. In a stream that mixes raw-line and
+compressed tiles in one slice the raw rows overlap less, because a compressed
+tile waits until the raw row engine is empty and a raw-line tile waits until
+the compressed tiles ahead of it have passed stage 14.
 
 =========================================== ====================== =====================================
 Case                                        Rate                   Source
 =========================================== ====================== =====================================
 compressed tiles, same address or not       one every 4 cycles     slot grid, forwarding
-tiles on an existing raw line               one every 29 cycles    measured, ``+test=raw``
+tiles on an existing raw line               one every 16 cycles    measured, ``+test=raw``
 a tile turning raw                          next issue 24 cycles   RTL schedule
                                             after its own
 eviction beats of one slice                 2 every 7 cycles       credit loop, derived from the RTL

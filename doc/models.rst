@@ -14,9 +14,10 @@ Two Murphi models check the slice protocols ahead of the RTL of
 ``murphi/vbw_messages.m`` models the messages between one slice, the spine
 and L2. ``murphi/vbw_pipeline.m`` models the slice tile pipeline cycle by
 cycle with its input FIFO, in-flight table, tag table, winner banks, write
-register and raw store. Both are checked with rumur, and data is reduced to a
-version number per tile address, so a tile that reads anything other than the
-latest write of its own address is an error. ``make model`` runs both models
+register, raw store, raw park, raw row engine and raw record tail. Both are
+checked with rumur, and data is reduced to a version number per tile
+address, so a tile that reads anything other than the latest write of its
+own address is an error. ``make model`` runs both models
 and ``make model-mutants`` runs the mutants of section 6, each of which must
 fail.
 
@@ -92,10 +93,14 @@ of the same tile and that both pending-table entries were in use.
 
 The pipeline model has one set of two ways holding addresses 0 and 1, with
 address 2 missing. Every combination of line formats (one plane or raw, in
-the cache and in L2) is a start state. Four tiles arrive at any cycles, each
-with an address and one of three outcomes: no passing pixel, a one-plane or
-two-plane result, or a raw result. The stage timing of the model is given
-below, counted from acceptance into the slice-edge register at cycle 0.
+the cache and in L2) and of two raw reserves is a start state. The model has
+four raw slots, and the reserve is 2 or 3. With a reserve of 2 both ways can
+be raw while tiles issue, so two raw lines meet in the park and the engine.
+With a reserve of 3 the second raw line drains the reserve. Three tiles
+arrive at any cycles, each with an address and one of three outcomes: no
+passing pixel, a one-plane or two-plane result, or a raw result. The stage
+timing of the model is given below, counted from acceptance into the
+slice-edge register at cycle 0.
 
 =======  ============================================================
 Cycle    Step in the model
@@ -103,22 +108,34 @@ Cycle    Step in the model
 1        issue on the 4-cycle slot grid, hazard check, tag read way 0
 1-4      tag macro read, one way a cycle
 6        hit or miss, record and mask read on a hit
-7        raw line seen: cancel younger tiles, raw sequence alone
+7        raw line seen: the tile parks and younger tiles are cancelled.
+         A tile behind a parked or running raw tile, or on the address of
+         a parked, running or finishing one, leaves and is issued again
 9-12     winner bank batch 0 to 3 written (forwarded or from SRAM)
 13       write register loaded, turn-raw decision cancels younger tiles
 14-21    raw rows written from the winner banks (turn-raw tile only)
 15       record written
 =======  ============================================================
 
+A parked tile moves to the row engine when the engine is free or at its last
+count and no tile is at cycle 8 or later. The engine runs ``ROW_CYCLES`` = 16
+counts and uses the raw row macros in every count. It reads the tile's rows at
+the first count and writes them back at the last. The record is assembled in
+the next cycle and written in the cycle after, or later while a tile is at
+cycle 6, when the tile retires.
+
 The slot grid restarts at an empty pipeline. A tile that matches the
 youngest in-flight tile forwards from its winner banks and write register. A
 tile that matches an older in-flight tile stalls until its record read falls
 after that tile's write (the older tile has reached cycle 11). Issue also
-waits while a miss, a raw sequence or a turning-raw tile owns the SRAMs, and
-while fewer than ``RAW_RESERVE`` raw slots are free. A miss cancels younger
-tiles, waits for older tiles to retire, then evicts the victim (an invalid
-way, else the LRU way) and fills the line in one step. The run uses
-``RAW_SLOTS`` = ``RAW_RESERVE`` = 2.
+waits while a miss or a turning-raw tile owns the SRAMs, and while fewer raw
+slots are free than the reserve. While the engine runs, issue waits until no
+tile is before cycle 7. With a tile parked, it waits until the engine count
+is 9 or more, so the new tile reaches cycle 7 no earlier than the last count.
+A miss cancels younger tiles, waits for older tiles to retire, then evicts
+the victim (an invalid way, else the LRU way) and fills the line in one
+step. The drains of a miss
+and of the reserve also wait for the park, the engine and the tail.
 
 3.2 Properties
 --------------
@@ -144,6 +161,12 @@ tile missed again after its own fill       the replay after a fill hits
 one line per tile address                  ownership in the tag table
 clean line matches L2                      write-back data
 raw slot held by exactly its line          free list and line state agree
+raw tile at cycle 7 found the park full    a raw line never waits for a
+                                           second park
+raw rows read from a free slot             the engine reads rows of a slot
+                                           that its line still holds
+cancel reached the raw rows of a younger   the engine and the tail only hold
+tile                                       tiles older than any cancel
 every tile retires (liveness)              no livelock
 =========================================  ==================================
 
@@ -153,7 +176,11 @@ way (R1), a same-address tile forwarded at the slot rate (R2), A-B-A at the
 slot rate with the second A stalled, a tile issued eight cycles behind the
 youngest tile (the record read at cycle 14 of the older tile), a tile
 turning raw with younger tiles cancelled, and a raw line drained for the
-reserve (R3).
+reserve (R3). Six more confirm the raw park: a raw tile parked while the
+engine runs, the engine taking a parked tile back to back, a tile leaving at
+cycle 7 behind a raw tile, a same-address tile leaving at cycle 7 before the
+raw record write, the raw record write waiting for a record read, and a tile
+turning raw that drops the parked tile.
 
 4 Run results
 =============
@@ -165,12 +192,13 @@ checker threads, ``cc -O2 -mcx16``.
 Model           State size   States       Rules fired  Time      Result
 ==============  ===========  ===========  ===========  ========  =========
 vbw_messages    181 bits     334,582      1,392,041    3 s       no error
-vbw_pipeline    244 bits     4,548,844    8,390,447    111 s     no error
+vbw_pipeline    249 bits     2,027,324    3,198,957    69 s      no error
 ==============  ===========  ===========  ===========  ========  =========
 
 Every cover point of both models was hit, and the liveness property was
-proved in both. About half of the pipeline run is the liveness proof. The
-whole target took 2 min 9 s of wall time.
+proved in both. The same pipeline model with four tiles a run was stopped
+at the five-minute limit after 12 million states with its queue not empty,
+so a run has three tiles.
 
 5 Modelling decisions
 =====================
@@ -199,6 +227,15 @@ one.
   tile will write, so it stalls in either case.
 * Valid bits are flops. Invalidation by eviction or the raw drain does not
   write the tag macro.
+* A tile leaves at cycle 7 when its address matches a parked, running or
+  finishing raw tile, by the state at the start of its cycle 6, because its
+  record read may fall before the raw record write (case M12).
+* Issue is throttled while a tile is parked, as in the RTL. With two ways a
+  third raw line cannot exist, so the model cannot show that the throttle is
+  needed. The park-full assertion holds with or without it here, and the
+  mutant without the throttle (MUTANT 8) is not caught, as listed in
+  section 6. The slice mutant run of the sign-off command caught the RTL
+  mutant that removes the throttle.
 * The fill and eviction of a miss are one step in the pipeline model. Their
   beat-level timing is covered by the message model.
 
@@ -219,7 +256,7 @@ M1    pipeline, first version     tile A (address 0) issued at    Miss sequence 
                                   misses and filled its line in   the SRAM wrapper assertion must stay
                                   A's write cycle 15              quiet and both tiles read back.
 M2    pipeline, RAW_SLOTS = 1     older tile turns raw at cycle   Reserve of 2 raw slots. Test: 30 of
-      and RAW_RESERVE = 1         13 and takes the last slot      32 slots used, a two-plane hit that
+      (reserve 0)                 13 and takes the last slot      32 slots used, a two-plane hit that
                                   while a younger tile waits in   turns raw, then four cycles later a
                                   its miss; its fill returns      miss on a tile stored raw in L2;
                                   raw with no slot                both must complete and read back.
@@ -260,25 +297,37 @@ M10   messages, MUTANT 1          the slice fills tile 0 while    No fill of a t
 M11   messages, MUTANT 2          an eviction beat sent without   Send only with a credit. Test:
       (beat without credit)       an evict_credit overflows the   eviction saturation with the merge
                                   merge buffer                    buffer full.
+M12   pipeline, MUTANT 7          raw tile A on a raw line ends   A tile on the address of a parked,
+      (no same-address rule at    with every pixel passing and    running or finishing raw tile
+      cycle 7)                    frees its slot, while tile B    leaves at cycle 7. Test:
+                                  on A's address read A's old     +test=overdraw and +test=raw, which
+                                  raw record and parked; B's      repeat raw-line tiles on one
+                                  rows come from the freed slot   address.
 ====  ==========================  ==============================  ====================================
 
-Every mutant run of ``make model-mutants`` (3 min 20 s in all) failed with
-the expected message, as listed below.
+The mutant runs of ``make model-mutants`` are listed below. Every mutant
+failed with the expected message except MUTANT 8, which takes out the issue
+throttle and is not caught. The target stops with an error on it, and that
+miss stands in the open sign-off items. Together with ``make model`` the
+target took 4 min 1 s before MUTANT 8 was added.
 
 =======================  ===========  ====================================
 Mutant                   States       First error
 =======================  ===========  ====================================
-messages MUTANT 1        61,817       fill returned a stale write
-messages MUTANT 2        7,837        credits conserved
-pipeline MUTANT 1        261,723      tag macro accessed twice
-pipeline MUTANT 2        1,746,775    tile read stale data
-pipeline MUTANT 3        3,893,317    R2 cover not hit
-pipeline MUTANT 4        770          tag macro accessed twice
-pipeline MUTANT 5        1,627,979    raw rows taken from another tile's
+messages MUTANT 1        9,339        fill returned a stale write
+messages MUTANT 2        12,682       eviction beat sent without a merge
+                                      entry
+pipeline MUTANT 1        76,186       tag macro accessed twice
+pipeline MUTANT 2        699,971      tile read stale data
+pipeline MUTANT 3        1,915,976    R2 cover not hit
+pipeline MUTANT 4        1,500        tag macro accessed twice
+pipeline MUTANT 5        600,555      raw rows taken from another tile's
                                       winners
-pipeline MUTANT 6        909,665      tile missed again after its own fill
-pipeline RAW_SLOTS 1     1,419,640    no free raw slot
-pipeline WRITE_STAGE 14  864,874      record macro accessed twice
+pipeline MUTANT 6        1,116,745    tile missed again after its own fill
+pipeline MUTANT 7        906,089      raw rows read from a free slot
+pipeline RAW_SLOTS 1     38,706       no free raw slot
+pipeline WRITE_STAGE 14  255,588      record macro accessed twice
+pipeline MUTANT 8        2,200,232    none: no error found, not caught
 =======================  ===========  ====================================
 
 7 What the models leave out
@@ -287,13 +336,12 @@ pipeline WRITE_STAGE 14  864,874      record macro accessed twice
 The models are small, and the cases below are not checked by them.
 
 * Four ways, 64 sets, 32 raw slots and an 8-entry FIFO are reduced to two
-  ways of one set, two raw slots and four tiles per run (pipeline), and one
+  ways of one set, four raw slots and three tiles per run (pipeline), and one
   way with two tiles (messages). The 32-slot round-robin drain is argued in
   section 5, not checked.
-* With two ways and two raw slots every miss that needs a slot evicts a line
-  that holds one, so the passing run never runs out of slots. Exhaustion is
-  reached only with one slot (case M2), where a reserve of 2 cannot be
-  modelled. That the reserve of 2 is enough rests on the claim count of
+* With two ways every miss that needs a slot evicts a line or finds a free
+  slot, so the passing run never runs out of slots. Exhaustion is reached
+  only with one slot (case M2), where a reserve of 2 cannot be modelled. That the reserve of 2 is enough rests on the claim count of
   section 5.
 * Pixel values, depth tests and the encoder are abstracted to three tile
   outcomes. Clear tiles (full mask, ALWAYS) that skip the fill are not
@@ -303,6 +351,11 @@ The models are small, and the cases below are not checked by them.
 * Other slices' traffic on the spine appears only as arbitrary delay, and
   the weighted round robin is not modelled.
 * Resets, scan and the LRU of more than two ways are not modelled.
+* The row engine reads all rows at its first count and writes them at its
+  last. The RTL order of rows 0 to 3 and 4 to 7 and the sharing of the lanes,
+  the tile register and the encoder base register with the engine are not
+  modelled. The RTL reads the record at stage 5, so its tail write waits on a
+  tile at stage 5, where the model waits on cycle 6.
 * The message model checks one slice. Ordering between slices at L2 rests
   on the crossbar rule that a read follows every accepted write to the
   same address.

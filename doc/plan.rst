@@ -313,8 +313,9 @@ would end at cycle 16 and leave a slice no spare cycle for misses.
 5.3 Issue and slot grid
 -----------------------
 
-A tile issues only while the slice control is idle, that is while no miss, raw,
-flush or reserve sequence runs. A two-bit phase counter runs freely. An issue
+A tile issues only while the slice control is idle, that is while no miss,
+turn-raw, flush or reserve sequence runs. A tile on a raw line does not stop
+issue, but it throttles it (section 5.7). A two-bit phase counter runs freely. An issue
 into an empty pipeline (no tile in stages 1 to 14) sets it to 1, which restarts
 the grid, so an uncontended tile never waits. Otherwise a tile issues only at
 phase 0, that is 4, 8 or 12 cycles after the last issue. Record reads then fall on
@@ -325,8 +326,10 @@ The tag macro reads way 0 of the candidate in every idle cycle that has one,
 so the read does not wait for the issue decision. Ways 1 to 3 are read on the
 three cycles after an issue, which the grid keeps free of the next issue. The
 valid bits of all 256 lines are flops, and the tag macro is written only when a
-miss allocates a line. Fills, evictions and the raw sequences use the macros
-only while issue is stopped.
+miss allocates a line. Fills, evictions and the turn-raw rows use the macros
+only while issue is stopped. The raw row engine uses only the row macros, and
+the record write of a raw-line tile waits one cycle when it falls on a record
+read (section 5.7).
 
 5.4 Hazards, forwarding and stalls
 ----------------------------------
@@ -365,20 +368,27 @@ credit round trip through the spine (section 4.3).
 5.6 Cancels
 -----------
 
-Three events take tiles out of the pipeline. Their effects are listed below.
+Four events take tiles out of the pipeline. Their effects are listed below.
 
 ================== ============================== ========================= ============== ============================================
 Event              Detected                       Cancels                   Issue pointer  Then
 ================== ============================== ========================= ============== ============================================
 tile turns raw     encoder decision, 13 to 14     younger tiles (stage 12   tile + 1       the tile stays, raw rows from the winner
-                                                  and below)                               banks
-raw line           stage 7, stored format raw,    the tile and younger      tile + 1       drain, raw sequence from the raw rows
-                   tile not forwarded
+                                                  and below), the park                     banks
+raw line           stage 7, stored format raw,    the tile and younger      tile + 1       the tile waits in the park for the raw
+                   tile not forwarded, no                                                  row engine, issue goes on
+                   address match
+behind a raw tile  stage 7, a raw tile parked or  the tile and younger      the tile       replay
+                   in the engine, or an address
+                   match
 miss               stage 6                        the tile and younger      the tile       drain, miss sequence, replay
 ================== ============================== ========================= ============== ============================================
 
 The oldest event wins. A cancel that arrives while the slice drains for an
-earlier one comes from an older tile, so its task replaces the pending one.
+earlier one comes from an older tile, so its task replaces the pending one. A
+tile that leaves at stage 7 during a drain ends the drain, because the rewound
+issue pointer issues the missing tile or the flush marker again, and the
+reserve is asked for again at the next issue. The address match is defined in section 5.7.
 
 In the turn-raw cycle the cancel also gates the winner-bank write of the tile
 at stage 9, together with the compare stage that tile already has in flight,
@@ -399,24 +409,56 @@ base according to its source. The tile retires with its last row, and issue
 resumes at edge 25. The pipeline model wrote these rows at cycles 14 to 21, so
 the RTL writes them two cycles later than modelled.
 
-A tile on a raw line leaves the pipeline at stage 7. After the drain the
-encoder base and tile registers are loaded, and the lane groups still hold the
-tile's operands from stage 8. Rows 0 to 3 are read on four cycles, evaluated 8
-pixels a cycle through both lane stages into winner bank entry 0, and written
-back four cycles after their read. Rows 4 to 7 follow in the same way, 16
-cycles in all, so a read and a write-back never meet on the row macros. The
-merged row takes the new depth and the tile's ID where the pixel passed, and
-the stored pixel elsewhere. The stored IDs are delayed two cycles to meet the
-lane results. When every pixel passed, the line becomes one plane and its slot
-is freed. When none passed, the record is not written. Otherwise the raw record
-is written with dirty set.
+A tile on a raw line leaves the pipeline at stage 7 and enters a one-entry
+park with its FIFO index, line, address, raw slot and dirty bit, because the
+record registers move on to the younger tiles. The younger tiles are issued
+again, and the controller stays idle. The raw row engine takes the parked tile
+when it is free or at its last count, and no tile is in stages 8 to 14. It
+runs 16 counts. Count 0 loads the encoder base and tile registers from the
+FIFO, and count 1 loads the lane operands. Rows 0 to 3 are read at counts 0
+to 3, evaluated 8 pixels a cycle through both lane stages into winner bank
+entry 0, and written back at counts 4 to 7. Rows 4 to 7 follow at counts 8
+to 15, so a read and a write-back never meet on the row macros. The merged row
+takes the new depth and the tile's ID where the pixel passed, and the stored
+pixel elsewhere. The stored IDs are delayed two cycles to meet the lane
+results.
 
-Tiles on an existing raw line retire every 29 cycles in the testbench's raw
-run (``+test=raw``, ``FIGURE raw_cycles_per_tile``). The requirements and the plan give 16 cycles, and the earlier estimate
-of the project was 18, so this is a departure. The 29 cycles are the pass to
-stage 7, the drain, the 16-cycle row schedule and the finish: issue at edge 1,
-cancel at stage 7, row reads and write-backs at edges 11 to 26, the record
-write at edge 28 and the next issue at edge 30.
+After count 15 the slot, the pass flags, the line and the dirty bit move to a
+tail register. The encoder assembles the record in the next cycle, which is
+count 0 of the next raw tile, and the record is written one cycle later,
+together with the FIFO retire, the LRU update and the slot release. The write
+waits one more cycle when a tile is at stage 5 then, because its record read
+would meet the write. When every pixel passed, the line becomes one plane and
+its slot is freed. When none passed, the record is not written. Otherwise the
+raw record is written with dirty set, taken from the parked dirty bit and the
+pass flags.
+
+The next tile's lookup and record read run under the current tile's rows. The
+rules below keep that safe.
+
+* Every tile that reaches stage 7 while a raw tile is parked or in the engine
+  leaves the pipeline and is issued again from itself. A compressed tile
+  therefore never passes a raw tile, and the lanes and encoder belong to the
+  engine while it runs.
+* A tile whose address matches the parked, running or finishing raw tile
+  also leaves at stage 7, because it read its record before the raw record
+  write. The 13-bit compare against the three registers is made at stage 6
+  and registered.
+* While the engine runs, only one tile at a time is in stages 1 to 6. With a
+  tile parked, issue waits until count 8, so the next tile reaches stage 7 at
+  count 15 or later, when the engine takes the parked tile. A raw tile at
+  stage 7 therefore always finds the park free, and an assertion checks it.
+* A tile turning raw at stage 13 drops the park, since its rewind issues the
+  parked tile again. The drain of a miss, a flush or the reserve also waits
+  until the park, the engine and the tail are empty.
+
+Tiles on an existing raw line retire every 16 cycles in the testbench's raw run
+(``+test=raw``, ``FIGURE raw_cycles_per_tile``). In steady state count 0 of a
+tile falls one cycle before the record write of the previous one, the next
+tile issues at count 8 and parks at count 15, and the engine takes it back to
+back. A compressed tile behind a raw tile still waits until the engine is
+empty, and a raw tile behind compressed tiles waits until stages 8 to 14 have
+drained, so mixed streams gain less.
 
 5.8 Raw slot reserve
 --------------------
@@ -497,7 +539,7 @@ The raw area of a tile is 56 words of 64 bits. Word w is bits 64w+63 to 64w of
 the 3584-bit concatenation of beats 2 to 15 (interface specification, section
 6.1). Word w is stored in row macro w mod 7 at address slot x 8 + w/7, with
 integer division. Raw row r of the L2 layout is then words 7r to 7r+6, held at
-one address (slot x 8 + r) in all seven macros, which the raw sequence reads
+one address (slot x 8 + r) in all seven macros, which the raw row engine reads
 and writes as one 448-bit row. A beat carries four consecutive words, which
 always fall in four different macros, so a fill writes and an eviction reads
 one beat per cycle with an address for each macro and no 448-bit row buffer.
@@ -516,7 +558,10 @@ Module                   Checks
 every SRAM wrapper       a macro is never read and written in one cycle
 ``vbw_slice_ctrl``       a tile issued past the FIFO and never rewound writes its record at most 17 cycles after
                          acceptance, no issue with a cancel, no record read with a record write, no issue that
-                         both forwards and stalls, the turn-raw state only with that tile at stage 14
+                         both forwards and stalls, the turn-raw state only with that tile at stage 14, a raw
+                         tile at stage 7 only with the park free or taken, the raw path empty during the turn-raw
+                         rows, no retire, LRU update or record read with the raw record write, the engine count
+                         flags against the count
 ``vbw_tile_in``          no tile arrives at a full FIFO, no entry retires before it has issued
 ``vbw_hazard``           a free entry at every issue, no issue with a cancel, never forward and stall together
 ``vbw_tag_pipe``         at most one way hits, one use of the tag macro per cycle, no issue while a lookup reads
@@ -579,6 +624,11 @@ The model runs added the four rules below, and the RTL follows them.
   (section 5.8, case M3).
 * The turn-raw cancel gates the winner-bank write of the tile at cycle 9
   (section 5.6, case M4).
+
+The model also holds the raw park of section 5.7. A tile on the address of a
+parked, running or finishing raw tile leaves at stage 7 (case M12). The issue
+throttle is modelled, but with two ways the model cannot reach a third raw
+line, so it does not show that the throttle is needed.
 
 The stall on an older match until that tile reaches cycle 11 (section 5.4) is
 also the model's rule. Each counterexample is a testbench case, listed in the

@@ -7,21 +7,28 @@
 -- ============================================================================
 
 -- One set of two ways holds three tile addresses, so a lookup can miss with
--- both ways valid. Data is a version number per tile address.
+-- both ways valid. Data is a version number per tile address. Each start
+-- state sets the raw reserve to RAW_RESERVE or to RAW_SLOTS - 1. With two
+-- raw lines the first leaves the reserve intact, so two raw lines can be in
+-- the raw path at once, and the second drains a raw line. The reserve is
+-- never above RAW_SLOTS - 1. Four tiles a run took longer than five minutes,
+-- so a run has three.
 const
   ADDRS        : 3;
   WAYS         : 2;
-  TILES        : 4;
+  TILES        : 3;
   BATCHES      : 4;
-  RAW_SLOTS    : 2;
-  RAW_RESERVE  : RAW_SLOTS;
+  RAW_SLOTS    : 4;
+  RAW_RESERVE  : 2;
   READ_STAGE   : 6;
   WRITE_STAGE  : 15;
   LAST_STAGE   : 21;
+  ROW_CYCLES   : 16;
 
 -- Mutants for make model-mutants: 1 no cancel on a miss, 2 hazard check on
 -- the youngest tile only, 3 no forwarding, 4 no slot grid, 5 no winner bank
--- gate on a raw cancel, 6 replay after a fill not exempt from the reserve.
+-- gate on a raw cancel, 6 replay after a fill not exempt from the reserve,
+-- 7 no same-address rule at cycle 7.
 const
   MUTANT       : 0;
 
@@ -36,8 +43,9 @@ type
   slot_t    : 0..RAW_SLOTS-1;
   grid_t    : 0..3;
   slots_t   : 0..RAW_SLOTS;
+  count_row : 0..ROW_CYCLES-1;
   effect_t  : enum { NO_PASS, PLANE, RAW };
-  phase_t   : enum { QUEUED, PIPE, MISS, RAW_SEQ, DONE };
+  phase_t   : enum { QUEUED, PIPE, MISS, PARK, ROWS, TAIL, DONE };
 
   data_t : record
     addr : addr_t;
@@ -56,7 +64,8 @@ type
     to_raw  : boolean;
     slot    : slot_t;
     rows_ok : boolean;
-    run     : 0..1;
+    match   : boolean;
+    run     : count_row;
     refill  : boolean;
   end;
 
@@ -83,6 +92,7 @@ var
   raw_free    : array [slot_t] of boolean;
   raw_rows    : array [slot_t] of data_t;
   raw_next    : slot_t;
+  reserve     : 0..RAW_SLOTS + RAW_RESERVE;
   bank        : array [batch_t] of data_t;
   write_reg   : data_t;
   l2_data     : array [addr_t] of data_t;
@@ -115,18 +125,30 @@ begin
   return i < queued & fifo[i].phase = PIPE;
 end;
 
+function in_phase(i: index_t; p: phase_t): boolean;
+begin
+  return i < queued & fifo[i].phase = p;
+end;
+
+function raw_path(i: index_t): boolean;
+begin
+  return in_phase(i, PARK) | in_phase(i, ROWS) | in_phase(i, TAIL);
+end;
+
+function pipe_busy(): boolean;
+begin
+  return exists i: index_t do in_pipe(i) end;
+end;
+
 function busy(): boolean;
 begin
-  return exists i: index_t do
-    i < queued & (fifo[i].phase = PIPE | fifo[i].phase = MISS | fifo[i].phase = RAW_SEQ)
-  end;
+  return exists i: index_t do in_pipe(i) | in_phase(i, MISS) | raw_path(i) end;
 end;
 
 function owns_srams(): boolean;
 begin
   return exists i: index_t do
-    i < queued & (fifo[i].phase = MISS | fifo[i].phase = RAW_SEQ |
-                  (fifo[i].phase = PIPE & fifo[i].to_raw))
+    in_phase(i, MISS) | (in_pipe(i) & fifo[i].to_raw)
   end;
 end;
 
@@ -169,16 +191,24 @@ begin
   undefine t.to_raw;
   undefine t.slot;
   undefine t.rows_ok;
+  undefine t.match;
   undefine t.run;
 end;
 
--- Cancel every younger tile in the pipeline; it replays from the FIFO.
+-- Cancel every younger tile in the pipeline or the park; it replays from
+-- the FIFO.
 procedure cancel_younger(i: index_t);
 begin
   for j: index_t do
-    if j > i & j < queued & fifo[j].phase = PIPE then
-      fifo[j].phase := QUEUED;
-      clear_tile(fifo[j]);
+    if j > i & j < queued then
+      assert !in_phase(j, ROWS) & !in_phase(j, TAIL) "cancel reached the raw rows of a younger tile";
+      if fifo[j].phase = PIPE | fifo[j].phase = PARK then
+        if fifo[j].phase = PARK then
+          cover "tile turning raw drops the parked tile" true;
+        end;
+        fifo[j].phase := QUEUED;
+        clear_tile(fifo[j]);
+      end;
     end;
   end;
 end;
@@ -244,6 +274,14 @@ var
   s             : slot_t;
   found         : boolean;
   settled       : array [index_t] of boolean;
+  matched       : array [index_t] of boolean;
+  parked        : boolean;
+  engine_on     : boolean;
+  engine_end    : boolean;
+  engine_late   : boolean;
+  early_tile    : boolean;
+  late_tile     : boolean;
+  read_pending  : boolean;
 begin
   record_reads := 0;
   record_writes := 0;
@@ -257,6 +295,20 @@ begin
     settled[i] := older_done(i);
   end;
 
+  -- raw path registers at the start of the cycle
+  parked := exists i: index_t do in_phase(i, PARK) end;
+  engine_on := exists i: index_t do in_phase(i, ROWS) end;
+  engine_end := exists i: index_t do in_phase(i, ROWS) & fifo[i].run = ROW_CYCLES - 1 end;
+  engine_late := exists i: index_t do in_phase(i, ROWS) & fifo[i].run + 6 >= ROW_CYCLES - 1 end;
+  early_tile := exists i: index_t do in_pipe(i) & fifo[i].stage <= 6 end;
+  late_tile := exists i: index_t do in_pipe(i) & fifo[i].stage >= 8 end;
+  read_pending := exists i: index_t do in_pipe(i) & fifo[i].stage = READ_STAGE end;
+  for i: index_t do
+    matched[i] := exists j: index_t do
+      j != i & i < queued & raw_path(j) & fifo[j].addr = fifo[i].addr
+    end;
+  end;
+
   -- issue decision on the state at the start of the cycle
   next := queued;
   for i: index_t do
@@ -267,7 +319,14 @@ begin
 
   if next < queued & !owns_srams() then
     stall := false;
-    if busy() & grid != 0 & MUTANT != 4 then
+    if pipe_busy() & grid != 0 & MUTANT != 4 then
+      stall := true;
+    end;
+
+    -- While the rows run, one tile at a time goes down to cycle 7. With a
+    -- tile parked, the next one reaches cycle 7 no earlier than the engine's
+    -- last count, when the park has moved on.
+    if ((engine_on & early_tile) | (parked & !engine_late)) & MUTANT != 8 then
       stall := true;
     end;
 
@@ -298,7 +357,7 @@ begin
 
     -- A tile replayed after its own fill is exempt: its line either holds
     -- the slot that the fill took or the fill left the reserve untouched.
-    if free_slots() < RAW_RESERVE & (!fifo[next].refill | MUTANT = 6) then
+    if free_slots() < reserve & (!fifo[next].refill | MUTANT = 6) then
       stall := true;
       -- Drain first, then free a slot in round-robin order.
       if !busy() then
@@ -324,7 +383,7 @@ begin
     if stall then
       undefine fifo[next].forward;
     else
-      if !busy() then
+      if !pipe_busy() then
         grid := 0;
       end;
       fifo[next].phase := PIPE;
@@ -364,6 +423,7 @@ begin
           end;
           if hit then
             t.way := w;
+            t.match := matched[i] & MUTANT != 7;
             record_reads := record_reads + 1;
             t.old_raw := lines[w].raw;
             if t.old_raw then
@@ -387,13 +447,31 @@ begin
             clear_tile(t);
           end;
 
+        -- A raw line leaves for the park unless an older raw tile of the
+        -- same address has not written its record yet. Every other tile
+        -- behind a parked or running raw tile leaves and is issued again.
         elsif t.stage = 7 then
           if t.old_raw then
             assert !t.forward "forwarded from a tile whose line is raw";
+          end;
+          if t.old_raw & !t.match then
+            assert !(exists j: index_t do in_phase(j, PARK) end) "raw tile at cycle 7 found the park full";
+            if engine_on then
+              cover "raw tile parked while the engine runs" true;
+            end;
             cancel_younger(i);
-            t.phase := RAW_SEQ;
-            t.run := 0;
+            t.phase := PARK;
             undefine t.stage;
+            undefine t.match;
+          elsif t.old_raw | t.match | parked | engine_on then
+            if t.match then
+              cover "same-address tile leaves at cycle 7 before the raw record write" true;
+            elsif !t.old_raw then
+              cover "tile leaves at cycle 7 behind a raw tile" true;
+            end;
+            cancel_younger(i);
+            t.phase := QUEUED;
+            clear_tile(t);
           end;
 
         elsif t.stage >= 9 & t.stage <= 12 then
@@ -448,7 +526,7 @@ begin
         end;
 
         if t.phase != PIPE then
-          -- left the pipeline at stage 6 or 7
+          -- left the pipeline at cycle 6 or 7
         elsif t.stage = WRITE_STAGE then
           if t.effect != NO_PASS then
             record_writes := record_writes + 1;
@@ -472,29 +550,59 @@ begin
         end;
         end;
 
-      case RAW_SEQ:
+      case PARK:
         alias t: fifo[i] do
-        if settled[i] then
-          raw_users := raw_users + 1;
-          if t.run = 0 then
-            t.input := raw_rows[t.slot];
-            t.run := 1;
-          else
-            record_writes := record_writes + 1;
-            v := result(t, t.input);
-            if t.effect = RAW then
-              raw_rows[t.slot] := v;
-              lines[t.way].dirty := true;
-            elsif t.effect = PLANE then
-              raw_free[t.slot] := true;
-              undefine raw_rows[t.slot];
-              lines[t.way].raw := false;
-              undefine lines[t.way].slot;
-              lines[t.way].data := v;
-              lines[t.way].dirty := true;
-            end;
-            finish(i);
+        if (!engine_on | engine_end) & !late_tile then
+          if engine_end then
+            cover "engine takes a parked tile back to back" true;
           end;
+          t.phase := ROWS;
+          t.run := 0;
+        end;
+        end;
+
+      -- Rows are read at the first count and written back at the last, and
+      -- the record follows in the tail.
+      case ROWS:
+        alias t: fifo[i] do
+        raw_users := raw_users + 1;
+        if t.run = 0 then
+          assert !raw_free[t.slot] "raw rows read from a free slot";
+          t.input := raw_rows[t.slot];
+        end;
+        if t.run = ROW_CYCLES - 1 then
+          if t.effect = RAW then
+            raw_rows[t.slot] := result(t, t.input);
+          end;
+          t.phase := TAIL;
+          t.run := 0;
+        else
+          t.run := t.run + 1;
+        end;
+        end;
+
+      -- The record is assembled in the first tail cycle and written in the
+      -- next cycle that has no record read.
+      case TAIL:
+        alias t: fifo[i] do
+        if t.run = 0 then
+          t.run := 1;
+        elsif read_pending then
+          cover "raw record write waits for a record read" true;
+        else
+          record_writes := record_writes + 1;
+          v := result(t, t.input);
+          if t.effect = RAW then
+            lines[t.way].dirty := true;
+          elsif t.effect = PLANE then
+            raw_free[t.slot] := true;
+            undefine raw_rows[t.slot];
+            lines[t.way].raw := false;
+            undefine lines[t.way].slot;
+            lines[t.way].data := v;
+            lines[t.way].dirty := true;
+          end;
+          finish(i);
         end;
         end;
 
@@ -564,7 +672,7 @@ begin
   end;
 
   -- canonical idle state
-  if !busy() then
+  if !pipe_busy() then
     grid := 0;
     undefine bank;
     undefine write_reg;
@@ -603,9 +711,13 @@ end;
 
 -- Way 0 holds address 0 and way 1 address 1, the LRU way; address 2 misses.
 -- Way order is symmetric, so only the formats are chosen.
-ruleset raw0: boolean; raw1: boolean; raw2: boolean do
+ruleset raw0: boolean; raw1: boolean; raw2: boolean; drain: boolean do
   startstate "warm set"
   begin
+    reserve := RAW_RESERVE;
+    if drain | RAW_RESERVE >= RAW_SLOTS then
+      reserve := RAW_SLOTS - 1;
+    end;
     undefine fifo;
     queued := 0;
     offered := 0;

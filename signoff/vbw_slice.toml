@@ -86,7 +86,7 @@ reason = "the fill state register takes only its five encoded states, so the rec
 [[coverage.exclude]]
 module = "vbw_slice_ctrl"
 text   = ["default: begin"]
-reason = "the control state register takes only its 23 encoded states, so the recovery arm for the nine unused codes is never reached. The same text also takes out the empty default arms of the two decode cases, which are covered"
+reason = "the control state register takes only its 19 encoded states, so the recovery arm for the 13 unused codes is never reached. The same text also takes out the empty default arm of the record access case, which is covered"
 
 # ----------------------------------------------------------------------------
 # Scan

@@ -155,6 +155,7 @@ module vbw_slice #(
   logic         encoder_raw_any_pass;
   logic         encoder_raw_all_pass;
   logic [4:0]   encoder_raw_slot;
+  logic         encoder_raw_dirty;
   logic [127:0] write_a;
   logic [127:0] write_b;
   logic [63:0]  write_mask;
@@ -472,6 +473,7 @@ module vbw_slice #(
     .raw_any_pass (encoder_raw_any_pass),
     .raw_all_pass (encoder_raw_all_pass),
     .raw_slot     (encoder_raw_slot),
+    .raw_dirty    (encoder_raw_dirty),
     .write_a      (write_a),
     .write_b      (write_b),
     .write_mask   (write_mask),
@@ -660,6 +662,7 @@ module vbw_slice #(
     .encoder_raw_any_pass (encoder_raw_any_pass),
     .encoder_raw_all_pass (encoder_raw_all_pass),
     .encoder_raw_slot     (encoder_raw_slot),
+    .encoder_raw_dirty    (encoder_raw_dirty),
     .encoder_write_needed (write_needed),
     .encoder_turn_raw     (turn_raw),
     .encoder_raw_now      (raw_now),

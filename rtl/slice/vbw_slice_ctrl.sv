@@ -85,6 +85,7 @@ module vbw_slice_ctrl #(
   output logic              encoder_raw_any_pass,
   output logic              encoder_raw_all_pass,
   output logic [4:0]        encoder_raw_slot,
+  output logic              encoder_raw_dirty,
   input  logic              encoder_write_needed,
   input  logic              encoder_turn_raw,
   input  logic              encoder_raw_now,
@@ -138,10 +139,6 @@ module vbw_slice_ctrl #(
     MISS_FILL,
     MISS_WAIT,
     MISS_TAG,
-    RAW_START,
-    RAW_ROWS,
-    RAW_FINISH,
-    RAW_WRITE,
     BANK_WAIT,
     BANK_ROWS,
     FLUSH_LINE,
@@ -159,7 +156,6 @@ module vbw_slice_ctrl #(
 
   typedef enum logic [1:0] {
     TASK_MISS,
-    TASK_RAW,
     TASK_FLUSH,
     TASK_RESERVE
   } task_t;
@@ -170,6 +166,7 @@ module vbw_slice_ctrl #(
   logic [STAGES:1]  stage_forward;
   logic [STAGES:1]  stage_fresh;
   logic [5:0]       stage_set     [1:STAGES];
+  logic [6:0]       stage_tag     [1:7];
   logic [1:0]       stage_way     [1:STAGES];
   logic             hit6;
 
@@ -183,10 +180,15 @@ module vbw_slice_ctrl #(
   logic             retire_tile;
   logic             write_tile;
   logic             bank_last;
+  logic [12:0]      stage6_addr;
+  logic             raw_match;
+  logic             raw_throttle;
 
   // Cancel
   logic             cancel_at13;
-  logic             cancel_at7;
+  logic             raw_at7;
+  logic             park_at7;
+  logic             leave_at7;
   logic             cancel_at6;
   logic             cancel;
   logic [3:0]       kill_stage;
@@ -205,14 +207,44 @@ module vbw_slice_ctrl #(
   logic [7:0]       evict_line;
   logic [7:0]       walk_line;
   logic [4:0]       row_count;
-  logic [4:0]       row_slot;
-  logic             row_any_pass;
-  logic             row_all_pass;
-  logic             row_read;
+
+  // Parked raw tile
+  logic             park_valid;
+  logic [2:0]       park_index;
+  logic [7:0]       park_line;
+  logic [12:0]      park_addr;
+  logic [4:0]       park_slot;
+  logic             park_dirty;
+
+  // Raw row engine
+  logic             engine_take;
+  logic             engine_valid;
+  logic [3:0]       engine_count;
+  logic [2:0]       engine_index;
+  logic [7:0]       engine_line;
+  logic [12:0]      engine_addr;
+  logic [4:0]       engine_slot;
+  logic             engine_dirty;
+  logic             engine_any_pass;
+  logic             engine_all_pass;
+  logic             engine_first;
+  logic             engine_last;
+  logic             engine_load;
   logic             row_write;
-  logic [2:0]       read_row;
-  logic [2:0]       write_row;
+  logic [2:0]       engine_row;
   logic [7:0]       half_pass;
+
+  // Raw record write
+  logic             tail_valid;
+  logic             tail_finish;
+  logic             tail_write;
+  logic [7:0]       tail_line;
+  logic [12:0]      tail_addr;
+  logic [4:0]       tail_slot;
+  logic             tail_dirty;
+  logic             tail_any_pass;
+  logic             tail_all_pass;
+  logic             raw_idle;
 
   // Registered lane controls
   logic [STAGES:1]  next_valid;
@@ -224,7 +256,7 @@ module vbw_slice_ctrl #(
   logic [1:0]       raw_batch;
   logic             raw_step;
   logic             raw_next_active;
-  logic [4:0]       raw_next_count;
+  logic [3:0]       raw_next_count;
   logic             raw_next_compute;
   logic [2:0]       raw_next_row;
 
@@ -264,7 +296,11 @@ module vbw_slice_ctrl #(
     stage_forward[1] <= hazard_forward;
     stage_fresh[1]   <= cand_bypass;
     stage_set[1]     <= {cand_addr[8:6], cand_addr[2:0]};
+    stage_tag[1]     <= {cand_addr[12:9], cand_addr[5:3]};
     stage_way[1]     <= 2'd0;
+    for (int s = 1; s < 7; s++) begin
+      stage_tag[s+1] <= stage_tag[s];
+    end
     for (int s = 1; s < STAGES; s++) begin
       stage_index[s+1]   <= stage_index[s];
       stage_forward[s+1] <= stage_forward[s];
@@ -280,10 +316,17 @@ module vbw_slice_ctrl #(
   // Issue
   // ==========================================================================
 
+  // While the rows run, one tile at a time goes down to stage 7. With a tile
+  // parked, the next one is issued no earlier than count 8, so that it reaches
+  // stage 7 at count 15 or later, when the park has moved on to the engine.
+  // A tile at stage 7 therefore always finds the park free.
+  assign raw_throttle = (engine_valid && (|stage_valid[6:1])) ||
+                        (park_valid && !(engine_valid && engine_count[3]));
+
   // The tile replayed after its own fill may issue below the raw reserve: its
   // line either holds the slot that the fill took or the fill took none.
   assign issue_tile = (state == IDLE) && cand_valid && !cand_flush && grid_open && !hazard_stall &&
-                      (!raw_free_low || replay_exempt);
+                      (!raw_free_low || replay_exempt) && !raw_throttle;
   assign issue_flush = (state == IDLE) && cand_valid && cand_flush;
 
   assign lookup_probe = (state == IDLE) && cand_valid;
@@ -306,27 +349,41 @@ module vbw_slice_ctrl #(
   // Cancel
   // ==========================================================================
 
-  // A tile turning raw (stage 13) cancels the younger tiles and stays. A raw
-  // line (stage 7) leaves the pipeline for the raw sequence, and a miss
-  // (stage 6) leaves it to be replayed after the fill. The oldest wins.
+  // A tile on the line of a parked, running or finishing raw tile has read its
+  // record before that tile's record write, so it leaves at stage 7 and is
+  // issued again. The compare is registered at stage 6 to keep it off the
+  // cancel path.
+  assign stage6_addr = {stage_tag[6][6:3], stage_set[6][5:3], stage_tag[6][2:0], stage_set[6][2:0]};
+
+  always_ff @(posedge clk) begin
+    raw_match <= (park_valid && (stage6_addr == park_addr)) ||
+                 (engine_valid && (stage6_addr == engine_addr)) ||
+                 (tail_valid && (stage6_addr == tail_addr));
+  end
+
+  // A tile turning raw (stage 13) cancels the younger tiles and stays. A tile
+  // on a raw line (stage 7) leaves the pipeline for the park, and the younger
+  // tiles are issued again. Every other tile at stage 7 that meets a raw tile
+  // ahead of it is issued again itself. A miss (stage 6) leaves the pipeline
+  // to be replayed after the fill. The oldest wins.
   assign cancel_at13 = stage_valid[13] && encoder_raw_now;
-  assign cancel_at7  = stage_valid[7] && !stage_forward[7] && (record_state[1:0] == FORMAT_RAW);
+  assign raw_at7     = !stage_forward[7] && (record_state[1:0] == FORMAT_RAW);
+  assign park_at7    = stage_valid[7] && raw_at7 && !raw_match;
+  assign leave_at7   = stage_valid[7] && (raw_at7 || raw_match || park_valid || engine_valid);
   assign cancel_at6  = stage_valid[6] && !hit6;
 
   always_comb begin
     cancel       = 1'b1;
-    cancel_task  = TASK_RAW;
+    cancel_task  = TASK_MISS;
     kill_stage   = 4'd12;
     cancel_index = stage_index[13] + 3'd1;
     cancel_set   = stage_set[13];
     cancel_line  = {stage_set[13], stage_way[13]};
     if (cancel_at13) begin
       kill_stage = 4'd12;
-    end else if (cancel_at7) begin
+    end else if (leave_at7) begin
       kill_stage   = 4'd7;
-      cancel_index = stage_index[7] + 3'd1;
-      cancel_set   = stage_set[7];
-      cancel_line  = {stage_set[7], stage_way[7]};
+      cancel_index = stage_index[7] + {2'd0, park_at7};
     end else if (cancel_at6) begin
       cancel_task  = TASK_MISS;
       kill_stage   = 4'd6;
@@ -354,19 +411,22 @@ module vbw_slice_ctrl #(
   assign bank_last   = (state == BANK_ROWS) && (row_count[2:0] == 3'd7);
 
   assign fifo_issue  = issue_tile || issue_flush;
-  assign fifo_retire = retire_tile || (state == RAW_WRITE) || bank_last ||
+  assign fifo_retire = retire_tile || tail_write || bank_last ||
                        ((state == FLUSH_ACK) && packer_all_acked);
 
+  // The three retire sources never meet, and a turning-raw tile never
+  // retires while a raw record is pending, so the line is chosen by flops.
+  assign touch = retire_tile || tail_write || bank_last;
+
   always_comb begin
-    touch     = 1'b0;
-    touch_set = stage_set[14];
-    touch_way = stage_way[14];
-    if (retire_tile) begin
-      touch = 1'b1;
-    end else if ((state == RAW_WRITE) || bank_last) begin
-      touch     = 1'b1;
-      touch_set = seq_line[7:2];
-      touch_way = seq_line[1:0];
+    touch_set = seq_line[7:2];
+    touch_way = seq_line[1:0];
+    if (stage_valid[14]) begin
+      touch_set = stage_set[14];
+      touch_way = stage_way[14];
+    end else if (tail_valid) begin
+      touch_set = tail_line[7:2];
+      touch_way = tail_line[1:0];
     end
   end
 
@@ -387,6 +447,10 @@ module vbw_slice_ctrl #(
       record_write = 1'b1;
       record_addr  = {stage_set[14], stage_way[14]};
     end
+    if (tail_write) begin
+      record_write = encoder_write_needed;
+      record_addr  = tail_line;
+    end
     case (state)
       BANK_WAIT: begin
         record_write     = 1'b1;
@@ -396,10 +460,6 @@ module vbw_slice_ctrl #(
       EVICT_READ: begin
         record_read = 1'b1;
         record_addr = evict_line;
-      end
-      RAW_WRITE: begin
-        record_write = encoder_write_needed;
-        record_addr  = seq_line;
       end
       default: begin
       end
@@ -419,14 +479,24 @@ module vbw_slice_ctrl #(
     encoder_base_load  = 1'b0;
 
     // The tile's operands are read from the FIFO one stage ahead of the lane
-    // load, so the load cycle starts from registers.
+    // load, so the load cycle starts from registers. The raw engine takes the
+    // read port and the lanes for its own tile, and a tile at stage 6 or 7
+    // then leaves the pipeline at stage 7 anyway.
     if (stage_valid[6]) begin
       fifo_read_index = stage_index[6];
       tile_load       = 1'b1;
     end
-    if (stage_valid[7]) begin
+    if (engine_first) begin
+      fifo_read_index   = engine_index;
+      tile_load         = 1'b1;
+      encoder_base_load = 1'b1;
+    end
+    if (stage_valid[7] && !engine_valid) begin
       lanes_load    = 1'b1;
       lanes_forward = stage_forward[7];
+    end
+    if (engine_load) begin
+      lanes_load = 1'b1;
     end
     // The base and tile registers of a tile turning raw feed its row
     // write-back, so the younger tile at stage 9 must not reload them.
@@ -434,32 +504,26 @@ module vbw_slice_ctrl #(
       fifo_read_index   = stage_index[9];
       encoder_base_load = !cancel_at13;
     end
-    case (state)
-      RAW_START: begin
-        encoder_base_load = 1'b1;
-      end
-      BANK_ROWS: begin
-        lanes_result_entry = row_count[2:1];
-      end
-      default: begin
-      end
-    endcase
+    if (state == BANK_ROWS) begin
+      lanes_result_entry = row_count[2:1];
+    end
   end
 
   // Batch controls are registered from the next stage state and the next
   // row count, because they fan out to every lane's operand select.
-  assign raw_next_active = (state == RAW_START) || ((state == RAW_ROWS) && (row_count != 5'd15));
-  assign raw_next_count  = (state == RAW_START) ? 5'd0 : (row_count + 5'd1);
+  assign raw_next_active = engine_take || (engine_valid && !engine_last);
+  assign raw_next_count  = engine_take ? 4'd0 : (engine_count + 4'd1);
 
+  // Rows are evaluated two cycles after their read, at counts 2-5 and 10-13
   always_comb begin
     raw_next_compute = 1'b0;
     raw_next_row     = 3'd0;
-    if ((raw_next_count >= 5'd2) && (raw_next_count < 5'd6)) begin
+    if ((raw_next_count >= 4'd2) && (raw_next_count < 4'd6)) begin
       raw_next_compute = 1'b1;
-      raw_next_row     = 3'(raw_next_count - 5'd2);
-    end else if ((raw_next_count >= 5'd10) && (raw_next_count < 5'd14)) begin
+      raw_next_row     = 3'(raw_next_count - 4'd2);
+    end else if ((raw_next_count >= 4'd10) && (raw_next_count < 4'd14)) begin
       raw_next_compute = 1'b1;
-      raw_next_row     = 3'(raw_next_count - 5'd6);
+      raw_next_row     = 3'(raw_next_count - 4'd6);
     end
   end
 
@@ -493,47 +557,141 @@ module vbw_slice_ctrl #(
   assign encoder_forward = stage_forward[13];
 
   // ==========================================================================
-  // Raw rows
+  // Raw line park
   // ==========================================================================
 
-  // A raw line reads rows 0-3, evaluates and writes them back, then rows
-  // 4-7, so that reads and write-backs of the single-port row macros never
-  // meet. A row is written four cycles after its read.
-  always_comb begin
-    row_read    = 1'b0;
-    row_write   = 1'b0;
-    read_row    = 3'd0;
-    write_row   = 3'd0;
-    if (row_count < 5'd4) begin
-      row_read = 1'b1;
-      read_row = row_count[2:0];
-    end else if ((row_count >= 5'd8) && (row_count < 5'd12)) begin
-      row_read = 1'b1;
-      read_row = 3'(row_count - 5'd4);
-    end
-    if ((row_count >= 5'd4) && (row_count < 5'd8)) begin
-      row_write = 1'b1;
-      write_row = 3'(row_count - 5'd4);
-    end else if ((row_count >= 5'd12) && (row_count < 5'd16)) begin
-      row_write = 1'b1;
-      write_row = 3'(row_count - 5'd8);
+  // A tile on a raw line waits here for the row engine with the slot and
+  // dirty bit of its record, because the record registers move on to the
+  // younger tiles. A tile turning raw rewinds the FIFO behind itself, which
+  // issues the parked tile again.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      park_valid <= 1'b0;
+    end else if (cancel_at13) begin
+      park_valid <= 1'b0;
+    end else if (park_at7) begin
+      park_valid <= 1'b1;
+    end else if (engine_take) begin
+      park_valid <= 1'b0;
     end
   end
 
-  assign raw_engine_active = state == RAW_ROWS;
-  assign raw_engine_read   = (state == RAW_ROWS) && row_read;
-  assign raw_engine_write  = ((state == RAW_ROWS) && row_write) || (state == BANK_ROWS);
-  assign raw_engine_row    = (state == BANK_ROWS) ? row_count[2:0] : (row_write ? write_row : read_row);
-  assign raw_engine_addr   = {row_slot, raw_engine_row};
+  always_ff @(posedge clk) begin
+    if (park_at7) begin
+      park_index <= stage_index[7];
+      park_line  <= {stage_set[7], stage_way[7]};
+      park_addr  <= {stage_tag[7][6:3], stage_set[7][5:3], stage_tag[7][2:0], stage_set[7][2:0]};
+      park_slot  <= record_state[7:3];
+      park_dirty <= record_state[2];
+    end
+  end
+
+  // ==========================================================================
+  // Raw row engine
+  // ==========================================================================
+
+  // The engine takes the parked tile once no compressed tile is left in the
+  // lanes or the encoder, and back to back with its previous tile. Rows 0-3
+  // are read, evaluated and written back four cycles after their read, then
+  // rows 4-7, so that reads and write-backs of the single-port row macros
+  // never meet. Count 0 loads the tile and encoder registers from the FIFO and
+  // count 1 the lane operands.
+  assign engine_take  = park_valid && (!engine_valid || engine_last) && !(|stage_valid[STAGES:8]);
+  assign row_write    = engine_count[2];
+  assign engine_row   = {engine_count[3], engine_count[1:0]};
+  assign half_pass    = engine_row[0] ? lanes_result_pass[15:8] : lanes_result_pass[7:0];
+
+  // Count 0, 1 and 15 are registered flags, since the take cannot fall on
+  // count 14.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      engine_valid <= 1'b0;
+      engine_first <= 1'b0;
+      engine_load  <= 1'b0;
+      engine_last  <= 1'b0;
+    end else begin
+      engine_first <= engine_take;
+      engine_load  <= engine_first;
+      engine_last  <= engine_valid && (engine_count == 4'd14);
+      if (engine_take) begin
+        engine_valid <= 1'b1;
+      end else if (engine_last) begin
+        engine_valid <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (engine_take) begin
+      engine_count    <= 4'd0;
+      engine_index    <= park_index;
+      engine_line     <= park_line;
+      engine_addr     <= park_addr;
+      engine_slot     <= park_slot;
+      engine_dirty    <= park_dirty;
+      engine_any_pass <= 1'b0;
+      engine_all_pass <= 1'b1;
+    end else if (engine_valid) begin
+      engine_count <= engine_count + 4'd1;
+      if (row_write) begin
+        engine_any_pass <= engine_any_pass || (|half_pass);
+        engine_all_pass <= engine_all_pass && (&half_pass);
+      end
+    end
+    // The turn-raw rows use the engine's slot register
+    if (state == BANK_WAIT) begin
+      engine_slot <= raw_alloc_slot;
+    end
+  end
+
+  assign raw_engine_active = engine_valid;
+  assign raw_engine_read   = engine_valid && !row_write;
+  assign raw_engine_write  = (engine_valid && row_write) || (state == BANK_ROWS);
+  assign raw_engine_row    = (state == BANK_ROWS) ? row_count[2:0] : engine_row;
+  assign raw_engine_addr   = {engine_slot, raw_engine_row};
   assign raw_engine_half   = raw_engine_row[0];
-  assign raw_use_raw_ids   = state == RAW_ROWS;
+  assign raw_use_raw_ids   = engine_valid;
 
-  assign half_pass = write_row[0] ? lanes_result_pass[15:8] : lanes_result_pass[7:0];
+  // ==========================================================================
+  // Raw record write
+  // ==========================================================================
 
-  assign encoder_raw_finish   = state == RAW_FINISH;
-  assign encoder_raw_any_pass = row_any_pass;
-  assign encoder_raw_all_pass = row_all_pass;
-  assign encoder_raw_slot     = row_slot;
+  // The record of a raw tile is assembled in the cycle after its last row and
+  // written in the next cycle without a record read, which is at most one
+  // cycle later, while the engine already runs the next tile.
+  assign tail_write = tail_valid && !tail_finish && !stage_valid[5];
+  assign raw_idle   = !park_valid && !engine_valid && !tail_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tail_valid  <= 1'b0;
+      tail_finish <= 1'b0;
+    end else if (engine_last) begin
+      tail_valid  <= 1'b1;
+      tail_finish <= 1'b1;
+    end else if (tail_finish) begin
+      tail_finish <= 1'b0;
+    end else if (tail_write) begin
+      tail_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (engine_last) begin
+      tail_line     <= engine_line;
+      tail_addr     <= engine_addr;
+      tail_slot     <= engine_slot;
+      tail_dirty    <= engine_dirty;
+      tail_any_pass <= engine_any_pass || (|half_pass);
+      tail_all_pass <= engine_all_pass && (&half_pass);
+    end
+  end
+
+  assign encoder_raw_finish   = tail_valid && tail_finish;
+  assign encoder_raw_any_pass = tail_any_pass;
+  assign encoder_raw_all_pass = tail_all_pass;
+  assign encoder_raw_slot     = tail_slot;
+  assign encoder_raw_dirty    = tail_dirty;
 
   // ==========================================================================
   // Sequences
@@ -550,20 +708,20 @@ module vbw_slice_ctrl #(
       evict_line   <= 8'd0;
       walk_line    <= 8'd0;
       row_count    <= 5'd0;
-      row_slot     <= 5'd0;
-      row_any_pass <= 1'b0;
-      row_all_pass <= 1'b0;
       flush_done   <= 1'b0;
     end else begin
       flush_done <= 1'b0;
       case (state)
+        // A tile leaving at stage 7 rewinds the FIFO, so IDLE stays
         IDLE: begin
           if (cancel_at13) begin
             state <= BANK_WAIT;
+          end else if (leave_at7) begin
+            state <= IDLE;
           end else if (cancel) begin
             state     <= DRAIN;
             pending   <= cancel_task;
-            seq_index <= cancel_at7 ? stage_index[7] : cancel_index;
+            seq_index <= cancel_index;
             seq_line  <= cancel_line;
             seq_set   <= cancel_set;
           end else if (issue_flush) begin
@@ -576,19 +734,22 @@ module vbw_slice_ctrl #(
         end
 
         // A cancel during the drain comes from a tile older than any earlier
-        // canceller, so its task replaces the pending one.
+        // canceller, so its task replaces the pending one. A tile leaving at
+        // stage 7 rewinds the FIFO to before the flush marker, and IDLE asks
+        // for a reserve again, so the pending task is dropped.
         DRAIN: begin
           if (cancel_at13) begin
             state <= BANK_WAIT;
+          end else if (leave_at7) begin
+            state <= IDLE;
           end else if (cancel) begin
             pending   <= cancel_task;
-            seq_index <= cancel_at7 ? stage_index[7] : cancel_index;
+            seq_index <= cancel_index;
             seq_line  <= cancel_line;
             seq_set   <= cancel_set;
-          end else if (pipe_empty) begin
+          end else if (pipe_empty && raw_idle) begin
             case (pending)
               TASK_MISS:  state <= MISS_VICTIM;
-              TASK_RAW:   state <= RAW_START;
               TASK_FLUSH: state <= FLUSH_LINE;
               default:    state <= RESERVE_SCAN;
             endcase
@@ -622,38 +783,9 @@ module vbw_slice_ctrl #(
           state <= SETTLE;
         end
 
-        // Raw line
-        RAW_START: begin
-          row_slot     <= record_state[7:3];
-          row_count    <= 5'd0;
-          row_any_pass <= 1'b0;
-          row_all_pass <= 1'b1;
-          state        <= RAW_ROWS;
-        end
-
-        RAW_ROWS: begin
-          row_count <= row_count + 5'd1;
-          if (row_write) begin
-            row_any_pass <= row_any_pass || (|half_pass);
-            row_all_pass <= row_all_pass && (&half_pass);
-          end
-          if (row_count == 5'd15) begin
-            state <= RAW_FINISH;
-          end
-        end
-
-        RAW_FINISH: begin
-          state <= RAW_WRITE;
-        end
-
-        RAW_WRITE: begin
-          state <= SETTLE;
-        end
-
         // Tile turning raw
         BANK_WAIT: begin
           seq_line  <= {stage_set[14], stage_way[14]};
-          row_slot  <= raw_alloc_slot;
           row_count <= 5'd0;
           state     <= BANK_ROWS;
         end
@@ -780,9 +912,9 @@ module vbw_slice_ctrl #(
     if ((state == EVICT_FREE) && (record_state[1:0] == FORMAT_RAW)) begin
       raw_release = 1'b1;
     end
-    if ((state == RAW_WRITE) && row_all_pass) begin
+    if (tail_write && tail_all_pass) begin
       raw_release       = 1'b1;
-      raw_release_index = row_slot;
+      raw_release_index = tail_slot;
     end
   end
 
@@ -806,6 +938,16 @@ module vbw_slice_ctrl #(
       assert (!(record_read && record_write));
       assert (!(issue_tile && hazard_forward && hazard_stall));
       assert ((state != BANK_WAIT) || (stage_valid[14] && encoder_turn_raw));
+      assert (!(engine_take && cancel_at13));
+      assert (!((state == BANK_ROWS) && !raw_idle));
+      assert (!(engine_last && tail_valid));
+      assert (!(retire_tile && tail_write));
+      assert (!(bank_last && (stage_valid[14] || tail_valid)));
+      assert (!(tail_write && stage_valid[14]));
+      assert (!(tail_write && record_read));
+      assert (!(park_at7 && park_valid && !engine_take));
+      assert (engine_first == (engine_valid && (engine_count == 4'd0)));
+      assert (engine_last == (engine_valid && (engine_count == 4'd15)));
     end
   end
 

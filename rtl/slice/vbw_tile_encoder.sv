@@ -24,6 +24,7 @@ module vbw_tile_encoder (
   input  logic         raw_any_pass,
   input  logic         raw_all_pass,
   input  logic [4:0]   raw_slot,
+  input  logic         raw_dirty,
 
   // Write register
   output logic [127:0] write_a,
@@ -113,7 +114,7 @@ module vbw_tile_encoder (
       if (raw_all_pass) begin
         next_a = {5'd0, 1'b1, FORMAT_ONE, tile_copy};
       end else begin
-        next_a = {raw_slot, base_a[122] | raw_any_pass, FORMAT_RAW, 120'd0};
+        next_a = {raw_slot, raw_dirty | raw_any_pass, FORMAT_RAW, 120'd0};
       end
     end else if (!any_new) begin
       next_needed = 1'b0;

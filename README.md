@@ -26,7 +26,7 @@ with a record of each in `runs/`. The design is not signed off.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Throughput, evenly spread workload | at least 990 tiles per 1000 cycles | 1000 | sign-off bench (`+test=workload`) |
-| Raw tiles on an existing raw line | one every 16 cycles | one every 29 cycles (open) | sign-off bench (`+test=raw`) |
+| Raw tiles on an existing raw line | one every 16 cycles | one every 16 cycles | sign-off bench (`+test=raw`) |
 | Compressed hit latency, slice edge to record write | at most 17 cycles | 15 cycles, 128 isolated tiles | `make latency` |
 | L2 write beats, flush of all slices | about one a cycle | 1000 per 1000 cycles | sign-off bench (`+test=evict_sat`) |
 | Slice cells at synthesis | about 26,000 | 69,278 | slice_place_03 |
@@ -93,8 +93,10 @@ Open, with every sign-off miss listed in `signoff/pending`:
   and a register at 696.2 ps, against 595 ps, although the tree stage
   estimated 588.5 ps. The trunk rule now covers M6 and M7 only, and the
   router stops at pass 20.
-- Raw tiles on a raw line take 29 cycles against 16 (a goal in the top's
-  sign-off configuration).
+- The raw park and row engine that bring raw tiles to 16 cycles have been
+  checked by the bench, mutants, coverage and the pipeline model only. They
+  have not been synthesized, placed or timed, and the routed slice and top
+  databases predate them.
 - The slice and the top's own logic are well above the plan's cell
   estimates. The locked limits allow 52,000 and 24,000 cells, and the size
   check passes on the logic cells.
