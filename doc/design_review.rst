@@ -248,11 +248,11 @@ The RTL as built departs from the reviewed plan in the points below. They are
 stated in the specification and have not been through a review.
 
 * A tile on a raw line waits in a park for a raw row engine that runs beside
-  the pipeline, so tiles on an existing raw line retire every 16 cycles
+  the pipeline, so tiles on distinct raw lines retire every 16 cycles
   (``+test=raw``). The park, its issue throttle and the stage-7 address match
   (specification, section 5.7) are checked by ``make model`` and ``make
-  model-mutants`` (case M12) but have not been through a review. The model
-  has two ways and cannot show that the throttle is needed.
+  model-mutants`` (case M12), and they have had the review of section 3. The
+  model has two ways and cannot show that the throttle is needed.
 * A tile turning raw writes its rows at cycles 16 to 23, two cycles later than
   the pipeline model.
 * Only ``LANES`` = 16 is implemented.
@@ -272,3 +272,92 @@ stated in the specification and have not been through a review.
   per group of at most 24 flops, to meet the 230 ps slice insertion budget.
 * After ``rst_fabric_n`` rises, ``ahb_hreadyout`` is held low for 2 cycles, and
   a COMMAND write waits for 3 quiet cycles of the previous handshake.
+
+3 Raw park review
+=================
+
+The raw park, the raw row engine and the tail register of specification
+section 5.7 were reviewed as a change of the architecture. The review was made
+from the requirements and the specification only, and its cases were worked by
+hand from the specification's rules. Each finding was then checked against the
+RTL (``vbw_slice_ctrl``, ``vbw_tile_encoder``, ``vbw_raw_store`` and the
+testbench assertions), and the specification was corrected to state what the
+RTL does. The RTL was not changed. The findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 33 20
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - P1
+     - Tiles A1, A2 and A3 on one raw line, back to back in one slice. A2
+       matches A1 in the engine at stage 6, twice, and is issued again until
+       A1's record is written, so the line takes a tile every 25 cycles
+       against 16 in the requirements.
+     - high
+     - None in the RTL. The wait keeps A2's record read after A1's record
+       write, and running A2 behind A1 would need a rule for the raw slot of
+       a line that A1 may return to one plane. The specification states 25
+       cycles a tile as a departure, and 32 cycles a pair for raw-line tiles
+       alternating with one-plane tiles.
+     - +test=raw, streams on one raw line (bounded at 25), A, A, B (57 for
+       three tiles) and alternating (32 a pair)
+   * - P2
+     - The cancel table gave a raw-line tile at stage 7 while the engine runs
+       two rows, "raw line" (park) and "behind a raw tile" (issued again).
+       Under the second, a tile on another raw line could start only after
+       the engine is idle, and no raw stream would reach 16 cycles.
+     - medium
+     - Specification only. The RTL parks every raw-line tile without an
+       address match, whatever the park and engine hold, and its issue
+       throttle keeps the park free or being taken in that cycle. The table
+       and the rules of section 5.7 now say so.
+     - +test=raw, distinct raw lines (``FIGURE raw_cycles_per_tile`` 16,
+       held by the sign-off goal), park assertion in ``vbw_slice_ctrl``
+   * - P3
+     - The tail register was listed without the tile address, so the
+       stage-6 compare could not match it. A full tile returns raw line L to
+       one plane and frees its slot, and a tile on L that read the record
+       just before that write runs with the freed slot, which a later
+       turn-raw line also takes.
+     - medium
+     - Specification only. The RTL's tail holds the 13-bit tile address, the
+       compare covers the park, the engine and the tail, and the tail stays
+       occupied until its write. No assertion on the slot owner of a raw
+       record write was added.
+     - +test=raw, a full tile on a raw line followed after gaps of 0 to 23
+       cycles by a tile on the same line, then a turn-raw on another line,
+       checked after a flush. With the tail compare removed from a copy of
+       the RTL, this run fails on the raw store's slot assertion.
+   * - P4
+     - The 17-cycle assertion, as listed, covered a raw-line tile issued past
+       the FIFO, whose record the tail writes about 26 cycles after
+       acceptance.
+     - low
+     - Specification only. The RTL checks only records written at stage 14
+       by a tile issued past the FIFO with no rewind while it waited there,
+       so raw-line tiles are outside it. The scope is now stated, and no
+       bound is asserted for a parked tile.
+     - +test=raw and +test=gaps with the assertion on, including a raw-line
+       tile into an idle slice
+
+The points that the review found too vague to implement or verify are listed
+below with the section that now states them.
+
+============================================== ======= ==========================================================
+Point                                          Section What the RTL does
+============================================== ======= ==========================================================
+when issue may resume behind a parked tile     5.7     issue decision in count 8 at the earliest, stage 1 in count 9
+"no replay pending" of the reserve drain       5.8     only the exempt issue after a fill holds off the drain
+the tail's record write                        5.7     records A and B and the mask, in three outcomes
+operands of the engine's tile                  5.7     FIFO read at count 0 by index, lane load at count 1
+a raw tile with no passing pixel               5.7     no write, retire, LRU update and credit as usual
+the assertion on the raw record write          5.12    no retire or LRU update of another tile
+hazard entry of a parked tile                  5.4     removed by the stage-7 cancel
+rate of mixed streams                          5.7     32 cycles a pair, measured by +test=raw
+core reset of the park, engine, tail and slots 5.7     all cleared, owner table not reset
+============================================== ======= ==========================================================

@@ -562,7 +562,11 @@ the compressed tiles ahead of it have passed stage 14.
 Case                                        Rate                   Source
 =========================================== ====================== =====================================
 compressed tiles, same address or not       one every 4 cycles     slot grid, forwarding
-tiles on an existing raw line               one every 16 cycles    measured, ``+test=raw``
+tiles on existing raw lines, each line      one every 16 cycles    measured, ``+test=raw``
+different from the one before
+tiles on one raw line, back to back         one every 25 cycles    measured, ``+test=raw``
+raw-line and one-plane tiles alternating    one pair every 32      measured, ``+test=raw``
+                                            cycles
 a tile turning raw                          next issue 24 cycles   RTL schedule
                                             after its own
 eviction beats of one slice                 2 every 7 cycles       credit loop, derived from the RTL

@@ -355,6 +355,11 @@ compared with every entry, and the result is one of the cases below.
 The stall rule is the pipeline model's. Waiting until the older tile has
 written its record would also be safe, but it costs one more slot.
 
+A cancel removes the entries of every tile that it takes out of the pipeline,
+so a tile that leaves at stage 7 for the park of section 5.7 has no entry. A
+later tile on its line is not stalled by the table. It is held back by the
+address compare of section 5.7 instead.
+
 5.5 Replay
 ----------
 
@@ -375,20 +380,24 @@ Event              Detected                       Cancels                   Issu
 ================== ============================== ========================= ============== ============================================
 tile turns raw     encoder decision, 13 to 14     younger tiles (stage 12   tile + 1       the tile stays, raw rows from the winner
                                                   and below), the park                     banks
-raw line           stage 7, stored format raw,    the tile and younger      tile + 1       the tile waits in the park for the raw
-                   tile not forwarded, no                                                  row engine, issue goes on
+raw line           stage 7, stored format raw,    the tile and younger      tile + 1       the tile enters the park, also while the
+                   tile not forwarded, no                                                  engine runs, and issue goes on
                    address match
-behind a raw tile  stage 7, a raw tile parked or  the tile and younger      the tile       replay
-                   in the engine, or an address
-                   match
+behind a raw tile  stage 7, an address match, or  the tile and younger      the tile       the tile is issued again
+                   any other tile while a tile
+                   is parked or in the engine
 miss               stage 6                        the tile and younger      the tile       drain, miss sequence, replay
 ================== ============================== ========================= ============== ============================================
 
-The oldest event wins. A cancel that arrives while the slice drains for an
-earlier one comes from an older tile, so its task replaces the pending one. A
-tile that leaves at stage 7 during a drain ends the drain, because the rewound
-issue pointer issues the missing tile or the flush marker again, and the
-reserve is asked for again at the next issue. The address match is defined in section 5.7.
+The oldest event wins. The rows "raw line" and "behind a raw tile" never name
+the same tile, because a raw-line tile without an address match always enters
+the park, whether a tile is parked or in the engine or not. The issue throttle
+of section 5.7 keeps the park free or being emptied in that cycle. A cancel
+that arrives while the slice drains for an earlier one comes from an older
+tile, so its task replaces the pending one. A tile that leaves at stage 7
+during a drain ends the drain, because the rewound issue pointer issues the
+missing tile or the flush marker again, and the reserve is asked for again at
+the next issue. The address match is defined in section 5.7.
 
 In the turn-raw cycle the cancel also gates the winner-bank write of the tile
 at stage 9, together with the compare stage that tile already has in flight,
@@ -410,55 +419,121 @@ resumes at edge 25. The pipeline model wrote these rows at cycles 14 to 21, so
 the RTL writes them two cycles later than modelled.
 
 A tile on a raw line leaves the pipeline at stage 7 and enters a one-entry
-park with its FIFO index, line, address, raw slot and dirty bit, because the
-record registers move on to the younger tiles. The younger tiles are issued
-again, and the controller stays idle. The raw row engine takes the parked tile
-when it is free or at its last count, and no tile is in stages 8 to 14. It
-runs 16 counts. Count 0 loads the encoder base and tile registers from the
-FIFO, and count 1 loads the lane operands. Rows 0 to 3 are read at counts 0
-to 3, evaluated 8 pixels a cycle through both lane stages into winner bank
-entry 0, and written back at counts 4 to 7. Rows 4 to 7 follow at counts 8
-to 15, so a read and a write-back never meet on the row macros. The merged row
-takes the new depth and the tile's ID where the pixel passed, and the stored
-pixel elsewhere. The stored IDs are delayed two cycles to meet the lane
-results.
+park with its FIFO index, line, 13-bit tile address, raw slot and dirty bit,
+because the record registers move on to the younger tiles. The younger tiles
+are issued again, and the controller stays idle. The raw row engine takes the
+parked tile when the engine is idle or at its count 15 and no tile is in
+stages 8 to 14. It runs 16 counts. The tile stays in the input FIFO until it
+retires.
 
-After count 15 the slot, the pass flags, the line and the dirty bit move to a
-tail register. The encoder assembles the record in the next cycle, which is
-count 0 of the next raw tile, and the record is written one cycle later,
-together with the FIFO retire, the LRU update and the slot release. The write
-waits one more cycle when a tile is at stage 5 then, because its record read
-would meet the write. When every pixel passed, the line becomes one plane and
-its slot is freed. When none passed, the record is not written. Otherwise the
-raw record is written with dirty set, taken from the parked dirty bit and the
-pass flags.
+At count 0 the FIFO read port serves the engine's tile by its FIFO index. The
+tile's plane, coverage and compare function are loaded into the tile operand
+registers, and its plane and ID into the encoder tile register. At count 1 the
+lane operands are loaded from the tile operand registers. A younger tile at
+stage 6 or 7 in these counts leaves at stage 7 and never uses them. Rows 0 to
+3 are read at counts 0 to 3, evaluated 8 pixels a cycle through both lane
+stages into winner bank entry 0, and written back at counts 4 to 7. Rows 4 to
+7 follow at counts 8 to 15, so a read and a write-back never meet on the row
+macros. The merged row takes the new depth and the tile's ID where the pixel
+passed, and the stored pixel elsewhere. The stored IDs are delayed two cycles
+to meet the lane results.
+
+After count 15 the slot, the line, the tile address, the dirty bit and two
+pass flags (any pixel passed, every pixel passed) move to a tail register. In
+the next cycle the encoder assembles the record in its write register from the
+tail and from the encoder tile register. When the engine runs back to back,
+that cycle is count 0 of the next raw tile, which reloads the tile register at
+its end, after the record has been taken. The record is written one cycle
+later, together with the FIFO retire and the LRU update, and ``tile_credit``
+is asserted in the cycle after. The write waits one more cycle when a tile is
+at stage 5 then, because its record read would meet the write. The tail stays
+occupied until its write cycle.
+
+The macros have no write mask, so the tail writes record A, record B and the
+mask together. Its three outcomes are listed below.
+
+============== ============================================== ============== =====================
+Pixels passed  Record A                                       Record B, mask Raw slot
+============== ============================================== ============== =====================
+some, not all  format 2, dirty, raw slot, bits 119:0 zero     zero           kept
+all            format 0, dirty, the tile's plane and ID       zero           freed with the write
+none           not written                                    not written    kept
+============== ============================================== ============== =====================
+
+A tile with no passing pixel still retires, updates the LRU state and returns
+its credit in the tail's write cycle, and the line keeps its dirty bit.
 
 The next tile's lookup and record read run under the current tile's rows. The
 rules below keep that safe.
 
-* Every tile that reaches stage 7 while a raw tile is parked or in the engine
-  leaves the pipeline and is issued again from itself. A compressed tile
-  therefore never passes a raw tile, and the lanes and encoder belong to the
-  engine while it runs.
-* A tile whose address matches the parked, running or finishing raw tile
-  also leaves at stage 7, because it read its record before the raw record
-  write. The 13-bit compare against the three registers is made at stage 6
-  and registered.
-* While the engine runs, only one tile at a time is in stages 1 to 6. With a
-  tile parked, issue waits until count 8, so the next tile reaches stage 7 at
-  count 15 or later, when the engine takes the parked tile. A raw tile at
-  stage 7 therefore always finds the park free, and an assertion checks it.
+* A raw-line tile that reaches stage 7 without an address match enters the
+  park, also while a tile is parked or in the engine.
+* Every other tile that reaches stage 7 while a tile is parked or in the
+  engine leaves the pipeline and is issued again from itself. A compressed
+  tile therefore never passes a raw tile, and the lanes and encoder belong to
+  the engine while it runs.
+* A tile whose 13-bit tile address equals that of the parked tile, the tile
+  in the engine or the tail also leaves at stage 7 and is issued again,
+  whatever its stored format, because it read its record before the raw
+  record write. The compare is made at stage 6 and registered. The three
+  registers cover a line from the park to its record write without a gap,
+  because each hands its tile on in one cycle and the tail write never falls
+  on a stage-5 read.
+* While the engine runs, issue waits as long as a tile is in stages 1 to 6,
+  so only one tile at a time is there. While a tile is parked, issue waits
+  until the engine is at count 8 or later. The issue decision can then be
+  made in count 8 at the earliest, the tile is at stage 1 in count 9, and it
+  reaches stage 7 in count 15 or later, when the engine takes the parked
+  tile. While a tile is parked and the engine is idle, issue waits. A
+  raw-line tile at stage 7 therefore always finds the park free or being
+  taken in that cycle, and an assertion checks it.
 * A tile turning raw at stage 13 drops the park, since its rewind issues the
-  parked tile again. The drain of a miss, a flush or the reserve also waits
-  until the park, the engine and the tail are empty.
+  parked tile again. It never meets the engine, because no tile passes stage
+  7 while a tile is parked or in the engine. It never meets the tail either,
+  which is written at most 3 cycles after count 15, before a tile that passed
+  stage 7 after count 15 reaches stage 13. The drain of a miss, a flush or the
+  reserve waits until the park, the engine and the tail are empty.
 
-Tiles on an existing raw line retire every 16 cycles in the testbench's raw run
-(``+test=raw``, ``FIGURE raw_cycles_per_tile``). In steady state count 0 of a
-tile falls one cycle before the record write of the previous one, the next
-tile issues at count 8 and parks at count 15, and the engine takes it back to
-back. A compressed tile behind a raw tile still waits until the engine is
-empty, and a raw tile behind compressed tiles waits until stages 8 to 14 have
-drained, so mixed streams gain less.
+A core reset clears the park, the engine, the tail, the valid bits of every
+line and the slot free list. The slot owner table has no reset, because it is
+read only for an occupied slot. A reset during counts 4 to 15 can leave a
+half-merged row in the row macros, which no valid line then points to.
+
+The rates of one slice on raw lines are measured in the raw run
+(``+test=raw``). Each stream sends 64 tiles to slice 0 back to back, on lines
+that stay raw or one plane, and the rate is taken over the last 48 tiles. The
+results are listed below.
+
+========================================== ================= ==================================
+Stream                                     Measured          Requirements
+========================================== ================= ==================================
+distinct raw lines                         16 cycles a tile  16
+one raw line                               25 cycles a tile  16, departure
+one raw line twice, then another (A, A, B) 57 cycles for 3   48
+raw-line and one-plane tiles alternating   32 cycles a pair  20 from the two rates, departure
+========================================== ================= ==================================
+
+On distinct lines, count 0 of a tile falls one cycle before the record write of
+the previous one, the next tile issues at count 8 and parks at count 15, and
+the engine takes it back to back. The sign-off goal on ``FIGURE
+raw_cycles_per_tile`` holds this stream to 16.
+
+Tiles on one raw line come 25 cycles apart, which departs from the raw rate
+of one tile every 16 cycles in the requirements. The second tile matches the
+engine at stage 6 in counts 6 and 14 of the first and is issued again each
+time. Its third pass reads the record after the tail write, parks 23 cycles
+after the first tile's count 0 and starts its own count 0 two cycles later.
+The rows alone would allow 16 cycles, because the second tile's first row read
+would follow the first tile's last write-back, but the second tile must read
+its record after the first tile's record write.
+
+An alternating stream of raw-line and one-plane tiles takes 32 cycles a pair
+against 20 from the two rates of the requirements, which is also a departure.
+The compressed tile passes stage 7 only once the engine is empty, 23 cycles
+after the raw tile's count 0, and the next raw-line tile, issued 4 cycles
+later, is taken by the engine only after the compressed tile has left stage
+14. The testbench bounds the last three streams at their measured figures, so
+a slower RTL fails the raw run.
 
 5.8 Raw slot reserve
 --------------------
@@ -479,9 +554,12 @@ its line either holds the slot that the fill took or the fill took none.
 Without this exemption the reserve drain could evict the line just filled for
 it (model case M3).
 
-When the slice is idle with fewer than 2 free slots and no replay pending, it
-drains, steps a round-robin pointer to the next occupied slot and evicts that
-slot's line. The line is written back if it is dirty, then invalidated, and
+When the slice is idle with fewer than 2 free slots, and the tile replayed
+after its own fill is not waiting for its exempt issue, it drains, steps a
+round-robin pointer to the next occupied slot and evicts that slot's line. The
+exemption is the only replay that holds off the drain. A tile rewound by a
+cancel does not, so a tile turning raw while a tile is parked leaves the
+reserve drain free to start once the turn-raw rows are written. The line is written back if it is dirty, then invalidated, and
 its slot is freed.
 
 5.9 Misses
@@ -556,12 +634,14 @@ are listed below.
 Module                   Checks
 ======================== ======================================================================================
 every SRAM wrapper       a macro is never read and written in one cycle
-``vbw_slice_ctrl``       a tile issued past the FIFO and never rewound writes its record at most 17 cycles after
-                         acceptance, no issue with a cancel, no record read with a record write, no issue that
-                         both forwards and stalls, the turn-raw state only with that tile at stage 14, a raw
-                         tile at stage 7 only with the park free or taken, the raw path empty during the turn-raw
-                         rows, no retire, LRU update or record read with the raw record write, the engine count
-                         flags against the count
+``vbw_slice_ctrl``       a tile issued past the FIFO that writes its record at stage 14, with no rewind while it
+                         was in the FIFO, does so at most 17 cycles after acceptance, no issue with a cancel, no
+                         record read with a record write, no issue that both forwards and stalls, the turn-raw
+                         state only with that tile at stage 14, no engine take with a turn-raw cancel, a raw
+                         tile at stage 7 only with the park free or taken, the park, engine and tail empty during
+                         the turn-raw rows, no tail still pending at count 15, no retire or LRU update of
+                         another tile and no record read with the raw record write, the engine count flags
+                         against the count
 ``vbw_tile_in``          no tile arrives at a full FIFO, no entry retires before it has issued
 ``vbw_hazard``           a free entry at every issue, no issue with a cancel, never forward and stall together
 ``vbw_tag_pipe``         at most one way hits, one use of the tag macro per cycle, no issue while a lookup reads
@@ -570,6 +650,12 @@ every SRAM wrapper       a macro is never read and written in one cycle
                          for a tile that needs no fill
 ``vbw_evict_packer``     a job only when ready, an acknowledge only with a pending entry, at most 2 credits
 ======================== ======================================================================================
+
+The 17-cycle check covers compressed tiles only. A raw-line tile leaves at
+stage 7 and writes its record through the tail, so the check never sees it,
+and a rewind anywhere in the FIFO takes every tile then waiting there out of
+its scope. No latency bound is asserted for a parked tile. Its rate is
+measured by the raw run (section 5.7).
 
 6 Memories
 ==========
@@ -936,7 +1022,7 @@ Run                 Purpose
 +test=reset_core    core reset alone in mid-traffic, COMMAND writes in and right after the reset
 +test=reset_fabric  fabric reset alone in mid-traffic, an access in the first cycle after it
 +test=backpressure  L2 ports and raster link stalled at random, fills against pending evictions
-+test=raw           more than 32 raw tiles through one slice, read back after a flush, raw rate
++test=raw           more than 32 raw tiles through one slice, read back after a flush, raw rates of section 5.7, a tile on a line that the tail is returning to one plane
 +test=overdraw      repeated tiles on the same addresses, including A-B-A in one slice, with its rate
 +test=sameset       a miss followed within four cycles by a hit in the same set on the LRU way
 +test=gaps          random gaps on the raster link

@@ -954,7 +954,98 @@ module vbw_tb;
         count++;
     if (count != 8)
       fail($sformatf("raw_rate: %0d of the 8 lines still raw after the stream", count));
+
+    // one-plane lines of slice 0 for the mixed stream, allocated without a fill
+    for (int line = 0; line < loop_bound(8); line++)
+      send(8'(32 + 4 * line), 8'd0, KIND_FULL);
+    wait_tiles_sent("raw_rate one-plane lines");
+
+    fills_start = l2.fills;
+    for (int pattern = 0; pattern < loop_bound(3); pattern++)
+      raw_pattern_rate(pattern);
+    if (l2.fills != fills_start)
+      fail($sformatf("raw_rate: %0d fills during the pattern streams, every line must hit", l2.fills - fills_start));
+    count = 0;
+    for (int line = 0; line < loop_bound(8); line++)
+      if (model.peek(8'(4 * line), 8'd0).format == FORMAT_RAW)
+        count++;
+    if (count != 8)
+      fail($sformatf("raw_rate: %0d of the 8 lines still raw after the pattern streams", count));
+
+    // A full tile turns raw line A back to one plane and frees its slot. A
+    // tile on A follows after a swept gap, so that in some steps it reads the
+    // record just before that record write, and line B then turns raw and
+    // takes the lowest free slot.
+    for (int gap = 0; gap < loop_bound(24); gap++) begin
+      send(8'd0, 8'd0, KIND_FULL);
+      send(8'd0, 8'd0, KIND_RAW);
+      send(8'd0, 8'd0, KIND_RAW);
+      send(8'd32, 8'd0, KIND_FULL, 60);
+      send(8'd0, 8'd0, KIND_FULL, gap);
+      send(8'd0, 8'd0, KIND_RANDOM);
+      send(8'd32, 8'd0, KIND_RAW);
+      send(8'd32, 8'd0, KIND_RAW, 60);
+    end
     flush_check("raw_rate flush");
+  endtask
+
+  // A tile on the line of a raw tile that is parked, in the row engine or
+  // waiting for its record write leaves at stage 7 and is issued again, so
+  // tiles on one raw line come 25 cycles apart, not 16. A compressed tile
+  // behind a raw tile waits for the engine, and the next raw tile waits for
+  // the compressed one to leave the lanes, so an alternating stream takes 32
+  // cycles a pair. These bounds are the measured rates.
+  localparam int RAW_SAME_CYCLES  = 25;
+  localparam int RAW_PAIR_CYCLES  = 19;
+  localparam int RAW_MIXED_CYCLES = 32;
+
+  task automatic raw_pattern_rate(int pattern);
+    string  label;
+    int     tiles;
+    int     rate;
+    int     widest;
+    int     limit;
+    longint cycles;
+    case (pattern)
+      0:       begin label = "one raw line";                  tiles = 1; limit = RAW_SAME_CYCLES;  end
+      1:       begin label = "raw lines A, A, B";             tiles = 1; limit = RAW_PAIR_CYCLES;  end
+      default: begin label = "raw and one-plane alternating"; tiles = 2; limit = RAW_MIXED_CYCLES; end
+    endcase
+
+    // 64 tiles of slice 0, the first 16 fill the credits and the pipeline
+    wait_core_cycles(200);
+    accept_cycles.delete();
+    log_accepts = 1'b1;
+    for (int k = 0; k < loop_bound(64); k++)
+      case (pattern)
+        0: send(8'd0, 8'd0, KIND_WRITE);
+        1: send(k % 3 == 2 ? 8'd4 : 8'd0, 8'd0, KIND_WRITE);
+        default: begin
+          if (k % 2 == 0)
+            send(8'(4 * (k / 2 % 8)), 8'd0, KIND_WRITE);
+          else
+            send(8'(32 + 4 * (k / 2 % 8)), 8'd0, KIND_FULL);
+        end
+      endcase
+    wait_tiles_sent($sformatf("raw_rate %s", label));
+    log_accepts = 1'b0;
+    if (accept_cycles.size() != 64) begin
+      fail($sformatf("raw_rate %s: %0d of 64 tiles accepted", label, accept_cycles.size()));
+      return;
+    end
+
+    // rate over the last 48 tiles, and the widest gap between two of them
+    cycles = accept_cycles[63] - accept_cycles[15];
+    rate   = int'((cycles * tiles + 47) / 48);
+    widest = 0;
+    for (int k = 16; k < loop_bound(64); k++)
+      if (accept_cycles[k] - accept_cycles[k - 1] > widest)
+        widest = int'(accept_cycles[k] - accept_cycles[k - 1]);
+    $display("raw_rate %s: %0d cycles per %s over 48 tiles (%0d cycles), widest gap %0d cycles",
+             label, rate, tiles == 1 ? "tile" : "pair", cycles, widest);
+    if (rate > limit)
+      fail($sformatf("raw_rate %s: %0d cycles per %s, at most %0d allowed",
+                     label, rate, tiles == 1 ? "tile" : "pair", limit));
   endtask
 
   // --------------------------------------------------------------------------

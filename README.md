@@ -26,7 +26,7 @@ with a record of each in `runs/`. The design is not signed off.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Throughput, evenly spread workload | at least 990 tiles per 1000 cycles | 1000 | sign-off bench (`+test=workload`) |
-| Raw tiles on an existing raw line | one every 16 cycles | one every 16 cycles | sign-off bench (`+test=raw`) |
+| Raw tiles on an existing raw line | one every 16 cycles | one every 16 cycles on distinct lines, one every 25 on one line, one pair every 32 alternating with one-plane tiles (open) | sign-off bench (`+test=raw`) |
 | Compressed hit latency, slice edge to record write | at most 17 cycles | 15 cycles, 128 isolated tiles | `make latency` |
 | L2 write beats, flush of all slices | about one a cycle | 1000 per 1000 cycles | sign-off bench (`+test=evict_sat`) |
 | Slice cells at synthesis | about 26,000 | 69,278 | slice_place_03 |
