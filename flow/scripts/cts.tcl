@@ -67,9 +67,11 @@ proc group_centre {group} {
     [expr {round([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 2}]] / double($count))}]]
 }
 
-# Groups below the minimum join the nearest larger group within reach, and
-# keep a gate of their own when none is that close
-proc merge_groups {groups minimum reach} {
+# Groups below the minimum join the nearest larger group within reach that
+# stays within the sink count, and keep a gate of their own when none does.
+# Without the count, one gate took 35 flops and its clock slew read 69.8 ps
+# at TT against 60.
+proc merge_groups {groups minimum reach count} {
   set large {}
   set small {}
   foreach group $groups {
@@ -87,7 +89,7 @@ proc merge_groups {groups minimum reach} {
     foreach other $large {
       lassign [group_centre $other] other_x other_y
       set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
-      if {$distance < $best_distance} {
+      if {$distance < $best_distance && [llength $other] + [llength $group] <= $count} {
         set best $index
         set best_distance $distance
       }
@@ -134,7 +136,7 @@ foreach gate $gates {
   }
   set groups [split_sinks $sinks $gate_sinks [expr {round($gate_span * $dbu)}]]
   set index 0
-  foreach group [merge_groups $groups $gate_group_min [expr {round($gate_span * $dbu)}]] {
+  foreach group [merge_groups $groups $gate_group_min [expr {round($gate_span * $dbu)}] $gate_sinks] {
     if {$index == 0} {
       set copy $gate
       set net  $gated

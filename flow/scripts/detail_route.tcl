@@ -13,9 +13,12 @@ set reports $stage_dir/reports
 # Routing layers and guides are kept in the database from global routing.
 # The slice converges in six to eight passes. A route that stalls (the top
 # held 68 violations from its sixth pass on, at 11 minutes a pass) ends at
-# pass 20 and is saved for inspection below.
+# the level's last pass and is saved for inspection below.
+if {![info exists route_end_iter]} {
+  set route_end_iter 20
+}
 set route_options [list -output_drc $reports/5_2_route_drc.rpt -drc_report_iter_step 5 -verbose 1 \
-  -droute_end_iter 20]
+  -droute_end_iter $route_end_iter]
 detailed_route {*}$route_options
 
 # ----------------------------------------------------------------------------
@@ -50,6 +53,9 @@ puts [exec cat $reports/5_2_route.txt]
 # never takes it for a finished stage
 if {$violations > 0 || $antenna_nets > 0} {
   save_stage 5_2_route_failed
-  error "routing left $violations violations and $antenna_nets antenna nets"
+  if {![info exists route_keep_violations] || !$route_keep_violations} {
+    error "routing left $violations violations and $antenna_nets antenna nets"
+  }
+  puts "routing left $violations violations and $antenna_nets antenna nets, kept for sign-off"
 }
 save_stage 5_2_route

@@ -80,6 +80,19 @@ close $out
 with_case_lifted $scan_enable_port {
   repair_design -slew_margin 10 -cap_margin 10
 }
+
+# The buffers added above drive new nets without parasitics (EST-0027), and
+# a BUFx24 left with 97 SE loads read 331 ps once routed. A second pass
+# judges every net on placement estimates, which read those nets about 17%
+# low, so it keeps a 25% margin. The extracted parasitics are then read
+# again, and only the new nets keep their estimates.
+estimate_parasitics -placement
+with_case_lifted $scan_enable_port {
+  repair_design -slew_margin 25 -cap_margin 25
+}
+foreach corner $timing_corners {
+  read_spef -corner $corner $stage_dir/5_3_routed.spef
+}
 repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_last_gasp
 with_case_lifted $scan_enable_port {
   repair_timing -hold -hold_margin 4

@@ -193,8 +193,11 @@ foreach gate $gates {
   lappend leaf_nets [[[$gate findITerm GCLK] getNet] getName]
 }
 # The tree builder splits its net list on spaces, so escaped names go in bare.
+# Its own rule on the leaf trees' root nets is left off: the router keeps
+# every net that drives no register to M6 and M7, and with double spacing
+# there the spine's gated roots overflowed for 50 iterations.
 clock_tree_synthesis -clk_nets [join $leaf_nets " "] -root_buf $tree_root_buffer -buf_list $tree_buffers \
-  -sink_clustering_enable
+  -sink_clustering_enable -apply_ndr none
 set leaf_cells [standard_cells]
 
 set_placement_padding -global -left 1 -right 1
