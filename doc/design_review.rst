@@ -251,8 +251,12 @@ stated in the specification and have not been through a review.
   the pipeline, so tiles on distinct raw lines retire every 16 cycles
   (``+test=raw``). The park, its issue throttle and the stage-7 address match
   (specification, section 5.7) are checked by ``make model`` and ``make
-  model-mutants`` (case M12), and they have had the review of section 3. The
-  model has two ways and cannot show that the throttle is needed.
+  model-mutants`` (case M12), and they have had the review of section 3.
+* A raw-line tile on the line of a parked or running raw tile parks behind
+  it, and a tail that returns the line to one plane takes out a tile of its
+  line in the engine or the park (item P1). This rule is checked by ``make
+  model`` and ``make model-mutants`` (cases M13 and M14) and by ``+test=raw``,
+  but it has had no independent review.
 * A tile turning raw writes its rows at cycles 16 to 23, two cycles later than
   the pipeline model.
 * Only ``LANES`` = 16 is implemented.
@@ -299,13 +303,17 @@ RTL does. The RTL was not changed. The findings are listed below.
        A1's record is written, so the line takes a tile every 25 cycles
        against 16 in the requirements.
      - high
-     - None in the RTL. The wait keeps A2's record read after A1's record
-       write, and running A2 behind A1 would need a rule for the raw slot of
-       a line that A1 may return to one plane. The specification states 25
-       cycles a tile as a departure, and 32 cycles a pair for raw-line tiles
-       alternating with one-plane tiles.
-     - +test=raw, streams on one raw line (bounded at 25), A, A, B (57 for
-       three tiles) and alternating (32 a pair)
+     - A raw-line tile with an address match parks behind the older tile
+       and runs after it in the engine with the stale record's slot. A tail
+       that returns the line to one plane holds back a matching tile at
+       stage 7 and takes out a tile of its line in the engine (count 0) or
+       the park (specification, section 5.7). One line now takes a tile
+       every 16 cycles. The 32 cycles a pair for raw-line tiles alternating
+       with one-plane tiles stay a departure.
+     - +test=raw, streams on one raw line (16 a tile), A, A, B (48 for three
+       tiles) and alternating (32 a pair), the swept full-tile sequences on a
+       raw line (the second flushed after each step), pipeline model cases
+       M12 to M14
    * - P2
      - The cancel table gave a raw-line tile at stage 7 while the engine runs
        two rows, "raw line" (park) and "behind a raw tile" (issued again).

@@ -564,7 +564,7 @@ Case                                        Rate                   Source
 compressed tiles, same address or not       one every 4 cycles     slot grid, forwarding
 tiles on existing raw lines, each line      one every 16 cycles    measured, ``+test=raw``
 different from the one before
-tiles on one raw line, back to back         one every 25 cycles    measured, ``+test=raw``
+tiles on one raw line, back to back         one every 16 cycles    measured, ``+test=raw``
 raw-line and one-plane tiles alternating    one pair every 32      measured, ``+test=raw``
                                             cycles
 a tile turning raw                          next issue 24 cycles   RTL schedule

@@ -108,9 +108,11 @@ Cycle    Step in the model
 1        issue on the 4-cycle slot grid, hazard check, tag read way 0
 1-4      tag macro read, one way a cycle
 6        hit or miss, record and mask read on a hit
-7        raw line seen: the tile parks and younger tiles are cancelled.
-         A tile behind a parked or running raw tile, or on the address of
-         a parked, running or finishing one, leaves and is issued again
+7        raw line seen: the tile parks and younger tiles are cancelled,
+         also behind a raw tile of its own address, unless that tile turns
+         the line into one plane. Any other tile behind a parked or running
+         raw tile, or on the address of a parked, running or finishing one,
+         leaves and is issued again
 9-12     winner bank batch 0 to 3 written (forwarded or from SRAM)
 13       write register loaded, turn-raw decision cancels younger tiles
 14-21    raw rows written from the winner banks (turn-raw tile only)
@@ -122,7 +124,10 @@ count and no tile is at cycle 8 or later. The engine runs ``ROW_CYCLES`` = 16
 counts and uses the raw row macros in every count. It reads the tile's rows at
 the first count and writes them back at the last. The record is assembled in
 the next cycle and written in the cycle after, or later while a tile is at
-cycle 6, when the tile retires.
+cycle 6, when the tile retires. When every pixel of the tile passed, the
+assembly cycle takes out the tile of the same address in the engine (at its
+first count) or in the park, with every younger tile, and no tile issues in
+that cycle.
 
 The slot grid restarts at an empty pipeline. A tile that matches the
 youngest in-flight tile forwards from its winner banks and write register. A
@@ -165,6 +170,11 @@ raw tile at cycle 7 found the park full    a raw line never waits for a
                                            second park
 raw rows read from a free slot             the engine reads rows of a slot
                                            that its line still holds
+raw rows used on a slot that their line    the engine's line is valid, raw
+does not hold, raw record written for a    and owns the slot in every count
+slot that its line does not hold           and at the tail's record write
+one-plane tail met rows already running,   a take-out finds its tile at the
+one-plane tail met a tile past cycle 7     first count and nothing past 7
 cancel reached the raw rows of a younger   the engine and the tail only hold
 tile                                       tiles older than any cancel
 every tile retires (liveness)              no livelock
@@ -176,11 +186,13 @@ way (R1), a same-address tile forwarded at the slot rate (R2), A-B-A at the
 slot rate with the second A stalled, a tile issued eight cycles behind the
 youngest tile (the record read at cycle 14 of the older tile), a tile
 turning raw with younger tiles cancelled, and a raw line drained for the
-reserve (R3). Six more confirm the raw park: a raw tile parked while the
-engine runs, the engine taking a parked tile back to back, a tile leaving at
-cycle 7 behind a raw tile, a same-address tile leaving at cycle 7 before the
-raw record write, the raw record write waiting for a record read, and a tile
-turning raw that drops the parked tile.
+reserve (R3). Nine more confirm the raw park: a raw tile parked while the
+engine runs, a raw tile parked behind a raw tile of its address, a raw tile
+held back by a one-plane tail, a one-plane tail taking out a tile of its line,
+a one-plane tail dropping a younger tile that waits in its miss, the engine
+taking a parked tile back to back, a tile leaving at cycle 7 behind a raw
+tile, the raw record write waiting for a record read, and a tile turning raw
+that drops the parked tile.
 
 4 Run results
 =============
@@ -191,8 +203,8 @@ checker threads, ``cc -O2 -mcx16``.
 ==============  ===========  ===========  ===========  ========  =========
 Model           State size   States       Rules fired  Time      Result
 ==============  ===========  ===========  ===========  ========  =========
-vbw_messages    181 bits     334,582      1,392,041    3 s       no error
-vbw_pipeline    249 bits     2,027,324    3,198,957    69 s      no error
+vbw_messages    181 bits     334,582      1,392,041    5 s       no error
+vbw_pipeline    255 bits     2,119,970    3,312,663    120 s     no error
 ==============  ===========  ===========  ===========  ========  =========
 
 Every cover point of both models was hit, and the liveness property was
@@ -227,15 +239,20 @@ one.
   tile will write, so it stalls in either case.
 * Valid bits are flops. Invalidation by eviction or the raw drain does not
   write the tag macro.
-* A tile leaves at cycle 7 when its address matches a parked, running or
-  finishing raw tile, by the state at the start of its cycle 6, because its
-  record read may fall before the raw record write (case M12).
-* Issue is throttled while a tile is parked, as in the RTL. With two ways a
-  third raw line cannot exist, so the model cannot show that the throttle is
-  needed. The park-full assertion holds with or without it here, and the
-  mutant without the throttle (MUTANT 8) is not caught, as listed in
-  section 6. The slice mutant run of the sign-off command caught the RTL
-  mutant that removes the throttle.
+* A tile whose address matches a parked, running or finishing raw tile, by
+  the state at the start of its cycle 6, read its record before the raw
+  record write. A raw-line tile then parks behind that tile, because its
+  stale record names the same slot, and any other tile leaves at cycle 7
+  (case M12).
+* A raw tile whose pixels all pass frees its slot. A matching raw-line tile
+  is held back at cycle 7 when that tile is in its tail or at its last count.
+  In the tail's assembly cycle the tile of its address in the engine or the
+  park is taken out with the younger tiles (case M13). A younger tile that
+  waits in its miss is taken out too, because it cannot start before the
+  taken-out tile retires (case M14).
+* Issue is throttled while a tile is parked, as in the RTL. Three tiles on
+  one raw line meet in the park, and without the throttle the third finds
+  the park full (MUTANT 8).
 * The fill and eviction of a miss are one step in the pipeline model. Their
   beat-level timing is covered by the message model.
 
@@ -297,37 +314,52 @@ M10   messages, MUTANT 1          the slice fills tile 0 while    No fill of a t
 M11   messages, MUTANT 2          an eviction beat sent without   Send only with a credit. Test:
       (beat without credit)       an evict_credit overflows the   eviction saturation with the merge
                                   merge buffer                    buffer full.
-M12   pipeline, MUTANT 7          raw tile A on a raw line ends   A tile on the address of a parked,
-      (no same-address rule at    with every pixel passing and    running or finishing raw tile
-      cycle 7)                    frees its slot, while tile B    leaves at cycle 7. Test:
-                                  on A's address read A's old     +test=overdraw and +test=raw, which
-                                  raw record and parked; B's      repeat raw-line tiles on one
-                                  rows come from the freed slot   address.
+M12   pipeline, MUTANT 7          raw tile A on a raw line ends   A raw-line tile on the address of a
+      (no same-address rule at    with every pixel passing and    one-plane tail is held back at
+      cycle 7)                    frees its slot, while tile B    cycle 7. Test: +test=raw, a full
+                                  on A's address read A's old     tile on a raw line and a tile on
+                                  raw record and parked; B's      its line after gaps of 0 to 23
+                                  rows come from the freed slot   cycles, flushed after each step.
+M13   pipeline, MUTANT 9          A's pixels all pass, B on A's   The one-plane tail takes out the
+      (no take-out at a one-      address parked behind A and     tile of its line in the engine or
+      plane tail)                 runs its rows on the slot that  the park. Test: +test=raw, a full
+                                  A's tail frees                  tile on a raw line followed by
+                                                                  raw-line tiles on it, swept gaps.
+M14   pipeline, first version     the take-out of B left the      The take-out also returns a younger
+      of the take-out             younger tile C waiting in its   tile waiting in its miss (the RTL
+                                  miss for B, which could not     drain ends and the FIFO rewinds).
+                                  issue while the miss held the   Test: +test=overdraw and
+                                  SRAMs (liveness violated)       +test=sameset, see the text below.
 ====  ==========================  ==============================  ====================================
 
+A take-out during a drain, the RTL form of case M14, occurred once in
+``+test=overdraw`` and once in ``+test=sameset`` in a counting run of the
+testbench. Whether that drain was for a miss was not recorded, and no
+directed case was written for it.
+
 The mutant runs of ``make model-mutants`` are listed below. Every mutant
-failed with the expected message except MUTANT 8, which takes out the issue
-throttle and is not caught. The target stops with an error on it, and that
-miss stands in the open sign-off items. Together with ``make model`` the
-target took 4 min 1 s before MUTANT 8 was added.
+failed with the expected message. Together with ``make model`` the target
+took 7 min 35 s.
 
 =======================  ===========  ====================================
 Mutant                   States       First error
 =======================  ===========  ====================================
-messages MUTANT 1        9,339        fill returned a stale write
-messages MUTANT 2        12,682       eviction beat sent without a merge
-                                      entry
-pipeline MUTANT 1        76,186       tag macro accessed twice
-pipeline MUTANT 2        699,971      tile read stale data
-pipeline MUTANT 3        1,915,976    R2 cover not hit
-pipeline MUTANT 4        1,500        tag macro accessed twice
-pipeline MUTANT 5        600,555      raw rows taken from another tile's
+messages MUTANT 1        45,866       fill returned a stale write
+messages MUTANT 2        9,568        credits conserved
+pipeline MUTANT 1        71,510       tag macro accessed twice
+pipeline MUTANT 2        710,697      tile read stale data
+pipeline MUTANT 3        2,008,622    R2 cover not hit
+pipeline MUTANT 4        1,600        tag macro accessed twice
+pipeline MUTANT 5        637,176      raw rows taken from another tile's
                                       winners
-pipeline MUTANT 6        1,116,745    tile missed again after its own fill
-pipeline MUTANT 7        906,089      raw rows read from a free slot
-pipeline RAW_SLOTS 1     38,706       no free raw slot
-pipeline WRITE_STAGE 14  255,588      record macro accessed twice
-pipeline MUTANT 8        2,200,232    none: no error found, not caught
+pipeline MUTANT 6        1,130,967    tile missed again after its own fill
+pipeline MUTANT 7        951,828      raw rows read from a free slot
+pipeline MUTANT 9        895,802      raw rows used on a slot that their
+                                      line does not hold
+pipeline RAW_SLOTS 1     37,042       no free raw slot
+pipeline WRITE_STAGE 14  262,174      record macro accessed twice
+pipeline MUTANT 8        708,066      raw tile at cycle 7 found the park
+                                      full
 =======================  ===========  ====================================
 
 7 What the models leave out
@@ -356,6 +388,10 @@ The models are small, and the cases below are not checked by them.
   the tile register and the encoder base register with the engine are not
   modelled. The RTL reads the record at stage 5, so its tail write waits on a
   tile at stage 5, where the model waits on cycle 6.
+* The model holds issue in a tail's assembly cycle only when that tail takes
+  a tile out. The RTL holds it whenever a tile of the tail's line follows in
+  the engine or the park, because it compares the lines one cycle before it
+  knows whether every pixel passed.
 * The message model checks one slice. Ordering between slices at L2 rests
   on the crossbar rule that a read follows every accepted write to the
   same address.

@@ -357,7 +357,7 @@ written its record would also be safe, but it costs one more slot.
 
 A cancel removes the entries of every tile that it takes out of the pipeline,
 so a tile that leaves at stage 7 for the park of section 5.7 has no entry. A
-later tile on its line is not stalled by the table. It is held back by the
+later tile on its line is not stalled by the table. It is ordered by the
 address compare of section 5.7 instead.
 
 5.5 Replay
@@ -373,31 +373,40 @@ credit round trip through the spine (section 4.3).
 5.6 Cancels
 -----------
 
-Four events take tiles out of the pipeline. Their effects are listed below.
+Five events take tiles out of the pipeline. Their effects are listed below.
 
 ================== ============================== ========================= ============== ============================================
 Event              Detected                       Cancels                   Issue pointer  Then
 ================== ============================== ========================= ============== ============================================
 tile turns raw     encoder decision, 13 to 14     younger tiles (stage 12   tile + 1       the tile stays, raw rows from the winner
                                                   and below), the park                     banks
+one-plane tail     tail assembly of a raw tile    the engine's tile, or     that tile      the tiles are issued again and read the
+                   whose pixels all passed, the   else the parked tile,                    one-plane record
+                   tile in the engine or the      and every younger tile
+                   park on its line
 raw line           stage 7, stored format raw,    the tile and younger      tile + 1       the tile enters the park, also while the
-                   tile not forwarded, no                                                  engine runs, and issue goes on
-                   address match
-behind a raw tile  stage 7, an address match, or  the tile and younger      the tile       the tile is issued again
-                   any other tile while a tile
-                   is parked or in the engine
+                   tile not forwarded, not held                                            engine runs and behind a tile on its own
+                   back (section 5.7)                                                      line, and issue goes on
+behind a raw tile  stage 7, a raw-line tile held  the tile and younger      the tile       the tile is issued again
+                   back, any other tile with an
+                   address match, or any other
+                   tile while a tile is parked
+                   or in the engine
 miss               stage 6                        the tile and younger      the tile       drain, miss sequence, replay
 ================== ============================== ========================= ============== ============================================
 
 The oldest event wins. The rows "raw line" and "behind a raw tile" never name
-the same tile, because a raw-line tile without an address match always enters
-the park, whether a tile is parked or in the engine or not. The issue throttle
-of section 5.7 keeps the park free or being emptied in that cycle. A cancel
-that arrives while the slice drains for an earlier one comes from an older
-tile, so its task replaces the pending one. A tile that leaves at stage 7
-during a drain ends the drain, because the rewound issue pointer issues the
-missing tile or the flush marker again, and the reserve is asked for again at
-the next issue. The address match is defined in section 5.7.
+the same tile, because a raw-line tile that is not held back always enters the
+park, whether a tile is parked or in the engine or not. The issue throttle
+of section 5.7 keeps the park free or being emptied in that cycle. A one-plane
+tail never meets a turn-raw cancel, because no tile is in stages 8 to 14 while
+a tile is parked or in the engine, and it names an older tile than any tile at
+stage 7. A cancel that arrives while the slice drains for an earlier one comes
+from an older tile, so its task replaces the pending one. A tile that leaves at stage 7
+during a drain, and a one-plane tail during a drain, end the drain, because
+the rewound issue pointer issues the missing tile or the flush marker again,
+and the reserve is asked for again at the next issue. The address match is
+defined in section 5.7.
 
 In the turn-raw cycle the cancel also gates the winner-bank write of the tile
 at stage 9, together with the compare stage that tile already has in flight,
@@ -466,19 +475,46 @@ its credit in the tail's write cycle, and the line keeps its dirty bit.
 The next tile's lookup and record read run under the current tile's rows. The
 rules below keep that safe.
 
-* A raw-line tile that reaches stage 7 without an address match enters the
-  park, also while a tile is parked or in the engine.
+* A raw-line tile that reaches stage 7 enters the park, also while a tile is
+  parked or in the engine, unless it is held back (below).
 * Every other tile that reaches stage 7 while a tile is parked or in the
   engine leaves the pipeline and is issued again from itself. A compressed
   tile therefore never passes a raw tile, and the lanes and encoder belong to
   the engine while it runs.
-* A tile whose 13-bit tile address equals that of the parked tile, the tile
-  in the engine or the tail also leaves at stage 7 and is issued again,
-  whatever its stored format, because it read its record before the raw
-  record write. The compare is made at stage 6 and registered. The three
-  registers cover a line from the park to its record write without a gap,
-  because each hands its tile on in one cycle and the tail write never falls
-  on a stage-5 read.
+* The address match compares the 13-bit tile address at stage 6 with the
+  parked tile, the tile in the engine and the tail, and is registered. The
+  three registers cover a line from the park to its record write without a
+  gap, because each hands its tile on in one cycle and the tail write never
+  falls on a stage-5 read. A tile with a match read its record before the
+  raw record write. Any tile with a match that is not a raw-line tile leaves
+  at stage 7 and is issued again.
+* A raw-line tile with a match parks behind the older tile on its line and
+  runs after it in the engine. Its stale record still gives the right line,
+  format and slot, because a raw tile whose pixels pass only in part, or not
+  at all, leaves the line raw on the same slot. Its stale dirty bit may be
+  clear, but its own tail sets dirty when any pixel passes and writes nothing
+  otherwise, so the line keeps the older tile's dirty bit.
+* A raw-line tile is held back, that is it leaves at stage 7 and is issued
+  again, when its match is with a tail whose pixels all passed, or with the
+  engine in count 15 when the tail that follows in the next cycle has every
+  pixel passed. Such a tail turns the line into one plane and frees its slot.
+* In the assembly cycle of a tail whose pixels all passed, a tile in the
+  engine on the tail's line is taken out together with the park and every
+  tile in stages 1 to 7, and the FIFO is rewound to it. That cycle is its
+  count 0, in which only row 0 has been read and nothing written. Otherwise
+  a parked tile on the tail's line is taken out with every tile in stages 1
+  to 7, and the FIFO is rewound to it. The two line compares (engine against
+  park, and engine against the stage-7 tile) are made in count 15 of the
+  tail's tile and registered. No issue is made in the assembly cycle while
+  either compare is true, whatever the tail's result. The tiles are issued
+  again and read the one-plane record. A tail that leaves the line raw, or
+  writes nothing, takes nothing out.
+* The engine runs one tile at a time, so a tile on the line of the previous
+  one needs no row forwarding. Its reads of rows 0 to 3 at counts 0 to 3
+  come 12 cycles after the older write-backs at counts 4 to 7, and its reads
+  of rows 4 to 7 at counts 8 to 11 come 12 cycles after those at counts 12 to
+  15. The engine and the tail read and write rows and records only on a slot
+  that is occupied and owned by their line, which the raw store asserts.
 * While the engine runs, issue waits as long as a tile is in stages 1 to 6,
   so only one tile at a time is there. While a tile is parked, issue waits
   until the engine is at count 8 or later. The issue decision can then be
@@ -508,8 +544,8 @@ results are listed below.
 Stream                                     Measured          Requirements
 ========================================== ================= ==================================
 distinct raw lines                         16 cycles a tile  16
-one raw line                               25 cycles a tile  16, departure
-one raw line twice, then another (A, A, B) 57 cycles for 3   48
+one raw line                               16 cycles a tile  16
+one raw line twice, then another (A, A, B) 48 cycles for 3   48
 raw-line and one-plane tiles alternating   32 cycles a pair  20 from the two rates, departure
 ========================================== ================= ==================================
 
@@ -518,22 +554,17 @@ the previous one, the next tile issues at count 8 and parks at count 15, and
 the engine takes it back to back. The sign-off goal on ``FIGURE
 raw_cycles_per_tile`` holds this stream to 16.
 
-Tiles on one raw line come 25 cycles apart, which departs from the raw rate
-of one tile every 16 cycles in the requirements. The second tile matches the
-engine at stage 6 in counts 6 and 14 of the first and is issued again each
-time. Its third pass reads the record after the tail write, parks 23 cycles
-after the first tile's count 0 and starts its own count 0 two cycles later.
-The rows alone would allow 16 cycles, because the second tile's first row read
-would follow the first tile's last write-back, but the second tile must read
-its record after the first tile's record write.
+Tiles on one raw line run at the same rate. The second tile matches the
+engine at stage 6, parks behind the first tile and is taken back to back, so
+its count 0 follows the first tile's count 15.
 
 An alternating stream of raw-line and one-plane tiles takes 32 cycles a pair
-against 20 from the two rates of the requirements, which is also a departure.
+against 20 from the two rates of the requirements, which is a departure.
 The compressed tile passes stage 7 only once the engine is empty, 23 cycles
 after the raw tile's count 0, and the next raw-line tile, issued 4 cycles
 later, is taken by the engine only after the compressed tile has left stage
-14. The testbench bounds the last three streams at their measured figures, so
-a slower RTL fails the raw run.
+14. The testbench bounds the last three streams, so a slower RTL fails the raw
+run.
 
 5.8 Raw slot reserve
 --------------------
@@ -641,11 +672,15 @@ every SRAM wrapper       a macro is never read and written in one cycle
                          tile at stage 7 only with the park free or taken, the park, engine and tail empty during
                          the turn-raw rows, no tail still pending at count 15, no retire or LRU update of
                          another tile and no record read with the raw record write, the engine count flags
-                         against the count
+                         against the count, the parked tile taken at every count 15, a one-plane take-out
+                         only at the engine's count 0, with stages 8 to 14 empty and no turn-raw cancel, no
+                         tile of a one-plane tail's line in the park or the engine after its assembly
 ``vbw_tile_in``          no tile arrives at a full FIFO, no entry retires before it has issued
 ``vbw_hazard``           a free entry at every issue, no issue with a cancel, never forward and stall together
 ``vbw_tag_pipe``         at most one way hits, one use of the tag macro per cycle, no issue while a lookup reads
-``vbw_raw_store``        only a free slot is taken and only a used slot freed, one user of the row macros a cycle
+``vbw_raw_store``        only a free slot is taken and only a used slot freed, one user of the row macros a
+                         cycle, the engine rows and the tail's raw record write only on an occupied slot that
+                         their line owns
 ``vbw_fill``             responses only during a fill and in beat order, a start only when idle, no request
                          for a tile that needs no fill
 ``vbw_evict_packer``     a job only when ready, an acknowledge only with a pending entry, at most 2 credits
@@ -711,10 +746,11 @@ The model runs added the four rules below, and the RTL follows them.
 * The turn-raw cancel gates the winner-bank write of the tile at cycle 9
   (section 5.6, case M4).
 
-The model also holds the raw park of section 5.7. A tile on the address of a
-parked, running or finishing raw tile leaves at stage 7 (case M12). The issue
-throttle is modelled, but with two ways the model cannot reach a third raw
-line, so it does not show that the throttle is needed.
+The model also holds the raw park of section 5.7. A raw-line tile parks
+behind a raw tile of its own address, and is held back or taken out when that
+tile turns the line into one plane (cases M12 and M13). Three tiles on one raw
+line meet in the park, so the model also shows that the issue throttle is
+needed.
 
 The stall on an older match until that tile reaches cycle 11 (section 5.4) is
 also the model's rule. Each counterexample is a testbench case, listed in the

@@ -79,6 +79,28 @@ $(SLICE_DIR)/6_final.gds: $(SLICE_DIR)/6_final.def $(SLICE_DIR)/sums/gds.sum
 	  --allow-empty '$(SLICE_EMPTY)' --out $@ > $(SLICE_DIR)/logs/6_final_gds.log
 
 # ----------------------------------------------------------------------------
+# Views of the globally routed slice, to start the top early
+# ----------------------------------------------------------------------------
+
+# The tree is built and repaired by global route, so these views carry the
+# slice's own insertion on placement estimates. They let the top's stages
+# run beside the slice's detailed route (TOP_SLICE_LEF and TOP_SLICE_LIB_SS
+# and _FF point at them); sign-off always reads the routed views below.
+.PHONY: slice-grt-views
+slice-grt-views: $(SLICE_DIR)/grt/vbw_slice.lef $(SLICE_DIR)/grt/vbw_slice_ss.lib \
+                 $(SLICE_DIR)/grt/vbw_slice_ff.lib
+
+$(SLICE_DIR)/grt/vbw_slice.lef: $(SLICE_DIR)/5_1_grt.odb $(SLICE_DIR)/sums/final_views.sum
+	@mkdir -p $(@D)
+	$(SLICE_ENV) VIEW_DB=5_1_grt VIEW=lef VIEW_FILE=$@ \
+	  $(OPENROAD) -log $(SLICE_DIR)/logs/grt_view_lef.log $(FLOW_SCRIPTS)/abstract.tcl
+
+$(SLICE_DIR)/grt/vbw_slice_%.lib: $(SLICE_DIR)/5_1_grt.odb $(SLICE_DIR)/sums/final_views.sum
+	@mkdir -p $(@D)
+	$(SLICE_ENV) VIEW_DB=5_1_grt VIEW=$* VIEW_FILE=$@ \
+	  $(OPENROAD) -log $(SLICE_DIR)/logs/grt_view_$*.log $(FLOW_SCRIPTS)/abstract.tcl
+
+# ----------------------------------------------------------------------------
 # Views of the routed slice for the top level
 # ----------------------------------------------------------------------------
 

@@ -22,7 +22,8 @@ MODEL_MUTANTS := \
   vbw_pipeline:MUTANT:4:macro.accessed.twice \
   vbw_pipeline:MUTANT:5:raw.rows.taken.from.another \
   vbw_pipeline:MUTANT:6:tile.missed.again.after.its.own.fill \
-  vbw_pipeline:MUTANT:7:raw.rows.read.from.a.free.slot+tile.read.stale.data \
+  vbw_pipeline:MUTANT:7:raw.rows.read.from.a.free.slot+raw.rows.used.on.a.slot.that.their.line.does.not.hold+tile.read.stale.data \
+  vbw_pipeline:MUTANT:9:raw.rows.used.on.a.slot.that.their.line.does.not.hold+raw.record.written.for.a.slot.that.its.line.does.not.hold \
   vbw_pipeline:RAW_SLOTS:1:no.free.raw.slot \
   vbw_pipeline:WRITE_STAGE:14:record.macro.accessed.twice \
   vbw_pipeline:MUTANT:8:raw.tile.at.cycle.7.found.the.park.full

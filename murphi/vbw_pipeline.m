@@ -28,7 +28,8 @@ const
 -- Mutants for make model-mutants: 1 no cancel on a miss, 2 hazard check on
 -- the youngest tile only, 3 no forwarding, 4 no slot grid, 5 no winner bank
 -- gate on a raw cancel, 6 replay after a fill not exempt from the reserve,
--- 7 no same-address rule at cycle 7.
+-- 7 no same-address rule at cycle 7, 8 no issue throttle, 9 no take-out of
+-- a tile on the line of a one-plane tail.
 const
   MUTANT       : 0;
 
@@ -65,6 +66,7 @@ type
     slot    : slot_t;
     rows_ok : boolean;
     match   : boolean;
+    hold    : boolean;
     run     : count_row;
     refill  : boolean;
   end;
@@ -192,6 +194,7 @@ begin
   undefine t.slot;
   undefine t.rows_ok;
   undefine t.match;
+  undefine t.hold;
   undefine t.run;
 end;
 
@@ -275,6 +278,8 @@ var
   found         : boolean;
   settled       : array [index_t] of boolean;
   matched       : array [index_t] of boolean;
+  held          : array [index_t] of boolean;
+  take_out      : boolean;
   parked        : boolean;
   engine_on     : boolean;
   engine_end    : boolean;
@@ -307,7 +312,19 @@ begin
     matched[i] := exists j: index_t do
       j != i & i < queued & raw_path(j) & fifo[j].addr = fifo[i].addr
     end;
+    held[i] := exists j: index_t do
+      j != i & i < queued & (in_phase(j, TAIL) | (in_phase(j, ROWS) & fifo[j].run = ROW_CYCLES - 1)) &
+      fifo[j].addr = fifo[i].addr & fifo[j].effect = PLANE
+    end;
   end;
+
+  -- a one-plane tail in its assembly cycle with a tile of its line behind it
+  take_out := exists i: index_t do
+    in_phase(i, TAIL) & fifo[i].run = 0 & fifo[i].effect = PLANE &
+    (exists j: index_t do
+      j > i & (in_phase(j, ROWS) | in_phase(j, PARK)) & fifo[j].addr = fifo[i].addr
+    end)
+  end & MUTANT != 9;
 
   -- issue decision on the state at the start of the cycle
   next := queued;
@@ -327,6 +344,11 @@ begin
     -- tile parked, the next one reaches cycle 7 no earlier than the engine's
     -- last count, when the park has moved on.
     if ((engine_on & early_tile) | (parked & !engine_late)) & MUTANT != 8 then
+      stall := true;
+    end;
+
+    -- no issue with the take-out of a one-plane tail
+    if take_out then
       stall := true;
     end;
 
@@ -424,6 +446,7 @@ begin
           if hit then
             t.way := w;
             t.match := matched[i] & MUTANT != 7;
+            t.hold := held[i] & MUTANT != 7;
             record_reads := record_reads + 1;
             t.old_raw := lines[w].raw;
             if t.old_raw then
@@ -447,25 +470,30 @@ begin
             clear_tile(t);
           end;
 
-        -- A raw line leaves for the park unless an older raw tile of the
-        -- same address has not written its record yet. Every other tile
-        -- behind a parked or running raw tile leaves and is issued again.
+        -- A raw line leaves for the park, also behind a raw tile of its own
+        -- address, unless that tile turns the line into one plane. Every
+        -- other tile behind a parked or running raw tile leaves and is
+        -- issued again.
         elsif t.stage = 7 then
           if t.old_raw then
             assert !t.forward "forwarded from a tile whose line is raw";
           end;
-          if t.old_raw & !t.match then
+          if t.old_raw & !t.hold then
             assert !(exists j: index_t do in_phase(j, PARK) end) "raw tile at cycle 7 found the park full";
             if engine_on then
               cover "raw tile parked while the engine runs" true;
+            end;
+            if t.match then
+              cover "raw tile parks behind a raw tile of its address" true;
             end;
             cancel_younger(i);
             t.phase := PARK;
             undefine t.stage;
             undefine t.match;
+            undefine t.hold;
           elsif t.old_raw | t.match | parked | engine_on then
-            if t.match then
-              cover "same-address tile leaves at cycle 7 before the raw record write" true;
+            if t.hold then
+              cover "raw tile held back by a one-plane tail" true;
             elsif !t.old_raw then
               cover "tile leaves at cycle 7 behind a raw tile" true;
             end;
@@ -570,6 +598,8 @@ begin
           assert !raw_free[t.slot] "raw rows read from a free slot";
           t.input := raw_rows[t.slot];
         end;
+        assert lines[t.way].valid & lines[t.way].addr = t.addr & lines[t.way].raw &
+               lines[t.way].slot = t.slot "raw rows used on a slot that their line does not hold";
         if t.run = ROW_CYCLES - 1 then
           if t.effect = RAW then
             raw_rows[t.slot] := result(t, t.input);
@@ -583,15 +613,46 @@ begin
 
       -- The record is assembled in the first tail cycle and written in the
       -- next cycle that has no record read.
+      -- A tail that turns the line into one plane takes out the tile of its
+      -- line in the engine, at its first count, or else in the park, with
+      -- every younger tile.
       case TAIL:
         alias t: fifo[i] do
         if t.run = 0 then
           t.run := 1;
+          if t.effect = PLANE & MUTANT != 9 then
+            found := false;
+            for j: index_t do
+              if !found & j > i & (in_phase(j, ROWS) | in_phase(j, PARK)) & fifo[j].addr = t.addr then
+                found := true;
+                assert !in_phase(j, ROWS) | fifo[j].run = 0 "one-plane tail met rows already running";
+                assert !(exists x: index_t do x > j & in_pipe(x) & fifo[x].stage >= 8 end)
+                  "one-plane tail met a tile past cycle 7";
+                cover "one-plane tail takes out a tile of its line" true;
+                fifo[j].phase := QUEUED;
+                clear_tile(fifo[j]);
+                cancel_younger(j);
+                -- a younger miss still waits for the older tiles, and the
+                -- rewind issues it again
+                for x: index_t do
+                  if x > j & in_phase(x, MISS) then
+                    cover "one-plane tail drops a waiting miss" true;
+                    fifo[x].phase := QUEUED;
+                    clear_tile(fifo[x]);
+                  end;
+                end;
+              end;
+            end;
+          end;
         elsif read_pending then
           cover "raw record write waits for a record read" true;
         else
           record_writes := record_writes + 1;
           v := result(t, t.input);
+          if t.effect != NO_PASS then
+            assert lines[t.way].valid & lines[t.way].addr = t.addr & lines[t.way].raw &
+                   lines[t.way].slot = t.slot "raw record written for a slot that its line does not hold";
+          end;
           if t.effect = RAW then
             lines[t.way].dirty := true;
           elsif t.effect = PLANE then

@@ -986,17 +986,37 @@ module vbw_tb;
       send(8'd32, 8'd0, KIND_RAW);
       send(8'd32, 8'd0, KIND_RAW, 60);
     end
+
     flush_check("raw_rate flush");
+
+    // In every slice a full tile turns a raw line back to one plane, and a
+    // tile on that line follows 8 + gap cycles later, so that in some steps it
+    // reads the record in the full tile's last row count or before its record
+    // write. Each step is flushed, because the next full tile would hide a
+    // wrong format.
+    for (int gap = 0; gap < loop_bound(24); gap++) begin
+      for (int slice = 0; slice < loop_bound(8); slice++)
+        send(8'(8 + slice % 4), 8'(slice / 4), KIND_FULL);
+      for (int slice = 0; slice < loop_bound(8); slice++)
+        send(8'(8 + slice % 4), 8'(slice / 4), KIND_RAW);
+      for (int slice = 0; slice < loop_bound(8); slice++)
+        send(8'(8 + slice % 4), 8'(slice / 4), KIND_RAW, slice == 7 ? 60 : 0);
+      for (int slice = 0; slice < loop_bound(8); slice++)
+        send(8'(8 + slice % 4), 8'(slice / 4), KIND_FULL, slice == 7 ? gap : 0);
+      for (int slice = 0; slice < loop_bound(8); slice++)
+        send(8'(8 + slice % 4), 8'(slice / 4), KIND_WRITE);
+      flush_check($sformatf("raw_rate full tile, gap %0d", gap));
+    end
   endtask
 
-  // A tile on the line of a raw tile that is parked, in the row engine or
-  // waiting for its record write leaves at stage 7 and is issued again, so
-  // tiles on one raw line come 25 cycles apart, not 16. A compressed tile
+  // A raw-line tile behind a parked, running or finishing raw tile of its
+  // line parks behind it, so tiles on one raw line come 16 cycles apart, the
+  // specified raw rate, and so do two raw lines A, A, B. A compressed tile
   // behind a raw tile waits for the engine, and the next raw tile waits for
   // the compressed one to leave the lanes, so an alternating stream takes 32
   // cycles a pair. These bounds are the measured rates.
-  localparam int RAW_SAME_CYCLES  = 25;
-  localparam int RAW_PAIR_CYCLES  = 19;
+  localparam int RAW_SAME_CYCLES  = 16;
+  localparam int RAW_PAIR_CYCLES  = 16;
   localparam int RAW_MIXED_CYCLES = 32;
 
   task automatic raw_pattern_rate(int pattern);

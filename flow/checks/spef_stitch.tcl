@@ -54,10 +54,12 @@ proc unit {line} {
   return [expr {$value * [dict get $scales [string toupper $name]]}]
 }
 
-# The end of a coupling capacitor that lies on the net itself
+# The end of a coupling capacitor that lies on the net itself. Names are
+# compared as strings, since bus names hold brackets that a glob would read.
 proc own_end {net pins first second} {
+  set prefix [plain $net]:
   foreach node [list $first $second] {
-    if {[string match [plain $net]:* [plain $node]] || [plain $node] in $pins} {
+    if {[string first $prefix [plain $node]] == 0 || [plain $node] in $pins} {
       return $node
     }
   }

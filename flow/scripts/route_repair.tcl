@@ -155,7 +155,12 @@ foreach net [$block getNets] {
   }
 }
 
-set route_options [list -output_drc $reports/5_3_route_drc.rpt -drc_report_iter_step 5 -verbose 1]
+# The level's pass limit holds here too (detail_route.tcl)
+if {![info exists route_end_iter]} {
+  set route_end_iter 20
+}
+set route_options [list -output_drc $reports/5_3_route_drc.rpt -drc_report_iter_step 5 -verbose 1 \
+  -droute_end_iter $route_end_iter]
 detailed_route {*}$route_options
 
 # ----------------------------------------------------------------------------
@@ -175,6 +180,9 @@ puts [exec cat $reports/5_3_repair.txt]
 
 if {$violations > 0} {
   save_stage 5_3_repair_failed
-  error "the repair's routing left $violations violations"
+  if {![info exists route_keep_violations] || !$route_keep_violations} {
+    error "the repair's routing left $violations violations"
+  }
+  puts "the repair's routing left $violations violations, kept for sign-off"
 }
 save_stage 5_3_repair

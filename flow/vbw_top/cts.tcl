@@ -26,6 +26,7 @@ set tree_buffers      {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_S
 set tree_root_buffer  BUFx12f_ASAP7_75t_SL
 set gate_master       ICGx2_ASAP7_75t_L
 set clock_wire_layer  M6
+set trunk_clock_layer M6               ;# lowest layer of clock nets that drive no register, as in routing
 set hold_margin_ps    6
 
 # ----------------------------------------------------------------------------
@@ -49,7 +50,7 @@ set_layer_rc -layer M9 -resistance $m9_resistance -capacitance 1e-10
 
 read_top_sdc $::env(TOP_SDC)
 set_dont_use $::env(TOP_DONT_USE)
-set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_clock_layer-$max_route_layer
+set_routing_layers -signal $min_route_layer-$max_route_layer -clock $trunk_clock_layer-$max_route_layer
 
 set block [ord::get_db_block]
 set placed_cells [standard_cells]
@@ -143,8 +144,12 @@ set trunk_cells [standard_cells]
 # rule covers M6 and M7 only: double-width M4 and M5 segments met their vias
 # in shapes that the layers' rectangle-only rule forbids, and the detailed
 # router could not clear 60 of them.
+# The port's own net, a few microns to the entry buffer, keeps the default
+# rule: with double spacing it met rst_core_n's pin on M6, and the router
+# could not clear the two faults there (top_route_04).
 create_ndr -name $trunk_ndr -spacing {M6 *2 M7 *2} -width {M6 *2 M7 *2}
 foreach net $tree_nets {
+  if {$net eq $core_net} continue
   assign_ndr -ndr $trunk_ndr -net [$net getName]
 }
 
@@ -259,10 +264,15 @@ foreach inst [$block getInsts] {
   dict set group_of [$inst getName] $group
 }
 
-# Mean mid latency at SS of every group, and of every column's slice pins
+# Mean mid latency at SS of every group, and of every column's slice pins.
+# They are read on global-route parasitics. Placement estimates take every
+# clock wire as M6, so they read the trunk 70 ps slow at the slice pins, the
+# pads were sized to that, and the routed top's registers arrived 43 ps past
+# the 595 ps limit (top_route_04).
 proc measure_groups {} {
   global group_of
-  estimate_parasitics -placement
+  global_route -allow_congestion -congestion_iterations 5
+  estimate_parasitics -global_routing
   set times {}
   foreach pin [sta::all_registers -clock_pins] {
     set inst [sta::sta_to_db_inst [$pin instance]]

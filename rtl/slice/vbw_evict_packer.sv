@@ -254,8 +254,19 @@ module vbw_evict_packer (
   // Checks
   // ==========================================================================
 
+  // The state is arbitrary until the first reset has acted, so the checks
+  // start only after it. The flag is read by the checks alone.
+  bit reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+    if (rst_n && reset_seen) begin
       assert (!(job_start && !job_ready));
       assert (!(evict_ack && !entry_valid[head[1:0]]));
       assert (!((credits == 2'd2) && evict_credit && !issue));

@@ -104,8 +104,19 @@ module vbw_hazard (
   // Checks
   // ==========================================================================
 
+  // The state is arbitrary until the first reset has acted, so the checks
+  // start only after it. The flag is read by the checks alone.
+  bit reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+    if (rst_n && reset_seen) begin
       assert (!(issue && !free_found));
       assert (!(issue && cancel));
       assert (!(forward && stall));

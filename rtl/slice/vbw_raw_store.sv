@@ -14,6 +14,7 @@ module vbw_raw_store #(
   input  logic              engine_read,
   input  logic              engine_write,
   input  logic [7:0]        engine_addr,
+  input  logic [7:0]        engine_line,
   input  logic              engine_half,
   input  logic              use_raw_ids,
   input  logic [23:0]       result_depth [LANES],
@@ -47,7 +48,12 @@ module vbw_raw_store #(
   // Reserve walk
   input  logic              reserve_next,
   output logic              reserve_occupied,
-  output logic [7:0]        reserve_line
+  output logic [7:0]        reserve_line,
+
+  // Raw record write, checked against the owner table
+  input  logic              record_keep,
+  input  logic [4:0]        record_slot,
+  input  logic [7:0]        record_line
 );
 
   logic [31:0]  free;
@@ -174,13 +180,32 @@ module vbw_raw_store #(
   // Checks
   // ==========================================================================
 
+  // The state is arbitrary until the first reset has acted, so the checks
+  // start only after it. The flag is read by the checks alone.
+  bit reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+    if (rst_n && reset_seen) begin
       assert (!(alloc && !free[alloc_slot]));
       assert (!(release_slot && free[release_index] && !release_all));
       assert (!((engine_read || engine_write) && (|packer_read)));
       assert (!((engine_read || engine_write) && (|fill_write)));
       assert (!((|packer_read) && (|fill_write)));
+      // The engine rows and a raw record write only use a slot that their
+      // line holds.
+      if (engine_read || engine_write) begin
+        assert (!free[engine_addr[7:3]] && (owner[engine_addr[7:3]] == engine_line));
+      end
+      if (record_keep) begin
+        assert (!free[record_slot] && (owner[record_slot] == record_line));
+      end
     end
   end
 

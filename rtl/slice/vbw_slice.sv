@@ -169,6 +169,7 @@ module vbw_slice #(
   logic         raw_engine_read;
   logic         raw_engine_write;
   logic [7:0]   raw_engine_addr;
+  logic [7:0]   raw_engine_line;
   logic         raw_engine_half;
   logic [2:0]   raw_engine_row;
   logic         raw_use_raw_ids;
@@ -184,6 +185,9 @@ module vbw_slice #(
   logic         raw_reserve_next;
   logic         raw_reserve_occupied;
   logic [7:0]   raw_reserve_line;
+  logic         raw_record_keep;
+  logic [4:0]   raw_record_slot;
+  logic [7:0]   raw_record_line;
   logic [447:0] row_data;
   logic [23:0]  row_depth [8];
 
@@ -500,6 +504,7 @@ module vbw_slice #(
     .engine_read      (raw_engine_read),
     .engine_write     (raw_engine_write),
     .engine_addr      (raw_engine_addr),
+    .engine_line      (raw_engine_line),
     .engine_half      (raw_engine_half),
     .use_raw_ids      (raw_use_raw_ids),
     .result_depth     (result_depth),
@@ -523,7 +528,10 @@ module vbw_slice #(
     .free_low         (raw_free_low),
     .reserve_next     (raw_reserve_next),
     .reserve_occupied (raw_reserve_occupied),
-    .reserve_line     (raw_reserve_line)
+    .reserve_line     (raw_reserve_line),
+    .record_keep      (raw_record_keep),
+    .record_slot      (raw_record_slot),
+    .record_line      (raw_record_line)
   );
 
   // ==========================================================================
@@ -670,9 +678,13 @@ module vbw_slice #(
     .raw_engine_read      (raw_engine_read),
     .raw_engine_write     (raw_engine_write),
     .raw_engine_addr      (raw_engine_addr),
+    .raw_engine_line      (raw_engine_line),
     .raw_engine_half      (raw_engine_half),
     .raw_engine_row       (raw_engine_row),
     .raw_use_raw_ids      (raw_use_raw_ids),
+    .raw_record_keep      (raw_record_keep),
+    .raw_record_slot      (raw_record_slot),
+    .raw_record_line      (raw_record_line),
     .raw_alloc            (ctrl_raw_alloc),
     .raw_alloc_line       (ctrl_raw_alloc_line),
     .raw_alloc_slot       (raw_alloc_slot),

@@ -95,9 +95,13 @@ module vbw_slice_ctrl #(
   output logic              raw_engine_read,
   output logic              raw_engine_write,
   output logic [7:0]        raw_engine_addr,
+  output logic [7:0]        raw_engine_line,
   output logic              raw_engine_half,
   output logic [2:0]        raw_engine_row,
   output logic              raw_use_raw_ids,
+  output logic              raw_record_keep,
+  output logic [4:0]        raw_record_slot,
+  output logic [7:0]        raw_record_line,
   output logic              raw_alloc,
   output logic [7:0]        raw_alloc_line,
   input  logic [4:0]        raw_alloc_slot,
@@ -181,7 +185,14 @@ module vbw_slice_ctrl #(
   logic             write_tile;
   logic             bank_last;
   logic [12:0]      stage6_addr;
+  logic [12:0]      stage7_addr;
+  logic             match_park;
+  logic             match_engine;
+  logic             match_tail;
   logic             raw_match;
+  logic             raw_dead;
+  logic             raw_ending;
+  logic             raw_hold;
   logic             raw_throttle;
 
   // Cancel
@@ -189,6 +200,9 @@ module vbw_slice_ctrl #(
   logic             raw_at7;
   logic             park_at7;
   logic             leave_at7;
+  logic             plane_tail;
+  logic             drop_engine;
+  logic             drop_raw;
   logic             cancel_at6;
   logic             cancel;
   logic [3:0]       kill_stage;
@@ -233,6 +247,8 @@ module vbw_slice_ctrl #(
   logic             row_write;
   logic [2:0]       engine_row;
   logic [7:0]       half_pass;
+  logic             engine_same;
+  logic             park_same;
 
   // Raw record write
   logic             tail_valid;
@@ -319,9 +335,11 @@ module vbw_slice_ctrl #(
   // While the rows run, one tile at a time goes down to stage 7. With a tile
   // parked, the next one is issued no earlier than count 8, so that it reaches
   // stage 7 at count 15 or later, when the park has moved on to the engine.
-  // A tile at stage 7 therefore always finds the park free.
+  // A tile at stage 7 therefore always finds the park free. No tile issues
+  // while a one-plane tail may take out the tiles behind it.
   assign raw_throttle = (engine_valid && (|stage_valid[6:1])) ||
-                        (park_valid && !(engine_valid && engine_count[3]));
+                        (park_valid && !(engine_valid && engine_count[3])) ||
+                        engine_same || park_same;
 
   // The tile replayed after its own fill may issue below the raw reserve: its
   // line either holds the slot that the fill took or the fill took none.
@@ -350,16 +368,26 @@ module vbw_slice_ctrl #(
   // ==========================================================================
 
   // A tile on the line of a parked, running or finishing raw tile has read its
-  // record before that tile's record write, so it leaves at stage 7 and is
-  // issued again. The compare is registered at stage 6 to keep it off the
-  // cancel path.
+  // record before that tile's record write. A raw-line tile parks behind it,
+  // since its stale record still names the line's slot, unless that tile's
+  // pixels all pass and the line turns into one plane. Any other tile leaves
+  // at stage 7 and is issued again. The compares are registered at stage 6
+  // to keep them off the cancel path.
   assign stage6_addr = {stage_tag[6][6:3], stage_set[6][5:3], stage_tag[6][2:0], stage_set[6][2:0]};
+  assign stage7_addr = {stage_tag[7][6:3], stage_set[7][5:3], stage_tag[7][2:0], stage_set[7][2:0]};
+
+  assign match_park   = park_valid && (stage6_addr == park_addr);
+  assign match_engine = engine_valid && (stage6_addr == engine_addr);
+  assign match_tail   = tail_valid && (stage6_addr == tail_addr);
 
   always_ff @(posedge clk) begin
-    raw_match <= (park_valid && (stage6_addr == park_addr)) ||
-                 (engine_valid && (stage6_addr == engine_addr)) ||
-                 (tail_valid && (stage6_addr == tail_addr));
+    raw_match  <= match_park || match_engine || match_tail;
+    raw_dead   <= match_tail && tail_all_pass;
+    raw_ending <= match_engine && engine_last;
   end
+
+  // A match with count 15 learns the tail's result one cycle later
+  assign raw_hold = raw_dead || (raw_ending && tail_all_pass);
 
   // A tile turning raw (stage 13) cancels the younger tiles and stays. A tile
   // on a raw line (stage 7) leaves the pipeline for the park, and the younger
@@ -368,9 +396,17 @@ module vbw_slice_ctrl #(
   // to be replayed after the fill. The oldest wins.
   assign cancel_at13 = stage_valid[13] && encoder_raw_now;
   assign raw_at7     = !stage_forward[7] && (record_state[1:0] == FORMAT_RAW);
-  assign park_at7    = stage_valid[7] && raw_at7 && !raw_match;
+  assign park_at7    = stage_valid[7] && raw_at7 && !raw_hold;
   assign leave_at7   = stage_valid[7] && (raw_at7 || raw_match || park_valid || engine_valid);
   assign cancel_at6  = stage_valid[6] && !hit6;
+
+  // A tail whose pixels all passed turns its line into one plane and frees
+  // the slot. A tile of that line behind it, in the engine at count 0 or in
+  // the park, is taken out with every younger tile and issued again. Both
+  // line compares are registered at count 15.
+  assign plane_tail  = tail_finish && tail_all_pass;
+  assign drop_engine = plane_tail && engine_same;
+  assign drop_raw    = plane_tail && (engine_same || park_same);
 
   always_comb begin
     cancel       = 1'b1;
@@ -381,6 +417,9 @@ module vbw_slice_ctrl #(
     cancel_line  = {stage_set[13], stage_way[13]};
     if (cancel_at13) begin
       kill_stage = 4'd12;
+    end else if (drop_raw) begin
+      kill_stage   = 4'd7;
+      cancel_index = drop_engine ? engine_index : park_index;
     end else if (leave_at7) begin
       kill_stage   = 4'd7;
       cancel_index = stage_index[7] + {2'd0, park_at7};
@@ -511,7 +550,7 @@ module vbw_slice_ctrl #(
 
   // Batch controls are registered from the next stage state and the next
   // row count, because they fan out to every lane's operand select.
-  assign raw_next_active = engine_take || (engine_valid && !engine_last);
+  assign raw_next_active = engine_take || (engine_valid && !engine_last && !drop_engine);
   assign raw_next_count  = engine_take ? 4'd0 : (engine_count + 4'd1);
 
   // Rows are evaluated two cycles after their read, at counts 2-5 and 10-13
@@ -567,7 +606,7 @@ module vbw_slice_ctrl #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       park_valid <= 1'b0;
-    end else if (cancel_at13) begin
+    end else if (cancel_at13 || drop_raw) begin
       park_valid <= 1'b0;
     end else if (park_at7) begin
       park_valid <= 1'b1;
@@ -596,7 +635,7 @@ module vbw_slice_ctrl #(
   // rows 4-7, so that reads and write-backs of the single-port row macros
   // never meet. Count 0 loads the tile and encoder registers from the FIFO and
   // count 1 the lane operands.
-  assign engine_take  = park_valid && (!engine_valid || engine_last) && !(|stage_valid[STAGES:8]);
+  assign engine_take  = park_valid && (!engine_valid || engine_last) && !(|stage_valid[STAGES:8]) && !drop_raw;
   assign row_write    = engine_count[2];
   assign engine_row   = {engine_count[3], engine_count[1:0]};
   assign half_pass    = engine_row[0] ? lanes_result_pass[15:8] : lanes_result_pass[7:0];
@@ -611,11 +650,11 @@ module vbw_slice_ctrl #(
       engine_last  <= 1'b0;
     end else begin
       engine_first <= engine_take;
-      engine_load  <= engine_first;
+      engine_load  <= engine_first && !drop_engine;
       engine_last  <= engine_valid && (engine_count == 4'd14);
       if (engine_take) begin
         engine_valid <= 1'b1;
-      end else if (engine_last) begin
+      end else if (engine_last || drop_engine) begin
         engine_valid <= 1'b0;
       end
     end
@@ -644,11 +683,23 @@ module vbw_slice_ctrl #(
     end
   end
 
+  // Tiles that follow the one in count 15 on its line, flags of one cycle
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      engine_same <= 1'b0;
+      park_same   <= 1'b0;
+    end else begin
+      engine_same <= engine_last && engine_take && (park_addr == engine_addr);
+      park_same   <= engine_last && park_at7 && (stage7_addr == engine_addr);
+    end
+  end
+
   assign raw_engine_active = engine_valid;
   assign raw_engine_read   = engine_valid && !row_write;
   assign raw_engine_write  = (engine_valid && row_write) || (state == BANK_ROWS);
   assign raw_engine_row    = (state == BANK_ROWS) ? row_count[2:0] : engine_row;
   assign raw_engine_addr   = {engine_slot, raw_engine_row};
+  assign raw_engine_line   = (state == BANK_ROWS) ? seq_line : engine_line;
   assign raw_engine_half   = raw_engine_row[0];
   assign raw_use_raw_ids   = engine_valid;
 
@@ -693,6 +744,10 @@ module vbw_slice_ctrl #(
   assign encoder_raw_slot     = tail_slot;
   assign encoder_raw_dirty    = tail_dirty;
 
+  assign raw_record_keep = tail_write && encoder_write_needed && !tail_all_pass;
+  assign raw_record_slot = tail_slot;
+  assign raw_record_line = tail_line;
+
   // ==========================================================================
   // Sequences
   // ==========================================================================
@@ -712,11 +767,12 @@ module vbw_slice_ctrl #(
     end else begin
       flush_done <= 1'b0;
       case (state)
-        // A tile leaving at stage 7 rewinds the FIFO, so IDLE stays
+        // A tile leaving at stage 7 or a one-plane tail rewinds the FIFO, so
+        // IDLE stays
         IDLE: begin
           if (cancel_at13) begin
             state <= BANK_WAIT;
-          end else if (leave_at7) begin
+          end else if (leave_at7 || drop_raw) begin
             state <= IDLE;
           end else if (cancel) begin
             state     <= DRAIN;
@@ -735,12 +791,13 @@ module vbw_slice_ctrl #(
 
         // A cancel during the drain comes from a tile older than any earlier
         // canceller, so its task replaces the pending one. A tile leaving at
-        // stage 7 rewinds the FIFO to before the flush marker, and IDLE asks
-        // for a reserve again, so the pending task is dropped.
+        // stage 7, or one taken out by a one-plane tail, rewinds the FIFO to
+        // before the flush marker, and IDLE asks for a reserve again, so the
+        // pending task is dropped.
         DRAIN: begin
           if (cancel_at13) begin
             state <= BANK_WAIT;
-          end else if (leave_at7) begin
+          end else if (leave_at7 || drop_raw) begin
             state <= IDLE;
           end else if (cancel) begin
             pending   <= cancel_task;
@@ -927,8 +984,19 @@ module vbw_slice_ctrl #(
 
   assign fifo_age_index = stage_index[14];
 
+  // The state is arbitrary until the first reset has acted, so the checks
+  // start only after it. The flag is read by the checks alone.
+  bit reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+    if (rst_n && reset_seen) begin
       // An uncontended compressed hit writes its record at most 17 cycles
       // after acceptance at the slice-edge register.
       if (write_tile && stage_fresh[14] && !fifo_contended) begin
@@ -945,9 +1013,19 @@ module vbw_slice_ctrl #(
       assert (!(bank_last && (stage_valid[14] || tail_valid)));
       assert (!(tail_write && stage_valid[14]));
       assert (!(tail_write && record_read));
-      assert (!(park_at7 && park_valid && !engine_take));
+      assert (!(park_at7 && park_valid && !engine_take && !drop_raw));
       assert (engine_first == (engine_valid && (engine_count == 4'd0)));
       assert (engine_last == (engine_valid && (engine_count == 4'd15)));
+      assert (!(engine_last && park_valid && !engine_take));
+      assert (!drop_engine || engine_first);
+      assert (!drop_raw || !(|stage_valid[STAGES:8]));
+      assert (!(drop_raw && cancel_at13));
+      // After the assembly of a one-plane tail no tile of its line stays in
+      // the park or the engine.
+      if (tail_valid && !tail_finish && tail_all_pass) begin
+        assert (!(park_valid && (park_addr == tail_addr)));
+        assert (!(engine_valid && (engine_addr == tail_addr)));
+      end
     end
   end
 

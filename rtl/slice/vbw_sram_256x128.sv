@@ -50,8 +50,19 @@ module vbw_sram_256x128 (
   end
 
   // Single port rule
+  // The state is arbitrary until the first reset has acted, so the checks
+  // start only after it. The flag is read by the checks alone.
+  bit reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+    if (rst_n && reset_seen) begin
       assert (!(read_en && write_en));
     end
   end

@@ -244,8 +244,19 @@ module vbw_tag_pipe (
   // Checks
   // ==========================================================================
 
+  // The state is arbitrary until the first reset has acted, so the checks
+  // start only after it. The flag is read by the checks alone.
+  bit reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+    if (rst_n && reset_seen) begin
       assert (!(look_valid[5] && ((hits & (hits - 4'd1)) != 4'd0)));
       assert (!(alloc && tag_read));
       assert (!(alloc && way_pending));

@@ -153,8 +153,19 @@ module vbw_tile_in (
   assign age       = entry_age[age_index];
   assign contended = entry_contended[age_index];
 
+  // The state is arbitrary until the first reset has acted, so the checks
+  // start only after it. The flag is read by the checks alone.
+  bit reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+    if (rst_n && reset_seen) begin
       assert (!(in_valid && ((tail - retire_ptr) == 4'd8)));
       assert (!(retire && (retire_ptr == issue_ptr)));
     end
