@@ -63,8 +63,8 @@ reason in the commit, are listed below.
 |---|---|---|
 | `250b2f9` | raster input checks wait for the first reset | gate simulation of the slice failed from a random start, because the checks ran before the synchronized reset had acted; no behaviour changes, but the top's synthesized netlist did change (29,604 cells against 29,577), so the top was rebuilt from synthesis in top_route_02 |
 | `6f052ba` | raw-line tiles through a park and a row engine beside the pipeline | sign-off goal `bench_raw_cycles_per_tile` read 29 against 16; the top's netlist is unchanged by it, and the slice is rebuilt from synthesis |
-| this commit | a raw-line tile behind a parked, running or finishing raw tile of its line parks behind it, and a one-plane tail takes such a tile out again | `+test=raw` read "raw_rate one raw line: 25 cycles per tile over 48 tiles" against the specified 16 (pending row `raw-same-line`) |
-| this commit | the checks of every slice module wait for the first reset | top gate simulation in sign-off failed at 0 ns with "vbw_fill.sv:218: Assertion failed in vbw_tb.dut.u_g_slice[0].u_slice.u_fill", because the checks ran before the first reset; no behaviour changes |
+| `053f309` | a raw-line tile behind a parked, running or finishing raw tile of its line parks behind it, and a one-plane tail takes such a tile out again | `+test=raw` read "raw_rate one raw line: 25 cycles per tile over 48 tiles" against the specified 16 (pending row `raw-same-line`) |
+| `053f309` | the checks of every slice module wait for the first reset | top gate simulation in sign-off failed at 0 ns with "vbw_fill.sv:218: Assertion failed in vbw_tb.dut.u_g_slice[0].u_slice.u_fill", because the checks ran before the first reset; no behaviour changes |
 
 The slice outline and its pin placement are frozen with the RTL:
 
