@@ -256,7 +256,7 @@ stated in the specification and have not been through a review.
   it, and a tail that returns the line to one plane takes out a tile of its
   line in the engine or the park (item P1). This rule is checked by ``make
   model`` and ``make model-mutants`` (cases M13 and M14) and by ``+test=raw``,
-  but it has had no independent review.
+  and it has had the review of section 4.
 * A tile turning raw writes its rows at cycles 16 to 23, two cycles later than
   the pipeline model.
 * Only ``LANES`` = 16 is implemented.
@@ -369,3 +369,75 @@ hazard entry of a parked tile                  5.4     removed by the stage-7 ca
 rate of mixed streams                          5.7     32 cycles a pair, measured by +test=raw
 core reset of the park, engine, tail and slots 5.7     all cleared, owner table not reset
 ============================================== ======= ==========================================================
+
+4 Same-line park review
+=======================
+
+The rule of item P1 (commit ``053f309``) was reviewed from the requirements,
+the specification and the RTL of ``vbw_slice_ctrl`` and ``vbw_raw_store``.
+Every position that a tile of line L can hold when the raw tile ahead of it
+writes L's record (stages 5 to 7, the park, the engine at count 0, and the
+tail in each cycle up to its write) was worked cycle by cycle. The cases were
+then run in simulations outside the repository, with a read-only event
+counter bound into the slice control and scratch copies of the RTL with one
+rule removed each. The review found no fault in the RTL. Its findings are
+listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 33 20
+
+   * - Item
+     - Case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - S1
+     - Correctness of the take-out rests on three timing facts (the parked
+       tile is always taken at count 15, the take-out falls only on count 0,
+       nothing reaches the park in the assembly cycle), with no single
+       assertion of the goal that no row access or raw record write uses a
+       slot whose line is not raw.
+     - low
+     - None in the RTL. The raw store's owner assertions on the engine rows
+       and the raw record write come closest. Two rare shapes arise only
+       from random traffic: L partial, L full, L partial (take-out from the
+       engine with a tile parked) and L full, M raw, L raw (parked follower
+       taken out while the engine runs another line).
+     - +test=raw and +test=overdraw (random part); no directed stream for
+       the two shapes
+   * - S2
+     - The specification gave a wrong reason why a one-plane take-out never
+       meets a turn-raw cancel: a tile can park while older tiles are still
+       at stages 8 to 14.
+     - low
+     - Specification only (section 5.6). A take-out follows count 15, and
+       the engine starts only with stages 8 to 14 empty.
+     - assertions ``!(drop_raw && cancel_at13)`` and
+       ``!drop_raw || !(|stage_valid[STAGES:8])`` in ``vbw_slice_ctrl``
+   * - S3
+     - The address-match term of the stage-7 leave never decides on its own,
+       so its mutant (sign-off mutant 29 on the top configuration) survives
+       every run.
+     - low
+     - None in the RTL, which keeps the term as a guard. Section 5.6 now
+       states why it cannot fire alone.
+     - no test can catch it; listed with the survivors
+   * - S4
+     - Three of the new rules (held back behind a one-plane tail, held back
+       at count 15, parked follower taken out) are caught by the bench alone
+       only through single gap values of the full-tile sweep of
+       ``+test=raw``; with the RTL assertions in, they fail first on those.
+     - low
+     - The sweep keeps its full range of 0 to 23 cycles. A head tile with
+       partial coverage next to the full one is not yet in the sweep.
+     - +test=raw, sweep ``raw_rate full tile, gap N``
+   * - S5
+     - A take-out during a reserve drain was never seen, and is believed
+       unreachable, since the reserve rises only by an allocation, which
+       runs with the raw path idle.
+     - note
+     - None. The reserve arm of the drain is harmless, because IDLE asks for
+       the reserve again.
+     - not exercised
+

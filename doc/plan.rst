@@ -399,14 +399,17 @@ The oldest event wins. The rows "raw line" and "behind a raw tile" never name
 the same tile, because a raw-line tile that is not held back always enters the
 park, whether a tile is parked or in the engine or not. The issue throttle
 of section 5.7 keeps the park free or being emptied in that cycle. A one-plane
-tail never meets a turn-raw cancel, because no tile is in stages 8 to 14 while
-a tile is parked or in the engine, and it names an older tile than any tile at
-stage 7. A cancel that arrives while the slice drains for an earlier one comes
+take-out never meets a turn-raw cancel, because it follows count 15 of the
+engine, and no tile is in stages 8 to 14 while the engine runs. It names an
+older tile than any tile at stage 7. A cancel that arrives while the slice drains for an earlier one comes
 from an older tile, so its task replaces the pending one. A tile that leaves at stage 7
-during a drain, and a one-plane tail during a drain, end the drain, because
+during a drain, and a one-plane take-out during a drain, end the drain, because
 the rewound issue pointer issues the missing tile or the flush marker again,
 and the reserve is asked for again at the next issue. The address match is
-defined in section 5.7.
+defined in section 5.7. Its term alone never sends a tile back: a tile that
+is not forwarded and matches a raw tile's line has read a raw record and is a
+raw-line tile, and a forwarded tile is killed when the older tile it forwards
+from parks or is held back. The term is kept as a guard.
 
 In the turn-raw cycle the cancel also gates the winner-bank write of the tile
 at stage 9, together with the compare stage that tile already has in flight,
