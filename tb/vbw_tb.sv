@@ -760,6 +760,38 @@ module vbw_tb;
     end
     flush_check("backpressure held evictions");
 
+    // In every slice a dirty line is evicted into the held write port, and a
+    // partial tile on it misses next with a clean LRU way as its victim, so
+    // its fill must wait for the eviction's acknowledge. Each round makes one
+    // eviction per slice, so four rounds start it from each pending-table
+    // entry with the table empty.
+    write_hold = 1'b1;
+    for (int round = 0; round < loop_bound(4); round++) begin
+      int set;
+      set = 20 + 9 * round;
+      for (int way = 0; way < loop_bound(6); way++)
+        for (int slice = 0; slice < loop_bound(8); slice++) begin
+          int sx;
+          int sy;
+          int kind;
+          sx = (set % 8) * 4 + slice % 4;
+          sy = (set / 8) * 2 + slice / 4;
+          case (way)
+            0, 4:    kind = KIND_FULL;
+            5:       kind = KIND_WRITE;
+            default: kind = KIND_NEVER;
+          endcase
+          send(8'(sx + 32 * (way % 5)), 8'(sy), kind);
+        end
+      wait_tiles_sent("backpressure fill behind a held eviction");
+      wait_core_cycles(400);
+      write_hold = 1'b0;
+      wait_core_cycles(100);
+      write_hold = 1'b1;
+    end
+    write_hold = 1'b0;
+    flush_check("backpressure fills behind held evictions");
+
     // Slice 6 flushes 32 dirty lines into a held write port, so its pending
     // table fills and an eviction waits after its tag read. Line 0 has tag 0
     // and every other line a different tag, so a tag word replaced during
