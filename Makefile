@@ -23,3 +23,4 @@ include flow/top_cts.mk
 include flow/top_route.mk
 include flow/checks.mk
 include flow/signoff.mk
+include flow/eco.mk

@@ -52,10 +52,14 @@ $(SLICE_DIR)/5_3_repair.odb: $(SLICE_DIR)/5_2_route.odb $(SLICE_DIR)/sums/repair
 # Fill, netlist, DEF and parasitics
 # ----------------------------------------------------------------------------
 
-# One SPEF, because the platform's extraction rules hold a single RC corner
+# One SPEF, because the platform's extraction rules hold a single RC corner.
+# SLICE_FINAL_SOURCE = 5_2_route finishes the routed database without the
+# repair stage, which routes every net again (about 80 minutes).
+SLICE_FINAL_SOURCE ?= 5_3_repair
+
 $(SLICE_DIR)/6_final.odb $(SLICE_DIR)/6_final.def $(SLICE_DIR)/6_final.v $(SLICE_DIR)/6_final.spef &: \
-    $(SLICE_DIR)/5_3_repair.odb $(SLICE_DIR)/sums/final.sum
-	$(SLICE_ENV) FINAL_SOURCE=5_3_repair $(OPENROAD) -log $(SLICE_DIR)/logs/6_final.log $(FLOW_SCRIPTS)/finish.tcl
+    $(SLICE_DIR)/$(SLICE_FINAL_SOURCE).odb $(SLICE_DIR)/sums/final.sum
+	$(SLICE_ENV) FINAL_SOURCE=$(SLICE_FINAL_SOURCE) $(OPENROAD) -log $(SLICE_DIR)/logs/6_final.log $(FLOW_SCRIPTS)/finish.tcl
 
 # ----------------------------------------------------------------------------
 # GDS

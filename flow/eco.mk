@@ -1,0 +1,111 @@
+# ----------------------------------------------------------------------------
+# eco.mk : kit-update ECO on the frozen slice
+# ----------------------------------------------------------------------------
+
+ECO_KIT        := $(BUILD)/eco_kit
+ECO_SLICE_DIR  := $(BUILD)/vbw_slice_eco
+ECO_SLICE_START ?= $(SLICE_DIR)/6_final.odb
+
+ECO_SLICE_ENV = FLOW_HOME=$(FLOW_HOME) FLOW_SCRIPTS=$(FLOW_SCRIPTS) \
+                LEVEL_DIR=$(SLICE_LEVEL) STAGE_DIR=$(ECO_SLICE_DIR) \
+                KIT_DIR=$(SLICE_DIR)/kit THREADS=$(THREADS) ECO_KIT=$(ECO_KIT)
+
+.PHONY: eco-force eco-kit eco-slice eco-slice-views eco-slice-banned eco-banned-fault signoff-slice-eco
+
+eco-kit:         $(ECO_KIT)/banned.txt $(ECO_KIT)/setRC.tcl $(ECO_KIT)/rcx_patterns.rules
+eco-slice:       $(ECO_SLICE_DIR)/7_eco_final.odb $(ECO_SLICE_DIR)/7_eco_final.gds
+eco-slice-views: $(ECO_SLICE_DIR)/final/vbw_slice.lef $(ECO_SLICE_DIR)/final/vbw_slice_ss.lib \
+                 $(ECO_SLICE_DIR)/final/vbw_slice_tt.lib $(ECO_SLICE_DIR)/final/vbw_slice_ff.lib
+
+# ----------------------------------------------------------------------------
+# Input checksums
+# ----------------------------------------------------------------------------
+
+ECO_INPUTS_kit    := eco/banned_cells.py eco/scale_rc.py
+ECO_INPUTS_repair := eco/eco_repair.tcl eco/banned.tcl $(FLOW_SCRIPTS)/corners.tcl $(SLICE_SDC) $(SLICE_COMMON)
+ECO_INPUTS_route  := eco/eco_route.tcl $(SLICE_COMMON)
+ECO_INPUTS_final  := eco/eco_finish.tcl eco/banned.tcl $(FLOW_SCRIPTS)/corners.tcl $(SLICE_SDC) $(SLICE_COMMON)
+ECO_INPUTS_gds    := $(FLOW_SCRIPTS)/stream.py $(SLICE_LEVEL)/settings.tcl
+ECO_INPUTS_views  := $(FLOW_SCRIPTS)/abstract.tcl $(SLICE_SDC) $(SLICE_COMMON)
+
+$(ECO_KIT)/sums/%.sum: eco-force
+	@mkdir -p $(@D)
+	@sha256sum $(ECO_INPUTS_$*) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO_SLICE_DIR)/sums/%.sum: eco-force
+	@mkdir -p $(@D)
+	@sha256sum $(ECO_INPUTS_$*) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+eco-force:
+
+# ----------------------------------------------------------------------------
+# Updated kit
+# ----------------------------------------------------------------------------
+
+# The banned masters and the scaled RC are derived from the installed
+# platform at every build, and never kept in the repository
+$(ECO_KIT)/banned.txt: $(ECO_KIT)/sums/kit.sum
+	$(PYTHON_EXE) eco/banned_cells.py --platform $(KIT_PLATFORM) --out $@
+
+$(ECO_KIT)/setRC.tcl $(ECO_KIT)/rcx_patterns.rules &: $(ECO_KIT)/sums/kit.sum
+	$(PYTHON_EXE) eco/scale_rc.py --platform $(KIT_PLATFORM) --out-dir $(ECO_KIT)
+
+# ----------------------------------------------------------------------------
+# Slice stages
+# ----------------------------------------------------------------------------
+
+$(ECO_SLICE_DIR)/7_0_frozen.odb: $(ECO_SLICE_START)
+	@mkdir -p $(@D)/logs $(@D)/reports
+	ln -sf $(abspath $<) $@
+
+$(ECO_SLICE_DIR)/7_1_eco_repair.odb: $(ECO_SLICE_DIR)/7_0_frozen.odb $(SLICE_DIR)/kit/.done \
+    $(ECO_KIT)/banned.txt $(ECO_KIT)/setRC.tcl $(ECO_KIT)/rcx_patterns.rules $(ECO_SLICE_DIR)/sums/repair.sum
+	$(ECO_SLICE_ENV) $(OPENROAD) -log $(ECO_SLICE_DIR)/logs/7_1_eco_repair.log eco/eco_repair.tcl
+
+$(ECO_SLICE_DIR)/7_2_eco_route.odb: $(ECO_SLICE_DIR)/7_1_eco_repair.odb $(ECO_SLICE_DIR)/sums/route.sum
+	$(ECO_SLICE_ENV) $(OPENROAD) -log $(ECO_SLICE_DIR)/logs/7_2_eco_route.log eco/eco_route.tcl
+
+$(ECO_SLICE_DIR)/7_eco_final.odb $(ECO_SLICE_DIR)/7_eco_final.def $(ECO_SLICE_DIR)/7_eco_final.v \
+    $(ECO_SLICE_DIR)/7_eco_final.spef &: $(ECO_SLICE_DIR)/7_2_eco_route.odb $(ECO_SLICE_DIR)/sums/final.sum
+	$(ECO_SLICE_ENV) $(OPENROAD) -log $(ECO_SLICE_DIR)/logs/7_3_eco_final.log eco/eco_finish.tcl
+
+$(ECO_SLICE_DIR)/7_eco_final.gds: $(ECO_SLICE_DIR)/7_eco_final.def $(ECO_SLICE_DIR)/sums/gds.sum
+	$(PYTHON_EXE) $(FLOW_SCRIPTS)/stream.py --def $< --top vbw_slice --tech $(KLAYOUT_TECH) \
+	  --lef $(SLICE_LEFS) --gds $(SLICE_CELL_GDS) $(SLICE_MACRO_GDS) \
+	  --allow-empty '$(SLICE_EMPTY)' --out $@ > $(ECO_SLICE_DIR)/logs/7_eco_final_gds.log
+
+# ----------------------------------------------------------------------------
+# Views of the ECO slice for the top's ECO
+# ----------------------------------------------------------------------------
+
+$(ECO_SLICE_DIR)/final/vbw_slice.lef: $(ECO_SLICE_DIR)/7_eco_final.odb $(ECO_SLICE_DIR)/sums/views.sum
+	@mkdir -p $(@D)
+	$(ECO_SLICE_ENV) VIEW_DB=7_eco_final VIEW=lef VIEW_FILE=$@ \
+	  $(OPENROAD) -log $(ECO_SLICE_DIR)/logs/final_view_lef.log $(FLOW_SCRIPTS)/abstract.tcl
+
+$(ECO_SLICE_DIR)/final/vbw_slice_%.lib: $(ECO_SLICE_DIR)/7_eco_final.odb $(ECO_SLICE_DIR)/7_eco_final.spef \
+    $(ECO_SLICE_DIR)/sums/views.sum
+	@mkdir -p $(@D)
+	$(ECO_SLICE_ENV) VIEW_DB=7_eco_final VIEW=$* VIEW_SPEF=$(ECO_SLICE_DIR)/7_eco_final.spef VIEW_FILE=$@ \
+	  $(OPENROAD) -log $(ECO_SLICE_DIR)/logs/final_view_$*.log $(FLOW_SCRIPTS)/abstract.tcl
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+eco-slice-banned: $(ECO_SLICE_DIR)/7_eco_final.odb $(ECO_KIT)/banned.txt
+	BANNED_LIST=$(ECO_KIT)/banned.txt CHECK_DB=$< CHECK_REPORT=$(ECO_SLICE_DIR)/reports/banned.txt \
+	  $(OPENROAD) -log $(ECO_SLICE_DIR)/logs/check_banned.log eco/check_banned.tcl
+
+# The check must fail on the frozen slice, whose clock gates and a few flops
+# are SLVT
+eco-banned-fault: $(ECO_SLICE_DIR)/7_0_frozen.odb $(ECO_KIT)/banned.txt
+	if BANNED_LIST=$(ECO_KIT)/banned.txt CHECK_DB=$< CHECK_REPORT=$(ECO_SLICE_DIR)/reports/banned_frozen.txt \
+	  $(OPENROAD) eco/check_banned.tcl > $(ECO_SLICE_DIR)/logs/check_banned_frozen.log 2>&1; then \
+	  echo "banned-cell check passed the frozen slice"; exit 1; fi
+	grep -q "banned instances remain" $(ECO_SLICE_DIR)/logs/check_banned_frozen.log
+
+signoff-slice-eco:
+	signoff run signoff/vbw_slice_eco.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/vbw_slice_eco
