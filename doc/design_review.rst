@@ -404,8 +404,12 @@ listed below.
        from random traffic: L partial, L full, L partial (take-out from the
        engine with a tile parked) and L full, M raw, L raw (parked follower
        taken out while the engine runs another line).
-     - +test=raw and +test=overdraw (random part); no directed stream for
-       the two shapes
+     - +test=raw, take-out shapes in slice 0 from an idle slice with L and
+       M raw: L partial, L full, L partial (engine take-out, park empty);
+       the same with a fourth L partial (engine and park taken out in one
+       cycle); L full, M partial, L partial (park taken out while the engine
+       runs M). A gap of 0 to 3 cycles before the third tile is absorbed by
+       the input queue and adds no timing.
    * - S2
      - The specification gave a wrong reason why a one-plane take-out never
        meets a turn-raw cancel: a tile can park while older tiles are still
@@ -429,9 +433,12 @@ listed below.
        only through single gap values of the full-tile sweep of
        ``+test=raw``; with the RTL assertions in, they fail first on those.
      - low
-     - The sweep keeps its full range of 0 to 23 cycles. A head tile with
-       partial coverage next to the full one is not yet in the sweep.
-     - +test=raw, sweep ``raw_rate full tile, gap N``
+     - The sweep keeps its full range of 0 to 23 cycles, and each gap also
+       runs with a head tile of partial coverage, whose follower parks behind
+       the head's record write (gaps 11 to 13). The two hold rules are still
+       caught by the bench alone only at single gaps.
+     - +test=raw, sweeps ``raw_rate full tile, gap N`` and ``raw_rate
+       partial tile, gap N``
    * - S5
      - A take-out during a reserve drain was never seen, and is believed
        unreachable, since the reserve rises only by an allocation, which

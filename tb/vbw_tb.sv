@@ -1025,20 +1025,69 @@ module vbw_tb;
     // tile on that line follows 8 + gap cycles later, so that in some steps it
     // reads the record in the full tile's last row count or before its record
     // write. Each step is flushed, because the next full tile would hide a
-    // wrong format.
-    for (int gap = 0; gap < loop_bound(24); gap++) begin
-      for (int slice = 0; slice < loop_bound(8); slice++)
-        send(8'(8 + slice % 4), 8'(slice / 4), KIND_FULL);
-      for (int slice = 0; slice < loop_bound(8); slice++)
-        send(8'(8 + slice % 4), 8'(slice / 4), KIND_RAW);
-      for (int slice = 0; slice < loop_bound(8); slice++)
-        send(8'(8 + slice % 4), 8'(slice / 4), KIND_RAW, slice == 7 ? 60 : 0);
-      for (int slice = 0; slice < loop_bound(8); slice++)
-        send(8'(8 + slice % 4), 8'(slice / 4), KIND_FULL, slice == 7 ? gap : 0);
-      for (int slice = 0; slice < loop_bound(8); slice++)
-        send(8'(8 + slice % 4), 8'(slice / 4), KIND_WRITE);
-      flush_check($sformatf("raw_rate full tile, gap %0d", gap));
-    end
+    // wrong format. A partial head tile keeps the line raw, so that its
+    // follower parks behind the head's rows or behind its record write.
+    for (int gap = 0; gap < loop_bound(24); gap++)
+      for (int head = 0; head < loop_bound(2); head++) begin
+        string head_name;
+        head_name = "full";
+        if (head != 0)
+          head_name = "partial";
+        for (int slice = 0; slice < loop_bound(8); slice++)
+          send(8'(8 + slice % 4), 8'(slice / 4), KIND_FULL);
+        for (int slice = 0; slice < loop_bound(8); slice++)
+          send(8'(8 + slice % 4), 8'(slice / 4), KIND_RAW);
+        for (int slice = 0; slice < loop_bound(8); slice++)
+          send(8'(8 + slice % 4), 8'(slice / 4), KIND_RAW, slice == 7 ? 60 : 0);
+        for (int slice = 0; slice < loop_bound(8); slice++)
+          send(8'(8 + slice % 4), 8'(slice / 4), head == 0 ? KIND_FULL : KIND_WRITE, slice == 7 ? gap : 0);
+        for (int slice = 0; slice < loop_bound(8); slice++)
+          send(8'(8 + slice % 4), 8'(slice / 4), KIND_WRITE);
+        flush_check($sformatf("raw_rate %s tile, gap %0d", head_name, gap));
+      end
+
+    raw_take_out();
+  endtask
+
+  // Tiles of raw line L that follow a full tile of L into slice 0 are taken
+  // out of the engine or the park when the full tile's record turns L back
+  // to one plane. Each shape starts from an idle slice with L and M raw:
+  //   shape 0: L partial, L full, L partial, so that the third tile is taken
+  //            out of the engine with the park empty
+  //   shape 1: the same and a fourth L partial, which parks in the cycle that
+  //            the third tile enters the engine, so that both are taken out
+  //   shape 2: L full, M partial, L partial, so that the parked L tile is
+  //            taken out while the engine starts on M
+  task automatic raw_take_out();
+    string label;
+    for (int shape = 0; shape < loop_bound(3); shape++)
+      for (int gap = 0; gap < loop_bound(4); gap++) begin
+        label = $sformatf("raw take-out shape %0d, gap %0d", shape, gap);
+
+        // L and M raw
+        for (int step = 0; step < loop_bound(3); step++) begin
+          send(8'd0, 8'd0, step == 0 ? KIND_FULL : KIND_RAW);
+          send(8'd32, 8'd0, step == 0 ? KIND_FULL : KIND_RAW);
+        end
+        wait_tiles_sent(label);
+        wait_core_cycles(100);
+        if (model.peek(8'd0, 8'd0).format != FORMAT_RAW || model.peek(8'd32, 8'd0).format != FORMAT_RAW)
+          fail($sformatf("%s: lines L and M not raw before the shape", label));
+
+        // back to back, the gap before the third tile
+        if (shape < 2) begin
+          send(8'd0, 8'd0, KIND_WRITE);
+          send(8'd0, 8'd0, KIND_FULL, gap);
+          send(8'd0, 8'd0, KIND_WRITE);
+          if (shape == 1)
+            send(8'd0, 8'd0, KIND_WRITE);
+        end else begin
+          send(8'd0, 8'd0, KIND_FULL);
+          send(8'd32, 8'd0, KIND_WRITE, gap);
+          send(8'd0, 8'd0, KIND_WRITE);
+        end
+        flush_check(label);
+      end
   endtask
 
   // A raw-line tile behind a parked, running or finishing raw tile of its
@@ -1893,7 +1942,7 @@ module vbw_tb;
       "misses":       watchdog_cycles = 40000;
       "evict_sat":    watchdog_cycles = 60000;
       "backpressure": watchdog_cycles = 150000;
-      "raw":          watchdog_cycles = 120000;
+      "raw":          watchdog_cycles = 150000;
       "overdraw":     watchdog_cycles = 60000;
       "sameset":      watchdog_cycles = 80000;
       "gaps":         watchdog_cycles = 60000;
