@@ -110,3 +110,23 @@ reason = "the flow swaps every flop for a scan flop and stitches the top's own c
 what   = "latch"
 names  = ["lockup_*"]
 reason = "lockup latches of the top's scan chains, one where a chain steps from one slice column's clock branch to the next, open while the launching clock is low"
+
+[[allow]]
+what   = "unread_input"
+names  = [
+  "ahb_htrans[0]", "rast_data[203]", "rast_data[204]", "rast_data[205]",
+  "rast_data[206]", "rast_data[207]", "rast_data[208]", "rast_data[209]",
+  "rast_data[210]", "rast_data[211]", "rast_data[212]", "rast_data[213]",
+  "rast_data[214]", "rast_data[215]", "rast_data[216]", "rast_data[217]",
+  "rast_data[218]", "rast_data[219]", "rast_data[220]", "rast_data[221]",
+  "rast_data[222]", "rast_data[223]", "rast_data[224]", "rast_data[225]",
+  "rast_data[226]", "rast_data[227]", "rast_data[228]", "rast_data[229]",
+  "rast_data[230]", "rast_data[231]", "rast_data[232]", "rast_data[233]",
+  "rast_data[234]", "rast_data[235]", "rast_data[236]", "rast_data[237]",
+  "rast_data[238]", "rast_data[239]", "rast_data[240]", "rast_data[241]",
+  "rast_data[242]", "rast_data[243]", "rast_data[244]", "rast_data[245]",
+  "rast_data[246]", "rast_data[247]", "rast_data[248]", "rast_data[249]",
+  "rast_data[250]", "rast_data[251]", "rast_data[252]", "rast_data[253]",
+  "rast_data[254]", "rast_data[255]"
+]
+reason = "bits 255:203 of a raster tile are reserved and never read, and an AHB-Lite slave with no burst handling needs only bit 1 of HTRANS to tell an active transfer (NONSEQ or SEQ) from IDLE or BUSY"

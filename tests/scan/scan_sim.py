@@ -701,6 +701,11 @@ def simulate(level_name, netlists, models, out_dir, cycles, threads):
         with open(config, "w") as handle:
             handle.write('`verilator_config\nhier_block -module "vbw_slice"\n')
         options = ["--hierarchical", config]
+
+        # A parallel make launched the slice's Verilator run twice, and the
+        # library of the second run was left out of the link, so the
+        # hierarchical build runs one job at a time.
+        threads = 1
     command = ["verilator", "--binary", "--timing", "--timescale", "1ns/1ps", "-Wno-fatal", "-Wno-lint",
                "-Wno-style", "-Wno-TIMESCALEMOD",
                "-Wno-MULTIDRIVEN", "-Wno-LATCH", "-Wno-COMBDLY", "-Wno-PINMISSING",
