@@ -984,17 +984,27 @@ module vbw_slice_ctrl #(
 
   assign fifo_age_index = stage_index[14];
 
-  // The state is arbitrary until the first reset has acted, so the checks
-  // start only after it. The flag is read by the checks alone.
-  bit reset_seen;
+  // The state is arbitrary until a reset has acted. At the top the reset
+  // reaches this module through four registers, which hold random values
+  // after power-up and can pulse it low for up to three cycles, so the checks
+  // start only after four reset cycles in a row. The counter and the flag
+  // are read by the checks alone.
+  int unsigned reset_cycles;
+  bit          reset_seen;
 
   initial begin
-    reset_seen = 1'b0;
+    reset_cycles = 0;
+    reset_seen   = 1'b0;
   end
 
   always @(posedge clk) begin
     if (!rst_n) begin
-      reset_seen <= 1'b1;
+      reset_cycles <= reset_cycles + 1;
+      if (reset_cycles >= 3) begin
+        reset_seen <= 1'b1;
+      end
+    end else begin
+      reset_cycles <= 0;
     end
     if (rst_n && reset_seen) begin
       // An uncontended compressed hit writes its record at most 17 cycles

@@ -26,16 +26,16 @@ with a record of each in `runs/`. The design is not signed off.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Throughput, evenly spread workload | at least 990 tiles per 1000 cycles | 1000 | sign-off bench (`+test=workload`) |
-| Raw tiles on an existing raw line | one every 16 cycles | one every 16 cycles on distinct lines, one every 25 on one line, one pair every 32 alternating with one-plane tiles (open) | sign-off bench (`+test=raw`) |
+| Raw tiles on an existing raw line | one every 16 cycles | one every 16 cycles on distinct lines and on one line, one pair every 32 alternating with one-plane tiles (open) | sign-off bench (`+test=raw`) |
 | Compressed hit latency, slice edge to record write | at most 17 cycles | 15 cycles, 128 isolated tiles | `make latency` |
 | L2 write beats, flush of all slices | about one a cycle | 1000 per 1000 cycles | sign-off bench (`+test=evict_sat`) |
-| Slice cells at synthesis | about 26,000 | 69,278 | slice_place_03 |
+| Slice cells at synthesis | about 26,000 | 69,725 | slice_route_02 |
 | Top's own cells at synthesis | about 12,000 | 29,604 | top_route_02 |
 | Slice starting utilization | 52% | 51.9% | slice_place_03 |
 | Plain channels between slices | at most 12 um | 10.368 um | top_place_03 |
 | Placed setup WNS at SS, slice | no worse than -47 ps | +3.2 ps | slice_place_03 |
 | Placed setup WNS at SS, top | no worse than -47 ps | +54.3 ps | top_cts_01 (its placement) |
-| Slice insertion, pin to flop or SRAM | at most 230 ps (plan) | 160.9 to 210.4 ps | slice_cts_02 |
+| Slice insertion, pin to flop or SRAM | at most 230 ps (plan) | 161.2 to 208.4 ps to flops, 178.4 to 201.0 ps to SRAMs (tree estimate) | slice_route_02 |
 | Root to slice clock pin | 330 ps (plan) | 426.2 to 435.9 ps on global-route parasitics (360.5 ps tree estimate) | top_route_02 |
 | Root to any flop or macro, SS | at most 595 ps | 696.2 ps on global-route parasitics (588.5 ps tree estimate) | top_route_02 |
 | Skew within `clk_core` | at most 100 ps | 96.6 ps late-arrival spread (tree estimate) | top_route_02 |
@@ -65,6 +65,7 @@ reason in the commit, are listed below.
 | `6f052ba` | raw-line tiles through a park and a row engine beside the pipeline | sign-off goal `bench_raw_cycles_per_tile` read 29 against 16; the top's netlist is unchanged by it, and the slice is rebuilt from synthesis |
 | `053f309` | a raw-line tile behind a parked, running or finishing raw tile of its line parks behind it, and a one-plane tail takes such a tile out again | `+test=raw` read "raw_rate one raw line: 25 cycles per tile over 48 tiles" against the specified 16 (pending row `raw-same-line`) |
 | `053f309` | the checks of every slice module wait for the first reset | top gate simulation in sign-off failed at 0 ns with "vbw_fill.sv:218: Assertion failed in vbw_tb.dut.u_g_slice[0].u_slice.u_fill", because the checks ran before the first reset; no behaviour changes |
+| this commit | the checks of every slice module wait for four reset cycles in a row | top gate simulation in sign-off failed from seed 3 at 2 ns with "vbw_evict_packer.sv:271: Assertion failed in vbw_tb.dut.u_g_slice[1].u_slice.u_packer": the slice's reset passes four registers that start random, and a one-cycle low pulse from them enabled the checks; no behaviour changes and the netlists hold none of this code |
 
 The slice outline and its pin placement are frozen with the RTL:
 
@@ -76,36 +77,31 @@ The slice outline and its pin placement are frozen with the RTL:
 ## Status
 
 Closed: the specification and models; the RTL of both levels at
-`LANES` = 16; the twelve-run testbench with coverage and mutants; the flows
-of both levels through the clock tree; the slice routed to GDS with its
-routed timing views; scan chains at both levels with the shift simulation;
-the four-state reset check; the latency check.
+`LANES` = 16, with raw tiles at 16 cycles on one line and on distinct lines;
+the twelve-run testbench with coverage and mutants; the flows of both levels
+to GDS and hand-off views; scan chains at both levels with the shift
+simulation; the four-state reset check; the latency check.
 
 Open, with every sign-off miss listed in `signoff/pending`:
 
-- The slice, repaired after routing (slice_repair_01), fails sign-off only
-  on slew (signoff_slice_02): 16 to 27 pins over 320 ps, worst 349.5 ps,
-  nearly all `SE` pins of cloned clock gates in `u_tile_in`. Setup, hold,
-  clock-pin slew, gate simulation, IR drop, DRC and LVS pass. The next repair
-  must judge the new buffers' nets on global-route parasitics, and each
-  repair costs a full detailed route (about 80 minutes), because the router
-  does not route a routed database incrementally.
-- The top was rebuilt on the routed slice's views (top_route_02). Its
-  detailed route stalled at 68 violations, 60 of them rectangle-only faults
-  on double-width M4 and M5 segments of the clock trunk, and was stopped, so
-  the top has no GDS, no sign-off run and no flat timing yet. On
-  global-route parasitics its clock reaches the slice pins at up to 435.9 ps
-  and a register at 696.2 ps, against 595 ps, although the tree stage
-  estimated 588.5 ps. The trunk rule now covers M6 and M7 only, and the
-  router stops at pass 20.
-- The raw park and row engine that bring raw tiles to 16 cycles have been
-  checked by the bench, mutants, coverage and the pipeline model only. They
-  have not been synthesized, placed or timed, and the routed slice and top
-  databases predate them.
+- The slice was rebuilt on the current RTL, routed and repaired after
+  routing (slice_route_02). Sign-off (signoff_slice_03) misses setup by
+  8.0 ps at SS on 28 endpoints, hold by 3.7 to 7.1 ps on a few
+  `fill_rsp_data` inputs, and slew on 43 to 78 pins (worst 367.5 ps against
+  320). The repair stage routes every net again (1 h 48 min here), which
+  is why it ran only once.
+- The top was rebuilt beside the slice on the globally routed slice's
+  views (top_route_05), routed with three rectangle-only router faults on
+  one M6 segment of the east H-tree, and repaired after routing. Its flow
+  figures are -15.5 ps of setup at SS on raster inputs, whose path carries
+  hold buffers, and up to about 605 ps of clock at its own registers
+  against 595. The top sign-off run is recorded in signoff_top_02.
 - The slice and the top's own logic are well above the plan's cell
   estimates. The locked limits allow 52,000 and 24,000 cells, and the size
   check passes on the logic cells.
-- The kit-update ECO has not been started.
+- The kit-update ECO stage of the slice is written (`make eco-slice`) and
+  was tried on a copy of the earlier repaired slice; it has not been routed
+  to GDS, and the top's ECO is not written.
 
 ## Tools
 
@@ -135,7 +131,12 @@ checks (`make checks`, `make scan-sim`, `make xcheck`, `make latency`). It
 prints what passed and what is pending, and takes several hours.
 
 Other targets: `make slice-cts`, `make slice-route`, `make slice-final`,
-`make slice-final-views`, `make top-place`, `make top-cts`,
-`make top-route`, `make top-final`, `make top-views`, `make checks-fault`,
-`make scan-sim-fault`, and `make model` with `make model-mutants` (outside
-CI).
+`make slice-final-views`, `make slice-grt-views` (views of the globally
+routed slice, which let the top start beside the slice's detailed route
+when `TOP_SLICE_LEF`, `TOP_SLICE_LIB_SS` and `TOP_SLICE_LIB_FF` name them),
+`make slice-final-image`, `make top-place`, `make top-cts`,
+`make top-route`, `make top-final`, `make top-views`, `make top-bumps`,
+`make checks-fault`, `make scan-sim-fault`, `make eco-slice` with
+`make eco-slice-views`, `make eco-slice-banned` and `make eco-banned-fault`
+(kit-update ECO of the slice), and `make model` with `make model-mutants`
+(outside CI).
