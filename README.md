@@ -65,7 +65,7 @@ reason in the commit, are listed below.
 | `6f052ba` | raw-line tiles through a park and a row engine beside the pipeline | sign-off goal `bench_raw_cycles_per_tile` read 29 against 16; the top's netlist is unchanged by it, and the slice is rebuilt from synthesis |
 | `053f309` | a raw-line tile behind a parked, running or finishing raw tile of its line parks behind it, and a one-plane tail takes such a tile out again | `+test=raw` read "raw_rate one raw line: 25 cycles per tile over 48 tiles" against the specified 16 (pending row `raw-same-line`) |
 | `053f309` | the checks of every slice module wait for the first reset | top gate simulation in sign-off failed at 0 ns with "vbw_fill.sv:218: Assertion failed in vbw_tb.dut.u_g_slice[0].u_slice.u_fill", because the checks ran before the first reset; no behaviour changes |
-| this commit | the checks of every slice module wait for four reset cycles in a row | top gate simulation in sign-off failed from seed 3 at 2 ns with "vbw_evict_packer.sv:271: Assertion failed in vbw_tb.dut.u_g_slice[1].u_slice.u_packer": the slice's reset passes four registers that start random, and a one-cycle low pulse from them enabled the checks; no behaviour changes and the netlists hold none of this code |
+| `0e8d501` | the checks of every slice module wait for four reset cycles in a row | top gate simulation in sign-off failed from seed 3 at 2 ns with "vbw_evict_packer.sv:271: Assertion failed in vbw_tb.dut.u_g_slice[1].u_slice.u_packer": the slice's reset passes four registers that start random, and a one-cycle low pulse from them enabled the checks; no behaviour changes and the netlists hold none of this code |
 
 The slice outline and its pin placement are frozen with the RTL:
 
