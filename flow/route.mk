@@ -119,3 +119,18 @@ $(SLICE_DIR)/final/vbw_slice_%.lib: $(SLICE_DIR)/6_final.odb $(SLICE_DIR)/6_fina
 	@mkdir -p $(@D)
 	$(SLICE_ENV) VIEW_DB=6_final VIEW=$* VIEW_SPEF=$(SLICE_DIR)/6_final.spef VIEW_FILE=$@ \
 	  $(OPENROAD) -log $(SLICE_DIR)/logs/final_view_$*.log $(FLOW_SCRIPTS)/abstract.tcl
+
+# ----------------------------------------------------------------------------
+# Layout picture of the finished slice
+# ----------------------------------------------------------------------------
+
+.PHONY: slice-final-image
+slice-final-image: $(SLICE_DIR)/reports/6_final.png
+
+# The routed picture is mostly wires, so it is scaled down for the run records
+$(SLICE_DIR)/reports/6_final.png: $(SLICE_DIR)/6_final.odb $(FLOW_SCRIPTS)/image.tcl $(FLOW_SCRIPTS)/shrink_image.py
+	QT_QPA_PLATFORM=offscreen STAGE_DIR=$(SLICE_DIR) IMAGE_DB=6_final IMAGE_WIDTH=500 \
+	  IMAGE_FILE=$(SLICE_DIR)/reports/6_final_full.png \
+	  $(OPENROAD) -log $(SLICE_DIR)/logs/final_image.log $(FLOW_SCRIPTS)/image.tcl
+	QT_QPA_PLATFORM=offscreen klayout -zz -rd source=$(SLICE_DIR)/reports/6_final_full.png -rd width=420 \
+	  -rd target=$@ -r $(FLOW_SCRIPTS)/shrink_image.py

@@ -16,3 +16,5 @@ signoff_slice_02,vbw_slice,signoff,3.4,0.0,1.6,0,0,18812,SIGNOFF FAIL: only elec
 top_route_02,vbw_top,detailed route,-16.5,-38.3,-22.8,0,68,8052.3,rebuilt from synthesis on the routed slice views; global route figures; clock at registers 696.2 ps on global-route parasitics; router stalled at 68 violations (60 rect-only on double-width trunk) and was stopped; hold is the FF figure; area is the top cells
 top_route_03,vbw_top,global route,-36.2,-88.1,6.0,0,,8022.3,rerun from the tree with the trunk rule on M6 and M7 and constraints before global route; first router pass 13352 with no rect-only faults; clock at registers 841.5 ps on global-route parasitics; stopped in the second pass; hold is the FF figure; area is the top cells
 top_route_04,vbw_top,final,-8.3,,-17.3,0,2,7928.7,extracted SPEF at SS and FF; trunk on M6 and M7 from global route; 2 router faults at the clock port stub kept; latest top register 637.6 ps against 595; sign-off run cut off with the machine; hold is the FF figure; area is the top cells at global route
+slice_route_02,vbw_slice,final,-8.0,-90.5,2.2,0,0,18858,rebuilt on the raw park RTL; routed in 8 passes and repaired after routing (213 nets; every net routed again in 1 h 48 min); -56.3 ps before the repair; 78 slew or cap faults; hold is the FF figure; area is cells and macros
+top_route_05,vbw_top,final,-15.5,-30.3,3.5,0,3,7396.5,rebuilt on the globally routed slice views beside the slice; tree balanced on a global route; repaired after routing; 3 rect-only router faults kept on one M6 H-tree segment; latest top register 604.8 ps against 595; hold is the FF figure; area is the top cells

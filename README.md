@@ -31,14 +31,14 @@ with a record of each in `runs/`. The design is not signed off.
 | L2 write beats, flush of all slices | about one a cycle | 1000 per 1000 cycles | sign-off bench (`+test=evict_sat`) |
 | Slice cells at synthesis | about 26,000 | 69,725 | slice_route_02 |
 | Top's own cells at synthesis | about 12,000 | 29,604 | top_route_02 |
-| Slice starting utilization | 52% | 51.9% | slice_place_03 |
-| Plain channels between slices | at most 12 um | 10.368 um | top_place_03 |
-| Placed setup WNS at SS, slice | no worse than -47 ps | +3.2 ps | slice_place_03 |
-| Placed setup WNS at SS, top | no worse than -47 ps | +54.3 ps | top_cts_01 (its placement) |
+| Slice starting utilization | 52% | 51.97% | `make check-utilization` on slice_route_02 |
+| Plain channels between slices | at most 12 um | 10.368 um | `make check-channel` on top_route_05 |
+| Placed setup WNS at SS, slice | no worse than -47 ps | +5.3 ps | slice_route_02 (its placement) |
+| Placed setup WNS at SS, top | no worse than -47 ps | +72.6 ps (`clk_core`) | top_route_05 (its placement) |
 | Slice insertion, pin to flop or SRAM | at most 230 ps (plan) | 161.2 to 208.4 ps to flops, 178.4 to 201.0 ps to SRAMs (tree estimate) | slice_route_02 |
-| Root to slice clock pin | 330 ps (plan) | 426.2 to 435.9 ps on global-route parasitics (360.5 ps tree estimate) | top_route_02 |
-| Root to any flop or macro, SS | at most 595 ps | 696.2 ps on global-route parasitics (588.5 ps tree estimate) | top_route_02 |
-| Skew within `clk_core` | at most 100 ps | 96.6 ps late-arrival spread (tree estimate) | top_route_02 |
+| Root to slice clock pin | 330 ps (plan) | 353.7 to 360.8 ps, routed | top_route_05 |
+| Root to any flop or macro, SS | at most 595 ps | 638.3 ps flat, at the top register `fill_data[4]`; slice flops from 556.8 ps (open) | `make check-flat-SS` on slice_route_02 and top_route_05 |
+| Skew within `clk_core` | at most 100 ps | 81.5 ps late-arrival spread, flat | `make check-flat-SS` on slice_route_02 and top_route_05 |
 | Routed setup WNS at SS, slice | no negative slack | +3.4 ps | signoff_slice_02 |
 | Routed hold WNS, slice | no negative slack | +10.6 ps SS, +1.6 ps FF | signoff_slice_02 |
 | Slice clock latency and skew, routed | within the block's 595 ps and 100 ps | 198.0 ps, 50.3 ps | signoff_slice_02 |
@@ -46,10 +46,10 @@ with a record of each in `runs/`. The design is not signed off.
 | Slice slew, every pin | at most 320 ps | 16 to 27 pins over, worst 349.5 ps (open) | signoff_slice_02 |
 | Static IR drop, slice share | at most 1.0% | 0.647% | signoff_slice_02 |
 | Slice power, workload at SS | not specified | 54.3 mW (42.9 mW in SRAMs) | signoff_slice_02 |
-| SLVT share | at most 32% of cells | slice 15.10% routed, top 7.82% global-routed | `make check-slvt` on slice_repair_01 and top_route_03 |
-| Hold buffers | under 10% of cell area | slice 2.23% routed, top 7.55% global-routed | `make check-hold` on slice_repair_01 and top_route_03 |
+| SLVT share | at most 32% of cells | slice 15.20%, top 7.82% | `make check-slvt` on slice_route_02 and top_route_05 |
+| Hold buffers | under 10% of cell area | slice 2.44%, top 6.03% | `make check-hold` on slice_route_02 and top_route_05 |
 | Router violations and DRC, slice | none | 0 and 0 | signoff_slice_02 |
-| Scan chains, routed slice | every chain shifts | 4 chains of 2,601, 2,601, 2,601 and 2,598 flops | `make scan-sim-slice` on slice_repair_01 |
+| Scan chains, routed slice and top | every chain shifts | slice 4 chains, 10,493 flops; top 36 chains, 95,383 flops | `make scan-sim` on slice_route_02 and top_route_05 |
 | Flat timing, top IR drop, top power | see `doc/plan.rst` | not measured: the top's detailed route has not converged | top_route_02 |
 
 ## Outline and RTL freeze
