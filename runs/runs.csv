@@ -18,3 +18,5 @@ top_route_03,vbw_top,global route,-36.2,-88.1,6.0,0,,8022.3,rerun from the tree 
 top_route_04,vbw_top,final,-8.3,,-17.3,0,2,7928.7,extracted SPEF at SS and FF; trunk on M6 and M7 from global route; 2 router faults at the clock port stub kept; latest top register 637.6 ps against 595; sign-off run cut off with the machine; hold is the FF figure; area is the top cells at global route
 slice_route_02,vbw_slice,final,-8.0,-90.5,2.2,0,0,18858,rebuilt on the raw park RTL; routed in 8 passes and repaired after routing (213 nets; every net routed again in 1 h 48 min); -56.3 ps before the repair; 78 slew or cap faults; hold is the FF figure; area is cells and macros
 top_route_05,vbw_top,final,-15.5,-30.3,3.5,0,3,7396.5,rebuilt on the globally routed slice views beside the slice; tree balanced on a global route; repaired after routing; 3 rect-only router faults kept on one M6 H-tree segment; latest top register 604.8 ps against 595; hold is the FF figure; area is the top cells
+signoff_slice_03,vbw_slice,signoff,-8.0,,-7.1,0,0,18858,SIGNOFF FAIL: 25 passed; failed slack (setup -8.0 ps at SS on 28 endpoints, hold -3.7 to -7.1 ps at fill_rsp_data inputs); open electrical (43 to 78 pins over 320 ps); power 54.5 mW; die 205.2 x 177.12 um; hold is the FF figure
+signoff_top_02,vbw_top,signoff,,,,0,3,7396.5,cut off at the session's end without a verdict; structure and gatesim failed and were fixed after; lvs found 1 VDD short into slice 3; area is the top cells

@@ -39,18 +39,20 @@ with a record of each in `runs/`. The design is not signed off.
 | Root to slice clock pin | 330 ps (plan) | 353.7 to 360.8 ps, routed | top_route_05 |
 | Root to any flop or macro, SS | at most 595 ps | 638.3 ps flat, at the top register `fill_data[4]`; slice flops from 556.8 ps (open) | `make check-flat-SS` on slice_route_02 and top_route_05 |
 | Skew within `clk_core` | at most 100 ps | 81.5 ps late-arrival spread, flat | `make check-flat-SS` on slice_route_02 and top_route_05 |
-| Routed setup WNS at SS, slice | no negative slack | +3.4 ps | signoff_slice_02 |
-| Routed hold WNS, slice | no negative slack | +10.6 ps SS, +1.6 ps FF | signoff_slice_02 |
-| Slice clock latency and skew, routed | within the block's 595 ps and 100 ps | 198.0 ps, 50.3 ps | signoff_slice_02 |
-| Slice clock-pin slew at TT | at most 60 ps | 55.3 ps | signoff_slice_02 |
-| Slice slew, every pin | at most 320 ps | 16 to 27 pins over, worst 349.5 ps (open) | signoff_slice_02 |
-| Static IR drop, slice share | at most 1.0% | 0.647% | signoff_slice_02 |
-| Slice power, workload at SS | not specified | 54.3 mW (42.9 mW in SRAMs) | signoff_slice_02 |
+| Routed setup WNS at SS, slice | no negative slack | -8.0 ps on 28 endpoints (open) | signoff_slice_03 |
+| Routed hold WNS, slice | no negative slack | -3.7 ps SS, -7.1 ps FF at `fill_rsp_data` inputs (open) | signoff_slice_03 |
+| Slice clock latency and skew, routed | within the block's 595 ps and 100 ps | passed (`clocks` 10 of 10) | signoff_slice_03 |
+| Slice clock-pin slew at TT | at most 60 ps | passed (`clocks` 10 of 10) | signoff_slice_03 |
+| Slice slew, every pin | at most 320 ps | 43 to 78 pins over, worst 367.5 ps (open) | signoff_slice_03 |
+| Static IR drop, slice share | at most 1.0% | passed (`ir` 2 of 2) | signoff_slice_03 |
+| Slice power, workload at SS | not specified | 54.5 mW | signoff_slice_03 |
 | SLVT share | at most 32% of cells | slice 15.20%, top 7.82% | `make check-slvt` on slice_route_02 and top_route_05 |
 | Hold buffers | under 10% of cell area | slice 2.44%, top 6.03% | `make check-hold` on slice_route_02 and top_route_05 |
-| Router violations and DRC, slice | none | 0 and 0 | signoff_slice_02 |
+| Router violations and DRC, slice | none | 0 and 0 | slice_route_02, signoff_slice_03 |
+| Router violations, top | none | 3 rectangle-only faults on one M6 H-tree segment (open) | top_route_05 |
 | Scan chains, routed slice and top | every chain shifts | slice 4 chains, 10,493 flops; top 36 chains, 95,383 flops | `make scan-sim` on slice_route_02 and top_route_05 |
-| Flat timing, top IR drop, top power | see `doc/plan.rst` | not measured: the top's detailed route has not converged | top_route_02 |
+| Flat timing, SS | no negative slack | `func` -18.8 ps, `shift` -827.2 ps (open) | `make check-flat-SS` on slice_route_02 and top_route_05 |
+| Flat timing FF, top IR drop, top power | see `doc/plan.rst` | not measured: flat timing at FF and the top's sign-off run did not finish in the session | signoff_top_02 |
 
 ## Outline and RTL freeze
 
@@ -74,6 +76,14 @@ The slice outline and its pin placement are frozen with the RTL:
 | `vbw_slice` | 204.768 x 177.120 | 36,268.5 | slice_place_03, routed in slice_route_01 and slice_repair_01 |
 | `vbw_top` | 870.912 x 435.456 | 379,243.9 | top_place_03, rebuilt in top_route_02 |
 
+The rebuild on the raw park RTL moved both outlines, which the freeze did
+not hold: `flow/vbw_slice/outline.tcl` derives the slice's width from the
+synthesized area, so the added cells widened it by 0.432 um to
+205.200 x 177.120 um (36,344.6 um2, slice_route_02), and the top followed at
+872.640 x 436.320 um (380,750.3 um2, top_route_05). The pin order and the
+macro places are unchanged. This stands open in `signoff/pending` until the
+outline is held in the settings.
+
 ## Status
 
 Closed: the specification and models; the RTL of both levels at
@@ -95,7 +105,15 @@ Open, with every sign-off miss listed in `signoff/pending`:
   one M6 segment of the east H-tree, and repaired after routing. Its flow
   figures are -15.5 ps of setup at SS on raster inputs, whose path carries
   hold buffers, and up to about 605 ps of clock at its own registers
-  against 595. The top sign-off run is recorded in signoff_top_02.
+  against 595. Flat timing at SS (`make check-flat-SS`) reads -18.8 ps in
+  `func`, 638.3 ps of clock at the latest top register, and in `shift` a
+  path of -827.2 ps from `scan_en` through its buffer tree to
+  `scan_out[34]`; flat timing at FF did not finish in the session. The first
+  top sign-off run (signoff_top_02) was cut off by the session's end
+  without a verdict. Of its finished checks, structure and gate simulation
+  failed and were fixed (an allow list of the reserved inputs, and slice
+  checks that wait for four reset cycles), and LVS found one VDD short into
+  slice 3, which is open.
 - The slice and the top's own logic are well above the plan's cell
   estimates. The locked limits allow 52,000 and 24,000 cells, and the size
   check passes on the logic cells.
