@@ -84,16 +84,22 @@ proc cell_totals {} {
   return [list $count $area]
 }
 
-with_case_lifted $scan_enable_port {
-  repair_design
+# Margins for the detailed route. A level that sets none repairs to zero
+# setup slack, the plain limits and a hold margin of 6 ps.
+foreach {name value} {route_setup_margin_ps 0 route_slew_margin 0 hold_margin_ps 6} {
+  if {![info exists $name]} {
+    set $name $value
+  }
 }
-repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100 -skip_last_gasp
+
+with_case_lifted $scan_enable_port {
+  repair_design -slew_margin $route_slew_margin -cap_margin $route_slew_margin
+}
+repair_timing -setup -setup_margin $route_setup_margin_ps -repair_tns 100 -skip_last_gasp
 set before_hold [cell_totals]
 
 # Hold is repaired at SS and FF together, with scan_en free so that the
-# chains get buffers too. The 6 ps margin is kept for flat timing inside the
-# top, where a block's hold can read up to 6 ps worse than the block alone.
-set hold_margin_ps 6
+# chains get buffers too.
 
 # The bulk of hold repair runs on placement estimates. On routed estimates
 # every buffer re-ran the global router, and one pass over 4,000 endpoints
@@ -114,7 +120,7 @@ global_route -end_incremental -congestion_report_file $reports/5_1_congestion_in
 # Setup, then what is left of hold, on routed estimates. Buffer removal is
 # off, because it would take out hold buffers.
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100 -skip_last_gasp \
+repair_timing -setup -setup_margin $route_setup_margin_ps -repair_tns 100 -skip_last_gasp \
   -skip_buffer_removal
 with_case_lifted $scan_enable_port {
   repair_timing -hold -hold_margin $hold_margin_ps
@@ -127,7 +133,7 @@ global_route -end_incremental -congestion_report_file $reports/5_1_congestion_in
 # their clock nets are routed again. At the top this left one input-port path
 # 22.8 ps short of hold at FF, so one more round follows.
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100 -skip_last_gasp \
+repair_timing -setup -setup_margin $route_setup_margin_ps -repair_tns 100 -skip_last_gasp \
   -skip_buffer_removal
 with_case_lifted $scan_enable_port {
   repair_timing -hold -hold_margin $hold_margin_ps

@@ -62,6 +62,15 @@ if {$core_height < $least_height} {
   set core_height [expr {round($core_height / $y_grid) * $y_grid}]
 }
 
+# The outline was frozen with the pins at RTL freeze. Later netlists keep it,
+# as long as the macro row still fits and the utilization stays in range.
+if {[info exists frozen_core_size]} {
+  lassign $frozen_core_size core_width core_height
+  if {$core_width < $arranged_width || $core_height < $least_height} {
+    error "outline: the frozen core $frozen_core_size no longer holds the macro arrangement"
+  }
+}
+
 # Channels take up the rounding, so the row ends flush with the east edge
 set pin_channel [expr {floor(($core_width - $tag_width - 2 * $pairs * $row_width) / ($pairs + 1) * 1000) / 1000}]
 

@@ -45,6 +45,7 @@ set utilization_tol   0.01
 set core_margin       2.16                  ;# rows (0.27) and M4 tracks (0.048) both divide it
 set macro_halo        2.0
 set pin_channel       9.9                   ;# target before the width is rounded
+set frozen_core_size  {200.448 172.800}     ;# die 204.768 x 177.120, frozen at RTL freeze
 set spine_height      60.0                  ;# top spine that the slice outline must leave
 set min_row_width     14.0
 set min_route_layer   M2
@@ -57,3 +58,16 @@ set top_supply_layer  M6
 
 set place_density     0.60
 set setup_margin_ps   0
+
+# ----------------------------------------------------------------------------
+# Global routing
+# ----------------------------------------------------------------------------
+
+# The routed slice read 56 ps of setup and up to 9 ps of input hold worse
+# than its global route (slice_route_02, signoff_slice_03), and its long
+# scan-enable nets broke the slew limit once routed. The hold margin also
+# covers flat timing inside the top, where a block's hold reads up to 6 ps
+# worse than the block alone.
+set route_setup_margin_ps 30
+set route_slew_margin     20
+set hold_margin_ps        12
