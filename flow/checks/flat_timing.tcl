@@ -113,6 +113,25 @@ if {$mode eq "shift"} {
   unset_case_analysis $scan_enable
   set flops [get_cells -hierarchical -filter "ref_name =~ SDF*"]
   set_case_analysis 1 [get_pins -of_objects $flops -filter "name == SE"]
+
+  # The scan-port AND gates also take scan_en, and without the case they
+  # time the enable's buffer tree to the scan outputs as a path. Their
+  # scan_en inputs get the case too. An inverter in the tree would turn
+  # the held value, so it stops the check.
+  set gate_inputs {}
+  foreach pin [get_fanout -from $scan_enable -flat] {
+    if {[get_property $pin direction] ne "input"} continue
+    set ref [get_property [get_cells -of_objects $pin] ref_name]
+    if {[string match INV* $ref]} {
+      error "inverter $ref in the scan_en tree"
+    }
+    if {[regexp {^(BUF|HB|SDF|ICG)} $ref]} continue
+    lappend gate_inputs $pin
+  }
+  if {[llength $gate_inputs] > 0} {
+    set_case_analysis 1 $gate_inputs
+  }
+  puts "shift: scan_en held at 1 on [llength $flops] scan flops and [llength $gate_inputs] gate inputs"
 }
 
 # ----------------------------------------------------------------------------

@@ -139,15 +139,18 @@ set trunk_cells [standard_cells]
 # Trunk rule
 # ----------------------------------------------------------------------------
 
-# Double width and spacing on the trunk, the H-tree and the nets to the slice
-# pins, given ahead of the leaf trees so that every estimate reads them. The
-# rule covers M6 and M7 only: double-width M4 and M5 segments met their vias
-# in shapes that the layers' rectangle-only rule forbids, and the detailed
-# router could not clear 60 of them.
+# Wide wires on the trunk, the H-tree and the nets to the slice pins, given
+# ahead of the leaf trees so that every estimate reads them. At double width
+# the routed stages took 45 to 58 ps each and the slice pins 400 to 411 ps
+# late at SS (top_route_05), which left the slices' flops and the top's
+# balanced registers past the 595 ps limit, so the rule is four times the
+# width. It covers M6 and M7 only: double-width M4 and M5 segments met their
+# vias in shapes that the layers' rectangle-only rule forbids, and the
+# detailed router could not clear 60 of them.
 # The port's own net, a few microns to the entry buffer, keeps the default
 # rule: with double spacing it met rst_core_n's pin on M6, and the router
 # could not clear the two faults there (top_route_04).
-create_ndr -name $trunk_ndr -spacing {M6 *2 M7 *2} -width {M6 *2 M7 *2}
+create_ndr -name $trunk_ndr -spacing {M6 *2 M7 *2} -width {M6 *4 M7 *4}
 foreach net $tree_nets {
   if {$net eq $core_net} continue
   assign_ndr -ndr $trunk_ndr -net [$net getName]
@@ -288,9 +291,11 @@ proc measure_groups {} {
 }
 
 # Pads go in over several rounds. The first covers half the need at a guessed
-# pad delay, the later ones the rest at the delay measured since. Counts are
-# rounded down, because a pad can't be taken back and the insertion limit
-# binds the late side.
+# pad delay, the later ones the rest at the delay measured since. The first
+# round's counts are rounded down, because a pad can't be taken back. Later
+# rounds take the nearest count: rounded down, the groups stayed 10 to 17 ps
+# early, and the raster inputs, whose budget counts from the mean arrival,
+# missed setup by 15.5 ps (top_route_05).
 set pads_at [dict map {group path} $group_path { expr 0 }]
 set stage_ps $pad_stage_ps
 set balance_log {}
@@ -323,7 +328,8 @@ for {set round 1} {$round <= $pad_rounds} {incr round} {
       if {![dict exists $least $key] || $rest < [dict get $least $key]} { dict set least $key $rest }
     }
     dict for {key rest} $least {
-      set count [expr {max(0, int(floor($rest / $stage_ps)))}]
+      set steps [expr {$rest / $stage_ps}]
+      set count [expr {max(0, $round == 1 ? int(floor($steps)) : int(round($steps)))}]
       insert_pads [dict get $point_pin $key] $count
       dict for {group path} $group_path {
         if {[lindex $path $level] ne $key} continue

@@ -12,6 +12,12 @@ set flow_sdc          $::env(TOP_SDC)
 set clock_wire_layer  M6                   ;# the trunk's layer, as in the tree stage
 set setup_margin_ps   0
 
+# Margins of the repair at global route for the detailed route. Once routed,
+# the top read 37 ps of setup worse than at global route and broke the slew
+# limit on 105 pins (top_route_05).
+set route_setup_margin_ps 25
+set route_slew_margin     20
+
 # The router keeps clock nets that drive no register to this range, and so
 # holds the trunk and H-tree on the layers of their double-width rule. With
 # M4 as the lowest, it laid the trunk on single-width M4 and M5, and the
