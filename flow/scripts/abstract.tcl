@@ -10,6 +10,48 @@ set file $::env(VIEW_FILE)
 if {$view eq "lef"} {
   read_db $stage_dir/$::env(VIEW_DB).odb
   write_abstract_lef -bloat_occupied_layers $file
+
+  # The abstract blocks the routing layers only as far as the block's shapes
+  # reach at this stage, and detailed routing later puts wires into the
+  # margin outside the core. The top, built on an earlier view, laid a
+  # supply strap over such a wire (an LVS short into slice 3). Every view
+  # therefore blocks the routing layers over the whole outline.
+  set die    [[ord::get_db_block] getDieArea]
+  set dbu    [[ord::get_db_block] getDbUnitsPerMicron]
+  set top    [string range $max_route_layer 1 end]
+  set rect   [format "     RECT  %.3f %.3f %.3f %.3f ;" [expr {[$die xMin] / double($dbu)}] \
+    [expr {[$die yMin] / double($dbu)}] [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]]
+  set in     [open $file]
+  set lines  [split [read $in] "\n"]
+  close $in
+  set out    {}
+  set inside 0
+  set skip   0
+  set widened 0
+  foreach line $lines {
+    if {[regexp {^\s*OBS\s*$} $line]} {
+      set inside 1
+    } elseif {$inside && [regexp {^\s*END\s*$} $line]} {
+      set inside 0
+      set skip 0
+    } elseif {$inside && [regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer]} {
+      set skip [expr {[regexp {^M(\d+)$} $layer -> level] && $level <= $top}]
+      if {$skip} {
+        lappend out $line $rect
+        incr widened
+        continue
+      }
+    } elseif {$skip && [regexp {^\s*(RECT|POLYGON)\s} $line]} {
+      continue
+    }
+    lappend out $line
+  }
+  if {$widened != $top} {
+    error "abstract: $widened of $top routing layers found in the obstructions of $file"
+  }
+  set handle [open $file w]
+  puts -nonewline $handle [join $out "\n"]
+  close $handle
   exit
 }
 
