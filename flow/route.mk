@@ -55,7 +55,7 @@ $(SLICE_DIR)/5_3_repair.odb: $(SLICE_DIR)/5_2_route.odb $(SLICE_DIR)/sums/repair
 # One SPEF, because the platform's extraction rules hold a single RC corner.
 # SLICE_FINAL_SOURCE = 5_2_route finishes the routed database without the
 # repair stage, which routes every net again (about 80 minutes).
-SLICE_FINAL_SOURCE ?= 5_3_repair
+SLICE_FINAL_SOURCE ?= 5_2_route
 
 $(SLICE_DIR)/6_final.odb $(SLICE_DIR)/6_final.def $(SLICE_DIR)/6_final.v $(SLICE_DIR)/6_final.spef &: \
     $(SLICE_DIR)/$(SLICE_FINAL_SOURCE).odb $(SLICE_DIR)/sums/final.sum

@@ -71,7 +71,7 @@ $(TOP_DIR)/5_3_repair.odb: $(TOP_DIR)/5_2_route.odb $(TOP_DIR)/stamps/repair.md5
 # the clock at the input ports' reference and left hold misses at FF
 # (top_route_04: -17.3 ps at fill_data[133])
 # TOP_FINAL_SOURCE = 5_2_route finishes without the repair stage.
-TOP_FINAL_SOURCE ?= 5_3_repair
+TOP_FINAL_SOURCE ?= 5_2_route
 
 $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.v $(TOP_DIR)/6_final.spef &: \
     $(TOP_DIR)/$(TOP_FINAL_SOURCE).odb $(TOP_DIR)/stamps/final.md5 $(TOP_ROUTE_DEPS)
