@@ -922,7 +922,7 @@ follow the outline of section 8.2, as placed in ``top_place_02``.
 An estimate for single-width M7 with LVT buffers gives about 347 ps over
 829 um, which scales to about 421 ps over 1,006.3 um, well above the 330-ps
 budget below. The trunk and the H-tree therefore run on M6 and M7 with a
-double-width rule, and the clock tree run shows whether that brings the slice
+wide-wire rule, and the clock tree runs show whether that brings the slice
 pins within budget. The top's own flops are balanced to the mean flop arrival
 of the slices.
 
@@ -950,8 +950,9 @@ and SRAM buffers are SLVT. ``slice_cts_02`` reaches the flops at 160.9 to
 
 The top's trunk starts at a buffer in the margin row beside the ``clk_core``
 pin. Its buffers (``BUFx16f`` SLVT) stand at most 180 um apart, at 28 to 31 ps
-per 100 um on the double-width rule. Each column node also feeds a region
-buffer one stage ahead of the slice pins, under which the leaf trees of the
+per 100 um on the double-width rule (placement estimate). The wires take
+four times the width since ``top_route_06``. Each column node also feeds a
+region buffer one stage ahead of the slice pins, under which the leaf trees of the
 top's flops are built, and chains of pad buffers bring each group of top flops
 to the slices' mean flop arrival, read from the slice's timing view.
 ``top_cts_01`` reached the slice pins at 359.7 to 363.9 ps, 34 ps after the
@@ -960,6 +961,14 @@ planned 330 ps, and the latest register at 577.5 ps, within the specified
 M6 at double width. On global-route parasitics the same kind of tree
 reached the slice pins at 426 to 436 ps and the latest register at 696.2 ps
 (``top_route_02``), so the trunk as routed misses the 595 ps.
+
+Routed and extracted, the double-width trunk brought the slice pins to 400
+to 411 ps, late at SS (``top_route_05``). A four-width rule on M6 and M7
+brought them to 385 to 401 ps (``top_route_06``), so the buffers' own delay
+sets most of each stage, and a shorter trunk time needs fewer stages rather
+than wider wire. With the slice's flops 156 to 210 ps after its pin and the
+top's registers balanced to the slices' mean, both levels' latest registers
+reach past the specified 595 ps, which stays open.
 
 ``clk_fabric`` enters beside the AHB pins on the south edge and drives only the
 AHB slave and registers at the spine centre, so it has a small tree of its own

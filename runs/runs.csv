@@ -20,3 +20,5 @@ slice_route_02,vbw_slice,final,-8.0,-90.5,2.2,0,0,18858,rebuilt on the raw park 
 top_route_05,vbw_top,final,-15.5,-30.3,3.5,0,3,7396.5,rebuilt on the globally routed slice views beside the slice; tree balanced on a global route; repaired after routing; 3 rect-only router faults kept on one M6 H-tree segment; latest top register 604.8 ps against 595; hold is the FF figure; area is the top cells
 signoff_slice_03,vbw_slice,signoff,-8.0,,-7.1,0,0,18858,SIGNOFF FAIL: 25 passed; failed slack (setup -8.0 ps at SS on 28 endpoints, hold -3.7 to -7.1 ps at fill_rsp_data inputs); open electrical (43 to 78 pins over 320 ps); power 54.5 mW; die 205.2 x 177.12 um; hold is the FF figure
 signoff_top_02,vbw_top,signoff,,,,0,3,7396.5,cut off at the session's end without a verdict; structure and gatesim failed and were fixed after; lvs found 1 VDD short into slice 3; area is the top cells
+slice_route_03,vbw_slice,final,2.5,0.0,3.3,0,0,19235,frozen outline held; global route repaired with 30 ps setup and 12 ps hold margins; routed in 8 passes without the repair stage; no slew or cap fault; hold is the FF figure; area is cells and macros
+top_route_06,vbw_top,final,23.1,0.0,-9.4,0,0,7439.7,slice views block the whole outline; four-width trunk rule; routed in 7 passes without the repair stage; 48 slew faults (AHB port nets); slice pins 384.9 to 400.8 ps and top registers to 611.4 ps late at SS; hold is the FF figure; area is the top cells

@@ -73,16 +73,16 @@ The slice outline and its pin placement are frozen with the RTL:
 
 | Level | Die (um) | Die area (um2) | Run |
 |---|---|---|---|
-| `vbw_slice` | 204.768 x 177.120 | 36,268.5 | slice_place_03, routed in slice_route_01 and slice_repair_01 |
-| `vbw_top` | 870.912 x 435.456 | 379,243.9 | top_place_03, rebuilt in top_route_02 |
+| `vbw_slice` | 204.768 x 177.120 | 36,268.5 | slice_place_03, held in slice_route_03 |
+| `vbw_top` | 870.912 x 435.456 | 379,243.9 | top_place_03, held in top_route_06 |
 
-The rebuild on the raw park RTL moved both outlines, which the freeze did
-not hold: `flow/vbw_slice/outline.tcl` derives the slice's width from the
-synthesized area, so the added cells widened it by 0.432 um to
-205.200 x 177.120 um (36,344.6 um2, slice_route_02), and the top followed at
-872.640 x 436.320 um (380,750.3 um2, top_route_05). The pin order and the
-macro places are unchanged. This stands open in `signoff/pending` until the
-outline is held in the settings.
+The rebuild on the raw park RTL had moved both outlines (205.200 x 177.120
+um in slice_route_02), because `flow/vbw_slice/outline.tcl` derived the
+slice's width from the synthesized area. The settings now hold the frozen
+core (`frozen_core_size`). The outline script stops if the macro
+arrangement no longer fits it, and the floorplan check holds the starting
+utilization to 52% within one point (52.4% on the current netlist). slice_route_03 and top_route_06
+are built on the frozen outlines above.
 
 ## Status
 
