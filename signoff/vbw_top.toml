@@ -97,6 +97,35 @@ text   = ["default: ;"]
 reason = "the AHB slave raises the register write only for L2_BASE, CLEAR_DEPTH, CLEAR_ID and CLEAR_RECT and answers every other write with an error, so the write case never sees another index"
 
 # ----------------------------------------------------------------------------
+# Clock-domain crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["clear_busy", "core_ready", "flush_busy", "u_cdc_command.accept_core", "u_cdc_command.refuse_core",
+          "u_cdc_command.request_clear_fabric", "u_cdc_command.request_flush_fabric",
+          "u_cdc_config.reload_ack", "u_cdc_config.reload_request"]
+reason = "status levels and the four-phase command and reload handshakes, each bit held until the other side answers, through the two-flop synchronizer wrapper"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_fabric_n"]
+to     = ["u_fabric_reset_core_sync.u_sync.stage1", "u_fabric_reset_sync.u_sync.stage1"]
+reason = "the fabric reset is asserted asynchronously and released through a two-flop synchronizer in each domain that it resets"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n"]
+to     = ["u_core_reset_sync.u_sync.stage1"]
+reason = "the core reset is asserted asynchronously and released through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_cdc_config.held_config"]
+to     = ["clear_depth", "clear_id", "clear_rect", "l2_base"]
+reason = "the fabric side holds the configuration while a reload or a command is open, and the core copies it only through a clock gate enabled by the synchronized reload acknowledge or by a command accepted after its synchronized request"
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 
