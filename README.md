@@ -11,7 +11,7 @@ backed by L2. It is implemented on ASAP7 for `clk_core` at 0.943 ns
 the spine and the L2 ports) and eight copies of the hardened slice
 `vbw_slice`, each with 16 depth-test lanes and 11 SRAM macros (88 in all).
 
-![vbw_top after placement: eight slices around the spine, port buffers in the middle channels (run top_place_03)](runs/top_place_03.png)
+![vbw_top routed: eight slices in two rows around the spine, which holds the top's own cells (run top_route_06)](runs/top_route_06.png)
 
 The specification is in `doc/plan.rst` (architecture, floorplan, clocking,
 budgets), `doc/interface.rst` (ports, formats, registers, ordering rules),
@@ -29,30 +29,30 @@ with a record of each in `runs/`. The design is not signed off.
 | Raw tiles on an existing raw line | one every 16 cycles | one every 16 cycles on distinct lines and on one line, one pair every 32 alternating with one-plane tiles (open) | sign-off bench (`+test=raw`) |
 | Compressed hit latency, slice edge to record write | at most 17 cycles | 15 cycles, 128 isolated tiles | `make latency` |
 | L2 write beats, flush of all slices | about one a cycle | 1000 per 1000 cycles | sign-off bench (`+test=evict_sat`) |
-| Slice cells at synthesis | about 26,000 | 69,725 | slice_route_02 |
+| Slice cells at synthesis | about 26,000 | 71,172 | slice_route_03 |
 | Top's own cells at synthesis | about 12,000 | 29,604 | top_route_02 |
-| Slice starting utilization | 52% | 51.97% | `make check-utilization` on slice_route_02 |
-| Plain channels between slices | at most 12 um | 10.368 um | `make check-channel` on top_route_05 |
-| Placed setup WNS at SS, slice | no worse than -47 ps | +5.3 ps | slice_route_02 (its placement) |
-| Placed setup WNS at SS, top | no worse than -47 ps | +72.6 ps (`clk_core`) | top_route_05 (its placement) |
-| Slice insertion, pin to flop or SRAM | at most 230 ps (plan) | 161.2 to 208.4 ps to flops, 178.4 to 201.0 ps to SRAMs (tree estimate) | slice_route_02 |
-| Root to slice clock pin | 330 ps (plan) | 353.7 to 360.8 ps, routed | top_route_05 |
-| Root to any flop or macro, SS | at most 595 ps | 638.3 ps flat, at the top register `fill_data[4]`; slice flops from 556.8 ps (open) | `make check-flat-SS` on slice_route_02 and top_route_05 |
-| Skew within `clk_core` | at most 100 ps | 81.5 ps late-arrival spread, flat | `make check-flat-SS` on slice_route_02 and top_route_05 |
-| Routed setup WNS at SS, slice | no negative slack | -8.0 ps on 28 endpoints (open) | signoff_slice_03 |
-| Routed hold WNS, slice | no negative slack | -3.7 ps SS, -7.1 ps FF at `fill_rsp_data` inputs (open) | signoff_slice_03 |
-| Slice clock latency and skew, routed | within the block's 595 ps and 100 ps | passed (`clocks` 10 of 10) | signoff_slice_03 |
-| Slice clock-pin slew at TT | at most 60 ps | passed (`clocks` 10 of 10) | signoff_slice_03 |
-| Slice slew, every pin | at most 320 ps | 43 to 78 pins over, worst 367.5 ps (open) | signoff_slice_03 |
-| Static IR drop, slice share | at most 1.0% | passed (`ir` 2 of 2) | signoff_slice_03 |
-| Slice power, workload at SS | not specified | 54.5 mW | signoff_slice_03 |
-| SLVT share | at most 32% of cells | slice 15.20%, top 7.82% | `make check-slvt` on slice_route_02 and top_route_05 |
-| Hold buffers | under 10% of cell area | slice 2.44%, top 6.03% | `make check-hold` on slice_route_02 and top_route_05 |
-| Router violations and DRC, slice | none | 0 and 0 | slice_route_02, signoff_slice_03 |
-| Router violations, top | none | 3 rectangle-only faults on one M6 H-tree segment (open) | top_route_05 |
-| Scan chains, routed slice and top | every chain shifts | slice 4 chains, 10,493 flops; top 36 chains, 95,383 flops | `make scan-sim` on slice_route_02 and top_route_05 |
-| Flat timing, SS | no negative slack | `func` -18.8 ps, `shift` -827.2 ps (open) | `make check-flat-SS` on slice_route_02 and top_route_05 |
-| Flat timing FF, top IR drop, top power | see `doc/plan.rst` | not measured: flat timing at FF and the top's sign-off run did not finish in the session | signoff_top_02 |
+| Slice starting utilization | 52% | 52.40% | `make check-utilization` on slice_route_03 |
+| Plain channels between slices | at most 12 um | 10.368 um | `make check-channel` on top_route_06 |
+| Placed setup WNS at SS, slice | no worse than -47 ps | +7.2 ps | slice_route_03 (its placement) |
+| Placed setup WNS at SS, top | no worse than -47 ps | +66.0 ps (`clk_core`) | top_route_06 (its placement) |
+| Slice insertion, pin to flop or SRAM | at most 230 ps (plan) | 156.2 to 209.5 ps to flops, 174.7 to 207.6 ps to SRAMs (tree estimate, late) | slice_route_03 |
+| Root to slice clock pin | 330 ps (plan) | 384.9 to 400.8 ps late, 338.0 to 351.9 ps early, routed (open) | top_route_06 |
+| Root to any flop or macro, SS | at most 595 ps | 614.2 ps flat, at a slice flop; slice flops from 539.7 ps (open) | `make check-flat-SS` on slice_route_03 and top_route_06 |
+| Skew within `clk_core` | at most 100 ps | 74.5 ps late-arrival spread, flat | `make check-flat-SS` on slice_route_03 and top_route_06 |
+| Routed setup and hold, slice | no negative slack | +2.47 ps setup at SS, +1.72 ps hold at FF (`slack` 36 of 36) | signoff_slice_04 |
+| Slice clock latency and skew, routed | within the block's 595 ps and 100 ps | 196.7 ps and 52.9 ps (`clocks` 10 of 10) | signoff_slice_04 |
+| Slice clock-pin slew at TT | at most 60 ps | 45.3 ps (`clocks` 10 of 10) | signoff_slice_04 |
+| Slice slew, capacitance, fanout | Liberty and SDC limits | passed (`electrical` 13 of 13) | signoff_slice_04 |
+| Static IR drop, slice share | at most 1.0% | 0.647% | signoff_slice_04 |
+| Slice power, workload at SS | not specified | 54.7 mW | signoff_slice_04 |
+| SLVT share | at most 32% of cells | slice 16.18%, top 7.94% | `make check-slvt` on slice_route_03 and top_route_06 |
+| Hold buffers | under 10% of cell area | slice 4.38%, top 6.64% | `make check-hold` on slice_route_03 and top_route_06 |
+| Router violations and DRC, slice | none | 0 and 0 | slice_route_03, signoff_slice_04 |
+| Router violations, top | none | 0 | top_route_06 |
+| Scan chains, routed slice and top | every chain shifts | slice 4 chains, 10,493 flops; top 36 chains, 95,383 flops | `make scan-sim` on slice_route_03 and top_route_06 |
+| Flat timing, SS | no negative slack | `func` setup +3.7 ps, hold -1.0 ps; `shift` hold -9.3 ps, at the raster input registers (open) | `make check-flat-SS` on slice_route_03 and top_route_06 |
+| Flat timing, FF | no negative hold slack | `func` -1.5 ps at the raster input registers, `shift` -3.2 ps, at the raster input registers (open) | `make check-flat-FF` on slice_route_03 and top_route_06 |
+| Top sign-off | SIGNOFF PASS | TOPVERDICT | signoff_top_03 |
 
 ## Outline and RTL freeze
 
@@ -94,31 +94,24 @@ simulation; the four-state reset check; the latency check.
 
 Open, with every sign-off miss listed in `signoff/pending`:
 
-- The slice was rebuilt on the current RTL, routed and repaired after
-  routing (slice_route_02). Sign-off (signoff_slice_03) misses setup by
-  8.0 ps at SS on 28 endpoints, hold by 3.7 to 7.1 ps on a few
-  `fill_rsp_data` inputs, and slew on 43 to 78 pins (worst 367.5 ps against
-  320). The repair stage routes every net again (1 h 48 min here), which
-  is why it ran only once.
-- The top was rebuilt beside the slice on the globally routed slice's
-  views (top_route_05), routed with three rectangle-only router faults on
-  one M6 segment of the east H-tree, and repaired after routing. Its flow
-  figures are -15.5 ps of setup at SS on raster inputs, whose path carries
-  hold buffers, and up to about 605 ps of clock at its own registers
-  against 595. Flat timing at SS (`make check-flat-SS`) reads -18.8 ps in
-  `func`, 638.3 ps of clock at the latest top register, and in `shift` a
-  path of -827.2 ps from `scan_en` through its buffer tree to
-  `scan_out[34]`; flat timing at FF did not finish in the session. The first
-  top sign-off run (signoff_top_02) was cut off by the session's end
-  without a verdict. Of its finished checks, structure and gate simulation
-  failed and were fixed (an allow list of the reserved inputs, and slice
-  checks that wait for four reset cycles), and LVS found one VDD short into
-  slice 3, which is open.
+- The slice on its frozen outline (slice_route_03) routes without a repair
+  stage and passes every design check of its sign-off run
+  (signoff_slice_04: setup +2.47 ps, hold +1.72 ps at FF, IR drop 0.647%,
+  DRC and LVS clean). That run failed only `record`, because
+  `runs/signoff.csv` still held the previous run's figures; the file now
+  holds the new ones.
+- The top (top_route_06) routes with no router fault and meets setup at SS
+  (+23.1 ps in the flow). TOPSTATUS
+- Clock insertion misses the specified 595 ps at both levels' latest
+  registers (614.2 ps flat). The slice pins arrive 384.9 to 400.8 ps after
+  the root at SS, late, against the plan's 330 ps, and the slice tree adds
+  up to 210 ps. A wider trunk rule gained only 15 ps, so the next step is
+  fewer trunk stages and a shorter slice tree.
 - The slice and the top's own logic are well above the plan's cell
   estimates. The locked limits allow 52,000 and 24,000 cells, and the size
   check passes on the logic cells.
 - The kit-update ECO stage of the slice is written (`make eco-slice`) and
-  was tried on a copy of the earlier repaired slice; it has not been routed
+  was tried on a copy of an earlier repaired slice; it has not been routed
   to GDS, and the top's ECO is not written.
 
 ## Tools
