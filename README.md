@@ -52,7 +52,7 @@ with a record of each in `runs/`. The design is not signed off.
 | Scan chains, routed slice and top | every chain shifts | slice 4 chains, 10,493 flops; top 36 chains, 95,383 flops | `make scan-sim` on slice_route_03 and top_route_06 |
 | Flat timing, SS | no negative slack | `func` setup +3.7 ps, hold -1.0 ps; `shift` hold -9.3 ps, at the raster input registers (open) | `make check-flat-SS` on slice_route_03 and top_route_06 |
 | Flat timing, FF | no negative hold slack | `func` -1.5 ps at the raster input registers, `shift` -3.2 ps, at the raster input registers (open) | `make check-flat-FF` on slice_route_03 and top_route_06 |
-| Top sign-off | SIGNOFF PASS | TOPVERDICT | signoff_top_03 |
+| Top sign-off | SIGNOFF PASS | no verdict: cut off in DRC; 20 checks passed, `electrical`, `clocks` failed, `slack` open (open) | signoff_top_03 |
 
 ## Outline and RTL freeze
 
@@ -81,8 +81,8 @@ um in slice_route_02), because `flow/vbw_slice/outline.tcl` derived the
 slice's width from the synthesized area. The settings now hold the frozen
 core (`frozen_core_size`). The outline script stops if the macro
 arrangement no longer fits it, and the floorplan check holds the starting
-utilization to 52% within one point (52.4% on the current netlist). slice_route_03 and top_route_06
-are built on the frozen outlines above.
+utilization to 52% within one point (52.4% on the current netlist).
+slice_route_03 and top_route_06 are built on the frozen outlines above.
 
 ## Status
 
@@ -101,7 +101,14 @@ Open, with every sign-off miss listed in `signoff/pending`:
   `runs/signoff.csv` still held the previous run's figures; the file now
   holds the new ones.
 - The top (top_route_06) routes with no router fault and meets setup at SS
-  (+23.1 ps in the flow). TOPSTATUS
+  (+23.1 ps in the flow). Its sign-off run (signoff_top_03) was cut off
+  in DRC, at 344 of 775 windows, with no verdict. Of its finished checks,
+  20 passed, LVS among them (the VDD short into slice 3 is gone), and three
+  miss: slew on 27 to 48 pins, led by the AHB port nets (the repair stage
+  after routing, which cleared such faults in top_route_05, was left out); hold by 10.1 ps at FF on 20
+  input-port paths to registers clocked after the budget's reference; and
+  the clock-pin slew at TT at one lockup latch (79.1 ps against 60). The
+  top's DRC alone needs hours, so a full run is left to `make signoff`.
 - Clock insertion misses the specified 595 ps at both levels' latest
   registers (614.2 ps flat). The slice pins arrive 384.9 to 400.8 ps after
   the root at SS, late, against the plan's 330 ps, and the slice tree adds
@@ -145,7 +152,10 @@ Other targets: `make slice-cts`, `make slice-route`, `make slice-final`,
 `make slice-final-views`, `make slice-grt-views` (views of the globally
 routed slice, which let the top start beside the slice's detailed route
 when `TOP_SLICE_LEF`, `TOP_SLICE_LIB_SS` and `TOP_SLICE_LIB_FF` name them),
-`make slice-final-image`, `make top-place`, `make top-cts`,
+`make slice-final-image`, `make slice-repair` and `make top-repair` (an
+ECO repair on the extracted wires, which both finishes read when
+`SLICE_FINAL_SOURCE` or `TOP_FINAL_SOURCE` is `5_3_repair`),
+`make top-place`, `make top-cts`,
 `make top-route`, `make top-final`, `make top-views`, `make top-bumps`,
 `make checks-fault`, `make scan-sim-fault`, `make eco-slice` with
 `make eco-slice-views`, `make eco-slice-banned` and `make eco-banned-fault`
