@@ -24,3 +24,4 @@ slice_route_03,vbw_slice,final,2.5,0.0,3.3,0,0,19235,frozen outline held; global
 top_route_06,vbw_top,final,23.1,0.0,-9.4,0,0,7439.7,slice views block the whole outline; four-width trunk rule; routed in 7 passes without the repair stage; 48 slew faults (AHB port nets); slice pins 384.9 to 400.8 ps and top registers to 611.4 ps late at SS; hold is the FF figure; area is the top cells
 signoff_slice_04,vbw_slice,signoff,2.5,0.0,1.7,0,0,19161,SIGNOFF FAIL on record only (runs/signoff.csv held the figures of signoff_slice_03); every design check passed; IR 0.647%; power 54.7 mW; die 204.768 x 177.12 um; hold is the FF figure; area is cells and macros
 signoff_top_03,vbw_top,signoff,165.3,,-10.1,0,,7439.7,cut off in DRC at 344 of 775 windows without a verdict; 20 checks passed incl. lvs, crossings, gatesim, mutants, power, grid; failed electrical (48 slew pins) and clocks (one TT clock-pin slew); slack open on FF hold; hold is the FF figure; area is the top cells
+signoff_slice_05,vbw_slice,signoff,2.5,0.0,1.7,0,0,19161,SIGNOFF PASS (28 checks) on the slice of slice_route_03; same figures as signoff_slice_04; hold is the FF figure; area is cells and macros

@@ -21,7 +21,8 @@ budgets), `doc/interface.rst` (ports, formats, registers, ordering rules),
 ## Targets and results
 
 Each figure names the run that gave it. Runs are listed in `runs/runs.csv`,
-with a record of each in `runs/`. The design is not signed off.
+with a record of each in `runs/`. The slice is signed off (SIGNOFF PASS,
+signoff_slice_05); the top is not.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -39,7 +40,8 @@ with a record of each in `runs/`. The design is not signed off.
 | Root to slice clock pin | 330 ps (plan) | 384.9 to 400.8 ps late, 338.0 to 351.9 ps early, routed (open) | top_route_06 |
 | Root to any flop or macro, SS | at most 595 ps | 614.2 ps flat, at a slice flop; slice flops from 539.7 ps (open) | `make check-flat-SS` on slice_route_03 and top_route_06 |
 | Skew within `clk_core` | at most 100 ps | 74.5 ps late-arrival spread, flat | `make check-flat-SS` on slice_route_03 and top_route_06 |
-| Routed setup and hold, slice | no negative slack | +2.47 ps setup at SS, +1.72 ps hold at FF (`slack` 36 of 36) | signoff_slice_04 |
+| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | signoff_slice_05 |
+| Routed setup and hold, slice | no negative slack | +2.47 ps setup at SS, +1.72 ps hold at FF (`slack` 36 of 36) | signoff_slice_04, signoff_slice_05 |
 | Slice clock latency and skew, routed | within the block's 595 ps and 100 ps | 196.7 ps and 52.9 ps (`clocks` 10 of 10) | signoff_slice_04 |
 | Slice clock-pin slew at TT | at most 60 ps | 45.3 ps (`clocks` 10 of 10) | signoff_slice_04 |
 | Slice slew, capacitance, fanout | Liberty and SDC limits | passed (`electrical` 13 of 13) | signoff_slice_04 |
@@ -95,11 +97,8 @@ simulation; the four-state reset check; the latency check.
 Open, with every sign-off miss listed in `signoff/pending`:
 
 - The slice on its frozen outline (slice_route_03) routes without a repair
-  stage and passes every design check of its sign-off run
-  (signoff_slice_04: setup +2.47 ps, hold +1.72 ps at FF, IR drop 0.647%,
-  DRC and LVS clean). That run failed only `record`, because
-  `runs/signoff.csv` still held the previous run's figures; the file now
-  holds the new ones.
+  stage and is signed off: SIGNOFF PASS in signoff_slice_05 (setup
+  +2.47 ps, hold +1.72 ps at FF, IR drop 0.647%, DRC and LVS clean).
 - The top (top_route_06) routes with no router fault and meets setup at SS
   (+23.1 ps in the flow). Its sign-off run (signoff_top_03) was cut off
   in DRC, at 344 of 775 windows, with no verdict. Of its finished checks,
