@@ -12,7 +12,7 @@ TOP_STAGE      = $(TOP_ROUTE_ENV) $(TOP_OPENROAD) $(1)
 .PHONY: top-route top-repair top-final top-views
 
 top-route: $(TOP_DIR)/5_1_grt.odb $(TOP_DIR)/5_2_route.odb
-top-repair: $(TOP_DIR)/5_3_repair.odb
+top-repair: $(TOP_DIR)/5_4_repair.odb
 top-final: $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.v \
            $(TOP_DIR)/6_final.spef $(TOP_DIR)/6_final.gds
 top-views: $(TOP_DIR)/final/vbw_top.lef $(TOP_DIR)/final/vbw_top_ss.lib $(TOP_DIR)/final/vbw_top_ff.lib
@@ -28,7 +28,8 @@ $(TOP_DIR)/stamps/grt.md5: $(TOP_SHARED)/global_route.tcl $(TOP_SHARED)/corners.
 	$(top_stamp)
 $(TOP_DIR)/stamps/route.md5: $(TOP_SHARED)/detail_route.tcl $(TOP_ROUTE_COMMON) top-force
 	$(top_stamp)
-$(TOP_DIR)/stamps/repair.md5: $(TOP_SHARED)/route_repair.tcl $(TOP_SHARED)/corners.tcl $(TOP_ROUTE_COMMON) top-force
+$(TOP_DIR)/stamps/repair.md5: $(TOP_SHARED)/route_repair.tcl $(TOP_SHARED)/corners.tcl $(TOP_SCRIPTS)/route/repair.tcl \
+                           $(TOP_ROUTE_COMMON) top-force
 	$(top_stamp)
 $(TOP_DIR)/stamps/final.md5: $(TOP_SHARED)/finish.tcl $(TOP_SHARED)/corners.tcl $(TOP_ROUTE_COMMON) top-force
 	$(top_stamp)
@@ -63,6 +64,13 @@ $(TOP_DIR)/5_2_route.odb: $(TOP_DIR)/5_1_grt.odb $(TOP_DIR)/stamps/route.md5 $(T
 $(TOP_DIR)/5_3_repair.odb: $(TOP_DIR)/5_2_route.odb $(TOP_DIR)/stamps/repair.md5 $(TOP_ROUTE_DEPS)
 	$(call TOP_STAGE,$(TOP_SHARED)/route_repair.tcl) $(call TOP_LOG,5_3_repair)
 
+# A second round reads the first round's new nets extracted: on them the
+# first round's result read -42.7 ps at SS (a hold buffer left to drive an
+# input's long wire, and a BUFx2 in the rast_ready output's chain)
+$(TOP_DIR)/5_4_repair.odb: $(TOP_DIR)/5_3_repair.odb $(TOP_DIR)/stamps/repair.md5 $(TOP_ROUTE_DEPS)
+	REPAIR_SOURCE=5_3_repair REPAIR_STAGE=5_4_repair \
+	  $(call TOP_STAGE,$(TOP_SHARED)/route_repair.tcl) $(call TOP_LOG,5_4_repair)
+
 # ----------------------------------------------------------------------------
 # Fill, netlist, DEF and parasitics
 # ----------------------------------------------------------------------------
@@ -70,8 +78,11 @@ $(TOP_DIR)/5_3_repair.odb: $(TOP_DIR)/5_2_route.odb $(TOP_DIR)/stamps/repair.md5
 # The top is repaired on its extracted wires like the slice: routing moved
 # the clock at the input ports' reference and left hold misses at FF
 # (top_route_04: -17.3 ps at fill_data[133])
+# The repair also buffers the long input ports at the port and moves a
+# register clock pin off the tree's upper levels (flow/vbw_top/route/repair.tcl;
+# signoff_top_03 read 48 slew faults and a lockup latch's clock at 79.1 ps).
 # TOP_FINAL_SOURCE = 5_2_route finishes without the repair stage.
-TOP_FINAL_SOURCE ?= 5_2_route
+TOP_FINAL_SOURCE ?= 5_4_repair
 
 $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.v $(TOP_DIR)/6_final.spef &: \
     $(TOP_DIR)/$(TOP_FINAL_SOURCE).odb $(TOP_DIR)/stamps/final.md5 $(TOP_ROUTE_DEPS)

@@ -4,9 +4,26 @@
 
 source $::env(FLOW_SCRIPTS)/common.tcl
 source $::env(FLOW_SCRIPTS)/corners.tcl
-open_stage_corners 5_2_route
+
+# The stage repairs the detailed route (5_2_route into 5_3_repair) or, as a
+# second round, its own result (REPAIR_SOURCE and REPAIR_STAGE): the first
+# round's new nets are judged on estimates, and a second round reads them
+# extracted.
+set repair_source 5_2_route
+set repair_stage  5_3_repair
+if {[info exists ::env(REPAIR_SOURCE)]} { set repair_source $::env(REPAIR_SOURCE) }
+if {[info exists ::env(REPAIR_STAGE)]}  { set repair_stage  $::env(REPAIR_STAGE) }
+set prefix [lindex [split $repair_stage _] 0]_[lindex [split $repair_stage _] 1]
+open_stage_corners $repair_source
 set reports $stage_dir/reports
 set block   [ord::get_db_block]
+
+# A level may set its own repair settings in repair.tcl beside its settings
+set repair_hold_margin_ps 4
+set port_buffer_distance  0
+if {[file exists $::env(LEVEL_DIR)/repair.tcl]} {
+  source $::env(LEVEL_DIR)/repair.tcl
+}
 
 set ::clock_tree_built 1
 read_constraints $flow_sdc
@@ -19,14 +36,14 @@ set_parasitic_rc
 
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $stage_dir/5_3_routed.spef
+write_spef $stage_dir/${prefix}_routed.spef
 foreach corner $timing_corners {
-  read_spef -corner $corner $stage_dir/5_3_routed.spef
+  read_spef -corner $corner $stage_dir/${prefix}_routed.spef
 }
-corner_summary $reports/5_3_before_timing.txt
+corner_summary $reports/${prefix}_before_timing.txt
 with_case_lifted $scan_enable_port {
   report_check_types -max_slew -max_capacitance -max_fanout -violators \
-    > $reports/5_3_before_electrical.txt
+    > $reports/${prefix}_before_electrical.txt
 }
 
 # ----------------------------------------------------------------------------
@@ -64,11 +81,97 @@ foreach pin [sta::all_registers -clock_pins] {
   dict set upsized [$inst getName] $slew
   $inst swapMaster $strong_gate
 }
-set out [open $reports/5_3_gates.txt w]
+set out [open $reports/${prefix}_gates.txt w]
 dict for {name slew} $upsized {
   puts $out [format "%-64s %8.1f" $name $slew]
 }
 close $out
+
+# A register clock pin over the target on a net of the tree's upper levels
+# (one that drives clock buffers) moves to the output of the nearest of those
+# buffers, which is a leaf net. The top's tree builder hung the lockup latch
+# of chain 34 on such a net, where it read 79.1 ps at TT against 60
+# (signoff_top_03, clocks slew/func/TT), at the far end of a wire that fans
+# out to seven leaf buffers.
+proc inst_distance {a b} {
+  lassign [$a getLocation] ax ay
+  lassign [$b getLocation] bx by
+  return [expr {abs($ax - $bx) + abs($ay - $by)}]
+}
+set rehung {}
+foreach pin [sta::all_registers -clock_pins] {
+  set slew [get_property $pin slew_max]
+  if {$slew <= $clock_slew_target_ps} continue
+  set iterm [sta::sta_to_db_pin $pin]
+  set inst  [$iterm getInst]
+  set net   [$iterm getNet]
+  set best  {}
+  set gated 0
+  foreach driver [$net getITerms] {
+    if {[$driver isOutputSignal] && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+      set gated 1
+    }
+  }
+  if {$gated} continue
+  foreach load [$net getITerms] {
+    if {![$load isInputSignal]} continue
+    set buffer [$load getInst]
+    if {![string match BUF* [[$buffer getMaster] getName]]} continue
+    set out_net {}
+    foreach out [$buffer getITerms] {
+      if {[$out isOutputSignal]} { set out_net [$out getNet] }
+    }
+    if {$out_net eq "" || $out_net eq "NULL"} continue
+    set distance [inst_distance $inst $buffer]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance $out_net [$buffer getName]]
+    }
+  }
+  if {$best eq ""} continue
+  lassign $best distance out_net buffer_name
+  $iterm disconnect
+  $iterm connect $out_net
+  dict set rehung [$inst getName] [list $slew [$net getName] $buffer_name \
+    [expr {$distance / double([$block getDbUnitsPerMicron])}]]
+}
+set out [open $reports/${prefix}_clock_pins.txt w]
+dict for {name data} $rehung {
+  lassign $data slew from buffer distance
+  puts $out [format "%-40s %8.1f ps  %s -> %s (%.1f um)" $name $slew $from $buffer $distance]
+}
+close $out
+
+# An input port whose loads lie further than port_buffer_distance from it
+# gets a strong buffer at the port. The port's driving cell (BUFx4) drove
+# ahb_hwdata[12] through 190 um of M5 in the channel between two slices to a
+# repair buffer that legalization had put beyond the slice row: 552.3 ps at
+# SS (signoff_top_03, electrical slew/func/SS).
+set port_buffers 0
+if {$port_buffer_distance > 0} {
+  set dbu [$block getDbUnitsPerMicron]
+  set limit [expr {$port_buffer_distance * $dbu}]
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT"} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    if {[lsearch -exact $scan_enable_port [$bterm getName]] >= 0} continue
+    set box [$bterm getBBox]
+    set px [expr {([$box xMin] + [$box xMax]) / 2}]
+    set py [expr {([$box yMin] + [$box yMax]) / 2}]
+    set nearest {}
+    foreach load [$net getITerms] {
+      lassign [[$load getInst] getLocation] lx ly
+      set distance [expr {abs($lx - $px) + abs($ly - $py)}]
+      if {$nearest eq "" || $distance < $nearest} { set nearest $distance }
+    }
+    if {$nearest eq "" || $nearest <= $limit} continue
+    incr port_buffers
+    insert_buffer -buffer_cell $port_buffer_cell -net [$net getName] \
+      -location [list [expr {$px / double($dbu)}] [expr {$py / double($dbu)}]] \
+      -buffer_name port_buffer_$port_buffers -net_name port_net_$port_buffers
+  }
+}
+puts "route repair: $port_buffers input ports buffered at the port, [dict size $rehung] clock pins moved to a leaf net"
 
 # ----------------------------------------------------------------------------
 # Slew, setup and hold
@@ -91,11 +194,14 @@ with_case_lifted $scan_enable_port {
   repair_design -slew_margin 25 -cap_margin 25
 }
 foreach corner $timing_corners {
-  read_spef -corner $corner $stage_dir/5_3_routed.spef
+  read_spef -corner $corner $stage_dir/${prefix}_routed.spef
 }
-repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_last_gasp
+# Buffer removal is skipped: in a second round on the top it stopped the
+# incremental global route with GRT-0703 ("No segment was found in the
+# routing that connects to the pin position") on its first move
+repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_last_gasp -skip_buffer_removal
 with_case_lifted $scan_enable_port {
-  repair_timing -hold -hold_margin 4
+  repair_timing -hold -hold_margin $repair_hold_margin_ps
 }
 
 # ----------------------------------------------------------------------------
@@ -119,7 +225,7 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
-check_placement -verbose -report_file_name $reports/5_3_placement.txt
+check_placement -verbose -report_file_name $reports/${prefix}_placement.txt
 
 # Nets whose cells moved, changed size or are new
 set touched {}
@@ -159,7 +265,7 @@ foreach net [$block getNets] {
 if {![info exists route_end_iter]} {
   set route_end_iter 20
 }
-set route_options [list -output_drc $reports/5_3_route_drc.rpt -drc_report_iter_step 5 -verbose 1 \
+set route_options [list -output_drc $reports/${prefix}_route_drc.rpt -drc_report_iter_step 5 -verbose 1 \
   -droute_end_iter $route_end_iter]
 detailed_route {*}$route_options
 
@@ -168,21 +274,23 @@ detailed_route {*}$route_options
 # ----------------------------------------------------------------------------
 
 set violations 0
-if {[file exists $reports/5_3_route_drc.rpt]} {
-  set violations [regexp -all -line {^\s*violation type:} [exec cat $reports/5_3_route_drc.rpt]]
+if {[file exists $reports/${prefix}_route_drc.rpt]} {
+  set violations [regexp -all -line {^\s*violation type:} [exec cat $reports/${prefix}_route_drc.rpt]]
 }
-set out [open $reports/5_3_repair.txt w]
+set out [open $reports/${prefix}_repair.txt w]
 puts $out [format "%-20s %8d" "gates upsized"     [dict size $upsized]]
 puts $out [format "%-20s %8d" "nets changed"      [dict size $touched]]
+puts $out [format "%-20s %8d" "clock pins moved"  [dict size $rehung]]
+puts $out [format "%-20s %8d" "ports buffered"    $port_buffers]
 puts $out [format "%-20s %8d" "router violations" $violations]
 close $out
-puts [exec cat $reports/5_3_repair.txt]
+puts [exec cat $reports/${prefix}_repair.txt]
 
 if {$violations > 0} {
-  save_stage 5_3_repair_failed
+  save_stage ${repair_stage}_failed
   if {![info exists route_keep_violations] || !$route_keep_violations} {
     error "the repair's routing left $violations violations"
   }
   puts "the repair's routing left $violations violations, kept for sign-off"
 }
-save_stage 5_3_repair
+save_stage $repair_stage
