@@ -25,3 +25,5 @@ top_route_06,vbw_top,final,23.1,0.0,-9.4,0,0,7439.7,slice views block the whole 
 signoff_slice_04,vbw_slice,signoff,2.5,0.0,1.7,0,0,19161,SIGNOFF FAIL on record only (runs/signoff.csv held the figures of signoff_slice_03); every design check passed; IR 0.647%; power 54.7 mW; die 204.768 x 177.12 um; hold is the FF figure; area is cells and macros
 signoff_top_03,vbw_top,signoff,165.3,,-10.1,0,,7439.7,cut off in DRC at 344 of 775 windows without a verdict; 20 checks passed incl. lvs, crossings, gatesim, mutants, power, grid; failed electrical (48 slew pins) and clocks (one TT clock-pin slew); slack open on FF hold; hold is the FF figure; area is the top cells
 signoff_slice_05,vbw_slice,signoff,2.5,0.0,1.7,0,0,19161,SIGNOFF PASS (28 checks) on the slice of slice_route_03; same figures as signoff_slice_04; hold is the FF figure; area is cells and macros
+top_route_07,vbw_top,final,-43.3,-85.4,3.2,0,0,8135,top_route_06 repaired after routing (5_3_repair): 90 input ports buffered at the port; lockup latch clock moved to a leaf net; 1283 hold buffers at 8 ps margin; 5 slew pins (352.6 ps); a second round (5_4_repair) read -12.8 ps setup and +6.9 ps FF hold; hold is the FF figure; area is the top cells
+signoff_top_04,vbw_top,signoff,-43.7,,3.2,0,,7594.2,first full top run: SIGNOFF FAIL; 23 passed; failed macros (grt slice LEF), ir (3.90% VDD), drc (M6.W.3 on the 4x trunk), slack (2 setup endpoints), clocks and record (stale pending rows; no csv rows); electrical open (5 slew pins); hold is the FF figure; area is the top cells
