@@ -950,8 +950,13 @@ and SRAM buffers are SLVT. ``slice_cts_02`` reaches the flops at 160.9 to
 
 The top's trunk starts at a buffer in the margin row beside the ``clk_core``
 pin. Its buffers (``BUFx16f`` SLVT) stand at most 180 um apart, at 28 to 31 ps
-per 100 um on the double-width rule (placement estimate). The wires take
-four times the width since ``top_route_06``. Each column node also feeds a
+per 100 um on the double-width rule (placement estimate). The wires took
+four times the width in ``top_route_06`` and ``top_route_07``, and take three
+times the width since: the kit's deck forbids a width that is an even
+multiple of the layer's minimum on M4 to M7 (M6.W.3 and M7.W.3 in
+``signoff_top_04``), so neither the double width that this plan first named
+nor four times is legal, and three times is the narrowest legal width above
+double. Each column node also feeds a
 region buffer one stage ahead of the slice pins, under which the leaf trees of the
 top's flops are built, and chains of pad buffers bring each group of top flops
 to the slices' mean flop arrival, read from the slice's timing view.
@@ -985,8 +990,12 @@ slice pins, because the two drops add.
 
 The top is fed from a bump array on its M9 straps. A bump stands where its own
 rail's M8 and M9 straps cross, so the bump pitch is a whole number of mesh
-pitches (21.6 um). It is 43.2 um per rail, a micro-bump pitch, with the VSS
-array offset by one mesh pitch in both directions. Each 16-um pad feeds its
+pitches (10.8 um). It is 43.2 um per rail, a micro-bump pitch, with the VSS
+array offset by one mesh pitch in both directions. The M8 and M9 straps are
+2 um wide, the technology's widest, with 1 um between the two rails, and the
+M7 straps repeat every 5.4 um. The first full run (``signoff_top_04``) had
+1.6 um straps at 21.6 um and M7 at 10.8 um, and dropped 3.90% at the slices'
+pins, since sign-off reads M7 to M9 at 0.401 ohm a square. Each 16-um pad feeds its
 M9 strap at points 2 um apart. ``flow/vbw_top/bumps.tcl`` writes these feed
 points from the top's database into ``signoff/vbw_top_bumps.toml``. The slice
 is fed at its M6 supply pins.

@@ -143,14 +143,18 @@ set trunk_cells [standard_cells]
 # ahead of the leaf trees so that every estimate reads them. At double width
 # the routed stages took 45 to 58 ps each and the slice pins 400 to 411 ps
 # late at SS (top_route_05), which left the slices' flops and the top's
-# balanced registers past the 595 ps limit, so the rule is four times the
+# balanced registers past the 595 ps limit, so the rule was widened. The
+# deck forbids a width that is an even multiple of the layer's minimum on
+# M4 to M7 (M6.W.3 and M7.W.3: four times, 0.128 um, failed in
+# signoff_top_04, and double width would fail the same way), so the rule is
+# three times the width, the narrowest legal width above the plan's double
 # width. It covers M6 and M7 only: double-width M4 and M5 segments met their
 # vias in shapes that the layers' rectangle-only rule forbids, and the
 # detailed router could not clear 60 of them.
 # The port's own net, a few microns to the entry buffer, keeps the default
 # rule: with double spacing it met rst_core_n's pin on M6, and the router
 # could not clear the two faults there (top_route_04).
-create_ndr -name $trunk_ndr -spacing {M6 *2 M7 *2} -width {M6 *4 M7 *4}
+create_ndr -name $trunk_ndr -spacing {M6 *2 M7 *2} -width {M6 *3 M7 *3}
 foreach net $tree_nets {
   if {$net eq $core_net} continue
   assign_ndr -ndr $trunk_ndr -net [$net getName]

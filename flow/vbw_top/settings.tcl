@@ -42,9 +42,21 @@ set pin_corner_west   {1.0 9.0}        ;# clk_core and rst_core_n, above the die
 set rail_width        0.018
 set m5_strap          {0.12  0.072 5.4  0.300}   ;# width spacing pitch offset
 set m6_strap          {0.288 0.096 5.4  0.513}
-set m7_strap          {0.544 0.224 10.8 2.000}
-set m8_strap          {1.6   0.4   21.6 4.000}
-set m9_strap          {1.6   0.4   21.6 4.000}
+set m7_strap          {0.544 0.224 5.4  2.000}
+# M8 and M9 straps keep 1 um between a VDD and a VSS strap: the deck wants
+# 1000 nm beside an edge of 1000 nm or more (M8.S.8, M9.S.8), and 0.4 um
+# broke it along every strap pair of top_route_07 (signoff_top_04).
+# Sign-off reads M7 to M9 at 0.401 ohm a square, and with 1.6 um straps at
+# 21.6 um (M7: 0.544 um at 10.8 um) the top dropped 3.90% (VDD) and 2.96%
+# (VSS) at the slices' pins against 2% (signoff_top_04); its largest
+# currents ran 5 mA through 7 um of M8 from a bump's strap towards a slice
+# centre. M8 and M9 take the kit's widest strap (2 um, the technology's
+# maximum) at half the pitch, and M7 repeats every 5.4 um, which halves
+# the M7 run from a slice pin to the nearest M8 strap and doubles the M6 to
+# M7 cuts on the slice pins. M8 and M9 keep one pitch, since the bumps sit on
+# every fourth strap of both (flow/vbw_top/bumps.tcl).
+set m8_strap          {2.0   1.0   10.8 4.000}
+set m9_strap          {2.0   1.0   10.8 4.000}
 set m6_m7_cut_pitch   {0.078 0.078}
 set m8_m9_cut_pitch   {0.114 0.114}
 set m8_resistance     8.4e-3           ;# ohm per square, extraction rules

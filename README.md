@@ -11,7 +11,7 @@ backed by L2. It is implemented on ASAP7 for `clk_core` at 0.943 ns
 the spine and the L2 ports) and eight copies of the hardened slice
 `vbw_slice`, each with 16 depth-test lanes and 11 SRAM macros (88 in all).
 
-![vbw_top routed: eight slices in two rows around the spine, which holds the top's own cells (run top_route_06)](runs/top_route_06.png)
+![vbw_top routed: eight slices in two rows around the spine, which holds the top's own cells (run top_route_07)](runs/top_route_07.png)
 
 The specification is in `doc/plan.rst` (architecture, floorplan, clocking,
 budgets), `doc/interface.rst` (ports, formats, registers, ordering rules),
@@ -33,13 +33,13 @@ signoff_slice_05); the top is not.
 | Slice cells at synthesis | about 26,000 | 71,172 | slice_route_03 |
 | Top's own cells at synthesis | about 12,000 | 29,604 | top_route_02 |
 | Slice starting utilization | 52% | 52.40% | `make check-utilization` on slice_route_03 |
-| Plain channels between slices | at most 12 um | 10.368 um | `make check-channel` on top_route_06 |
+| Plain channels between slices | at most 12 um | 10.368 um | `make check-channel` on top_route_06 (same floorplan in top_route_07) |
 | Placed setup WNS at SS, slice | no worse than -47 ps | +7.2 ps | slice_route_03 (its placement) |
 | Placed setup WNS at SS, top | no worse than -47 ps | +66.0 ps (`clk_core`) | top_route_06 (its placement) |
 | Slice insertion, pin to flop or SRAM | at most 230 ps (plan) | 156.2 to 209.5 ps to flops, 174.7 to 207.6 ps to SRAMs (tree estimate, late) | slice_route_03 |
 | Root to slice clock pin | 330 ps (plan) | 384.9 to 400.8 ps late, 338.0 to 351.9 ps early, routed (open) | top_route_06 |
-| Root to any flop or macro, SS | at most 595 ps | 614.2 ps flat, at a slice flop; slice flops from 539.7 ps (open) | `make check-flat-SS` on slice_route_03 and top_route_06 |
-| Skew within `clk_core` | at most 100 ps | 74.5 ps late-arrival spread, flat | `make check-flat-SS` on slice_route_03 and top_route_06 |
+| Root to any flop or macro, SS | at most 595 ps | 613.4 ps flat, at a slice flop (open) | `make check-flat-SS` on slice_route_03 and top_route_07 |
+| Skew within `clk_core` | at most 100 ps | 76.6 ps late-arrival spread, flat | `make check-flat-SS` on slice_route_03 and top_route_07 |
 | Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | signoff_slice_05 |
 | Routed setup and hold, slice | no negative slack | +2.47 ps setup at SS, +1.72 ps hold at FF (`slack` 36 of 36) | signoff_slice_04, signoff_slice_05 |
 | Slice clock latency and skew, routed | within the block's 595 ps and 100 ps | 196.7 ps and 52.9 ps (`clocks` 10 of 10) | signoff_slice_04 |
@@ -47,14 +47,17 @@ signoff_slice_05); the top is not.
 | Slice slew, capacitance, fanout | Liberty and SDC limits | passed (`electrical` 13 of 13) | signoff_slice_04 |
 | Static IR drop, slice share | at most 1.0% | 0.647% | signoff_slice_04 |
 | Slice power, workload at SS | not specified | 54.7 mW | signoff_slice_04 |
-| SLVT share | at most 32% of cells | slice 16.18%, top 7.94% | `make check-slvt` on slice_route_03 and top_route_06 |
-| Hold buffers | under 10% of cell area | slice 4.38%, top 6.64% | `make check-hold` on slice_route_03 and top_route_06 |
+| SLVT share | at most 32% of cells | slice 16.18%, top 7.68% | `make check-slvt` on slice_route_03 and top_route_07 |
+| Hold buffers | under 10% of cell area | slice 4.38%, top 7.80% | `make check-hold` on slice_route_03 and top_route_07 |
 | Router violations and DRC, slice | none | 0 and 0 | slice_route_03, signoff_slice_04 |
-| Router violations, top | none | 0 | top_route_06 |
-| Scan chains, routed slice and top | every chain shifts | slice 4 chains, 10,493 flops; top 36 chains, 95,383 flops | `make scan-sim` on slice_route_03 and top_route_06 |
-| Flat timing, SS | no negative slack | `func` setup +3.7 ps, hold -1.0 ps; `shift` hold -9.3 ps, at the raster input registers (open) | `make check-flat-SS` on slice_route_03 and top_route_06 |
-| Flat timing, FF | no negative hold slack | `func` -1.5 ps at the raster input registers, `shift` -3.2 ps, at the raster input registers (open) | `make check-flat-FF` on slice_route_03 and top_route_06 |
-| Top sign-off | SIGNOFF PASS | no verdict: cut off in DRC; 20 checks passed, `electrical`, `clocks` failed, `slack` open (open) | signoff_top_03 |
+| Router violations, top | none | 0 | top_route_07 (both repair rounds) |
+| Scan chains, routed slice and top | every chain shifts | slice 4 chains, 10,493 flops; top 36 chains, 95,383 flops | `make scan-sim` on slice_route_03 and top_route_07 |
+| Flat timing, SS | no negative slack | `func` setup -53.5 ps (rast_ready output, raster input), hold +12.8 ps; `shift` setup +1248.2 ps, hold +11.9 ps (open) | `make check-flat-SS` on slice_route_03 and top_route_07 |
+| Flat timing, FF | no negative hold slack | `func` +3.2 ps, `shift` +3.2 ps | `make check-flat-FF` on slice_route_03 and top_route_07 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 23 checks passed; `macros`, `ir`, `drc`, `slack`, `clocks`, `record` failed, `electrical` open (open) | signoff_top_04 |
+| Routed setup and hold, top | no negative slack | -43.7 ps setup at SS on 2 endpoints, +3.2 ps hold at FF (open) | signoff_top_04 |
+| Static IR drop, top share | at most 2.0% | 3.90% (VDD), 2.96% (VSS) at the slices' pins (open) | signoff_top_04 |
+| Top power, workload at SS | not specified | 447.5 mW, slices included | signoff_top_04 |
 
 ## Outline and RTL freeze
 
@@ -99,18 +102,28 @@ Open, with every sign-off miss listed in `signoff/pending`:
 - The slice on its frozen outline (slice_route_03) routes without a repair
   stage and is signed off: SIGNOFF PASS in signoff_slice_05 (setup
   +2.47 ps, hold +1.72 ps at FF, IR drop 0.647%, DRC and LVS clean).
-- The top (top_route_06) routes with no router fault and meets setup at SS
-  (+23.1 ps in the flow). Its sign-off run (signoff_top_03) was cut off
-  in DRC, at 344 of 775 windows, with no verdict. Of its finished checks,
-  20 passed, LVS among them (the VDD short into slice 3 is gone), and three
-  miss: slew on 27 to 48 pins, led by the AHB port nets (the repair stage
-  after routing, which cleared such faults in top_route_05, was left out); hold by 10.1 ps at FF on 20
-  input-port paths to registers clocked after the budget's reference; and
-  the clock-pin slew at TT at one lockup latch (79.1 ps against 60). The
-  top's DRC alone needs hours, so a full run is left to `make signoff`.
+- The top has a full sign-off run with a verdict: SIGNOFF FAIL in
+  signoff_top_04, on top_route_07 (the routed top of top_route_06 after
+  one repair round). 23 checks passed, LVS, crossings, gate simulation and
+  mutants among them; hold and clock-pin slew now pass. It fails on: setup
+  at SS by 42 to 44 ps on two endpoints that the repair itself made (a
+  second repair round reads -12.8 ps); slew on 5 pins (352.6 ps), the
+  `ahb_hrdata` output buffers fed through a 190 um channel wire; the static
+  IR drop at the slices' pins (3.90% against 2%), through thin 1.6 um M8
+  and M9 straps; DRC rule M6.W.3 (8 markers), because the trunk's
+  four-times width is an even multiple of the minimum, which the deck
+  forbids (double width would be too); the slice LEF (the top was built on
+  the globally routed slice's view); and `record` and `clocks` on stale
+  rows. The grid (2 um M8 and M9 straps at 10.8 um, M7 at 5.4 um), the
+  three-width trunk rule and the routed slice view are committed, and a
+  rebuild of the top from its floorplan with them has not reached sign-off.
+- The plan's double-width trunk on M6 and M7 is not legal on the kit: the
+  deck forbids widths that are even multiples of the minimum on M4 to M7
+  (M6.W.3, M7.W.3), so the trunk takes three times the width.
 - Clock insertion misses the specified 595 ps at both levels' latest
-  registers (614.2 ps flat). The slice pins arrive 384.9 to 400.8 ps after
-  the root at SS, late, against the plan's 330 ps, and the slice tree adds
+  registers (613.4 ps flat, top_route_07). The slice pins arrive 384.9 to
+  400.8 ps after the root at SS (top_route_06), late, against the plan's
+  330 ps, and the slice tree adds
   up to 210 ps. A wider trunk rule gained only 15 ps, so the next step is
   fewer trunk stages and a shorter slice tree.
 - The slice and the top's own logic are well above the plan's cell
@@ -152,8 +165,9 @@ Other targets: `make slice-cts`, `make slice-route`, `make slice-final`,
 routed slice, which let the top start beside the slice's detailed route
 when `TOP_SLICE_LEF`, `TOP_SLICE_LIB_SS` and `TOP_SLICE_LIB_FF` name them),
 `make slice-final-image`, `make slice-repair` and `make top-repair` (an
-ECO repair on the extracted wires, which both finishes read when
-`SLICE_FINAL_SOURCE` or `TOP_FINAL_SOURCE` is `5_3_repair`),
+ECO repair on the extracted wires; the slice's finish reads it when
+`SLICE_FINAL_SOURCE` is `5_3_repair`, and the top's finish reads its
+second round, `5_4_repair`, by default),
 `make top-place`, `make top-cts`,
 `make top-route`, `make top-final`, `make top-views`, `make top-bumps`,
 `make checks-fault`, `make scan-sim-fault`, `make eco-slice` with
