@@ -79,7 +79,7 @@ The slice outline and its pin placement are frozen with the RTL:
 | Level | Die (um) | Die area (um2) | Run |
 |---|---|---|---|
 | `vbw_slice` | 204.768 x 177.120 | 36,268.5 | slice_place_03, held in slice_route_03 |
-| `vbw_top` | 870.912 x 435.456 | 379,243.9 | top_place_03, held in top_route_06 |
+| `vbw_top` | 870.912 x 435.456 | 379,243.9 | top_place_03, held in top_route_06 and top_route_07 (signoff_top_04: die_area_um2 379,240) |
 
 The rebuild on the raw park RTL had moved both outlines (205.200 x 177.120
 um in slice_route_02), because `flow/vbw_slice/outline.tcl` derived the
