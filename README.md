@@ -129,6 +129,12 @@ Open, with every sign-off miss listed in `signoff/pending`:
 - The slice and the top's own logic are well above the plan's cell
   estimates. The locked limits allow 52,000 and 24,000 cells, and the size
   check passes on the logic cells.
+- The sign-off mutants check passes, but signoff_top_04 reports three
+  survivors on the top configuration: 29 (the stage-7 address-match term,
+  which no test can catch; design review S3) and two of the control class,
+  100 (`read_pending` of a raw-store SRAM model stuck at 1) and 103
+  (`head[1:0] == 2` in `vbw_evict_packer` stuck at 1). The bench has no
+  test for 100 and 103 yet.
 - The kit-update ECO stage of the slice is written (`make eco-slice`) and
   was tried on a copy of an earlier repaired slice; it has not been routed
   to GDS, and the top's ECO is not written.
