@@ -27,3 +27,10 @@ name           = "*"
 modes          = ["shift"]
 period_ns      = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# Outline frozen with the RTL: 204.768 x 177.120 um, the 52% starting
+# utilization with the macro arrangement
+
+[[goal]]
+figure = "die_area_um2"
+max    = 36270

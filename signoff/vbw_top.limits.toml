@@ -80,3 +80,10 @@ load_ff   = 5.0
 [[goal]]
 figure = "bench_tiles_per_kcycle"
 min    = 990
+
+# Outline frozen with the RTL: 870.912 x 435.456 um, the 2:1 top around the
+# frozen slice with channels of at most 12 um
+
+[[goal]]
+figure = "die_area_um2"
+max    = 379250
