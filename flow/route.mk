@@ -134,3 +134,18 @@ $(SLICE_DIR)/reports/6_final.png: $(SLICE_DIR)/6_final.odb $(FLOW_SCRIPTS)/image
 	  $(OPENROAD) -log $(SLICE_DIR)/logs/final_image.log $(FLOW_SCRIPTS)/image.tcl
 	QT_QPA_PLATFORM=offscreen klayout -zz -rd source=$(SLICE_DIR)/reports/6_final_full.png -rd width=420 \
 	  -rd target=$@ -r $(FLOW_SCRIPTS)/shrink_image.py
+
+# ----------------------------------------------------------------------------
+# Committed views of the routed slice
+# ----------------------------------------------------------------------------
+
+# The top is built on these copies (TOP_SLICE_LEF, TOP_SLICE_LIB_SS and _FF),
+# and the slice's sign-off holds them equal to the views above. Refresh and
+# commit them with every change to the slice.
+SLICE_COMMITTED_VIEWS := views/vbw_slice
+
+.PHONY: slice-commit-views
+slice-commit-views: slice-final-views
+	@mkdir -p $(SLICE_COMMITTED_VIEWS)
+	cp $(SLICE_DIR)/final/vbw_slice.lef $(SLICE_DIR)/final/vbw_slice_ss.lib \
+	  $(SLICE_DIR)/final/vbw_slice_tt.lib $(SLICE_DIR)/final/vbw_slice_ff.lib $(SLICE_COMMITTED_VIEWS)/

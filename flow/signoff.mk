@@ -6,17 +6,19 @@
 # sign-off runs keep that folder whatever BUILD is.
 SIGNOFF_OUT   := build/signoff
 SIGNOFF_LOGS  := $(SIGNOFF_OUT)/logs
+SIGNOFF_LOCKS := $(SIGNOFF_OUT)/locks
+SIGNOFF_TIMES := $(SIGNOFF_LOGS)/stages.csv
 SIGNOFF_JOBS  ?= 4
 SIGNOFF_LIST  := $(wildcard signoff/pending)
-SIGNOFF_STEPS := slice-final slice-final-views top-final top-views top-bumps signoff-slice signoff-top \
-                 check-flat-SS check-flat-FF check-slvt check-hold check-utilization check-channel \
-                 scan-sim-slice scan-sim-top xcheck latency
 
-.PHONY: signoff signoff-slice signoff-top top-bumps
+.PHONY: signoff signoff-start signoff-stages signoff-summary signoff-slice signoff-top top-layout top-bumps
 
 # ----------------------------------------------------------------------------
-# Bump feed points
+# Top layout and bump feed points
 # ----------------------------------------------------------------------------
+
+# The finished top without its GDS, which waits for the slice's
+top-layout: $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.v $(TOP_DIR)/6_final.spef
 
 top-bumps: $(TOP_DIR)/6_final.odb
 	BUMPS_DB=$< BUMPS_OUT=signoff/vbw_top_bumps.toml \
@@ -33,21 +35,122 @@ signoff-top:
 	signoff run signoff/vbw_top.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/vbw_top
 
 # ----------------------------------------------------------------------------
+# Stages of the whole run
+# ----------------------------------------------------------------------------
+
+SIGNOFF_STEPS := slice-final slice-final-views top-layout top-final top-views top-bumps \
+                 signoff-slice signoff-top check-flat-SS check-flat-FF check-insertion-eco check-slvt check-hold \
+                 check-utilization check-channel scan-sim-slice scan-sim-top xcheck latency
+
+# Thread counts are pinned here, not taken from the machine, because the
+# placer, router and repair repeat a result only at the same count. The
+# slice keeps the 8 threads that built its committed views, or the rebuilt
+# check of its sign-off fails.
+SIGNOFF_GOAL_slice-final       := slice-final THREADS=8
+SIGNOFF_GOAL_slice-final-views := slice-final-views THREADS=8
+SIGNOFF_GOAL_top-layout        := top-layout THREADS=14
+SIGNOFF_GOAL_top-final         := top-final THREADS=14
+SIGNOFF_GOAL_top-views         := top-views THREADS=14
+SIGNOFF_GOAL_top-bumps         := top-bumps THREADS=14
+SIGNOFF_GOAL_signoff-slice     := signoff-slice SIGNOFF_JOBS=7
+SIGNOFF_GOAL_signoff-top       := signoff-top SIGNOFF_JOBS=8
+SIGNOFF_GOAL_check-flat-SS     := check-flat-SS CHECKS_THREADS=2
+SIGNOFF_GOAL_check-flat-FF     := check-flat-FF CHECKS_THREADS=2
+SIGNOFF_GOAL_check-insertion-eco := check-insertion-eco CHECKS_THREADS=2
+SIGNOFF_GOAL_check-slvt        := check-slvt CHECKS_THREADS=2
+SIGNOFF_GOAL_check-hold        := check-hold CHECKS_THREADS=2
+SIGNOFF_GOAL_check-utilization := check-utilization CHECKS_THREADS=2
+SIGNOFF_GOAL_check-channel     := check-channel CHECKS_THREADS=2
+SIGNOFF_GOAL_scan-sim-slice    := scan-sim-slice SCAN_THREADS=2
+SIGNOFF_GOAL_scan-sim-top      := scan-sim-top SCAN_THREADS=2
+SIGNOFF_GOAL_xcheck            := xcheck
+SIGNOFF_GOAL_latency           := latency
+
+# Stages whose output a stage reads. The top starts from the committed slice
+# views, so only its GDS waits for the slice, and its sign-off for the
+# slice's report. The top's bumps, GDS and views follow one another, because
+# each of their goals rewrites the same stamp files.
+SIGNOFF_AFTER_slice-final-views := slice-final
+SIGNOFF_AFTER_top-bumps         := top-layout
+SIGNOFF_AFTER_top-final         := top-bumps slice-final
+SIGNOFF_AFTER_top-views         := top-final
+SIGNOFF_AFTER_signoff-slice     := slice-final slice-final-views
+SIGNOFF_AFTER_signoff-top       := signoff-slice top-final top-bumps
+SIGNOFF_AFTER_check-flat-SS     := slice-final top-layout
+SIGNOFF_AFTER_check-flat-FF     := slice-final top-layout
+SIGNOFF_AFTER_check-insertion-eco := slice-final top-layout
+SIGNOFF_AFTER_check-slvt        := slice-final top-layout
+SIGNOFF_AFTER_check-hold        := slice-final top-layout
+SIGNOFF_AFTER_check-utilization := slice-final
+SIGNOFF_AFTER_check-channel     := top-layout
+SIGNOFF_AFTER_scan-sim-slice    := slice-final
+SIGNOFF_AFTER_scan-sim-top      := slice-final top-layout
+
+# The slice's flow and both sign-off runs make the critical path. The other
+# stages run at a lower priority and take the cores that those leave idle.
+SIGNOFF_LOW := top-layout top-final top-views top-bumps check-flat-SS check-flat-FF check-insertion-eco check-slvt \
+               check-hold check-utilization check-channel scan-sim-slice scan-sim-top xcheck latency
+
+# The top's sign-off takes about 12 GB and its timing sessions more, and a
+# flat timing run about 9 GB. Beside it only one of these stages runs at a
+# time: its first start in signoff_top_03 was killed for memory beside the
+# flat timing and a repair trial.
+SIGNOFF_TIMING := check-flat-SS check-flat-FF check-insertion-eco top-views
+
+# ----------------------------------------------------------------------------
+# Stage runner
+# ----------------------------------------------------------------------------
+
+$(foreach step,$(SIGNOFF_STEPS),$(eval $(SIGNOFF_LOGS)/$(step).stage: \
+  $(foreach before,$(SIGNOFF_AFTER_$(step)),$(SIGNOFF_LOGS)/$(before).stage)))
+
+signoff-start:
+	@mkdir -p $(SIGNOFF_LOGS) $(SIGNOFF_LOCKS)
+	@rm -f $(SIGNOFF_LOGS)/*.stage
+	@echo "stage,start,end,wall_s,exit,goal" > $(SIGNOFF_TIMES)
+
+# A stage always ends with success here, so that every stage runs even when
+# one that it reads has failed. Its exit status goes to its .stage file.
+$(SIGNOFF_LOGS)/%.stage: signoff-start
+	@mkdir -p $(SIGNOFF_LOGS) $(SIGNOFF_LOCKS); \
+	exec 9> $(SIGNOFF_LOCKS)/$(if $(filter $*,$(SIGNOFF_TIMING)),timing,$*).lock; flock 9; \
+	echo "signoff: $* started"; \
+	start=$$(date +%s); \
+	$(if $(filter $*,$(SIGNOFF_LOW)),nice -n 10) $(MAKE) --no-print-directory $(SIGNOFF_GOAL_$*) \
+	  > $(SIGNOFF_LOGS)/$*.log 2>&1; status=$$?; \
+	end=$$(date +%s); \
+	echo "$*,$$(date -u -d @$$start +%FT%TZ),$$(date -u -d @$$end +%FT%TZ),$$((end - start)),$$status,$(SIGNOFF_GOAL_$*)" \
+	  >> $(SIGNOFF_TIMES); \
+	echo $$status > $@; \
+	echo "signoff: $* ended with exit $$status after $$(((end - start) / 60)) min"
+
+signoff-stages: $(foreach step,$(SIGNOFF_STEPS),$(SIGNOFF_LOGS)/$(step).stage)
+
+# ----------------------------------------------------------------------------
 # Whole run
 # ----------------------------------------------------------------------------
 
-# Every step runs even when an earlier one fails. A step is pending when its
-# verdict is SIGNOFF OPEN, or when it fails and the pending list names it.
+# The stages run side by side as far as their order allows, with or without
+# -j on the command line. A step is pending when its verdict is SIGNOFF OPEN,
+# or when it fails and the pending list names it. A step with no exit status
+# fails.
 signoff:
-	@mkdir -p $(SIGNOFF_LOGS)
+	@begin=$$(date +%s); \
+	$(MAKE) --no-print-directory -j signoff-stages || echo "signoff: the stage run stopped early"; \
+	$(MAKE) --no-print-directory signoff-summary; status=$$?; \
+	elapsed=$$(($$(date +%s) - begin)); \
+	echo "signoff: whole run $$((elapsed / 3600)) h $$((elapsed % 3600 / 60)) min, stage times in $(SIGNOFF_TIMES)"; \
+	exit $$status
+
+signoff-summary:
 	@passed=""; pending=""; failed=""; \
 	for step in $(SIGNOFF_STEPS); do \
-	  echo "signoff: $$step"; \
-	  $(MAKE) $$step > $(SIGNOFF_LOGS)/$$step.log 2>&1; status=$$?; \
-	  verdict=$$(grep -h '^SIGNOFF ' $(SIGNOFF_LOGS)/$$step.log | tail -n 1); \
+	  status=$$(cat $(SIGNOFF_LOGS)/$$step.stage 2>/dev/null); \
+	  verdict=$$(grep -h '^SIGNOFF ' $(SIGNOFF_LOGS)/$$step.log 2>/dev/null | tail -n 1); \
 	  listed=$$(cat $(SIGNOFF_LIST) /dev/null | grep -v '^ *#' | awk -v key=$$step '$$1 == key'); \
-	  [ -n "$$verdict" ] && echo "  $$verdict"; \
-	  case "$$status:$$verdict" in \
+	  echo "signoff: $$step exit $${status:-none}$${verdict:+, $$verdict}"; \
+	  case "$${status:-none}:$$verdict" in \
+	    none:*)                   failed="$$failed $$step" ;; \
 	    "0:" | "0:SIGNOFF PASS"*) passed="$$passed $$step" ;; \
 	    "0:SIGNOFF OPEN"*)        pending="$$pending $$step" ;; \
 	    *) if [ -n "$$listed" ]; then pending="$$pending $$step"; else failed="$$failed $$step"; fi ;; \

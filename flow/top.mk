@@ -15,9 +15,11 @@ TOP_LIB_DIR    := $(TOP_PLATFORM)/lib/NLDM
 TOP_RTL        ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 TOP_SDC        ?= constraints/vbw_top_func.sdc
 
-# Slice abstract from the slice flow
-TOP_SLICE_LEF    ?= $(BUILD)/vbw_slice/final/vbw_slice.lef
-TOP_SLICE_LIB_SS ?= $(BUILD)/vbw_slice/final/vbw_slice_ss.lib
+# Committed views of the routed slice (make slice-commit-views), so that the
+# top need not wait for the slice's route. The slice's sign-off holds them
+# equal to the views that its own run builds.
+TOP_SLICE_LEF    ?= views/vbw_slice/vbw_slice.lef
+TOP_SLICE_LIB_SS ?= views/vbw_slice/vbw_slice_ss.lib
 
 # Cell libraries: the first threshold voltage gives the flops
 TOP_VT         ?= L R SL
@@ -67,13 +69,14 @@ $(TOP_DIR)/stamps/synth.md5: $(TOP_SCRIPTS)/synth.tcl top-force
 	$(top_stamp)
 $(TOP_DIR)/stamps/sdc.md5: $(TOP_SDC) top-force
 	$(top_stamp)
-# The slice views are read, never built, from here: the slice flow makes them
-# in its own folder (make slice-views). A copy is taken when they change, so
-# that every stage of a run reads the same views.
+# The slice views are read, never built, from here. A copy is taken when
+# their content changes, so that every stage of a run reads the same views.
+# Only the checksums are compared: the same views from another folder rerun
+# nothing.
 $(TOP_DIR)/stamps/slice.md5: top-force $(TOP_SLICE_LEF) $(TOP_SLICE_LIB_SS)
 	@mkdir -p $(@D) $(TOP_DIR)/slice
-	@md5sum $(TOP_SLICE_LEF) $(TOP_SLICE_LIB_SS) > $@.new
-	@if cmp -s $@.new $@ && test -f $(TOP_VIEW_LEF) -a -f $(TOP_VIEW_LIB_SS); then rm $@.new; else \
+	@md5sum $(TOP_SLICE_LEF) $(TOP_SLICE_LIB_SS) | cut -d ' ' -f 1 > $@.new
+	@if cmp -s $@.new <(cut -d ' ' -f 1 $@ 2>/dev/null) && test -f $(TOP_VIEW_LEF) -a -f $(TOP_VIEW_LIB_SS); then rm $@.new; else \
 	  cp $(TOP_SLICE_LEF) $(TOP_VIEW_LEF); cp $(TOP_SLICE_LIB_SS) $(TOP_VIEW_LIB_SS); mv $@.new $@; fi
 $(TOP_DIR)/stamps/common.md5: $(TOP_SCRIPTS)/settings.tcl $(TOP_SCRIPTS)/load.tcl \
                               $(TOP_SCRIPTS)/checks.tcl top-force

@@ -2,7 +2,7 @@
 # top_cts.mk : top-level clock tree and post-tree repair
 # ----------------------------------------------------------------------------
 
-TOP_SLICE_LIB_FF ?= $(BUILD)/vbw_slice/final/vbw_slice_ff.lib
+TOP_SLICE_LIB_FF ?= views/vbw_slice/vbw_slice_ff.lib
 TOP_VIEW_LIB_FF   = $(TOP_DIR)/slice/vbw_slice_ff.lib
 TOP_CELL_LIBS_FF  = $(call top_corner_libs,FF)
 TOP_LIBS_FF       = $(TOP_CELL_LIBS_FF) $(TOP_VIEW_LIB_FF)
@@ -12,8 +12,8 @@ export TOP_LIBS_FF
 # The fast view is copied like the slow one, so that a run reads one pair
 $(TOP_DIR)/stamps/slice_ff.md5: top-force $(TOP_SLICE_LIB_FF)
 	@mkdir -p $(@D) $(TOP_DIR)/slice
-	@md5sum $(TOP_SLICE_LIB_FF) > $@.new
-	@if cmp -s $@.new $@ && test -f $(TOP_VIEW_LIB_FF); then rm $@.new; else \
+	@md5sum $(TOP_SLICE_LIB_FF) | cut -d ' ' -f 1 > $@.new
+	@if cmp -s $@.new <(cut -d ' ' -f 1 $@ 2>/dev/null) && test -f $(TOP_VIEW_LIB_FF); then rm $@.new; else \
 	  cp $(TOP_SLICE_LIB_FF) $(TOP_VIEW_LIB_FF); mv $@.new $@; fi
 $(TOP_DIR)/stamps/cts.md5: $(TOP_SCRIPTS)/cts.tcl $(TOP_SCRIPTS)/tree.tcl \
                            $(TOP_SHARED)/common.tcl $(TOP_SHARED)/kit.tcl top-force

@@ -64,6 +64,20 @@ name = "fakeram_256x64"
 name = "fakeram7_256x32"
 
 # ----------------------------------------------------------------------------
+# Committed views
+# ----------------------------------------------------------------------------
+
+# The top is built on the committed copies of the routed slice's views (make
+# slice-commit-views), so they must equal the views of the slice judged here
+[[rebuilt]]
+committed = "views/vbw_slice/*.lef"
+built     = "build/vbw_slice/final/*.lef"
+
+[[rebuilt]]
+committed = "views/vbw_slice/*.lib"
+built     = "build/vbw_slice/final/*.lib"
+
+# ----------------------------------------------------------------------------
 # Power and drop
 # ----------------------------------------------------------------------------
 
