@@ -14,6 +14,7 @@ all: test
 include flow/slice.mk
 include flow/route.mk
 include flow/top.mk
+include flow/units.mk
 include murphi/model.mk
 include flow/ci.mk
 include flow/xcheck.mk
