@@ -32,11 +32,11 @@ CHECK_OPENROAD = openroad -no_init -no_splash -threads $(CHECKS_THREADS) -exit
 CHECK_STA      = sta -no_init -no_splash -threads $(CHECKS_THREADS) -exit
 CHECK_VERDICTS = '^(flat_timing|clock_insertion|clock_skew|slvt_share|hold_buffers|slice_utilization|channel_width) |^flat timing|^report_clock_skew|^Error'
 
-CHECK_STEPS := check-flat-SS check-flat-FF check-slvt check-hold check-utilization check-channel
+CHECK_STEPS := check-flat-SS check-flat-FF check-insertion-eco check-slvt check-hold check-utilization check-channel
 CHECK_FAULT_STEPS := check-flat-fault check-slvt-fault check-hold-fault check-utilization-fault \
                      check-channel-fault
 
-.PHONY: checks checks-fault checks-force check-slvt check-hold check-utilization check-channel \
+.PHONY: checks checks-fault checks-force check-insertion-eco check-slvt check-hold check-utilization check-channel \
         $(CHECK_FAULT_STEPS)
 
 checks-force:
@@ -74,6 +74,27 @@ check-flat-%: $(CHECKS_DIR)/joined_%.spef
 	    FLAT_SLICE_SPEF=$(CHECK_SLICE_SPEF_$*) FLAT_JOINED_SPEF=$< $(CHECK_FLAT) > $$log 2>&1 || failed=1; \
 	  grep -E $(CHECK_VERDICTS) $$log; \
 	done; test $$failed -eq 0
+
+# Clock insertion under the kit update's wire capacitance: both levels are
+# extracted again with the scaled rules (eco/scale_rc.py), and the latest
+# arrival must still meet 595 ps. Slack is not judged here, since the ECO
+# repairs it.
+CHECK_ECO_RC   := $(CHECKS_DIR)/eco_rc
+CHECK_ECO_KIT  := $(BUILD)/eco_kit
+
+$(CHECK_ECO_RC)/%.spef: $(CHECK_ECO_KIT)/rcx_patterns.rules checks-force
+	@mkdir -p $(@D)
+	EXTRACT_DB=$(CHECK_$(if $(filter vbw_slice,$*),SLICE,TOP)_DB) EXTRACT_RULES=$< EXTRACT_SPEF=$@ \
+	  $(CHECK_OPENROAD) flow/checks/extract.tcl > $(@D)/extract_$*.log 2>&1
+
+check-insertion-eco: $(CHECK_ECO_RC)/vbw_slice.spef $(CHECK_ECO_RC)/vbw_top.spef
+	tclsh flow/checks/spef_stitch.tcl vbw_slice $(CHECK_TOP_V) $(CHECK_ECO_RC)/vbw_slice.spef \
+	  $(CHECK_ECO_RC)/vbw_top.spef $(CHECK_ECO_RC)/joined.spef
+	-FLAT_MODE=func FLAT_CORNER=SS FLAT_SDC=constraints/vbw_top_func.sdc \
+	  FLAT_SLICE_SPEF=$(CHECK_ECO_RC)/vbw_slice.spef FLAT_JOINED_SPEF=$(CHECK_ECO_RC)/joined.spef \
+	  $(CHECK_FLAT) > $(CHECK_ECO_RC)/flat_func_SS.log 2>&1
+	@grep -E $(CHECK_VERDICTS) $(CHECK_ECO_RC)/flat_func_SS.log
+	@grep -q '^clock_insertion .* pass$$' $(CHECK_ECO_RC)/flat_func_SS.log
 
 # ----------------------------------------------------------------------------
 # Cell shares at each level

@@ -212,6 +212,20 @@ if {$corner eq "SS"} {
   puts [format "clk_core: %d clock pins, root %.1f ps, earliest %.1f ps at %s, latest %.1f ps at %s" \
     [llength $arrivals] $root $earliest $earliest_pin $latest $latest_pin]
   judge clock_insertion "latest arrival ps" [format %.1f $latest] "595" [expr {$latest <= 595}]
+
+  # Clock paths stage by stage to the latest pin of the top's own registers
+  # and of each slice, for the insertion breakdown
+  set latest_of {}
+  foreach entry $arrivals {
+    lassign $entry arrival pin
+    set owner [expr {[regexp {^(g_slice\[\d+\]\.u_slice)/} $pin -> slice] ? $slice : "top"}]
+    dict set latest_of $owner $pin
+  }
+  dict for {owner pin} $latest_of {
+    puts "clock path to the latest pin of $owner: $pin"
+    report_checks -from [get_pins $pin] -path_delay max -format full_clock_expanded \
+      -fields {fanout capacitance slew} -digits 1
+  }
   set spread [expr {$latest - $earliest}]
   judge clock_skew "spread of late arrivals ps" [format %.1f $spread] "100" [expr {$spread <= 100}]
 

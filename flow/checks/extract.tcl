@@ -1,0 +1,8 @@
+# ----------------------------------------------------------------------------
+# extract.tcl : routed parasitics under given extraction rules
+# ----------------------------------------------------------------------------
+
+read_db $::env(EXTRACT_DB)
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(EXTRACT_RULES)
+write_spef $::env(EXTRACT_SPEF)
