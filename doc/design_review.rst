@@ -424,9 +424,50 @@ listed below.
        so its mutant (sign-off mutant 29 on the top configuration) survives
        every run.
      - low
-     - None in the RTL, which keeps the term as a guard. Section 5.6 now
-       states why it cannot fire alone.
-     - no test can catch it; listed with the survivors
+     - None in the RTL, which keeps the term as a guard. Section 5.6 states
+       why it cannot fire alone, and the full argument follows.
+
+       The registered match (``raw_match``) is read only by ``leave_at7``,
+       which also holds ``raw_at7``, ``park_valid`` and ``engine_valid``. The
+       mutant therefore changes the design only in a cycle in which a tile X
+       is at stage 7 with the match set, ``raw_at7`` clear, and the park and
+       the engine empty. The match was taken one cycle earlier, with X at
+       stage 6. A match with the park leaves the park full or its tile in the
+       engine in the next cycle, and a match with the engine leaves the
+       engine full unless it was at count 15, except where a cancel of that
+       cycle took X out. X has therefore matched a raw tile T of the same
+       address that is in the tail, or enters it, and T's record write falls
+       in the cycle of X's stage 6 or later. X read its record at stage 5,
+       before that write.
+
+       X hit T's line L, because a miss, an eviction or a flush starts only
+       once the park, the engine and the tail are empty. X was issued after
+       T parked, because the park cancel took out every younger tile. From
+       T's record read (raw) until its record write, L's record is written
+       only by the tails of older raw tiles on L, which leave it raw or
+       write nothing. A one-plane tail would have held T back or taken it
+       out. An older tile of T's address wrote before T's read, because T
+       was not forwarded and the stall rule of section 5.4 let it issue only
+       once that tile was at stage 10 or later. No younger tile of T's
+       address passes stage 7 before T's write, as shown next.
+
+       Let Y be the first tile of T's address that reaches stage 7 after T
+       parked, with its record read before T's write, and has ``raw_at7``
+       clear. Y read L's raw record, so Y is forwarded. Its source W has
+       T's address and was in flight at Y's issue. W is not older than T,
+       because T would then have forwarded from W, or issued only once W was
+       at stage 11, so that W had retired before T parked. W was therefore
+       issued after T parked and reached stage 7 before Y, with ``raw_at7``
+       set, since Y is the first. W left at stage 7 and took out every
+       younger tile, so Y was either taken out or issued after W had left,
+       with no table entry for W. This contradicts
+       the choice of Y, so every such tile, X among them, has ``raw_at7``
+       set, and the term never decides alone. Every output is unchanged.
+     - No test can catch it. In the twelve bench runs a read-only counter
+       in a scratch copy of ``vbw_slice_ctrl`` saw the match set at stage 7
+       with the park and the engine empty 72 times (68 in ``+test=raw``, 4
+       in ``+test=overdraw``), with ``raw_at7`` set every time, and never a
+       forwarded tile with the match set.
    * - S4
      - Three of the new rules (held back behind a one-plane tail, held back
        at count 15, parked follower taken out) are caught by the bench alone
@@ -448,3 +489,77 @@ listed below.
        the reserve again.
      - not exercised
 
+5 Surviving mutants
+===================
+
+Sign-off run signoff_top_04 reports three surviving mutants on the top
+configuration. Mutant 29 is item S3 of section 4. The other two are
+equivalent at the slice's ports for the reasons listed below, so no test can
+catch them. The RTL was not changed for either.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 33 20
+
+   * - Item
+     - Case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - E1
+     - Sign-off mutant 100 holds ``read_pending`` of raw row macro 3 in
+       slice 3 at 1, so the read register of ``vbw_sram_256x64`` loads the
+       macro output in every cycle instead of only in the cycle after a
+       read. No bench run catches it.
+     - note
+     - None needed. The two read registers differ only in a cycle that
+       follows a cycle without a read. There the mutant shows the macro
+       output after a write (the old word) or after an idle cycle
+       (undefined in the model), and the wrapper holds its last word. Two
+       cycles after a read both hold the word read.
+
+       Every reader of the raw row read data (``row_data``) takes it in
+       exactly that cycle. The lanes load the stored depths of the engine's
+       rows at counts 2 to 5 and 10 to 13, two counts after the reads at
+       counts 0 to 3 and 8 to 11. The delayed IDs meet the write-backs at
+       counts 4 to 7 and 12 to 15, which take the read data of counts 2 to
+       5 and 10 to 13. The delay registers also load in the other counts,
+       but the delayed IDs reach a written row only at the write-back
+       counts, and the turn-raw rows take the base IDs instead. The
+       packer's output register takes the four words of a raw beat two
+       cycles after the issue cycle that read them, through two stages that
+       never stall. Nothing else reads ``row_data``. This holds for every
+       row macro of every slice, whatever the macro drives while idle. The
+       mask uses the same wrapper, and there the held word is read later,
+       because the packer keeps the mask of a two-plane line for its whole
+       job. The mutant is in a raw row macro, not in the mask.
+     - No test can catch it. In a scratch copy whose raw row read registers
+       invert their word in every cycle that follows a cycle without a
+       read, all twelve bench runs pass. The same change on every
+       ``vbw_sram_256x64`` wrapper, the mask included, fails 9 of the 12.
+   * - E2
+     - Sign-off mutant 103 holds the head compare
+       (``head[1:0] == 2'(e)``) of entry 3 in the retire condition of the
+       pending-eviction table of ``vbw_evict_packer`` in slice 1 at 1, so
+       entry 3 would be freed, and the head advanced, whenever its count is
+       zero after its last beat, wherever the head is.
+     - note
+     - None needed. An entry's count rises with each beat sent while it is
+       the current job, and falls with each acknowledge only while it is
+       the head. A job starts only once the previous job's last beat has
+       left (``job_ready``), so only the current entry has beats in flight.
+       While entry 3 is not the head its count never falls. It is zero only
+       before the first beat of its job, while the entry is still open, and
+       the cycle that closes the entry (``out_last``) also counts its last
+       beat. Behind the head, entry 3 is therefore open or holds a count of
+       1 or more, and the retire condition without the compare is false.
+       The head leaves entry 3 only when entry 3 itself retires, so this
+       holds in every cycle, whatever the acknowledges and credits do.
+     - No test can catch it. A property proof of the packer alone
+       (SymbiYosys, ``abc pdr``, made outside the repository) shows that
+       entry 3 never meets the retire condition while the head is
+       elsewhere. It starts from any state with one reset cycle, leaves
+       acknowledges and credits free, and assumes only that a job starts
+       with ``job_ready``, as ``vbw_slice_ctrl`` drives it. In the twelve
+       bench runs entry 3 waits closed behind the head in 14,571 cycles,
+       never with a count of zero.
