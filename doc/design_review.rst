@@ -260,8 +260,8 @@ stated in the specification and have not been through a review.
 * A tile turning raw writes its rows at cycles 16 to 23, two cycles later than
   the pipeline model.
 * Only ``LANES`` = 16 is implemented.
-* Synthesis gives 69,278 cells per slice (slice_place_03) and 31,111
-  cells of the top's own (top_place_01), against estimates of 26,000 and
+* Synthesis gives 71,172 cells per slice (slice_route_03) and 29,596
+  cells of the top's own (top_route_07), against estimates of 26,000 and
   12,000. The slice outline is 204.768 x 177.120 um, widened on purpose so
   that the 2:1 top keeps a spine of 60.75 um (top_place_02), against
   116 um in the reviewed plan.

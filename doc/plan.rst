@@ -29,27 +29,103 @@ and the latest synthesized count.
 ========= ============= ========================== ========== ========== ================== ==========
 Level     Module        Sign-off configuration     Estimate   Synthesis  Run                Macros
 ========= ============= ========================== ========== ========== ================== ==========
-slice     ``vbw_slice`` ``signoff/vbw_slice.toml`` 26,000     69,278     ``slice_place_03`` 11 SRAMs
-top       ``vbw_top``   ``signoff/vbw_top.toml``   12,000     31,111     ``top_place_01``   8 slices
+slice     ``vbw_slice`` ``signoff/vbw_slice.toml`` 26,000     71,172     ``slice_route_03`` 11 SRAMs
+top       ``vbw_top``   ``signoff/vbw_top.toml``   12,000     29,596     ``top_route_07``   8 slices
 ========= ============= ========================== ========== ========== ================== ==========
 
 The slice synthesis maps to LVT, RVT and SLVT cells at SS and includes the
-buffers that ABC inserts. It has 10,401 flops and 9,203.3 um2 of cells with
+buffers that ABC inserts. It has 10,493 flops and 8,608.5 um2 of cells
+(slice_route_03). In slice_place_03 it had 10,401 flops and 9,203.3 um2 with
 scan flops, and SLVT cells are 19.2% of the total at synthesis and 13.9% after
 placement. The lanes (three 37-bit plane sums per lane, with operands
 replicated for each group) and the 8-entry input FIFO of 201-bit tiles are its
 largest parts. The top's own logic is synthesized with the slices as black
-boxes. It has 11,211 flops, most of them in the two-entry buffers of the
+boxes. It has 11,439 flops (top_route_07), most of them in the two-entry buffers of the
 eviction merges and in the L2 write FIFO, and 65 clock gates. ``top_place_02``
 placed 36,680 cells of the top's own in 6,521.2 um2.
 
 Both counts are departures from the estimates. The slice is 2.7 times its
 estimate and above the 52,000 cells that its limits file plans. The top's own
-logic is 2.6 times its estimate at synthesis and 3.1 times after placement,
+logic is 2.5 times its estimate at synthesis and 3.1 times after placement,
 above the 24,000 cells that its limits file plans. The sign-off size check
 allows 1.5 times the planned cells, buffers and ties aside. Clock tree, hold and timing repair still add cells to both.
-At synthesis the block comes to 8 x 69,278 + 31,111 = 585,335 cells and 88 SRAM
+At synthesis the block comes to 8 x 71,172 + 29,596 = 598,972 cells and 88 SRAM
 macros, against about 220,000 instances in the requirements.
+
+1.1 Cells by unit
+-----------------
+
+The figures of this section come from ``flow/checks/unit_cells.tcl``
+(``make unit-cells``) at commit ``651026d``, which synthesizes each level with
+the settings of its flow but keeps every unit as a module of its own until the
+count. They are synthesis counts before placement, without scan flops, clock
+tree, hold buffers or repair. Cells and area are those of standard cells with
+their Liberty area at SS, the flops are part of the cells, and the share is of
+the level's standard-cell area. Clock gates, lanes and merge buffers are
+counted in the unit that holds them.
+
+The slice's units are listed below. Each SRAM wrapper is counted in its own
+row, also where it sits inside ``vbw_tag_pipe`` or ``vbw_raw_store``.
+
+================================ ==================== ========= ======= ====== ========== ======
+Unit                             Module               Instances Cells   Flops  Area (um2) Share
+================================ ==================== ========= ======= ====== ========== ======
+slice edge, SRAM requests        ``vbw_slice``        1         1,924   622    288.8      3.0%
+input FIFO                       ``vbw_tile_in``      1         4,790   1,677  771.2      8.0%
+hazard check                     ``vbw_hazard``       1         697     72     81.9       0.8%
+tile cache tags and lookup       ``vbw_tag_pipe``     1         6,243   718    700.4      7.2%
+depth-test lanes (16 lanes)      ``vbw_depth_lanes``  1         38,278  4,377  4,563.0    47.1%
+tile encoder                     ``vbw_tile_encoder`` 1         3,915   698    501.2      5.2%
+raw store                        ``vbw_raw_store``    1         5,362   811    657.6      6.8%
+eviction packer                  ``vbw_evict_packer`` 1         9,280   402    940.8      9.7%
+fill                             ``vbw_fill``         1         6,923   60     678.9      7.0%
+slice control                    ``vbw_slice_ctrl``   1         1,754   370    223.7      2.3%
+record SRAM wrappers             ``vbw_sram_256x128`` 2         526     258    87.7       0.9%
+mask and raw row SRAM wrappers   ``vbw_sram_256x64``  8         1,080   520    179.2      1.8%
+tag SRAM wrapper                 ``vbw_sram_256x32``  1         71      33     11.7       0.1%
+total                                                           80,843  10,618 9,686.1    100%
+================================ ==================== ========= ======= ====== ========== ======
+
+Kept apart, the slice's units come to 13.6% more cells and 12.5% more area
+than the flow's flat netlist of ``slice_route_03`` (commit ``111479e``, with the
+same RTL and synthesis inputs), which has 71,172 standard cells, 10,493 flops
+and 8,608.5 um2. Before ABC the two runs differ by less than 1% in generic
+cells, and ABC then maps each unit alone, for that unit's own best delay. The
+depth-test lanes alone take 47.1% of the area, and their 38,278 cells exceed
+the requirements' estimate of about 26,000 cells for the whole slice. The
+eviction packer, input FIFO, tile cache tags, fill and raw store follow with
+6.8% to 9.7% each.
+
+The top's own units are listed below. ``vbw_cdc_status`` holds only its three
+synchronizers, which are counted with those of the other crossings and of the
+three ``vbw_reset_sync`` under ``vbw_sync``.
+
+================================ ==================== ========= ======= ====== ========== ======
+Unit                             Module               Instances Cells   Flops  Area (um2) Share
+================================ ==================== ========= ======= ====== ========== ======
+raster input                     ``vbw_rast_in``      1         1,564   615    275.3      5.5%
+tile distributor                 ``vbw_distributor``  1         1,722   472    239.5      4.8%
+fast clear                       ``vbw_fast_clear``   1         496     18     48.8       1.0%
+core control                     ``vbw_core_ctrl``    1         127     22     15.7       0.3%
+spine nodes, fill return         ``vbw_spine_node``   4         3,991   1,927  662.2      13.1%
+eviction and fill-request merges ``vbw_spine_merge``  8         17,604  6,608  2,955.4    58.6%
+L2 port                          ``vbw_l2_port``      1         4,042   1,466  640.1      12.7%
+AHB-Lite slave                   ``vbw_ahb_slave``    1         217     10     20.5       0.4%
+registers                        ``vbw_csr``          1         602     95     78.5       1.6%
+command crossing                 ``vbw_cdc_command``  1         38      6      4.6        0.1%
+configuration crossing           ``vbw_cdc_config``   1         417     196    77.2       1.5%
+synchronizers                    ``vbw_sync``         12        48      24     8.7        0.2%
+top module's own cells           ``vbw_top``          1         152     0      14.4       0.3%
+total                                                           31,020  11,459 5,040.8    100%
+================================ ==================== ========= ======= ====== ========== ======
+
+Kept apart, the top's units come to 4.8% more cells and 3.8% more area than
+the flow's flat netlist of ``top_route_05`` (commit ``053f309``), which has
+29,596 standard cells, 11,439 flops and 4,857.6 um2. ``make top-synth`` at
+commit ``651026d`` writes the same netlist. The eight merges with their
+two-entry buffers take 58.6% of the area, and their 17,604 cells exceed the
+requirements' estimate of about 12,000 cells for all of the top's own logic.
+The spine nodes and the L2 port take about 13% each.
 
 2 Clocks and modes
 ==================
@@ -1126,3 +1202,73 @@ resized or inserted instance under ``except`` with its reason. It must show
 that no banned instance remains at any level and that every other instance
 keeps its location. The slice ECO is one database, so it applies to all eight
 placements.
+
+14 Full rebuild and sign-off
+============================
+
+``make signoff`` rebuilds both levels from a clean checkout, runs the sign-off
+command on each level and then the project's own checks. It must end within
+six hours on the build machine (15 cores, 48 GB), so its stages run side by
+side as far as their inputs allow. The top starts from the committed slice
+views in ``views/vbw_slice``, which ``make slice-commit-views`` copies from the
+routed slice, and does not wait for the slice's detailed route. Only the top's
+GDS waits for the slice's GDS, and the top's sign-off for the slice's report.
+The slice's sign-off holds the committed views equal to the ones that its own
+run builds (``[[rebuilt]]`` in ``signoff/vbw_slice.toml``).
+
+Each stage runs at a thread count fixed in ``flow/signoff.mk``, because the
+placer, router and repair repeat a result only at the same count. The slice
+keeps the 8 threads of slice_route_03, which built the committed views. The
+top's layout runs at 14 threads and at a lower priority (nice 10), so it takes
+the cores that the slice's flow and sign-off leave idle. The start, end and
+wall time of every stage are written to ``build/signoff/logs/stages.csv``.
+
+The stages are listed below with the wall time that each took alone, its peak
+memory and its planned window, in hours and minutes from the start of the run.
+
+============================== ========= ================ ============= ==============
+Stage                          Threads   Alone            Peak memory   Window
+============================== ========= ================ ============= ==============
+``slice-final``                8         2 h 17 min       27.0 GB       0:00 to 2:17
+``slice-final-views``          8         2 min            not printed   2:17 to 2:19
+``signoff-slice``              7 jobs    61 min           not printed   2:19 to 3:20
+``top-layout``                 14        about 2 h 30 min 11.9 GB       0:00 to 3:15
+``top-bumps``, ``top-final``   1         not timed        not printed   3:15 to 3:18
+``signoff-top``                8 jobs    2 h 26 min       about 12 GB   3:20 to 5:46
+``check-flat-SS``              2         about 40 min     about 9 GB    3:15 to 3:55
+``check-flat-FF``              2         35 min           about 9 GB    3:55 to 4:30
+``top-views``, other checks    1 to 14   7 min or less    not printed   by 4:40
+============================== ========= ================ ============= ==============
+
+The slice's figures are those of slice_route_03, whose detailed route took
+1 h 25 min and peaked at 27.0 GB. The repair route of slice_route_02 reached
+28.8 GB, so 29 GB is planned for the slice. The top's figures come from its
+rebuild at 14 threads (8 for the clock tree) after signoff_top_04, which took
+1 h 46 min from the floorplan to the end of the first repair round, whose
+routing peaked at 11.9 GB. Its second repair round, the threshold-voltage swap and the finish
+were not measured, and are taken as long as the first round and the slice's
+finish. The sign-off times are those of signoff_slice_05 and signoff_top_04,
+and the flat timing times those of the own checks on slice_route_03 and
+top_route_07. Of the other own checks, the top's scan simulation takes the
+longest (6 min 39 s). ``check-channel``, ``check-utilization`` and the top's
+GDS, bumps and views were not timed. The sign-off command prints no peak
+memory. Its main process for the top was killed at 10.5 GB in signoff_top_03.
+
+No two stages that need more than 48 GB together run at once. The slice's
+route (29 GB) runs beside the top's routing and repair (12 GB), 41 GB in all,
+and ends before either sign-off starts. Beside the top's sign-off, a lock
+(``build/signoff/locks/timing.lock``) lets only one flat timing run or the
+top's views run at a time.
+
+The critical path is the slice's flow, its views, its sign-off and the top's
+sign-off: 2 h 17 min + 2 min + 61 min + 2 h 26 min = 5 h 46 min, 14 minutes
+inside the limit. The top's layout, bumps and GDS are planned to end about
+2 minutes before the slice's sign-off, and every minute that they run later
+adds to the run. The own checks end by about 4:40, beside the top's sign-off.
+
+The ECO levels of section 13 are not yet part of the run. The slice's ECO can
+start from the finished slice at 2:17 and run beside the top's flow. The top's
+ECO starts from the finished top at about 3:15, so its sign-off, if it takes
+as long as the top's, ends 2 h 26 min after the top's ECO flow and past six
+hours, while sharing the machine with the top's own sign-off. With both ECO
+levels the limit therefore needs a shorter top flow or top sign-off.

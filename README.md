@@ -129,12 +129,14 @@ Open, with every sign-off miss listed in `signoff/pending`:
 - The slice and the top's own logic are well above the plan's cell
   estimates. The locked limits allow 52,000 and 24,000 cells, and the size
   check passes on the logic cells.
-- The sign-off mutants check passes, but signoff_top_04 reports three
-  survivors on the top configuration: 29 (the stage-7 address-match term,
-  which no test can catch; design review S3) and two of the control class,
-  100 (`read_pending` of a raw-store SRAM model stuck at 1) and 103
-  (`head[1:0] == 2` in `vbw_evict_packer` stuck at 1). The bench has no
-  test for 100 and 103 yet.
+- The sign-off mutants check passes, and signoff_top_04 reports three
+  survivors on the top configuration: 29 (the stage-7 address-match term),
+  100 (`read_pending` of a raw-row SRAM wrapper stuck at 1) and 103 (the head
+  compare of entry 3 in `vbw_evict_packer`'s retire condition stuck at 1).
+  All three are equivalent at the slice's ports; `doc/design_review.rst`
+  (item S3 and section 5) gives the arguments. The term behind 29 never
+  decides alone, so its compare and OR are cells without a function; the RTL
+  is frozen and keeps them.
 - The kit-update ECO stage of the slice is written (`make eco-slice`) and
   was tried on a copy of an earlier repaired slice; it has not been routed
   to GDS, and the top's ECO is not written.
@@ -163,8 +165,14 @@ cores.
 
 `make signoff` rebuilds every level from a clean checkout to GDS, runs
 `signoff run` on the slice and then the top, and runs the project's own
-checks (`make checks`, `make scan-sim`, `make xcheck`, `make latency`). It
-prints what passed and what is pending, and takes several hours.
+checks (`make checks`, `make scan-sim`, `make xcheck`, `make latency`). Its
+stages run side by side as far as their inputs allow, each at a thread count
+fixed in `flow/signoff.mk`, and it is planned to take 5 h 46 min on 15 cores
+and 48 GB (section 14 of `doc/plan.rst`). The top starts from the slice views
+committed in `views/vbw_slice`, which `make slice-commit-views` refreshes from
+the routed slice and which the slice's sign-off holds equal to a fresh build.
+The run writes each stage's start, end and wall time to
+`build/signoff/logs/stages.csv`, and prints what passed and what is pending.
 
 Other targets: `make slice-cts`, `make slice-route`, `make slice-final`,
 `make slice-final-views`, `make slice-grt-views` (views of the globally
