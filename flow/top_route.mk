@@ -9,10 +9,11 @@ TOP_ROUTE_ENV  = FLOW_HOME=$(FLOW_HOME) FLOW_SCRIPTS=$(TOP_SHARED) LEVEL_DIR=$(T
                  TOP_VIEW_LIB_SS=$(TOP_VIEW_LIB_SS) TOP_VIEW_LIB_FF=$(TOP_VIEW_LIB_FF)
 TOP_STAGE      = $(TOP_ROUTE_ENV) $(TOP_OPENROAD) $(1)
 
-.PHONY: top-route top-repair top-final top-views
+.PHONY: top-route top-repair top-eco top-final top-views
 
 top-route: $(TOP_DIR)/5_1_grt.odb $(TOP_DIR)/5_2_route.odb
 top-repair: $(TOP_DIR)/5_4_repair.odb
+top-eco: $(TOP_DIR)/5_5_eco.odb
 top-final: $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.v \
            $(TOP_DIR)/6_final.spef $(TOP_DIR)/6_final.gds
 top-views: $(TOP_DIR)/final/vbw_top.lef $(TOP_DIR)/final/vbw_top_ss.lib $(TOP_DIR)/final/vbw_top_ff.lib
@@ -30,6 +31,8 @@ $(TOP_DIR)/stamps/route.md5: $(TOP_SHARED)/detail_route.tcl $(TOP_ROUTE_COMMON) 
 	$(top_stamp)
 $(TOP_DIR)/stamps/repair.md5: $(TOP_SHARED)/route_repair.tcl $(TOP_SHARED)/corners.tcl $(TOP_SCRIPTS)/route/repair.tcl \
                            $(TOP_ROUTE_COMMON) top-force
+	$(top_stamp)
+$(TOP_DIR)/stamps/eco.md5: $(TOP_SHARED)/route_eco.tcl $(TOP_SHARED)/corners.tcl $(TOP_ROUTE_COMMON) top-force
 	$(top_stamp)
 $(TOP_DIR)/stamps/final.md5: $(TOP_SHARED)/finish.tcl $(TOP_SHARED)/corners.tcl $(TOP_ROUTE_COMMON) top-force
 	$(top_stamp)
@@ -71,6 +74,13 @@ $(TOP_DIR)/5_4_repair.odb: $(TOP_DIR)/5_3_repair.odb $(TOP_DIR)/stamps/repair.md
 	REPAIR_SOURCE=5_3_repair REPAIR_STAGE=5_4_repair \
 	  $(call TOP_STAGE,$(TOP_SHARED)/route_repair.tcl) $(call TOP_LOG,5_4_repair)
 
+# The last setup and slew misses are mended on the routed wires by swapping
+# cells to their SLVT twins, which keep footprint and pins, so nothing is
+# routed again
+$(TOP_DIR)/5_5_eco.odb: $(TOP_DIR)/5_4_repair.odb $(TOP_DIR)/stamps/eco.md5 $(TOP_ROUTE_DEPS)
+	ECO_SOURCE=5_4_repair ECO_STAGE=5_5_eco \
+	  $(call TOP_STAGE,$(TOP_SHARED)/route_eco.tcl) $(call TOP_LOG,5_5_eco)
+
 # ----------------------------------------------------------------------------
 # Fill, netlist, DEF and parasitics
 # ----------------------------------------------------------------------------
@@ -82,7 +92,7 @@ $(TOP_DIR)/5_4_repair.odb: $(TOP_DIR)/5_3_repair.odb $(TOP_DIR)/stamps/repair.md
 # register clock pin off the tree's upper levels (flow/vbw_top/route/repair.tcl;
 # signoff_top_03 read 48 slew faults and a lockup latch's clock at 79.1 ps).
 # TOP_FINAL_SOURCE = 5_2_route finishes without the repair stage.
-TOP_FINAL_SOURCE ?= 5_4_repair
+TOP_FINAL_SOURCE ?= 5_5_eco
 
 $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.v $(TOP_DIR)/6_final.spef &: \
     $(TOP_DIR)/$(TOP_FINAL_SOURCE).odb $(TOP_DIR)/stamps/final.md5 $(TOP_ROUTE_DEPS)
