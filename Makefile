@@ -15,6 +15,7 @@ include flow/slice.mk
 include flow/route.mk
 include flow/top.mk
 include flow/units.mk
+include flow/formal.mk
 include murphi/model.mk
 include flow/ci.mk
 include flow/xcheck.mk

@@ -555,11 +555,17 @@ catch them. The RTL was not changed for either.
        1 or more, and the retire condition without the compare is false.
        The head leaves entry 3 only when entry 3 itself retires, so this
        holds in every cycle, whatever the acknowledges and credits do.
-     - No test can catch it. A property proof of the packer alone
-       (SymbiYosys, ``abc pdr``, made outside the repository) shows that
-       entry 3 never meets the retire condition while the head is
-       elsewhere. It starts from any state with one reset cycle, leaves
-       acknowledges and credits free, and assumes only that a job starts
-       with ``job_ready``, as ``vbw_slice_ctrl`` drives it. In the twelve
-       bench runs entry 3 waits closed behind the head in 14,571 cycles,
-       never with a count of zero.
+     - No test can catch it. The property proof of the packer alone
+       (``tests/formal/vbw_evict_packer.sby``, SymbiYosys ``abc pdr``, run
+       by ``make formal-packer``) shows that no entry, entry 3 among them,
+       meets the retire condition while the head is elsewhere. It starts
+       from any state with one reset cycle, leaves acknowledges, credits
+       and ``scan_en`` free, and assumes only that a job starts with
+       ``job_ready``, as ``vbw_slice_ctrl`` drives it. The packer's own
+       checks on acknowledges and credits are removed for the proof, and
+       its clock gates are read as clock enables. The proof of the four
+       entries passes in 72 s on one thread (``make formal-packer``, SBY
+       0.68). ``make formal-packer-fault`` drops the count term from the
+       property, and the proof then fails. In the twelve bench runs entry 3
+       waits closed behind the head in 14,571 cycles, never with a count of
+       zero.
