@@ -10,6 +10,11 @@ open_stage_corners 7_2_eco_route
 set reports $stage_dir/reports
 set block   [ord::get_db_block]
 
+# A level may add its own figures in eco/DESIGN.tcl
+if {[file exists [file dirname [info script]]/$design.tcl]} {
+  source [file dirname [info script]]/$design.tcl
+}
+
 # ----------------------------------------------------------------------------
 # Fill
 # ----------------------------------------------------------------------------
@@ -89,6 +94,9 @@ with_case_lifted $scan_enable_port {
 }
 set out [open $reports/7_3_timing.txt a]
 puts $out [format "%-16s %8s" "shift hold ps" $shift_hold_ps]
+if {[info procs eco_level_summary] ne ""} {
+  eco_level_summary $out final
+}
 close $out
 
 foreach corner $timing_corners {

@@ -12,6 +12,16 @@ set reports $stage_dir/reports
 open_stage_corners 7_0_frozen
 set block [ord::get_db_block]
 
+# A level may set its own repair settings in repair.tcl beside its settings,
+# as for the repair after routing, and add its own figures in eco/DESIGN.tcl
+set repair_hold_margin_ps 4
+if {[file exists $::env(LEVEL_DIR)/repair.tcl]} {
+  source $::env(LEVEL_DIR)/repair.tcl
+}
+if {[file exists [file dirname [info script]]/$design.tcl]} {
+  source [file dirname [info script]]/$design.tcl
+}
+
 # ----------------------------------------------------------------------------
 # Banned masters
 # ----------------------------------------------------------------------------
@@ -56,6 +66,9 @@ proc eco_summary {file label} {
     puts $out [format "%-12s     slew_violations %6d  worst_slew_slack_ps %8.1f  cap_violations %6d" $label \
       [sta::max_slew_violation_count] [sta::max_slew_check_slack] \
       [sta::max_capacitance_violation_count]]
+  }
+  if {[info procs eco_level_summary] ne ""} {
+    eco_level_summary $out $label
   }
   close $out
 }
@@ -208,7 +221,7 @@ foreach corner $timing_corners {
 }
 repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_last_gasp -skip_buffer_removal
 with_case_lifted $scan_enable_port {
-  repair_timing -hold -hold_margin 4 -skip_buffer_removal
+  repair_timing -hold -hold_margin $repair_hold_margin_ps -skip_buffer_removal
 }
 
 # ----------------------------------------------------------------------------

@@ -11,8 +11,12 @@ set reports $stage_dir/reports
 # ----------------------------------------------------------------------------
 
 # The repair stage removed every signal wire and kept the guides of its
-# incremental global route
+# incremental global route. A level that limits its router passes keeps its
+# limit here (detail_route.tcl).
 set route_options [list -output_drc $reports/7_2_route_drc.rpt -drc_report_iter_step 5 -verbose 1]
+if {[info exists route_end_iter]} {
+  lappend route_options -droute_end_iter $route_end_iter
+}
 detailed_route {*}$route_options
 
 set antenna_nets [check_antennas -report_file $reports/7_2_antenna.txt]
@@ -36,8 +40,13 @@ puts $out [format "%-20s %8d" "antenna nets"      $antenna_nets]
 close $out
 puts [exec cat $reports/7_2_route.txt]
 
+# A level whose unconverged route goes on to sign-off (route_keep_violations)
+# does the same here, with the failed route also kept for inspection
 if {$violations > 0 || $antenna_nets > 0} {
   save_stage 7_2_eco_route_failed
-  error "the ECO route left $violations violations and $antenna_nets antenna nets"
+  if {![info exists route_keep_violations] || !$route_keep_violations} {
+    error "the ECO route left $violations violations and $antenna_nets antenna nets"
+  }
+  puts "the ECO route left $violations violations and $antenna_nets antenna nets, kept for sign-off"
 }
 save_stage 7_2_eco_route

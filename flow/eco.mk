@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# eco.mk : kit-update ECO on the frozen slice
+# eco.mk : kit-update ECO on the frozen slice and top
 # ----------------------------------------------------------------------------
 
 ECO_KIT        := $(BUILD)/eco_kit
@@ -109,3 +109,105 @@ eco-banned-fault: $(ECO_SLICE_DIR)/7_0_frozen.odb $(ECO_KIT)/banned.txt
 
 signoff-slice-eco:
 	signoff run signoff/vbw_slice_eco.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/vbw_slice_eco
+
+# ----------------------------------------------------------------------------
+# Top settings
+# ----------------------------------------------------------------------------
+
+# The top keeps its routing settings and is timed on the ECO slice's views.
+# ECO_TOP_VIEWS may name other views of the slice for a trial of the repair.
+ECO_TOP_DIR       := $(BUILD)/vbw_top_eco
+ECO_TOP_START     ?= $(TOP_DIR)/6_final.odb
+ECO_TOP_VIEWS     ?= $(ECO_SLICE_DIR)/final
+ECO_TOP_SLICE_LEF ?= $(ECO_TOP_VIEWS)/vbw_slice.lef
+ECO_TOP_SLICE_GDS ?= $(ECO_SLICE_DIR)/7_eco_final.gds
+ECO_TOP_SLICE_V   ?= $(ECO_SLICE_DIR)/7_eco_final.v
+ECO_TOP_VIEW_LIBS := $(ECO_TOP_VIEWS)/vbw_slice_ss.lib $(ECO_TOP_VIEWS)/vbw_slice_ff.lib
+
+ECO_TOP_ENV = FLOW_HOME=$(FLOW_HOME) FLOW_SCRIPTS=$(TOP_SHARED) LEVEL_DIR=$(TOP_SCRIPTS)/route \
+              STAGE_DIR=$(ECO_TOP_DIR) KIT_DIR=$(TOP_DIR)/kit THREADS=$(THREADS) ECO_KIT=$(ECO_KIT) \
+              TOP_VIEW_LIB_SS=$(ECO_TOP_VIEWS)/vbw_slice_ss.lib TOP_VIEW_LIB_FF=$(ECO_TOP_VIEWS)/vbw_slice_ff.lib
+
+.PHONY: eco-top eco-top-banned eco-top-banned-fault signoff-top-eco
+
+eco-top: $(ECO_TOP_DIR)/7_eco_final.odb $(ECO_TOP_DIR)/7_eco_final.gds
+
+ECO_TOP_COMMON        := eco/vbw_top.tcl $(TOP_SHARED)/corners.tcl $(TOP_SDC) $(TOP_ROUTE_COMMON)
+ECO_TOP_INPUTS_repair := eco/eco_repair.tcl eco/banned.tcl $(TOP_SCRIPTS)/route/repair.tcl $(ECO_TOP_COMMON)
+ECO_TOP_INPUTS_route  := eco/eco_route.tcl $(TOP_ROUTE_COMMON)
+ECO_TOP_INPUTS_final  := eco/eco_finish.tcl eco/banned.tcl $(ECO_TOP_COMMON)
+ECO_TOP_INPUTS_gds    := $(TOP_SHARED)/stream.py
+
+$(ECO_TOP_DIR)/sums/%.sum: eco-force
+	@mkdir -p $(@D)
+	@sha256sum $(ECO_TOP_INPUTS_$*) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# ----------------------------------------------------------------------------
+# Top stages
+# ----------------------------------------------------------------------------
+
+$(ECO_TOP_DIR)/7_0_frozen.odb: $(ECO_TOP_START)
+	@mkdir -p $(@D)/logs $(@D)/reports
+	ln -sf $(abspath $<) $@
+
+$(ECO_TOP_DIR)/7_1_eco_repair.odb: $(ECO_TOP_DIR)/7_0_frozen.odb $(TOP_DIR)/kit/.done $(ECO_TOP_VIEW_LIBS) \
+    $(ECO_KIT)/banned.txt $(ECO_KIT)/setRC.tcl $(ECO_KIT)/rcx_patterns.rules $(ECO_TOP_DIR)/sums/repair.sum
+	$(ECO_TOP_ENV) $(OPENROAD) -log $(ECO_TOP_DIR)/logs/7_1_eco_repair.log eco/eco_repair.tcl
+
+$(ECO_TOP_DIR)/7_2_eco_route.odb: $(ECO_TOP_DIR)/7_1_eco_repair.odb $(ECO_TOP_DIR)/sums/route.sum
+	$(ECO_TOP_ENV) $(OPENROAD) -log $(ECO_TOP_DIR)/logs/7_2_eco_route.log eco/eco_route.tcl
+
+$(ECO_TOP_DIR)/7_eco_final.odb $(ECO_TOP_DIR)/7_eco_final.def $(ECO_TOP_DIR)/7_eco_final.v \
+    $(ECO_TOP_DIR)/7_eco_final.spef &: $(ECO_TOP_DIR)/7_2_eco_route.odb $(ECO_TOP_DIR)/sums/final.sum
+	$(ECO_TOP_ENV) $(OPENROAD) -log $(ECO_TOP_DIR)/logs/7_3_eco_final.log eco/eco_finish.tcl
+
+# The slices take their shapes from the ECO slice's GDS
+$(ECO_TOP_DIR)/7_eco_final.gds: $(ECO_TOP_DIR)/7_eco_final.def $(ECO_TOP_SLICE_GDS) $(ECO_TOP_SLICE_LEF) \
+    $(ECO_TOP_DIR)/sums/gds.sum
+	$(PYTHON_EXE) $(TOP_SHARED)/stream.py --def $< --top vbw_top --tech $(KLAYOUT_TECH) \
+	  --lef $(TOP_TECH_LEF) $(TOP_CELL_LEFS) $(ECO_TOP_SLICE_LEF) --gds $(TOP_CELL_GDS) \
+	  --block-gds $(ECO_TOP_SLICE_GDS) --allow-empty '$(TOP_EMPTY)' --out $@ > $(ECO_TOP_DIR)/logs/7_eco_final_gds.log
+
+# ----------------------------------------------------------------------------
+# Top checks
+# ----------------------------------------------------------------------------
+
+# The top's own cells are counted in its database and each slice's cells in
+# the ECO slice's netlist, once for each of the eight placements
+ECO_TOP_BANNED = BANNED_LIST=$(ECO_KIT)/banned.txt CHECK_MACROS="$(SLICE_MACROS)" \
+                 $(OPENROAD) eco/check_banned_levels.tcl
+
+eco-top-banned: $(ECO_TOP_DIR)/7_eco_final.odb $(ECO_TOP_SLICE_V) $(ECO_KIT)/banned.txt
+	CHECK_DB=$< CHECK_NETLISTS="vbw_slice $(ECO_TOP_SLICE_V)" CHECK_REPORT=$(ECO_TOP_DIR)/reports/banned_levels.txt \
+	  $(ECO_TOP_BANNED) > $(ECO_TOP_DIR)/logs/check_banned_levels.log 2>&1 || \
+	  { grep -E '^(check_banned|Error)' $(ECO_TOP_DIR)/logs/check_banned_levels.log; exit 1; }
+	grep '^check_banned' $(ECO_TOP_DIR)/logs/check_banned_levels.log
+
+# One flop of a copy of the slice netlist, and one flop of a copy of the top,
+# take their banned SLVT masters. The check must fail on each copy and name
+# the level.
+ECO_TOP_FAULTS := $(ECO_TOP_DIR)/faults
+
+eco-top-banned-fault: $(ECO_TOP_DIR)/7_eco_final.odb $(ECO_TOP_SLICE_V) $(ECO_KIT)/banned.txt
+	@mkdir -p $(ECO_TOP_FAULTS)
+	sed '0,/^ SDFHx1_ASAP7_75t_L /s// SDFHx1_ASAP7_75t_SL /' $(ECO_TOP_SLICE_V) > $(ECO_TOP_FAULTS)/vbw_slice.v
+	test $$(grep -c '^ SDFHx1_ASAP7_75t_SL ' $(ECO_TOP_FAULTS)/vbw_slice.v) -eq 1
+	BANNED_LIST=$(ECO_KIT)/banned.txt DAMAGE_DB=$< DAMAGE_OUT=$(ECO_TOP_FAULTS)/vbw_top.odb \
+	  $(OPENROAD) eco/damage_banned.tcl > $(ECO_TOP_FAULTS)/damage_top.log 2>&1
+	@for fault in "vbw_slice:$<:$(ECO_TOP_FAULTS)/vbw_slice.v" \
+	             "vbw_top:$(ECO_TOP_FAULTS)/vbw_top.odb:$(ECO_TOP_SLICE_V)"; do \
+	  IFS=: read level database netlist <<< "$$fault"; \
+	  log=$(ECO_TOP_FAULTS)/check_$$level.log; \
+	  if CHECK_DB=$$database CHECK_NETLISTS="vbw_slice $$netlist" CHECK_REPORT=$(ECO_TOP_FAULTS)/banned_$$level.txt \
+	    $(ECO_TOP_BANNED) > $$log 2>&1; then \
+	    echo "eco-top-banned-fault: the check passed a $$level with one banned flop"; exit 1; fi; \
+	  grep -q "banned instances remain across the levels" $$log && \
+	    grep -qE "^check_banned: $$level .* 1 banned" $$log || \
+	    { echo "eco-top-banned-fault: the $$level run failed for another reason, see $$log"; exit 1; }; \
+	  echo "eco-top-banned-fault: $$level caught, $$(grep -m1 "^check_banned: $$level" $$log)"; \
+	done
+	rm -f $(ECO_TOP_FAULTS)/vbw_top.odb
+
+signoff-top-eco:
+	signoff run signoff/vbw_top_eco.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/vbw_top_eco
