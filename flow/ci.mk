@@ -22,9 +22,9 @@ ci-top:
 	$(MAKE) top-early-input
 	signoff run signoff/vbw_top.toml --early $(TOP_EARLY_INPUT) -D slice_views=$(SLICE_DIR) --out $(CI_OUT)/early_top
 
-# Four-state reset check, latency check, and their bad-input runs
+# Four-state reset check, latency check, packer proof, and their bad-input runs
 ci-xcheck:
-	$(MAKE) xcheck xcheck-fault latency latency-fault
+	$(MAKE) xcheck xcheck-fault latency latency-fault formal-packer formal-packer-fault
 
 # The function checks run beside the flow, each with its own threads.
 ci:
