@@ -27,3 +27,9 @@ signoff_top_03,vbw_top,signoff,165.3,,-10.1,0,,7439.7,cut off in DRC at 344 of 7
 signoff_slice_05,vbw_slice,signoff,2.5,0.0,1.7,0,0,19161,SIGNOFF PASS (28 checks) on the slice of slice_route_03; same figures as signoff_slice_04; hold is the FF figure; area is cells and macros
 top_route_07,vbw_top,final,-43.3,-85.4,3.2,0,0,8135,top_route_06 repaired after routing (5_3_repair): 90 input ports buffered at the port; lockup latch clock moved to a leaf net; 1283 hold buffers at 8 ps margin; 5 slew pins (352.6 ps); a second round (5_4_repair) read -12.8 ps setup and +6.9 ps FF hold; hold is the FF figure; area is the top cells
 signoff_top_04,vbw_top,signoff,-43.7,,3.2,0,,7594.2,first full top run: SIGNOFF FAIL; 23 passed; failed macros (grt slice LEF), ir (3.90% VDD), drc (M6.W.3 on the 4x trunk), slack (2 setup endpoints), clocks and record (stale pending rows; no csv rows); electrical open (5 slew pins); hold is the FF figure; area is the top cells
+top_route_08,vbw_top,final,6.1,0.0,6.7,0,0,,10.8 um mesh; three-width trunk rule; routed slice views; two repair rounds and the 5_5_eco SLVT swap (7 drivers); 5 slew pins (339.0 ps); flat latest clock arrival 626.6 ps against 595; hold is the FF figure
+clock_insertion_01,vbw_top,flat timing,2.0,0.0,15.7,,,,insertion by stage on top_route_08: 390.7 ps to the slice pin and 235.9 ps inside the slice; a 5x trunk with 320 um segments read 417.6 to 434.0 ps at the slice pins (worse); with the ECO's scaled extraction the latest arrival is 645.8 ps and setup -17.8 ps; hold is the SS figure
+eco_top_01,vbw_top,eco repair,5.2,0.0,,,,,7_1 repair of the frozen top_route_08 on the kit update's scaled RC: -16.3 to +5.2 ps; 148 resized; 180 inserted; none moved; frozen check passed; not routed
+signoff_top_05,vbw_top,signoff,,,,,,,cut off by a machine shutdown without a verdict; 12 checks passed; lvs failed (9 M2 shapes of the database missing from the GDS; cause not found); reports lost
+make_signoff_01,both,signoff,2.3,0.0,6.7,0,,,whole make signoff from a clean clone of 05efd28: 2 h 37 min; vbw_slice SIGNOFF PASS (29; rebuilt views equal); vbw_top SIGNOFF FAIL (21 passed): routing and drc faults from the 5_5_eco stage saving an extracted database; lvs 9 M2 wire ends; ir VDD 2.121%; 5 slew pins; figures are the top's
+slice_cts_03,vbw_slice,cts,,,,,,,four builder settings against the committed tree (t0 209.2 ps latest from the slice pin): larger buffers and clusters or smaller ones all read 230.2 to 238.4 ps; no change committed

@@ -145,4 +145,25 @@ close $out
 puts "route eco: [dict size $swapped] cells swapped to their $fast_flavour twins"
 puts [exec cat $reports/${eco_stage}_timing.txt]
 
-save_stage $eco_stage
+# The extraction above reorders every net's wire in this session's database
+# and drops the router's patches: saved from here, the top of make_signoff_01
+# showed 38,611 Min_Area faults on M2 and 36,268 V1 enclosure markers that
+# its router had not left. The swaps are therefore made again on a fresh copy
+# of the source database, which alone is saved.
+set fresh [odb::dbDatabase_create]
+odb::read_db $fresh $stage_dir/$eco_source.odb
+set fresh_block [[$fresh getChip] getBlock]
+dict for {name data} $swapped {
+  set inst   [$fresh_block findInst $name]
+  set master [$fresh findMaster [lindex $data 1]]
+  if {$inst eq "NULL" || $master eq "NULL"} {
+    error "route eco: $name or [lindex $data 1] not found in the fresh $eco_source database"
+  }
+  if {[[$inst getMaster] getName] ne [lindex $data 0]} {
+    error "route eco: $name is [[$inst getMaster] getName] in $eco_source, not [lindex $data 0]"
+  }
+  if {![$inst swapMaster $master]} {
+    error "route eco: $name could not take [lindex $data 1]"
+  }
+}
+odb::write_db $fresh $stage_dir/$eco_stage.odb
