@@ -1266,6 +1266,13 @@ inside the limit. The top's layout, bumps and GDS are planned to end about
 2 minutes before the slice's sign-off, and every minute that they run later
 adds to the run. The own checks end by about 4:40, beside the top's sign-off.
 
+The first whole run from a clean checkout, make_signoff_01, took 2 h 37 min
+(runs/make_signoff_01.rst): the slice's flow 56 min (its detailed route 36
+min, 27.0 GB), its views 42 s, its sign-off 26 min, the top's layout 1 h 25
+min and the top's sign-off 1 h 12 min, each less than half the time above.
+The critical path there was the top's layout and sign-off, 2 h 38 min from
+the start, and the peak of one process was 27.6 GB.
+
 The ECO levels of section 13 are not yet part of the run. The slice's ECO can
 start from the finished slice at 2:17 and run beside the top's flow. The top's
 ECO starts from the finished top at about 3:15, so its sign-off, if it takes

@@ -101,7 +101,7 @@ without the router's patches shows. The finish stage saves ``6_final``
 before it extracts, which is why top_route_07 (whose final came straight
 from a repair round) passed ``routing``.
 
-The fix (commit after this record): the ECO stage makes its swaps again on a
+The fix (commit 1e7cd75): the ECO stage makes its swaps again on a
 fresh copy of the source database, read with ``odb::read_db``, checks that
 each cell had the master it had in the analysed session, and saves only that
 copy. Its run and sign-off are recorded in section 5.
@@ -120,3 +120,24 @@ middle of 368.211 to 368.217. The GDS, streamed from the DEF by
 368.217. The DEF holds 14,076 such last points, and only 9 shapes are
 reported missing, so the reader's rule was not worked out further. No fix
 was made.
+
+5 After the ECO stage's fix
+===========================
+
+With the fix of section 3, ``make top-final THREADS=14`` made ``5_5_eco``
+again (the same 7 swaps; ``5_5_eco.odb`` now 178.6 MB like its source, and
+the wire encodings of the sampled nets equal to ``5_4_repair``'s), then
+``6_final`` and the GDS. ``signoff run signoff/vbw_top.toml --only
+lvs,routing,drc -j 6 --out build/signoff/vbw_top_fix`` then read:
+
+.. code-block:: text
+
+   PASS  lvs          7 of 7 items passed, 802 s
+   PASS  routing      6 of 6 items passed, 1544 s
+   PASS  drc          3 of 3 items passed, 4023 s (775 of 3872 windows)
+
+The LVS miss of section 4 is gone with it: the DEF written from the fresh
+database gives those wires as separate segments, which the stream keeps.
+The other checks were not run again on this database, so the top's
+remaining misses are the VDD drop (2.121%) and the 5 slew pins of the run
+above, and a whole top sign-off on the fixed database is still to be run.

@@ -22,7 +22,8 @@ budgets), `doc/interface.rst` (ports, formats, registers, ordering rules),
 
 Each figure names the run that gave it. Runs are listed in `runs/runs.csv`,
 with a record of each in `runs/`. The slice is signed off (SIGNOFF PASS,
-signoff_slice_05); the top is not.
+signoff_slice_05, and again in make_signoff_01, the whole `make signoff` from
+a clean checkout); the top is not.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -31,33 +32,34 @@ signoff_slice_05); the top is not.
 | Compressed hit latency, slice edge to record write | at most 17 cycles | 15 cycles, 128 isolated tiles | `make latency` |
 | L2 write beats, flush of all slices | about one a cycle | 1000 per 1000 cycles | sign-off bench (`+test=evict_sat`) |
 | Slice cells at synthesis | about 26,000 | 71,172 | slice_route_03 |
-| Top's own cells at synthesis | about 12,000 | 29,604 | top_route_02 |
+| Top's own cells at synthesis | about 12,000 | 29,596 | make_signoff_01 |
 | Slice starting utilization | 52% | 52.40% | `make check-utilization` on slice_route_03 |
 | Plain channels between slices | at most 12 um | 10.368 um | `make check-channel` on top_route_06 (same floorplan in top_route_07) |
 | Placed setup WNS at SS, slice | no worse than -47 ps | +7.2 ps | slice_route_03 (its placement) |
 | Placed setup WNS at SS, top | no worse than -47 ps | +66.0 ps (`clk_core`) | top_route_06 (its placement) |
 | Slice insertion, pin to flop or SRAM | at most 230 ps (plan) | 156.2 to 209.5 ps to flops, 174.7 to 207.6 ps to SRAMs (tree estimate, late) | slice_route_03 |
 | Root to slice clock pin | 330 ps (plan) | 384.9 to 400.8 ps late, 338.0 to 351.9 ps early, routed (open) | top_route_06 |
-| Root to any flop or macro, SS | at most 595 ps | 613.4 ps flat, at a slice flop (open) | `make check-flat-SS` on slice_route_03 and top_route_07 |
-| Skew within `clk_core` | at most 100 ps | 76.6 ps late-arrival spread, flat | `make check-flat-SS` on slice_route_03 and top_route_07 |
-| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | signoff_slice_05 |
+| Root to any flop or macro, SS | at most 595 ps | 626.6 ps flat, at a slice flop; 645.8 ps with the kit update's scaled extraction (open) | `make check-flat-SS` and `make check-insertion-eco` in make_signoff_01 |
+| Skew within `clk_core` | at most 100 ps | 74.4 ps late-arrival spread, flat | `make check-flat-SS` in make_signoff_01 |
+| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, the committed views equal the rebuilt ones | make_signoff_01 (signoff_slice_05 before) |
 | Routed setup and hold, slice | no negative slack | +2.47 ps setup at SS, +1.72 ps hold at FF (`slack` 36 of 36) | signoff_slice_04, signoff_slice_05 |
 | Slice clock latency and skew, routed | within the block's 595 ps and 100 ps | 196.7 ps and 52.9 ps (`clocks` 10 of 10) | signoff_slice_04 |
 | Slice clock-pin slew at TT | at most 60 ps | 45.3 ps (`clocks` 10 of 10) | signoff_slice_04 |
 | Slice slew, capacitance, fanout | Liberty and SDC limits | passed (`electrical` 13 of 13) | signoff_slice_04 |
 | Static IR drop, slice share | at most 1.0% | 0.647% | signoff_slice_04 |
 | Slice power, workload at SS | not specified | 54.7 mW | signoff_slice_04 |
-| SLVT share | at most 32% of cells | slice 16.18%, top 7.68% | `make check-slvt` on slice_route_03 and top_route_07 |
-| Hold buffers | under 10% of cell area | slice 4.38%, top 7.80% | `make check-hold` on slice_route_03 and top_route_07 |
+| SLVT share | at most 32% of cells | slice 16.18%, top 7.61% | `make check-slvt` in make_signoff_01 |
+| Hold buffers | under 10% of cell area | slice 4.38%, top 8.41% | `make check-hold` in make_signoff_01 |
 | Router violations and DRC, slice | none | 0 and 0 | slice_route_03, signoff_slice_04 |
-| Router violations, top | none | 0 | top_route_07 (both repair rounds) |
-| Scan chains, routed slice and top | every chain shifts | slice 4 chains, 10,493 flops; top 36 chains, 95,383 flops | `make scan-sim` on slice_route_03 and top_route_07 |
-| Flat timing, SS | no negative slack | `func` setup -53.5 ps (rast_ready output, raster input), hold +12.8 ps; `shift` setup +1248.2 ps, hold +11.9 ps (open) | `make check-flat-SS` on slice_route_03 and top_route_07 |
-| Flat timing, FF | no negative hold slack | `func` +3.2 ps, `shift` +3.2 ps | `make check-flat-FF` on slice_route_03 and top_route_07 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 23 checks passed; `macros`, `ir`, `drc`, `slack`, `clocks`, `record` failed, `electrical` open (open) | signoff_top_04 |
-| Routed setup and hold, top | no negative slack | -43.7 ps setup at SS on 2 endpoints, +3.2 ps hold at FF (open) | signoff_top_04 |
-| Static IR drop, top share | at most 2.0% | 3.90% (VDD), 2.96% (VSS) at the slices' pins (open) | signoff_top_04 |
-| Top power, workload at SS | not specified | 447.5 mW, slices included | signoff_top_04 |
+| Router violations, top | none | 0 from the router; sign-off's `routing` found 38,611 Min_Area faults on M2, made by the `5_5_eco` stage; after its fix `routing`, `drc` and `lvs` pass | make_signoff_01 (section 5) |
+| Scan chains, routed slice and top | every chain shifts | slice 4 chains, 10,493 flops; top 36 chains, 95,383 flops | `make scan-sim-slice`, `make scan-sim-top` in make_signoff_01 |
+| Flat timing, SS | no negative slack | `func` setup +2.0 ps, hold +15.7 ps; `shift` setup +1406.4 ps, hold +12.9 ps | `make check-flat-SS` in make_signoff_01 |
+| Flat timing, FF | no negative hold slack | `func` +3.3 ps, `shift` +3.3 ps | `make check-flat-FF` in make_signoff_01 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 21 checks passed; `routing`, `drc`, `lvs`, `ir` (VDD) failed, `macros`, `slack` and `record` only on stale rows, `electrical` open (open) | make_signoff_01 |
+| Routed setup and hold, top | no negative slack | +2.27 ps setup at SS, +6.71 ps hold at FF | make_signoff_01 |
+| Static IR drop, top share | at most 2.0% | 2.121% (VDD, open), 1.76% (VSS) at the slices' pins | make_signoff_01 |
+| Top power, workload at SS | not specified | 447.5 mW, slices included | make_signoff_01 |
+| `make signoff` wall time, clean checkout | at most 6 h | 2 h 37 min, ECO levels not yet included | make_signoff_01 |
 
 ## Outline and RTL freeze
 
@@ -99,33 +101,35 @@ simulation; the four-state reset check; the latency check.
 
 Open, with every sign-off miss listed in `signoff/pending`:
 
-- The slice on its frozen outline (slice_route_03) routes without a repair
-  stage and is signed off: SIGNOFF PASS in signoff_slice_05 (setup
-  +2.47 ps, hold +1.72 ps at FF, IR drop 0.647%, DRC and LVS clean).
-- The top has a full sign-off run with a verdict: SIGNOFF FAIL in
-  signoff_top_04, on top_route_07 (the routed top of top_route_06 after
-  one repair round). 23 checks passed, LVS, crossings, gate simulation and
-  mutants among them; hold and clock-pin slew now pass. It fails on: setup
-  at SS by 42 to 44 ps on two endpoints that the repair itself made (a
-  second repair round reads -12.8 ps); slew on 5 pins (352.6 ps), the
-  `ahb_hrdata` output buffers fed through a 190 um channel wire; the static
-  IR drop at the slices' pins (3.90% against 2%), through thin 1.6 um M8
-  and M9 straps; DRC rule M6.W.3 (8 markers), because the trunk's
-  four-times width is an even multiple of the minimum, which the deck
-  forbids (double width would be too); the slice LEF (the top was built on
-  the globally routed slice's view); and `record` and `clocks` on stale
-  rows. The grid (2 um M8 and M9 straps at 10.8 um, M7 at 5.4 um), the
-  three-width trunk rule and the routed slice view are committed, and a
-  rebuild of the top from its floorplan with them has not reached sign-off.
+- `make signoff` ran once from a clean checkout in 2 h 37 min
+  (make_signoff_01, runs/make_signoff_01.rst). The slice is signed off
+  there (SIGNOFF PASS, 29 checks, the committed slice views equal to the
+  rebuilt ones), with the figures of signoff_slice_05.
+- The top (top_route_08, rebuilt identically in make_signoff_01) is not
+  signed off: SIGNOFF FAIL with 21 checks passed. The fixes of
+  signoff_top_04's misses hold: routed setup +2.27 ps and FF hold +6.71 ps,
+  the routed slice views (`macros`), the three-width trunk rule (M6.W.3),
+  and the VSS drop (1.76%). It fails on: `routing` and `drc` faults
+  (38,611 Min_Area on M2, 36,268 V1 enclosure markers and more) that the
+  threshold-voltage ECO stage made by saving a database whose wires its
+  extraction had reordered, without the router's patches; the stage now
+  swaps on a fresh copy (`flow/scripts/route_eco.tcl`), and `lvs`,
+  `routing` and `drc` pass on the fixed top (runs/make_signoff_01.rst
+  section 5; the other checks were not run again on it); `lvs` had lost 9
+  M2 wire ends in the reordered wires. It still misses the VDD drop (2.121%
+  against 2%) and has 5 slew pins (339.0 ps) on the `ahb_hrdata` output
+  buffers behind 145 um of channel wire.
 - The plan's double-width trunk on M6 and M7 is not legal on the kit: the
   deck forbids widths that are even multiples of the minimum on M4 to M7
   (M6.W.3, M7.W.3), so the trunk takes three times the width.
-- Clock insertion misses the specified 595 ps at both levels' latest
-  registers (613.4 ps flat, top_route_07). The slice pins arrive 384.9 to
-  400.8 ps after the root at SS (top_route_06), late, against the plan's
-  330 ps, and the slice tree adds
-  up to 210 ps. A wider trunk rule gained only 15 ps, so the next step is
-  fewer trunk stages and a shorter slice tree.
+- Clock insertion misses the specified 595 ps at the latest slice flops:
+  626.6 ps flat, and 645.8 ps with the kit update's scaled extraction
+  (make_signoff_01). The slice pins arrive 390.7 ps after the root and the
+  slice tree adds 235.9 ps (runs/clock_insertion_01.rst). A wider trunk with
+  longer segments made the slice pins later, and four settings of the
+  slice's tree builder made the slice tree 21 to 29 ps later
+  (runs/slice_cts_03.rst). The next step is a planned tree for the slice's
+  gate clones.
 - The slice and the top's own logic are well above the plan's cell
   estimates. The locked limits allow 52,000 and 24,000 cells, and the size
   check passes on the logic cells.
@@ -137,9 +141,12 @@ Open, with every sign-off miss listed in `signoff/pending`:
   (item S3 and section 5) gives the arguments. The term behind 29 never
   decides alone, so its compare and OR are cells without a function; the RTL
   is frozen and keeps them.
-- The kit-update ECO stage of the slice is written (`make eco-slice`) and
-  was tried on a copy of an earlier repaired slice; it has not been routed
-  to GDS, and the top's ECO is not written.
+- The kit-update ECO stages of both levels are written (`make eco-slice`,
+  `make eco-top`). The slice's was tried on a copy of an earlier repaired
+  slice, and the top's repair on the frozen top_route_08 took setup under
+  the scaled extraction from -16.3 to +5.2 ps (runs/eco_top_01.rst).
+  Neither has been routed to GDS, and the ECO levels are not yet stages of
+  `make signoff`.
 
 ## Tools
 
