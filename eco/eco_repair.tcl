@@ -77,9 +77,9 @@ proc eco_summary {file label} {
 # Frozen wires extracted with the updated rules
 # ----------------------------------------------------------------------------
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $eco_kit/rcx_patterns.rules
-write_spef $stage_dir/7_1_frozen.spef
+# The wires were extracted in a session of their own (flow/checks/extract.tcl),
+# because extract_parasitics reorders the wires of the database that it reads
+# and drops the router's patches, and only the changed nets are routed again
 foreach corner $timing_corners {
   read_spef -corner $corner $stage_dir/7_1_frozen.spef
 }
@@ -282,7 +282,8 @@ foreach inst [$block getInsts] {
         dict incr counts moved_unchanged
         puts "moved in place of a swap or no change: $name"
       }
-      if {$old_master eq $master} continue
+      # A twin has the footprint and pins of its banned cell, so its wires stay
+      continue
     } else {
       dict incr counts [expr {[dict exists $banned $old_master] ? "replaced" : "resized"}]
       if {$moved} {
@@ -352,10 +353,9 @@ if {$banned_after > 0 || [dict get $counts removed] > 0 || [dict get $counts mov
 # Wires removed for the detailed route
 # ----------------------------------------------------------------------------
 
-# The router does not route a routed database incrementally, so every signal
-# wire is removed and the route stage follows the incremental guides
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
+# Only the nets of new, resized and replaced cells lose their wires. Every
+# other net keeps its frozen wires, which the route stage leaves as they are.
+dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire

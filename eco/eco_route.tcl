@@ -10,8 +10,9 @@ set reports $stage_dir/reports
 # Detailed routing
 # ----------------------------------------------------------------------------
 
-# The repair stage removed every signal wire and kept the guides of its
-# incremental global route. A level that limits its router passes keeps its
+# The repair stage removed the wires of the nets that it changed and kept the
+# guides of its incremental global route, so the router routes those nets
+# among the frozen wires. A level that limits its router passes keeps its
 # limit here (detail_route.tcl).
 set route_options [list -output_drc $reports/7_2_route_drc.rpt -drc_report_iter_step 5 -verbose 1]
 if {[info exists route_end_iter]} {

@@ -22,7 +22,7 @@ eco-slice-views: $(ECO_SLICE_DIR)/final/vbw_slice.lef $(ECO_SLICE_DIR)/final/vbw
 # ----------------------------------------------------------------------------
 
 ECO_INPUTS_kit    := eco/banned_cells.py eco/scale_rc.py
-ECO_INPUTS_repair := eco/eco_repair.tcl eco/banned.tcl $(FLOW_SCRIPTS)/corners.tcl $(SLICE_SDC) $(SLICE_COMMON)
+ECO_INPUTS_repair := eco/eco_repair.tcl eco/banned.tcl flow/checks/extract.tcl $(FLOW_SCRIPTS)/corners.tcl $(SLICE_SDC) $(SLICE_COMMON)
 ECO_INPUTS_route  := eco/eco_route.tcl $(SLICE_COMMON)
 ECO_INPUTS_final  := eco/eco_finish.tcl eco/banned.tcl $(FLOW_SCRIPTS)/corners.tcl $(SLICE_SDC) $(SLICE_COMMON)
 ECO_INPUTS_gds    := $(FLOW_SCRIPTS)/stream.py $(SLICE_LEVEL)/settings.tcl
@@ -62,6 +62,9 @@ $(ECO_SLICE_DIR)/7_0_frozen.odb: $(ECO_SLICE_START)
 
 $(ECO_SLICE_DIR)/7_1_eco_repair.odb: $(ECO_SLICE_DIR)/7_0_frozen.odb $(SLICE_DIR)/kit/.done \
     $(ECO_KIT)/banned.txt $(ECO_KIT)/setRC.tcl $(ECO_KIT)/rcx_patterns.rules $(ECO_SLICE_DIR)/sums/repair.sum
+	EXTRACT_DB=$(ECO_SLICE_DIR)/7_0_frozen.odb EXTRACT_RULES=$(ECO_KIT)/rcx_patterns.rules \
+	  EXTRACT_SPEF=$(ECO_SLICE_DIR)/7_1_frozen.spef \
+	  $(OPENROAD) -log $(ECO_SLICE_DIR)/logs/7_1_extract.log flow/checks/extract.tcl
 	$(ECO_SLICE_ENV) $(OPENROAD) -log $(ECO_SLICE_DIR)/logs/7_1_eco_repair.log eco/eco_repair.tcl
 
 $(ECO_SLICE_DIR)/7_2_eco_route.odb: $(ECO_SLICE_DIR)/7_1_eco_repair.odb $(ECO_SLICE_DIR)/sums/route.sum
@@ -133,7 +136,7 @@ ECO_TOP_ENV = FLOW_HOME=$(FLOW_HOME) FLOW_SCRIPTS=$(TOP_SHARED) LEVEL_DIR=$(TOP_
 eco-top: $(ECO_TOP_DIR)/7_eco_final.odb $(ECO_TOP_DIR)/7_eco_final.gds
 
 ECO_TOP_COMMON        := eco/vbw_top.tcl $(TOP_SHARED)/corners.tcl $(TOP_SDC) $(TOP_ROUTE_COMMON)
-ECO_TOP_INPUTS_repair := eco/eco_repair.tcl eco/banned.tcl $(TOP_SCRIPTS)/route/repair.tcl $(ECO_TOP_COMMON)
+ECO_TOP_INPUTS_repair := eco/eco_repair.tcl eco/banned.tcl flow/checks/extract.tcl $(TOP_SCRIPTS)/route/repair.tcl $(ECO_TOP_COMMON)
 ECO_TOP_INPUTS_route  := eco/eco_route.tcl $(TOP_ROUTE_COMMON)
 ECO_TOP_INPUTS_final  := eco/eco_finish.tcl eco/banned.tcl $(ECO_TOP_COMMON)
 ECO_TOP_INPUTS_gds    := $(TOP_SHARED)/stream.py
@@ -153,6 +156,9 @@ $(ECO_TOP_DIR)/7_0_frozen.odb: $(ECO_TOP_START)
 
 $(ECO_TOP_DIR)/7_1_eco_repair.odb: $(ECO_TOP_DIR)/7_0_frozen.odb $(TOP_DIR)/kit/.done $(ECO_TOP_VIEW_LIBS) \
     $(ECO_KIT)/banned.txt $(ECO_KIT)/setRC.tcl $(ECO_KIT)/rcx_patterns.rules $(ECO_TOP_DIR)/sums/repair.sum
+	EXTRACT_DB=$(ECO_TOP_DIR)/7_0_frozen.odb EXTRACT_RULES=$(ECO_KIT)/rcx_patterns.rules \
+	  EXTRACT_SPEF=$(ECO_TOP_DIR)/7_1_frozen.spef \
+	  $(OPENROAD) -log $(ECO_TOP_DIR)/logs/7_1_extract.log flow/checks/extract.tcl
 	$(ECO_TOP_ENV) $(OPENROAD) -log $(ECO_TOP_DIR)/logs/7_1_eco_repair.log eco/eco_repair.tcl
 
 $(ECO_TOP_DIR)/7_2_eco_route.odb: $(ECO_TOP_DIR)/7_1_eco_repair.odb $(ECO_TOP_DIR)/sums/route.sum

@@ -9,11 +9,12 @@ TOP_ROUTE_ENV  = FLOW_HOME=$(FLOW_HOME) FLOW_SCRIPTS=$(TOP_SHARED) LEVEL_DIR=$(T
                  TOP_VIEW_LIB_SS=$(TOP_VIEW_LIB_SS) TOP_VIEW_LIB_FF=$(TOP_VIEW_LIB_FF)
 TOP_STAGE      = $(TOP_ROUTE_ENV) $(TOP_OPENROAD) $(1)
 
-.PHONY: top-route top-repair top-eco top-final top-views
+.PHONY: top-route top-repair top-eco top-slew top-final top-views
 
 top-route: $(TOP_DIR)/5_1_grt.odb $(TOP_DIR)/5_2_route.odb
 top-repair: $(TOP_DIR)/5_4_repair.odb
 top-eco: $(TOP_DIR)/5_5_eco.odb
+top-slew: $(TOP_DIR)/5_6_slew.odb
 top-final: $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.v \
            $(TOP_DIR)/6_final.spef $(TOP_DIR)/6_final.gds
 top-views: $(TOP_DIR)/final/vbw_top.lef $(TOP_DIR)/final/vbw_top_ss.lib $(TOP_DIR)/final/vbw_top_ff.lib
@@ -33,6 +34,9 @@ $(TOP_DIR)/stamps/repair.md5: $(TOP_SHARED)/route_repair.tcl $(TOP_SHARED)/corne
                            $(TOP_ROUTE_COMMON) top-force
 	$(top_stamp)
 $(TOP_DIR)/stamps/eco.md5: $(TOP_SHARED)/route_eco.tcl $(TOP_SHARED)/corners.tcl $(TOP_ROUTE_COMMON) top-force
+	$(top_stamp)
+$(TOP_DIR)/stamps/slew.md5: $(TOP_SHARED)/route_slew.tcl flow/checks/extract.tcl $(TOP_SHARED)/corners.tcl \
+                          $(TOP_ROUTE_COMMON) top-force
 	$(top_stamp)
 $(TOP_DIR)/stamps/final.md5: $(TOP_SHARED)/finish.tcl $(TOP_SHARED)/corners.tcl $(TOP_ROUTE_COMMON) top-force
 	$(top_stamp)
@@ -81,6 +85,18 @@ $(TOP_DIR)/5_5_eco.odb: $(TOP_DIR)/5_4_repair.odb $(TOP_DIR)/stamps/eco.md5 $(TO
 	ECO_SOURCE=5_4_repair ECO_STAGE=5_5_eco \
 	  $(call TOP_STAGE,$(TOP_SHARED)/route_eco.tcl) $(call TOP_LOG,5_5_eco)
 
+# The ahb_hrdata outputs kept 339 ps of slew after the swaps, through 145 um
+# of channel wire from a repair buffer to the output buffer at the south
+# edge (make_signoff_01). A repeater halves such a wire. Only the split nets
+# are routed again, so the wires are extracted in a session of their own
+# first (route_slew.tcl).
+$(TOP_DIR)/5_6_slew.odb: $(TOP_DIR)/5_5_eco.odb $(TOP_DIR)/stamps/slew.md5 $(TOP_ROUTE_DEPS)
+	EXTRACT_DB=$(TOP_DIR)/5_5_eco.odb EXTRACT_RULES=$(TOP_PLATFORM)/rcx_patterns.rules \
+	  EXTRACT_SPEF=$(TOP_DIR)/5_6_slew_routed.spef \
+	  $(TOP_OPENROAD) flow/checks/extract.tcl $(call TOP_LOG,5_6_extract)
+	SLEW_SOURCE=5_5_eco SLEW_STAGE=5_6_slew SLEW_SPEF=$(TOP_DIR)/5_6_slew_routed.spef \
+	  $(call TOP_STAGE,$(TOP_SHARED)/route_slew.tcl) $(call TOP_LOG,5_6_slew)
+
 # ----------------------------------------------------------------------------
 # Fill, netlist, DEF and parasitics
 # ----------------------------------------------------------------------------
@@ -92,7 +108,7 @@ $(TOP_DIR)/5_5_eco.odb: $(TOP_DIR)/5_4_repair.odb $(TOP_DIR)/stamps/eco.md5 $(TO
 # register clock pin off the tree's upper levels (flow/vbw_top/route/repair.tcl;
 # signoff_top_03 read 48 slew faults and a lockup latch's clock at 79.1 ps).
 # TOP_FINAL_SOURCE = 5_2_route finishes without the repair stage.
-TOP_FINAL_SOURCE ?= 5_5_eco
+TOP_FINAL_SOURCE ?= 5_6_slew
 
 $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.v $(TOP_DIR)/6_final.spef &: \
     $(TOP_DIR)/$(TOP_FINAL_SOURCE).odb $(TOP_DIR)/stamps/final.md5 $(TOP_ROUTE_DEPS)
