@@ -40,7 +40,8 @@ signoff-top:
 
 SIGNOFF_STEPS := slice-final slice-final-views top-layout top-final top-views top-bumps \
                  signoff-slice signoff-top check-flat-SS check-flat-FF check-insertion-eco check-slvt check-hold \
-                 check-utilization check-channel scan-sim-slice scan-sim-top xcheck latency
+                 check-utilization check-channel scan-sim-slice scan-sim-top xcheck latency \
+                 eco-slice eco-slice-checks signoff-slice-eco eco-top eco-top-checks signoff-top-eco
 
 # Thread counts are pinned here, not taken from the machine, because the
 # placer, router and repair repeat a result only at the same count. The
@@ -65,6 +66,12 @@ SIGNOFF_GOAL_scan-sim-slice    := scan-sim-slice SCAN_THREADS=2
 SIGNOFF_GOAL_scan-sim-top      := scan-sim-top SCAN_THREADS=2
 SIGNOFF_GOAL_xcheck            := xcheck
 SIGNOFF_GOAL_latency           := latency
+SIGNOFF_GOAL_eco-slice         := eco-slice eco-slice-views THREADS=8
+SIGNOFF_GOAL_eco-slice-checks  := eco-slice-banned eco-banned-fault
+SIGNOFF_GOAL_signoff-slice-eco := signoff-slice-eco SIGNOFF_JOBS=7
+SIGNOFF_GOAL_eco-top           := eco-top THREADS=14
+SIGNOFF_GOAL_eco-top-checks    := eco-top-banned eco-top-banned-fault
+SIGNOFF_GOAL_signoff-top-eco   := signoff-top-eco SIGNOFF_JOBS=8
 
 # Stages whose output a stage reads. The top starts from the committed slice
 # views, so only its GDS waits for the slice, and its sign-off for the
@@ -86,16 +93,29 @@ SIGNOFF_AFTER_check-channel     := top-layout
 SIGNOFF_AFTER_scan-sim-slice    := slice-final
 SIGNOFF_AFTER_scan-sim-top      := slice-final top-layout
 
+# The kit-update ECO starts from the frozen databases of both levels. The
+# slice's ECO waits for the frozen slice's sign-off, so that its router does
+# not run beside the slice's and the top's sign-off at once. The top's ECO
+# reads the ECO slice's views and GDS.
+SIGNOFF_AFTER_eco-slice         := slice-final signoff-slice
+SIGNOFF_AFTER_eco-slice-checks  := eco-slice
+SIGNOFF_AFTER_signoff-slice-eco := eco-slice
+SIGNOFF_AFTER_eco-top           := eco-slice top-final
+SIGNOFF_AFTER_eco-top-checks    := eco-top
+SIGNOFF_AFTER_signoff-top-eco   := eco-top signoff-slice-eco
+
 # The slice's flow and both sign-off runs make the critical path. The other
 # stages run at a lower priority and take the cores that those leave idle.
 SIGNOFF_LOW := top-layout top-final top-views top-bumps check-flat-SS check-flat-FF check-insertion-eco check-slvt \
-               check-hold check-utilization check-channel scan-sim-slice scan-sim-top xcheck latency
+               check-hold check-utilization check-channel scan-sim-slice scan-sim-top xcheck latency \
+               eco-slice-checks eco-top-checks
 
 # The top's sign-off takes about 12 GB and its timing sessions more, and a
 # flat timing run about 9 GB. Beside it only one of these stages runs at a
 # time: its first start in signoff_top_03 was killed for memory beside the
-# flat timing and a repair trial.
-SIGNOFF_TIMING := check-flat-SS check-flat-FF check-insertion-eco top-views
+# flat timing and a repair trial. The slice's ECO route (about 27 GB, as the
+# slice's own route) joins them.
+SIGNOFF_TIMING := check-flat-SS check-flat-FF check-insertion-eco top-views eco-slice
 
 # ----------------------------------------------------------------------------
 # Stage runner
@@ -160,7 +180,7 @@ signoff-summary:
 	echo "signoff: passed:$${passed:- none}"; \
 	echo "signoff: pending:$${pending:- none}"; \
 	echo "signoff: failed:$${failed:- none}"; \
-	echo "signoff: logs in $(SIGNOFF_LOGS), reports in $(SIGNOFF_OUT)/vbw_slice and $(SIGNOFF_OUT)/vbw_top"; \
+	echo "signoff: logs in $(SIGNOFF_LOGS), reports in $(SIGNOFF_OUT)/vbw_slice, vbw_top, vbw_slice_eco and vbw_top_eco"; \
 	echo; \
 	echo "signoff: open items:"; \
 	cat $(SIGNOFF_LIST) /dev/null | grep -v '^ *#' | grep . || echo "  none"; \
