@@ -1066,15 +1066,24 @@ slice pins, because the two drops add.
 
 The top is fed from a bump array on its M9 straps. A bump stands where its own
 rail's M8 and M9 straps cross, so the bump pitch is a whole number of mesh
-pitches (10.8 um). It is 43.2 um per rail, a micro-bump pitch, with the VSS
-array offset by one mesh pitch in both directions. The M8 and M9 straps are
-2 um wide, the technology's widest, with 1 um between the two rails, and the
-M7 straps repeat every 5.4 um. The first full run (``signoff_top_04``) had
-1.6 um straps at 21.6 um and M7 at 10.8 um, and dropped 3.90% at the slices'
-pins, since sign-off reads M7 to M9 at 0.401 ohm a square. Each 16-um pad feeds its
-M9 strap at points 2 um apart. ``flow/vbw_top/bumps.tcl`` writes these feed
+pitches (10.8 um). It is 43.2 um per rail, a micro-bump pitch. The M8 and M9
+straps are 2 um wide, the technology's widest, with 1 um between the two
+rails, and the M7 straps repeat every 5.4 um. Each 16-um pad feeds its M9
+strap at points 2 um apart. ``flow/vbw_top/bumps.tcl`` writes these feed
 points from the top's database into ``signoff/vbw_top_bumps.toml``. The slice
 is fed at its M6 supply pins.
+
+The slice's supply pins are M6 straps across the whole slice, and sign-off
+feeds each one at its centre, so every slice draws its current along its
+vertical centre line. The bump columns of each rail therefore take the phase
+that brings them nearest to the four centre lines: within 6.4 um for VDD
+and 4.0 um for VSS. The columns of the two rails then stand 7.8 um apart, less
+than a pad, so their rows are offset by about half a bump pitch (18.6 um
+between pad centres, 2.6 um between pads). With both rails' columns at one phase, the
+VDD columns stood 14.6 um from slice 7's centre line and VDD dropped 2.121%
+(make_signoff_02). The first full run (``signoff_top_04``) had 1.6 um straps
+at 21.6 um and M7 at 10.8 um, and dropped 3.90%, since sign-off reads M7 to
+M9 at 0.401 ohm a square.
 
 For this analysis every SRAM is counted in every cycle at 1.4 mW per
 ``fakeram_256x128`` and 0.8 mW per ``fakeram_256x64`` or ``fakeram7_256x32``.
@@ -1194,8 +1203,11 @@ LVT equivalents, which share the footprint.
 
 The ECO is a script on the frozen routed databases of both levels, which make
 rebuilds from the unchanged RTL and scripts. It swaps the banned instances,
-repairs timing under the new RC with every other instance locked, and reroutes
-incrementally. Any RTL or test change is a patch in ``eco/`` that make applies
+repairs timing under the new RC with every other instance locked, removes the
+wires of the nets whose cells changed, moved or are new, and routes those nets
+among the frozen wires. The frozen wires are extracted with the updated rules
+in a session of their own, because ``extract_parasitics`` reorders the wires of
+the database it reads and drops the router's patches. Any RTL or test change is a patch in ``eco/`` that make applies
 to a copy. The ECO has its own sign-off configuration for each level with the
 same limits and a ``[frozen]`` table, which holds placement and lists every
 resized or inserted instance under ``except`` with its reason. It must show
@@ -1273,9 +1285,10 @@ min and the top's sign-off 1 h 12 min, each less than half the time above.
 The critical path there was the top's layout and sign-off, 2 h 38 min from
 the start, and the peak of one process was 27.6 GB.
 
-The ECO levels of section 13 are not yet part of the run. The slice's ECO can
-start from the finished slice at 2:17 and run beside the top's flow. The top's
-ECO starts from the finished top at about 3:15, so its sign-off, if it takes
-as long as the top's, ends 2 h 26 min after the top's ECO flow and past six
-hours, while sharing the machine with the top's own sign-off. With both ECO
-levels the limit therefore needs a shorter top flow or top sign-off.
+The ECO levels of section 13 are stages of the run. The slice's ECO starts
+after the slice's sign-off, and waits on the same lock as the flat timing
+runs, because its router loads the whole slice (26.8 GB, as the slice's own
+route) and must not meet the top's sign-off and a flat timing run at once.
+The top's ECO starts once the slice's ECO views and the finished top exist,
+and its sign-off follows the slice ECO's sign-off. Their times are not yet
+measured in a whole run.
