@@ -34,3 +34,4 @@ signoff_top_05,vbw_top,signoff,,,,,,,cut off by a machine shutdown without a ver
 make_signoff_01,both,signoff,2.3,0.0,6.7,0,,,whole make signoff from a clean clone of 05efd28: 2 h 37 min; vbw_slice SIGNOFF PASS (29; rebuilt views equal); vbw_top SIGNOFF FAIL (21 passed): routing and drc faults from the 5_5_eco stage saving an extracted database; lvs 9 M2 wire ends; ir VDD 2.121%; 5 slew pins; figures are the top's
 slice_cts_03,vbw_slice,cts,,,,,,,four builder settings against the committed tree (t0 209.2 ps latest from the slice pin): larger buffers and clusters or smaller ones all read 230.2 to 238.4 ps; no change committed
 slice_cts_04,vbw_slice,cts,,,,,,,third insertion attempt: planned tree above the 733 gate clones (13 trials); best p7 reads 234.4 ps from the pin driver against 245.8 for the builder (port 6.7 against 43.5) but is estimated no earlier in the flat design; no change committed
+make_signoff_02,both,signoff,2.0,0.0,3.3,0,,,whole make signoff from a clean clone of 367d049: 2 h 27 min; vbw_slice SIGNOFF PASS (29; rebuilt views equal); the top sign-off stopped on purpose for the run on the updated flow (top_route_09); every own check repeats make_signoff_01; figures are the flat SS setup and FF hold
