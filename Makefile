@@ -26,3 +26,4 @@ include flow/top_route.mk
 include flow/checks.mk
 include flow/signoff.mk
 include flow/eco.mk
+include flow/handoff.mk

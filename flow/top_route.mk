@@ -136,8 +136,12 @@ $(TOP_DIR)/final/vbw_top.lef: $(TOP_DIR)/6_final.odb $(TOP_DIR)/stamps/views.md5
 	@mkdir -p $(@D)
 	VIEW=lef VIEW_FILE=$@ $(call TOP_STAGE,$(TOP_SCRIPTS)/views.tcl) $(call TOP_LOG,final_view_lef)
 
-# One session a corner, each on the extracted parasitics
+# One session a corner, each on the extracted parasitics. The TT view reads
+# the committed slice view, which equals the routed slice's.
+TOP_SLICE_LIB_TT ?= views/vbw_slice/vbw_slice_tt.lib
+
 $(TOP_DIR)/final/vbw_top_%.lib: $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.spef \
     $(TOP_DIR)/stamps/views.md5 $(TOP_ROUTE_DEPS)
 	@mkdir -p $(@D)
-	VIEW=$* VIEW_FILE=$@ $(call TOP_STAGE,$(TOP_SCRIPTS)/views.tcl) $(call TOP_LOG,final_view_$*)
+	VIEW=$* VIEW_FILE=$@ TOP_VIEW_LIB_TT=$(TOP_SLICE_LIB_TT) \
+	  $(call TOP_STAGE,$(TOP_SCRIPTS)/views.tcl) $(call TOP_LOG,final_view_$*)

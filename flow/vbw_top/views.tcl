@@ -6,10 +6,22 @@ source $::env(FLOW_SCRIPTS)/common.tcl
 source $::env(FLOW_SCRIPTS)/corners.tcl
 set view $::env(VIEW)
 set file $::env(VIEW_FILE)
+set view_db 6_final
+if {[info exists ::env(VIEW_DB)]} { set view_db $::env(VIEW_DB) }
+set view_spef $stage_dir/$view_db.spef
+if {[info exists ::env(VIEW_SPEF)]} { set view_spef $::env(VIEW_SPEF) }
+
+# The routing stages load the slice's SS and FF views only, so a TT view
+# reads the slice's TT view named here
+if {$view eq "tt"} {
+  proc kit_liberty {corner} {
+    return [concat [kit_cell_liberty $corner] $::env(TOP_VIEW_LIB_TT)]
+  }
+}
 
 # Abstract LEF: outline, pins and obstructions
 if {$view eq "lef"} {
-  read_db $stage_dir/6_final.odb
+  read_db $stage_dir/$view_db.odb
   write_abstract_lef -bloat_occupied_layers $file
   exit
 }
@@ -17,7 +29,7 @@ if {$view eq "lef"} {
 # Timing view of one corner. With several corners loaded, every view would
 # get the slow corner's clock-to-output.
 set timing_corners [list [string toupper $view]]
-open_stage_corners 6_final
+open_stage_corners $view_db
 
 # write_timing_model adds the input driver's delay to every arc, so the
 # constraints are read from a copy without set_driving_cell. A driver that
@@ -40,7 +52,7 @@ close $out
 set ::clock_tree_built 1
 read_constraints $view_sdc
 set_propagated_clock [all_clocks]
-read_spef $stage_dir/6_final.spef
+read_spef $view_spef
 
 set written_sdc $stage_dir/reports/view_${view}_written.sdc
 write_sdc $written_sdc
