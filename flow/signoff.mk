@@ -41,7 +41,7 @@ signoff-top:
 SIGNOFF_STEPS := slice-final slice-final-views top-layout top-final top-views top-bumps \
                  signoff-slice signoff-top check-flat-SS check-flat-FF check-insertion-eco check-slvt check-hold \
                  check-utilization check-channel scan-sim-slice scan-sim-top xcheck latency \
-                 eco-slice eco-slice-checks signoff-slice-eco eco-top eco-top-checks signoff-top-eco
+                 eco-slice eco-slice-checks signoff-slice-eco eco-top eco-top-checks signoff-top-eco handoff
 
 # Thread counts are pinned here, not taken from the machine, because the
 # placer, router and repair repeat a result only at the same count. The
@@ -72,6 +72,7 @@ SIGNOFF_GOAL_signoff-slice-eco := signoff-slice-eco SIGNOFF_JOBS=7
 SIGNOFF_GOAL_eco-top           := eco-top THREADS=14
 SIGNOFF_GOAL_eco-top-checks    := eco-top-banned eco-top-banned-fault
 SIGNOFF_GOAL_signoff-top-eco   := signoff-top-eco SIGNOFF_JOBS=8
+SIGNOFF_GOAL_handoff           := handoff THREADS=8
 
 # Stages whose output a stage reads. The top starts from the committed slice
 # views, so only its GDS waits for the slice, and its sign-off for the
@@ -103,12 +104,13 @@ SIGNOFF_AFTER_signoff-slice-eco := eco-slice
 SIGNOFF_AFTER_eco-top           := eco-slice top-final
 SIGNOFF_AFTER_eco-top-checks    := eco-top
 SIGNOFF_AFTER_signoff-top-eco   := eco-top signoff-slice-eco
+SIGNOFF_AFTER_handoff           := slice-final-views top-views eco-slice eco-top
 
 # The slice's flow and both sign-off runs make the critical path. The other
 # stages run at a lower priority and take the cores that those leave idle.
 SIGNOFF_LOW := top-layout top-final top-views top-bumps check-flat-SS check-flat-FF check-insertion-eco check-slvt \
                check-hold check-utilization check-channel scan-sim-slice scan-sim-top xcheck latency \
-               eco-slice-checks eco-top-checks
+               eco-slice-checks eco-top-checks handoff
 
 # The top's sign-off takes about 12 GB and its timing sessions more, and a
 # flat timing run about 9 GB. Beside it only one of these stages runs at a
