@@ -133,26 +133,115 @@ Every slice input except ``clk`` and ``scan_en`` is registered at the slice
 edge, and every output comes from a flop. ``rst_n`` comes from a register in
 the spine node of the slice's column.
 
-6 Layers and power
-==================
+6 Outline and placement
+=======================
+
+The outlines below are frozen with the RTL. The top is placed in R0 or MY
+only, because its ``clk_core`` pin must stay at the southwest corner where the
+GPU clock spine arrives (at x = 0.035 um, y = 8.912 um in R0, on M6).
+
+============== ========================= ============== ==============================
+Level          Die (um)                  Die area (um2) Placed in the top
+============== ========================= ============== ==============================
+``vbw_top``    870.912 x 435.456         379,243.9      one per raster partition
+``vbw_slice``  204.768 x 177.120         36,268.5       two rows of four, south row MX
+============== ========================= ============== ==============================
+
+The slices stand at x = 10.368 + 215.136 k um (k = 0 to 3), the north row at
+y = 248.13 um and the south row at y = 10.26 um. The channels between them are
+10.368 um wide.
+
+7 Clock insertion and port timing
+=================================
+
+The latest ``clk_core`` arrival at a register or macro is 626.6 ps after the
+clock pin at SS, and the earliest 552.1 ps (flat timing of make_signoff_02,
+``make check-flat-SS``). That is 31.6 ps over the 595 ps that the
+specification allows for balancing with the neighbouring blocks, and 645.8
+ps under the kit update's wire capacitance. The integrator must allow for the
+measured figure, or place the block's clock entry nearer its far slices. The
+slices' clock pins are reached 390.7 ps after the top's clock pin.
+
+The port budgets of section 3 are met in both modes at SS and FF by the
+signed-off top (top_route_09). The slack figures per interface are in that
+run's record.
+
+8 Pin orders
+============
+
+``make handoff`` writes a pin-order file for each level and version
+(``build/handoff/*/NAME_pins.csv``) from the abstract LEF: edge, index along
+the edge (west to east on the north and south edges, south to north on the
+east and west edges), pin, direction, layer and centre. The top has 84 pins
+on the south edge, 586 on the east, 258 on the north and 75 on the west, and
+the slice 771 on its south edge.
+
+9 Power
+=======
 
 Slices route on M1 to M6 and the top on M1 to M7. M8 and M9 carry power only,
 and the top crosses the slices only on M7. A slice's power pins are its M6
 straps, and the top's power is fed on M9.
 
-7 Hand-off views
-================
+The top is fed from a bump array on its M9 mesh, one bump of each rail every
+43.2 um in both directions, 200 bumps per rail, with 16-um pads. The VDD
+columns stand at x = 19.96 + 43.2 k um and the VSS columns at 27.76 + 43.2 k
+um, near the slices' vertical centre lines, and the VSS rows are offset from
+the VDD rows by 18.6 um. ``signoff/vbw_top_bumps.toml`` lists the feed points.
+The static drop of 3% per rail is shared as 1.0% inside a slice and 2.0% in
+the top. Measured at SS with the workload's activity and 1.4 mW per
+``fakeram_256x128`` and 0.8 mW per other SRAM: 0.647% in the slice
+(signoff_slice_05) and 1.626% on VDD and 1.640% on VSS in the top
+(top_route_09), for 447.5 mW in all.
 
-The views below are built for each level, for the frozen design and again after
-the kit-update ECO.
+10 Scan
+=======
+
+Scan uses ``scan_en`` and 36 chains (``scan_in[n]`` to ``scan_out[n]``),
+95,383 flops in all. Chains 0 to 31 run through the slices, four a slice,
+chains 32 to 34 through the top's ``clk_core`` registers and chain 35 through
+its ``clk_fabric`` registers. Every flop lies on exactly one chain. Chains
+never mix clocks, and a lockup latch stands where a chain crosses between
+columns of the clock tree. The SDF scan flops have only an inverted output,
+so a chain inverts its data where the shift simulation says so.
+
+11 Hand-off views
+=================
+
+``make handoff`` collects the views below for each level, for the frozen
+design and again after the kit-update ECO, into ``build/handoff``. The kit has
+one set of extraction rules (and the ECO its scaled copy), so one SPEF serves
+the SS, TT and FF corners.
 
 =============== =================================================================
 View            Contents
 =============== =================================================================
 GDS             layout of ``vbw_slice`` and of ``vbw_top`` with the slices placed
 LEF             abstract with pins, obstructions and power pins
-Liberty         timing model at the SS and FF corners
+Liberty         timing model at the SS, TT and FF corners
 netlist         Verilog netlist after routing
-SPEF            extracted parasitics for each corner
+SPEF            extracted parasitics
 SDC             constraints for ``func`` and ``shift``
+pin order       pins by edge, as in section 8
 =============== =================================================================
+
+12 Kit-update ECO
+=================
+
+The ECO versions swap every banned cell (the xp33 drive of every cell and
+every SLVT flop, latch and clock gate) for its LVT twin, which keeps the
+footprint, and repair timing under the updated wire capacitance by resizing
+and inserting cells. In the slice, 742 cells took their twins, 4 were
+replaced and moved, 27 were resized and 33 inserted (eco_slice_01). The top's
+own cells had no banned cell, and its repair resized 165 and inserted 174
+(eco_top_02). No banned instance remains at either level, and every other
+instance keeps its place and its wires, except where the router moved
+neighbouring wires of rerouted nets.
+
+13 Open items
+=============
+
+The open items are listed in ``signoff/pending`` with their figures. For
+integration they are: the clock insertion of section 7, and the ECO slice's
+setup (-37.9 ps) and scan-enable slew misses, which a second ECO round on the
+routed wires is planned to close.

@@ -23,16 +23,16 @@ vbw_top,bench_miss_workload_tiles_per_kcycle,674
 vbw_top,bench_overdraw_tiles_per_kcycle,1000
 vbw_top,bench_raw_cycles_per_tile,16
 vbw_top,bench_tiles_per_kcycle,1000
-vbw_top,cell_area_um2,7653
-vbw_top,core_area_um2,373430
-vbw_top,die_area_um2,379240
+vbw_top,cell_area_um2,7654.31
+vbw_top,core_area_um2,373432
+vbw_top,die_area_um2,379244
 vbw_top,excepted_endpoints,600
 vbw_top,exceptions,24
 vbw_top,hold_slack_ns,0.006711
 vbw_top,max_delays_ns,35.329
 vbw_top,period_ns,0.943
-vbw_top,power_mw,447.54
-vbw_top,setup_slack_ns,0.002271
+vbw_top,power_mw,447.544
+vbw_top,setup_slack_ns,0.00216
 vbw_top,synth_cells,29596
 vbw_top,timed_endpoints,54250
-vbw_top,wire_length_um,1006400
+vbw_top,wire_length_um,1.00644e+06
