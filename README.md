@@ -11,7 +11,7 @@ backed by L2. It is implemented on ASAP7 for `clk_core` at 0.943 ns
 the spine and the L2 ports) and eight copies of the hardened slice
 `vbw_slice`, each with 16 depth-test lanes and 11 SRAM macros (88 in all).
 
-![vbw_top routed: eight slices in two rows around the spine, which holds the top's own cells (run top_route_07)](runs/top_route_07.png)
+![vbw_top routed: eight slices in two rows around the spine, which holds the top's own cells (run top_route_09)](runs/top_route_09.png)
 
 The specification is in `doc/plan.rst` (architecture, floorplan, clocking,
 budgets), `doc/interface.rst` (ports, formats, registers, ordering rules),
@@ -21,9 +21,13 @@ budgets), `doc/interface.rst` (ports, formats, registers, ordering rules),
 ## Targets and results
 
 Each figure names the run that gave it. Runs are listed in `runs/runs.csv`,
-with a record of each in `runs/`. The slice is signed off (SIGNOFF PASS,
-signoff_slice_05, and again in make_signoff_01, the whole `make signoff` from
-a clean checkout); the top is not.
+with a record of each in `runs/`. Both levels of the frozen design are signed
+off: the slice in make_signoff_02, the second whole `make signoff` from a
+clean checkout (commit `367d049`), and the top in top_route_09 (commit
+`15159eb`, the same top with the slew stage and the aligned bump array). The
+clock insertion limit of 595 ps is not met (626.6 ps flat) and stays open
+after three attempts. The kit-update ECO is routed at both levels; the ECO
+slice misses setup and slew after routing (eco_slice_01).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -32,34 +36,38 @@ a clean checkout); the top is not.
 | Compressed hit latency, slice edge to record write | at most 17 cycles | 15 cycles, 128 isolated tiles | `make latency` |
 | L2 write beats, flush of all slices | about one a cycle | 1000 per 1000 cycles | sign-off bench (`+test=evict_sat`) |
 | Slice cells at synthesis | about 26,000 | 71,172 | slice_route_03 |
-| Top's own cells at synthesis | about 12,000 | 29,596 | make_signoff_01 |
+| Top's own cells at synthesis | about 12,000 | 29,596 | make_signoff_02 |
 | Slice starting utilization | 52% | 52.40% | `make check-utilization` on slice_route_03 |
 | Plain channels between slices | at most 12 um | 10.368 um | `make check-channel` on top_route_06 (same floorplan in top_route_07) |
 | Placed setup WNS at SS, slice | no worse than -47 ps | +7.2 ps | slice_route_03 (its placement) |
 | Placed setup WNS at SS, top | no worse than -47 ps | +66.0 ps (`clk_core`) | top_route_06 (its placement) |
 | Slice insertion, pin to flop or SRAM | at most 230 ps (plan) | 156.2 to 209.5 ps to flops, 174.7 to 207.6 ps to SRAMs (tree estimate, late) | slice_route_03 |
 | Root to slice clock pin | 330 ps (plan) | 384.9 to 400.8 ps late, 338.0 to 351.9 ps early, routed (open) | top_route_06 |
-| Root to any flop or macro, SS | at most 595 ps | 626.6 ps flat, at a slice flop; 645.8 ps with the kit update's scaled extraction (open) | `make check-flat-SS` and `make check-insertion-eco` in make_signoff_01 |
-| Skew within `clk_core` | at most 100 ps | 74.4 ps late-arrival spread, flat | `make check-flat-SS` in make_signoff_01 |
-| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, the committed views equal the rebuilt ones | make_signoff_01 (signoff_slice_05 before) |
+| Root to any flop or macro, SS | at most 595 ps | 626.6 ps flat, at a slice flop; 645.8 ps with the kit update's scaled extraction (open after three attempts: runs/clock_insertion_01.rst, slice_cts_03.rst, slice_cts_04.rst) | `make check-flat-SS` and `make check-insertion-eco` in make_signoff_02 |
+| Skew within `clk_core` | at most 100 ps | 74.4 ps late-arrival spread, flat | `make check-flat-SS` in make_signoff_02 |
+| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, the committed views equal the rebuilt ones | make_signoff_02 (make_signoff_01 and signoff_slice_05 before) |
 | Routed setup and hold, slice | no negative slack | +2.47 ps setup at SS, +1.72 ps hold at FF (`slack` 36 of 36) | signoff_slice_04, signoff_slice_05 |
 | Slice clock latency and skew, routed | within the block's 595 ps and 100 ps | 196.7 ps and 52.9 ps (`clocks` 10 of 10) | signoff_slice_04 |
 | Slice clock-pin slew at TT | at most 60 ps | 45.3 ps (`clocks` 10 of 10) | signoff_slice_04 |
 | Slice slew, capacitance, fanout | Liberty and SDC limits | passed (`electrical` 13 of 13) | signoff_slice_04 |
 | Static IR drop, slice share | at most 1.0% | 0.647% | signoff_slice_04 |
 | Slice power, workload at SS | not specified | 54.7 mW | signoff_slice_04 |
-| SLVT share | at most 32% of cells | slice 16.18%, top 7.61% | `make check-slvt` in make_signoff_01 |
-| Hold buffers | under 10% of cell area | slice 4.38%, top 8.41% | `make check-hold` in make_signoff_01 |
+| SLVT share | at most 32% of cells | slice 16.18%, top 7.61% | `make check-slvt` in make_signoff_02 |
+| Hold buffers | under 10% of cell area | slice 4.38%, top 8.41% | `make check-hold` in make_signoff_02 |
 | Router violations and DRC, slice | none | 0 and 0 | slice_route_03, signoff_slice_04 |
-| Router violations, top | none | 0 from the router; sign-off's `routing` found 38,611 Min_Area faults on M2, made by the `5_5_eco` stage; after its fix `routing`, `drc` and `lvs` pass | make_signoff_01 (section 5) |
-| Scan chains, routed slice and top | every chain shifts | slice 4 chains, 10,493 flops; top 36 chains, 95,383 flops | `make scan-sim-slice`, `make scan-sim-top` in make_signoff_01 |
-| Flat timing, SS | no negative slack | `func` setup +2.0 ps, hold +15.7 ps; `shift` setup +1406.4 ps, hold +12.9 ps | `make check-flat-SS` in make_signoff_01 |
-| Flat timing, FF | no negative hold slack | `func` +3.3 ps, `shift` +3.3 ps | `make check-flat-FF` in make_signoff_01 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 21 checks passed; `routing`, `drc`, `lvs`, `ir` (VDD) failed, `macros`, `slack` and `record` only on stale rows, `electrical` open (open) | make_signoff_01 |
-| Routed setup and hold, top | no negative slack | +2.27 ps setup at SS, +6.71 ps hold at FF | make_signoff_01 |
-| Static IR drop, top share | at most 2.0% | 2.121% (VDD, open), 1.76% (VSS) at the slices' pins | make_signoff_01 |
-| Top power, workload at SS | not specified | 447.5 mW, slices included | make_signoff_01 |
-| `make signoff` wall time, clean checkout | at most 6 h | 2 h 37 min, ECO levels not yet included | make_signoff_01 |
+| Router violations and DRC, top | none | 0 and 0 (`routing`, `drc`, `lvs` pass) | top_route_09 |
+| Scan chains, routed slice and top | every chain shifts | slice 4 chains, 10,493 flops; top 36 chains, 95,383 flops | `make scan-sim-slice`, `make scan-sim-top` in make_signoff_02 |
+| Flat timing, SS | no negative slack | `func` setup +2.0 ps, hold +15.7 ps; `shift` setup +1406.4 ps, hold +12.9 ps | `make check-flat-SS` in make_signoff_02 |
+| Flat timing, FF | no negative hold slack | `func` +3.3 ps, `shift` +3.3 ps | `make check-flat-FF` in make_signoff_02 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | top_route_09 |
+| Routed setup and hold, top | no negative slack | +2.16 ps setup at SS, +6.71 ps hold at FF | top_route_09 |
+| Static IR drop, top share | at most 2.0% | 1.626% (VDD), 1.640% (VSS) at the slices' pins | top_route_09 |
+| Top slew, capacitance, fanout | Liberty and SDC limits | passed (`electrical` 13 of 13) | top_route_09 |
+| Top power, workload at SS | not specified | 447.5 mW, slices included | top_route_09 |
+| `make signoff` wall time, clean checkout | at most 6 h | 2 h 27 min without the ECO levels and the slew stage, which joined the run afterwards (not yet timed whole) | make_signoff_02 |
+| Banned cells after the ECO | none at any level | 0 in the top's cells and in the ECO slice's netlist, counted once for each of the 8 placements | `make eco-top-banned` after eco_top_02 |
+| ECO slice sign-off | SIGNOFF PASS | SIGNOFF FAIL, 27 passed: setup -37.9 ps and 16 scan-enable slew pins after routing (open); `frozen` passed | eco_slice_01 |
+| ECO top sign-off | SIGNOFF PASS | run in progress when this table was written | eco_top_02 |
 
 ## Outline and RTL freeze
 
@@ -99,54 +107,46 @@ the twelve-run testbench with coverage and mutants; the flows of both levels
 to GDS and hand-off views; scan chains at both levels with the shift
 simulation; the four-state reset check; the latency check.
 
+Closed since: top sign-off (SIGNOFF PASS in top_route_09), the top's slew
+(a repeater stage on the routed database, `5_6_slew`, which routes only the
+nets that it splits) and its IR drop (bump columns aligned with the slices'
+centre lines), and the hand-off views (`make handoff`).
+
 Open, with every sign-off miss listed in `signoff/pending`:
 
-- `make signoff` ran once from a clean checkout in 2 h 37 min
-  (make_signoff_01, runs/make_signoff_01.rst). The slice is signed off
-  there (SIGNOFF PASS, 29 checks, the committed slice views equal to the
-  rebuilt ones), with the figures of signoff_slice_05.
-- The top (top_route_08, rebuilt identically in make_signoff_01) is not
-  signed off: SIGNOFF FAIL with 21 checks passed. The fixes of
-  signoff_top_04's misses hold: routed setup +2.27 ps and FF hold +6.71 ps,
-  the routed slice views (`macros`), the three-width trunk rule (M6.W.3),
-  and the VSS drop (1.76%). It fails on: `routing` and `drc` faults
-  (38,611 Min_Area on M2, 36,268 V1 enclosure markers and more) that the
-  threshold-voltage ECO stage made by saving a database whose wires its
-  extraction had reordered, without the router's patches; the stage now
-  swaps on a fresh copy (`flow/scripts/route_eco.tcl`), and `lvs`,
-  `routing` and `drc` pass on the fixed top (runs/make_signoff_01.rst
-  section 5; the other checks were not run again on it); `lvs` had lost 9
-  M2 wire ends in the reordered wires. It still misses the VDD drop (2.121%
-  against 2%) and has 5 slew pins (339.0 ps) on the `ahb_hrdata` output
-  buffers behind 145 um of channel wire.
-- The plan's double-width trunk on M6 and M7 is not legal on the kit: the
-  deck forbids widths that are even multiples of the minimum on M4 to M7
-  (M6.W.3, M7.W.3), so the trunk takes three times the width.
 - Clock insertion misses the specified 595 ps at the latest slice flops:
   626.6 ps flat, and 645.8 ps with the kit update's scaled extraction
-  (make_signoff_01). The slice pins arrive 390.7 ps after the root and the
-  slice tree adds 235.9 ps (runs/clock_insertion_01.rst). A wider trunk with
-  longer segments made the slice pins later, and four settings of the
-  slice's tree builder made the slice tree 21 to 29 ps later
-  (runs/slice_cts_03.rst). The next step is a planned tree for the slice's
-  gate clones.
+  (make_signoff_02). The slice pins arrive 390.7 ps after the root and the
+  slice tree adds 235.9 ps, over about 1,210 um of clock wire from the
+  corner root (runs/clock_insertion_01.rst). Three attempts did not close it:
+  a wider trunk with longer segments, four settings of the slice's tree
+  builder, and a planned slice tree (runs/slice_cts_03.rst,
+  runs/slice_cts_04.rst). It stays listed with its best figure. Sign-off's
+  own `clocks` check, which stops at the slices' timing views, passes.
+- The kit-update ECO is routed at both levels, and only the nets of changed
+  cells are routed again. No banned instance remains at any level, and
+  `frozen` passes at both. The ECO slice is not signed off (eco_slice_01):
+  its one repair round judged the nets it made on estimates, and once routed
+  a path into a raw row SRAM misses setup by 37.9 ps and 16 scan-enable pins
+  exceed the slew limit. A second ECO round on the routed wires is the next
+  step. The ECO top's sign-off was still running when this was written. The own checks have not yet been run
+  on the ECO databases.
+- `make signoff` now includes the slew stage, both ECO levels and the
+  hand-off views, but has not yet run whole in that form. make_signoff_02
+  took 2 h 27 min without them.
+- The frozen flow's repair rounds after routing still remove every wire and
+  route the whole top and slice again; the incremental route that the slew
+  stage and the ECO use is not yet applied to them, since that changes both
+  levels' layouts and the committed slice views.
+- `raw-mixed-stream`: a raw tile and a one-plane tile alternating on one raw
+  line take 32 cycles a pair against 20 (pending row).
 - The slice and the top's own logic are well above the plan's cell
   estimates. The locked limits allow 52,000 and 24,000 cells, and the size
   check passes on the logic cells.
-- The sign-off mutants check passes, and signoff_top_04 reports three
-  survivors on the top configuration: 29 (the stage-7 address-match term),
-  100 (`read_pending` of a raw-row SRAM wrapper stuck at 1) and 103 (the head
-  compare of entry 3 in `vbw_evict_packer`'s retire condition stuck at 1).
-  All three are equivalent at the slice's ports; `doc/design_review.rst`
-  (item S3 and section 5) gives the arguments. The term behind 29 never
-  decides alone, so its compare and OR are cells without a function; the RTL
-  is frozen and keeps them.
-- The kit-update ECO stages of both levels are written (`make eco-slice`,
-  `make eco-top`). The slice's was tried on a copy of an earlier repaired
-  slice, and the top's repair on the frozen top_route_08 took setup under
-  the scaled extraction from -16.3 to +5.2 ps (runs/eco_top_01.rst).
-  Neither has been routed to GDS, and the ECO levels are not yet stages of
-  `make signoff`.
+- Mutant survivors 29, 100 and 103 are argued equivalent at the slice's
+  ports in `doc/design_review.rst` (item S3 and section 5).
+- The plan's double-width trunk on M6 and M7 is not legal on the kit (M6.W.3,
+  M7.W.3), so the trunk takes three times the width.
 
 ## Tools
 
@@ -171,11 +171,13 @@ latency check with their bad-input runs. It takes about 20 minutes on 15
 cores.
 
 `make signoff` rebuilds every level from a clean checkout to GDS, runs
-`signoff run` on the slice and then the top, and runs the project's own
-checks (`make checks`, `make scan-sim`, `make xcheck`, `make latency`). Its
-stages run side by side as far as their inputs allow, each at a thread count
-fixed in `flow/signoff.mk`, and it is planned to take 5 h 46 min on 15 cores
-and 48 GB (section 14 of `doc/plan.rst`). The top starts from the slice views
+`signoff run` on the slice and then the top, runs the project's own checks
+(`make checks`, `make scan-sim`, `make xcheck`, `make latency`), applies the
+kit-update ECO to both levels and signs them off (`signoff/vbw_slice_eco.toml`,
+`signoff/vbw_top_eco.toml`), and collects the hand-off views of all four in
+`build/handoff` (`make handoff`). Its stages run side by side as far as their
+inputs and the memory plan allow, each at a thread count fixed in
+`flow/signoff.mk` (section 14 of `doc/plan.rst`). The top starts from the slice views
 committed in `views/vbw_slice`, which `make slice-commit-views` refreshes from
 the routed slice and which the slice's sign-off holds equal to a fresh build.
 The run writes each stage's start, end and wall time to
@@ -191,7 +193,7 @@ ECO repair on the extracted wires; the slice's finish reads it when
 second round, `5_4_repair`, by default),
 `make top-place`, `make top-cts`,
 `make top-route`, `make top-final`, `make top-views`, `make top-bumps`,
-`make checks-fault`, `make scan-sim-fault`, `make eco-slice` with
+`make top-slew`, `make handoff`, `make checks-fault`, `make scan-sim-fault`, `make eco-slice` with
 `make eco-slice-views`, `make eco-slice-banned` and `make eco-banned-fault`
 (kit-update ECO of the slice), and `make model` with `make model-mutants`
 (outside CI).
