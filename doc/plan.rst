@@ -1290,5 +1290,15 @@ after the slice's sign-off, and waits on the same lock as the flat timing
 runs, because its router loads the whole slice (26.8 GB, as the slice's own
 route) and must not meet the top's sign-off and a flat timing run at once.
 The top's ECO starts once the slice's ECO views and the finished top exist,
-and its sign-off follows the slice ECO's sign-off. Their times are not yet
-measured in a whole run.
+and its sign-off follows the slice ECO's sign-off.
+
+The new stages were timed one by one on the databases of make_signoff_02
+while other runs shared the machine: the top's slew stage 15 min (11.4 GB),
+the slice's ECO 32 min (28.7 GB, of which its router 19.6 min), the slice
+ECO's sign-off 32 min, the top's ECO 18.5 min (11.1 GB), the top's sign-off
+1 h 16 min and the top ECO's sign-off about 1 h 20 min. With make_signoff_02's
+other stage times, the critical path becomes the slice's flow (58 min), its
+sign-off (30 min), the slice's ECO (32 min), the top's ECO (19 min) and the
+top ECO's sign-off (1 h 20 min), about 3 h 40 min, beside the top's layout
+(1 h 43 min with the slew stage) and its sign-off. This is an estimate until
+a whole run measures it.
