@@ -97,13 +97,15 @@ SIGNOFF_AFTER_scan-sim-top      := slice-final top-layout
 # The kit-update ECO starts from the frozen databases of both levels. The
 # slice's ECO waits for the frozen slice's sign-off, so that its router does
 # not run beside the slice's and the top's sign-off at once. The top's ECO
-# reads the ECO slice's views and GDS.
+# reads the ECO slice's views and GDS. The two top sign-off runs go one after
+# the other: the ECO top's was killed for memory at 18.5 GB beside the
+# frozen top's and three view sessions (eco_top_02).
 SIGNOFF_AFTER_eco-slice         := slice-final signoff-slice
 SIGNOFF_AFTER_eco-slice-checks  := eco-slice
 SIGNOFF_AFTER_signoff-slice-eco := eco-slice
 SIGNOFF_AFTER_eco-top           := eco-slice top-final
 SIGNOFF_AFTER_eco-top-checks    := eco-top
-SIGNOFF_AFTER_signoff-top-eco   := eco-top signoff-slice-eco
+SIGNOFF_AFTER_signoff-top-eco   := eco-top signoff-slice-eco signoff-top
 SIGNOFF_AFTER_handoff           := slice-final-views top-views eco-slice eco-top
 
 # The slice's flow and both sign-off runs make the critical path. The other
