@@ -1296,13 +1296,12 @@ The new stages were timed one by one on the databases of make_signoff_02
 while other runs shared the machine: the top's slew stage 15 min (11.4 GB),
 the slice's ECO 32 min (28.7 GB, of which its router 19.6 min), the slice
 ECO's sign-off 32 min, the top's ECO 18.5 min (11.1 GB), the top's sign-off
-1 h 16 min and the top ECO's sign-off about 1 h 20 min (estimated from the top's). With make_signoff_02's
-other stage times, the critical path becomes the slice's flow (58 min), its
-sign-off (30 min), the slice's ECO (32 min), the top's ECO (19 min) and the
-top ECO's sign-off. The main process of a top's sign-off reached 18.5 GB,
-and the top ECO's first sign-off was killed for memory beside the frozen
-top's and three timing-view sessions, so the two top sign-off runs go one
-after the other. The critical path is then the top's layout with the slew
-stage (1 h 43 min), its sign-off (1 h 16 min) and the top ECO's sign-off
-(about 1 h 20 min), about 4 h 20 min. This is an estimate until a whole run
-measures it.
+1 h 16 min. The top ECO's sign-off is taken as long as the top's. The
+slice's branch (its flow 58 min, its sign-off 30 min, its ECO 32 min and the
+top's ECO 19 min) ends at about 2 h 20 min. The main process of a top's
+sign-off reached 18.5 GB, and the top ECO's first sign-off was killed for
+memory beside the frozen top's and three timing-view sessions, so the two top
+sign-off runs go one after the other. The critical path is then the top's
+layout with the slew stage (1 h 43 min), its sign-off (1 h 16 min) and the
+top ECO's sign-off (about 1 h 16 min), about 4 h 15 min. This is an estimate
+until a whole run measures it.
