@@ -242,6 +242,8 @@ neighbouring wires of rerouted nets.
 =============
 
 The open items are listed in ``signoff/pending`` with their figures. For
-integration they are: the clock insertion of section 7, and the ECO slice's
-setup (-37.9 ps) and scan-enable slew misses, which a second ECO round on the
-routed wires is planned to close.
+integration they are: the clock insertion of section 7, and the ECO
+versions' setup misses (-37.9 ps in the slice, -8.4 ps in the top) and slew
+misses (16 scan-enable pins in the slice, 5 pins in the top), which a second
+ECO round on the routed wires is planned to close. The ECO views are
+therefore not signed off.

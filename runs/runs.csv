@@ -37,3 +37,4 @@ slice_cts_04,vbw_slice,cts,,,,,,,third insertion attempt: planned tree above the
 make_signoff_02,both,signoff,2.0,0.0,3.3,0,,,whole make signoff from a clean clone of 367d049: 2 h 27 min; vbw_slice SIGNOFF PASS (29; rebuilt views equal); the top sign-off stopped on purpose for the run on the updated flow (top_route_09); every own check repeats make_signoff_01; figures are the flat SS setup and FF hold
 eco_slice_01,vbw_slice_eco,signoff,-37.9,-69.0,3.9,0,0,10390,kit ECO of the make_signoff_02 slice: 746 banned to 0; 742 twins; 4 replaced; 27 resized; 33 inserted; 146 nets rerouted incrementally in 19.6 min (28.7 GB); SIGNOFF FAIL 27 passed: setup -37.9 ps and 16 SE slew pins after routing; record has no row; frozen passed
 top_route_09,vbw_top,signoff,2.2,0.0,6.7,0,0,7654,make_signoff_02 top from 5_5_eco with the 5_6_slew stage (5 repeaters; 10 nets rerouted; 0 faults) and the bump array aligned to the slice centre lines (VDD 2.121% to 1.626%); SIGNOFF PASS vbw_top 29 passed; hold is the FF figure
+eco_top_02,vbw_top_eco,signoff,-8.4,-13.3,7.8,0,,,kit ECO of the top_route_09 top on the eco_slice_01 slice: 0 banned at any level; 165 resized; 174 inserted; 635 nets rerouted incrementally in 9.7 min; sign-off not finished: slack (-8.4 ps) and electrical (5 slew pins) failed, frozen and 18 others passed; first run killed for memory
