@@ -65,7 +65,7 @@ finished by then:
 
    PASS  lock, size, structure, bench, design, equiv, crossings, coverage, rtl,
          frozen (6 of 6), gatesim, mutants, grid, power, placement, macros,
-         parasitics, corners (14 of 14)
+         parasitics, corners (14 of 14), ir (2 of 2)
    FAIL  electrical   7 of 13 items passed
          fail slew/func/SS: 5 pins over; worst output23326/A 0.3472 ns (at most 0.32),
               wire17548/A 0.3462 ns
@@ -74,7 +74,7 @@ finished by then:
          fail setup/func/SS: -0.008391 ns, rast_data[54] to u_rast_in.input_tile[54]$_DFF_P_/D;
               2 of 26734 endpoints miss
 
-``lvs``, ``drc``, ``routing``, ``ir``, ``clocks`` and the rest had not
+``lvs``, ``drc``, ``routing``, ``clocks`` and the rest had not
 finished and were not judged. ``record`` will fail, since the run was made
 without ``--record``. ``frozen`` passed: no instance other than the resized
 and inserted ones moved.

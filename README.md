@@ -67,7 +67,7 @@ slice misses setup and slew after routing (eco_slice_01).
 | `make signoff` wall time, clean checkout | at most 6 h | 2 h 27 min without the ECO levels and the slew stage, which joined the run afterwards (not yet timed whole) | make_signoff_02 |
 | Banned cells after the ECO | none at any level | 0 in the top's cells and in the ECO slice's netlist, counted once for each of the 8 placements | `make eco-top-banned` after eco_top_02 |
 | ECO slice sign-off | SIGNOFF PASS | SIGNOFF FAIL, 27 passed: setup -37.9 ps and 16 scan-enable slew pins after routing (open); `frozen` passed | eco_slice_01 |
-| ECO top sign-off | SIGNOFF PASS | not finished: of the checks that ended, `frozen` and 17 others passed; `slack` (-8.4 ps setup, -4.3 ps at `rast_ready`) and `electrical` (5 slew pins, 347.2 ps) failed (open) | eco_top_02 |
+| ECO top sign-off | SIGNOFF PASS | not finished: of the checks that ended, `frozen`, `ir` and 17 others passed; `slack` (-8.4 ps setup, -4.3 ps at `rast_ready`) and `electrical` (5 slew pins, 347.2 ps) failed (open) | eco_top_02 |
 
 ## Outline and RTL freeze
 
@@ -130,8 +130,8 @@ Open, with every sign-off miss listed in `signoff/pending`:
   a path into a raw row SRAM misses setup by 37.9 ps and 16 scan-enable pins
   exceed the slew limit. A second ECO round on the routed wires is the next
   step. The ECO top misses setup by 8.4 ps and has 5 slew pins for the same
-  reason, and its sign-off run was stopped before `lvs`, `drc`, `routing`,
-  `ir` and `clocks` ended (eco_top_02). The own checks have not yet been run
+  reason, and its sign-off run was stopped before `lvs`, `drc`, `routing`
+  and `clocks` ended (eco_top_02). The own checks have not yet been run
   on the ECO databases.
 - `make signoff` now includes the slew stage, both ECO levels and the
   hand-off views, but has not yet run whole in that form. make_signoff_02
