@@ -1207,8 +1207,21 @@ repairs timing under the new RC with every other instance locked, removes the
 wires of the nets whose cells changed, moved or are new, and routes those nets
 among the frozen wires. The frozen wires are extracted with the updated rules
 in a session of their own, because ``extract_parasitics`` reorders the wires of
-the database it reads and drops the router's patches. Any RTL or test change is a patch in ``eco/`` that make applies
-to a copy. The ECO has its own sign-off configuration for each level with the
+the database it reads and drops the router's patches. A wire that is still
+over its slew limit after the first repair, and whose driver stands at least
+60 um from the load, gets a repeater at the middle, as in the frozen top's
+slew stage.
+
+The repair runs in two rounds (``eco/eco_repair.tcl``, ``ECO_ROUND``). The
+first swaps and repairs on the frozen wires, and judges the nets that it makes
+on placement estimates; once routed, those nets missed setup by 37.9 ps and
+the slew limit on 16 pins at the slice (eco_slice_01). The second round
+starts from the first round's routed database, extracted again with the
+updated rules, repairs what the routed wires show, and routes again only the
+nets that it changed. Both rounds count their changes against the frozen
+database, so the second round's ``frozen_except.toml`` lists the resized and
+replaced cells of both rounds that moved. Any RTL or test change is a patch
+in ``eco/`` that make applies to a copy. The ECO has its own sign-off configuration for each level with the
 same limits and a ``[frozen]`` table, which holds placement and lists every
 resized or inserted instance under ``except`` with its reason. It must show
 that no banned instance remains at any level and that every other instance

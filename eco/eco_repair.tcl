@@ -2,14 +2,27 @@
 # eco_repair.tcl : kit-update swap and repair on a frozen database
 # ----------------------------------------------------------------------------
 
+# Round 1 starts from the frozen database: it swaps the banned instances and
+# repairs on the frozen wires. Round 2 starts from round 1's routed database
+# and repairs again on its extracted wires, since round 1 judged the nets that
+# it created on placement estimates (eco_slice_01: setup -37.9 ps behind its
+# own buffers). Each round compares the result with the frozen placement.
+
 source $::env(FLOW_SCRIPTS)/common.tcl
 source $::env(FLOW_SCRIPTS)/corners.tcl
 source [file dirname [info script]]/banned.tcl
 set eco_kit $::env(ECO_KIT)
 set reports $stage_dir/reports
+set round   [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+switch -- $round {
+  1 { set start 7_0_frozen;    set step 7_1; set spef $stage_dir/7_1_frozen.spef }
+  2 { set start 7_2_eco_route; set step 7_3; set spef $stage_dir/7_3_routed.spef }
+  default { error "ECO_ROUND must be 1 or 2, not $round" }
+}
+set frozen_cells $stage_dir/7_0_frozen_cells.txt
 
 # The frozen database is linked into the stage folder as 7_0_frozen.odb
-open_stage_corners 7_0_frozen
+open_stage_corners $start
 set block [ord::get_db_block]
 
 # A level may set its own repair settings in repair.tcl beside its settings,
@@ -34,7 +47,7 @@ dict for {master row} $banned {
   }
 }
 set_dont_use $barred
-set banned_before [write_banned_report $reports/7_1_banned_before.txt [banned_instances $block $banned]]
+set banned_before [write_banned_report $reports/${step}_banned_before.txt [banned_instances $block $banned]]
 
 # ----------------------------------------------------------------------------
 # Constraints and the updated wire capacitance
@@ -81,10 +94,11 @@ proc eco_summary {file label} {
 # because extract_parasitics reorders the wires of the database that it reads
 # and drops the router's patches, and only the changed nets are routed again
 foreach corner $timing_corners {
-  read_spef -corner $corner $stage_dir/7_1_frozen.spef
+  read_spef -corner $corner $spef
 }
-file delete -force $reports/7_1_timing.txt
-eco_summary $reports/7_1_timing.txt frozen
+set timing_report $reports/${step}_timing.txt
+file delete -force $timing_report
+eco_summary $timing_report [expr {$round == 1 ? "frozen" : "round1"}]
 
 # ----------------------------------------------------------------------------
 # Placement before the change
@@ -96,6 +110,31 @@ remove_fillers
 set placed {}
 foreach inst [$block getInsts] {
   dict set placed [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+}
+
+# Round 1 keeps the frozen placement for the later round, which judges its
+# changes against the frozen database as sign-off's frozen check does
+if {$round == 1} {
+  set out [open $frozen_cells w]
+  # Names hold brackets and backslashes, so each line is a Tcl list
+  dict for {name row} $placed {
+    puts $out [list $name {*}$row]
+  }
+  close $out
+  set frozen $placed
+} else {
+  set frozen {}
+  set in [open $frozen_cells]
+  while {[gets $in line] >= 0} {
+    if {[llength $line] != 4} {
+      error "unparsed line in $frozen_cells: $line"
+    }
+    dict set frozen [lindex $line 0] [lrange $line 1 3]
+  }
+  close $in
+  if {[dict size $frozen] == 0} {
+    error "$frozen_cells lists no cell"
+  }
 }
 
 global_route -start_incremental
@@ -169,7 +208,7 @@ foreach inst [$block getInsts] {
   $inst swapMaster $replacement
   incr replaced
 }
-eco_summary $reports/7_1_timing.txt swapped
+eco_summary $timing_report swapped
 
 # ----------------------------------------------------------------------------
 # Clock gates
@@ -194,16 +233,159 @@ foreach pin [sta::all_registers -clock_pins] {
   dict set upsized [$inst getName] $slew
   $inst swapMaster $strong_gate
 }
-set out [open $reports/7_1_gates.txt w]
+set out [open $reports/${step}_gates.txt w]
 dict for {name slew} $upsized {
   puts $out [format "%-64s %8.1f" $name $slew]
 }
 close $out
-eco_summary $reports/7_1_timing.txt gates
+eco_summary $timing_report gates
 
 # ----------------------------------------------------------------------------
 # Slew, setup and hold under the updated capacitance
 # ----------------------------------------------------------------------------
+
+# A load that is still over its slew limit on the extracted wires after the
+# first repair, and whose driver stands at least 60 um away, gets a repeater
+# at the middle of the two, as in the frozen top's slew stage
+# (flow/scripts/route_slew.tcl). repair_design left four such loads of the
+# top's channel wires in round 1 (eco_top_02), and they failed sign-off.
+proc eco_repeaters {} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set reach 60.0
+  with_case_lifted $::scan_enable_port {
+    tee -variable electrical {report_check_types -max_slew -violators}
+  }
+  set late_loads {}
+  foreach line [split $electrical "\n"] {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+([-0-9.]+)\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name slew]} continue
+    set pin [get_pins -quiet $name]
+    if {$pin eq "" || [get_property $pin direction] ne "input"} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    dict lappend late_loads [$net getName] [list $iterm $slew]
+  }
+  set rows {}
+  set index 0
+  dict for {net_name loads} $late_loads {
+    set net    [$block findNet $net_name]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    lassign [[$driver getInst] getLocation] driver_x driver_y
+    set pins {}
+    set far 0
+    foreach load $loads {
+      lassign $load iterm slew
+      lassign [[$iterm getInst] getLocation] x y
+      set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+      if {$distance < $reach * $dbu} continue
+      lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      if {$distance > $far} {
+        set far $distance
+        set far_x $x
+        set far_y $y
+      }
+    }
+    if {$pins eq {}} {
+      lappend rows [format "%-28s %-40s within %.0f um of its driver, left to repair" - $net_name $reach]
+      continue
+    }
+    incr index
+    set name eco${::round}_repeater_$index
+    set x [expr {($driver_x + $far_x) / 2.0 / $dbu}]
+    set y [expr {($driver_y + $far_y) / 2.0 / $dbu}]
+    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net $net_name -load_pins $pins -location [list $x $y] \
+      -buffer_name $name -net_name eco${::round}_repeater_net_$index
+    lappend rows [format "%-28s %-40s %6.1f um %3d loads  at %.1f %.1f" $name $net_name \
+      [expr {$far / double($dbu)}] [llength $pins] $x $y]
+  }
+  set out [open $::reports/${::step}_repeaters.txt w]
+  puts $out [join $rows "\n"]
+  close $out
+  puts "eco repeaters: $index inserted for [dict size $late_loads] nets over their slew limit"
+}
+
+# A combinational cell on a path under the setup target takes its SLVT
+# twin, which keeps footprint, pins and wires, so the extracted parasitics stay
+# true and no net is routed again, as in the frozen flow's threshold-voltage
+# ECO (flow/scripts/route_eco.tcl). A swap that leaves the cell's hold slack
+# under the hold target at FF is taken back. Round 2 repairs setup so, since
+# repair_timing judges every net that it touches on placement estimates: in a
+# trial of round 2 with repair_timing, the slice read +5.9 ps after the repair
+# and -29.7 ps once routed, on a buffer of fanout 24 whose net the estimate
+# put at a fraction of its routed 20.9 fF.
+proc vt_twin {inst} {
+  set master [$inst getMaster]
+  if {[$master isBlock]} { return "" }
+  set name [$master getName]
+  if {![regexp {^(.*_ASAP7_75t_)(R|L)$} $name -> stem flavour]} { return "" }
+  if {[regexp {^(DFF|SDF|DHL|DLL|ICG|ASYNC|TIE|FILL|DECAP|TAP)} $name]} { return "" }
+  set twin [[ord::get_db] findMaster ${stem}SL]
+  if {$twin eq "NULL" || [llength [get_lib_cells -quiet */[$twin getName]]] == 0} { return "" }
+  if {![permitted [$twin getName]]} { return "" }
+  return $twin
+}
+
+proc hold_slack_ps {inst} {
+  set worst 1e30
+  foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"] {
+    set slack [get_property $pin slack_min]
+    if {[string is double -strict $slack] && $slack < $worst} { set worst $slack }
+  }
+  return $worst
+}
+
+set vt_swapped {}
+proc eco_vt_swaps {label} {
+  set setup_target_ps 5.0
+  set hold_target_ps  2.0
+  set swaps 0
+  for {set pass 1} {$pass <= 12} {incr pass} {
+    set ends [find_timing_paths -path_delay max -slack_max $setup_target_ps \
+      -group_path_count 400 -endpoint_path_count 1 -sort_by_slack]
+    if {[llength $ends] == 0} break
+    # The cells are named first, since a swap updates the timing and the
+    # paths found before it no longer hold
+    set cells {}
+    foreach end $ends {
+      foreach pin [[$end path] pins] {
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm eq "NULL" || ![$iterm isOutputSignal]} continue
+        dict set cells [[$iterm getInst] getName] 1
+      }
+    }
+    set path_count [llength $ends]
+    set ends {}
+    set changed 0
+    foreach name [dict keys $cells] {
+      set inst [[ord::get_db_block] findInst $name]
+      if {[dict exists $::vt_swapped $name]} continue
+      set twin [vt_twin $inst]
+      if {$twin eq ""} continue
+      set before [hold_slack_ps $inst]
+      set old [$inst getMaster]
+      $inst swapMaster $twin
+      set after [hold_slack_ps $inst]
+      if {$after < $hold_target_ps && $after < $before} {
+        $inst swapMaster $old
+        continue
+      }
+      dict set ::vt_swapped $name [list [$old getName] [$twin getName] $label]
+      incr changed
+    }
+    puts [format "eco vt swaps (%s): pass %d, %d paths under %.1f ps, %d cells swapped" \
+      $label $pass $path_count $setup_target_ps $changed]
+    incr swaps $changed
+    if {$changed == 0} break
+  }
+  return $swaps
+}
+
+if {$round == 2} {
+  eco_vt_swaps first
+  eco_summary $timing_report vt_swapped
+}
 
 # As in the route repair, slew is repaired twice with the scan enable free:
 # once on the extracted wires, then on placement estimates with a wider margin
@@ -212,14 +394,19 @@ eco_summary $reports/7_1_timing.txt gates
 with_case_lifted $scan_enable_port {
   repair_design -slew_margin 10 -cap_margin 10
 }
+eco_repeaters
 estimate_parasitics -placement
 with_case_lifted $scan_enable_port {
   repair_design -slew_margin 25 -cap_margin 25
 }
 foreach corner $timing_corners {
-  read_spef -corner $corner $stage_dir/7_1_frozen.spef
+  read_spef -corner $corner $spef
 }
-repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_last_gasp -skip_buffer_removal
+if {$round == 1} {
+  repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_last_gasp -skip_buffer_removal
+} else {
+  eco_vt_swaps after_slew
+}
 with_case_lifted $scan_enable_port {
   repair_timing -hold -hold_margin $repair_hold_margin_ps -skip_buffer_removal
 }
@@ -228,8 +415,9 @@ with_case_lifted $scan_enable_port {
 # Legalization of new and changed cells
 # ----------------------------------------------------------------------------
 
-# Every cell whose master is unchanged, and every LVT twin, is locked while
-# the placer runs, so that only new, resized and replaced cells can move. An
+# Every cell whose master is unchanged, every LVT twin and every cell that took
+# another threshold voltage is locked while the placer runs, so that only new,
+# resized and replaced cells can move. An
 # unlocked twin was seen to step aside for a grown neighbour.
 proc twin_of {old_master master} {
   if {![dict exists $::banned $old_master]} {
@@ -238,13 +426,32 @@ proc twin_of {old_master master} {
   return [expr {[lindex [dict get $::banned $old_master] 1] eq $master}]
 }
 
+# Another threshold voltage of the same cell has its footprint and pins, and
+# keeps its place and wires like a twin
+proc same_footprint {old_master master} {
+  if {$old_master eq $master} {
+    return 1
+  }
+  if {![regexp {^(.*)_ASAP7_75t_(R|L|SL)$} $old_master -> old_stem] ||
+      ![regexp {^(.*)_ASAP7_75t_(R|L|SL)$} $master -> stem] || $old_stem ne $stem} {
+    return 0
+  }
+  set a [[ord::get_db] findMaster $old_master]
+  set b [[ord::get_db] findMaster $master]
+  return [expr {$a ne "NULL" && $b ne "NULL" && [$a getWidth] == [$b getWidth] && [$a getHeight] == [$b getHeight]}]
+}
+
+proc keeps_wires {old_master master} {
+  return [expr {[twin_of $old_master $master] || [same_footprint $old_master $master]}]
+}
+
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $placed $name]} continue
   set old_master [lindex [dict get $placed $name] 2]
   set master [[$inst getMaster] getName]
-  if {$old_master ne $master && ![twin_of $old_master $master]} continue
+  if {![keeps_wires $old_master $master]} continue
   if {[$inst getPlacementStatus] ne "PLACED"} continue
   $inst setPlacementStatus LOCKED
   lappend locked $inst
@@ -254,36 +461,47 @@ detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
-check_placement -verbose -report_file_name $reports/7_1_placement.txt
+check_placement -verbose -report_file_name $reports/${step}_placement.txt
+
+set out [open $reports/${step}_vt_swaps.txt w]
+dict for {name data} $vt_swapped {
+  puts $out [format "%-60s %-28s %-28s %s" $name {*}$data]
+}
+close $out
 
 # ----------------------------------------------------------------------------
 # Changes against the frozen placement
 # ----------------------------------------------------------------------------
 
-# A frozen cell may move only if its master changed to other than its twin
-set counts [dict create twins 0 replaced 0 resized 0 inserted 0 removed 0 moved_changed 0 moved_unchanged 0]
+# The counts and the moved cells are taken against the frozen database, so
+# that round 2 reports both rounds. A frozen cell may move only if its master
+# changed to other than its twin or another threshold voltage of its cell. The nets that lose their wires are those of
+# cells that this round inserted or changed.
+set counts [dict create twins 0 vt_swaps 0 replaced 0 resized 0 inserted 0 removed 0 moved_changed 0 moved_unchanged 0 \
+  round_inserted 0 round_changed 0]
 set moved_cells {}
 set touched {}
 foreach inst [$block getInsts] {
   set name   [$inst getName]
   set master [[$inst getMaster] getName]
   set now    [list {*}[$inst getLocation] $master]
-  if {![dict exists $placed $name]} {
+
+  if {![dict exists $frozen $name]} {
     dict incr counts inserted
   } else {
-    set before [dict get $placed $name]
+    set before [dict get $frozen $name]
     set old_master [lindex $before 2]
     set moved [expr {[lrange $before 0 1] ne [lrange $now 0 1]}]
-    if {$old_master eq $master || [twin_of $old_master $master]} {
-      if {$old_master ne $master} {
+    if {[keeps_wires $old_master $master]} {
+      if {[twin_of $old_master $master]} {
         dict incr counts twins
+      } elseif {$old_master ne $master} {
+        dict incr counts vt_swaps
       }
       if {$moved} {
         dict incr counts moved_unchanged
         puts "moved in place of a swap or no change: $name"
       }
-      # A twin has the footprint and pins of its banned cell, so its wires stay
-      continue
     } else {
       dict incr counts [expr {[dict exists $banned $old_master] ? "replaced" : "resized"}]
       if {$moved} {
@@ -291,6 +509,16 @@ foreach inst [$block getInsts] {
         lappend moved_cells $name
       }
     }
+  }
+
+  # A twin has the footprint and pins of its banned cell, and another
+  # threshold voltage those of its cell, so their wires stay
+  if {![dict exists $placed $name]} {
+    dict incr counts round_inserted
+  } else {
+    set old_master [lindex [dict get $placed $name] 2]
+    if {[keeps_wires $old_master $master]} continue
+    dict incr counts round_changed
   }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
@@ -302,7 +530,7 @@ set present {}
 foreach inst [$block getInsts] {
   dict set present [$inst getName] 1
 }
-dict for {name row} $placed {
+dict for {name row} $frozen {
   if {![dict exists $present $name]} {
     dict incr counts removed
     puts "removed: $name"
@@ -327,26 +555,30 @@ global_route -end_incremental
 # Reports
 # ----------------------------------------------------------------------------
 
-eco_summary $reports/7_1_timing.txt repaired
-set banned_after [write_banned_report $reports/7_1_banned_after.txt [banned_instances $block $banned]]
-set out [open $reports/7_1_eco.txt w]
+eco_summary $timing_report repaired
+set banned_after [write_banned_report $reports/${step}_banned_after.txt [banned_instances $block $banned]]
+set out [open $reports/${step}_eco.txt w]
+puts $out "round $round, counts against the frozen database"
 puts $out [format "%-28s %8d" "banned before"            $banned_before]
 puts $out [format "%-28s %8d" "banned after"             $banned_after]
 puts $out [format "%-28s %8d" "swapped to LVT twin"      [dict get $counts twins]]
 puts $out [format "%-28s %8d" "banned, other cell"       [dict get $counts replaced]]
+puts $out [format "%-28s %8d" "threshold voltage swapped" [dict get $counts vt_swaps]]
 puts $out [format "%-28s %8d" "resized by repair"        [dict get $counts resized]]
 puts $out [format "%-28s %8d" "inserted by repair"       [dict get $counts inserted]]
 puts $out [format "%-28s %8d" "removed"                  [dict get $counts removed]]
 puts $out [format "%-28s %8d" "moved, changed"           [dict get $counts moved_changed]]
 puts $out [format "%-28s %8d" "moved, unchanged or twin" [dict get $counts moved_unchanged]]
-puts $out [format "%-28s %8d" "nets of changed cells"    [dict size $touched]]
+puts $out [format "%-28s %8d" "inserted in this round"   [dict get $counts round_inserted]]
+puts $out [format "%-28s %8d" "changed in this round"    [dict get $counts round_changed]]
+puts $out [format "%-28s %8d" "nets rerouted this round" [dict size $touched]]
 close $out
-puts [exec cat $reports/7_1_eco.txt]
-puts [exec cat $reports/7_1_timing.txt]
+puts [exec cat $reports/${step}_eco.txt]
+puts [exec cat $timing_report]
 
 if {$banned_after > 0 || [dict get $counts removed] > 0 || [dict get $counts moved_unchanged] > 0} {
-  save_stage 7_1_eco_repair_failed
-  error "the ECO left banned, removed or displaced frozen cells, see $reports/7_1_eco.txt"
+  save_stage ${step}_eco_repair_failed
+  error "the ECO left banned, removed or displaced frozen cells, see $reports/${step}_eco.txt"
 }
 
 # ----------------------------------------------------------------------------
@@ -361,4 +593,4 @@ dict for {name net} $touched {
     odb::dbWire_destroy $wire
   }
 }
-save_stage 7_1_eco_repair
+save_stage ${step}_eco_repair

@@ -197,3 +197,31 @@ check-channel-fault:
 	  > $(CHECKS_FAULTS)/channel.log 2>&1; then echo "$@: channel check passed the damaged copy"; exit 1; fi
 	@$(call expect_failure,$(CHECKS_FAULTS)/channel.log,^channel_width .* FAIL$$)
 	@rm -f $(CHECKS_FAULTS)/channel.odb
+
+# ----------------------------------------------------------------------------
+# The same checks on the kit-update ECO databases
+# ----------------------------------------------------------------------------
+
+# Both levels after the ECO, with the SPEF that each ECO stage extracted with
+# the updated rules, in folders of their own. Flat timing at SS also judges
+# the clock insertion and skew; the SLVT share, the hold buffers and the scan
+# shift read the ECO databases and netlists. The four-state reset check reads
+# the RTL, which the ECO leaves as it is, and is not repeated here.
+ECO_CHECK_VARS = CHECKS_DIR=$(BUILD)/checks_eco SCAN_DIR=$(BUILD)/scan_eco \
+  CHECK_SLICE_DB=$(ECO_SLICE_DIR)/7_eco_final.odb CHECK_SLICE_V=$(ECO_SLICE_DIR)/7_eco_final.v \
+  CHECK_SLICE_SPEF_SS=$(ECO_SLICE_DIR)/7_eco_final.spef CHECK_SLICE_SPEF_FF=$(ECO_SLICE_DIR)/7_eco_final.spef \
+  CHECK_TOP_DB=$(ECO_TOP_DIR)/7_eco_final.odb CHECK_TOP_V=$(ECO_TOP_DIR)/7_eco_final.v \
+  CHECK_TOP_SPEF_SS=$(ECO_TOP_DIR)/7_eco_final.spef CHECK_TOP_SPEF_FF=$(ECO_TOP_DIR)/7_eco_final.spef \
+  SCAN_SLICE_NETLIST=$(ECO_SLICE_DIR)/7_eco_final.v SCAN_TOP_NETLIST=$(ECO_TOP_DIR)/7_eco_final.v
+ECO_CHECK_STEPS = check-flat-SS check-flat-FF check-slvt check-hold scan-sim-slice scan-sim-top
+
+.PHONY: eco-own-checks
+eco-own-checks:
+	@mkdir -p $(BUILD)/checks_eco
+	@passed=0; failed=0; \
+	for step in $(ECO_CHECK_STEPS); do \
+	  if $(MAKE) --no-print-directory $$step $(ECO_CHECK_VARS); then passed=$$((passed+1)); echo "$@: $$step passed"; \
+	  else failed=$$((failed+1)); echo "$@: $$step FAILED"; fi; \
+	done; \
+	echo "$@: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0

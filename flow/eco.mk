@@ -70,9 +70,20 @@ $(ECO_SLICE_DIR)/7_1_eco_repair.odb: $(ECO_SLICE_DIR)/7_0_frozen.odb $(SLICE_DIR
 $(ECO_SLICE_DIR)/7_2_eco_route.odb: $(ECO_SLICE_DIR)/7_1_eco_repair.odb $(ECO_SLICE_DIR)/sums/route.sum
 	$(ECO_SLICE_ENV) $(OPENROAD) -log $(ECO_SLICE_DIR)/logs/7_2_eco_route.log eco/eco_route.tcl
 
+# Round 2 repairs on the extracted wires of round 1's route, and routes again
+# only the nets that it changed
+$(ECO_SLICE_DIR)/7_3_eco_repair.odb: $(ECO_SLICE_DIR)/7_2_eco_route.odb $(ECO_SLICE_DIR)/sums/repair.sum
+	EXTRACT_DB=$(ECO_SLICE_DIR)/7_2_eco_route.odb EXTRACT_RULES=$(ECO_KIT)/rcx_patterns.rules \
+	  EXTRACT_SPEF=$(ECO_SLICE_DIR)/7_3_routed.spef \
+	  $(OPENROAD) -log $(ECO_SLICE_DIR)/logs/7_3_extract.log flow/checks/extract.tcl
+	$(ECO_SLICE_ENV) ECO_ROUND=2 $(OPENROAD) -log $(ECO_SLICE_DIR)/logs/7_3_eco_repair.log eco/eco_repair.tcl
+
+$(ECO_SLICE_DIR)/7_4_eco_route.odb: $(ECO_SLICE_DIR)/7_3_eco_repair.odb $(ECO_SLICE_DIR)/sums/route.sum
+	$(ECO_SLICE_ENV) ECO_ROUND=2 $(OPENROAD) -log $(ECO_SLICE_DIR)/logs/7_4_eco_route.log eco/eco_route.tcl
+
 $(ECO_SLICE_DIR)/7_eco_final.odb $(ECO_SLICE_DIR)/7_eco_final.def $(ECO_SLICE_DIR)/7_eco_final.v \
-    $(ECO_SLICE_DIR)/7_eco_final.spef &: $(ECO_SLICE_DIR)/7_2_eco_route.odb $(ECO_SLICE_DIR)/sums/final.sum
-	$(ECO_SLICE_ENV) $(OPENROAD) -log $(ECO_SLICE_DIR)/logs/7_3_eco_final.log eco/eco_finish.tcl
+    $(ECO_SLICE_DIR)/7_eco_final.spef &: $(ECO_SLICE_DIR)/7_4_eco_route.odb $(ECO_SLICE_DIR)/sums/final.sum
+	$(ECO_SLICE_ENV) $(OPENROAD) -log $(ECO_SLICE_DIR)/logs/7_5_eco_final.log eco/eco_finish.tcl
 
 $(ECO_SLICE_DIR)/7_eco_final.gds: $(ECO_SLICE_DIR)/7_eco_final.def $(ECO_SLICE_DIR)/sums/gds.sum
 	$(PYTHON_EXE) $(FLOW_SCRIPTS)/stream.py --def $< --top vbw_slice --tech $(KLAYOUT_TECH) \
@@ -164,9 +175,20 @@ $(ECO_TOP_DIR)/7_1_eco_repair.odb: $(ECO_TOP_DIR)/7_0_frozen.odb $(TOP_DIR)/kit/
 $(ECO_TOP_DIR)/7_2_eco_route.odb: $(ECO_TOP_DIR)/7_1_eco_repair.odb $(ECO_TOP_DIR)/sums/route.sum
 	$(ECO_TOP_ENV) $(OPENROAD) -log $(ECO_TOP_DIR)/logs/7_2_eco_route.log eco/eco_route.tcl
 
+# Round 2 repairs on the extracted wires of round 1's route, and routes again
+# only the nets that it changed
+$(ECO_TOP_DIR)/7_3_eco_repair.odb: $(ECO_TOP_DIR)/7_2_eco_route.odb $(ECO_TOP_DIR)/sums/repair.sum
+	EXTRACT_DB=$(ECO_TOP_DIR)/7_2_eco_route.odb EXTRACT_RULES=$(ECO_KIT)/rcx_patterns.rules \
+	  EXTRACT_SPEF=$(ECO_TOP_DIR)/7_3_routed.spef \
+	  $(OPENROAD) -log $(ECO_TOP_DIR)/logs/7_3_extract.log flow/checks/extract.tcl
+	$(ECO_TOP_ENV) ECO_ROUND=2 $(OPENROAD) -log $(ECO_TOP_DIR)/logs/7_3_eco_repair.log eco/eco_repair.tcl
+
+$(ECO_TOP_DIR)/7_4_eco_route.odb: $(ECO_TOP_DIR)/7_3_eco_repair.odb $(ECO_TOP_DIR)/sums/route.sum
+	$(ECO_TOP_ENV) ECO_ROUND=2 $(OPENROAD) -log $(ECO_TOP_DIR)/logs/7_4_eco_route.log eco/eco_route.tcl
+
 $(ECO_TOP_DIR)/7_eco_final.odb $(ECO_TOP_DIR)/7_eco_final.def $(ECO_TOP_DIR)/7_eco_final.v \
-    $(ECO_TOP_DIR)/7_eco_final.spef &: $(ECO_TOP_DIR)/7_2_eco_route.odb $(ECO_TOP_DIR)/sums/final.sum
-	$(ECO_TOP_ENV) $(OPENROAD) -log $(ECO_TOP_DIR)/logs/7_3_eco_final.log eco/eco_finish.tcl
+    $(ECO_TOP_DIR)/7_eco_final.spef &: $(ECO_TOP_DIR)/7_4_eco_route.odb $(ECO_TOP_DIR)/sums/final.sum
+	$(ECO_TOP_ENV) $(OPENROAD) -log $(ECO_TOP_DIR)/logs/7_5_eco_final.log eco/eco_finish.tcl
 
 # The slices take their shapes from the ECO slice's GDS
 $(ECO_TOP_DIR)/7_eco_final.gds: $(ECO_TOP_DIR)/7_eco_final.def $(ECO_TOP_SLICE_GDS) $(ECO_TOP_SLICE_LEF) \

@@ -41,7 +41,7 @@ signoff-top:
 SIGNOFF_STEPS := slice-final slice-final-views top-layout top-final top-views top-bumps \
                  signoff-slice signoff-top check-flat-SS check-flat-FF check-insertion-eco check-slvt check-hold \
                  check-utilization check-channel scan-sim-slice scan-sim-top xcheck latency \
-                 eco-slice eco-slice-checks signoff-slice-eco eco-top eco-top-checks signoff-top-eco handoff
+                 eco-slice eco-slice-checks signoff-slice-eco eco-top eco-top-checks eco-own-checks signoff-top-eco handoff
 
 # Thread counts are pinned here, not taken from the machine, because the
 # placer, router and repair repeat a result only at the same count. The
@@ -71,6 +71,7 @@ SIGNOFF_GOAL_eco-slice-checks  := eco-slice-banned eco-banned-fault
 SIGNOFF_GOAL_signoff-slice-eco := signoff-slice-eco SIGNOFF_JOBS=7
 SIGNOFF_GOAL_eco-top           := eco-top THREADS=14
 SIGNOFF_GOAL_eco-top-checks    := eco-top-banned eco-top-banned-fault
+SIGNOFF_GOAL_eco-own-checks    := eco-own-checks CHECKS_THREADS=2 SCAN_THREADS=2
 SIGNOFF_GOAL_signoff-top-eco   := signoff-top-eco SIGNOFF_JOBS=8
 SIGNOFF_GOAL_handoff           := handoff THREADS=8
 
@@ -83,7 +84,7 @@ SIGNOFF_AFTER_top-bumps         := top-layout
 SIGNOFF_AFTER_top-final         := top-bumps slice-final
 SIGNOFF_AFTER_top-views         := top-final
 SIGNOFF_AFTER_signoff-slice     := slice-final slice-final-views
-SIGNOFF_AFTER_signoff-top       := signoff-slice top-final top-bumps
+SIGNOFF_AFTER_signoff-top       := signoff-slice top-final top-bumps eco-slice
 SIGNOFF_AFTER_check-flat-SS     := slice-final top-layout
 SIGNOFF_AFTER_check-flat-FF     := slice-final top-layout
 SIGNOFF_AFTER_check-insertion-eco := slice-final top-layout
@@ -95,16 +96,19 @@ SIGNOFF_AFTER_scan-sim-slice    := slice-final
 SIGNOFF_AFTER_scan-sim-top      := slice-final top-layout
 
 # The kit-update ECO starts from the frozen databases of both levels. The
-# slice's ECO waits for the frozen slice's sign-off, so that its router does
-# not run beside the slice's and the top's sign-off at once. The top's ECO
-# reads the ECO slice's views and GDS. The two top sign-off runs go one after
-# the other: the ECO top's was killed for memory at 18.5 GB beside the
-# frozen top's and three view sessions (eco_top_02).
+# slice's ECO waits for the frozen slice's sign-off, and the top's sign-off
+# waits for the slice's ECO, so that its router (26 GB in each of its two
+# rounds, eco_slice_02) never runs beside a sign-off run of the slice or the
+# top (18.5 GB). The top's ECO reads the ECO slice's views and GDS. The two
+# top sign-off runs go one after the other: the ECO top's was killed for
+# memory at 18.5 GB beside the frozen top's and three view sessions
+# (eco_top_02).
 SIGNOFF_AFTER_eco-slice         := slice-final signoff-slice
 SIGNOFF_AFTER_eco-slice-checks  := eco-slice
 SIGNOFF_AFTER_signoff-slice-eco := eco-slice
 SIGNOFF_AFTER_eco-top           := eco-slice top-final
 SIGNOFF_AFTER_eco-top-checks    := eco-top
+SIGNOFF_AFTER_eco-own-checks    := eco-slice eco-top
 SIGNOFF_AFTER_signoff-top-eco   := eco-top signoff-slice-eco signoff-top
 SIGNOFF_AFTER_handoff           := slice-final-views top-views eco-slice eco-top
 
@@ -112,14 +116,14 @@ SIGNOFF_AFTER_handoff           := slice-final-views top-views eco-slice eco-top
 # stages run at a lower priority and take the cores that those leave idle.
 SIGNOFF_LOW := top-layout top-final top-views top-bumps check-flat-SS check-flat-FF check-insertion-eco check-slvt \
                check-hold check-utilization check-channel scan-sim-slice scan-sim-top xcheck latency \
-               eco-slice-checks eco-top-checks handoff
+               eco-slice-checks eco-top-checks eco-own-checks handoff
 
 # The top's sign-off takes about 12 GB and its timing sessions more, and a
 # flat timing run about 9 GB. Beside it only one of these stages runs at a
 # time: its first start in signoff_top_03 was killed for memory beside the
 # flat timing and a repair trial. The slice's ECO route (about 27 GB, as the
 # slice's own route) joins them.
-SIGNOFF_TIMING := check-flat-SS check-flat-FF check-insertion-eco top-views eco-slice
+SIGNOFF_TIMING := check-flat-SS check-flat-FF check-insertion-eco top-views eco-slice eco-own-checks
 
 # ----------------------------------------------------------------------------
 # Stage runner
