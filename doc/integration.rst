@@ -230,20 +230,25 @@ pin order       pins by edge, as in section 8
 
 The ECO versions swap every banned cell (the xp33 drive of every cell and
 every SLVT flop, latch and clock gate) for its LVT twin, which keeps the
-footprint, and repair timing under the updated wire capacitance by resizing
-and inserting cells. In the slice, 742 cells took their twins, 4 were
-replaced and moved, 27 were resized and 33 inserted (eco_slice_01). The top's
-own cells had no banned cell, and its repair resized 165 and inserted 174
-(eco_top_02). No banned instance remains at either level, and every other
-instance keeps its place and its wires, except where the router moved
-neighbouring wires of rerouted nets.
+footprint, and repair timing under the updated wire capacitance by resizing,
+inserting and taking cells to another threshold voltage, in two rounds and a
+final stage on the routed wires. In the slice (eco_slice_02), 741 cells took
+their twins, 5 banned cells were replaced by another cell and moved, 178
+cells took another threshold voltage in place, 5 were resized and 41
+inserted. The top's own cells had no banned cell; its two rounds
+(eco_top_03) resized 159 cells, took 28 to another threshold voltage and
+inserted 213, four of them repeaters on channel wires of 140 to 158 um. No
+banned instance remains at either level, and every other instance keeps its
+place and its wires, except where the router moved neighbouring wires of
+rerouted nets. The ECO slice's clock arrives 207.6 ps after its pin at the
+latest, against the frozen slice's 196.7 ps (signoff_slice_04).
 
 13 Open items
 =============
 
 The open items are listed in ``signoff/pending`` with their figures. For
-integration they are: the clock insertion of section 7, and the ECO
-versions' setup misses (-37.9 ps in the slice, -8.4 ps in the top) and slew
-misses (16 scan-enable pins in the slice, 5 pins in the top), which a second
-ECO round on the routed wires is planned to close. The ECO views are
-therefore not signed off.
+integration they are: the clock insertion of section 7 (657.7 ps flat after
+the ECO), and the ECO top's one slew miss at the ``clk_fabric`` root
+buffer's input (331.8 ps against 320 at SS), with its sign-off run
+unfinished (eco_top_03). The ECO slice is signed off (eco_slice_02); the ECO
+top's views are not.

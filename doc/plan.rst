@@ -1300,21 +1300,20 @@ the start, and the peak of one process was 27.6 GB.
 
 The ECO levels of section 13 are stages of the run. The slice's ECO starts
 after the slice's sign-off, and waits on the same lock as the flat timing
-runs, because its router loads the whole slice (26.8 GB, as the slice's own
-route) and must not meet the top's sign-off and a flat timing run at once.
-The top's ECO starts once the slice's ECO views and the finished top exist,
-and its sign-off follows the slice ECO's sign-off.
+runs, because its router loads the whole slice (27.5 GB in each of its two
+rounds, eco_slice_02). The top's sign-off (18.5 GB) starts only after the
+slice's ECO, so that the two never meet. The top's ECO starts once the slice's
+ECO views and the finished top exist, and its sign-off follows both the slice
+ECO's and the frozen top's sign-off. The own checks on the ECO databases
+(``eco-own-checks``) hold the timing lock, as the flat timing runs do.
 
-The new stages were timed one by one on the databases of make_signoff_02
-while other runs shared the machine: the top's slew stage 15 min (11.4 GB),
-the slice's ECO 32 min (28.7 GB, of which its router 19.6 min), the slice
-ECO's sign-off 32 min, the top's ECO 18.5 min (11.1 GB), the top's sign-off
-1 h 16 min. The top ECO's sign-off is taken as long as the top's. The
-slice's branch (its flow 58 min, its sign-off 30 min, its ECO 32 min and the
-top's ECO 19 min) ends at about 2 h 20 min. The main process of a top's
-sign-off reached 18.5 GB, and the top ECO's first sign-off was killed for
-memory beside the frozen top's and three timing-view sessions, so the two top
-sign-off runs go one after the other. The critical path is then the top's
-layout with the slew stage (1 h 43 min), its sign-off (1 h 16 min) and the
-top ECO's sign-off (about 1 h 16 min), about 4 h 15 min. This is an estimate
-until a whole run measures it.
+The stages were timed one by one while other runs shared the machine: the
+top's slew stage 15 min (11.4 GB, on the databases of make_signoff_02); the
+slice's ECO in two rounds 56 min and its final threshold-voltage stage 9 min
+(eco_slice_02); the top's ECO in two rounds 28.5 min without that stage
+(eco_top_03); the slice ECO's sign-off 31 min; the frozen top's sign-off 1 h
+16 min. With the slice's flow at 58 min and its sign-off at 30 min
+(make_signoff_02), the slice's ECO ends at about 2 h 35 min, the top's
+sign-off at about 3 h 50 min and the top ECO's sign-off, taken as long as
+the top's, at about 5 h 10 min. This is an estimate until a whole run
+measures it.

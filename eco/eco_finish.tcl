@@ -6,7 +6,7 @@ source $::env(FLOW_SCRIPTS)/common.tcl
 source $::env(FLOW_SCRIPTS)/corners.tcl
 source [file dirname [info script]]/banned.tcl
 set eco_kit $::env(ECO_KIT)
-open_stage_corners 7_4_eco_route
+open_stage_corners 7_5_eco_vt
 set reports $stage_dir/reports
 set block   [ord::get_db_block]
 
@@ -36,7 +36,7 @@ global_connect
 foreach inst $held {
   $inst setDoNotTouch 1
 }
-check_placement -verbose -report_file_name $reports/7_5_violations.txt
+check_placement -verbose -report_file_name $reports/7_6_violations.txt
 
 set scale    [expr {double([$block getDbUnitsPerMicron]) ** 2}]
 set row_area 0.0
@@ -59,9 +59,9 @@ if {abs($row_area - $cell_area) > 0.01} {
 # ----------------------------------------------------------------------------
 
 set banned [read_banned $eco_kit/banned.txt]
-set banned_final [write_banned_report $reports/7_5_banned.txt [banned_instances $block $banned]]
+set banned_final [write_banned_report $reports/7_6_banned.txt [banned_instances $block $banned]]
 if {$banned_final > 0} {
-  error "$banned_final banned instances in the ECO database, see $reports/7_5_banned.txt"
+  error "$banned_final banned instances in the ECO database, see $reports/7_6_banned.txt"
 }
 
 save_stage 7_eco_final
@@ -86,13 +86,13 @@ set_propagated_clock [all_clocks]
 foreach corner $timing_corners {
   read_spef -corner $corner $stage_dir/7_eco_final.spef
 }
-check_constrained $reports/7_5_check_setup.txt
+check_constrained $reports/7_6_check_setup.txt
 
-corner_summary $reports/7_5_timing.txt
+corner_summary $reports/7_6_timing.txt
 with_case_lifted $scan_enable_port {
   set shift_hold_ps [sta::format_time [sta::worst_slack_cmd min] 1]
 }
-set out [open $reports/7_5_timing.txt a]
+set out [open $reports/7_6_timing.txt a]
 puts $out [format "%-16s %8s" "shift hold ps" $shift_hold_ps]
 if {[info procs eco_level_summary] ne ""} {
   eco_level_summary $out final
@@ -101,15 +101,15 @@ close $out
 
 foreach corner $timing_corners {
   report_checks -path_delay max -scenes $corner -group_path_count 20 \
-    -fields {slew capacitance fanout} -digits 1 > $reports/7_5_setup_paths_$corner.txt
+    -fields {slew capacitance fanout} -digits 1 > $reports/7_6_setup_paths_$corner.txt
   report_checks -path_delay min -scenes $corner -group_path_count 20 \
-    -digits 1 > $reports/7_5_hold_paths_$corner.txt
+    -digits 1 > $reports/7_6_hold_paths_$corner.txt
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators \
-  > $reports/7_5_electrical.txt
-report_clock_skew -setup -digits 1 >  $reports/7_5_skew.txt
-report_clock_skew -hold  -digits 1 >> $reports/7_5_skew.txt
-tee -quiet -file $reports/7_5_area.txt report_design_area
-report_cell_usage -file $reports/7_5_cell_usage.txt
-vt_shares $reports/7_5_vt.txt
-puts [exec cat $reports/7_5_timing.txt]
+  > $reports/7_6_electrical.txt
+report_clock_skew -setup -digits 1 >  $reports/7_6_skew.txt
+report_clock_skew -hold  -digits 1 >> $reports/7_6_skew.txt
+tee -quiet -file $reports/7_6_area.txt report_design_area
+report_cell_usage -file $reports/7_6_cell_usage.txt
+vt_shares $reports/7_6_vt.txt
+puts [exec cat $reports/7_6_timing.txt]

@@ -11,6 +11,7 @@
 source $::env(FLOW_SCRIPTS)/common.tcl
 source $::env(FLOW_SCRIPTS)/corners.tcl
 source [file dirname [info script]]/banned.tcl
+source [file dirname [info script]]/vt.tcl
 set eco_kit $::env(ECO_KIT)
 set reports $stage_dir/reports
 set round   [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
@@ -148,18 +149,6 @@ global_route -start_incremental
 # permitted drive of its function in the same flavour, which is wider and is
 # legalized below. The eighteen functions drawn only at xp33 have no such
 # cell, and the stage stops on them.
-proc permitted {name} {
-  if {[dict exists $::banned $name]} {
-    return 0
-  }
-  foreach pattern $::dont_use {
-    if {[string match $pattern $name]} {
-      return 0
-    }
-  }
-  return 1
-}
-
 proc xp33_replacement {master} {
   if {![regexp {^(.*)xp33_ASAP7_75t_([A-Z]+)$} [$master getName] -> function flavour]} {
     return NULL
@@ -249,6 +238,18 @@ eco_summary $timing_report gates
 # at the middle of the two, as in the frozen top's slew stage
 # (flow/scripts/route_slew.tcl). repair_design left four such loads of the
 # top's channel wires in round 1 (eco_top_02), and they failed sign-off.
+# The input port that drives a net, or NULL. A top's port-driven wire missed
+# the slew limit in eco_top_03: the clk_fabric root buffer's input read
+# 331.8 ps against 320 under the updated capacitance.
+proc input_port_of {net} {
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      return $bterm
+    }
+  }
+  return NULL
+}
+
 proc eco_repeaters {} {
   set block [ord::get_db_block]
   set dbu   [$block getDbUnitsPerMicron]
@@ -263,7 +264,12 @@ proc eco_repeaters {} {
     if {$pin eq "" || [get_property $pin direction] ne "input"} continue
     set iterm [sta::sta_to_db_pin $pin]
     set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    if {$net eq "NULL"} continue
+    # A clock net takes a repeater only where an input port drives it, ahead
+    # of its tree's root, so that every sink of the clock gets the same delay
+    set type [$net getSigType]
+    if {$type eq "CLOCK" && [input_port_of $net] eq "NULL"} continue
+    if {$type ni {SIGNAL CLOCK}} continue
     dict lappend late_loads [$net getName] [list $iterm $slew]
   }
   set rows {}
@@ -271,8 +277,15 @@ proc eco_repeaters {} {
   dict for {net_name loads} $late_loads {
     set net    [$block findNet $net_name]
     set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} continue
-    lassign [[$driver getInst] getLocation] driver_x driver_y
+    if {$driver ne "NULL"} {
+      lassign [[$driver getInst] getLocation] driver_x driver_y
+    } else {
+      set port [input_port_of $net]
+      if {$port eq "NULL"} continue
+      set box [$port getBBox]
+      set driver_x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set driver_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
     set pins {}
     set far 0
     foreach load $loads {
@@ -314,74 +327,12 @@ proc eco_repeaters {} {
 # repair_timing judges every net that it touches on placement estimates: in a
 # trial of round 2 with repair_timing, the slice read +5.9 ps after the repair
 # and -29.7 ps once routed, on a buffer of fanout 24 whose net the estimate
-# put at a fraction of its routed 20.9 fF.
-proc vt_twin {inst} {
-  set master [$inst getMaster]
-  if {[$master isBlock]} { return "" }
-  set name [$master getName]
-  if {![regexp {^(.*_ASAP7_75t_)(R|L)$} $name -> stem flavour]} { return "" }
-  if {[regexp {^(DFF|SDF|DHL|DLL|ICG|ASYNC|TIE|FILL|DECAP|TAP)} $name]} { return "" }
-  set twin [[ord::get_db] findMaster ${stem}SL]
-  if {$twin eq "NULL" || [llength [get_lib_cells -quiet */[$twin getName]]] == 0} { return "" }
-  if {![permitted [$twin getName]]} { return "" }
-  return $twin
-}
-
-proc hold_slack_ps {inst} {
-  set worst 1e30
-  foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"] {
-    set slack [get_property $pin slack_min]
-    if {[string is double -strict $slack] && $slack < $worst} { set worst $slack }
-  }
-  return $worst
-}
-
-set vt_swapped {}
-proc eco_vt_swaps {label} {
-  set setup_target_ps 5.0
-  set hold_target_ps  2.0
-  set swaps 0
-  for {set pass 1} {$pass <= 12} {incr pass} {
-    set ends [find_timing_paths -path_delay max -slack_max $setup_target_ps \
-      -group_path_count 400 -endpoint_path_count 1 -sort_by_slack]
-    if {[llength $ends] == 0} break
-    # The cells are named first, since a swap updates the timing and the
-    # paths found before it no longer hold
-    set cells {}
-    foreach end $ends {
-      foreach pin [[$end path] pins] {
-        set iterm [sta::sta_to_db_pin $pin]
-        if {$iterm eq "NULL" || ![$iterm isOutputSignal]} continue
-        dict set cells [[$iterm getInst] getName] 1
-      }
-    }
-    set path_count [llength $ends]
-    set ends {}
-    set changed 0
-    foreach name [dict keys $cells] {
-      set inst [[ord::get_db_block] findInst $name]
-      if {[dict exists $::vt_swapped $name]} continue
-      set twin [vt_twin $inst]
-      if {$twin eq ""} continue
-      set before [hold_slack_ps $inst]
-      set old [$inst getMaster]
-      $inst swapMaster $twin
-      set after [hold_slack_ps $inst]
-      if {$after < $hold_target_ps && $after < $before} {
-        $inst swapMaster $old
-        continue
-      }
-      dict set ::vt_swapped $name [list [$old getName] [$twin getName] $label]
-      incr changed
-    }
-    puts [format "eco vt swaps (%s): pass %d, %d paths under %.1f ps, %d cells swapped" \
-      $label $pass $path_count $setup_target_ps $changed]
-    incr swaps $changed
-    if {$changed == 0} break
-  }
-  return $swaps
-}
-
+# put at a fraction of its routed 20.9 fF. The swaps (eco/vt.tcl) go through
+# the database, and the session then lacks the parasitics of the swapped
+# cells' nets until the SPEF is read again (eco_slice_02: -870.3 ps WNS right
+# after the swaps, +5.7 ps once read again), so the hold guard of each swap
+# judges on incomplete parasitics. Hold is repaired afterwards on the wires
+# read again.
 if {$round == 2} {
   eco_vt_swaps first
   eco_summary $timing_report vt_swapped

@@ -22,8 +22,10 @@ eco-slice-views: $(ECO_SLICE_DIR)/final/vbw_slice.lef $(ECO_SLICE_DIR)/final/vbw
 # ----------------------------------------------------------------------------
 
 ECO_INPUTS_kit    := eco/banned_cells.py eco/scale_rc.py
-ECO_INPUTS_repair := eco/eco_repair.tcl eco/banned.tcl flow/checks/extract.tcl $(FLOW_SCRIPTS)/corners.tcl $(SLICE_SDC) $(SLICE_COMMON)
+ECO_INPUTS_repair := eco/eco_repair.tcl eco/banned.tcl eco/vt.tcl flow/checks/extract.tcl $(FLOW_SCRIPTS)/corners.tcl $(SLICE_SDC) $(SLICE_COMMON)
 ECO_INPUTS_route  := eco/eco_route.tcl $(SLICE_COMMON)
+ECO_INPUTS_vt     := eco/eco_vt.tcl eco/banned.tcl eco/vt.tcl flow/checks/extract.tcl $(FLOW_SCRIPTS)/corners.tcl \
+                     $(SLICE_SDC) $(SLICE_COMMON)
 ECO_INPUTS_final  := eco/eco_finish.tcl eco/banned.tcl $(FLOW_SCRIPTS)/corners.tcl $(SLICE_SDC) $(SLICE_COMMON)
 ECO_INPUTS_gds    := $(FLOW_SCRIPTS)/stream.py $(SLICE_LEVEL)/settings.tcl
 ECO_INPUTS_views  := $(FLOW_SCRIPTS)/abstract.tcl $(SLICE_SDC) $(SLICE_COMMON)
@@ -81,9 +83,17 @@ $(ECO_SLICE_DIR)/7_3_eco_repair.odb: $(ECO_SLICE_DIR)/7_2_eco_route.odb $(ECO_SL
 $(ECO_SLICE_DIR)/7_4_eco_route.odb: $(ECO_SLICE_DIR)/7_3_eco_repair.odb $(ECO_SLICE_DIR)/sums/route.sum
 	$(ECO_SLICE_ENV) ECO_ROUND=2 $(OPENROAD) -log $(ECO_SLICE_DIR)/logs/7_4_eco_route.log eco/eco_route.tcl
 
+# Threshold-voltage swaps on round 2's routed and extracted wires, which keep
+# every wire, for the slew and setup that its own reroute left
+$(ECO_SLICE_DIR)/7_5_eco_vt.odb: $(ECO_SLICE_DIR)/7_4_eco_route.odb $(ECO_SLICE_DIR)/sums/vt.sum
+	EXTRACT_DB=$(ECO_SLICE_DIR)/7_4_eco_route.odb EXTRACT_RULES=$(ECO_KIT)/rcx_patterns.rules \
+	  EXTRACT_SPEF=$(ECO_SLICE_DIR)/7_5_routed.spef \
+	  $(OPENROAD) -log $(ECO_SLICE_DIR)/logs/7_5_extract.log flow/checks/extract.tcl
+	$(ECO_SLICE_ENV) $(OPENROAD) -log $(ECO_SLICE_DIR)/logs/7_5_eco_vt.log eco/eco_vt.tcl
+
 $(ECO_SLICE_DIR)/7_eco_final.odb $(ECO_SLICE_DIR)/7_eco_final.def $(ECO_SLICE_DIR)/7_eco_final.v \
-    $(ECO_SLICE_DIR)/7_eco_final.spef &: $(ECO_SLICE_DIR)/7_4_eco_route.odb $(ECO_SLICE_DIR)/sums/final.sum
-	$(ECO_SLICE_ENV) $(OPENROAD) -log $(ECO_SLICE_DIR)/logs/7_5_eco_final.log eco/eco_finish.tcl
+    $(ECO_SLICE_DIR)/7_eco_final.spef &: $(ECO_SLICE_DIR)/7_5_eco_vt.odb $(ECO_SLICE_DIR)/sums/final.sum
+	$(ECO_SLICE_ENV) $(OPENROAD) -log $(ECO_SLICE_DIR)/logs/7_6_eco_final.log eco/eco_finish.tcl
 
 $(ECO_SLICE_DIR)/7_eco_final.gds: $(ECO_SLICE_DIR)/7_eco_final.def $(ECO_SLICE_DIR)/sums/gds.sum
 	$(PYTHON_EXE) $(FLOW_SCRIPTS)/stream.py --def $< --top vbw_slice --tech $(KLAYOUT_TECH) \
@@ -147,8 +157,9 @@ ECO_TOP_ENV = FLOW_HOME=$(FLOW_HOME) FLOW_SCRIPTS=$(TOP_SHARED) LEVEL_DIR=$(TOP_
 eco-top: $(ECO_TOP_DIR)/7_eco_final.odb $(ECO_TOP_DIR)/7_eco_final.gds
 
 ECO_TOP_COMMON        := eco/vbw_top.tcl $(TOP_SHARED)/corners.tcl $(TOP_SDC) $(TOP_ROUTE_COMMON)
-ECO_TOP_INPUTS_repair := eco/eco_repair.tcl eco/banned.tcl flow/checks/extract.tcl $(TOP_SCRIPTS)/route/repair.tcl $(ECO_TOP_COMMON)
+ECO_TOP_INPUTS_repair := eco/eco_repair.tcl eco/banned.tcl eco/vt.tcl flow/checks/extract.tcl $(TOP_SCRIPTS)/route/repair.tcl $(ECO_TOP_COMMON)
 ECO_TOP_INPUTS_route  := eco/eco_route.tcl $(TOP_ROUTE_COMMON)
+ECO_TOP_INPUTS_vt     := eco/eco_vt.tcl eco/banned.tcl eco/vt.tcl flow/checks/extract.tcl $(ECO_TOP_COMMON)
 ECO_TOP_INPUTS_final  := eco/eco_finish.tcl eco/banned.tcl $(ECO_TOP_COMMON)
 ECO_TOP_INPUTS_gds    := $(TOP_SHARED)/stream.py
 
@@ -186,9 +197,17 @@ $(ECO_TOP_DIR)/7_3_eco_repair.odb: $(ECO_TOP_DIR)/7_2_eco_route.odb $(ECO_TOP_DI
 $(ECO_TOP_DIR)/7_4_eco_route.odb: $(ECO_TOP_DIR)/7_3_eco_repair.odb $(ECO_TOP_DIR)/sums/route.sum
 	$(ECO_TOP_ENV) ECO_ROUND=2 $(OPENROAD) -log $(ECO_TOP_DIR)/logs/7_4_eco_route.log eco/eco_route.tcl
 
+# Threshold-voltage swaps on round 2's routed and extracted wires, which keep
+# every wire, for the slew and setup that its own reroute left
+$(ECO_TOP_DIR)/7_5_eco_vt.odb: $(ECO_TOP_DIR)/7_4_eco_route.odb $(ECO_TOP_DIR)/sums/vt.sum
+	EXTRACT_DB=$(ECO_TOP_DIR)/7_4_eco_route.odb EXTRACT_RULES=$(ECO_KIT)/rcx_patterns.rules \
+	  EXTRACT_SPEF=$(ECO_TOP_DIR)/7_5_routed.spef \
+	  $(OPENROAD) -log $(ECO_TOP_DIR)/logs/7_5_extract.log flow/checks/extract.tcl
+	$(ECO_TOP_ENV) $(OPENROAD) -log $(ECO_TOP_DIR)/logs/7_5_eco_vt.log eco/eco_vt.tcl
+
 $(ECO_TOP_DIR)/7_eco_final.odb $(ECO_TOP_DIR)/7_eco_final.def $(ECO_TOP_DIR)/7_eco_final.v \
-    $(ECO_TOP_DIR)/7_eco_final.spef &: $(ECO_TOP_DIR)/7_4_eco_route.odb $(ECO_TOP_DIR)/sums/final.sum
-	$(ECO_TOP_ENV) $(OPENROAD) -log $(ECO_TOP_DIR)/logs/7_5_eco_final.log eco/eco_finish.tcl
+    $(ECO_TOP_DIR)/7_eco_final.spef &: $(ECO_TOP_DIR)/7_5_eco_vt.odb $(ECO_TOP_DIR)/sums/final.sum
+	$(ECO_TOP_ENV) $(OPENROAD) -log $(ECO_TOP_DIR)/logs/7_6_eco_final.log eco/eco_finish.tcl
 
 # The slices take their shapes from the ECO slice's GDS
 $(ECO_TOP_DIR)/7_eco_final.gds: $(ECO_TOP_DIR)/7_eco_final.def $(ECO_TOP_SLICE_GDS) $(ECO_TOP_SLICE_LEF) \
@@ -239,3 +258,23 @@ eco-top-banned-fault: $(ECO_TOP_DIR)/7_eco_final.odb $(ECO_TOP_SLICE_V) $(ECO_KI
 
 signoff-top-eco:
 	signoff run signoff/vbw_top_eco.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/vbw_top_eco
+
+# ----------------------------------------------------------------------------
+# Layout pictures of both ECO levels, for the run records
+# ----------------------------------------------------------------------------
+
+.PHONY: eco-images
+eco-images: $(ECO_SLICE_DIR)/reports/7_eco_final.png $(ECO_TOP_DIR)/reports/7_eco_final.png
+
+$(ECO_SLICE_DIR)/reports/7_eco_final.png: $(ECO_SLICE_DIR)/7_eco_final.odb $(FLOW_SCRIPTS)/image.tcl \
+    $(FLOW_SCRIPTS)/shrink_image.py
+	QT_QPA_PLATFORM=offscreen STAGE_DIR=$(ECO_SLICE_DIR) IMAGE_DB=7_eco_final IMAGE_WIDTH=500 \
+	  IMAGE_FILE=$(ECO_SLICE_DIR)/reports/7_eco_final_full.png \
+	  $(OPENROAD) -log $(ECO_SLICE_DIR)/logs/final_image.log $(FLOW_SCRIPTS)/image.tcl
+	QT_QPA_PLATFORM=offscreen klayout -zz -rd source=$(ECO_SLICE_DIR)/reports/7_eco_final_full.png -rd width=420 \
+	  -rd target=$@ -r $(FLOW_SCRIPTS)/shrink_image.py
+
+$(ECO_TOP_DIR)/reports/7_eco_final.png: $(ECO_TOP_DIR)/7_eco_final.odb $(TOP_SCRIPTS)/image.tcl $(TOP_SCRIPTS)/image.py
+	TOP_IMAGE_DB=$< TOP_IMAGE_BOXES=$(ECO_TOP_DIR)/reports/7_eco_final.boxes \
+	  $(TOP_OPENROAD) $(TOP_SCRIPTS)/image.tcl > $(ECO_TOP_DIR)/logs/image_7_eco_final.log 2>&1
+	TOP_IMAGE_BOXES=$(ECO_TOP_DIR)/reports/7_eco_final.boxes TOP_IMAGE=$@ klayout -zz -r $(TOP_SCRIPTS)/image.py

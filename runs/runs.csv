@@ -38,3 +38,5 @@ make_signoff_02,both,signoff,2.0,0.0,3.3,0,,,whole make signoff from a clean clo
 eco_slice_01,vbw_slice_eco,signoff,-37.9,-69.0,3.9,0,0,10390,kit ECO of the make_signoff_02 slice: 746 banned to 0; 742 twins; 4 replaced; 27 resized; 33 inserted; 146 nets rerouted incrementally in 19.6 min (28.7 GB); SIGNOFF FAIL 27 passed: setup -37.9 ps and 16 SE slew pins after routing; record has no row; frozen passed
 top_route_09,vbw_top,signoff,2.2,0.0,6.7,0,0,7654,make_signoff_02 top from 5_5_eco with the 5_6_slew stage (5 repeaters; 10 nets rerouted; 0 faults) and the bump array aligned to the slice centre lines (VDD 2.121% to 1.626%); SIGNOFF PASS vbw_top 29 passed; hold is the FF figure
 eco_top_02,vbw_top_eco,signoff,-8.4,-13.3,7.8,0,,,kit ECO of the top_route_09 top on the eco_slice_01 slice: 0 banned at any level; 165 resized; 174 inserted; 635 nets rerouted incrementally in 9.7 min; sign-off not finished: slack (-8.4 ps) and electrical (5 slew pins) failed, frozen and 18 others passed; first run killed for memory
+eco_slice_02,vbw_slice_eco,signoff,6.5,0.0,1.8,0,0,10392,kit ECO in two rounds and a final threshold-voltage stage: round 1 routed -37.9 ps; round 2 (156 Vt swaps that keep wires; 20 nets rerouted) +6.5 ps; final stage swapped the buffer of 4 scan-enable pins at 325 ps; SIGNOFF PASS vbw_slice_eco 29 passed; a repair_timing round 2 trial read +5.9 repaired and -29.7 routed
+eco_top_03,vbw_top_eco,signoff,4.6,0.0,7.8,0,,,kit ECO of the top_route_09 top in two rounds on eco_slice_02's round-2 slice: 4 channel repeaters; 27 Vt swaps; routed setup +4.6 ps; sign-off killed for memory after 18 passed checks: electrical fails on clkbuf_0_clk_fabric/A 331.8 ps (port-driven wire); flat SS insertion 657.7 ps FAIL; other own checks pass

@@ -17,6 +17,24 @@ vbw_slice,setup_slack_ns,0.00247
 vbw_slice,synth_cells,71172
 vbw_slice,timed_endpoints,45804
 vbw_slice,wire_length_um,701243
+vbw_slice_eco,bench_l2w_beats_per_kcycle,1000
+vbw_slice_eco,bench_miss_workload_fills_per_ktile,71
+vbw_slice_eco,bench_miss_workload_tiles_per_kcycle,674
+vbw_slice_eco,bench_overdraw_tiles_per_kcycle,1000
+vbw_slice_eco,bench_raw_cycles_per_tile,16
+vbw_slice_eco,bench_tiles_per_kcycle,1000
+vbw_slice_eco,cell_area_um2,10391.9
+vbw_slice_eco,core_area_um2,34637.4
+vbw_slice_eco,die_area_um2,36268.5
+vbw_slice_eco,excepted_endpoints,0
+vbw_slice_eco,exceptions,2
+vbw_slice_eco,hold_slack_ns,0.001772
+vbw_slice_eco,period_ns,0.943
+vbw_slice_eco,power_mw,54.2849
+vbw_slice_eco,setup_slack_ns,0.006535
+vbw_slice_eco,synth_cells,71172
+vbw_slice_eco,timed_endpoints,45804
+vbw_slice_eco,wire_length_um,701475
 vbw_top,bench_l2w_beats_per_kcycle,1000
 vbw_top,bench_miss_workload_fills_per_ktile,71
 vbw_top,bench_miss_workload_tiles_per_kcycle,674

@@ -26,8 +26,10 @@ off: the slice in make_signoff_02, the second whole `make signoff` from a
 clean checkout (commit `367d049`), and the top in top_route_09 (commit
 `15159eb`, the same top with the slew stage and the aligned bump array). The
 clock insertion limit of 595 ps is not met (626.6 ps flat) and stays open
-after three attempts. The kit-update ECO is routed at both levels; the ECO
-slice misses setup and slew after routing (eco_slice_01).
+after three attempts. The kit-update ECO runs in two repair rounds and a
+final threshold-voltage stage: the ECO slice is signed off (eco_slice_02),
+and the ECO top's last run (eco_top_03, before the final stage) met setup
+and missed one slew pin before its sign-off run was killed for memory.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -65,9 +67,10 @@ slice misses setup and slew after routing (eco_slice_01).
 | Top slew, capacitance, fanout | Liberty and SDC limits | passed (`electrical` 13 of 13) | top_route_09 |
 | Top power, workload at SS | not specified | 447.5 mW, slices included | top_route_09 |
 | `make signoff` wall time, clean checkout | at most 6 h | 2 h 27 min without the ECO levels and the slew stage, which joined the run afterwards (not yet timed whole) | make_signoff_02 |
-| Banned cells after the ECO | none at any level | 0 in the top's cells and in the ECO slice's netlist, counted once for each of the 8 placements | `make eco-top-banned` after eco_top_02 |
-| ECO slice sign-off | SIGNOFF PASS | SIGNOFF FAIL, 27 passed: setup -37.9 ps and 16 scan-enable slew pins after routing (open); `frozen` passed | eco_slice_01 |
-| ECO top sign-off | SIGNOFF PASS | not finished: of the checks that ended, `frozen`, `ir` and 17 others passed; `slack` (-8.4 ps setup, -4.3 ps at `rast_ready`) and `electrical` (5 slew pins, 347.2 ps) failed (open) | eco_top_02 |
+| Banned cells after the ECO | none at any level | 0 in the top's cells and in the ECO slice's netlist, counted once for each of the 8 placements; 0 in the final ECO slice | `eco/check_banned_levels.tcl` and `eco/check_banned.tcl` in eco_top_03 and eco_slice_02 |
+| ECO slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed: setup +6.5 ps at SS, hold +1.8 ps at FF, IR 0.656%, `frozen` passed | eco_slice_02 |
+| ECO top sign-off | SIGNOFF PASS | not finished: 18 checks passed, `slack` met at every corner (+4.6 ps setup at SS); `electrical` fails on one pin, `clkbuf_0_clk_fabric/A` 331.8 ps against 320 (open); the run was killed for memory before `drc`, `routing`, `clocks` and `ir` | eco_top_03 |
+| Own checks on the ECO databases | as for the frozen design | flat SS setup +1.9 ps, hold +10.0 ps, skew 92.0 ps; FF hold +1.8 ps; insertion 657.7 ps (open); SLVT 15.46% / 7.66%; hold buffers 4.38% / 8.46%; scan shift passes on every chain | `make eco-own-checks`, eco_top_03 |
 
 ## Outline and RTL freeze
 
@@ -123,19 +126,23 @@ Open, with every sign-off miss listed in `signoff/pending`:
   builder, and a planned slice tree (runs/slice_cts_03.rst,
   runs/slice_cts_04.rst). It stays listed with its best figure. Sign-off's
   own `clocks` check, which stops at the slices' timing views, passes.
-- The kit-update ECO is routed at both levels, and only the nets of changed
-  cells are routed again. No banned instance remains at any level, and
-  `frozen` passes at both. The ECO slice is not signed off (eco_slice_01):
-  its one repair round judged the nets it made on estimates, and once routed
-  a path into a raw row SRAM misses setup by 37.9 ps and 16 scan-enable pins
-  exceed the slew limit. A second ECO round on the routed wires is the next
-  step. The ECO top misses setup by 8.4 ps and has 5 slew pins for the same
-  reason, and its sign-off run was stopped before `lvs`, `drc`, `routing`
-  and `clocks` ended (eco_top_02). The own checks have not yet been run
-  on the ECO databases.
-- `make signoff` now includes the slew stage, both ECO levels and the
-  hand-off views, but has not yet run whole in that form. make_signoff_02
-  took 2 h 27 min without them.
+- The kit-update ECO runs in two repair rounds, the second on the extracted
+  wires of the first's route, and a final stage of threshold-voltage swaps
+  that keep every wire; only the nets of changed cells are routed again. No
+  banned instance remains at any level, and `frozen` passes at both. The ECO
+  slice is signed off (eco_slice_02). The ECO top (eco_top_03, run before the
+  final stage existed) meets setup at every corner, but the wire from the
+  `clk_fabric` port to its root buffer reads 331.8 ps against 320 under the
+  updated capacitance; the repair's repeater pass now covers port-driven
+  wires, which has not yet run at the top. Its sign-off run was killed for
+  memory before `drc`, `routing`, `clocks`, `ir` and `record`, so the ECO top
+  is not signed off. The ECO slice of record was built in a copy of the
+  stage folder; the top of eco_top_03 was built on that slice's round 2,
+  before its final stage swapped one buffer.
+- `make signoff` now includes the slew stage, both ECO levels with their
+  final stage, the own checks on the ECO databases and the hand-off views,
+  but has not yet run whole in that form; plan section 14 estimates about 5 h
+  10 min. make_signoff_02 took 2 h 27 min without them.
 - The frozen flow's repair rounds after routing still remove every wire and
   route the whole top and slice again; the incremental route that the slew
   stage and the ECO use is not yet applied to them, since that changes both
