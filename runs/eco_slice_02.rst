@@ -35,6 +35,11 @@ The slice's ECO now runs for 56 min without the final stage (round 1: repair
 finish, GDS and views 5 min) and 9 min for the final stage with its finish,
 GDS and views. The router peaked at 27.5 GB in each round.
 
+.. image:: eco_slice_02.png
+
+The ECO slice after the final stage, from ``flow/scripts/image.tcl`` with
+the grid left out.
+
 2 Figures
 =========
 

@@ -21,6 +21,11 @@ the slice's sign-off runs and the own checks.
 The final threshold-voltage stage (``7_5_eco_vt``) and the repeater for
 port-driven wires came after this run and have not yet run at the top.
 
+.. image:: eco_top_03.png
+
+The ECO top: the eight ECO slices and the top's own cells (red) in the
+spine; the picture is ``flow/vbw_top/image.tcl`` on ``7_eco_final.odb``.
+
 2 Figures
 =========
 
@@ -90,7 +95,11 @@ corner. The slew rows of TT and FF failed the same way, and all four stale
 rows were removed. ``drc``, ``routing``, ``clocks``, ``ir``, ``macros``,
 ``levels`` and ``record`` were not judged in this run.
 
-PART_PLACEHOLDER
+A second run, ``signoff run signoff/vbw_top_eco.toml --only clocks,routing,
+macros,levels,sdc,constrained,exceptions,ir -j 10`` (03:13 to 03:57), was
+stopped for the landing after ``macros`` had passed (7 of 7 items); the
+others had not ended. ``drc``, ``routing``, ``clocks``, ``ir`` and
+``record`` therefore stay unjudged for this top.
 
 4 Own checks
 ============
