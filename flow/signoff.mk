@@ -9,6 +9,9 @@ SIGNOFF_LOGS  := $(SIGNOFF_OUT)/logs
 SIGNOFF_LOCKS := $(SIGNOFF_OUT)/locks
 SIGNOFF_TIMES := $(SIGNOFF_LOGS)/stages.csv
 SIGNOFF_JOBS  ?= 4
+# The whole run's sign-off runs are the release runs (nothing may be open)
+# and write their figures to runs/signoff.csv.
+SIGNOFF_FLAGS ?= --release --record
 SIGNOFF_LIST  := $(wildcard signoff/pending)
 
 .PHONY: signoff signoff-start signoff-stages signoff-summary signoff-slice signoff-top top-layout top-bumps
@@ -29,10 +32,10 @@ top-bumps: $(TOP_DIR)/6_final.odb
 # ----------------------------------------------------------------------------
 
 signoff-slice:
-	signoff run signoff/vbw_slice.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/vbw_slice
+	signoff run signoff/vbw_slice.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/vbw_slice
 
 signoff-top:
-	signoff run signoff/vbw_top.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/vbw_top
+	signoff run signoff/vbw_top.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/vbw_top
 
 # ----------------------------------------------------------------------------
 # Stages of the whole run
