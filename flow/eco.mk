@@ -132,7 +132,7 @@ eco-banned-fault: $(ECO_SLICE_DIR)/7_0_frozen.odb $(ECO_KIT)/banned.txt
 	grep -q "banned instances remain" $(ECO_SLICE_DIR)/logs/check_banned_frozen.log
 
 signoff-slice-eco:
-	signoff run signoff/vbw_slice_eco.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/vbw_slice_eco
+	signoff run signoff/vbw_slice_eco.toml $(or $(SIGNOFF_FLAGS_vbw_slice_eco),$(SIGNOFF_FLAGS)) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/vbw_slice_eco
 
 # ----------------------------------------------------------------------------
 # Top settings
@@ -257,7 +257,7 @@ eco-top-banned-fault: $(ECO_TOP_DIR)/7_eco_final.odb $(ECO_TOP_SLICE_V) $(ECO_KI
 	rm -f $(ECO_TOP_FAULTS)/vbw_top.odb
 
 signoff-top-eco:
-	signoff run signoff/vbw_top_eco.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/vbw_top_eco
+	signoff run signoff/vbw_top_eco.toml $(or $(SIGNOFF_FLAGS_vbw_top_eco),$(SIGNOFF_FLAGS)) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/vbw_top_eco
 
 # ----------------------------------------------------------------------------
 # Layout pictures of both ECO levels, for the run records

@@ -9,9 +9,13 @@ SIGNOFF_LOGS  := $(SIGNOFF_OUT)/logs
 SIGNOFF_LOCKS := $(SIGNOFF_OUT)/locks
 SIGNOFF_TIMES := $(SIGNOFF_LOGS)/stages.csv
 SIGNOFF_JOBS  ?= 4
-# The whole run's sign-off runs are the release runs (nothing may be open)
-# and write their figures to runs/signoff.csv.
-SIGNOFF_FLAGS ?= --release --record
+# The whole run's sign-off runs are release runs: nothing may be open, and
+# the figures must lie within 2% of runs/signoff.csv. A release can't write
+# the record (SIGNOFF ERROR with --record), so a configuration with no row
+# in runs/signoff.csv yet runs with --record instead (SIGNOFF_FLAGS_NAME),
+# and its release run follows once its figures are committed.
+SIGNOFF_FLAGS ?= --release
+SIGNOFF_FLAGS_vbw_top_eco ?= --record
 SIGNOFF_LIST  := $(wildcard signoff/pending)
 
 .PHONY: signoff signoff-start signoff-stages signoff-summary signoff-slice signoff-top top-layout top-bumps
@@ -32,10 +36,10 @@ top-bumps: $(TOP_DIR)/6_final.odb
 # ----------------------------------------------------------------------------
 
 signoff-slice:
-	signoff run signoff/vbw_slice.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/vbw_slice
+	signoff run signoff/vbw_slice.toml $(or $(SIGNOFF_FLAGS_vbw_slice),$(SIGNOFF_FLAGS)) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/vbw_slice
 
 signoff-top:
-	signoff run signoff/vbw_top.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/vbw_top
+	signoff run signoff/vbw_top.toml $(or $(SIGNOFF_FLAGS_vbw_top),$(SIGNOFF_FLAGS)) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/vbw_top
 
 # ----------------------------------------------------------------------------
 # Stages of the whole run
