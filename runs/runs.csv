@@ -40,3 +40,4 @@ top_route_09,vbw_top,signoff,2.2,0.0,6.7,0,0,7654,make_signoff_02 top from 5_5_e
 eco_top_02,vbw_top_eco,signoff,-8.4,-13.3,7.8,0,,,kit ECO of the top_route_09 top on the eco_slice_01 slice: 0 banned at any level; 165 resized; 174 inserted; 635 nets rerouted incrementally in 9.7 min; sign-off not finished: slack (-8.4 ps) and electrical (5 slew pins) failed, frozen and 18 others passed; first run killed for memory
 eco_slice_02,vbw_slice_eco,signoff,6.5,0.0,1.8,0,0,10392,kit ECO in two rounds and a final threshold-voltage stage: round 1 routed -37.9 ps; round 2 (156 Vt swaps that keep wires; 20 nets rerouted) +6.5 ps; final stage swapped the buffer of 4 scan-enable pins at 325 ps; SIGNOFF PASS vbw_slice_eco 29 passed; a repair_timing round 2 trial read +5.9 repaired and -29.7 routed
 eco_top_03,vbw_top_eco,signoff,4.6,0.0,7.8,0,,,kit ECO of the top_route_09 top in two rounds on eco_slice_02's round-2 slice: 4 channel repeaters; 27 Vt swaps; routed setup +4.6 ps; sign-off killed for memory after 18 passed checks: electrical fails on clkbuf_0_clk_fabric/A 331.8 ps (port-driven wire); flat SS insertion 657.7 ps FAIL; other own checks pass
+eco_top_04,vbw_top_eco,trial,5.4,0.0,5.4,0,0,,trial of round 2 and the final stage (scripts 058c7e4) on eco_top_03 round-1 databases: eco2_repeater_1 splits the clk_fabric port wire (199 um); 0 slew pins after routing; 28 Vt swaps; 185 inserted; 271 nets rerouted; final stage 4 swaps; not signed off (trial)
