@@ -232,23 +232,28 @@ The ECO versions swap every banned cell (the xp33 drive of every cell and
 every SLVT flop, latch and clock gate) for its LVT twin, which keeps the
 footprint, and repair timing under the updated wire capacitance by resizing,
 inserting and taking cells to another threshold voltage, in two rounds and a
-final stage on the routed wires. In the slice (eco_slice_02), 741 cells took
-their twins, 5 banned cells were replaced by another cell and moved, 178
-cells took another threshold voltage in place, 5 were resized and 41
-inserted. The top's own cells had no banned cell; its two rounds
-(eco_top_03) resized 159 cells, took 28 to another threshold voltage and
-inserted 213, four of them repeaters on channel wires of 140 to 158 um. No
-banned instance remains at either level, and every other instance keeps its
-place and its wires, except where the router moved neighbouring wires of
-rerouted nets. The ECO slice's clock arrives 207.6 ps after its pin at the
-latest, against the frozen slice's 196.7 ps (signoff_slice_04).
+final stage on the routed wires. In the slice (eco_slice_02, rebuilt
+with the same counts in make_signoff_03), 741 cells took their twins, 5
+banned cells were replaced by another cell and moved, 178 cells took
+another threshold voltage in place, 5 were resized and 41 inserted. The
+top's own cells had no banned cell; its two rounds and final stage
+(make_signoff_03) resized 159 cells, took 26 to another threshold voltage
+and inserted 393, four of them repeaters: three at the middle of channel
+wires of 140 to 158 um and one on the 199 um wire from the ``clk_fabric``
+port to the root of its tree, which the updated capacitance took over the
+slew limit. No banned instance remains at either level, and every other
+instance keeps its place and its wires, except where the router moved
+neighbouring wires of rerouted nets. The ECO slice's clock arrives 207.6 ps
+after its pin at the latest, against the frozen slice's 196.7 ps
+(make_signoff_03).
 
 13 Open items
 =============
 
 The open items are listed in ``signoff/pending`` with their figures. For
-integration they are: the clock insertion of section 7 (657.7 ps flat after
-the ECO), and the ECO top's one slew miss at the ``clk_fabric`` root
-buffer's input (331.8 ps against 320 at SS), with its sign-off run
-unfinished (eco_top_03). The ECO slice is signed off (eco_slice_02); the ECO
-top's views are not.
+integration they are: the clock insertion of section 7 (626.6 ps flat
+frozen, 657.7 ps after the ECO, against 595), and the ECO top's routing:
+4 M6 spacing markers between the clock trunk and one rerouted net
+(make_signoff_03), whose sign-off run was stopped before ``drc``. The
+frozen slice, the frozen top and the ECO slice are signed off in release
+runs (make_signoff_03); the ECO top and its views are not.

@@ -1248,72 +1248,55 @@ top's layout runs at 14 threads and at a lower priority (nice 10), so it takes
 the cores that the slice's flow and sign-off leave idle. The start, end and
 wall time of every stage are written to ``build/signoff/logs/stages.csv``.
 
-The stages are listed below with the wall time that each took alone, its peak
-memory and its planned window, in hours and minutes from the start of the run.
+The stages below are those of make_signoff_03 (runs/make_signoff_03.rst),
+the first whole run with both ECO levels, with their start and wall time in
+hours and minutes from the start of the run and the machine's peak memory
+while they ran (``free``, every 30 s).
 
-============================== ========= ================ ============= ==============
-Stage                          Threads   Alone            Peak memory   Window
-============================== ========= ================ ============= ==============
-``slice-final``                8         2 h 17 min       27.0 GB       0:00 to 2:17
-``slice-final-views``          8         2 min            not printed   2:17 to 2:19
-``signoff-slice``              7 jobs    61 min           not printed   2:19 to 3:20
-``top-layout``                 14        about 2 h 30 min 11.9 GB       0:00 to 3:15
-``top-bumps``, ``top-final``   1         not timed        not printed   3:15 to 3:18
-``signoff-top``                8 jobs    2 h 26 min       about 12 GB   3:20 to 5:46
-``check-flat-SS``              2         about 40 min     about 9 GB    3:15 to 3:55
-``check-flat-FF``              2         35 min           about 9 GB    3:55 to 4:30
-``top-views``, other checks    1 to 14   7 min or less    not printed   by 4:40
-============================== ========= ================ ============= ==============
+============================== ========= ========== ============ ===============================
+Stage                          Threads   Start      Wall         Beside it, peak memory
+============================== ========= ========== ============ ===============================
+``slice-final``                8         0:00       1 h 02 min   the top's layout, 37 GB
+``top-layout``                 14        0:00       1 h 50 min   the slice, then the slice's ECO
+``eco-slice``                  8         1:03       1 h 04 min   the top's layout, 37 GB
+``signoff-slice-eco``          7 jobs    2:07       48 min       the top's ECO, 41 GB
+``eco-top``                    14        2:07       50 min       the ECO slice's sign-off
+``signoff-slice``              7 jobs    2:37       40 min       the top's sign-off
+``signoff-top``                8 jobs    2:56       1 h 16 min   one timing stage, 32 GB
+``check-flat-SS``, ``-FF``,    2         3:17       40 min       the top's sign-off
+``check-insertion-eco``
+``eco-own-checks``             2         3:58       34 min       the ECO top's sign-off
+``signoff-top-eco``            8 jobs    4:12       stopped      28 GB, stopped in ``drc`` at 1 h 31 min
+``handoff``, views, others     1 to 14   by 4:00    1 min each   (small)
+============================== ========= ========== ============ ===============================
 
-The slice's figures are those of slice_route_03, whose detailed route took
-1 h 25 min and peaked at 27.0 GB. The repair route of slice_route_02 reached
-28.8 GB, so 29 GB is planned for the slice. The top's figures come from its
-rebuild at 14 threads (8 for the clock tree) after signoff_top_04, which took
-1 h 46 min from the floorplan to the end of the first repair round, whose
-routing peaked at 11.9 GB. Its second repair round, the threshold-voltage swap and the finish
-were not measured, and are taken as long as the first round and the slice's
-finish. The sign-off times are those of signoff_slice_05 and signoff_top_04,
-and the flat timing times those of the own checks on slice_route_03 and
-top_route_07. Of the other own checks, the top's scan simulation takes the
-longest (6 min 39 s). ``check-channel``, ``check-utilization`` and the top's
-GDS, bumps and views were not timed. The sign-off command prints no peak
-memory. Its main process for the top was killed at 10.5 GB in signoff_top_03.
+The whole run was stopped at 5 h 42 min, in the ECO top's sign-off, when the session landed; every other stage had ended by 4 h 31 min. The ECO top's sign-off had run 1 h 31 min by then, 15 minutes longer than the frozen top's whole run, and its ``drc`` had not ended. Its critical path is the slice's flow, the
+slice's ECO, the ECO slice's sign-off, the top's sign-off and the ECO top's
+sign-off. In make_signoff_03 the slice's own sign-off stage stopped at once
+on a flag that the sign-off command refuses (``--release`` with
+``--record``), so the slice's ECO began at once after the slice's flow and
+the slice's sign-off was run by hand later; ``flow/signoff.mk`` now holds
+that order:
 
-No two stages that need more than 48 GB together run at once. The slice's
-route (29 GB) runs beside the top's routing and repair (12 GB), 41 GB in all,
-and ends before either sign-off starts. Beside the top's sign-off, a lock
-(``build/signoff/locks/timing.lock``) lets only one flat timing run or the
-top's views run at a time.
+- The slice's ECO starts when the frozen slice exists and holds the timing
+  lock, beside the top's layout (37 GB together).
+- The ECO slice's sign-off and the top's ECO follow it (with one timing
+  stage beside them). A third sign-off run beside those two was killed for
+  memory at 41 GB in its fifth minute, when the benches of two sign-off runs
+  compiled at once.
+- The frozen slice's and the frozen top's sign-off then start together. The
+  top's ``levels`` check, which reads the slice's report, is judged last,
+  75 minutes into the top's run and 35 minutes after the slice's ends. The
+  slice's run holds the timing lock, so that no flat timing run joins them.
+- The ECO top's sign-off follows the frozen top's: the two top runs need
+  about 20 GB each late in their runs (the main process grew to 19.8 GB in
+  eco_top_03), too much together beside any other stage.
 
-The critical path is the slice's flow, its views, its sign-off and the top's
-sign-off: 2 h 17 min + 2 min + 61 min + 2 h 26 min = 5 h 46 min, 14 minutes
-inside the limit. The top's layout, bumps and GDS are planned to end about
-2 minutes before the slice's sign-off, and every minute that they run later
-adds to the run. The own checks end by about 4:40, beside the top's sign-off.
+The ECO top's sign-off has no record row before its first run, so the
+whole run signs it off with ``--record`` and its release run
+(``--release``) follows once its figures are committed. The other three
+sign-off runs of the whole run are release runs.
 
-The first whole run from a clean checkout, make_signoff_01, took 2 h 37 min
-(runs/make_signoff_01.rst): the slice's flow 56 min (its detailed route 36
-min, 27.0 GB), its views 42 s, its sign-off 26 min, the top's layout 1 h 25
-min and the top's sign-off 1 h 12 min, each less than half the time above.
-The critical path there was the top's layout and sign-off, 2 h 38 min from
-the start, and the peak of one process was 27.6 GB.
-
-The ECO levels of section 13 are stages of the run. The slice's ECO starts
-after the slice's sign-off, and waits on the same lock as the flat timing
-runs, because its router loads the whole slice (27.5 GB in each of its two
-rounds, eco_slice_02). The top's sign-off (18.5 GB) starts only after the
-slice's ECO, so that the two never meet. The top's ECO starts once the slice's
-ECO views and the finished top exist, and its sign-off follows both the slice
-ECO's and the frozen top's sign-off. The own checks on the ECO databases
-(``eco-own-checks``) hold the timing lock, as the flat timing runs do.
-
-The stages were timed one by one while other runs shared the machine: the
-top's slew stage 15 min (11.4 GB, on the databases of make_signoff_02); the
-slice's ECO in two rounds 56 min and its final threshold-voltage stage 9 min
-(eco_slice_02); the top's ECO in two rounds 28.5 min without that stage
-(eco_top_03); the slice ECO's sign-off 31 min; the frozen top's sign-off 1 h
-16 min. With the slice's flow at 58 min and its sign-off at 30 min
-(make_signoff_02), the slice's ECO ends at about 2 h 35 min, the top's
-sign-off at about 3 h 50 min and the top ECO's sign-off, taken as long as
-the top's, at about 5 h 10 min. This is an estimate until a whole run
-measures it.
+The first whole run, make_signoff_01, took 2 h 37 min and make_signoff_02
+2 h 27 min (runs/make_signoff_01.rst, runs/make_signoff_02.rst), both
+without the ECO levels and the top's slew stage.

@@ -90,8 +90,8 @@ SIGNOFF_AFTER_slice-final-views := slice-final
 SIGNOFF_AFTER_top-bumps         := top-layout
 SIGNOFF_AFTER_top-final         := top-bumps slice-final
 SIGNOFF_AFTER_top-views         := top-final
-SIGNOFF_AFTER_signoff-slice     := slice-final slice-final-views
-SIGNOFF_AFTER_signoff-top       := signoff-slice top-final top-bumps eco-slice
+SIGNOFF_AFTER_signoff-slice     := slice-final slice-final-views signoff-slice-eco
+SIGNOFF_AFTER_signoff-top       := signoff-slice-eco top-final top-bumps eco-slice
 SIGNOFF_AFTER_check-flat-SS     := slice-final top-layout
 SIGNOFF_AFTER_check-flat-FF     := slice-final top-layout
 SIGNOFF_AFTER_check-insertion-eco := slice-final top-layout
@@ -103,19 +103,25 @@ SIGNOFF_AFTER_scan-sim-slice    := slice-final
 SIGNOFF_AFTER_scan-sim-top      := slice-final top-layout
 
 # The kit-update ECO starts from the frozen databases of both levels. The
-# slice's ECO waits for the frozen slice's sign-off, and the top's sign-off
-# waits for the slice's ECO, so that its router (26 GB in each of its two
-# rounds, eco_slice_02) never runs beside a sign-off run of the slice or the
-# top (18.5 GB). The top's ECO reads the ECO slice's views and GDS. The two
-# top sign-off runs go one after the other: the ECO top's was killed for
-# memory at 18.5 GB beside the frozen top's and three view sessions
-# (eco_top_02).
-SIGNOFF_AFTER_eco-slice         := slice-final signoff-slice
+# order below is the one that make_signoff_03 ran, with its measured peaks:
+# the slice's ECO (its router 27.5 GB) starts as soon as the frozen slice
+# exists and runs beside the top's layout (37 GB together). After it, the
+# ECO slice's sign-off (about 17 GB) runs beside the top's ECO (8 GB) and one
+# timing stage; a third sign-off beside those two was killed for memory at
+# 43 GB. The frozen slice's and the frozen top's sign-off (the top's grows to
+# about 20 GB) then run side by side, and the ECO top's follows the frozen
+# top's. The top's `levels` check, which reads the slice's report, is judged
+# last, 75 minutes into the top's run and about 40 minutes after the slice's
+# run ends; the slice's run holds the timing lock, so that no flat timing
+# run joins the two, and the own checks on the ECO databases (50 minutes
+# under that lock) wait for it, so that they can't hold the slice's run back
+# past the top's `levels` check.
+SIGNOFF_AFTER_eco-slice         := slice-final
 SIGNOFF_AFTER_eco-slice-checks  := eco-slice
 SIGNOFF_AFTER_signoff-slice-eco := eco-slice
 SIGNOFF_AFTER_eco-top           := eco-slice top-final
 SIGNOFF_AFTER_eco-top-checks    := eco-top
-SIGNOFF_AFTER_eco-own-checks    := eco-slice eco-top
+SIGNOFF_AFTER_eco-own-checks    := eco-slice eco-top signoff-slice
 SIGNOFF_AFTER_signoff-top-eco   := eco-top signoff-slice-eco signoff-top
 SIGNOFF_AFTER_handoff           := slice-final-views top-views eco-slice eco-top
 
@@ -130,7 +136,7 @@ SIGNOFF_LOW := top-layout top-final top-views top-bumps check-flat-SS check-flat
 # time: its first start in signoff_top_03 was killed for memory beside the
 # flat timing and a repair trial. The slice's ECO route (about 27 GB, as the
 # slice's own route) joins them.
-SIGNOFF_TIMING := check-flat-SS check-flat-FF check-insertion-eco top-views eco-slice eco-own-checks
+SIGNOFF_TIMING := check-flat-SS check-flat-FF check-insertion-eco top-views eco-slice eco-own-checks signoff-slice
 
 # ----------------------------------------------------------------------------
 # Stage runner

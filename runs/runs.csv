@@ -41,3 +41,7 @@ eco_top_02,vbw_top_eco,signoff,-8.4,-13.3,7.8,0,,,kit ECO of the top_route_09 to
 eco_slice_02,vbw_slice_eco,signoff,6.5,0.0,1.8,0,0,10392,kit ECO in two rounds and a final threshold-voltage stage: round 1 routed -37.9 ps; round 2 (156 Vt swaps that keep wires; 20 nets rerouted) +6.5 ps; final stage swapped the buffer of 4 scan-enable pins at 325 ps; SIGNOFF PASS vbw_slice_eco 29 passed; a repair_timing round 2 trial read +5.9 repaired and -29.7 routed
 eco_top_03,vbw_top_eco,signoff,4.6,0.0,7.8,0,,,kit ECO of the top_route_09 top in two rounds on eco_slice_02's round-2 slice: 4 channel repeaters; 27 Vt swaps; routed setup +4.6 ps; sign-off killed for memory after 18 passed checks: electrical fails on clkbuf_0_clk_fabric/A 331.8 ps (port-driven wire); flat SS insertion 657.7 ps FAIL; other own checks pass
 eco_top_04,vbw_top_eco,trial,5.4,0.0,5.4,0,0,,trial of round 2 and the final stage (scripts 058c7e4) on eco_top_03 round-1 databases: eco2_repeater_1 splits the clk_fabric port wire (199 um); 0 slew pins after routing; 28 Vt swaps; 185 inserted; 271 nets rerouted; final stage 4 swaps; not signed off (trial)
+make_signoff_03,vbw_slice,signoff,2.5,0.0,1.7,0,0,10383,third whole make signoff (clean clone 8730873/0c99c2b): SIGNOFF PASS in a release run (29 passed; record 20 of 20; rebuilt 4 of 4); stage started by hand after SIGNOFF ERROR on --release with --record; first start killed for memory
+make_signoff_03,vbw_top,signoff,2.2,0.0,6.7,0,0,7654,SIGNOFF PASS in a release run (29 passed; record 21 of 21); 1 h 16 min; same figures as top_route_09
+make_signoff_03,vbw_slice_eco,signoff,6.5,0.0,1.8,0,0,10392,SIGNOFF PASS in a release run (29 passed); ECO rebuilt by make repeats eco_slice_02 (741 twins; 5 replaced; 178 Vt swaps; 41 inserted; 0 slew pins)
+make_signoff_03,vbw_top_eco,signoff,4.6,0.0,7.8,0,,,ECO top by make (clk_fabric port wire split in round 1; 393 inserted; 159 resized; 26 Vt swaps; 0 moved; 0 banned); sign-off with --record: 25 passed; routing FAIL 4 M6 spacing markers clk_core_centre/net17895; stopped in drc at landing; setup and hold are the ECO stage's own readings

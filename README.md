@@ -21,15 +21,17 @@ budgets), `doc/interface.rst` (ports, formats, registers, ordering rules),
 ## Targets and results
 
 Each figure names the run that gave it. Runs are listed in `runs/runs.csv`,
-with a record of each in `runs/`. Both levels of the frozen design are signed
-off: the slice in make_signoff_02, the second whole `make signoff` from a
-clean checkout (commit `367d049`), and the top in top_route_09 (commit
-`15159eb`, the same top with the slew stage and the aligned bump array). The
-clock insertion limit of 595 ps is not met (626.6 ps flat) and stays open
-after three attempts. The kit-update ECO runs in two repair rounds and a
-final threshold-voltage stage: the ECO slice is signed off (eco_slice_02),
-and the ECO top's last run (eco_top_03, before the final stage) met setup
-and missed one slew pin before its sign-off run was killed for memory.
+with a record of each in `runs/`. All four configurations were rebuilt from
+a clean checkout and signed off in one `make signoff`, make_signoff_03
+(commit `8730873`, moved to `0c99c2b` during the run for the sign-off
+flags; runs/make_signoff_03.rst): the frozen slice and top and the ECO slice
+gave SIGNOFF PASS in release runs (`--release`). The ECO top is not signed
+off: its run (with `--record`, since `runs/signoff.csv` had no row for it
+yet) passed 25 checks, setup, hold, slew, IR and `frozen` among them, and
+failed `routing` on 4 M6 spacing markers between the clock trunk
+`clk_core_centre` and the ECO-routed net `net17895`; it was stopped in its
+`drc` check when the session landed. The clock insertion limit of 595 ps is not met (626.6 ps
+flat, 657.7 ps after the ECO) and stays open after three attempts.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -38,39 +40,39 @@ and missed one slew pin before its sign-off run was killed for memory.
 | Compressed hit latency, slice edge to record write | at most 17 cycles | 15 cycles, 128 isolated tiles | `make latency` |
 | L2 write beats, flush of all slices | about one a cycle | 1000 per 1000 cycles | sign-off bench (`+test=evict_sat`) |
 | Slice cells at synthesis | about 26,000 | 71,172 | slice_route_03 |
-| Top's own cells at synthesis | about 12,000 | 29,596 | make_signoff_02 |
+| Top's own cells at synthesis | about 12,000 | 29,596 | make_signoff_03 |
 | Slice starting utilization | 52% | 52.40% | `make check-utilization` on slice_route_03 |
 | Plain channels between slices | at most 12 um | 10.368 um | `make check-channel` on top_route_06 (same floorplan in top_route_07) |
 | Placed setup WNS at SS, slice | no worse than -47 ps | +7.2 ps | slice_route_03 (its placement) |
 | Placed setup WNS at SS, top | no worse than -47 ps | +66.0 ps (`clk_core`) | top_route_06 (its placement) |
 | Slice insertion, pin to flop or SRAM | at most 230 ps (plan) | 156.2 to 209.5 ps to flops, 174.7 to 207.6 ps to SRAMs (tree estimate, late) | slice_route_03 |
 | Root to slice clock pin | 330 ps (plan) | 384.9 to 400.8 ps late, 338.0 to 351.9 ps early, routed (open) | top_route_06 |
-| Root to any flop or macro, SS | at most 595 ps | 626.6 ps flat, at a slice flop; 645.8 ps with the kit update's scaled extraction (open after three attempts: runs/clock_insertion_01.rst, slice_cts_03.rst, slice_cts_04.rst) | `make check-flat-SS` and `make check-insertion-eco` in make_signoff_02 |
-| Skew within `clk_core` | at most 100 ps | 74.4 ps late-arrival spread, flat | `make check-flat-SS` in make_signoff_02 |
-| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, the committed views equal the rebuilt ones | make_signoff_02 (make_signoff_01 and signoff_slice_05 before) |
-| Routed setup and hold, slice | no negative slack | +2.47 ps setup at SS, +1.72 ps hold at FF (`slack` 36 of 36) | signoff_slice_04, signoff_slice_05 |
-| Slice clock latency and skew, routed | within the block's 595 ps and 100 ps | 196.7 ps and 52.9 ps (`clocks` 10 of 10) | signoff_slice_04 |
-| Slice clock-pin slew at TT | at most 60 ps | 45.3 ps (`clocks` 10 of 10) | signoff_slice_04 |
-| Slice slew, capacitance, fanout | Liberty and SDC limits | passed (`electrical` 13 of 13) | signoff_slice_04 |
-| Static IR drop, slice share | at most 1.0% | 0.647% | signoff_slice_04 |
-| Slice power, workload at SS | not specified | 54.7 mW | signoff_slice_04 |
-| SLVT share | at most 32% of cells | slice 16.18%, top 7.61% | `make check-slvt` in make_signoff_02 |
-| Hold buffers | under 10% of cell area | slice 4.38%, top 8.41% | `make check-hold` in make_signoff_02 |
-| Router violations and DRC, slice | none | 0 and 0 | slice_route_03, signoff_slice_04 |
-| Router violations and DRC, top | none | 0 and 0 (`routing`, `drc`, `lvs` pass) | top_route_09 |
-| Scan chains, routed slice and top | every chain shifts | slice 4 chains, 10,493 flops; top 36 chains, 95,383 flops | `make scan-sim-slice`, `make scan-sim-top` in make_signoff_02 |
-| Flat timing, SS | no negative slack | `func` setup +2.0 ps, hold +15.7 ps; `shift` setup +1406.4 ps, hold +12.9 ps | `make check-flat-SS` in make_signoff_02 |
-| Flat timing, FF | no negative hold slack | `func` +3.3 ps, `shift` +3.3 ps | `make check-flat-FF` in make_signoff_02 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | top_route_09 |
-| Routed setup and hold, top | no negative slack | +2.16 ps setup at SS, +6.71 ps hold at FF | top_route_09 |
-| Static IR drop, top share | at most 2.0% | 1.626% (VDD), 1.640% (VSS) at the slices' pins | top_route_09 |
-| Top slew, capacitance, fanout | Liberty and SDC limits | passed (`electrical` 13 of 13) | top_route_09 |
-| Top power, workload at SS | not specified | 447.5 mW, slices included | top_route_09 |
-| `make signoff` wall time, clean checkout | at most 6 h | 2 h 27 min without the ECO levels and the slew stage, which joined the run afterwards (not yet timed whole) | make_signoff_02 |
-| Banned cells after the ECO | none at any level | 0 in the top's cells and in the ECO slice's netlist, counted once for each of the 8 placements; 0 in the final ECO slice | `eco/check_banned_levels.tcl` and `eco/check_banned.tcl` in eco_top_03 and eco_slice_02 |
-| ECO slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed: setup +6.5 ps at SS, hold +1.8 ps at FF, IR 0.656%, `frozen` passed | eco_slice_02 |
-| ECO top sign-off | SIGNOFF PASS | not finished: 18 checks passed, `slack` met at every corner (+4.6 ps setup at SS); `electrical` fails on one pin, `clkbuf_0_clk_fabric/A` 331.8 ps against 320 (open); the run was killed for memory before `drc`, `routing`, `clocks` and `ir` | eco_top_03 |
-| Own checks on the ECO databases | as for the frozen design | flat SS setup +1.9 ps, hold +10.0 ps, skew 92.0 ps; FF hold +1.8 ps; insertion 657.7 ps (open); SLVT 15.46% / 7.66%; hold buffers 4.38% / 8.46%; scan shift passes on every chain | `make eco-own-checks`, eco_top_03 |
+| Root to any flop or macro, SS | at most 595 ps | 626.6 ps flat, at a slice flop; 645.9 ps with the kit update's scaled extraction; 657.7 ps flat after the ECO (open after three attempts: runs/clock_insertion_01.rst, slice_cts_03.rst, slice_cts_04.rst) | `make check-flat-SS`, `make check-insertion-eco` and `make eco-own-checks` in make_signoff_03 |
+| Skew within `clk_core` | at most 100 ps | 74.5 ps late-arrival spread, flat | `make check-flat-SS` in make_signoff_03 |
+| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS in a release run (`--release`), 29 checks passed, the committed views equal the rebuilt ones | make_signoff_03 (make_signoff_01 and make_signoff_02 before) |
+| Routed setup and hold, slice | no negative slack | +2.47 ps setup at SS, +1.72 ps hold at FF (`slack` 36 of 36) | make_signoff_03 (signoff_slice_04 and _05 before) |
+| Slice clock latency and skew, routed | within the block's 595 ps and 100 ps | 196.7 ps and 52.9 ps (`clocks` 10 of 10) | make_signoff_03 |
+| Slice clock-pin slew at TT | at most 60 ps | 45.3 ps (`clocks` 10 of 10) | make_signoff_03 |
+| Slice slew, capacitance, fanout | Liberty and SDC limits | passed (`electrical` 13 of 13) | make_signoff_03 |
+| Static IR drop, slice share | at most 1.0% | 0.647% | make_signoff_03 |
+| Slice power, workload at SS | not specified | 54.7 mW | make_signoff_03 |
+| SLVT share | at most 32% of cells | slice 16.18%, top 7.61% | `make check-slvt` in make_signoff_03 |
+| Hold buffers | under 10% of cell area | slice 4.38%, top 8.40% | `make check-hold` in make_signoff_03 |
+| Router violations and DRC, slice | none | 0 and 0 | make_signoff_03 |
+| Router violations and DRC, top | none | 0 and 0 (`routing`, `drc`, `lvs` pass) | make_signoff_03 (top_route_09 before) |
+| Scan chains, routed slice and top | every chain shifts | slice 4 chains, 10,493 flops; top 36 chains, 95,383 flops | `make scan-sim-slice`, `make scan-sim-top` in make_signoff_03 |
+| Flat timing, SS | no negative slack | `func` setup +1.1 ps, hold +15.7 ps; `shift` setup +1407.5 ps, hold +14.0 ps | `make check-flat-SS` in make_signoff_03 (with the top's slew stage) |
+| Flat timing, FF | no negative hold slack | `func` +3.3 ps, `shift` +3.3 ps | `make check-flat-FF` in make_signoff_03 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS in a release run (`--release`), 29 checks passed | make_signoff_03 (top_route_09 before) |
+| Routed setup and hold, top | no negative slack | +2.16 ps setup at SS, +6.71 ps hold at FF | make_signoff_03 |
+| Static IR drop, top share | at most 2.0% | 1.626% (VDD), 1.640% (VSS) at the slices' pins | make_signoff_03 |
+| Top slew, capacitance, fanout | Liberty and SDC limits | passed (`electrical` 13 of 13; worst slew 316.9 ps against 320) | make_signoff_03 |
+| Top power, workload at SS | not specified | 447.5 mW, slices included | make_signoff_03 |
+| `make signoff` wall time, clean checkout | at most 6 h | not finished: stopped at 5 h 42 min, in the ECO top's sign-off (its last stage), when the session landed; every other stage had ended by 4 h 31 min. Three sign-off stages were started or held back by hand and one start was killed for memory (runs/make_signoff_03.rst) | make_signoff_03 |
+| Banned cells after the ECO | none at any level | 0 in the top's 2,421,548 instances and in the ECO slice's netlist (81,992 instances), counted once for each of the 8 placements; the check caught one banned flop planted in a copy of each level | `make eco-top-banned`, `make eco-top-banned-fault` in make_signoff_03 |
+| ECO slice sign-off | SIGNOFF PASS | SIGNOFF PASS in a release run (`--release`), 29 checks passed: setup +6.5 ps at SS, hold +1.8 ps at FF, IR 0.656%, clock 207.6 ps and skew 68.2 ps, `frozen` passed | make_signoff_03 (eco_slice_02 before) |
+| ECO top sign-off | SIGNOFF PASS | not signed off: 25 checks passed (`slack` 30 of 30, `electrical` 13 of 13 with the `clk_fabric` wire split, `ir`, `frozen`, `lvs`, `macros`); `routing` fails on 4 M6 spacing markers between the trunk `clk_core_centre` and `net17895` (open); `drc`, `levels`, `goals` and `record` not judged: the run was stopped when the session landed | make_signoff_03 |
+| Own checks on the ECO databases | as for the frozen design | flat SS setup +1.7 ps, hold +10.0 ps, skew 92.0 ps; FF hold +1.8 ps; insertion 657.7 ps (open); SLVT 15.46% / 7.61%; hold buffers 4.38% / 8.62%; scan shift passes on every chain | `make eco-own-checks` in make_signoff_03 |
 
 ## Outline and RTL freeze
 
@@ -110,39 +112,38 @@ the twelve-run testbench with coverage and mutants; the flows of both levels
 to GDS and hand-off views; scan chains at both levels with the shift
 simulation; the four-state reset check; the latency check.
 
-Closed since: top sign-off (SIGNOFF PASS in top_route_09), the top's slew
-(a repeater stage on the routed database, `5_6_slew`, which routes only the
-nets that it splits) and its IR drop (bump columns aligned with the slices'
-centre lines), and the hand-off views (`make handoff`).
+Closed since: top sign-off and the top's slew and IR drop (top_route_09);
+the frozen slice, the frozen top and the ECO slice, signed off in release
+runs of one whole `make signoff` (make_signoff_03); the ECO top's slew: the
+ECO's repeater pass now splits the wire from the `clk_fabric` port, which
+the updated capacitance had taken over the slew limit (eco_top_03,
+eco_top_04); the hand-off views of all four (`make handoff`).
 
 Open, with every sign-off miss listed in `signoff/pending`:
 
 - Clock insertion misses the specified 595 ps at the latest slice flops:
-  626.6 ps flat, and 645.8 ps with the kit update's scaled extraction
-  (make_signoff_02). The slice pins arrive 390.7 ps after the root and the
-  slice tree adds 235.9 ps, over about 1,210 um of clock wire from the
-  corner root (runs/clock_insertion_01.rst). Three attempts did not close it:
-  a wider trunk with longer segments, four settings of the slice's tree
-  builder, and a planned slice tree (runs/slice_cts_03.rst,
-  runs/slice_cts_04.rst). It stays listed with its best figure. Sign-off's
-  own `clocks` check, which stops at the slices' timing views, passes.
-- The kit-update ECO runs in two repair rounds, the second on the extracted
-  wires of the first's route, and a final stage of threshold-voltage swaps
-  that keep every wire; only the nets of changed cells are routed again. No
-  banned instance remains at any level, and `frozen` passes at both. The ECO
-  slice is signed off (eco_slice_02). The ECO top (eco_top_03, run before the
-  final stage existed) meets setup at every corner, but the wire from the
-  `clk_fabric` port to its root buffer reads 331.8 ps against 320 under the
-  updated capacitance; the repair's repeater pass now covers port-driven
-  wires, which has not yet run at the top. Its sign-off run was killed for
-  memory before `drc`, `routing`, `clocks`, `ir` and `record`, so the ECO top
-  is not signed off. The ECO slice of record was built in a copy of the
-  stage folder; the top of eco_top_03 was built on that slice's round 2,
-  before its final stage swapped one buffer.
-- `make signoff` now includes the slew stage, both ECO levels with their
-  final stage, the own checks on the ECO databases and the hand-off views,
-  but has not yet run whole in that form; plan section 14 estimates about 5 h
-  10 min. make_signoff_02 took 2 h 27 min without them.
+  626.6 ps flat, 645.9 ps with the kit update's scaled extraction, and
+  657.7 ps flat after the ECO (make_signoff_03). The slice pins arrive
+  390.7 ps after the root and the slice tree adds 235.9 ps, over about
+  1,210 um of clock wire from the corner root (runs/clock_insertion_01.rst).
+  Three attempts did not close it: a wider trunk with longer segments, four
+  settings of the slice's tree builder, and a planned slice tree
+  (runs/slice_cts_03.rst, runs/slice_cts_04.rst). It stays listed with its
+  best figure. Sign-off's own `clocks` check, which stops at the slices'
+  timing views, passes at all four levels.
+- The ECO top is not signed off. In make_signoff_03 its `routing` check
+  found 4 M6 spacing markers between the clock trunk `clk_core_centre`
+  (three times the minimum width) and `net17895`, at (420.4, 217.3) and
+  (431.4, 217.3) um, on a wire that the ECO's incremental route laid beside
+  the trunk; the router itself reported 0 violations. The run was stopped
+  in its `drc` check when the session landed, so `drc` and `record` are
+  not judged. It then needs its record run and a release run. Release 1.0
+  is not made: the other three configurations passed their release runs.
+- make_signoff_03 needed a hand: its first commit asked the sign-off command
+  for `--release` with `--record`, which it refuses, so the slice's sign-off
+  ran by hand and three stage locks were held to keep the memory plan.
+  `flow/signoff.mk` now holds the order that the run took, which has not
+  yet run untouched from a clean checkout.
 - The frozen flow's repair rounds after routing still remove every wire and
   route the whole top and slice again; the incremental route that the slew
   stage and the ECO use is not yet applied to them, since that changes both
