@@ -10,11 +10,39 @@ switch -- $round {
   default { error "ECO_ROUND must be 1 or 2, not $round" }
 }
 open_stage $start
+set block   [ord::get_db_block]
 set reports $stage_dir/reports
 
 # ----------------------------------------------------------------------------
 # Detailed routing
 # ----------------------------------------------------------------------------
+
+# A non-default rule's spacing below the technology LEF's spacing for the
+# rule's own width is raised to it. The top's trunk rule (three times the
+# width, twice the spacing on M6 and M7) asks for 0.064 um, and a wire of
+# 0.096 um needs 0.072 um on those layers. Beside the frozen trunk the router
+# reported 0 violations where sign-off's checker, which reads the LEF's
+# table, marked 4 spacing faults (make_signoff_03), as if the router had
+# judged the new wires by the rule's figure. Frozen wires already keep the
+# LEF's spacing (the frozen top passes routing), so only new wires see the
+# change. A layer that the rule leaves at 0 keeps the layer's own spacing and
+# is not touched.
+set ndr_raised 0
+foreach ndr [$block getNonDefaultRules] {
+  foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getType] ne "ROUTING"} continue
+    set rule [$ndr getLayerRule $layer]
+    if {$rule eq "NULL"} continue
+    set needed [$layer getSpacing [$rule getWidth]]
+    if {[$rule getSpacing] > 0 && [$rule getSpacing] < $needed} {
+      puts [format "ECO route: rule %s on %s spacing %d raised to %d (width %d, database units)" \
+        [$ndr getName] [$layer getName] [$rule getSpacing] $needed [$rule getWidth]]
+      $rule setSpacing $needed
+      incr ndr_raised
+    }
+  }
+}
+puts "ECO route: $ndr_raised non-default rule spacings raised to the LEF's"
 
 # The repair stage removed the wires of the nets that it changed and kept the
 # guides of its incremental global route, so the router routes those nets
