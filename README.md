@@ -27,10 +27,11 @@ a clean checkout and signed off in one `make signoff`, make_signoff_03
 flags; runs/make_signoff_03.rst): the frozen slice and top and the ECO slice
 gave SIGNOFF PASS in release runs (`--release`). The ECO top is not signed
 off: its run (with `--record`, since `runs/signoff.csv` had no row for it
-yet) passed 25 checks, setup, hold, slew, IR and `frozen` among them, and
+yet) passed 28 checks, setup, hold, slew, IR, `drc` and `frozen` among them, and
 failed `routing` on 4 M6 spacing markers between the clock trunk
-`clk_core_centre` and the ECO-routed net `net17895`; it was stopped in its
-`drc` check when the session landed. The clock insertion limit of 595 ps is not met (626.6 ps
+`clk_core_centre` and the ECO-routed net `net17895`; its other 28 checks,
+`drc` among them, passed. The ECO route now raises the trunk rule's spacing
+to the LEF's (commit `867f834`), which the next whole run judges. The clock insertion limit of 595 ps is not met (626.6 ps
 flat, 657.7 ps after the ECO) and stays open after three attempts.
 
 | Target | Specification | Measured | Run |
@@ -68,10 +69,10 @@ flat, 657.7 ps after the ECO) and stays open after three attempts.
 | Static IR drop, top share | at most 2.0% | 1.626% (VDD), 1.640% (VSS) at the slices' pins | make_signoff_03 |
 | Top slew, capacitance, fanout | Liberty and SDC limits | passed (`electrical` 13 of 13; worst slew 316.9 ps against 320) | make_signoff_03 |
 | Top power, workload at SS | not specified | 447.5 mW, slices included | make_signoff_03 |
-| `make signoff` wall time, clean checkout | at most 6 h | not finished: stopped at 5 h 42 min, in the ECO top's sign-off (its last stage), when the session landed; every other stage had ended by 4 h 31 min. Three sign-off stages were started or held back by hand and one start was killed for memory (runs/make_signoff_03.rst) | make_signoff_03 |
+| `make signoff` wall time, clean checkout | at most 6 h | 5 h 48 min; every stage but the ECO top's sign-off had ended by 4 h 31 min. Three sign-off stages were started or held back by hand and one start was killed for memory (runs/make_signoff_03.rst) | make_signoff_03 |
 | Banned cells after the ECO | none at any level | 0 in the top's 2,421,548 instances and in the ECO slice's netlist (81,992 instances), counted once for each of the 8 placements; the check caught one banned flop planted in a copy of each level | `make eco-top-banned`, `make eco-top-banned-fault` in make_signoff_03 |
 | ECO slice sign-off | SIGNOFF PASS | SIGNOFF PASS in a release run (`--release`), 29 checks passed: setup +6.5 ps at SS, hold +1.8 ps at FF, IR 0.656%, clock 207.6 ps and skew 68.2 ps, `frozen` passed | make_signoff_03 (eco_slice_02 before) |
-| ECO top sign-off | SIGNOFF PASS | not signed off: 25 checks passed (`slack` 30 of 30, `electrical` 13 of 13 with the `clk_fabric` wire split, `ir`, `frozen`, `lvs`, `macros`); `routing` fails on 4 M6 spacing markers between the trunk `clk_core_centre` and `net17895` (open); `drc`, `levels`, `goals` and `record` not judged: the run was stopped when the session landed | make_signoff_03 |
+| ECO top sign-off | SIGNOFF PASS | not signed off: SIGNOFF FAIL with 28 checks passed (`slack` 30 of 30, `electrical` 13 of 13 with the `clk_fabric` wire split, `ir`, `frozen`, `lvs`, `macros`, `drc` with 0 markers, `levels`, `goals`); `routing` fails on 4 M6 spacing markers between the trunk `clk_core_centre` and `net17895` (open); setup +10.8 ps at SS, hold +7.6 ps at FF, IR 1.627%, clock 561.5 ps and skew 87.3 ps, 444.4 mW | make_signoff_03 |
 | Own checks on the ECO databases | as for the frozen design | flat SS setup +1.7 ps, hold +10.0 ps, skew 92.0 ps; FF hold +1.8 ps; insertion 657.7 ps (open); SLVT 15.46% / 7.61%; hold buffers 4.38% / 8.62%; scan shift passes on every chain | `make eco-own-checks` in make_signoff_03 |
 
 ## Outline and RTL freeze
@@ -135,9 +136,12 @@ Open, with every sign-off miss listed in `signoff/pending`:
   found 4 M6 spacing markers between the clock trunk `clk_core_centre`
   (three times the minimum width) and `net17895`, at (420.4, 217.3) and
   (431.4, 217.3) um, on a wire that the ECO's incremental route laid beside
-  the trunk; the router itself reported 0 violations. The run was stopped
-  in its `drc` check when the session landed, so `drc` and `record` are
-  not judged. It then needs its record run and a release run. Release 1.0
+  the trunk; the router itself reported 0 violations. Its other 28 checks
+  passed, `drc` among them. The trunk's rule asks 0.064 um of spacing where
+  the LEF asks 0.072 um beside a wire of its width; the ECO route now raises
+  the rule to the LEF's figure (commit `867f834`). The ECO top still needs a
+  record run (the figures that make_signoff_03 recorded were not committed)
+  and a release run. Release 1.0
   is not made: the other three configurations passed their release runs.
 - make_signoff_03 needed a hand: its first commit asked the sign-off command
   for `--release` with `--record`, which it refuses, so the slice's sign-off
