@@ -29,10 +29,10 @@ gave SIGNOFF PASS in release runs (`--release`). The ECO top is not signed
 off: its run (with `--record`, since `runs/signoff.csv` had no row for it
 yet) passed 28 checks, setup, hold, slew, IR, `drc` and `frozen` among them, and
 failed `routing` on 4 M6 spacing markers between the clock trunk
-`clk_core_centre` and the ECO-routed net `net17895`; its other 28 checks,
-`drc` among them, passed. The ECO route now raises the trunk rule's spacing
-to the LEF's (commit `867f834`), which the next whole run judges. The clock insertion limit of 595 ps is not met (626.6 ps
-flat, 657.7 ps after the ECO) and stays open after three attempts.
+`clk_core_centre` and the ECO-routed net `net17895`. The ECO route now
+raises the trunk rule's spacing to the LEF's (commit `867f834`), which the
+next whole run judges. The clock insertion limit of 595 ps is not met
+(626.6 ps flat, 657.7 ps after the ECO) and stays open after three attempts.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
