@@ -17,19 +17,52 @@ set reports $stage_dir/reports
 # Detailed routing
 # ----------------------------------------------------------------------------
 
+# Nets under a wider non-default rule are laid again by the router, since
+# the router reads the wires that it finds in the database at the layer's
+# default width, whatever their rule. On the routed top, a probe wire 0.016
+# um below the 0.096-um trunk clk_core_centre on M6 drew no marker from the
+# router's checker (drt::check_drc), and one that overlapped the trunk's edge
+# by 0.016 um drew a spacing marker, not a short, to an edge 0.032 um inside
+# the trunk: the checker saw a 0.032-um wire. So the ECO route of
+# make_signoff_03 laid net17895 0.064 um from the trunk with 0 violations of
+# its own, where sign-off's checker asks 0.072 um beside a wire of 0.096 um
+# (4 M6 spacing faults). A net that the router lays itself has its rule's
+# width there. The nets keep their global-route guides, which the router
+# follows.
+set tech [ord::get_db_tech]
+set wide_rules {}
+foreach ndr [$block getNonDefaultRules] {
+  foreach layer [$tech getLayers] {
+    if {[$layer getType] ne "ROUTING"} continue
+    set rule [$ndr getLayerRule $layer]
+    if {$rule ne "NULL" && [$rule getWidth] > [$layer getWidth]} {
+      dict set wide_rules [$ndr getName] 1
+    }
+  }
+}
+set relaid 0
+foreach net [$block getNets] {
+  set ndr [$net getNonDefaultRule]
+  if {$ndr eq "NULL" || ![dict exists $wide_rules [$ndr getName]]} continue
+  if {[llength [$net getGuides]] == 0} {
+    error "ECO route: net [$net getName] under rule [$ndr getName] has no global-route guides"
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr relaid
+  }
+}
+puts "ECO route: $relaid nets under a wider non-default rule laid again"
+
 # A non-default rule's spacing below the technology LEF's spacing for the
-# rule's own width is raised to it. The top's trunk rule (three times the
-# width, twice the spacing on M6 and M7) asks for 0.064 um, and a wire of
-# 0.096 um needs 0.072 um on those layers. Beside the frozen trunk the router
-# reported 0 violations where sign-off's checker, which reads the LEF's
-# table, marked 4 spacing faults (make_signoff_03), as if the router had
-# judged the new wires by the rule's figure. Frozen wires already keep the
-# LEF's spacing (the frozen top passes routing), so only new wires see the
-# change. A layer that the rule leaves at 0 keeps the layer's own spacing and
-# is not touched.
+# rule's own width is raised to it: the top's trunk rule (three times the
+# width, twice the spacing on M6 and M7) asks 0.064 um, and the LEF asks
+# 0.072 um beside a wire of 0.096 um. A layer that the rule leaves at 0 keeps
+# the layer's own spacing and is not touched.
 set ndr_raised 0
 foreach ndr [$block getNonDefaultRules] {
-  foreach layer [[ord::get_db_tech] getLayers] {
+  foreach layer [$tech getLayers] {
     if {[$layer getType] ne "ROUTING"} continue
     set rule [$ndr getLayerRule $layer]
     if {$rule eq "NULL"} continue
