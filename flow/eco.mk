@@ -32,13 +32,13 @@ ECO_INPUTS_views  := $(FLOW_SCRIPTS)/abstract.tcl $(SLICE_SDC) $(SLICE_COMMON)
 
 $(ECO_KIT)/sums/%.sum: eco-force
 	@mkdir -p $(@D)
-	@sha256sum $(ECO_INPUTS_$*) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@set -o pipefail; tmp=$@.new.$$$$; sha256sum $(ECO_INPUTS_$*) > $$tmp || { rm -f $$tmp; exit 1; }; \
+	  if cmp -s $$tmp $@; then rm $$tmp; else mv $$tmp $@; fi
 
 $(ECO_SLICE_DIR)/sums/%.sum: eco-force
 	@mkdir -p $(@D)
-	@sha256sum $(ECO_INPUTS_$*) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@set -o pipefail; tmp=$@.new.$$$$; sha256sum $(ECO_INPUTS_$*) > $$tmp || { rm -f $$tmp; exit 1; }; \
+	  if cmp -s $$tmp $@; then rm $$tmp; else mv $$tmp $@; fi
 
 eco-force:
 
@@ -165,8 +165,8 @@ ECO_TOP_INPUTS_gds    := $(TOP_SHARED)/stream.py
 
 $(ECO_TOP_DIR)/sums/%.sum: eco-force
 	@mkdir -p $(@D)
-	@sha256sum $(ECO_TOP_INPUTS_$*) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@set -o pipefail; tmp=$@.new.$$$$; sha256sum $(ECO_TOP_INPUTS_$*) > $$tmp || { rm -f $$tmp; exit 1; }; \
+	  if cmp -s $$tmp $@; then rm $$tmp; else mv $$tmp $@; fi
 
 # ----------------------------------------------------------------------------
 # Top stages

@@ -45,8 +45,8 @@ SLICE_INPUTS_views     := $(FLOW_SCRIPTS)/abstract.tcl $(SLICE_SDC) $(SLICE_COMM
 
 $(SLICE_DIR)/sums/%.sum: slice-force
 	@mkdir -p $(@D)
-	@sha256sum $(SLICE_INPUTS_$*) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@set -o pipefail; tmp=$@.new.$$$$; sha256sum $(SLICE_INPUTS_$*) > $$tmp || { rm -f $$tmp; exit 1; }; \
+	  if cmp -s $$tmp $@; then rm $$tmp; else mv $$tmp $@; fi
 
 slice-force:
 

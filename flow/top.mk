@@ -59,8 +59,8 @@ top-force:
 
 define top_stamp
 	@mkdir -p $(@D)
-	@md5sum $(filter-out top-force,$^) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@set -o pipefail; tmp=$@.new.$$$$; md5sum $(filter-out top-force,$^) > $$tmp || { rm -f $$tmp; exit 1; }; \
+	  if cmp -s $$tmp $@; then rm $$tmp; else mv $$tmp $@; fi
 endef
 
 $(TOP_DIR)/stamps/rtl.md5: $(TOP_RTL) top-force
@@ -75,9 +75,9 @@ $(TOP_DIR)/stamps/sdc.md5: $(TOP_SDC) top-force
 # nothing.
 $(TOP_DIR)/stamps/slice.md5: top-force $(TOP_SLICE_LEF) $(TOP_SLICE_LIB_SS)
 	@mkdir -p $(@D) $(TOP_DIR)/slice
-	@md5sum $(TOP_SLICE_LEF) $(TOP_SLICE_LIB_SS) | cut -d ' ' -f 1 > $@.new
-	@if cmp -s $@.new <(cut -d ' ' -f 1 $@ 2>/dev/null) && test -f $(TOP_VIEW_LEF) -a -f $(TOP_VIEW_LIB_SS); then rm $@.new; else \
-	  cp $(TOP_SLICE_LEF) $(TOP_VIEW_LEF); cp $(TOP_SLICE_LIB_SS) $(TOP_VIEW_LIB_SS); mv $@.new $@; fi
+	@set -o pipefail; tmp=$@.new.$$$$; md5sum $(TOP_SLICE_LEF) $(TOP_SLICE_LIB_SS) | cut -d ' ' -f 1 > $$tmp || { rm -f $$tmp; exit 1; }; \
+	  if cmp -s $$tmp <(cut -d ' ' -f 1 $@ 2>/dev/null) && test -f $(TOP_VIEW_LEF) -a -f $(TOP_VIEW_LIB_SS); then rm $$tmp; else \
+	  cp $(TOP_SLICE_LEF) $(TOP_VIEW_LEF); cp $(TOP_SLICE_LIB_SS) $(TOP_VIEW_LIB_SS); mv $$tmp $@; fi
 $(TOP_DIR)/stamps/common.md5: $(TOP_SCRIPTS)/settings.tcl $(TOP_SCRIPTS)/load.tcl \
                               $(TOP_SCRIPTS)/checks.tcl top-force
 	$(top_stamp)

@@ -12,9 +12,9 @@ export TOP_LIBS_FF
 # The fast view is copied like the slow one, so that a run reads one pair
 $(TOP_DIR)/stamps/slice_ff.md5: top-force $(TOP_SLICE_LIB_FF)
 	@mkdir -p $(@D) $(TOP_DIR)/slice
-	@md5sum $(TOP_SLICE_LIB_FF) | cut -d ' ' -f 1 > $@.new
-	@if cmp -s $@.new <(cut -d ' ' -f 1 $@ 2>/dev/null) && test -f $(TOP_VIEW_LIB_FF); then rm $@.new; else \
-	  cp $(TOP_SLICE_LIB_FF) $(TOP_VIEW_LIB_FF); mv $@.new $@; fi
+	@set -o pipefail; tmp=$@.new.$$$$; md5sum $(TOP_SLICE_LIB_FF) | cut -d ' ' -f 1 > $$tmp || { rm -f $$tmp; exit 1; }; \
+	  if cmp -s $$tmp <(cut -d ' ' -f 1 $@ 2>/dev/null) && test -f $(TOP_VIEW_LIB_FF); then rm $$tmp; else \
+	  cp $(TOP_SLICE_LIB_FF) $(TOP_VIEW_LIB_FF); mv $$tmp $@; fi
 $(TOP_DIR)/stamps/cts.md5: $(TOP_SCRIPTS)/cts.tcl $(TOP_SCRIPTS)/tree.tcl \
                            $(TOP_SHARED)/common.tcl $(TOP_SHARED)/kit.tcl top-force
 	$(top_stamp)

@@ -52,9 +52,9 @@ TOP_VIEW_GDS   = $(TOP_DIR)/slice/vbw_slice.gds
 
 $(TOP_DIR)/stamps/slice_gds.md5: top-force
 	@mkdir -p $(@D) $(TOP_DIR)/slice
-	@md5sum $(TOP_SLICE_GDS) > $@.new
-	@if cmp -s $@.new $@ && test -f $(TOP_VIEW_GDS); then rm $@.new; else \
-	  cp $(TOP_SLICE_GDS) $(TOP_VIEW_GDS); mv $@.new $@; fi
+	@set -o pipefail; tmp=$@.new.$$$$; md5sum $(TOP_SLICE_GDS) > $$tmp || { rm -f $$tmp; exit 1; }; \
+	  if cmp -s $$tmp $@ && test -f $(TOP_VIEW_GDS); then rm $$tmp; else \
+	  cp $(TOP_SLICE_GDS) $(TOP_VIEW_GDS); mv $$tmp $@; fi
 
 TOP_ROUTE_DEPS := $(TOP_STAGE_DEPS) $(TOP_DIR)/stamps/slice_ff.md5
 
