@@ -44,4 +44,5 @@ eco_top_04,vbw_top_eco,trial,5.4,0.0,5.4,0,0,,trial of round 2 and the final sta
 make_signoff_03,vbw_slice,signoff,2.5,0.0,1.7,0,0,10383,third whole make signoff (clean clone 8730873/0c99c2b): SIGNOFF PASS in a release run (29 passed; record 20 of 20; rebuilt 4 of 4); stage started by hand after SIGNOFF ERROR on --release with --record; first start killed for memory
 make_signoff_03,vbw_top,signoff,2.2,0.0,6.7,0,0,7654,SIGNOFF PASS in a release run (29 passed; record 21 of 21); 1 h 16 min; same figures as top_route_09
 make_signoff_03,vbw_slice_eco,signoff,6.5,0.0,1.8,0,0,10392,SIGNOFF PASS in a release run (29 passed); ECO rebuilt by make repeats eco_slice_02 (741 twins; 5 replaced; 178 Vt swaps; 41 inserted; 0 slew pins)
-make_signoff_03,vbw_top_eco,signoff,4.6,0.0,7.8,0,,,ECO top by make (clk_fabric port wire split in round 1; 393 inserted; 159 resized; 26 Vt swaps; 0 moved; 0 banned); sign-off with --record: 25 passed; routing FAIL 4 M6 spacing markers clk_core_centre/net17895; 28 passed incl. drc; setup and hold are the ECO stage's own readings (sign-off: +10.8 and +7.6)
+make_signoff_03,vbw_top_eco,signoff,4.6,0.0,7.8,0,,,ECO top by make (clk_fabric port wire split in round 1; 393 inserted; 159 resized; 26 Vt swaps; 0 moved; 0 banned); sign-off with --record: SIGNOFF FAIL, 28 passed incl. drc; routing FAIL 4 M6 spacing markers clk_core_centre/net17895; setup and hold are the ECO stage's own readings (sign-off: +10.8 and +7.6)
+trunk_probe_01,vbw_top,detailed route,,,,,,,probe wires beside the trunk clk_core_centre on the routed frozen top: the router's checker sees the 0.096-um trunk as 0.032 um wide (a wire across its real edge reads as spacing; one 0.016 um from it passes); the ECO route lays wide-rule nets again (eco/eco_route.tcl)
