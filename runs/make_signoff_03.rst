@@ -118,11 +118,12 @@ the LEF's spacing for a wide wire is larger than the minimum; the ECO's
 incremental route laid ``net17895`` beside it and its own check reported 0
 violations. ``net17895`` is a data net beside ``g_node[2].u_node.u_evict_merge``
 that round 1's repair buffered, so its wires were removed and routed again.
-The trunk's non-default rule asks for twice the minimum spacing on M6
-(0.064 um), while the LEF's spacing table asks 0.072 um beside a wire of
-0.096 um; the ECO route now raises the rule's spacing to the LEF's before
-it routes (``eco/eco_route.tcl``, commit ``867f834``), which the next whole
-run judges. ``drc`` passed with 0 markers, and ``levels`` and ``goals``
+The router reads the trunk's wires, which it finds in the database, at the
+layer's default width of 0.032 um (runs/trunk_probe_01.rst), so
+``net17895`` at 0.064 um from the trunk's real edge looked clear to it,
+where the LEF's spacing table asks 0.072 um beside a wire of 0.096 um. The
+ECO route now lays the wide-rule nets again itself (``eco/eco_route.tcl``,
+commit ``b6f2251``), which the next whole run judges. ``drc`` passed with 0 markers, and ``levels`` and ``goals``
 passed. The run ended at about 10:05, 1 h 36 min after it started, and
 ``record`` wrote the configuration's 19 figures into the clone's
 ``runs/signoff.csv``; those rows were not committed, and the build machine

@@ -29,8 +29,9 @@ gave SIGNOFF PASS in release runs (`--release`). The ECO top is not signed
 off: its run (with `--record`, since `runs/signoff.csv` had no row for it
 yet) passed 28 checks, setup, hold, slew, IR, `drc` and `frozen` among them, and
 failed `routing` on 4 M6 spacing markers between the clock trunk
-`clk_core_centre` and the ECO-routed net `net17895`. The ECO route now
-raises the trunk rule's spacing to the LEF's (commit `867f834`), which the
+`clk_core_centre` and the ECO-routed net `net17895`, since the router read
+the trunk's wires at the default width (runs/trunk_probe_01.rst). The ECO
+route now lays the trunk's nets again itself (commit `b6f2251`), which the
 next whole run judges. The clock insertion limit of 595 ps is not met
 (626.6 ps flat, 657.7 ps after the ECO) and stays open after three attempts.
 
@@ -137,9 +138,13 @@ Open, with every sign-off miss listed in `signoff/pending`:
   (three times the minimum width) and `net17895`, at (420.4, 217.3) and
   (431.4, 217.3) um, on a wire that the ECO's incremental route laid beside
   the trunk; the router itself reported 0 violations. Its other 28 checks
-  passed, `drc` among them. The trunk's rule asks 0.064 um of spacing where
-  the LEF asks 0.072 um beside a wire of its width; the ECO route now raises
-  the rule to the LEF's figure (commit `867f834`). The ECO top still needs a
+  passed, `drc` among them. The router reads the trunk's wires, which it
+  finds in the database, at the layer's default width (0.032 um for 0.096
+  um: runs/trunk_probe_01.rst), so a wire 0.064 um from the real trunk
+  looked clear to it where the LEF asks 0.072 um. The ECO route now lays
+  the 13 trunk nets again itself on their guides, so that it knows their
+  width (commit `b6f2251`); no ECO top built with it has been judged yet.
+  The ECO top still needs a
   record run (the figures that make_signoff_03 recorded were not committed)
   and a release run. Release 1.0
   is not made: the other three configurations passed their release runs.
