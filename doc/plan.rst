@@ -1299,6 +1299,18 @@ whole run signs it off with ``--record`` and its release run
 (``--release``) follows once its figures are committed. The other three
 sign-off runs of the whole run are release runs.
 
+make_signoff_04, on a replacement build machine of the same size (15
+cores, 48 GB), showed two limits of this plan. Its stages that start
+together after the slice's flow (its views, its ECO and the ECO slice's
+sign-off) each check the slice's input sums, and their temporary sum files
+shared one name, so all three ended at once ("cannot stat
+sums/*.sum.new"); every sum is now written through a file of the writing
+process's own. And the same slice flow, with the same router passes
+(19,936 violations after the first, 0 after the eighth), took 2 h 18 min
+against 1 h 02 min in make_signoff_03, and the slice's ECO route ran more
+than twice as long too (56 min against 21.6 in eco_slice_02), so the whole run does not end within six hours on that
+machine (runs/make_signoff_04.rst).
+
 The first whole run, make_signoff_01, took 2 h 37 min and make_signoff_02
 2 h 27 min (runs/make_signoff_01.rst, runs/make_signoff_02.rst), both
 without the ECO levels and the top's slew stage.

@@ -84,5 +84,7 @@ is lower (the trunk rule's 0.064 um to 0.072 um on M6 and M7).
 
 A trial of the relaid trunk on this database (4 threads, nice 19) was
 stopped after 42 minutes in its first pass, with 62 violations at 30%,
-to free memory for make_signoff_04's slice ECO; it gave no result. The fix
-is judged by the ECO top of make_signoff_04 and its sign-off run.
+to free memory for make_signoff_04's slice ECO; it gave no result. In
+make_signoff_04 the top's ECO route laid the 13 trunk nets again; its first
+pass ended with 3,420 violations and the run was stopped at the landing
+before the route ended, so the fix is not yet judged.

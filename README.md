@@ -70,7 +70,7 @@ next whole run judges. The clock insertion limit of 595 ps is not met
 | Static IR drop, top share | at most 2.0% | 1.626% (VDD), 1.640% (VSS) at the slices' pins | make_signoff_03 |
 | Top slew, capacitance, fanout | Liberty and SDC limits | passed (`electrical` 13 of 13; worst slew 316.9 ps against 320) | make_signoff_03 |
 | Top power, workload at SS | not specified | 447.5 mW, slices included | make_signoff_03 |
-| `make signoff` wall time, clean checkout | at most 6 h | 5 h 48 min; every stage but the ECO top's sign-off had ended by 4 h 31 min. Three sign-off stages were started or held back by hand and one start was killed for memory (runs/make_signoff_03.rst) | make_signoff_03 |
+| `make signoff` wall time, clean checkout | at most 6 h | 5 h 48 min in make_signoff_03; every stage but the ECO top's sign-off had ended by 4 h 31 min. On the replacement machine of make_signoff_04 (same size) the slice's flow took 2 h 18 min and the top's layout 4 h 20 min, with the same router passes, so the whole run does not fit in six hours there (open; runs/make_signoff_04.rst). In make_signoff_03 three sign-off stages were started or held back by hand and one start was killed for memory (runs/make_signoff_03.rst) | make_signoff_03 |
 | Banned cells after the ECO | none at any level | 0 in the top's 2,421,548 instances and in the ECO slice's netlist (81,992 instances), counted once for each of the 8 placements; the check caught one banned flop planted in a copy of each level | `make eco-top-banned`, `make eco-top-banned-fault` in make_signoff_03 |
 | ECO slice sign-off | SIGNOFF PASS | SIGNOFF PASS in a release run (`--release`), 29 checks passed: setup +6.5 ps at SS, hold +1.8 ps at FF, IR 0.656%, clock 207.6 ps and skew 68.2 ps, `frozen` passed | make_signoff_03 (eco_slice_02 before) |
 | ECO top sign-off | SIGNOFF PASS | not signed off: SIGNOFF FAIL with 28 checks passed (`slack` 30 of 30, `electrical` 13 of 13 with the `clk_fabric` wire split, `ir`, `frozen`, `lvs`, `macros`, `drc` with 0 markers, `levels`, `goals`); `routing` fails on 4 M6 spacing markers between the trunk `clk_core_centre` and `net17895` (open); setup +10.8 ps at SS, hold +7.6 ps at FF, IR 1.627%, clock 561.5 ps and skew 87.3 ps, 444.4 mW | make_signoff_03 |
@@ -148,6 +148,13 @@ Open, with every sign-off miss listed in `signoff/pending`:
   record run (the figures that make_signoff_03 recorded were not committed)
   and a release run. Release 1.0
   is not made: the other three configurations passed their release runs.
+- make_signoff_04, the rebuild on a replacement build machine, did not end
+  before the session landed (runs/make_signoff_04.rst). Every stage that
+  ended repeats make_signoff_03's figures. Its stages took about twice as
+  long on that machine, and three stages that start together after the
+  slice's flow ended at once on a race between their sum files (fixed in
+  commit `f26d876`), after which the run was led by hand. The frozen top's
+  and both ECO levels' sign-off did not run to the end.
 - make_signoff_03 needed a hand: its first commit asked the sign-off command
   for `--release` with `--record`, which it refuses, so the slice's sign-off
   ran by hand and three stage locks were held to keep the memory plan.
