@@ -24,7 +24,7 @@ read only by sub-makes that started later). The commits between them change
 only documents.
 
 The run was stopped unfinished when the session landed, at about 17:40
-(5 h 43 min), in the ECO top's first route. Its stages took about twice as long as in make_signoff_03,
+(5 h 43 min), in the ECO top's second repair round. Its stages took about twice as long as in make_signoff_03,
 and three stages failed at the same second on a fault of the flow (section
 3), after which the run was led by hand.
 
@@ -149,10 +149,12 @@ and the top's ECO route (round 1):
    ECO route: rule clock_trunk on M7 spacing 64 raised to 72 (width 96, database units)
    ECO route: 2 non-default rule spacings raised to the LEF's
 
-Its first router pass ended with 3,420 violations (``Number of
-violations = 3420`` at 17:24); the later passes had not ended when the
-session landed, so whether the relaid trunk routes clean, and whether
-sign-off's ``routing`` check passes on it, is not known.
+Its router passes ended with 3,420, 55, 39 and 0 violations, and the
+route's report at 17:33 read ``router violations 0`` and ``antenna nets 0``
+(``7_2_eco_route.odb``). A read of that database by a scratch script (not
+committed) found no wire of another net on M6 or M7 within 0.072 um of the
+13 trunk nets' real outlines. Sign-off's ``routing`` check has not run on
+it; round 2 and the final stage had not ended at the landing.
 
 Not run before the landing: the frozen top's sign-off, the ECO slice's
 sign-off to its end, the ECO top's later stages and sign-off, the own checks
@@ -173,6 +175,6 @@ the hand-off.
 - The stage order of ``flow/signoff.mk`` ran into a race of its own
   (section 3), now fixed; the order itself has still not run untouched from
   a clean checkout.
-- The ECO top's routing fix (runs/trunk_probe_01.rst) runs, and lays the 13
-  trunk nets again; whether sign-off's ``routing`` check passes on it is not
-  yet known.
+- The ECO top's routing fix (runs/trunk_probe_01.rst) runs: round 1 laid
+  the 13 trunk nets again and routed with 0 violations; sign-off's
+  ``routing`` check has not judged it yet.

@@ -86,5 +86,5 @@ A trial of the relaid trunk on this database (4 threads, nice 19) was
 stopped after 42 minutes in its first pass, with 62 violations at 30%,
 to free memory for make_signoff_04's slice ECO; it gave no result. In
 make_signoff_04 the top's ECO route laid the 13 trunk nets again; its first
-pass ended with 3,420 violations and the run was stopped at the landing
-before the route ended, so the fix is not yet judged.
+pass left 3,420 violations and the fourth 0 (17:33), with 0 antenna nets.
+Sign-off's ``routing`` check has not yet run on an ECO top built this way.

@@ -154,7 +154,9 @@ Open, with every sign-off miss listed in `signoff/pending`:
   long on that machine, and three stages that start together after the
   slice's flow ended at once on a race between their sum files (fixed in
   commit `f26d876`), after which the run was led by hand. The frozen top's
-  and both ECO levels' sign-off did not run to the end.
+  and both ECO levels' sign-off did not run to the end. The top's ECO route
+  laid the 13 trunk nets again and ended with 0 router violations in round
+  1; sign-off has not judged it yet.
 - make_signoff_03 needed a hand: its first commit asked the sign-off command
   for `--release` with `--record`, which it refuses, so the slice's sign-off
   ran by hand and three stage locks were held to keep the memory plan.
