@@ -12,10 +12,11 @@ SIGNOFF_JOBS  ?= 4
 # The whole run's sign-off runs are release runs: nothing may be open, and
 # the figures must lie within 2% of runs/signoff.csv. A release can't write
 # the record (SIGNOFF ERROR with --record), so a configuration with no row
-# in runs/signoff.csv yet runs with --record instead (SIGNOFF_FLAGS_NAME),
-# and its release run follows once its figures are committed.
+# in runs/signoff.csv yet would run with --record instead
+# (SIGNOFF_FLAGS_NAME=--record), and its release run follow once its figures
+# are committed. All four configurations have their rows (the ECO top's from
+# make_signoff_04), so every run is a release run.
 SIGNOFF_FLAGS ?= --release
-SIGNOFF_FLAGS_vbw_top_eco ?= --record
 SIGNOFF_LIST  := $(wildcard signoff/pending)
 
 .PHONY: signoff signoff-start signoff-stages signoff-summary signoff-slice signoff-top top-layout top-bumps

@@ -54,3 +54,22 @@ vbw_top,setup_slack_ns,0.00216
 vbw_top,synth_cells,29596
 vbw_top,timed_endpoints,54250
 vbw_top,wire_length_um,1.00644e+06
+vbw_top_eco,bench_l2w_beats_per_kcycle,1000
+vbw_top_eco,bench_miss_workload_fills_per_ktile,71
+vbw_top_eco,bench_miss_workload_tiles_per_kcycle,674
+vbw_top_eco,bench_overdraw_tiles_per_kcycle,1000
+vbw_top_eco,bench_raw_cycles_per_tile,16
+vbw_top_eco,bench_tiles_per_kcycle,1000
+vbw_top_eco,cell_area_um2,7693.28
+vbw_top_eco,core_area_um2,373432
+vbw_top_eco,die_area_um2,379244
+vbw_top_eco,excepted_endpoints,600
+vbw_top_eco,exceptions,24
+vbw_top_eco,hold_slack_ns,0.007019
+vbw_top_eco,max_delays_ns,35.329
+vbw_top_eco,period_ns,0.943
+vbw_top_eco,power_mw,444.388
+vbw_top_eco,setup_slack_ns,0.01015
+vbw_top_eco,synth_cells,29596
+vbw_top_eco,timed_endpoints,54250
+vbw_top_eco,wire_length_um,1.00651e+06
