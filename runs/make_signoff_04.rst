@@ -4,7 +4,7 @@
    ---------------------------------------------------------------------------
 
 ==========================================================================
-make_signoff_04: Whole Rebuild on a Replacement Machine (Not Finished)
+make_signoff_04: Whole Rebuild on a Replacement Machine, Ended by Hand
 ==========================================================================
 
 1 Run
@@ -24,7 +24,12 @@ read only by sub-makes that started later). The commits between them change
 only documents.
 
 The run was stopped unfinished when the session landed, at about 17:40
-(5 h 43 min), in the ECO top's second repair round. Its stages took about twice as long as in make_signoff_03,
+(5 h 43 min), in the ECO top's second round. Its build folder was kept, and
+the stages that had not ended were run by hand in the same clone from
+18:13, after it took commit ``b437061`` (documents only since
+``f26d876``). Before the ECO top's sign-off, the clone's ``signoff/pending``
+lost the ECO top's routing row of make_signoff_03, so that a routing miss
+would fail the run and a pass would not leave a stale row (section 4). Its stages took about twice as long as in make_signoff_03,
 and three stages failed at the same second on a fault of the flow (section
 3), after which the run was led by hand.
 
@@ -62,6 +67,30 @@ eco-top                      16:57:42  stopped               running at landing
 signoff-slice-eco (by hand)  16:57:42  stopped               running at landing
 check-flat-SS                16:55:17  stopped               running at landing
 ===========================  ========  ========  ==========  =========================
+
+After the stop, by hand in the same clone (``build/signoff/logs/*-hand.log``),
+each stage a ``make`` goal of ``flow/signoff.mk`` with its pinned thread
+count. ``eco-top`` started again from the kept round-2 repair
+(``7_3_eco_repair.odb``, whose input sums matched) and ran round 2's route
+and the final stage:
+
+===========================  ========  ========  ==========  =========================
+Stage                        Start     End       Wall        Exit
+===========================  ========  ========  ==========  =========================
+eco-top                      18:13:11  18:44:28  31 min      0
+signoff-slice-eco            18:13:11  19:03:33  50 min      0 (SIGNOFF PASS, release)
+eco-top-checks               19:03:52  19:06:23  3 min       0
+signoff-slice                19:03:33  19:51:02  47 min      0 (SIGNOFF PASS, release)
+signoff-top-eco (--record)   19:03:52  21:00:47  1 h 57 min  0 (SIGNOFF PASS)
+eco-own-checks               19:51:09  20:44:32  53 min      2 (insertion, pending)
+check-flat-SS                20:44:32  21:09:18  25 min      2 (insertion, pending)
+handoff                      21:09:18  21:19:28  10 min      0
+@RELEASE_ROWS@
+===========================  ========  ========  ==========  =========================
+
+The machine's memory peaked at 43.9 GB used (of 47) at 19:20, with the ECO
+slice's and the ECO top's sign-off runs side by side; the top's main
+sign-off process held 15 to 17 GB through its run.
 
 3 The sum race
 ==============
@@ -153,13 +182,85 @@ Its router passes ended with 3,420, 55, 39 and 0 violations, and the
 route's report at 17:33 read ``router violations 0`` and ``antenna nets 0``
 (``7_2_eco_route.odb``). A read of that database by a scratch script (not
 committed) found no wire of another net on M6 or M7 within 0.072 um of the
-13 trunk nets' real outlines. Sign-off's ``routing`` check has not run on
-it; round 2 and the final stage had not ended at the landing.
+13 trunk nets' real outlines.
 
-Not run before the landing: the frozen top's sign-off, the ECO slice's
-sign-off to its end, the ECO top's later stages and sign-off, the own checks
-on the ECO databases, the flat SS timing of the frozen design, the views and
-the hand-off.
+Round 2 after the stop repaired again (48 cells inserted, 25 taken to
+another threshold voltage in all) and laid the trunk's nets again:
+
+.. code-block:: text
+
+   ECO route: 12 nets under a wider non-default rule laid again
+   ECO route: 0 non-default rule spacings raised to the LEF's
+
+The thirteenth, ``clk_core_east``, had its wires in the round-1 route's
+database and none in round 2's repair database (``7_3_eco_repair.odb``), so
+there was nothing to remove; the repair's reports do not name the net, and
+why the repair removed its wires was not traced. It was routed with the
+rest, and all 13 have wires in the final database. The raised spacing was
+already in the database. Its router passes ended with 177, 12,
+7 and 0 violations, and 0 antenna nets. The same scratch read of the final
+database (``7_eco_final.odb``) found 0 pairs within 0.072 um. The final
+stage swapped no cell and read:
+
+.. code-block:: text
+
+   final        SS  setup_wns_ps  6.9  hold_wns_ps 19.1;  FF  hold_wns_ps 8.0
+   final            slew_violations 0, worst_slew_slack_ps 3.2, cap_violations 0
+   final            clock_latest_ps  registers 626.2  block_pins 421.3
+
+Counted against the frozen top (``reports/7_3_eco.txt``): 0 banned before
+and after, 159 resized, 378 inserted, 25 taken to another threshold
+voltage, 0 removed, 0 moved; 835 nets routed again in round 1 and 96 in
+round 2. make_signoff_03 had 393 inserted and 26 swapped; the trunk's new
+wires change the round-1 parasitics that round 2 repairs.
+
+Sign-off verdicts, from the stage logs:
+
+.. code-block:: text
+
+   SIGNOFF PASS vbw_slice_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults   (--release)
+   SIGNOFF PASS vbw_slice: 29 passed; not applicable: lock, frozen, antenna, levels, faults        (--release)
+   PASS  routing      6 of 6 items passed, 6988 s
+   PASS  drc          3 of 3 items passed, 6785 s
+   PASS  frozen       6 of 6 items passed, 565 s
+   SIGNOFF PASS vbw_top_eco: 29 passed; not applicable: lock, antenna, rebuilt, faults, record     (--record)
+@RELEASE_VERDICTS@
+
+The ECO top's record run wrote its 19 rows to ``runs/signoff.csv`` (setup
+slack 10.15 ps at SS, hold slack 7.02 ps at FF, 444.4 mW, 1,006,510 um of
+wire), committed in ``cae8ca2`` with the pending row removed.
+
+@FIGURE_TABLE@
+
+Own checks. On the frozen databases ``check-flat-SS`` repeats
+make_signoff_03 (func setup +1.1 ps, hold +15.7 ps, latest arrival 626.6
+ps, FAIL as pending, skew 74.5 ps; shift setup +1407.5 ps, hold +14.0 ps).
+On the ECO databases (``make eco-own-checks``, 5 passed, 1 failed):
+
+.. code-block:: text
+
+   flat_timing      func   SS  setup WNS ps                        0.9   limit >= 0       pass
+   flat_timing      func   SS  hold WNS ps                        10.0   limit >= 0       pass
+   clock_insertion  func   SS  latest arrival ps                 657.3   limit 595        FAIL
+   clock_skew       func   SS  spread of late arrivals ps         90.6   limit 100        pass
+   flat_timing      shift  SS  setup WNS ps                     1340.9   limit >= 0       pass
+   flat_timing      func   FF  hold WNS ps                         1.8   limit >= 0       pass
+   slvt_share  vbw_slice 15.46%, vbw_top 7.61%                        pass
+   hold_buffers  vbw_slice 4.38%, vbw_top 8.60%                       pass
+   scan-sim: PASS on the slice (4 chains) and the top (36 chains, 95383 flops), every flop on one chain
+
+``make eco-top-banned eco-top-banned-fault`` passed: no banned instance at
+any level, and the planted banned flop was caught in a copy of each level.
+``make handoff`` built the views of all four configurations.
+
+.. image:: make_signoff_03.png
+
+The ECO top of this run: the eight ECO slices and the top's own cells (red)
+in the spine (``make build/vbw_top_eco/reports/7_eco_final.png``, that is
+``flow/vbw_top/image.tcl`` and ``image.py`` on ``7_eco_final.odb``). The
+PNG it wrote is byte for byte the one of make_signoff_03, which is shown;
+the picture draws cell outlines at a scale where the ECO's few hundred
+cells and the trunk's new wires do not show.
 
 5 What the run shows
 ====================
