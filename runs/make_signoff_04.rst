@@ -85,7 +85,8 @@ signoff-top-eco (--record)   19:03:52  21:00:47  1 h 57 min  0 (SIGNOFF PASS)
 eco-own-checks               19:51:09  20:44:32  53 min      2 (insertion, pending)
 check-flat-SS                20:44:32  21:09:18  25 min      2 (insertion, pending)
 handoff                      21:09:18  21:19:28  10 min      0
-@RELEASE_ROWS@
+signoff-top-eco (--release)  21:00:49  23:50:59  2 h 50 min  0 (SIGNOFF PASS)
+signoff-top (--release)      21:09:29  about 00:40  3 h 30 min  0 (SIGNOFF PASS)
 ===========================  ========  ========  ==========  =========================
 
 The machine's memory peaked at 43.9 GB used (of 47) at 19:20, with the ECO
@@ -224,13 +225,21 @@ Sign-off verdicts, from the stage logs:
    PASS  drc          3 of 3 items passed, 6785 s
    PASS  frozen       6 of 6 items passed, 565 s
    SIGNOFF PASS vbw_top_eco: 29 passed; not applicable: lock, antenna, rebuilt, faults, record     (--record)
-@RELEASE_VERDICTS@
+   SIGNOFF PASS vbw_top_eco: 30 passed; not applicable: lock, antenna, rebuilt, faults            (--release)
+   SIGNOFF PASS vbw_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults         (--release)
 
 The ECO top's record run wrote its 19 rows to ``runs/signoff.csv`` (setup
 slack 10.15 ps at SS, hold slack 7.02 ps at FF, 444.4 mW, 1,006,510 um of
 wire), committed in ``cae8ca2`` with the pending row removed.
 
-@FIGURE_TABLE@
+Release-run figures (report.json of each run): frozen slice setup +2.47
+ps, hold +1.72 ps, IR 0.647%, clock 196.7 ps, skew 52.9 ps, 54.7 mW; ECO
+slice +6.54 ps, +1.77 ps, 0.656%, 207.6 ps, 68.2 ps, 54.3 mW; ECO top
++10.15 ps, +7.02 ps, 1.627%, 562.0 ps, 86.6 ps, 444.4 mW. The frozen top's
+release run passed ``record`` 21 of 21 (within 2% of make_signoff_03's
+rows). The two top runs ran side by side (the frozen one at -j 6), which
+made each slower; the frozen top's end time was not logged by its stage,
+only its verdict.
 
 Own checks. On the frozen databases ``check-flat-SS`` repeats
 make_signoff_03 (func setup +1.1 ps, hold +15.7 ps, latest arrival 626.6

@@ -21,19 +21,28 @@ budgets), `doc/interface.rst` (ports, formats, registers, ordering rules),
 ## Targets and results
 
 Each figure names the run that gave it. Runs are listed in `runs/runs.csv`,
-with a record of each in `runs/`. All four configurations were rebuilt from
-a clean checkout and signed off in one `make signoff`, make_signoff_03
-(commit `8730873`, moved to `0c99c2b` during the run for the sign-off
-flags; runs/make_signoff_03.rst): the frozen slice and top and the ECO slice
-gave SIGNOFF PASS in release runs (`--release`). The ECO top is not signed
-off: its run (with `--record`, since `runs/signoff.csv` had no row for it
-yet) passed 28 checks, setup, hold, slew, IR, `drc` and `frozen` among them, and
-failed `routing` on 4 M6 spacing markers between the clock trunk
-`clk_core_centre` and the ECO-routed net `net17895`, since the router read
-the trunk's wires at the default width (runs/trunk_probe_01.rst). The ECO
-route now lays the trunk's nets again itself (commit `b6f2251`), which the
-next whole run judges. The clock insertion limit of 595 ps is not met
-(626.6 ps flat, 657.7 ps after the ECO) and stays open after three attempts.
+with a record of each in `runs/`.
+
+**Release 1.0.** All four configurations, the slice and the top, frozen
+and after the kit-update ECO, are signed off: each gave SIGNOFF PASS in a
+release run (`signoff run --release`) of make_signoff_04, a whole rebuild
+from a clean clone on the current build machine (runs/make_signoff_04.rst).
+The run was built from commit `f26d876`; the commits after it up to the
+release change only documents, the sign-off record (`runs/signoff.csv`,
+with the ECO top's rows from that run's `--record` run) and the pending
+list. It was not one untouched `make signoff`: a race in the flow's sum
+files (fixed in `f26d876`) ended three stages at once, after which the run
+was led by hand, and it was stopped and resumed from its kept build folder
+in the ECO top's second round. Open at the release, each a row of
+`signoff/pending` with its figure and cause: the clock insertion (626.6 ps
+flat frozen, 645.9 ps with the scaled extraction, 657.3 ps flat after the
+ECO, against 595, after three attempts), the mixed raw and compressed
+stream (32 cycles a pair against 20), and the wall time of `make signoff`
+(not within six hours on this machine). The earlier whole run,
+make_signoff_03, had signed off the frozen slice and top and the ECO slice
+in release runs on the first machine; its ECO top failed `routing` on 4 M6
+spacing markers beside the clock trunk, which the ECO route's relaying of
+the trunk's nets (commit `b6f2251`, runs/trunk_probe_01.rst) removed.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -49,9 +58,9 @@ next whole run judges. The clock insertion limit of 595 ps is not met
 | Placed setup WNS at SS, top | no worse than -47 ps | +66.0 ps (`clk_core`) | top_route_06 (its placement) |
 | Slice insertion, pin to flop or SRAM | at most 230 ps (plan) | 156.2 to 209.5 ps to flops, 174.7 to 207.6 ps to SRAMs (tree estimate, late) | slice_route_03 |
 | Root to slice clock pin | 330 ps (plan) | 384.9 to 400.8 ps late, 338.0 to 351.9 ps early, routed (open) | top_route_06 |
-| Root to any flop or macro, SS | at most 595 ps | 626.6 ps flat, at a slice flop; 645.9 ps with the kit update's scaled extraction; 657.7 ps flat after the ECO (open after three attempts: runs/clock_insertion_01.rst, slice_cts_03.rst, slice_cts_04.rst) | `make check-flat-SS`, `make check-insertion-eco` and `make eco-own-checks` in make_signoff_03 |
+| Root to any flop or macro, SS | at most 595 ps | 626.6 ps flat, at a slice flop; 645.9 ps with the kit update's scaled extraction; 657.3 ps flat after the ECO (open after three attempts: runs/clock_insertion_01.rst, slice_cts_03.rst, slice_cts_04.rst) | `make check-flat-SS`, `make check-insertion-eco` and `make eco-own-checks` in make_signoff_04 (626.6, 645.9 and 657.7 ps in make_signoff_03) |
 | Skew within `clk_core` | at most 100 ps | 74.5 ps late-arrival spread, flat | `make check-flat-SS` in make_signoff_03 |
-| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS in a release run (`--release`), 29 checks passed, the committed views equal the rebuilt ones | make_signoff_03 (make_signoff_01 and make_signoff_02 before) |
+| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS in a release run (`--release`), 29 checks passed, the committed views equal the rebuilt ones | make_signoff_04 (make_signoff_01 to _03 before) |
 | Routed setup and hold, slice | no negative slack | +2.47 ps setup at SS, +1.72 ps hold at FF (`slack` 36 of 36) | make_signoff_03 (signoff_slice_04 and _05 before) |
 | Slice clock latency and skew, routed | within the block's 595 ps and 100 ps | 196.7 ps and 52.9 ps (`clocks` 10 of 10) | make_signoff_03 |
 | Slice clock-pin slew at TT | at most 60 ps | 45.3 ps (`clocks` 10 of 10) | make_signoff_03 |
@@ -65,16 +74,16 @@ next whole run judges. The clock insertion limit of 595 ps is not met
 | Scan chains, routed slice and top | every chain shifts | slice 4 chains, 10,493 flops; top 36 chains, 95,383 flops | `make scan-sim-slice`, `make scan-sim-top` in make_signoff_03 |
 | Flat timing, SS | no negative slack | `func` setup +1.1 ps, hold +15.7 ps; `shift` setup +1407.5 ps, hold +14.0 ps | `make check-flat-SS` in make_signoff_03 (with the top's slew stage) |
 | Flat timing, FF | no negative hold slack | `func` +3.3 ps, `shift` +3.3 ps | `make check-flat-FF` in make_signoff_03 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS in a release run (`--release`), 29 checks passed | make_signoff_03 (top_route_09 before) |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS in a release run (`--release`), 29 checks passed | make_signoff_04 (make_signoff_03 and top_route_09 before) |
 | Routed setup and hold, top | no negative slack | +2.16 ps setup at SS, +6.71 ps hold at FF | make_signoff_03 |
 | Static IR drop, top share | at most 2.0% | 1.626% (VDD), 1.640% (VSS) at the slices' pins | make_signoff_03 |
 | Top slew, capacitance, fanout | Liberty and SDC limits | passed (`electrical` 13 of 13; worst slew 316.9 ps against 320) | make_signoff_03 |
 | Top power, workload at SS | not specified | 447.5 mW, slices included | make_signoff_03 |
-| `make signoff` wall time, clean checkout | at most 6 h | 5 h 48 min in make_signoff_03; every stage but the ECO top's sign-off had ended by 4 h 31 min. On the replacement machine of make_signoff_04 (same size) the slice's flow took 2 h 18 min and the top's layout 4 h 20 min, with the same router passes, so the whole run does not fit in six hours there (open; runs/make_signoff_04.rst). In make_signoff_03 three sign-off stages were started or held back by hand and one start was killed for memory (runs/make_signoff_03.rst) | make_signoff_03 |
-| Banned cells after the ECO | none at any level | 0 in the top's 2,421,548 instances and in the ECO slice's netlist (81,992 instances), counted once for each of the 8 placements; the check caught one banned flop planted in a copy of each level | `make eco-top-banned`, `make eco-top-banned-fault` in make_signoff_03 |
-| ECO slice sign-off | SIGNOFF PASS | SIGNOFF PASS in a release run (`--release`), 29 checks passed: setup +6.5 ps at SS, hold +1.8 ps at FF, IR 0.656%, clock 207.6 ps and skew 68.2 ps, `frozen` passed | make_signoff_03 (eco_slice_02 before) |
-| ECO top sign-off | SIGNOFF PASS | not signed off: SIGNOFF FAIL with 28 checks passed (`slack` 30 of 30, `electrical` 13 of 13 with the `clk_fabric` wire split, `ir`, `frozen`, `lvs`, `macros`, `drc` with 0 markers, `levels`, `goals`); `routing` fails on 4 M6 spacing markers between the trunk `clk_core_centre` and `net17895` (open); setup +10.8 ps at SS, hold +7.6 ps at FF, IR 1.627%, clock 561.5 ps and skew 87.3 ps, 444.4 mW | make_signoff_03 |
-| Own checks on the ECO databases | as for the frozen design | flat SS setup +1.7 ps, hold +10.0 ps, skew 92.0 ps; FF hold +1.8 ps; insertion 657.7 ps (open); SLVT 15.46% / 7.61%; hold buffers 4.38% / 8.62%; scan shift passes on every chain | `make eco-own-checks` in make_signoff_03 |
+| `make signoff` wall time, clean checkout | at most 6 h | 5 h 48 min in make_signoff_03; every stage but the ECO top's sign-off had ended by 4 h 31 min. On the replacement machine of make_signoff_04 (same size) the slice's flow took 2 h 18 min and the top's layout 4 h 20 min, with the same router passes, so the whole run does not fit in six hours there (open; runs/make_signoff_04.rst, which was also stopped once and led by hand). In make_signoff_03 three sign-off stages were started or held back by hand and one start was killed for memory (runs/make_signoff_03.rst) | make_signoff_03 |
+| Banned cells after the ECO | none at any level | 0 in the top's 2,421,571 instances and in the ECO slice's netlist (81,992 instances), counted once for each of the 8 placements; the check caught one banned flop planted in a copy of each level | `make eco-top-banned`, `make eco-top-banned-fault` in make_signoff_04 (make_signoff_03 before) |
+| ECO slice sign-off | SIGNOFF PASS | SIGNOFF PASS in a release run (`--release`), 29 checks passed: setup +6.5 ps at SS, hold +1.8 ps at FF, IR 0.656%, clock 207.6 ps and skew 68.2 ps, `frozen` passed | make_signoff_04 (make_signoff_03 and eco_slice_02 before) |
+| ECO top sign-off | SIGNOFF PASS | SIGNOFF PASS in a release run (`--release`), 30 checks passed, after its `--record` run (29 passed) wrote its rows: setup +10.2 ps at SS, hold +7.0 ps at FF, IR 1.627%, clock 562.0 ps and skew 86.6 ps, 444.4 mW; `routing` 6 of 6 and `drc` with the trunk's nets laid again by the ECO route, `frozen` 6 of 6 | make_signoff_04 (make_signoff_03 failed `routing` on 4 M6 markers beside the trunk) |
+| Own checks on the ECO databases | as for the frozen design | flat SS setup +0.9 ps, hold +10.0 ps, skew 90.6 ps; FF hold +1.8 ps; insertion 657.3 ps (open); SLVT 15.46% / 7.61%; hold buffers 4.38% / 8.60%; scan shift passes on every chain | `make eco-own-checks` in make_signoff_04 (make_signoff_03 before) |
 
 ## Outline and RTL freeze
 
@@ -119,13 +128,16 @@ the frozen slice, the frozen top and the ECO slice, signed off in release
 runs of one whole `make signoff` (make_signoff_03); the ECO top's slew: the
 ECO's repeater pass now splits the wire from the `clk_fabric` port, which
 the updated capacitance had taken over the slew limit (eco_top_03,
-eco_top_04); the hand-off views of all four (`make handoff`).
+eco_top_04); the hand-off views of all four (`make handoff`); the ECO
+top's routing beside the clock trunk (make_signoff_04: the ECO route lays
+the 13 trunk nets again, and `routing` passes) and with it the sign-off of
+all four configurations in release runs of make_signoff_04, release 1.0.
 
 Open, with every sign-off miss listed in `signoff/pending`:
 
 - Clock insertion misses the specified 595 ps at the latest slice flops:
   626.6 ps flat, 645.9 ps with the kit update's scaled extraction, and
-  657.7 ps flat after the ECO (make_signoff_03). The slice pins arrive
+  657.3 ps flat after the ECO (make_signoff_04; 657.7 in make_signoff_03). The slice pins arrive
   390.7 ps after the root and the slice tree adds 235.9 ps, over about
   1,210 um of clock wire from the corner root (runs/clock_insertion_01.rst).
   Three attempts did not close it: a wider trunk with longer segments, four
@@ -133,30 +145,13 @@ Open, with every sign-off miss listed in `signoff/pending`:
   (runs/slice_cts_03.rst, runs/slice_cts_04.rst). It stays listed with its
   best figure. Sign-off's own `clocks` check, which stops at the slices'
   timing views, passes at all four levels.
-- The ECO top is not signed off. In make_signoff_03 its `routing` check
-  found 4 M6 spacing markers between the clock trunk `clk_core_centre`
-  (three times the minimum width) and `net17895`, at (420.4, 217.3) and
-  (431.4, 217.3) um, on a wire that the ECO's incremental route laid beside
-  the trunk; the router itself reported 0 violations. Its other 28 checks
-  passed, `drc` among them. The router reads the trunk's wires, which it
-  finds in the database, at the layer's default width (0.032 um for 0.096
-  um: runs/trunk_probe_01.rst), so a wire 0.064 um from the real trunk
-  looked clear to it where the LEF asks 0.072 um. The ECO route now lays
-  the 13 trunk nets again itself on their guides, so that it knows their
-  width (commit `b6f2251`); no ECO top built with it has been judged yet.
-  The ECO top still needs a
-  record run (the figures that make_signoff_03 recorded were not committed)
-  and a release run. Release 1.0
-  is not made: the other three configurations passed their release runs.
-- make_signoff_04, the rebuild on a replacement build machine, did not end
-  before the session landed (runs/make_signoff_04.rst). Every stage that
-  ended repeats make_signoff_03's figures. Its stages took about twice as
-  long on that machine, and three stages that start together after the
-  slice's flow ended at once on a race between their sum files (fixed in
-  commit `f26d876`), after which the run was led by hand. The frozen top's
-  and both ECO levels' sign-off did not run to the end. The top's ECO route
-  laid the 13 trunk nets again and ended with 0 router violations in round
-  1; sign-off has not judged it yet.
+- make_signoff_04, the rebuild on a replacement build machine, repeats
+  make_signoff_03's figures at every stage, but was not one untouched run:
+  three stages that start together after the slice's flow ended at once on
+  a race between their sum files (fixed in commit `f26d876`), the run was
+  then led by hand, and it was stopped once and resumed from its kept build
+  folder (runs/make_signoff_04.rst). Its stages took about twice as long
+  as on the first machine.
 - make_signoff_03 needed a hand: its first commit asked the sign-off command
   for `--release` with `--record`, which it refuses, so the slice's sign-off
   ran by hand and three stage locks were held to keep the memory plan.
