@@ -86,7 +86,7 @@ eco-own-checks               19:51:09  20:44:32  53 min      2 (insertion, pendi
 check-flat-SS                20:44:32  21:09:18  25 min      2 (insertion, pending)
 handoff                      21:09:18  21:19:28  10 min      0
 signoff-top-eco (--release)  21:00:49  23:50:59  2 h 50 min  0 (SIGNOFF PASS)
-signoff-top (--release)      21:09:29  about 00:40  3 h 30 min  0 (SIGNOFF PASS)
+signoff-top (--release)      21:09:29  00:41:54  3 h 32 min  0 (SIGNOFF PASS)
 ===========================  ========  ========  ==========  =========================
 
 The machine's memory peaked at 43.9 GB used (of 47) at 19:20, with the ECO
