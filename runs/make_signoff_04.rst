@@ -238,8 +238,7 @@ slice +6.54 ps, +1.77 ps, 0.656%, 207.6 ps, 68.2 ps, 54.3 mW; ECO top
 +10.15 ps, +7.02 ps, 1.627%, 562.0 ps, 86.6 ps, 444.4 mW. The frozen top's
 release run passed ``record`` 21 of 21 (within 2% of make_signoff_03's
 rows). The two top runs ran side by side (the frozen one at -j 6), which
-made each slower; the frozen top's end time was not logged by its stage,
-only its verdict.
+made each slower.
 
 Own checks. On the frozen databases ``check-flat-SS`` repeats
 make_signoff_03 (func setup +1.1 ps, hold +15.7 ps, latest arrival 626.6
