@@ -251,9 +251,9 @@ after its pin at the latest, against the frozen slice's 196.7 ps
 =============
 
 The open items are listed in ``signoff/pending`` with their figures. For
-integration they are: the clock insertion of section 7 (626.6 ps flat
-frozen, 657.7 ps after the ECO, against 595), and the ECO top's routing:
-4 M6 spacing markers between the clock trunk and one rerouted net
-(make_signoff_03), whose other 28 checks passed, ``drc`` among them. The
-frozen slice, the frozen top and the ECO slice are signed off in release
-runs (make_signoff_03); the ECO top and its views are not.
+integration they are the clock insertion of section 7 (626.6 ps flat
+frozen, 657.3 ps after the ECO, against 595). All four configurations, the
+slice and the top, frozen and after the ECO, are signed off in release runs
+of make_signoff_04 (release 1.0). That run's ECO top has 378 inserted, 159
+resized and 25 threshold-voltage swaps on the top's own cells, and the ECO
+route laid the 13 clock trunk nets again.
