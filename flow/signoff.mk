@@ -93,9 +93,9 @@ SIGNOFF_AFTER_top-final         := top-bumps slice-final
 SIGNOFF_AFTER_top-views         := top-final
 SIGNOFF_AFTER_signoff-slice     := slice-final slice-final-views signoff-slice-eco
 SIGNOFF_AFTER_signoff-top       := signoff-slice-eco top-final top-bumps eco-slice
-SIGNOFF_AFTER_check-flat-SS     := slice-final top-layout eco-top
-SIGNOFF_AFTER_check-flat-FF     := slice-final top-layout eco-top
-SIGNOFF_AFTER_check-insertion-eco := slice-final top-layout eco-top
+SIGNOFF_AFTER_check-flat-SS     := slice-final top-layout eco-top signoff-slice
+SIGNOFF_AFTER_check-flat-FF     := slice-final top-layout eco-top signoff-slice
+SIGNOFF_AFTER_check-insertion-eco := slice-final top-layout eco-top signoff-slice
 SIGNOFF_AFTER_check-slvt        := slice-final top-layout
 SIGNOFF_AFTER_check-hold        := slice-final top-layout
 SIGNOFF_AFTER_check-utilization := slice-final
@@ -117,10 +117,12 @@ SIGNOFF_AFTER_scan-sim-top      := slice-final top-layout
 # run joins the two, and the own checks on the ECO databases (50 minutes
 # under that lock) wait for it, so that they can't hold the slice's run back
 # past the top's `levels` check. The three flat timing runs of the frozen
-# design wait for the top's ECO: in make_signoff_05 the first of them (9 GB)
-# ran beside the ECO top's router (12 GB) and the ECO slice's sign-off while
-# it compiled its gate-level benches, and the kernel killed the router for
-# memory.
+# design wait for the top's ECO and the slice's sign-off. In make_signoff_05
+# the first of them (9 GB) ran beside the ECO top's router (12 GB) and the
+# ECO slice's sign-off while it compiled its gate-level benches, and the
+# kernel killed the router for memory. Waiting for the slice's sign-off too
+# gives that run the timing lock first, since the lock is taken in no fixed
+# order.
 SIGNOFF_AFTER_eco-slice         := slice-final
 SIGNOFF_AFTER_eco-slice-checks  := eco-slice
 SIGNOFF_AFTER_signoff-slice-eco := eco-slice
