@@ -54,7 +54,8 @@ SIGNOFF_STEPS := slice-final slice-final-views top-layout top-final top-views to
 # Thread counts are pinned here, not taken from the machine, because the
 # placer, router and repair repeat a result only at the same count. The
 # slice keeps the 8 threads that built its committed views, or the rebuilt
-# check of its sign-off fails.
+# check of its sign-off fails. A stage whose database is missing builds it
+# (the ECO top's checks did in make_signoff_05), so it carries the count too.
 SIGNOFF_GOAL_slice-final       := slice-final THREADS=8
 SIGNOFF_GOAL_slice-final-views := slice-final-views THREADS=8
 SIGNOFF_GOAL_top-layout        := top-layout THREADS=14
@@ -78,7 +79,7 @@ SIGNOFF_GOAL_eco-slice         := eco-slice eco-slice-views THREADS=8
 SIGNOFF_GOAL_eco-slice-checks  := eco-slice-banned eco-banned-fault
 SIGNOFF_GOAL_signoff-slice-eco := signoff-slice-eco SIGNOFF_JOBS=7
 SIGNOFF_GOAL_eco-top           := eco-top THREADS=14
-SIGNOFF_GOAL_eco-top-checks    := eco-top-banned eco-top-banned-fault
+SIGNOFF_GOAL_eco-top-checks    := eco-top-banned eco-top-banned-fault THREADS=14
 SIGNOFF_GOAL_eco-own-checks    := eco-own-checks CHECKS_THREADS=2 SCAN_THREADS=2
 SIGNOFF_GOAL_signoff-top-eco   := signoff-top-eco SIGNOFF_JOBS=8
 SIGNOFF_GOAL_handoff           := handoff THREADS=8
