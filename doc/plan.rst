@@ -1272,44 +1272,52 @@ Stage                          Threads   Start      Wall         Beside it, peak
 
 The whole run took 5 h 48 min; every other stage had ended by 4 h 31 min,
 and the ECO top's sign-off took about 1 h 36 min, 20 minutes longer than
-the frozen top's. Its critical path is the slice's flow, the
-slice's ECO, the ECO slice's sign-off, the top's sign-off and the ECO top's
-sign-off. In make_signoff_03 the slice's own sign-off stage stopped at once
-on a flag that the sign-off command refuses (``--release`` with
-``--record``), so the slice's ECO began at once after the slice's flow and
-the slice's sign-off was run by hand later; ``flow/signoff.mk`` now holds
-that order:
+the frozen top's. In make_signoff_03 several stages were started or held
+back by hand, and make_signoff_05, the first run of the order that followed
+from it, showed two faults of that order (runs/make_signoff_05.rst):
+
+- A top's sign-off reads its slice's report from the start: ``power`` and
+  ``ir`` take each copy's power from it about 33 minutes into the run, and
+  ``levels`` its verdict at the end. A slice's run empties its folder when
+  it starts. With the two runs started together, the frozen top failed
+  ``power``, ``ir`` and ``levels`` on a missing report.
+- A flat timing run (9 GB) beside the top's ECO router (12 GB) and the ECO
+  slice's sign-off, which compiles its gate-level benches in four
+  processes of 2 to 3 GB, used the whole 48 GB, and the kernel killed the
+  router.
+
+``flow/signoff.mk`` now holds this order:
 
 - The slice's ECO starts when the frozen slice exists and holds the timing
   lock, beside the top's layout (37 GB together).
-- The ECO slice's sign-off and the top's ECO follow it (with one timing
-  stage beside them). A third sign-off run beside those two was killed for
-  memory at 41 GB in its fifth minute, when the benches of two sign-off runs
-  compiled at once.
-- The frozen slice's and the frozen top's sign-off then start together. The
-  top's ``levels`` check, which reads the slice's report, is judged last,
-  75 minutes into the top's run and 35 minutes after the slice's ends. The
-  slice's run holds the timing lock, so that no flat timing run joins them.
-- The ECO top's sign-off follows the frozen top's: the two top runs need
-  about 20 GB each late in their runs (the main process grew to 19.8 GB in
-  eco_top_03), too much together beside any other stage.
+- The frozen slice's sign-off and the top's ECO follow it (about 29 GB).
+- The ECO slice's and the frozen top's sign-off then run side by side, each
+  after its own slice's run has ended; 44 GB was the peak of a slice and a
+  top sign-off together in make_signoff_04.
+- The ECO top's sign-off follows the frozen top's. Two top runs need about
+  20 GB each late in their runs, and with a flat timing run beside them the
+  kernel killed one of them in make_signoff_05.
+- The flat timing runs and the own checks on the ECO databases run one at
+  a time under the timing lock once both slice runs have ended, beside one
+  top sign-off.
 
-The ECO top's sign-off has no record row before its first run, so the
-whole run signs it off with ``--record`` and its release run
-(``--release``) follows once its figures are committed. The other three
-sign-off runs of the whole run are release runs.
+On make_signoff_05's machine its critical path is the slice's flow (58
+min), the slice's ECO (1 h 03 min), the top's ECO (about 45 min), the
+frozen top's sign-off (1 h 23 min) and the ECO top's (1 h 36 min in
+make_signoff_03), about 5 h 45 min in all, which leaves little of the six
+hours. This order has not yet run whole.
 
-make_signoff_04, on a replacement build machine of the same size (15
-cores, 48 GB), showed two limits of this plan. Its stages that start
-together after the slice's flow (its views, its ECO and the ECO slice's
-sign-off) each check the slice's input sums, and their temporary sum files
-shared one name, so all three ended at once ("cannot stat
-sums/*.sum.new"); every sum is now written through a file of the writing
-process's own. And the same slice flow, with the same router passes
-(19,936 violations after the first, 0 after the eighth), took 2 h 18 min
-against 1 h 02 min in make_signoff_03, and the slice's ECO route ran more
-than twice as long too (56 min against 21.6 in eco_slice_02), so the whole run does not end within six hours on that
-machine (runs/make_signoff_04.rst).
+make_signoff_04, on a slower build machine of the same size (15 cores, 48
+GB), showed two more limits. Its stages that start together after the
+slice's flow (its views, its ECO and the ECO slice's sign-off) each check
+the slice's input sums, and their temporary sum files shared one name, so
+all three ended at once ("cannot stat sums/*.sum.new"); every sum is now
+written through a file of the writing process's own. And the same slice
+flow, with the same router passes (19,936 violations after the first, 0
+after the eighth), took 2 h 18 min against 1 h 02 min in make_signoff_03,
+and the slice's ECO route ran more than twice as long too (56 min against
+21.6 in eco_slice_02), so the whole run does not end within six hours on
+that machine (runs/make_signoff_04.rst).
 
 The first whole run, make_signoff_01, took 2 h 37 min and make_signoff_02
 2 h 27 min (runs/make_signoff_01.rst, runs/make_signoff_02.rst), both

@@ -85,18 +85,13 @@ SIGNOFF_GOAL_signoff-top-eco   := signoff-top-eco SIGNOFF_JOBS=8
 SIGNOFF_GOAL_handoff           := handoff THREADS=8
 
 # Stages whose output a stage reads. The top starts from the committed slice
-# views, so only its GDS waits for the slice, and its sign-off for the
-# slice's report. The top's bumps, GDS and views follow one another, because
-# each of their goals rewrites the same stamp files.
+# views, so only its GDS waits for the slice. The top's bumps, GDS and views
+# follow one another, because each of their goals rewrites the same stamp
+# files.
 SIGNOFF_AFTER_slice-final-views := slice-final
 SIGNOFF_AFTER_top-bumps         := top-layout
 SIGNOFF_AFTER_top-final         := top-bumps slice-final
 SIGNOFF_AFTER_top-views         := top-final
-SIGNOFF_AFTER_signoff-slice     := slice-final slice-final-views signoff-slice-eco
-SIGNOFF_AFTER_signoff-top       := signoff-slice-eco top-final top-bumps eco-slice
-SIGNOFF_AFTER_check-flat-SS     := slice-final top-layout eco-top signoff-slice
-SIGNOFF_AFTER_check-flat-FF     := slice-final top-layout eco-top signoff-slice
-SIGNOFF_AFTER_check-insertion-eco := slice-final top-layout eco-top signoff-slice
 SIGNOFF_AFTER_check-slvt        := slice-final top-layout
 SIGNOFF_AFTER_check-hold        := slice-final top-layout
 SIGNOFF_AFTER_check-utilization := slice-final
@@ -104,33 +99,39 @@ SIGNOFF_AFTER_check-channel     := top-layout
 SIGNOFF_AFTER_scan-sim-slice    := slice-final
 SIGNOFF_AFTER_scan-sim-top      := slice-final top-layout
 
+# A top's sign-off reads its slice's report from the start: power and ir
+# take each copy's power from it about 33 minutes into the run, and levels
+# its verdict. A slice's run empties its folder when it starts, so the
+# frozen top waits for the frozen slice's run to end, and the ECO top for
+# the ECO slice's (make_signoff_05's frozen top failed power, ir and levels
+# beside a slice run that had started 26 minutes after it).
+SIGNOFF_AFTER_signoff-slice     := slice-final slice-final-views eco-slice
+SIGNOFF_AFTER_signoff-slice-eco := eco-slice signoff-slice
+SIGNOFF_AFTER_signoff-top       := signoff-slice top-final top-bumps eco-slice eco-top
+SIGNOFF_AFTER_signoff-top-eco   := eco-top signoff-slice-eco signoff-top
+
 # The kit-update ECO starts from the frozen databases of both levels. The
-# order below is the one that make_signoff_03 ran, with its measured peaks:
-# the slice's ECO (its router 27.5 GB) starts as soon as the frozen slice
-# exists and runs beside the top's layout (37 GB together). After it, the
-# ECO slice's sign-off (about 17 GB) runs beside the top's ECO (8 GB) and one
-# timing stage; a third sign-off beside those two was killed for memory at
-# 43 GB. The frozen slice's and the frozen top's sign-off (the top's grows to
-# about 20 GB) then run side by side, and the ECO top's follows the frozen
-# top's. The top's `levels` check, which reads the slice's report, is judged
-# last, 75 minutes into the top's run and about 40 minutes after the slice's
-# run ends; the slice's run holds the timing lock, so that no flat timing
-# run joins the two, and the own checks on the ECO databases (50 minutes
-# under that lock) wait for it, so that they can't hold the slice's run back
-# past the top's `levels` check. The three flat timing runs of the frozen
-# design wait for the top's ECO and the slice's sign-off. In make_signoff_05
-# the first of them (9 GB) ran beside the ECO top's router (12 GB) and the
-# ECO slice's sign-off while it compiled its gate-level benches, and the
-# kernel killed the router for memory. Waiting for the slice's sign-off too
-# gives that run the timing lock first, since the lock is taken in no fixed
-# order.
+# memory plan, with peaks measured in make_signoff_03 to _05: the slice's ECO
+# (its router 27.5 GB) runs beside the top's layout (37 GB together). After
+# it the frozen slice's sign-off (about 17 GB, more while it compiles its
+# gate-level benches) runs beside the top's ECO (12 GB). The ECO slice's and
+# the frozen top's sign-off (the top's grows to about 20 GB) then run side by
+# side (44 GB at most when the ECO slice's and the ECO top's ran together in
+# make_signoff_04), and the ECO top's follows the frozen top's. The frozen
+# top waits for the top's ECO as well, so that its router is not a third.
+# The flat timing runs (9 GB each) and the own checks on the ECO databases
+# wait until both slice runs have ended and then run one at a time under the
+# timing lock beside one top sign-off. In make_signoff_05 a flat run beside
+# the ECO top's router and the ECO slice's sign-off (47 GB) had the router
+# killed for memory.
 SIGNOFF_AFTER_eco-slice         := slice-final
 SIGNOFF_AFTER_eco-slice-checks  := eco-slice
-SIGNOFF_AFTER_signoff-slice-eco := eco-slice
 SIGNOFF_AFTER_eco-top           := eco-slice top-final
 SIGNOFF_AFTER_eco-top-checks    := eco-top
-SIGNOFF_AFTER_eco-own-checks    := eco-slice eco-top signoff-slice
-SIGNOFF_AFTER_signoff-top-eco   := eco-top signoff-slice-eco signoff-top
+SIGNOFF_AFTER_check-flat-SS     := slice-final top-layout eco-top signoff-slice-eco
+SIGNOFF_AFTER_check-flat-FF     := slice-final top-layout eco-top signoff-slice-eco
+SIGNOFF_AFTER_check-insertion-eco := slice-final top-layout eco-top signoff-slice-eco
+SIGNOFF_AFTER_eco-own-checks    := eco-slice eco-top signoff-slice-eco
 SIGNOFF_AFTER_handoff           := slice-final-views top-views eco-slice eco-top
 
 # The slice's flow and both sign-off runs make the critical path. The other
@@ -139,11 +140,10 @@ SIGNOFF_LOW := top-layout top-final top-views top-bumps check-flat-SS check-flat
                check-hold check-utilization check-channel scan-sim-slice scan-sim-top xcheck latency \
                eco-slice-checks eco-top-checks eco-own-checks handoff
 
-# The top's sign-off takes about 12 GB and its timing sessions more, and a
-# flat timing run about 9 GB. Beside it only one of these stages runs at a
-# time: its first start in signoff_top_03 was killed for memory beside the
-# flat timing and a repair trial. The slice's ECO route (about 27 GB, as the
-# slice's own route) joins them.
+# Stages that run one at a time: the flat timing runs and the own checks
+# (about 9 GB each), the slice's ECO route (about 27 GB) and the frozen
+# slice's sign-off. The top's first sign-off start in signoff_top_03 was
+# killed for memory beside a flat timing run and a repair trial.
 SIGNOFF_TIMING := check-flat-SS check-flat-FF check-insertion-eco top-views eco-slice eco-own-checks signoff-slice
 
 # ----------------------------------------------------------------------------
