@@ -26,7 +26,7 @@ with a record of each in `runs/`.
 **Release 1.0.** All four configurations, the slice and the top, frozen
 and after the kit-update ECO, are signed off: each gave SIGNOFF PASS in a
 release run (`signoff run --release`) of make_signoff_04, a whole rebuild
-from a clean clone on the current build machine (runs/make_signoff_04.rst).
+from a clean clone on a replacement build machine (runs/make_signoff_04.rst).
 The run was built from commit `f26d876`; the commits after it up to the
 release change only documents, the sign-off record (`runs/signoff.csv`,
 with the ECO top's rows from that run's `--record` run) and the pending
@@ -44,6 +44,19 @@ in release runs on the first machine; its ECO top failed `routing` on 4 M6
 spacing markers beside the clock trunk, which the ECO route's relaying of
 the trunk's nets (commit `b6f2251`, runs/trunk_probe_01.rst) removed.
 
+make_signoff_05 rebuilt all four from the release commit `95f984b` on the
+next replacement build machine and repeats the release (runs/make_signoff_05.rst):
+all four configurations gave SIGNOFF PASS in release runs, whose
+`record` check holds every figure within 2% of make_signoff_04's, and the
+own checks gave the same figures. It was not untouched either. The
+kernel killed the ECO top's router for memory beside a flat timing run and
+the ECO slice's sign-off, and the frozen top's first sign-off failed
+`power`, `ir` and `levels` because the slice's run, which started after
+it, had emptied the folder of the slice's report. Both faults lie in the
+stage order of `flow/signoff.mk`, which now runs the sign-off stages in
+pairs, each top after its own slice (commit `a6d9c48`); that order has not
+yet run whole.
+
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Throughput, evenly spread workload | at least 990 tiles per 1000 cycles | 1000 | sign-off bench (`+test=workload`) |
@@ -60,7 +73,7 @@ the trunk's nets (commit `b6f2251`, runs/trunk_probe_01.rst) removed.
 | Root to slice clock pin | 330 ps (plan) | 384.9 to 400.8 ps late, 338.0 to 351.9 ps early, routed (open) | top_route_06 |
 | Root to any flop or macro, SS | at most 595 ps | 626.6 ps flat, at a slice flop; 645.9 ps with the kit update's scaled extraction; 657.3 ps flat after the ECO (open after three attempts: runs/clock_insertion_01.rst, slice_cts_03.rst, slice_cts_04.rst) | `make check-flat-SS`, `make check-insertion-eco` and `make eco-own-checks` in make_signoff_04 (626.6, 645.9 and 657.7 ps in make_signoff_03) |
 | Skew within `clk_core` | at most 100 ps | 74.5 ps late-arrival spread, flat | `make check-flat-SS` in make_signoff_03 |
-| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS in a release run (`--release`), 29 checks passed, the committed views equal the rebuilt ones | make_signoff_04 (make_signoff_01 to _03 before) |
+| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS in a release run (`--release`), 29 checks passed, the committed views equal the rebuilt ones | make_signoff_05 and make_signoff_04 (make_signoff_01 to _03 before) |
 | Routed setup and hold, slice | no negative slack | +2.47 ps setup at SS, +1.72 ps hold at FF (`slack` 36 of 36) | make_signoff_03 (signoff_slice_04 and _05 before) |
 | Slice clock latency and skew, routed | within the block's 595 ps and 100 ps | 196.7 ps and 52.9 ps (`clocks` 10 of 10) | make_signoff_03 |
 | Slice clock-pin slew at TT | at most 60 ps | 45.3 ps (`clocks` 10 of 10) | make_signoff_03 |
@@ -74,16 +87,16 @@ the trunk's nets (commit `b6f2251`, runs/trunk_probe_01.rst) removed.
 | Scan chains, routed slice and top | every chain shifts | slice 4 chains, 10,493 flops; top 36 chains, 95,383 flops | `make scan-sim-slice`, `make scan-sim-top` in make_signoff_03 |
 | Flat timing, SS | no negative slack | `func` setup +1.1 ps, hold +15.7 ps; `shift` setup +1407.5 ps, hold +14.0 ps | `make check-flat-SS` in make_signoff_03 (with the top's slew stage) |
 | Flat timing, FF | no negative hold slack | `func` +3.3 ps, `shift` +3.3 ps | `make check-flat-FF` in make_signoff_03 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS in a release run (`--release`), 29 checks passed | make_signoff_04 (make_signoff_03 and top_route_09 before) |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS in a release run (`--release`), 29 checks passed | make_signoff_05 and make_signoff_04 (make_signoff_03 and top_route_09 before) |
 | Routed setup and hold, top | no negative slack | +2.16 ps setup at SS, +6.71 ps hold at FF | make_signoff_03 |
 | Static IR drop, top share | at most 2.0% | 1.626% (VDD), 1.640% (VSS) at the slices' pins | make_signoff_03 |
 | Top slew, capacitance, fanout | Liberty and SDC limits | passed (`electrical` 13 of 13; worst slew 316.9 ps against 320) | make_signoff_03 |
 | Top power, workload at SS | not specified | 447.5 mW, slices included | make_signoff_03 |
-| `make signoff` wall time, clean checkout | at most 6 h | 5 h 48 min in make_signoff_03; every stage but the ECO top's sign-off had ended by 4 h 31 min. On the replacement machine of make_signoff_04 (same size) the slice's flow took 2 h 18 min and the top's layout 4 h 20 min, with the same router passes, so the whole run does not fit in six hours there (open; runs/make_signoff_04.rst, which was also stopped once and led by hand). In make_signoff_03 three sign-off stages were started or held back by hand and one start was killed for memory (runs/make_signoff_03.rst) | make_signoff_03 |
-| Banned cells after the ECO | none at any level | 0 in the top's 2,421,571 instances and in the ECO slice's netlist (81,992 instances), counted once for each of the 8 placements; the check caught one banned flop planted in a copy of each level | `make eco-top-banned`, `make eco-top-banned-fault` in make_signoff_04 (make_signoff_03 before) |
-| ECO slice sign-off | SIGNOFF PASS | SIGNOFF PASS in a release run (`--release`), 29 checks passed: setup +6.5 ps at SS, hold +1.8 ps at FF, IR 0.656%, clock 207.6 ps and skew 68.2 ps, `frozen` passed | make_signoff_04 (make_signoff_03 and eco_slice_02 before) |
-| ECO top sign-off | SIGNOFF PASS | SIGNOFF PASS in a release run (`--release`), 30 checks passed, after its `--record` run (29 passed) wrote its rows: setup +10.2 ps at SS, hold +7.0 ps at FF, IR 1.627%, clock 562.0 ps and skew 86.6 ps, 444.4 mW; `routing` 6 of 6 and `drc` with the trunk's nets laid again by the ECO route, `frozen` 6 of 6 | make_signoff_04 (make_signoff_03 failed `routing` on 4 M6 markers beside the trunk) |
-| Own checks on the ECO databases | as for the frozen design | flat SS setup +0.9 ps, hold +10.0 ps, skew 90.6 ps; FF hold +1.8 ps; insertion 657.3 ps (open); SLVT 15.46% / 7.61%; hold buffers 4.38% / 8.60%; scan shift passes on every chain | `make eco-own-checks` in make_signoff_04 (make_signoff_03 before) |
+| `make signoff` wall time, clean checkout | at most 6 h | make_signoff_05, on the current machine: make's own count 5 h 19 min, to the end of the ECO top's sign-off, with the ECO top's stages, the frozen top's sign-off and the own ECO checks run again by hand after a memory kill and a fault of the stage order, all ended after 5 h 53 min (open: the corrected order has not run whole, and its critical path is about 5 h 45 min, plan section 14). make_signoff_03 took 5 h 48 min with hand steps; on the slower machine of make_signoff_04 the slice's flow took 2 h 18 min and the top's layout 4 h 20 min | make_signoff_05 |
+| Banned cells after the ECO | none at any level | 0 in the top's 2,421,571 instances and in the ECO slice's netlist (81,992 instances), counted once for each of the 8 placements; the check caught one banned flop planted in a copy of each level | `make eco-top-banned`, `make eco-top-banned-fault` in make_signoff_05 and make_signoff_04 (make_signoff_03 before) |
+| ECO slice sign-off | SIGNOFF PASS | SIGNOFF PASS in a release run (`--release`), 29 checks passed: setup +6.5 ps at SS, hold +1.8 ps at FF, IR 0.656%, clock 207.6 ps and skew 68.2 ps, `frozen` passed | make_signoff_05 and make_signoff_04 (make_signoff_03 and eco_slice_02 before) |
+| ECO top sign-off | SIGNOFF PASS | SIGNOFF PASS in a release run (`--release`), 30 checks passed, after its `--record` run (29 passed) wrote its rows: setup +10.2 ps at SS, hold +7.0 ps at FF, IR 1.627%, clock 562.0 ps and skew 86.6 ps, 444.4 mW; `routing` 6 of 6 and `drc` with the trunk's nets laid again by the ECO route, `frozen` 6 of 6 | make_signoff_05 (release run) and make_signoff_04 (make_signoff_03 failed `routing` on 4 M6 markers beside the trunk) |
+| Own checks on the ECO databases | as for the frozen design | flat SS setup +0.9 ps, hold +10.0 ps, skew 90.6 ps; FF hold +1.8 ps; insertion 657.3 ps (open); SLVT 15.46% / 7.61%; hold buffers 4.38% / 8.60%; scan shift passes on every chain | `make eco-own-checks` in make_signoff_05 and make_signoff_04 (make_signoff_03 before) |
 
 ## Outline and RTL freeze
 
@@ -145,6 +158,11 @@ Open, with every sign-off miss listed in `signoff/pending`:
   (runs/slice_cts_03.rst, runs/slice_cts_04.rst). It stays listed with its
   best figure. Sign-off's own `clocks` check, which stops at the slices'
   timing views, passes at all four levels.
+- make_signoff_05, the rebuild on the current build machine, repeats the
+  release figures but was led by hand from its third hour: the ECO top's
+  router was killed for memory, and the frozen top's sign-off ran before
+  the slice's report existed (runs/make_signoff_05.rst). The stage order
+  is corrected (plan section 14) and has not yet run whole.
 - make_signoff_04, the rebuild on a replacement build machine, repeats
   make_signoff_03's figures at every stage, but was not one untouched run:
   three stages that start together after the slice's flow ended at once on
