@@ -569,6 +569,12 @@ raw-line and one-plane tiles alternating    one pair every 32      measured, ``+
                                             cycles
 a tile turning raw                          next issue 24 cycles   RTL schedule
                                             after its own
-eviction beats of one slice                 2 every 7 cycles       credit loop, derived from the RTL
+eviction beats of one slice                 at most 2 every 7      credit loop, derived from the RTL
+                                            cycles, reached by
+                                            raw lines
+flush write-back of one slice               one line every 10      line eviction walk, derived from the
+                                            cycles for one plane,  RTL
+                                            every 11 for two
+                                            planes
 fill requests of one slice                  2 every 5 cycles       credit loop, derived from the RTL
 =========================================== ====================== =====================================

@@ -287,8 +287,9 @@ node 3 to read request queue       2       2 cycles                             
 The slice time is 15 cycles for a compressed hit, so a tile credit returns
 21 to 23 cycles after it was spent, and the 8 credits cover a slice's rate of
 one tile per 4 cycles. A slice alone writes back at most 2 beats every 7
-cycles, so the write port saturates only when four or more slices evict at
-once. The two slice-side loops are derived from the RTL and have not been
+cycles, which raw lines reach, so raw write-backs saturate the write port only
+when four or more slices evict at once. A one-plane line takes about 10 cycles
+of the walk and a two-plane line 11 (section 5.10). The two slice-side loops are derived from the RTL and have not been
 measured.
 
 4.4 Command and configuration
@@ -1170,7 +1171,7 @@ Run                 Purpose
 +test=gaps          random gaps on the raster link
 +test=clear_flush   fast clear and flush against tiles in flight, and a command while one runs
 +test=ahb           register map, ERROR cases, IDLE and BUSY transfers
-+test=evict_sat     eviction saturation, about one write beat per cycle at the L2 port
++test=evict_sat     eviction saturation, a flush of two-plane lines at about one write beat per cycle at the L2 port
 +test=misses        a stated miss rate, with its tile rate
 =================== ===============================================================================
 

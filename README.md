@@ -62,7 +62,7 @@ yet run whole.
 | Throughput, evenly spread workload | at least 990 tiles per 1000 cycles | 1000 | sign-off bench (`+test=workload`) |
 | Raw tiles on an existing raw line | one every 16 cycles | one every 16 cycles on distinct lines and on one line, one pair every 32 alternating with one-plane tiles (open) | sign-off bench (`+test=raw`) |
 | Compressed hit latency, slice edge to record write | at most 17 cycles | 15 cycles, 128 isolated tiles | `make latency` |
-| L2 write beats, flush of all slices | about one a cycle | 1000 per 1000 cycles | sign-off bench (`+test=evict_sat`) |
+| L2 write beats, flush of all slices | about one a cycle | 1.00 a cycle for two-plane lines (`bench_l2w_beats_per_kcycle` 1000), 0.93 to 0.98 for raw and one-plane lines mixed, and about 0.8 for one-plane lines alone, the format of every fully covered tile (2048 beats in 2721 cycles), because a line eviction waits for its packer job | sign-off bench (`+test=evict_sat`, two-plane lines), which does not measure the other two |
 | Slice cells at synthesis | about 26,000 | 71,172 | slice_route_03 |
 | Top's own cells at synthesis | about 12,000 | 29,596 | make_signoff_03 |
 | Slice starting utilization | 52% | 52.40% | `make check-utilization` on slice_route_03 |
