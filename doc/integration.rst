@@ -61,13 +61,15 @@ scan                ``scan_*``  both         470 ps
 every port, shift   all         both         2.0 ns
 =================== =========== ============ ==========================
 
-The resets are asynchronous and have no budget of their own. Each pin reaches
+The resets have no budget of their own. Each pin reaches
 its synchronizers within one period of its clock. ``rst_core_n`` also forces
 ``rast_ready``, ``l2w_valid``, ``l2r_req_valid`` and ``l2r_rsp_ready`` low
 through logic alone, across the die from the southwest corner, and these
 paths are bounded to two ``clk_core`` periods, which the minimum reset width of
 three cycles covers. ``rst_fabric_n`` forces the AHB outputs in the same way
-within one ``clk_fabric`` period.
+within one ``clk_fabric`` period. These bounds are timed from an edge of the
+pin's clock, which holds for the synchronous release of ``rst_fabric_n``
+(section 4).
 
 4 Clocks and resets
 ===================
@@ -77,8 +79,10 @@ spine reaches the block. ``clk_fabric`` (2.5 ns) enters beside the AHB pins on
 the south edge. The two clocks are asynchronous, and the block requires no
 phase relation between them. In ``shift`` mode both run at 100 MHz.
 
-Both resets are active low and may be asserted and released at any time
-relative to their clocks. The slices leave core reset one cycle after the top,
+Both resets are active low. ``rst_fabric_n`` may be asserted at any time and
+must be released synchronously to ``clk_fabric``, as AHB-Lite releases
+HRESETn, because ``ahb_hreadyout`` falls with it. ``rst_core_n`` may be
+asserted and released at any time. The slices leave core reset one cycle after the top,
 through a register at each spine node. Their minimum widths are listed below.
 
 ================== ============================

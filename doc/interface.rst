@@ -460,6 +460,12 @@ reset by a synchronized copy of the fabric reset, so neither side waits for a
 handshake that the other has forgotten. A COMMAND write cut short by a fabric
 reset has either been accepted, and then runs to its end, or has not.
 
+``rst_fabric_n`` may be asserted at any time and must be released
+synchronously to ``clk_fabric``, as AHB-Lite releases HRESETn, because
+``ahb_hreadyout`` falls with it. ``rst_core_n`` may be asserted and released at
+any time. At the fall of ``rst_fabric_n``, ``ahb_hreadyout``, ``ahb_hresp`` and
+``ahb_hrdata`` change at once, asynchronously to ``clk_fabric``.
+
 8.3 Ports during and after reset
 --------------------------------
 

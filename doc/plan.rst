@@ -150,11 +150,13 @@ clocks.
 3 Resets
 ========
 
-``rst_core_n`` and ``rst_fabric_n`` are asserted and released asynchronously at
-the pins and pass a two-flop synchronizer (``vbw_reset_sync``) in their own
-domain. Every flop then uses a synchronous reset, because no ASAP7 scan flop has
-an asynchronous one. A second synchronizer of ``rst_fabric_n`` in ``clk_core``
-resets the core half of the command handshake.
+``rst_core_n`` is asserted and released asynchronously at its pin, and
+``rst_fabric_n`` is asserted asynchronously and released synchronously to
+``clk_fabric`` (integration notes, section 4). Both pass a two-flop
+synchronizer (``vbw_reset_sync``) in their own domain. Every flop then uses a
+synchronous reset, because no ASAP7 scan flop has an asynchronous one. A second
+synchronizer of ``rst_fabric_n`` in ``clk_core`` resets the core half of the
+command handshake.
 
 Each spine node registers the synchronized core reset and drives the ``rst_n``
 of the two slices in its column, so every slice leaves reset one ``clk_core``
