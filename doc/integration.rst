@@ -82,8 +82,10 @@ phase relation between them. In ``shift`` mode both run at 100 MHz.
 Both resets are active low. ``rst_fabric_n`` may be asserted at any time and
 must be released synchronously to ``clk_fabric``, as AHB-Lite releases
 HRESETn, because ``ahb_hreadyout`` falls with it. ``rst_core_n`` may be
-asserted and released at any time. The slices leave core reset one cycle after the top,
-through a register at each spine node. Their minimum widths are listed below.
+asserted and released at any time. The slices leave core reset two cycles
+after the top, through the register at each spine node (``slice_rst_n``) and
+the slice-edge register (``rst_edge_n``). The minimum widths of the resets are
+listed below.
 
 ================== ============================
 Reset              Minimum low time

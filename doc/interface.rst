@@ -420,9 +420,10 @@ alone clears the whole core, the top's core side and all slices. The tile
 pipelines are emptied, every cache line is invalidated without write-back (dirty
 data is lost), credits are restored, the L2 port FIFOs are emptied and a running
 command is dropped. The L2 crossbar port is reset with ``rst_core_n``, so no
-response crosses a core reset. The slices leave reset one ``clk_core`` cycle
-after the top's core side, because each spine node registers the synchronized
-reset for the slices of its column.
+response crosses a core reset. The slices leave reset two ``clk_core`` cycles
+after the top's core side, because the synchronized reset passes the register
+of the column's spine node (``slice_rst_n``) and then the slice-edge register
+(``rst_edge_n``).
 
 On leaving reset, the core side reloads its configuration copy from the
 fabric's registers through a handshake. The reload waits while the fabric side

@@ -158,9 +158,10 @@ synchronous reset, because no ASAP7 scan flop has an asynchronous one. A second
 synchronizer of ``rst_fabric_n`` in ``clk_core`` resets the core half of the
 command handshake.
 
-Each spine node registers the synchronized core reset and drives the ``rst_n``
-of the two slices in its column, so every slice leaves reset one ``clk_core``
-cycle after the top's core side. The four node registers are fed in parallel
+Each spine node registers the synchronized core reset (``slice_rst_n``) and
+drives the ``rst_n`` of the two slices in its column. The slice registers it
+again at its edge (``rst_edge_n``), so the slices leave reset two ``clk_core``
+cycles after the top's core side. The four node registers are fed in parallel
 from the synchronizer rather than chained. A chain would hold the far slices
 in reset up to four cycles longer than the distributor, and with a reset of
 three cycles a late tile credit from such a slice could reach a distributor
