@@ -198,7 +198,8 @@ The static drop of 3% per rail is shared as 1.0% inside a slice and 2.0% in
 the top. Measured at SS with the workload's activity and 1.4 mW per
 ``fakeram_256x128`` and 0.8 mW per other SRAM: 0.647% in the slice
 (signoff_slice_05) and 1.626% on VDD and 1.640% on VSS in the top
-(top_route_09), for 447.5 mW in all.
+(top_route_09), for 447.5 mW in all (an estimate on the typical-only SRAM
+model).
 
 10 Scan
 =======

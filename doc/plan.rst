@@ -1116,7 +1116,8 @@ frozen design keeps a setup margin for the extra wire capacitance of the kit
 update (section 13). The port budgets are given in the integration notes,
 section 3.
 
-The latest timing of each level is listed below, at SS.
+The latest timing of each level is listed below, at SS. The figures are
+estimates on the typical-only SRAM model.
 
 =========== ===================== ============ ============ ========== ===================================
 Level       Run                   Setup WNS    Setup TNS    Hold WNS   Parasitics and clocks

@@ -51,9 +51,9 @@ of the routed database.
 Figure                                   Round 1      Round 2      VT stage
 ======================================== ============ ============ ============
 Setup WNS, SS, repaired                  +5.1         +5.7
-Setup WNS, SS, routed                    -37.9        +6.5         +6.5
+Setup WNS, SS, routed (estimate)         -37.9        +6.5         +6.5
 Setup TNS, SS, routed                    -69.0        0.0          0.0
-Hold WNS, SS / FF, routed                +2.4 / +3.9  +6.7 / +1.8  +6.7 / +1.8
+Hold WNS, SS / FF, routed (estimate)     +2.4 / +3.9  +6.7 / +1.8  +6.7 / +1.8
 Slew pins over 320 ps, SS, routed        16 (368.6)   4 (325.2)    0 (+9.2 ps)
 Cells swapped to another Vt, this step   22           156          1
 Cells inserted, this step                33           8            0
@@ -103,7 +103,8 @@ Round 2 without the final stage, ``signoff run signoff/vbw_slice_eco.toml -j 4
         u_bank_gate.u_icg_8/SE 0.3252 ns (at most 0.32)
 
 ``slack`` and ``record`` failed only on their pending rows, under which
-nothing failed any more (setup +6.5 ps, hold +1.8 ps); the rows were removed.
+nothing failed any more (setup +6.5 ps, hold +1.8 ps, estimates); the rows were
+removed.
 
 With the final stage, ``signoff run signoff/vbw_slice_eco.toml -D
 eco_dir=<the copy> -j 5 --record`` (02:26 to 03:03):
@@ -114,9 +115,9 @@ eco_dir=<the copy> -j 5 --record`` (02:26 to 03:03):
    levels, faults, record
 
 Its figures, written to ``runs/signoff.csv``: setup +6.5 ps at SS, hold
-+1.8 ps at FF (shift mode the same), latest clock arrival 207.6 ps and skew
-68.2 ps, IR drop 0.656%, power 54.3 mW, 0 router violations and DRC markers.
-``frozen`` passed all 7 items; sign-off counts 41 cells added, 928 resized
++1.8 ps at FF (shift mode the same, estimates), latest clock arrival 207.6 ps
+and skew 68.2 ps, IR drop 0.656%, power 54.3 mW (estimate), 0 router
+violations and DRC markers. ``frozen`` passed all 7 items; sign-off counts 41 cells added, 928 resized
 (twins and threshold voltages included), 5 moved and 1,459 nets whose wires
 differ from the frozen slice's, against the 105 nets that the two rounds
 routed again: the router also moves neighbouring wires.

@@ -135,7 +135,8 @@ make_signoff_02 (``record`` 20 of 20 within 2%, ``rebuilt`` 4 of 4: the
 committed views equal this run's), the top those of top_route_09 (``record``
 21 of 21), and the ECO slice those of eco_slice_02 (its round 2 counted 741
 twins, 5 replaced, 177 swapped to another threshold voltage, 41 inserted;
-the final stage swapped one buffer and left 0 slew pins).
+the final stage swapped one buffer and left 0 slew pins). The setup, hold and
+power figures below are estimates on the typical-only SRAM model.
 
 ============================== ========== ========== ========== ==========
 Sign-off figure                vbw_slice  vbw_top    slice ECO  top ECO

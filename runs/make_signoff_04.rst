@@ -229,21 +229,23 @@ Sign-off verdicts, from the stage logs:
    SIGNOFF PASS vbw_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults         (--release)
 
 The ECO top's record run wrote its 19 rows to ``runs/signoff.csv`` (setup
-slack 10.15 ps at SS, hold slack 7.02 ps at FF, 444.4 mW, 1,006,510 um of
-wire), committed in ``cae8ca2`` with the pending row removed.
+slack 10.15 ps at SS, hold slack 7.02 ps at FF, 444.4 mW, all three
+estimates, 1,006,510 um of wire), committed in ``cae8ca2`` with the pending
+row removed.
 
 Release-run figures (report.json of each run): frozen slice setup +2.47
 ps, hold +1.72 ps, IR 0.647%, clock 196.7 ps, skew 52.9 ps, 54.7 mW; ECO
 slice +6.54 ps, +1.77 ps, 0.656%, 207.6 ps, 68.2 ps, 54.3 mW; ECO top
-+10.15 ps, +7.02 ps, 1.627%, 562.0 ps, 86.6 ps, 444.4 mW. The frozen top's
-release run passed ``record`` 21 of 21 (within 2% of make_signoff_03's
-rows). The two top runs ran side by side (the frozen one at -j 6), which
-made each slower.
++10.15 ps, +7.02 ps, 1.627%, 562.0 ps, 86.6 ps, 444.4 mW. Setup, hold and
+power are estimates on the typical-only SRAM model. The frozen top's release
+run passed ``record`` 21 of 21 (within 2% of make_signoff_03's rows). The two
+top runs ran side by side (the frozen one at -j 6), which made each slower.
 
 Own checks. On the frozen databases ``check-flat-SS`` repeats
 make_signoff_03 (func setup +1.1 ps, hold +15.7 ps, latest arrival 626.6
-ps, FAIL as pending, skew 74.5 ps; shift setup +1407.5 ps, hold +14.0 ps).
-On the ECO databases (``make eco-own-checks``, 5 passed, 1 failed):
+ps, FAIL as pending, skew 74.5 ps; shift setup +1407.5 ps, hold +14.0 ps). Its
+slacks are estimates on the typical-only SRAM model. On the ECO databases
+(``make eco-own-checks``, 5 passed, 1 failed):
 
 .. code-block:: text
 

@@ -183,7 +183,8 @@ The four sign-off runs of record in this run, each a release run
    SIGNOFF PASS vbw_top_eco: 30 passed; not applicable: lock, antenna, rebuilt, faults
 
 The frozen top's is its second start by hand (section 4). Their main
-figures, from each run's ``report.json``, repeat make_signoff_04's:
+figures, from each run's ``report.json``, repeat make_signoff_04's. Setup,
+hold and power are estimates on the typical-only SRAM model.
 
 ==================  ==========  ==========  ========  =========  ==========
 Configuration       Setup (ps)  Hold (ps)   IR (%)    Clock SS   Power (mW)

@@ -58,12 +58,12 @@ figures. Its main ones are listed below.
 ====================================== ==================
 Figure                                 signoff_slice_04
 ====================================== ==================
-Setup slack, func SS                   +2.47 ps
-Hold slack, func FF (worst corner)     +1.72 ps
+Setup slack, func SS                   +2.47 ps (estimate)
+Hold slack, func FF (worst corner)     +1.72 ps (estimate)
 Clock latency, skew (SS)               196.7 ps, 52.9 ps
 Clock-pin slew                         45.3 ps
 Static IR drop                         0.647% (1.0% share)
-Power, workload at SS                  54.7 mW
+Power, workload at SS                  54.7 mW (estimate)
 Die, core                              36,268.5 um2, 34,637.4 um2
 Cells at synthesis, placed             71,172, 79,386
 DRC violations                         0

@@ -39,8 +39,8 @@ repair stage.
      rebuilt, levels, goals, faults
 
 The figures equal those of signoff_slice_04 (``record`` 20 of 20): setup
-+2.47 ps at SS, hold +1.72 ps at FF, 71,172 cells at synthesis, 10,383 um2
-of cells, 54.7 mW, IR drop 0.647%.
++2.47 ps at SS, hold +1.72 ps at FF (estimates), 71,172 cells at synthesis,
+10,383 um2 of cells, 54.7 mW (estimate), IR drop 0.647%.
 
 Notes of the tool that bound what was judged: the three SRAM views are
 typical only, so paths through them and their power are estimates; the

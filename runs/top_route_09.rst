@@ -86,11 +86,11 @@ wrote to ``runs/signoff.csv``:
 ================================ ==================================================
 Figure                           Value
 ================================ ==================================================
-Setup slack, ``func`` at SS      +2.16 ps (``rast_ready`` output)
-Hold slack, FF                   +6.71 ps
-Setup slack, ``shift`` at SS     +4,586 ps
+Setup slack, ``func`` at SS      +2.16 ps (``rast_ready`` output, estimate)
+Hold slack, FF                   +6.71 ps (estimate)
+Setup slack, ``shift`` at SS     +4,586 ps (estimate)
 Static IR drop                   1.626% VDD, 1.640% VSS (10.3 mV)
-Power, workload at SS            447.5 mW, slices included
+Power, workload at SS            447.5 mW, slices included (estimate)
 Clock latency, skew (sign-off)   547.7 ps, 87.0 ps, top on the slice views
 Router violations, DRC           0, 0
 Cells placed, top's own area     47,253 cells, 7,654 um2

@@ -57,6 +57,10 @@ stage order of `flow/signoff.mk`, which now runs the sign-off stages in
 pairs, each top after its own slice (commit `a6d9c48`); that order has not
 yet run whole.
 
+Rows and figures marked (estimate) are timing and power that rest on the
+SRAMs' one typical Liberty view, which is used at SS and at FF with a 10%
+derate. They are estimates on the typical-only SRAM model.
+
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Throughput, evenly spread workload | at least 990 tiles per 1000 cycles | 1000 | sign-off bench (`+test=workload`) |
@@ -67,36 +71,36 @@ yet run whole.
 | Top's own cells at synthesis | about 12,000 | 29,596 | make_signoff_03 |
 | Slice starting utilization | 52% | 52.40% | `make check-utilization` on slice_route_03 |
 | Plain channels between slices | at most 12 um | 10.368 um | `make check-channel` on top_route_06 (same floorplan in top_route_07) |
-| Placed setup WNS at SS, slice | no worse than -47 ps | +7.2 ps | slice_route_03 (its placement) |
-| Placed setup WNS at SS, top | no worse than -47 ps | +66.0 ps (`clk_core`) | top_route_06 (its placement) |
+| Placed setup WNS at SS, slice (estimate) | no worse than -47 ps | +7.2 ps | slice_route_03 (its placement) |
+| Placed setup WNS at SS, top (estimate) | no worse than -47 ps | +66.0 ps (`clk_core`) | top_route_06 (its placement) |
 | Slice insertion, pin to flop or SRAM | at most 230 ps (plan) | 156.2 to 209.5 ps to flops, 174.7 to 207.6 ps to SRAMs (tree estimate, late) | slice_route_03 |
 | Root to slice clock pin | 330 ps (plan) | 384.9 to 400.8 ps late, 338.0 to 351.9 ps early, routed (open) | top_route_06 |
 | Root to any flop or macro, SS | at most 595 ps | 626.6 ps flat, at a slice flop; 645.9 ps with the kit update's scaled extraction; 657.3 ps flat after the ECO (open after three attempts: runs/clock_insertion_01.rst, slice_cts_03.rst, slice_cts_04.rst) | `make check-flat-SS`, `make check-insertion-eco` and `make eco-own-checks` in make_signoff_04 (626.6, 645.9 and 657.7 ps in make_signoff_03) |
 | Skew within `clk_core` | at most 100 ps | 74.5 ps late-arrival spread, flat | `make check-flat-SS` in make_signoff_03 |
 | Slice sign-off | SIGNOFF PASS | SIGNOFF PASS in a release run (`--release`), 29 checks passed, the committed views equal the rebuilt ones | make_signoff_05 and make_signoff_04 (make_signoff_01 to _03 before) |
-| Routed setup and hold, slice | no negative slack | +2.47 ps setup at SS, +1.72 ps hold at FF (`slack` 36 of 36) | make_signoff_03 (signoff_slice_04 and _05 before) |
+| Routed setup and hold, slice (estimate) | no negative slack | +2.47 ps setup at SS, +1.72 ps hold at FF (`slack` 36 of 36) | make_signoff_03 (signoff_slice_04 and _05 before) |
 | Slice clock latency and skew, routed | within the block's 595 ps and 100 ps | 196.7 ps and 52.9 ps (`clocks` 10 of 10) | make_signoff_03 |
 | Slice clock-pin slew at TT | at most 60 ps | 45.3 ps (`clocks` 10 of 10) | make_signoff_03 |
 | Slice slew, capacitance, fanout | Liberty and SDC limits | passed (`electrical` 13 of 13) | make_signoff_03 |
 | Static IR drop, slice share | at most 1.0% | 0.647% | make_signoff_03 |
-| Slice power, workload at SS | not specified | 54.7 mW | make_signoff_03 |
+| Slice power, workload at SS (estimate) | not specified | 54.7 mW | make_signoff_03 |
 | SLVT share | at most 32% of cells | slice 16.18%, top 7.61% | `make check-slvt` in make_signoff_03 |
 | Hold buffers | under 10% of cell area | slice 4.38%, top 8.40% | `make check-hold` in make_signoff_03 |
 | Router violations and DRC, slice | none | 0 and 0 | make_signoff_03 |
 | Router violations and DRC, top | none | 0 and 0 (`routing`, `drc`, `lvs` pass) | make_signoff_03 (top_route_09 before) |
 | Scan chains, routed slice and top | every chain shifts | slice 4 chains, 10,493 flops; top 36 chains, 95,383 flops | `make scan-sim-slice`, `make scan-sim-top` in make_signoff_03 |
-| Flat timing, SS | no negative slack | `func` setup +1.1 ps, hold +15.7 ps; `shift` setup +1407.5 ps, hold +14.0 ps | `make check-flat-SS` in make_signoff_03 (with the top's slew stage) |
-| Flat timing, FF | no negative hold slack | `func` +3.3 ps, `shift` +3.3 ps | `make check-flat-FF` in make_signoff_03 |
+| Flat timing, SS (estimate) | no negative slack | `func` setup +1.1 ps, hold +15.7 ps; `shift` setup +1407.5 ps, hold +14.0 ps | `make check-flat-SS` in make_signoff_03 (with the top's slew stage) |
+| Flat timing, FF (estimate) | no negative hold slack | `func` +3.3 ps, `shift` +3.3 ps | `make check-flat-FF` in make_signoff_03 |
 | Top sign-off | SIGNOFF PASS | SIGNOFF PASS in a release run (`--release`), 29 checks passed | make_signoff_05 and make_signoff_04 (make_signoff_03 and top_route_09 before) |
-| Routed setup and hold, top | no negative slack | +2.16 ps setup at SS, +6.71 ps hold at FF | make_signoff_03 |
+| Routed setup and hold, top (estimate) | no negative slack | +2.16 ps setup at SS, +6.71 ps hold at FF | make_signoff_03 |
 | Static IR drop, top share | at most 2.0% | 1.626% (VDD), 1.640% (VSS) at the slices' pins | make_signoff_03 |
 | Top slew, capacitance, fanout | Liberty and SDC limits | passed (`electrical` 13 of 13; worst slew 316.9 ps against 320) | make_signoff_03 |
-| Top power, workload at SS | not specified | 447.5 mW, slices included | make_signoff_03 |
+| Top power, workload at SS (estimate) | not specified | 447.5 mW, slices included | make_signoff_03 |
 | `make signoff` wall time, clean checkout | at most 6 h | make_signoff_05, on the current machine: make's own count 5 h 19 min, to the end of the ECO top's sign-off, with the ECO top's stages, the frozen top's sign-off and the own ECO checks run again by hand after a memory kill and a fault of the stage order, all ended after 5 h 53 min (open: the corrected order has not run whole, and its critical path is about 5 h 45 min, plan section 14). make_signoff_03 took 5 h 48 min with hand steps; on the slower machine of make_signoff_04 the slice's flow took 2 h 18 min and the top's layout 4 h 20 min | make_signoff_05 |
 | Banned cells after the ECO | none at any level | 0 in the top's 2,421,571 instances and in the ECO slice's netlist (81,992 instances), counted once for each of the 8 placements; the check caught one banned flop planted in a copy of each level | `make eco-top-banned`, `make eco-top-banned-fault` in make_signoff_05 and make_signoff_04 (make_signoff_03 before) |
-| ECO slice sign-off | SIGNOFF PASS | SIGNOFF PASS in a release run (`--release`), 29 checks passed: setup +6.5 ps at SS, hold +1.8 ps at FF, IR 0.656%, clock 207.6 ps and skew 68.2 ps, `frozen` passed | make_signoff_05 and make_signoff_04 (make_signoff_03 and eco_slice_02 before) |
-| ECO top sign-off | SIGNOFF PASS | SIGNOFF PASS in a release run (`--release`), 30 checks passed, after its `--record` run (29 passed) wrote its rows: setup +10.2 ps at SS, hold +7.0 ps at FF, IR 1.627%, clock 562.0 ps and skew 86.6 ps, 444.4 mW; `routing` 6 of 6 and `drc` with the trunk's nets laid again by the ECO route, `frozen` 6 of 6 | make_signoff_05 (release run) and make_signoff_04 (make_signoff_03 failed `routing` on 4 M6 markers beside the trunk) |
-| Own checks on the ECO databases | as for the frozen design | flat SS setup +0.9 ps, hold +10.0 ps, skew 90.6 ps; FF hold +1.8 ps; insertion 657.3 ps (open); SLVT 15.46% / 7.61%; hold buffers 4.38% / 8.60%; scan shift passes on every chain | `make eco-own-checks` in make_signoff_05 and make_signoff_04 (make_signoff_03 before) |
+| ECO slice sign-off | SIGNOFF PASS | SIGNOFF PASS in a release run (`--release`), 29 checks passed: setup +6.5 ps at SS, hold +1.8 ps at FF (estimate), IR 0.656%, clock 207.6 ps and skew 68.2 ps, `frozen` passed | make_signoff_05 and make_signoff_04 (make_signoff_03 and eco_slice_02 before) |
+| ECO top sign-off | SIGNOFF PASS | SIGNOFF PASS in a release run (`--release`), 30 checks passed, after its `--record` run (29 passed) wrote its rows: setup +10.2 ps at SS, hold +7.0 ps at FF (estimate), IR 1.627%, clock 562.0 ps and skew 86.6 ps, 444.4 mW (estimate); `routing` 6 of 6 and `drc` with the trunk's nets laid again by the ECO route, `frozen` 6 of 6 | make_signoff_05 (release run) and make_signoff_04 (make_signoff_03 failed `routing` on 4 M6 markers beside the trunk) |
+| Own checks on the ECO databases | as for the frozen design | flat SS setup +0.9 ps, hold +10.0 ps (estimate), skew 90.6 ps; FF hold +1.8 ps (estimate); insertion 657.3 ps (open); SLVT 15.46% / 7.61%; hold buffers 4.38% / 8.60%; scan shift passes on every chain | `make eco-own-checks` in make_signoff_05 and make_signoff_04 (make_signoff_03 before) |
 
 ## Outline and RTL freeze
 
