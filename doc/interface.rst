@@ -359,6 +359,8 @@ cycle. It is returned for:
 * a COMMAND value other than 1 or 2
 * a refused command (sections 7.3 and 8.1)
 
+A transfer that gets ERROR has no effect.
+
 7.3 Commands
 ------------
 
