@@ -359,7 +359,9 @@ cycle. It is returned for:
 * a COMMAND value other than 1 or 2
 * a refused command (sections 7.3 and 8.1)
 
-A transfer that gets ERROR has no effect.
+A transfer that gets ERROR has no effect. The other ERROR cases, which the
+table does not list, have no wait state, so ``ahb_hreadyout`` is low for 1
+cycle.
 
 7.3 Commands
 ------------
