@@ -258,7 +258,9 @@ row r (0 to 7) of the slice's raw store is bits 448r+447 to 448r of that word,
 which holds pixels 8r to 8r+7.
 
 Unused fields are written as 0. A one-plane record has plane 1 and ID 1 zero,
-and a raw record has both planes and both IDs zero.
+and a raw record has both planes and both IDs zero. A fill ignores bits
+255:248, plane 1 and ID 1 of a one-plane record, and both planes and IDs of a
+raw record.
 
 6.2 Beats by format
 -------------------
