@@ -438,7 +438,9 @@ is in reset. ``rast_ready`` stays 0 until the reload is complete.
 The core side has a ``core_ready`` flop. It is 0 in reset and rises at the 33rd
 ``clk_core`` edge after the synchronized reset ends, or later if the reload has
 not completed by then. ``rast_ready`` rises at the same edge, which is the 35th
-after the pin rises when the synchronizer resolves at once. ``l2r_rsp_ready``
+after the pin rises when the synchronizer resolves at once. With ``clk_fabric``
+running out of reset at the period of section 2, the reload completes within
+the 32 cycles, so ``rast_ready`` rises at the 35th edge. ``l2r_rsp_ready``
 rises at the third edge after the pin rises.
 
 The fabric side sees ``core_ready`` through a two-flop synchronizer, and STATUS
