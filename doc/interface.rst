@@ -376,7 +376,9 @@ one clear tile per cycle as slice credits allow. A clear tile has a full mask,
 compare function ALWAYS, plane z0 equal to CLEAR_DEPTH with zero slopes, and
 CLEAR_ID as its ID. The bounds are inclusive. When x0 > x1 or y0 > y1 no tile is
 issued. A tile with a full mask and ALWAYS that misses needs no fill, because it
-overwrites every pixel.
+overwrites every pixel. A clear tile that misses costs its slice a miss with the
+victim's write-back, about 27 cycles, so a clear of lines that are not cached
+is slower. A clear of the whole screen takes about 3.4 cycles a tile.
 
 A flush makes every slice write back every dirty line and invalidate every
 line. It ends when every slice has finished its walk and every eviction beat
