@@ -560,6 +560,10 @@ must accept any order.
    * - A configuration write against the reload after a core reset
      - Free. A write that completes before the reload samples the registers is
        taken, and a later one takes effect at the next command.
+   * - A fabric reset during the reload after a core reset
+     - Free. The copy takes the register values from before the fabric reset
+       or the reset values, and the reload completes after the fabric reset
+       ends.
    * - A COMMAND write cut short by a fabric reset
      - Free. The command either runs to its end or never starts.
 
