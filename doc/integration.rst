@@ -77,7 +77,9 @@ pin's clock, which holds for the synchronous release of ``rst_fabric_n``
 ``clk_core`` (0.943 ns) enters at the southwest corner, where the GPU clock
 spine reaches the block. ``clk_fabric`` (2.5 ns) enters beside the AHB pins on
 the south edge. The two clocks are asynchronous, and the block requires no
-phase relation between them. In ``shift`` mode both run at 100 MHz.
+phase relation between them. The function does not depend on the ratio of the
+two clocks. The cycle counts of the interface specification, sections 7.2 and
+8, hold at the periods above. In ``shift`` mode both run at 100 MHz.
 
 Both resets are active low. ``rst_fabric_n`` may be asserted at any time and
 must be released synchronously to ``clk_fabric``, as AHB-Lite releases
