@@ -572,7 +572,9 @@ must accept any order.
 
 With tiles spread evenly over the eight slices, L2 always ready and the working
 set held in the caches after warm-up, the block accepts at least 990 tiles per
-1000 ``clk_core`` cycles in steady state.
+1000 ``clk_core`` cycles in steady state. Evenly spread means that the slices
+take the tiles in turn, with no slice given more than 8 in a row. A random
+slice for each tile gives about 985.
 
 The rates of one slice are listed below. In a stream that mixes raw-line and
 compressed tiles in one slice the raw rows overlap less, because a compressed
