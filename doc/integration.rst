@@ -61,13 +61,15 @@ scan                ``scan_*``  both         470 ps
 every port, shift   all         both         2.0 ns
 =================== =========== ============ ==========================
 
-The resets are asynchronous and have no budget of their own. Each pin reaches
+The resets have no budget of their own. Each pin reaches
 its synchronizers within one period of its clock. ``rst_core_n`` also forces
 ``rast_ready``, ``l2w_valid``, ``l2r_req_valid`` and ``l2r_rsp_ready`` low
 through logic alone, across the die from the southwest corner, and these
 paths are bounded to two ``clk_core`` periods, which the minimum reset width of
 three cycles covers. ``rst_fabric_n`` forces the AHB outputs in the same way
-within one ``clk_fabric`` period.
+within one ``clk_fabric`` period. These bounds are timed from an edge of the
+pin's clock, which holds for the synchronous release of ``rst_fabric_n``
+(section 4).
 
 4 Clocks and resets
 ===================
@@ -75,11 +77,17 @@ within one ``clk_fabric`` period.
 ``clk_core`` (0.943 ns) enters at the southwest corner, where the GPU clock
 spine reaches the block. ``clk_fabric`` (2.5 ns) enters beside the AHB pins on
 the south edge. The two clocks are asynchronous, and the block requires no
-phase relation between them. In ``shift`` mode both run at 100 MHz.
+phase relation between them. The function does not depend on the ratio of the
+two clocks. The cycle counts of the interface specification, sections 7.2 and
+8, hold at the periods above. In ``shift`` mode both run at 100 MHz.
 
-Both resets are active low and may be asserted and released at any time
-relative to their clocks. The slices leave core reset one cycle after the top,
-through a register at each spine node. Their minimum widths are listed below.
+Both resets are active low. ``rst_fabric_n`` may be asserted at any time and
+must be released synchronously to ``clk_fabric``, as AHB-Lite releases
+HRESETn, because ``ahb_hreadyout`` falls with it. ``rst_core_n`` may be
+asserted and released at any time. The slices leave core reset two cycles
+after the top, through the register at each spine node (``slice_rst_n``) and
+the slice-edge register (``rst_edge_n``). The minimum widths of the resets are
+listed below.
 
 ================== ============================
 Reset              Minimum low time
@@ -192,7 +200,8 @@ The static drop of 3% per rail is shared as 1.0% inside a slice and 2.0% in
 the top. Measured at SS with the workload's activity and 1.4 mW per
 ``fakeram_256x128`` and 0.8 mW per other SRAM: 0.647% in the slice
 (signoff_slice_05) and 1.626% on VDD and 1.640% on VSS in the top
-(top_route_09), for 447.5 mW in all.
+(top_route_09), for 447.5 mW in all (an estimate on the typical-only SRAM
+model).
 
 10 Scan
 =======

@@ -258,7 +258,9 @@ row r (0 to 7) of the slice's raw store is bits 448r+447 to 448r of that word,
 which holds pixels 8r to 8r+7.
 
 Unused fields are written as 0. A one-plane record has plane 1 and ID 1 zero,
-and a raw record has both planes and both IDs zero.
+and a raw record has both planes and both IDs zero. A fill ignores bits
+255:248, plane 1 and ID 1 of a one-plane record, and both planes and IDs of a
+raw record.
 
 6.2 Beats by format
 -------------------
@@ -359,6 +361,10 @@ cycle. It is returned for:
 * a COMMAND value other than 1 or 2
 * a refused command (sections 7.3 and 8.1)
 
+A transfer that gets ERROR has no effect. The other ERROR cases, which the
+table does not list, have no wait state, so ``ahb_hreadyout`` is low for 1
+cycle.
+
 7.3 Commands
 ------------
 
@@ -370,7 +376,9 @@ one clear tile per cycle as slice credits allow. A clear tile has a full mask,
 compare function ALWAYS, plane z0 equal to CLEAR_DEPTH with zero slopes, and
 CLEAR_ID as its ID. The bounds are inclusive. When x0 > x1 or y0 > y1 no tile is
 issued. A tile with a full mask and ALWAYS that misses needs no fill, because it
-overwrites every pixel.
+overwrites every pixel. A clear tile that misses costs its slice a miss with the
+victim's write-back, about 27 cycles, so a clear of lines that are not cached
+is slower. A clear of the whole screen takes about 3.4 cycles a tile.
 
 A flush makes every slice write back every dirty line and invalidate every
 line. It ends when every slice has finished its walk and every eviction beat
@@ -420,9 +428,10 @@ alone clears the whole core, the top's core side and all slices. The tile
 pipelines are emptied, every cache line is invalidated without write-back (dirty
 data is lost), credits are restored, the L2 port FIFOs are emptied and a running
 command is dropped. The L2 crossbar port is reset with ``rst_core_n``, so no
-response crosses a core reset. The slices leave reset one ``clk_core`` cycle
-after the top's core side, because each spine node registers the synchronized
-reset for the slices of its column.
+response crosses a core reset. The slices leave reset two ``clk_core`` cycles
+after the top's core side, because the synchronized reset passes the register
+of the column's spine node (``slice_rst_n``) and then the slice-edge register
+(``rst_edge_n``).
 
 On leaving reset, the core side reloads its configuration copy from the
 fabric's registers through a handshake. The reload waits while the fabric side
@@ -431,7 +440,9 @@ is in reset. ``rast_ready`` stays 0 until the reload is complete.
 The core side has a ``core_ready`` flop. It is 0 in reset and rises at the 33rd
 ``clk_core`` edge after the synchronized reset ends, or later if the reload has
 not completed by then. ``rast_ready`` rises at the same edge, which is the 35th
-after the pin rises when the synchronizer resolves at once. ``l2r_rsp_ready``
+after the pin rises when the synchronizer resolves at once. With ``clk_fabric``
+running out of reset at the period of section 2, the reload completes within
+the 32 cycles, so ``rast_ready`` rises at the 35th edge. ``l2r_rsp_ready``
 rises at the third edge after the pin rises.
 
 The fabric side sees ``core_ready`` through a two-flop synchronizer, and STATUS
@@ -459,6 +470,12 @@ copy, and tiles and a running command go on. The core side of each handshake is
 reset by a synchronized copy of the fabric reset, so neither side waits for a
 handshake that the other has forgotten. A COMMAND write cut short by a fabric
 reset has either been accepted, and then runs to its end, or has not.
+
+``rst_fabric_n`` may be asserted at any time and must be released
+synchronously to ``clk_fabric``, as AHB-Lite releases HRESETn, because
+``ahb_hreadyout`` falls with it. ``rst_core_n`` may be asserted and released at
+any time. At the fall of ``rst_fabric_n``, ``ahb_hreadyout``, ``ahb_hresp`` and
+``ahb_hrdata`` change at once, asynchronously to ``clk_fabric``.
 
 8.3 Ports during and after reset
 --------------------------------
@@ -543,6 +560,10 @@ must accept any order.
    * - A configuration write against the reload after a core reset
      - Free. A write that completes before the reload samples the registers is
        taken, and a later one takes effect at the next command.
+   * - A fabric reset during the reload after a core reset
+     - Free. The copy takes the register values from before the fabric reset
+       or the reset values, and the reload completes after the fabric reset
+       ends.
    * - A COMMAND write cut short by a fabric reset
      - Free. The command either runs to its end or never starts.
 
@@ -551,7 +572,9 @@ must accept any order.
 
 With tiles spread evenly over the eight slices, L2 always ready and the working
 set held in the caches after warm-up, the block accepts at least 990 tiles per
-1000 ``clk_core`` cycles in steady state.
+1000 ``clk_core`` cycles in steady state. Evenly spread means that the slices
+take the tiles in turn, with no slice given more than 8 in a row. A random
+slice for each tile gives about 985.
 
 The rates of one slice are listed below. In a stream that mixes raw-line and
 compressed tiles in one slice the raw rows overlap less, because a compressed
@@ -569,6 +592,12 @@ raw-line and one-plane tiles alternating    one pair every 32      measured, ``+
                                             cycles
 a tile turning raw                          next issue 24 cycles   RTL schedule
                                             after its own
-eviction beats of one slice                 2 every 7 cycles       credit loop, derived from the RTL
+eviction beats of one slice                 at most 2 every 7      credit loop, derived from the RTL
+                                            cycles, reached by
+                                            raw lines
+flush write-back of one slice               one line every 10      line eviction walk, derived from the
+                                            cycles for one plane,  RTL
+                                            every 11 for two
+                                            planes
 fill requests of one slice                  2 every 5 cycles       credit loop, derived from the RTL
 =========================================== ====================== =====================================

@@ -150,15 +150,18 @@ clocks.
 3 Resets
 ========
 
-``rst_core_n`` and ``rst_fabric_n`` are asserted and released asynchronously at
-the pins and pass a two-flop synchronizer (``vbw_reset_sync``) in their own
-domain. Every flop then uses a synchronous reset, because no ASAP7 scan flop has
-an asynchronous one. A second synchronizer of ``rst_fabric_n`` in ``clk_core``
-resets the core half of the command handshake.
+``rst_core_n`` is asserted and released asynchronously at its pin, and
+``rst_fabric_n`` is asserted asynchronously and released synchronously to
+``clk_fabric`` (integration notes, section 4). Both pass a two-flop
+synchronizer (``vbw_reset_sync``) in their own domain. Every flop then uses a
+synchronous reset, because no ASAP7 scan flop has an asynchronous one. A second
+synchronizer of ``rst_fabric_n`` in ``clk_core`` resets the core half of the
+command handshake.
 
-Each spine node registers the synchronized core reset and drives the ``rst_n``
-of the two slices in its column, so every slice leaves reset one ``clk_core``
-cycle after the top's core side. The four node registers are fed in parallel
+Each spine node registers the synchronized core reset (``slice_rst_n``) and
+drives the ``rst_n`` of the two slices in its column. The slice registers it
+again at its edge (``rst_edge_n``), so the slices leave reset two ``clk_core``
+cycles after the top's core side. The four node registers are fed in parallel
 from the synchronizer rather than chained. A chain would hold the far slices
 in reset up to four cycles longer than the distributor, and with a reset of
 three cycles a late tile credit from such a slice could reach a distributor
@@ -287,8 +290,9 @@ node 3 to read request queue       2       2 cycles                             
 The slice time is 15 cycles for a compressed hit, so a tile credit returns
 21 to 23 cycles after it was spent, and the 8 credits cover a slice's rate of
 one tile per 4 cycles. A slice alone writes back at most 2 beats every 7
-cycles, so the write port saturates only when four or more slices evict at
-once. The two slice-side loops are derived from the RTL and have not been
+cycles, which raw lines reach, so raw write-backs saturate the write port only
+when four or more slices evict at once. A one-plane line takes about 10 cycles
+of the walk and a two-plane line 11 (section 5.10). The two slice-side loops are derived from the RTL and have not been
 measured.
 
 4.4 Command and configuration
@@ -1112,7 +1116,8 @@ frozen design keeps a setup margin for the extra wire capacitance of the kit
 update (section 13). The port budgets are given in the integration notes,
 section 3.
 
-The latest timing of each level is listed below, at SS.
+The latest timing of each level is listed below, at SS. The figures are
+estimates on the typical-only SRAM model.
 
 =========== ===================== ============ ============ ========== ===================================
 Level       Run                   Setup WNS    Setup TNS    Hold WNS   Parasitics and clocks
@@ -1170,7 +1175,7 @@ Run                 Purpose
 +test=gaps          random gaps on the raster link
 +test=clear_flush   fast clear and flush against tiles in flight, and a command while one runs
 +test=ahb           register map, ERROR cases, IDLE and BUSY transfers
-+test=evict_sat     eviction saturation, about one write beat per cycle at the L2 port
++test=evict_sat     eviction saturation, a flush of two-plane lines at about one write beat per cycle at the L2 port
 +test=misses        a stated miss rate, with its tile rate
 =================== ===============================================================================
 
