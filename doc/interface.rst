@@ -330,9 +330,12 @@ OKAY. A write to a RW register completes with no wait state.
 
 A COMMAND write is refused in its address phase while the fabric side sees
 ``core_ready`` at 0. Otherwise its value is checked in the data phase, which
-takes one wait state. A valid command then waits until the command channel is
-idle, that is until both answer lines of the previous handshake have been low
-for 3 ``clk_fabric`` cycles, and raises its request. It completes with OKAY
+takes one wait state. A valid command then waits at least one more cycle and
+until the command channel is idle, that is until both answer lines of the
+previous handshake have been low for 3 ``clk_fabric`` cycles, before it raises
+its request. The request thus rises no earlier than the second ``clk_fabric``
+edge after the address phase, where a fabric reset that was already asserted at
+the address phase cancels it (section 8.2). It completes with OKAY
 when the core accepts it, and with ERROR when the core refuses it or when the
 fabric side sees ``core_ready`` fall while it waits. The cycles with
 ``ahb_hreadyout`` low are listed below, at the clock periods of section 2 and
@@ -343,10 +346,10 @@ COMMAND write                              ``ahb_hreadyout`` low    Response
 ========================================== ======================== ==============
 while ``core_ready`` is seen at 0          1 cycle                  ERROR
 with a value other than 1 or 2             2 cycles                 ERROR
-accepted, channel idle                     4 or 5 cycles            OKAY
-refused, channel idle                      5 or 6 cycles            ERROR
-right after another command                up to 5 cycles more      as above
-first after a fabric reset                 2 cycles more            as above
+accepted, channel idle                     5 or 6 cycles            OKAY
+refused, channel idle                      6 or 7 cycles            ERROR
+right after another command                up to 4 cycles more      as above
+first after a fabric reset                 1 cycle more             as above
 ========================================== ======================== ==============
 
 ERROR is the usual two-cycle response, with ``ahb_hreadyout`` low in the first
@@ -448,17 +451,31 @@ command is never accepted silently and the bus never hangs.
 ``rst_fabric_n`` must stay low for at least 3 ``clk_fabric`` cycles. A fabric
 reset alone returns the registers to their reset values. While the pin is low,
 ``ahb_hreadyout`` is 1 and ``ahb_hresp`` is OKAY, every transfer is ignored,
-writes have no effect and reads return 0. After the pin rises,
-``ahb_hreadyout`` is held low until the synchronized reset ends, which takes
+writes have no effect and reads return 0. This applies to each transfer whose
+address phase is sampled at or after the first ``clk_fabric`` edge after the
+fall, with the pin meeting the flop setup time at that edge. Such a COMMAND
+write does not reach the core, and such a register write leaves no value in
+the registers or in the configuration copy.
+
+A transfer whose data phase is still open at that first edge ends there with
+OKAY, and a read returns 0. Transfers whose address phase came earlier are
+taken as usual. A register write among them takes effect and is then
+overwritten by the reset, so only a command or a reload that samples the
+registers before the reset takes effect can carry its value into the
+configuration copy. A COMMAND write among them runs to its end if the core
+accepted it before the core side of the handshake entered reset, and does not
+start otherwise, whatever its bus response. The core side ignores a request
+that is still high when it leaves reset, so a command is accepted once at most.
+
+After the pin rises, ``ahb_hreadyout`` is held low until the synchronized reset ends, which takes
 the 2 ``clk_fabric`` cycles of the synchronizer. An access started in the first
 cycle therefore waits 2 cycles and then completes normally, instead of reaching
 a slave that is still in reset. The command channel counts as idle only 3
 cycles after the synchronized reset ends, so the first COMMAND write can wait
-2 cycles more than on an idle channel. The core keeps its configuration
+1 cycle more than on an idle channel. The core keeps its configuration
 copy, and tiles and a running command go on. The core side of each handshake is
 reset by a synchronized copy of the fabric reset, so neither side waits for a
-handshake that the other has forgotten. A COMMAND write cut short by a fabric
-reset has either been accepted, and then runs to its end, or has not.
+handshake that the other has forgotten.
 
 8.3 Ports during and after reset
 --------------------------------
@@ -484,6 +501,10 @@ falls, before the synchronizer has seen it. Any port may be used in the first
 cycle after its reset ends. A tile held on ``rast_valid`` is accepted as soon as
 ``rast_ready`` rises, and an AHB access in the first ``clk_fabric`` cycle after
 ``rst_fabric_n`` rises waits 2 cycles and then completes normally.
+
+The column "In fabric reset" applies to every transfer whose address phase is
+sampled at or after the first ``clk_fabric`` edge after ``rst_fabric_n`` falls.
+Earlier transfers are covered in section 8.2.
 
 9 Ordering
 ==========
@@ -544,7 +565,15 @@ must accept any order.
      - Free. A write that completes before the reload samples the registers is
        taken, and a later one takes effect at the next command.
    * - A COMMAND write cut short by a fabric reset
-     - Free. The command either runs to its end or never starts.
+     - Free when its address phase came before the first ``clk_fabric`` edge
+       after the fall. The command either runs to its end or does not
+       start, and it is accepted once at most. At or after that edge it does
+       not start.
+   * - A register write against a fabric reset
+     - Ignored when its address phase is at or after the first
+       ``clk_fabric`` edge after the fall. An earlier write is overwritten by
+       the reset and reaches the configuration copy only through a command or
+       reload that samples the registers before the reset takes effect.
 
 10 Throughput
 =============

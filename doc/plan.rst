@@ -170,6 +170,17 @@ pin, and ``ahb_hreadyout`` stays low until the synchronized fabric reset ends.
 What each port does during and after each reset is given in the interface
 specification, section 8.
 
+The fabric side still takes a transfer made while ``rst_fabric_n`` is low,
+until the synchronized reset reaches it two edges after the address phase. No
+effect of such a transfer may outlast that edge. A register write is
+overwritten there by the reset, the held configuration is not loaded while
+the synchronized reset is asserted, and a COMMAND write raises its request at
+that edge at the earliest, where the reset cancels it. The pin itself reaches
+no flop but the first stage of its two synchronizers. The core half of the
+command handshake ignores a request that is still high when its own copy of
+the fabric reset ends, because that request was raised before the reset and
+its answer has been cleared.
+
 Inside the slice, ``rst_n`` passes one edge register, like every other slice
 input, before it reaches the synchronous resets of about 10,000 flops
 (section 11).
@@ -294,10 +305,10 @@ measured.
 4.4 Command and configuration
 -----------------------------
 
-The AHB slave checks a COMMAND value in the data phase. It then waits until
-the command channel is idle, raises a clear or a flush request on one of two
-one-hot lines, held until the answer, and loads the held configuration from
-the registers at the same edge. The core sees the request through ``vbw_sync`` and answers in one
+The AHB slave checks a COMMAND value in the data phase. It then waits at least
+one more cycle and until the command channel is idle, raises a clear or a flush
+request on one of two one-hot lines, held until the answer, and loads the held
+configuration from the registers at the same edge. The core sees the request through ``vbw_sync`` and answers in one
 cycle with ``accept`` or ``refuse``, held until the request falls. It does not
 answer while ``core_ready`` is 0. The fabric sees the answer through
 ``vbw_sync``, drops the request and returns OKAY or ERROR. If it sees

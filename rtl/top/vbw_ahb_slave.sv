@@ -42,6 +42,7 @@ module vbw_ahb_slave (
     ERROR_FIRST,
     ERROR_SECOND,
     COMMAND_CHECK,
+    COMMAND_READY,
     COMMAND_WAIT
   } state_t;
 
@@ -88,10 +89,22 @@ module vbw_ahb_slave (
   // ==========================================================================
 
   assign command_value_ok = (ahb_hwdata == 32'd1) | (ahb_hwdata == 32'd2);
-  assign command_flush    = ahb_hwdata == 32'd2;
+
+  // The command is kept from its first data cycle. A fabric reset can end the
+  // transfer before the request starts, and the master then drives new data.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      command_flush <= 1'b0;
+    end else if (state == COMMAND_CHECK) begin
+      command_flush <= ahb_hwdata == 32'd2;
+    end
+  end
 
   // A refused command, a command while the core is not ready and a pending
   // command whose core drops out of ready all end in the error response.
+  // The request starts no earlier than two edges after the address phase. A
+  // transfer made while rst_fabric_n is low meets the synchronized reset by
+  // then, and the reset cancels the start.
   always_comb begin
     state_next       = state;
     command_start    = 1'b0;
@@ -99,6 +112,13 @@ module vbw_ahb_slave (
     case (state)
       COMMAND_CHECK: begin
         if (!command_value_ok | !core_ready) begin
+          state_next = ERROR_FIRST;
+        end else begin
+          state_next = COMMAND_READY;
+        end
+      end
+      COMMAND_READY: begin
+        if (!core_ready) begin
           state_next = ERROR_FIRST;
         end else if (command_idle) begin
           state_next    = COMMAND_WAIT;

@@ -33,6 +33,7 @@ module vbw_cdc_command (
   logic       request_clear_seen;
   logic       request_flush_seen;
   logic       request_seen;
+  logic       request_armed;
   logic       accept_core;
   logic       refuse_core;
 
@@ -102,8 +103,19 @@ module vbw_cdc_command (
   );
 
   assign request_seen  = request_clear_seen | request_flush_seen;
-  assign request       = request_seen & !accept_core & !refuse_core;
+  assign request       = request_seen & request_armed & !accept_core & !refuse_core;
   assign request_flush = request_flush_seen;
+
+  // A request still seen when this side leaves the fabric reset was raised
+  // before it, and its answer has been cleared. It is ignored until it falls,
+  // so it is never taken as a new command.
+  always_ff @(posedge clk_core) begin
+    if (!fabric_rst_core_n) begin
+      request_armed <= 1'b0;
+    end else if (!request_seen) begin
+      request_armed <= 1'b1;
+    end
+  end
 
   // Answer held until the request falls
   always_ff @(posedge clk_core) begin

@@ -67,8 +67,9 @@ module vbw_cdc_config (
 
   // The held copy changes only as a handshake opens, never while the core
   // side may be sampling it, and the core samples it only after seeing the
-  // request or acknowledge that opened it.
-  assign held_load = command_load | (reload_request_seen & !reload_ack & fabric_rst_n);
+  // request or acknowledge that opened it. No load is made in fabric reset,
+  // because the registers may still hold a write that the reset is cancelling.
+  assign held_load = (command_load | (reload_request_seen & !reload_ack)) & fabric_rst_n;
 
   vbw_clock_gate u_held_gate (
     .clk       (clk_fabric),
