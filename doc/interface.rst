@@ -223,8 +223,8 @@ read request tag     {slice[2:0], beat[3:0]}
 
 The top rebuilds x = {lx, slice[1:0]} and y = {ly, slice[2]} from a slice's
 local address. ``L2_BASE`` is taken from the configuration copy (section 7.4),
-not from the register, when the beat or request enters the L2 port. Each tile
-owns a slot of 16 beats of 32 bytes (512 bytes) in L2.
+not from the register, when beat 0 of the eviction or fill enters the L2 port.
+Each tile owns a slot of 16 beats of 32 bytes (512 bytes) in L2.
 
 6 L2 tile slot
 ==============
@@ -400,10 +400,14 @@ to one of these registers therefore takes effect at the next accepted command
 or core reset. A refused command and a fabric reset alone leave the copy
 unchanged.
 
-The L2 address of a beat or request is formed from the copy when it enters the
-L2 port, not when its line was filled. A dirty line filled under an old
-L2_BASE is therefore written back to the region of the new one once a command
-has applied it, and a flush accepted after the register write already uses the
+Each eviction and each fill takes L2_BASE from the copy once, when its beat 0
+enters the L2 port, and every later beat or request of that job uses the same
+value, also after a command has changed the copy. The region of a job is set
+by that entry and not by the acceptance of its tile, so a fill whose beat 0
+enters after the command reads the new region although its tile came first. A
+dirty line filled under an old L2_BASE is therefore written back whole to the
+region of the new one when its eviction starts after a command has applied it,
+and a flush accepted after the register write already uses the
 new value. To move the buffer to a new region, software must flush with the old
 L2_BASE in place, wait until STATUS.flush_busy is 0, and only then write
 L2_BASE. A fast clear with x0 > x1 then applies the new value without touching
@@ -531,8 +535,10 @@ must accept any order.
        core reset. The running command keeps its copy.
    * - A change of L2_BASE against dirty lines
      - Lines filled under the old value are written back to the new region once
-       an accepted command has applied it. Software flushes before it writes
-       L2_BASE (section 7.4).
+       an accepted command has applied it. An eviction or a fill in flight when
+       the command is accepted keeps the value that its beat 0 took at the L2
+       port for all of its beats, so no line is split between two regions.
+       Software flushes before it writes L2_BASE (section 7.4).
    * - Two COMMAND writes in a row
      - The second waits until the first handshake has been quiet for 3
        ``clk_fabric`` cycles and is then accepted or refused on its own.

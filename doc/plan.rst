@@ -238,7 +238,14 @@ slice field. The write FIFO records the slice of each beat and returns
 write FIFO is an output register, so ``l2w_addr`` and ``l2w_data`` come
 straight from flops. The read port has a two-entry request queue, which takes
 one request per cycle over its two-cycle credit loop. Both form the L2 address
-from the core's copy of ``L2_BASE`` as the beat or request enters the port.
+from the core's copy of ``L2_BASE``, which a command can change while an
+eviction or a fill is still sending. Beat 0 of each job takes the copy as it
+enters the port, and the port keeps that value in a 7-bit register per slice
+for each direction (112 flops), from which the later beats of the job take it.
+This works because beat 0 leads every eviction and every fill, a slice runs one
+job at a time in each direction, and the spine keeps the order of one slice's
+beats. The choice adds a multiplexer to the 7 base bits of the entry path and
+no cycle, so the write port still takes one beat per cycle.
 
 4.2 Paths
 ---------

@@ -39,6 +39,11 @@ module vbw_l2_port (
 );
 
   logic [2:0]   write_slice;
+  logic         write_first;
+  logic [6:0]   write_base;
+  logic [6:0]   write_job_base [8];
+  logic [7:0]   write_job_enable;
+  logic [7:0]   write_job_clk;
   logic [26:0]  write_addr;
   logic [285:0] write_entry;
   logic         output_load;
@@ -54,17 +59,70 @@ module vbw_l2_port (
   logic [2:0]   store_clk;
   logic [285:0] store_head;
   logic [2:0]   read_slice;
+  logic         read_first;
+  logic [6:0]   read_base;
+  logic [6:0]   read_job_base [8];
+  logic [7:0]   read_job_enable;
+  logic [7:0]   read_job_clk;
   logic [26:0]  read_addr;
   logic [33:0]  request_head;
   logic         response_clk;
+
+  // ==========================================================================
+  // Job bases
+  // ==========================================================================
+
+  // A command can change the copy of L2_BASE while an eviction or a fill is
+  // open, so each slice keeps the value that its job's beat 0 took at entry
+  // and the later beats use it. Beat 0 leads every job, and the beats of one
+  // slice keep their order along the spine.
+  assign write_slice = write_beat[275:273];
+  assign write_first = write_beat[259:256] == 4'd0;
+  assign read_slice  = read_beat[19:17];
+  assign read_first  = read_beat[3:0] == 4'd0;
+
+  for (genvar s = 0; s < 8; s++) begin : g_job
+    logic [6:0] write_held;
+    logic [6:0] read_held;
+
+    assign write_job_enable[s] = write_push & write_first & (write_slice == 3'(s));
+    assign read_job_enable[s]  = read_push & read_first & (read_slice == 3'(s));
+
+    vbw_clock_gate u_write_gate (
+      .clk       (clk),
+      .enable    (write_job_enable[s]),
+      .scan_en   (scan_en),
+      .gated_clk (write_job_clk[s])
+    );
+
+    vbw_clock_gate u_read_gate (
+      .clk       (clk),
+      .enable    (read_job_enable[s]),
+      .scan_en   (scan_en),
+      .gated_clk (read_job_clk[s])
+    );
+
+    always_ff @(posedge write_job_clk[s]) begin
+      write_held <= l2_base;
+    end
+
+    always_ff @(posedge read_job_clk[s]) begin
+      read_held <= l2_base;
+    end
+
+    assign write_job_base[s] = write_held;
+    assign read_job_base[s]  = read_held;
+  end
+
+  assign write_base = write_first ? l2_base : write_job_base[write_slice];
+  assign read_base  = read_first ? l2_base : read_job_base[read_slice];
 
   // ==========================================================================
   // Write FIFO
   // ==========================================================================
 
   // Beat address {L2_BASE, y, x, beat} with y = {ly, row} and x = {lx, column}
-  assign write_slice = write_beat[275:273];
-  assign write_addr  = {l2_base, write_beat[272:266], write_slice[2], write_beat[265:260], write_slice[1:0], write_beat[259:256]};
+  assign write_addr  = {write_base, write_beat[272:266], write_slice[2], write_beat[265:260], write_slice[1:0], write_beat[259:256]};
   assign write_entry = {write_slice, write_addr, write_beat[255:0]};
 
   // The head of the four entries sits in an output register, so the port
@@ -145,9 +203,8 @@ module vbw_l2_port (
   // Read request queue
   // ==========================================================================
 
-  assign read_slice = read_beat[19:17];
-  assign read_addr  = {l2_base, read_beat[16:10], read_slice[2], read_beat[9:4], read_slice[1:0], read_beat[3:0]};
-  assign read_pop   = l2r_req_valid & l2r_req_ready;
+  assign read_addr = {read_base, read_beat[16:10], read_slice[2], read_beat[9:4], read_slice[1:0], read_beat[3:0]};
+  assign read_pop  = l2r_req_valid & l2r_req_ready;
 
   /* verilator lint_off PINCONNECTEMPTY */
   vbw_merge_buffer #(
