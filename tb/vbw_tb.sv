@@ -1850,6 +1850,104 @@ module vbw_tb;
     wait_tiles_sent("reset_fabric traffic after the flush");
     reg_write(REG_L2_BASE, 32'h33);
     flush_check("reset_fabric last flush");
+
+    // a transfer in each of the first three edges of a fabric reset
+    for (int step = 0; step < loop_bound(3); step++)
+      for (int kind = 0; kind < loop_bound(3); kind++)
+        reset_window_transfer(step, kind);
+  endtask
+
+  // The pin falls 1.8 ns before edge E, so the synchronized reset reaches
+  // the slave only after E + 1, and the address phase is sampled at E + step.
+  // The lines of the clear rectangle are dirty, so a clear that runs changes
+  // them and a flush that runs writes them back before any command.
+  task automatic reset_window_transfer(int step, int kind);
+    string     label;
+    string     first_change;
+    bit [7:0]  address;
+    bit [31:0] value;
+    bit [31:0] data;
+    bit        error;
+    bit        accepted;
+    int        waits;
+    int        changed;
+    longint    writes_start;
+    longint    reads_start;
+    case (kind)
+      0: begin
+        label   = "clear";
+        address = REG_COMMAND;
+        value   = COMMAND_CLEAR;
+      end
+      1: begin
+        label   = "flush";
+        address = REG_COMMAND;
+        value   = COMMAND_FLUSH;
+      end
+      default: begin
+        label   = "CLEAR_DEPTH write";
+        address = REG_CLEAR_DEPTH;
+        value   = 32'h0012_3456;
+      end
+    endcase
+    label = $sformatf("reset_fabric %s with its address phase at edge E+%0d of the reset", label, step);
+
+    for (int x = 0; x < loop_bound(4); x++)
+      send(8'(x), 8'd20, KIND_FULL);
+    wait_tiles_sent(label);
+    wait_core_cycles(60);
+    writes_start = l2.writes;
+    reads_start  = l2.reads;
+
+    reg_write(REG_CLEAR_DEPTH, 32'h00AB_CD00);
+    reg_write(REG_CLEAR_ID, 32'hF1F1_0000);
+    set_rect(0, 20, 3, 20);
+    repeat (2) @(posedge clk_fabric);
+
+    // fall, transfer, release 0.1 ns after the fifth edge with the pin low
+    #0.7;
+    rst_fabric_n = 1'b0;
+    registers.reset();
+    repeat (step) @(posedge clk_fabric);
+    ahb_transfer(1'b1, address, value, HSIZE_WORD, HTRANS_NONSEQ, 1'b1, data, error, waits);
+    if (error || waits != 0)
+      fail($sformatf("%s: answered %s after %0d waits, expected OKAY with no wait", label,
+                     error ? "ERROR" : "OKAY", waits));
+    wait (fabric_reset_edges >= 5);
+    #0.1;
+    rst_fabric_n = 1'b1;
+
+    reg_write(REG_L2_BASE, 32'(model.base));
+    reg_check(REG_CLEAR_DEPTH, CLEAR_DEPTH_RESET, label);
+    reg_check(REG_CLEAR_ID, 32'h0, label);
+    reg_check(REG_CLEAR_RECT, 32'h0, label);
+    wait_core_cycles(300);
+    wait_idle(label);
+    if (l2.writes != writes_start || l2.reads != reads_start)
+      fail($sformatf("%s: %0d beats written and %0d reads requested in L2 before any command after the reset",
+                     label, l2.writes - writes_start, l2.reads - reads_start));
+
+    command(COMMAND_FLUSH, EXPECT_OKAY, accepted);
+    wait_idle(label);
+    changed = 0;
+    for (int x = 0; x < loop_bound(4); x++) begin
+      int         key;
+      bit [255:0] beats [16];
+      vbw_slot    seen;
+      key = slot_key(model.base, 8'(x), 8'd20);
+      l2.slot(key, beats);
+      if (beats[0] != model.slot(key).beat(0)) begin
+        seen = new();
+        seen.decode(beats);
+        if (changed == 0)
+          first_change = $sformatf("tile (%0d,20) holds %s, expected %s", x, seen.describe(), model.slot(key).describe());
+        changed++;
+      end
+    end
+    if (changed != 0)
+      fail($sformatf("%s: %0d of the 4 tiles (0..3,20) changed in L2, %s", label, changed, first_change));
+    l2.check(label);
+    model.mark_flushed();
   endtask
 
   // ==========================================================================
