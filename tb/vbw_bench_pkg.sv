@@ -45,6 +45,7 @@ package vbw_bench_pkg;
   localparam int KIND_RAW     = 4;
   localparam int KIND_TEST    = 5;
   localparam int KIND_WRITE   = 6;
+  localparam int KIND_MASK    = 7;
 
   class vbw_generator;
     vbw_random random;
@@ -186,7 +187,7 @@ package vbw_bench_pkg;
       return bits | (~stored.select & (~stored.select - 64'd1));
     endfunction
 
-    function vbw_tile make(bit [7:0] x, bit [7:0] y, int kind);
+    function vbw_tile make(bit [7:0] x, bit [7:0] y, int kind, bit [63:0] given_mask = '0);
       vbw_tile   tile;
       vbw_slot   stored;
       bit [63:0] junk;
@@ -229,6 +230,10 @@ package vbw_bench_pkg;
           tile.mask = tile.mask | 64'h0000_0010_0000_0000;
           if (tile.mask == '1)
             tile.mask = 64'h0000_0010_0000_0000;
+        end
+        KIND_MASK: begin
+          tile.func = FUNC_ALWAYS;
+          tile.mask = given_mask;
         end
         default: ;
       endcase

@@ -153,10 +153,11 @@ module vbw_tb;
   // A request gives the tile's address and kind. The tile itself is built
   // when it is offered, against the model's state after every earlier tile.
   typedef struct {
-    bit [7:0] x;
-    bit [7:0] y;
-    int       kind;
-    int       gap;
+    bit [7:0]  x;
+    bit [7:0]  y;
+    int        kind;
+    int        gap;
+    bit [63:0] mask;
   } request_t;
 
   request_t tile_queue [$];
@@ -165,12 +166,13 @@ module vbw_tb;
   int       gap_left;
   longint   tiles_accepted;
 
-  function automatic void send(bit [7:0] x, bit [7:0] y, int kind, int gap = 0);
+  function automatic void send(bit [7:0] x, bit [7:0] y, int kind, int gap = 0, bit [63:0] mask = '0);
     request_t request;
     request.x     = x;
     request.y     = y;
     request.kind  = kind;
     request.gap   = gap;
+    request.mask  = mask;
     tile_queue.push_back(request);
   endfunction
 
@@ -204,7 +206,7 @@ module vbw_tb;
       else if (tile_queue.size() != 0) begin
         request_t request;
         request     = tile_queue.pop_front();
-        offered     = generator.make(request.x, request.y, request.kind);
+        offered     = generator.make(request.x, request.y, request.kind, request.mask);
         offered_gap = request.gap;
       end
     end
@@ -1226,6 +1228,57 @@ module vbw_tb;
     for (int k = 0; k < loop_bound(600); k++)
       send(8'(random.range(0, 7)), 8'(random.range(0, 3)), KIND_RANDOM, random.chance(80) ? 0 : random.range(1, 6));
     flush_check("overdraw flush");
+
+    // address streams over the 16 cached lines of slice 5
+    clear_region(0, 0, 15, 7, "overdraw streams clear");
+    stream_rate("ABAB");
+    stream_rate("AAB");
+    stream_rate("ABB");
+    stream_rate("ABAC");
+    stream_rate("AABB");
+    stream_rate("ABC");
+    stream_rate("ABCD");
+    flush_check("overdraw streams flush");
+  endtask
+
+  // Compressed hits on lines A to D of slice 5 in a repeated pattern, each
+  // tile offered in the cycle after the one before is accepted. The first 32
+  // tiles fill the credits and the pipeline, so the rate is taken over the
+  // last 64.
+  task automatic stream_rate(string pattern);
+    string  label;
+    longint cycles;
+    longint fills_start;
+    real    rate;
+    label = "";
+    for (int k = 0; k < pattern.len(); k++)
+      label = {label, k == 0 ? "" : ",", pattern.substr(k, k)};
+    label = {"overdraw ", label};
+    wait_tiles_sent(label);
+    wait_core_cycles(100);
+
+    fills_start = l2.fills;
+    accept_cycles.delete();
+    log_accepts = 1'b1;
+    for (int k = 0; k < loop_bound(96); k++) begin
+      int line;
+      line = int'(pattern.getc(k % pattern.len())) - int'("A");
+      send(8'(1 + 4 * line), 8'(1 + 2 * line), random.chance(50) ? KIND_FULL : KIND_MASK, 0, 64'h0000_0000_0000_FFFF);
+    end
+    wait_tiles_sent(label);
+    log_accepts = 1'b0;
+    if (accept_cycles.size() != 96) begin
+      fail($sformatf("%s: %0d of 96 tiles accepted", label, accept_cycles.size()));
+      return;
+    end
+    if (l2.fills != fills_start)
+      fail($sformatf("%s: %0d fills, every tile of the stream must hit", label, l2.fills - fills_start));
+    cycles = accept_cycles[95] - accept_cycles[31];
+    rate   = real'(cycles) / 64.0;
+    if (cycles > 64 * 4)
+      fail($sformatf("%s: %0.2f cycles per tile against 4", label, rate));
+    else
+      note($sformatf("%s: %0.2f cycles per tile against 4", label, rate));
   endtask
 
   // A slice takes one compressed tile every 4 cycles. The first 16 tiles
