@@ -266,6 +266,17 @@ package vbw_bench_pkg;
     int           latency_min;
     int           latency_max;
 
+    // slot of the fill and of the eviction that each slice has open
+    int           fill_job [int];
+    int           evict_job [int];
+    bit           fill_split [int];
+    bit           evict_split [int];
+
+    // A job may start under either value while a command that changes
+    // L2_BASE is on its way, because the model takes the copy at the OKAY
+    bit           base_change;
+    bit [6:0]     base_next;
+
     longint       writes;
     longint       reads;
     longint       fills;
@@ -277,6 +288,8 @@ package vbw_bench_pkg;
       this.model  = model;
       this.random = random;
       last_due          = 0;
+      base_change       = 1'b0;
+      base_next         = '0;
       latency_min       = 4;
       latency_max       = 20;
       writes            = 0;
@@ -308,21 +321,47 @@ package vbw_bench_pkg;
       reads_pending.delete();
       evict_next.delete();
       read_format.delete();
+      fill_job.delete();
+      evict_job.delete();
       last_due = 0;
+    endfunction
+
+    function bit base_allowed(bit [6:0] base);
+      return base == model.base || (base_change && base == base_next);
+    endfunction
+
+    static function bit same_tile(int key, int other);
+      return key_x(key) == key_x(other) && key_y(key) == key_y(other);
     endfunction
 
     function void write(bit [26:0] address, bit [255:0] data, longint cycle);
       int key;
       int beat;
       int expected;
-      key  = int'(address[26:4]);
-      beat = int'(address[3:0]);
+      int slice;
+      key   = int'(address[26:4]);
+      beat  = int'(address[3:0]);
+      slice = tile_slice(key_x(key), key_y(key));
       writes++;
       if (first_write_cycle < 0)
         first_write_cycle = cycle;
       last_write_cycle = cycle;
 
-      if (key_base(key) != model.base)
+      // every beat of one eviction goes to the region of its beat 0
+      if (beat == 0) begin
+        evict_job[slice]   = key;
+        evict_split[slice] = 1'b0;
+      end
+      if (beat != 0 && evict_job.exists(slice) && same_tile(evict_job[slice], key)) begin
+        if (key_base(evict_job[slice]) != key_base(key)) begin
+          if (!evict_split[slice])
+            log.fail($sformatf("eviction of tile (%0d,%0d) in slice %0d: beat %0d written at L2_BASE %02h, its beat 0 at %02h",
+                               key_x(key), key_y(key), slice, beat, key_base(key), key_base(evict_job[slice])));
+          evict_split[slice] = 1'b1;
+          memory[int'(address)] = data;
+          return;
+        end
+      end else if (!base_allowed(key_base(key)))
         log.fail($sformatf("L2 write to %07h (%s) outside L2_BASE %02h", address, tile_name(key), model.base));
       if (!model.modified.exists(key) && !model.flushing.exists(key))
         log.fail($sformatf("L2 write of beat %0d of %s, which no tile has changed since it was last written back",
@@ -366,20 +405,38 @@ package vbw_bench_pkg;
     function void read_request(bit [26:0] address, bit [6:0] tag, bit write_same_cycle, longint cycle);
       int         key;
       int         beat;
+      int         slice;
+      bit         split;
       response_t  response;
       bit [255:0] record;
-      key  = int'(address[26:4]);
-      beat = int'(address[3:0]);
+      key   = int'(address[26:4]);
+      beat  = int'(address[3:0]);
+      slice = tile_slice(key_x(key), key_y(key));
+      split = 1'b0;
       reads++;
       if (beat == 0)
         fills++;
-      if (key_base(key) != model.base)
+
+      // every beat of one fill comes from the region of its beat 0
+      if (beat == 0) begin
+        fill_job[slice]   = key;
+        fill_split[slice] = 1'b0;
+      end
+      if (beat != 0 && fill_job.exists(slice) && same_tile(fill_job[slice], key)) begin
+        if (key_base(fill_job[slice]) != key_base(key)) begin
+          if (!fill_split[slice])
+            log.fail($sformatf("fill of tile (%0d,%0d) in slice %0d: beat %0d requested at L2_BASE %02h, its beat 0 at %02h",
+                               key_x(key), key_y(key), slice, beat, key_base(key), key_base(fill_job[slice])));
+          fill_split[slice] = 1'b1;
+          split = 1'b1;
+        end
+      end else if (!base_allowed(key_base(key)))
         log.fail($sformatf("L2 read of %07h (%s) outside L2_BASE %02h", address, tile_name(key), model.base));
       if (tag != {3'(tile_slice(key_x(key), key_y(key))), 4'(beat)})
         log.fail($sformatf("L2 read of %07h (%s) with tag %02h", address, tile_name(key), tag));
       if (write_same_cycle)
         log.fail($sformatf("L2 read of %07h accepted in the cycle that a write to it was accepted", address));
-      if (beat >= 2 && !(read_format.exists(key) && read_format[key] == FORMAT_RAW))
+      if (!split && beat >= 2 && !(read_format.exists(key) && read_format[key] == FORMAT_RAW))
         log.fail($sformatf("L2 read of raw beat %0d of %s, whose record is not raw", beat, tile_name(key)));
       if (beat == 0) begin
         record = read(int'(address));

@@ -645,6 +645,25 @@ package vbw_model_pkg;
       slots[key] = flushed[key].copy();
       modified.delete(key);
     endfunction
+
+    // A command that applies a new L2_BASE sends every dirty line still
+    // cached to the new region, and the old slot keeps what L2 holds. Slots
+    // in keep are being written back already and stay where they are.
+    function void relocate(bit [6:0] to_base, bit keep [int]);
+      int keys [$];
+      foreach (modified[key])
+        if (key_base(key) != to_base && !keep.exists(key))
+          keys.push_back(key);
+      foreach (keys[k]) begin
+        int target;
+        target = slot_key(to_base, key_x(keys[k]), key_y(keys[k]));
+        slots[target] = slots[keys[k]].copy();
+        if (!flushed.exists(target))
+          flushed[target] = new();
+        modified[target] = 1'b1;
+        revert(keys[k]);
+      end
+    endfunction
   endclass
 
 endpackage

@@ -229,6 +229,7 @@ module vbw_tb;
   int           read_long_percent;
   int           write_stall_left;
   int           read_stall_left;
+  int           write_ready_period;
   bit           response_hold;
   bit           write_hold;
   bit           response_valid;
@@ -284,7 +285,8 @@ module vbw_tb;
       l2r_rsp_tag   <= response_tag;
       l2r_rsp_data  <= response_data;
     end
-    l2w_ready     <= next_ready(write_stall_percent, write_long_percent, write_stall_left) && !write_hold;
+    l2w_ready     <= next_ready(write_stall_percent, write_long_percent, write_stall_left) && !write_hold
+                     && (write_ready_period == 0 || core_cycle % write_ready_period == 0);
     l2r_req_ready <= next_ready(read_stall_percent, read_long_percent, read_stall_left);
   end
 
@@ -1491,6 +1493,124 @@ module vbw_tb;
     clear(4, 3, 6, 2, "clear_flush empty y by one");
     clear(5, 1, 5, 2, "clear_flush two rows");
     flush_check("clear_flush last flush");
+
+    // L2_BASE applied while fills and an eviction run
+    base_change_fill();
+    base_change_eviction();
+  endtask
+
+  // An empty clear applies L2_BASE. Dirty lines in the caches move to the new
+  // region, except lines whose eviction has begun.
+  task automatic empty_clear(bit [6:0] base);
+    bit accepted;
+    bit keep [int];
+    l2.base_next   = base;
+    l2.base_change = 1'b1;
+    set_rect(255, 0, 0, 0);
+    command(COMMAND_CLEAR, EXPECT_OKAY, accepted);
+    foreach (l2.evict_next[key])
+      keep[key] = 1'b1;
+    model.relocate(base, keep);
+    l2.base_change = 1'b0;
+  endtask
+
+  // Waits for a count of read requests and write beats, bounded by a limit
+  task automatic wait_l2(longint reads, longint writes, int limit);
+    longint start;
+    start = core_cycle;
+    while ((l2.reads < reads || l2.writes < writes) && core_cycle - start < limit)
+      @(negedge clk_core);
+  endtask
+
+  // A one-pixel tile misses on a raw slot of the old region. The clear that
+  // applies the new L2_BASE is written once beats 0 and 1 have been requested,
+  // so that it is accepted while they are outstanding. A clear accepted before
+  // beat 0 leaves the port would rightly move the whole fill.
+  task automatic base_change_fill();
+    string      label;
+    bit [255:0] beats [16];
+    bit [6:0]   old_base;
+    bit [6:0]   new_base;
+    longint     reads_start;
+    label    = "clear_flush L2_BASE applied during a fill";
+    old_base = model.base;
+    new_base = old_base + 7'd1;
+
+    for (int b = 0; b < loop_bound(16); b++)
+      beats[b] = {8{random.word()}};
+    beats[0] = '0;
+    beats[0][121:120] = FORMAT_RAW;
+    l2.preload(slot_key(old_base, 8'd193, 8'd16), beats);
+    flush_check({label, ", flush before"});
+    reg_write(REG_L2_BASE, 32'(new_base));
+
+    l2.latency_min = 150;
+    l2.latency_max = 150;
+    reads_start    = l2.reads;
+    send(8'd193, 8'd16, KIND_MASK, 0, 64'h0000_0000_0000_0200);
+    wait_tiles_sent(label);
+    wait_l2(reads_start + 2, 0, 100);
+    empty_clear(new_base);
+    if (l2.reads - reads_start != 2 || l2.responses.size() != 2)
+      fail($sformatf("%s: %0d beats requested and %0d outstanding when the clear was accepted, expected beats 0 and 1 outstanding",
+                     label, l2.reads - reads_start, l2.responses.size()));
+    wait_l2(reads_start + 16, 0, 2000);
+    wait_core_cycles(200);
+    if (l2.reads - reads_start != 16)
+      fail($sformatf("%s: %0d beats requested, a fill of a raw record reads 16", label, l2.reads - reads_start));
+    l2.latency_min = 4;
+    l2.latency_max = 20;
+    flush_check(label);
+  endtask
+
+  // A fifth tile misses in a set of four dirty raw lines, and the clear that
+  // applies the new L2_BASE is accepted while the victim's 15 beats leave one
+  // in 13 cycles
+  task automatic base_change_eviction();
+    string    label;
+    bit [6:0] old_base;
+    bit [6:0] new_base;
+    longint   writes_start;
+    longint   sent;
+    int       raw_lines;
+    int       set_x;
+    label    = "clear_flush L2_BASE applied during an eviction";
+    old_base = model.base;
+    new_base = old_base + 7'd1;
+
+    // set 5 of slice 2, with tag 0 touched first so that its line is the LRU victim
+    set_x = 4 * 5 + 2;
+    for (int tag = 0; tag < loop_bound(4); tag++) begin
+      send(8'(set_x + 32 * tag), 8'd0, KIND_FULL);
+      send(8'(set_x + 32 * tag), 8'd0, KIND_RAW);
+      send(8'(set_x + 32 * tag), 8'd0, KIND_RAW);
+    end
+    wait_tiles_sent(label);
+    wait_core_cycles(200);
+    raw_lines = 0;
+    for (int tag = 0; tag < loop_bound(4); tag++)
+      if (model.peek(8'(set_x + 32 * tag), 8'd0).format == FORMAT_RAW)
+        raw_lines++;
+    if (raw_lines != 4)
+      fail($sformatf("%s: %0d of the 4 lines of the set turned raw", label, raw_lines));
+    reg_write(REG_L2_BASE, 32'(new_base));
+
+    write_ready_period = 13;
+    writes_start       = l2.writes;
+    send(8'(set_x + 128), 8'd0, KIND_FULL);
+    wait_l2(0, writes_start + 5, 2000);
+    empty_clear(new_base);
+    sent = l2.writes - writes_start;
+    if (sent == 0 || sent >= 15)
+      fail($sformatf("%s: the clear was accepted with %0d of the victim's 15 beats written", label, sent));
+    else
+      note($sformatf("%s: the clear was accepted with %0d of the victim's 15 beats written", label, sent));
+    wait_l2(0, writes_start + 15, 2000);
+    wait_core_cycles(100);
+    if (l2.writes - writes_start != 15)
+      fail($sformatf("%s: %0d beats written for the victim, a raw line writes 15", label, l2.writes - writes_start));
+    write_ready_period = 0;
+    flush_check(label);
   endtask
 
   // A read that shows a command busy left the core side at most about 11 ns
@@ -2078,6 +2198,7 @@ module vbw_tb;
     read_long_percent   = 0;
     write_stall_left    = 0;
     read_stall_left     = 0;
+    write_ready_period  = 0;
     response_hold       = 1'b0;
     write_hold          = 1'b0;
     log_accepts         = 1'b0;
