@@ -2026,7 +2026,7 @@ module vbw_tb;
 
     // a transfer in each of the first three edges of a fabric reset
     for (int step = 0; step < loop_bound(3); step++)
-      for (int kind = 0; kind < loop_bound(3); kind++)
+      for (int kind = 0; kind < loop_bound(4); kind++)
         reset_window_transfer(step, kind);
   endtask
 
@@ -2040,12 +2040,14 @@ module vbw_tb;
     bit [7:0]  address;
     bit [31:0] value;
     bit [31:0] data;
+    bit        write;
     bit        error;
     bit        accepted;
     int        waits;
     int        changed;
     longint    writes_start;
     longint    reads_start;
+    write = 1'b1;
     case (kind)
       0: begin
         label   = "clear";
@@ -2057,10 +2059,16 @@ module vbw_tb;
         address = REG_COMMAND;
         value   = COMMAND_FLUSH;
       end
-      default: begin
+      2: begin
         label   = "CLEAR_DEPTH write";
         address = REG_CLEAR_DEPTH;
         value   = 32'h0012_3456;
+      end
+      default: begin
+        label   = "ID read";
+        address = REG_ID;
+        value   = '0;
+        write   = 1'b0;
       end
     endcase
     label = $sformatf("reset_fabric %s with its address phase at edge E+%0d of the reset", label, step);
@@ -2082,10 +2090,12 @@ module vbw_tb;
     rst_fabric_n = 1'b0;
     registers.reset();
     repeat (step) @(posedge clk_fabric);
-    ahb_transfer(1'b1, address, value, HSIZE_WORD, HTRANS_NONSEQ, 1'b1, data, error, waits);
+    ahb_transfer(write, address, value, HSIZE_WORD, HTRANS_NONSEQ, 1'b1, data, error, waits);
     if (error || waits != 0)
       fail($sformatf("%s: answered %s after %0d waits, expected OKAY with no wait", label,
                      error ? "ERROR" : "OKAY", waits));
+    if (!write && data != 0)
+      fail($sformatf("%s: read %08h, expected 0", label, data));
     wait (fabric_reset_edges >= 5);
     #0.1;
     rst_fabric_n = 1'b1;
