@@ -153,10 +153,11 @@ module vbw_tb;
   // A request gives the tile's address and kind. The tile itself is built
   // when it is offered, against the model's state after every earlier tile.
   typedef struct {
-    bit [7:0] x;
-    bit [7:0] y;
-    int       kind;
-    int       gap;
+    bit [7:0]  x;
+    bit [7:0]  y;
+    int        kind;
+    int        gap;
+    bit [63:0] mask;
   } request_t;
 
   request_t tile_queue [$];
@@ -165,12 +166,13 @@ module vbw_tb;
   int       gap_left;
   longint   tiles_accepted;
 
-  function automatic void send(bit [7:0] x, bit [7:0] y, int kind, int gap = 0);
+  function automatic void send(bit [7:0] x, bit [7:0] y, int kind, int gap = 0, bit [63:0] mask = '0);
     request_t request;
     request.x     = x;
     request.y     = y;
     request.kind  = kind;
     request.gap   = gap;
+    request.mask  = mask;
     tile_queue.push_back(request);
   endfunction
 
@@ -204,7 +206,7 @@ module vbw_tb;
       else if (tile_queue.size() != 0) begin
         request_t request;
         request     = tile_queue.pop_front();
-        offered     = generator.make(request.x, request.y, request.kind);
+        offered     = generator.make(request.x, request.y, request.kind, request.mask);
         offered_gap = request.gap;
       end
     end
@@ -227,6 +229,7 @@ module vbw_tb;
   int           read_long_percent;
   int           write_stall_left;
   int           read_stall_left;
+  int           write_ready_period;
   bit           response_hold;
   bit           write_hold;
   bit           response_valid;
@@ -282,7 +285,8 @@ module vbw_tb;
       l2r_rsp_tag   <= response_tag;
       l2r_rsp_data  <= response_data;
     end
-    l2w_ready     <= next_ready(write_stall_percent, write_long_percent, write_stall_left) && !write_hold;
+    l2w_ready     <= next_ready(write_stall_percent, write_long_percent, write_stall_left) && !write_hold
+                     && (write_ready_period == 0 || core_cycle % write_ready_period == 0);
     l2r_req_ready <= next_ready(read_stall_percent, read_long_percent, read_stall_left);
   end
 
@@ -1226,6 +1230,57 @@ module vbw_tb;
     for (int k = 0; k < loop_bound(600); k++)
       send(8'(random.range(0, 7)), 8'(random.range(0, 3)), KIND_RANDOM, random.chance(80) ? 0 : random.range(1, 6));
     flush_check("overdraw flush");
+
+    // address streams over the 16 cached lines of slice 5
+    clear_region(0, 0, 15, 7, "overdraw streams clear");
+    stream_rate("ABAB");
+    stream_rate("AAB");
+    stream_rate("ABB");
+    stream_rate("ABAC");
+    stream_rate("AABB");
+    stream_rate("ABC");
+    stream_rate("ABCD");
+    flush_check("overdraw streams flush");
+  endtask
+
+  // Compressed hits on lines A to D of slice 5 in a repeated pattern, each
+  // tile offered in the cycle after the one before is accepted. The first 32
+  // tiles fill the credits and the pipeline, so the rate is taken over the
+  // last 64.
+  task automatic stream_rate(string pattern);
+    string  label;
+    longint cycles;
+    longint fills_start;
+    real    rate;
+    label = "";
+    for (int k = 0; k < pattern.len(); k++)
+      label = {label, k == 0 ? "" : ",", pattern.substr(k, k)};
+    label = {"overdraw ", label};
+    wait_tiles_sent(label);
+    wait_core_cycles(100);
+
+    fills_start = l2.fills;
+    accept_cycles.delete();
+    log_accepts = 1'b1;
+    for (int k = 0; k < loop_bound(96); k++) begin
+      int line;
+      line = int'(pattern.getc(k % pattern.len())) - int'("A");
+      send(8'(1 + 4 * line), 8'(1 + 2 * line), random.chance(50) ? KIND_FULL : KIND_MASK, 0, 64'h0000_0000_0000_FFFF);
+    end
+    wait_tiles_sent(label);
+    log_accepts = 1'b0;
+    if (accept_cycles.size() != 96) begin
+      fail($sformatf("%s: %0d of 96 tiles accepted", label, accept_cycles.size()));
+      return;
+    end
+    if (l2.fills != fills_start)
+      fail($sformatf("%s: %0d fills, every tile of the stream must hit", label, l2.fills - fills_start));
+    cycles = accept_cycles[95] - accept_cycles[31];
+    rate   = real'(cycles) / 64.0;
+    if (cycles > 64 * 4)
+      fail($sformatf("%s: %0.2f cycles per tile against 4", label, rate));
+    else
+      note($sformatf("%s: %0.2f cycles per tile against 4", label, rate));
   endtask
 
   // A slice takes one compressed tile every 4 cycles. The first 16 tiles
@@ -1438,6 +1493,124 @@ module vbw_tb;
     clear(4, 3, 6, 2, "clear_flush empty y by one");
     clear(5, 1, 5, 2, "clear_flush two rows");
     flush_check("clear_flush last flush");
+
+    // L2_BASE applied while fills and an eviction run
+    base_change_fill();
+    base_change_eviction();
+  endtask
+
+  // An empty clear applies L2_BASE. Dirty lines in the caches move to the new
+  // region, except lines whose eviction has begun.
+  task automatic empty_clear(bit [6:0] base);
+    bit accepted;
+    bit keep [int];
+    l2.base_next   = base;
+    l2.base_change = 1'b1;
+    set_rect(255, 0, 0, 0);
+    command(COMMAND_CLEAR, EXPECT_OKAY, accepted);
+    foreach (l2.evict_next[key])
+      keep[key] = 1'b1;
+    model.relocate(base, keep);
+    l2.base_change = 1'b0;
+  endtask
+
+  // Waits for a count of read requests and write beats, bounded by a limit
+  task automatic wait_l2(longint reads, longint writes, int limit);
+    longint start;
+    start = core_cycle;
+    while ((l2.reads < reads || l2.writes < writes) && core_cycle - start < limit)
+      @(negedge clk_core);
+  endtask
+
+  // A one-pixel tile misses on a raw slot of the old region. The clear that
+  // applies the new L2_BASE is written once beats 0 and 1 have been requested,
+  // so that it is accepted while they are outstanding. A clear accepted before
+  // beat 0 leaves the port would rightly move the whole fill.
+  task automatic base_change_fill();
+    string      label;
+    bit [255:0] beats [16];
+    bit [6:0]   old_base;
+    bit [6:0]   new_base;
+    longint     reads_start;
+    label    = "clear_flush L2_BASE applied during a fill";
+    old_base = model.base;
+    new_base = old_base + 7'd1;
+
+    for (int b = 0; b < loop_bound(16); b++)
+      beats[b] = {8{random.word()}};
+    beats[0] = '0;
+    beats[0][121:120] = FORMAT_RAW;
+    l2.preload(slot_key(old_base, 8'd193, 8'd16), beats);
+    flush_check({label, ", flush before"});
+    reg_write(REG_L2_BASE, 32'(new_base));
+
+    l2.latency_min = 150;
+    l2.latency_max = 150;
+    reads_start    = l2.reads;
+    send(8'd193, 8'd16, KIND_MASK, 0, 64'h0000_0000_0000_0200);
+    wait_tiles_sent(label);
+    wait_l2(reads_start + 2, 0, 100);
+    empty_clear(new_base);
+    if (l2.reads - reads_start != 2 || l2.responses.size() != 2)
+      fail($sformatf("%s: %0d beats requested and %0d outstanding when the clear was accepted, expected beats 0 and 1 outstanding",
+                     label, l2.reads - reads_start, l2.responses.size()));
+    wait_l2(reads_start + 16, 0, 2000);
+    wait_core_cycles(200);
+    if (l2.reads - reads_start != 16)
+      fail($sformatf("%s: %0d beats requested, a fill of a raw record reads 16", label, l2.reads - reads_start));
+    l2.latency_min = 4;
+    l2.latency_max = 20;
+    flush_check(label);
+  endtask
+
+  // A fifth tile misses in a set of four dirty raw lines, and the clear that
+  // applies the new L2_BASE is accepted while the victim's 15 beats leave one
+  // in 13 cycles
+  task automatic base_change_eviction();
+    string    label;
+    bit [6:0] old_base;
+    bit [6:0] new_base;
+    longint   writes_start;
+    longint   sent;
+    int       raw_lines;
+    int       set_x;
+    label    = "clear_flush L2_BASE applied during an eviction";
+    old_base = model.base;
+    new_base = old_base + 7'd1;
+
+    // set 5 of slice 2, with tag 0 touched first so that its line is the LRU victim
+    set_x = 4 * 5 + 2;
+    for (int tag = 0; tag < loop_bound(4); tag++) begin
+      send(8'(set_x + 32 * tag), 8'd0, KIND_FULL);
+      send(8'(set_x + 32 * tag), 8'd0, KIND_RAW);
+      send(8'(set_x + 32 * tag), 8'd0, KIND_RAW);
+    end
+    wait_tiles_sent(label);
+    wait_core_cycles(200);
+    raw_lines = 0;
+    for (int tag = 0; tag < loop_bound(4); tag++)
+      if (model.peek(8'(set_x + 32 * tag), 8'd0).format == FORMAT_RAW)
+        raw_lines++;
+    if (raw_lines != 4)
+      fail($sformatf("%s: %0d of the 4 lines of the set turned raw", label, raw_lines));
+    reg_write(REG_L2_BASE, 32'(new_base));
+
+    write_ready_period = 13;
+    writes_start       = l2.writes;
+    send(8'(set_x + 128), 8'd0, KIND_FULL);
+    wait_l2(0, writes_start + 5, 2000);
+    empty_clear(new_base);
+    sent = l2.writes - writes_start;
+    if (sent == 0 || sent >= 15)
+      fail($sformatf("%s: the clear was accepted with %0d of the victim's 15 beats written", label, sent));
+    else
+      note($sformatf("%s: the clear was accepted with %0d of the victim's 15 beats written", label, sent));
+    wait_l2(0, writes_start + 15, 2000);
+    wait_core_cycles(100);
+    if (l2.writes - writes_start != 15)
+      fail($sformatf("%s: %0d beats written for the victim, a raw line writes 15", label, l2.writes - writes_start));
+    write_ready_period = 0;
+    flush_check(label);
   endtask
 
   // A read that shows a command busy left the core side at most about 11 ns
@@ -1850,6 +2023,114 @@ module vbw_tb;
     wait_tiles_sent("reset_fabric traffic after the flush");
     reg_write(REG_L2_BASE, 32'h33);
     flush_check("reset_fabric last flush");
+
+    // a transfer in each of the first three edges of a fabric reset
+    for (int step = 0; step < loop_bound(3); step++)
+      for (int kind = 0; kind < loop_bound(4); kind++)
+        reset_window_transfer(step, kind);
+  endtask
+
+  // The pin falls 1.8 ns before edge E, so the synchronized reset reaches
+  // the slave only after E + 1, and the address phase is sampled at E + step.
+  // The lines of the clear rectangle are dirty, so a clear that runs changes
+  // them and a flush that runs writes them back before any command.
+  task automatic reset_window_transfer(int step, int kind);
+    string     label;
+    string     first_change;
+    bit [7:0]  address;
+    bit [31:0] value;
+    bit [31:0] data;
+    bit        write;
+    bit        error;
+    bit        accepted;
+    int        waits;
+    int        changed;
+    longint    writes_start;
+    longint    reads_start;
+    write = 1'b1;
+    case (kind)
+      0: begin
+        label   = "clear";
+        address = REG_COMMAND;
+        value   = COMMAND_CLEAR;
+      end
+      1: begin
+        label   = "flush";
+        address = REG_COMMAND;
+        value   = COMMAND_FLUSH;
+      end
+      2: begin
+        label   = "CLEAR_DEPTH write";
+        address = REG_CLEAR_DEPTH;
+        value   = 32'h0012_3456;
+      end
+      default: begin
+        label   = "ID read";
+        address = REG_ID;
+        value   = '0;
+        write   = 1'b0;
+      end
+    endcase
+    label = $sformatf("reset_fabric %s with its address phase at edge E+%0d of the reset", label, step);
+
+    for (int x = 0; x < loop_bound(4); x++)
+      send(8'(x), 8'd20, KIND_FULL);
+    wait_tiles_sent(label);
+    wait_core_cycles(60);
+    writes_start = l2.writes;
+    reads_start  = l2.reads;
+
+    reg_write(REG_CLEAR_DEPTH, 32'h00AB_CD00);
+    reg_write(REG_CLEAR_ID, 32'hF1F1_0000);
+    set_rect(0, 20, 3, 20);
+    repeat (2) @(posedge clk_fabric);
+
+    // fall, transfer, release 0.1 ns after the fifth edge with the pin low
+    #0.7;
+    rst_fabric_n = 1'b0;
+    registers.reset();
+    repeat (step) @(posedge clk_fabric);
+    ahb_transfer(write, address, value, HSIZE_WORD, HTRANS_NONSEQ, 1'b1, data, error, waits);
+    if (error || waits != 0)
+      fail($sformatf("%s: answered %s after %0d waits, expected OKAY with no wait", label,
+                     error ? "ERROR" : "OKAY", waits));
+    if (!write && data != 0)
+      fail($sformatf("%s: read %08h, expected 0", label, data));
+    wait (fabric_reset_edges >= 5);
+    #0.1;
+    rst_fabric_n = 1'b1;
+
+    reg_write(REG_L2_BASE, 32'(model.base));
+    reg_check(REG_CLEAR_DEPTH, CLEAR_DEPTH_RESET, label);
+    reg_check(REG_CLEAR_ID, 32'h0, label);
+    reg_check(REG_CLEAR_RECT, 32'h0, label);
+    wait_core_cycles(300);
+    wait_idle(label);
+    if (l2.writes != writes_start || l2.reads != reads_start)
+      fail($sformatf("%s: %0d beats written and %0d reads requested in L2 before any command after the reset",
+                     label, l2.writes - writes_start, l2.reads - reads_start));
+
+    command(COMMAND_FLUSH, EXPECT_OKAY, accepted);
+    wait_idle(label);
+    changed = 0;
+    for (int x = 0; x < loop_bound(4); x++) begin
+      int         key;
+      bit [255:0] beats [16];
+      vbw_slot    seen;
+      key = slot_key(model.base, 8'(x), 8'd20);
+      l2.slot(key, beats);
+      if (beats[0] != model.slot(key).beat(0)) begin
+        seen = new();
+        seen.decode(beats);
+        if (changed == 0)
+          first_change = $sformatf("tile (%0d,20) holds %s, expected %s", x, seen.describe(), model.slot(key).describe());
+        changed++;
+      end
+    end
+    if (changed != 0)
+      fail($sformatf("%s: %0d of the 4 tiles (0..3,20) changed in L2, %s", label, changed, first_change));
+    l2.check(label);
+    model.mark_flushed();
   endtask
 
   // ==========================================================================
@@ -1927,6 +2208,7 @@ module vbw_tb;
     read_long_percent   = 0;
     write_stall_left    = 0;
     read_stall_left     = 0;
+    write_ready_period  = 0;
     response_hold       = 1'b0;
     write_hold          = 1'b0;
     log_accepts         = 1'b0;
