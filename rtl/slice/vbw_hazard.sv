@@ -1,5 +1,5 @@
 // ----------------------------------------------------------------------------
-// vbw_hazard.sv : in-flight tile table, forward and stall
+// vbw_hazard.sv : in-flight tile table and forward selects
 // ----------------------------------------------------------------------------
 
 module vbw_hazard (
@@ -9,7 +9,7 @@ module vbw_hazard (
   // Issue candidate
   input  logic [12:0] cand_addr,
   output logic        forward,
-  output logic        stall,
+  output logic        bypass,
 
   // Table updates
   input  logic        issue,
@@ -22,16 +22,19 @@ module vbw_hazard (
   // A tile leaves the table after stage 14, where its record write is issued.
   localparam logic [3:0] LAST_STAGE = 4'd14;
 
-  // An older tile up to stage 9 writes its record at or after the new
-  // tile's record read, so a match with it must wait.
-  localparam logic [3:0] WINDOW = 4'd9;
+  // Tiles enter four cycles apart, so the tiles in flight then sit at stages
+  // 4, 8 and 12. The tile at stage 12 writes its record before the new tile
+  // reads it and needs no select.
+  localparam logic [3:0] ONE_AHEAD   = 4'd4;
+  localparam logic [3:0] TWO_AHEAD   = 4'd8;
+  localparam logic [3:0] THREE_AHEAD = 4'd12;
 
   logic [ENTRIES-1:0] valid;
   logic [12:0]        addr  [ENTRIES];
   logic [3:0]         stage [ENTRIES];
   logic [ENTRIES-1:0] match;
-  logic [ENTRIES-1:0] youngest;
-  logic [ENTRIES-1:0] window;
+  logic [ENTRIES-1:0] one_ahead;
+  logic [ENTRIES-1:0] two_ahead;
   logic [1:0]         free_index;
   logic               free_found;
 
@@ -39,23 +42,18 @@ module vbw_hazard (
   // Compare
   // ==========================================================================
 
-  // The youngest tile has the lowest stage, since stages of live entries
-  // differ.
+  // Stages of live entries differ, so both select vectors are one-hot. The
+  // entry one slot ahead is the youngest in flight and wins when it matches.
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
-      match[i]    = valid[i] && (addr[i] == cand_addr);
-      window[i]   = stage[i] <= WINDOW;
-      youngest[i] = valid[i];
-      for (int j = 0; j < ENTRIES; j++) begin
-        if ((j != i) && valid[j] && (stage[j] < stage[i])) begin
-          youngest[i] = 1'b0;
-        end
-      end
+      match[i]     = valid[i] && (addr[i] == cand_addr);
+      one_ahead[i] = stage[i] == ONE_AHEAD;
+      two_ahead[i] = stage[i] == TWO_AHEAD;
     end
   end
 
-  assign forward = |(match & youngest);
-  assign stall   = !forward && (|(match & window));
+  assign forward = |(match & one_ahead);
+  assign bypass  = !forward && (|(match & two_ahead));
 
   // ==========================================================================
   // Table
@@ -129,7 +127,13 @@ module vbw_hazard (
     if (rst_n && reset_seen) begin
       assert (!(issue && !free_found));
       assert (!(issue && cancel));
-      assert (!(forward && stall));
+      assert (!(forward && bypass));
+      // The selects hold only on the slot grid
+      for (int i = 0; i < ENTRIES; i++) begin
+        if (issue && valid[i]) begin
+          assert ((stage[i] == ONE_AHEAD) || (stage[i] == TWO_AHEAD) || (stage[i] == THREE_AHEAD));
+        end
+      end
     end
   end
 

@@ -118,14 +118,15 @@ module vbw_raw_store #(
     assign write_data = engine_write ? merged[64*m +: 64] : fill_data[m];
 
     vbw_sram_256x64 u_row_sram (
-      .clk        (clk),
-      .rst_n      (rst_n),
-      .scan_en    (scan_en),
-      .read_en    (read_en),
-      .write_en   (write_en),
-      .addr       (addr),
-      .write_data (write_data),
-      .read_data  (row_data[64*m +: 64])
+      .clk           (clk),
+      .rst_n         (rst_n),
+      .scan_en       (scan_en),
+      .read_en       (read_en),
+      .write_en      (write_en),
+      .write_through (1'b0),
+      .addr          (addr),
+      .write_data    (write_data),
+      .read_data     (row_data[64*m +: 64])
     );
   end
 

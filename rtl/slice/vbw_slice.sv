@@ -75,7 +75,7 @@ module vbw_slice #(
 
   // Hazard table
   logic         hazard_forward;
-  logic         hazard_stall;
+  logic         hazard_bypass;
   logic         hazard_issue;
   logic         hazard_cancel;
   logic [3:0]   hazard_cancel_stage;
@@ -110,6 +110,7 @@ module vbw_slice #(
   logic         ctrl_record_read;
   logic         ctrl_record_write;
   logic         ctrl_record_write_raw;
+  logic         ctrl_record_through;
   logic [7:0]   ctrl_record_addr;
   logic [127:0] pipe_record_a;
   logic [127:0] pipe_record_b;
@@ -325,7 +326,7 @@ module vbw_slice #(
     .cancel       (hazard_cancel),
     .cancel_stage (hazard_cancel_stage),
     .forward      (hazard_forward),
-    .stall        (hazard_stall)
+    .bypass       (hazard_bypass)
   );
 
   vbw_tag_pipe u_tag_pipe (
@@ -378,36 +379,39 @@ module vbw_slice #(
   assign mask_in      = fill_mask_write ? fill_mask : pipe_mask;
 
   vbw_sram_256x128 u_record_a (
-    .clk        (clk),
-    .rst_n      (rst_edge_n),
-    .scan_en    (scan_en),
-    .read_en    (ctrl_record_read),
-    .write_en   (record_write),
-    .addr       (record_addr),
-    .write_data (record_a_in),
-    .read_data  (record_a)
+    .clk           (clk),
+    .rst_n         (rst_edge_n),
+    .scan_en       (scan_en),
+    .read_en       (ctrl_record_read),
+    .write_en      (record_write),
+    .write_through (ctrl_record_through),
+    .addr          (record_addr),
+    .write_data    (record_a_in),
+    .read_data     (record_a)
   );
 
   vbw_sram_256x128 u_record_b (
-    .clk        (clk),
-    .rst_n      (rst_edge_n),
-    .scan_en    (scan_en),
-    .read_en    (ctrl_record_read),
-    .write_en   (record_write),
-    .addr       (record_addr),
-    .write_data (record_b_in),
-    .read_data  (record_b)
+    .clk           (clk),
+    .rst_n         (rst_edge_n),
+    .scan_en       (scan_en),
+    .read_en       (ctrl_record_read),
+    .write_en      (record_write),
+    .write_through (ctrl_record_through),
+    .addr          (record_addr),
+    .write_data    (record_b_in),
+    .read_data     (record_b)
   );
 
   vbw_sram_256x64 u_mask (
-    .clk        (clk),
-    .rst_n      (rst_edge_n),
-    .scan_en    (scan_en),
-    .read_en    (ctrl_record_read),
-    .write_en   (mask_write),
-    .addr       (record_addr),
-    .write_data (mask_in),
-    .read_data  (mask)
+    .clk           (clk),
+    .rst_n         (rst_edge_n),
+    .scan_en       (scan_en),
+    .read_en       (ctrl_record_read),
+    .write_en      (mask_write),
+    .write_through (ctrl_record_through),
+    .addr          (record_addr),
+    .write_data    (mask_in),
+    .read_data     (mask)
   );
 
   assign stored_select = (record_a[121:120] == FORMAT_TWO) ? mask : 64'd0;
@@ -620,7 +624,7 @@ module vbw_slice #(
     .fifo_age             (fifo_age),
     .fifo_contended       (fifo_contended),
     .hazard_forward       (hazard_forward),
-    .hazard_stall         (hazard_stall),
+    .hazard_bypass        (hazard_bypass),
     .hazard_issue         (hazard_issue),
     .hazard_cancel        (hazard_cancel),
     .hazard_cancel_stage  (hazard_cancel_stage),
@@ -650,6 +654,7 @@ module vbw_slice #(
     .record_read          (ctrl_record_read),
     .record_write         (ctrl_record_write),
     .record_write_raw     (ctrl_record_write_raw),
+    .record_through       (ctrl_record_through),
     .record_addr          (ctrl_record_addr),
     .record_state         (record_a[127:120]),
     .tile_load            (tile_load),

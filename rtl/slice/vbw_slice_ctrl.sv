@@ -27,7 +27,7 @@ module vbw_slice_ctrl #(
 
   // Hazard table
   input  logic              hazard_forward,
-  input  logic              hazard_stall,
+  input  logic              hazard_bypass,
   output logic              hazard_issue,
   output logic              hazard_cancel,
   output logic [3:0]        hazard_cancel_stage,
@@ -61,6 +61,7 @@ module vbw_slice_ctrl #(
   output logic              record_read,
   output logic              record_write,
   output logic              record_write_raw,
+  output logic              record_through,
   output logic [7:0]        record_addr,
   input  logic [7:0]        record_state,
 
@@ -168,6 +169,7 @@ module vbw_slice_ctrl #(
   logic [STAGES:1]  stage_valid;
   logic [2:0]       stage_index   [1:STAGES];
   logic [STAGES:1]  stage_forward;
+  logic [6:1]       stage_bypass;
   logic [STAGES:1]  stage_fresh;
   logic [5:0]       stage_set     [1:STAGES];
   logic [6:0]       stage_tag     [1:7];
@@ -310,12 +312,16 @@ module vbw_slice_ctrl #(
   always_ff @(posedge clk) begin
     stage_index[1]   <= cand_index;
     stage_forward[1] <= hazard_forward;
+    stage_bypass[1]  <= hazard_bypass;
     stage_fresh[1]   <= cand_bypass;
     stage_set[1]     <= {cand_addr[8:6], cand_addr[2:0]};
     stage_tag[1]     <= {cand_addr[12:9], cand_addr[5:3]};
     stage_way[1]     <= 2'd0;
     for (int s = 1; s < 7; s++) begin
       stage_tag[s+1] <= stage_tag[s];
+    end
+    for (int s = 1; s < 6; s++) begin
+      stage_bypass[s+1] <= stage_bypass[s];
     end
     for (int s = 1; s < STAGES; s++) begin
       stage_index[s+1]   <= stage_index[s];
@@ -343,7 +349,7 @@ module vbw_slice_ctrl #(
 
   // The tile replayed after its own fill may issue below the raw reserve: its
   // line either holds the slot that the fill took or the fill took none.
-  assign issue_tile = (state == IDLE) && cand_valid && !cand_flush && grid_open && !hazard_stall &&
+  assign issue_tile = (state == IDLE) && cand_valid && !cand_flush && grid_open &&
                       (!raw_free_low || replay_exempt) && !raw_throttle;
   assign issue_flush = (state == IDLE) && cand_valid && cand_flush;
 
@@ -504,6 +510,11 @@ module vbw_slice_ctrl #(
       end
     endcase
   end
+
+  // A tile two slots behind a tile of its own address reads the record one
+  // cycle before that tile writes it. The read registers then take the write
+  // data in place of the macro output.
+  assign record_through = stage_valid[6] && stage_bypass[6] && write_tile;
 
   // ==========================================================================
   // Lanes and encoder
@@ -1014,7 +1025,8 @@ module vbw_slice_ctrl #(
       end
       assert (!(issue_tile && cancel));
       assert (!(record_read && record_write));
-      assert (!(issue_tile && hazard_forward && hazard_stall));
+      assert (!record_through || (stage_valid[14] && record_write && !record_read));
+      assert (!record_through || ({stage_set[6], stage_way[6]} == {stage_set[14], stage_way[14]}));
       assert ((state != BANK_WAIT) || (stage_valid[14] && encoder_turn_raw));
       assert (!(engine_take && cancel_at13));
       assert (!((state == BANK_ROWS) && !raw_idle));

@@ -8,6 +8,7 @@ module vbw_sram_256x128 (
   input  logic          scan_en,
   input  logic          read_en,
   input  logic          write_en,
+  input  logic          write_through,
   input  logic [7:0]    addr,
   input  logic [127:0]  write_data,
   output logic [127:0]  read_data
@@ -29,7 +30,9 @@ module vbw_sram_256x128 (
 
   // Read data capture
   // The macro output is valid only in the cycle after a read, so the capture
-  // register is clocked only then and holds the word afterwards.
+  // register is clocked only then and holds the word afterwards. When
+  // write_through is set in that cycle, the address just read is being
+  // written, so the register takes the written word instead.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_pending <= 1'b0;
@@ -46,7 +49,7 @@ module vbw_sram_256x128 (
   );
 
   always_ff @(posedge capture_clk) begin
-    read_data <= macro_data;
+    read_data <= write_through ? write_data : macro_data;
   end
 
   // Single port rule
@@ -74,6 +77,7 @@ module vbw_sram_256x128 (
     end
     if (rst_n && reset_seen) begin
       assert (!(read_en && write_en));
+      assert (!write_through || (read_pending && write_en));
     end
   end
 
