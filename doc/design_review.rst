@@ -142,14 +142,20 @@ models document, section 4.
    * - R11
      - Tiles A, B, A in one slice. The second A reads its record while the
        first A is still being written, and the lane groups hold B's winners,
-       so it misses the first A's result.
+       so it misses the first A's result. Stalling the second A until that
+       write lands holds A, B, A, B to one tile every 6 cycles, A, A, B to
+       5.38 and A, B, B to 5.31, against the 4 of the requirements.
      - high
-     - A match with any tile in flight other than the youngest stalls issue
-       until that tile reaches cycle 11, so that the new tile's record read
-       falls after that tile's write.
-     - +test=overdraw (A-B-A case), ``make model``, ``make model-mutants``
-       (pipeline MUTANT 2)
-     - bench passes (function_01)
+     - The youngest tile of the same address in flight decides. One slot
+       ahead, the new tile forwards from the winner banks and the write
+       register. Two slots ahead, the new tile's read registers take that
+       tile's record write, which lands one cycle after the read. Three
+       slots ahead, the write comes before the read. No compressed tile
+       waits on an address match (specification, section 5.4).
+     - +test=overdraw (A-B-A case, A, B, A, B and A, A, B rate checks),
+       ``make model``, ``make model-mutants`` (pipeline MUTANT 2 and
+       MUTANT 3)
+     - model and mutants pass, bench passes, its rate checks pending
    * - R12
      - Tiles 8 cycles apart. The second tile's record read at cycle 14 meets
        the first tile's write at cycle 14 on the single-port macros.
@@ -446,21 +452,25 @@ listed below.
        T's record read (raw) until its record write, L's record is written
        only by the tails of older raw tiles on L, which leave it raw or
        write nothing. A one-plane tail would have held T back or taken it
-       out. An older tile of T's address wrote before T's read, because T
-       was not forwarded and the stall rule of section 5.4 let it issue only
-       once that tile was at stage 10 or later. No younger tile of T's
-       address passes stage 7 before T's write, as shown next.
+       out. T's read registers held L's current record, because T was not
+       forwarded, an older tile of T's address two slots ahead would have
+       passed its record write into them, and one three slots ahead wrote
+       before T's read (section 5.4). No younger tile of T's address passes
+       stage 7 before T's write, as shown next.
 
        Let Y be the first tile of T's address that reaches stage 7 after T
        parked, with its record read before T's write, and has ``raw_at7``
-       clear. Y read L's raw record, so Y is forwarded. Its source W has
-       T's address and was in flight at Y's issue. W is not older than T,
-       because T would then have forwarded from W, or issued only once W was
-       at stage 11, so that W had retired before T parked. W was therefore
-       issued after T parked and reached stage 7 before Y, with ``raw_at7``
-       set, since Y is the first. W left at stage 7 and took out every
-       younger tile, so Y was either taken out or issued after W had left,
-       with no table entry for W. This contradicts
+       clear. Y read L's raw record, so Y is forwarded or took a record
+       write. Its source W has T's address and was one or two slots ahead of
+       Y when Y entered the pipeline. The park cancel took out every tile
+       younger than T, so Y entered after T parked, when every tile older
+       than T was at stage 12 or later. W is therefore not older than T. W
+       entered after T parked, read its record before Y did and so before
+       T's write,
+       and reached stage 7 before Y, with ``raw_at7`` set, since Y is the
+       first. W left at stage 7 and took out every younger tile, so Y was
+       either taken out or issued after W had left, with no table entry for
+       W. This contradicts
        the choice of Y, so every such tile, X among them, has ``raw_at7``
        set, and the term never decides alone. Every output is unchanged.
      - No test can catch it. In the twelve bench runs a read-only counter

@@ -499,11 +499,25 @@ must accept any order.
    * - Case
      - Outcome
    * - Two tiles to one tile address
-     - Both go to the same slice and take effect in arrival order. The later
-       tile forwards from the youngest tile in flight when that tile has the
-       same address, and otherwise stalls until the older tile of that address
-       is far enough along (cycle 11) for its record write to come first. The
-       order is kept.
+     - Both go to the same slice and take effect in arrival order. A
+       compressed tile never waits for an earlier tile of its address, so
+       compressed tiles enter one every 4 cycles whatever their addresses
+       (section 10). The later tile takes the stored tile from the youngest
+       earlier tile of its address in flight: from that tile's winners when
+       it is one slot (4 cycles) ahead, from its record write when it is two
+       slots ahead, and from the cache after that write when it is three
+       slots ahead.
+   * - A tile behind an earlier tile of its address that misses, turns raw
+       or lies on a raw line
+     - The later tile waits, as every later tile of the slice does, and then
+       sees the earlier tile's result. Behind a miss it waits until the fill
+       has written the line and the missing tile has been replayed. Behind a
+       tile that turns raw it is replayed once the raw rows are written, no
+       earlier than 24 cycles after that tile entered the pipeline. On a raw
+       line the tiles run through the raw row engine in arrival order, one
+       every 16 cycles (section 10). Behind a raw tile whose pixels all pass,
+       which returns the line to one plane, the later tile is replayed and
+       reads that tile's record.
    * - Tiles to different addresses
      - Free. Their evictions and fills may leave in any order.
    * - A fill against an eviction of the same tile
@@ -561,7 +575,7 @@ the compressed tiles ahead of it have passed stage 14.
 =========================================== ====================== =====================================
 Case                                        Rate                   Source
 =========================================== ====================== =====================================
-compressed tiles, same address or not       one every 4 cycles     slot grid, forwarding
+compressed tiles, same address or not       one every 4 cycles     slot grid, forwarding (section 9)
 tiles on existing raw lines, each line      one every 16 cycles    measured, ``+test=raw``
 different from the one before
 tiles on one raw line, back to back         one every 16 cycles    measured, ``+test=raw``

@@ -116,7 +116,8 @@ Cycle    Step in the model
 9-12     winner bank batch 0 to 3 written (forwarded or from SRAM)
 13       write register loaded, turn-raw decision cancels younger tiles
 14-21    raw rows written from the winner banks (turn-raw tile only)
-15       record written
+15       record written, and taken by a tile of the same address at cycle
+         7 that carries the bypass select
 =======  ============================================================
 
 A parked tile moves to the row engine when the engine is free or at its last
@@ -129,18 +130,21 @@ assembly cycle takes out the tile of the same address in the engine (at its
 first count) or in the park, with every younger tile, and no tile issues in
 that cycle.
 
-The slot grid restarts at an empty pipeline. A tile that matches the
-youngest in-flight tile forwards from its winner banks and write register. A
-tile that matches an older in-flight tile stalls until its record read falls
-after that tile's write (the older tile has reached cycle 11). Issue also
-waits while a miss or a turning-raw tile owns the SRAMs, and while fewer raw
-slots are free than the reserve. While the engine runs, issue waits until no
-tile is before cycle 7. With a tile parked, it waits until the engine count
-is 9 or more, so the new tile reaches cycle 7 no earlier than the last count.
-A miss cancels younger tiles, waits for older tiles to retire, then evicts
-the victim (an invalid way, else the LRU way) and fills the line in one
-step. The drains of a miss
-and of the reserve also wait for the park, the engine and the tail.
+The slot grid restarts at an empty pipeline, so when a tile enters, the tiles
+in flight are at cycles 5, 9 and 13, which an assertion checks. The youngest
+in-flight tile of the same address decides. With that tile at cycle 5 the new
+tile forwards from its winner banks and write register. With it at cycle 9 the
+new tile carries the bypass select, reads its record at cycle 6, and takes the
+older tile's record write at cycle 7 when that tile writes. With it at cycle
+13 the older tile writes before the new tile reads. An address match never
+holds a tile back. Tiles wait while a miss or a turning-raw tile owns the
+SRAMs, and while fewer raw slots are free than the reserve. While the engine
+runs, issue waits until no tile is before cycle 7. With a tile parked, it
+waits until the engine count is 9 or more, so the new tile reaches cycle 7 no
+earlier than the last count. A miss cancels younger tiles, waits for older
+tiles to retire, then evicts the victim (an invalid way, else the LRU way) and
+fills the line in one step. The drains of a miss and of the reserve also wait
+for the park, the engine and the tail.
 
 3.2 Properties
 --------------
@@ -151,8 +155,8 @@ The assertions and invariants below are checked in every reachable state.
 Property                                   Rule checked
 =========================================  ==================================
 tile read stale data                       every tile reads the latest write
-                                           of its address (SRAM, forward or
-                                           raw rows)
+                                           of its address (SRAM, forward,
+                                           bypass or raw rows)
 tile read mixed data                       all four batches and the encoder
                                            input come from one tile result
 tile read another tile's data              the data belongs to the address
@@ -177,22 +181,25 @@ one-plane tail met rows already running,   a take-out finds its tile at the
 one-plane tail met a tile past cycle 7     first count and nothing past 7
 cancel reached the raw rows of a younger   the engine and the tail only hold
 tile                                       tiles older than any cancel
+tile entered off the slot grid             when a tile enters, every tile in
+                                           flight is at cycle 5, 9 or 13
 every tile retires (liveness)              no livelock
 =========================================  ==================================
 
 Cover points must be hit, or the run fails. They confirm the review
 interleavings: a miss followed four cycles later by a same-set hit on the LRU
 way (R1), a same-address tile forwarded at the slot rate (R2), A-B-A at the
-slot rate with the second A stalled, a tile issued eight cycles behind the
-youngest tile (the record read at cycle 14 of the older tile), a tile
-turning raw with younger tiles cancelled, and a raw line drained for the
-reserve (R3). Nine more confirm the raw park: a raw tile parked while the
-engine runs, a raw tile parked behind a raw tile of its address, a raw tile
-held back by a one-plane tail, a one-plane tail taking out a tile of its line,
-a one-plane tail dropping a younger tile that waits in its miss, the engine
-taking a parked tile back to back, a tile leaving at cycle 7 behind a raw
-tile, the raw record write waiting for a record read, and a tile turning raw
-that drops the parked tile.
+slot rate with the second A taken in (R11), a tile two slots behind taking the
+record write, a tile three slots behind its address reading the record, a tile
+issued eight cycles behind the youngest tile (the record read at cycle 14 of
+the older tile), a tile turning raw with younger tiles cancelled, and a raw
+line drained for the reserve (R3). Nine more confirm the raw park: a raw tile
+parked while the engine runs, a raw tile parked behind a raw tile of its
+address, a raw tile held back by a one-plane tail, a one-plane tail taking out
+a tile of its line, a one-plane tail dropping a younger tile that waits in its
+miss, the engine taking a parked tile back to back, a tile leaving at cycle 7
+behind a raw tile, the raw record write waiting for a record read, and a tile
+turning raw that drops the parked tile.
 
 4 Run results
 =============
@@ -203,8 +210,8 @@ checker threads, ``cc -O2 -mcx16``.
 ==============  ===========  ===========  ===========  ========  =========
 Model           State size   States       Rules fired  Time      Result
 ==============  ===========  ===========  ===========  ========  =========
-vbw_messages    181 bits     334,582      1,392,041    5 s       no error
-vbw_pipeline    255 bits     2,119,970    3,312,663    120 s     no error
+vbw_messages    181 bits     334,582      1,392,041    4 s       no error
+vbw_pipeline    261 bits     2,179,226    3,387,471    111 s     no error
 ==============  ===========  ===========  ===========  ========  =========
 
 Every cover point of both models was hit, and the liveness property was
@@ -233,10 +240,12 @@ one.
 * A tile replayed after its own fill is exempt from the raw reserve wait.
   Its line either took the slot that the fill needed or left the reserve
   untouched.
-* A tile that matches an older in-flight tile may issue once that tile has
-  reached cycle 11, because its own record read at cycle 6 then falls after
-  the write at cycle 15. The hazard check does not know whether the older
-  tile will write, so it stalls in either case.
+* A tile two slots behind a tile of its address reads its record one cycle
+  before that tile writes it. Its read registers take the write instead of
+  stalling, and keep the read when the older tile writes nothing. A stall
+  until the write would hold A, B, A, B to one tile every 6 cycles. The
+  youngest tile of the address decides, so a tile one slot ahead forwards
+  whatever older tiles hold.
 * Valid bits are flops. Invalidation by eviction or the raw drain does not
   write the tag macro.
 * A tile whose address matches a parked, running or finishing raw tile, by
@@ -287,14 +296,17 @@ M4    pipeline, MUTANT 5          tile P turns raw at 13, tile    Cancel gates t
                                   P's raw rows 0 and 1 hold Q's   one-plane tile P turning raw, tile
                                   winners                         Q on another address 4 cycles later;
                                                                   read P back after a flush.
-M5    pipeline, MUTANT 2          A at 0, B at 4, A at 8: the     Stall on a match with an older
-      (hazard only on the         second A reads the record at    in-flight tile. Test: A-B-A at the
-      youngest tile)              cycle 14, before the first A    slot rate, then A-B-A-A; read back.
-                                  writes at 15
-M6    pipeline, MUTANT 3          same-address tiles 4 cycles     Forward from the youngest tile.
-      (no forwarding)             apart never issue at the slot   Test: 64 same-address tiles back to
-                                  rate (R2 cover not hit)         back; 4 cycles per tile and the
-                                                                  final data checked.
+M5    pipeline, MUTANT 2          A at 0, B at 4, A at 8: the     The read registers of a tile two
+      (record write not taken     second A reads the record at    slots behind a tile of its address
+      into the read registers)    cycle 14 of the first A, which  take that tile's record write.
+                                  writes at 15                    Test: A-B-A at the slot rate, then
+                                                                  A-B-A-A, and the A, B, A, B and
+                                                                  A, A, B rates of +test=overdraw;
+                                                                  read back.
+M6    pipeline, MUTANT 3          same-address tiles 4 cycles     Forward from the tile one slot
+      (no forwarding from the     apart: the second reads the     ahead. Test: 64 same-address tiles
+      winner banks)               record at cycle 10 of the       back to back; 4 cycles per tile and
+                                  first, which writes at 15       the final data checked.
 M7    pipeline, WRITE_STAGE 14    tiles 8 cycles apart: the       Record write at cycle 15. Test:
                                   younger reads at 14 while the   tiles 8 and 9 cycles apart and
                                   older writes at 14              random gaps with the wrapper
@@ -338,27 +350,29 @@ testbench. Whether that drain was for a miss was not recorded, and no
 directed case was written for it.
 
 The mutant runs of ``make model-mutants`` are listed below. Every mutant
-failed with the expected message. Together with ``make model`` the target
-took 7 min 35 s.
+failed with the expected message. ``make model`` took 2 min 11 s and ``make
+model-mutants`` 4 min 54 s. With two checker threads the state count at the
+first error varies from run to run.
 
 =======================  ===========  ====================================
 Mutant                   States       First error
 =======================  ===========  ====================================
-messages MUTANT 1        45,866       fill returned a stale write
-messages MUTANT 2        9,568        credits conserved
-pipeline MUTANT 1        71,510       tag macro accessed twice
-pipeline MUTANT 2        710,697      tile read stale data
-pipeline MUTANT 3        2,008,622    R2 cover not hit
-pipeline MUTANT 4        1,600        tag macro accessed twice
-pipeline MUTANT 5        637,176      raw rows taken from another tile's
+messages MUTANT 1        84,790       fill returned a stale write
+messages MUTANT 2        7,889        eviction beat sent without a merge
+                                      entry
+pipeline MUTANT 1        80,942       tag macro accessed twice
+pipeline MUTANT 2        754,100      tile read stale data
+pipeline MUTANT 3        507,737      tile read stale data
+pipeline MUTANT 4        1,530        tag macro accessed twice
+pipeline MUTANT 5        571,860      raw rows taken from another tile's
                                       winners
-pipeline MUTANT 6        1,130,967    tile missed again after its own fill
-pipeline MUTANT 7        951,828      raw rows read from a free slot
-pipeline MUTANT 9        895,802      raw rows used on a slot that their
+pipeline MUTANT 6        1,182,656    tile missed again after its own fill
+pipeline MUTANT 7        966,393      raw rows read from a free slot
+pipeline MUTANT 9        915,055      raw rows used on a slot that their
                                       line does not hold
-pipeline RAW_SLOTS 1     37,042       no free raw slot
-pipeline WRITE_STAGE 14  262,174      record macro accessed twice
-pipeline MUTANT 8        708,066      raw tile at cycle 7 found the park
+pipeline RAW_SLOTS 1     39,152       no free raw slot
+pipeline WRITE_STAGE 14  265,853      record macro accessed twice
+pipeline MUTANT 8        730,114      raw tile at cycle 7 found the park
                                       full
 =======================  ===========  ====================================
 
@@ -371,6 +385,12 @@ The models are small, and the cases below are not checked by them.
   ways of one set, four raw slots and three tiles per run (pipeline), and one
   way with two tiles (messages). The 32-slot round-robin drain is argued in
   section 5, not checked.
+* With three tiles a run, a tile three slots behind its address is reached
+  only with empty slots between. In A, B, A the source of the second A was
+  read from the record. A source that was itself forwarded or bypassed is
+  checked only with empty slots between (A, A, empty slot, A and A, empty
+  slot, A, empty slot, A), and the A, B, A, B stream of the testbench is not
+  modelled.
 * With two ways every miss that needs a slot evicts a line or finds a free
   slot, so the passing run never runs out of slots. Exhaustion is reached
   only with one slot (case M2), where a reserve of 2 cannot be modelled. That the reserve of 2 is enough rests on the claim count of

@@ -346,7 +346,7 @@ Unit                   Function
 ====================== ==========================================================================
 ``vbw_slice``          slice-edge registers, SRAM request multiplexing
 ``vbw_tile_in``        8-entry input FIFO with tail, issue and retire pointers, bypass, credit pulse
-``vbw_hazard``         4-entry table of tiles in flight, forward and stall decision
+``vbw_hazard``         4-entry table of tiles in flight, forward and bypass selects
 ``vbw_tag_pipe``       tag macro, 4-way lookup over 4 cycles, valid flops, true LRU, victim choice
 ``vbw_depth_lanes``    4 lane groups with replicated operands, 16 copies of ``vbw_lane``
 ``vbw_lane``           plane sums, clamp, compare, 4-entry winner bank
@@ -355,7 +355,7 @@ Unit                   Function
 ``vbw_evict_packer``   beat sequence, raw word gearbox, output register, pending-eviction table
 ``vbw_fill``           fill requests with credits, unpacking of fill beats into the macros
 ``vbw_slice_ctrl``     stage tracking, issue and grid, cancels, retire, miss, raw, flush, reserve
-``vbw_sram_*``         macro wrappers with separate read and write requests
+``vbw_sram_*``         macro wrappers with separate read and write requests, write-through read register
 ====================== ==========================================================================
 
 5.2 Pipeline
@@ -407,33 +407,58 @@ only while issue is stopped. The raw row engine uses only the row macros, and
 the record write of a raw-line tile waits one cycle when it falls on a record
 read (section 5.7).
 
-5.4 Hazards, forwarding and stalls
-----------------------------------
+5.4 Hazards and forwarding
+--------------------------
 
 The hazard table holds the address and stage of up to four tiles in flight,
 from issue to stage 14. In the cycle before issue the candidate's address is
-compared with every entry, and the result is one of the cases below.
+compared with every entry. Tiles enter the pipeline on the slot grid, so the
+tiles in flight are then at stages 4, 8 and 12, one, two and three slots ahead
+of the new tile. The youngest of them with the same address decides where the
+new tile takes the stored record from, as listed below.
 
-* When the youngest tile in flight (the lowest stage) has the same address,
-  the new tile forwards from it, whatever older tiles hold. Each lane takes
-  the stored depth of its pixels from its own winner bank entry, which still
-  holds that tile's winner, and the encoder takes its base (format, planes, IDs
-  and mask) from the write register. Same-address tiles therefore enter every
-  4 cycles.
-* When only an older tile has the same address, issue stalls until that tile
-  reaches cycle 11. The table stalls while the matching tile is at stage 9 or
-  below in the compare cycle, so the new tile issues at the earliest at the
-  edge where the older one enters stage 11, and its record read at its edge 6
-  falls after the older write at edge 15. The check does not know whether the
-  older tile will write, so it stalls in either case.
-* Otherwise the tile issues on the grid.
+====================== ======== =============================================== =============================
+Same address as        Stage at Stored record, mask and line state              Older tile's record write
+                       compare
+====================== ======== =============================================== =============================
+tile one slot ahead    4        winner banks and write register (forward)       at edge 11 of the new tile
+tile two slots ahead   8        that tile's record write, taken into the read   at edge 7, with the read
+                                registers (bypass)                              registers
+tile three slots ahead 12       record read                                     at edge 3, before the read
+no tile in flight               record read
+====================== ======== =============================================== =============================
 
-The stall rule is the pipeline model's. Waiting until the older tile has
-written its record would also be safe, but it costs one more slot.
+A forwarded tile reads the stored depth of its pixels in each lane from the
+lane's own winner bank entry, which still holds the older tile's winner, and
+the encoder takes its base (format, planes, IDs and mask) from the write
+register. A bypassed tile reads the record, mask and line state at its edge 6
+like any other tile. Its read registers load at edge 7, the edge at which the
+macros take the older tile's write, and they then load the write data instead
+of the macro output. When the older tile writes nothing, because no pixel
+passed, they load the macro output, which is then current. From there the
+tile runs as a tile without a match. The lanes evaluate the stored planes,
+the encoder loads its base from the read registers at stage 9, and stage 7
+sees the line state written by the older tile. That state is never raw,
+because the older tile has passed stage 7 as a compressed tile.
+
+No compressed tile waits for an address match, and the table has no stall.
+Compressed tiles therefore enter every 4 cycles, whatever their addresses.
+The three stages hold only on the slot grid, which an assertion checks
+whenever a tile enters. A source tile that leaves the pipeline takes its
+followers with it: a miss at stage 6, a leave at stage 7 and a turn to raw at
+stage 13 each cancel every younger tile, which is replayed and compared
+afresh.
+
+Both selects are registered as the tile enters stage 1 and travel with it. At
+the read registers the bypass select is gated by the write condition of the
+tile at stage 14, which comes from flops. The compare cycle holds a 13-bit
+equality per entry, an AND with a one-hot stage decode and a four-input OR,
+and the decision to start a tile does not wait for it. The bypass adds a
+two-input multiplexer in front of the read registers and nothing after them.
 
 A cancel removes the entries of every tile that it takes out of the pipeline,
 so a tile that leaves at stage 7 for the park of section 5.7 has no entry. A
-later tile on its line is not stalled by the table. It is ordered by the
+later tile on its line is not ordered by the table. It is ordered by the
 address compare of section 5.7 instead.
 
 5.5 Replay
@@ -483,9 +508,10 @@ during a drain, and a one-plane take-out during a drain, end the drain, because
 the rewound issue pointer issues the missing tile or the flush marker again,
 and the reserve is asked for again at the next issue. The address match is
 defined in section 5.7. Its term alone never sends a tile back: a tile that
-is not forwarded and matches a raw tile's line has read a raw record and is a
-raw-line tile, and a forwarded tile is killed when the older tile it forwards
-from parks or is held back. The term is kept as a guard.
+matches a raw tile's line and takes no record write has read a raw record and
+is a raw-line tile, a tile that takes a record write never matches (design
+review, item S3), and a forwarded tile is killed when the older tile it
+forwards from parks or is held back. The term is kept as a guard.
 
 In the turn-raw cycle the cancel also gates the winner-bank write of the tile
 at stage 9, together with the compare stage that tile already has in flight,
@@ -743,10 +769,12 @@ are listed below.
 ======================== ======================================================================================
 Module                   Checks
 ======================== ======================================================================================
-every SRAM wrapper       a macro is never read and written in one cycle
+every SRAM wrapper       a macro is never read and written in one cycle, the read register takes write data only
+                         in the cycle after a read and with a write
 ``vbw_slice_ctrl``       a tile issued past the FIFO that writes its record at stage 14, with no rewind while it
                          was in the FIFO, does so at most 17 cycles after acceptance, no issue with a cancel, no
-                         record read with a record write, no issue that both forwards and stalls, the turn-raw
+                         record read with a record write, a bypass only with the record write of the tile at
+                         stage 14 on the line read at stage 5, no record read then, the turn-raw
                          state only with that tile at stage 14, no engine take with a turn-raw cancel, a raw
                          tile at stage 7 only with the park free or taken, the park, engine and tail empty during
                          the turn-raw rows, no tail still pending at count 15, no retire or LRU update of
@@ -755,7 +783,8 @@ every SRAM wrapper       a macro is never read and written in one cycle
                          only at the engine's count 0, with stages 8 to 14 empty and no turn-raw cancel, no
                          tile of a one-plane tail's line in the park or the engine after its assembly
 ``vbw_tile_in``          no tile arrives at a full FIFO, no entry retires before it has issued
-``vbw_hazard``           a free entry at every issue, no issue with a cancel, never forward and stall together
+``vbw_hazard``           a free entry at every issue, no issue with a cancel, never forward and bypass together,
+                         every entry at stage 4, 8 or 12 when a tile enters
 ``vbw_tag_pipe``         at most one way hits, one use of the tag macro per cycle, no issue while a lookup reads
 ``vbw_raw_store``        only a free slot is taken and only a used slot freed, one user of the row macros a
                          cycle, the engine rows and the tail's raw record write only on an occupied slot that
@@ -831,9 +860,8 @@ tile turns the line into one plane (cases M12 and M13). Three tiles on one raw
 line meet in the park, so the model also shows that the issue throttle is
 needed.
 
-The stall on an older match until that tile reaches cycle 11 (section 5.4) is
-also the model's rule. Each counterexample is a testbench case, listed in the
-design review.
+The forward and bypass selects of section 5.4 are also the model's rule. Each
+counterexample is a testbench case, listed in the design review.
 
 8 Floorplan
 ===========

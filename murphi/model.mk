@@ -18,7 +18,7 @@ MODEL_MUTANTS := \
   vbw_messages:MUTANT:2:sent.without.a.merge.entry+credits.conserved \
   vbw_pipeline:MUTANT:1:macro.accessed.twice+tile.read.another+tile.read.stale \
   vbw_pipeline:MUTANT:2:tile.read.stale.data \
-  vbw_pipeline:MUTANT:3:same.address.back.to.back.forwards.at.the.slot.rate..not.hit \
+  vbw_pipeline:MUTANT:3:tile.read.stale.data \
   vbw_pipeline:MUTANT:4:macro.accessed.twice \
   vbw_pipeline:MUTANT:5:raw.rows.taken.from.another \
   vbw_pipeline:MUTANT:6:tile.missed.again.after.its.own.fill \

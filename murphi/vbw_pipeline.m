@@ -25,11 +25,11 @@ const
   LAST_STAGE   : 21;
   ROW_CYCLES   : 16;
 
--- Mutants for make model-mutants: 1 no cancel on a miss, 2 hazard check on
--- the youngest tile only, 3 no forwarding, 4 no slot grid, 5 no winner bank
--- gate on a raw cancel, 6 replay after a fill not exempt from the reserve,
--- 7 no same-address rule at cycle 7, 8 no issue throttle, 9 no take-out of
--- a tile on the line of a one-plane tail.
+-- Mutants for make model-mutants: 1 no cancel on a miss, 2 no record write
+-- taken into the read registers, 3 no forwarding from the winner banks, 4 no
+-- slot grid, 5 no winner bank gate on a raw cancel, 6 replay after a fill
+-- not exempt from the reserve, 7 no same-address rule at cycle 7, 8 no issue
+-- throttle, 9 no take-out of a tile on the line of a one-plane tail.
 const
   MUTANT       : 0;
 
@@ -60,6 +60,7 @@ type
     stage   : stage_t;
     way     : way_t;
     forward : boolean;
+    bypass  : boolean;
     input   : data_t;
     old_raw : boolean;
     to_raw  : boolean;
@@ -188,6 +189,7 @@ begin
   undefine t.stage;
   undefine t.way;
   undefine t.forward;
+  undefine t.bypass;
   undefine t.input;
   undefine t.old_raw;
   undefine t.to_raw;
@@ -269,6 +271,7 @@ var
   issued        : boolean;
   next          : count_t;
   youngest      : count_t;
+  same          : count_t;
   stall         : boolean;
   hit           : boolean;
   w             : way_t;
@@ -353,28 +356,29 @@ begin
     end;
 
     youngest := queued;
+    same := queued;
     for i: index_t do
-      if in_pipe(i) then youngest := i; end;
-    end;
-
-    if youngest < queued then
-      if fifo[youngest].addr = fifo[next].addr & MUTANT != 3 then
-        fifo[next].forward := true;
-      else
-        fifo[next].forward := false;
-        for i: index_t do
-          if in_pipe(i) & fifo[i].addr = fifo[next].addr & fifo[i].stage <= WRITE_STAGE - READ_STAGE + 1 then
-            if MUTANT != 2 | i = youngest | MUTANT = 3 then
-              stall := true;
-              if i < youngest & fifo[youngest].stage = 5 & fifo[i].stage = 9 then
-                cover "A-B-A at the slot rate stalls the second A" true;
-              end;
-            end;
-          end;
+      if in_pipe(i) then
+        youngest := i;
+        if fifo[i].addr = fifo[next].addr then
+          same := i;
         end;
       end;
-    else
-      fifo[next].forward := false;
+    end;
+
+    -- On the slot grid the tiles in flight are one, two and three slots
+    -- ahead. The youngest tile of the same address decides: one slot ahead
+    -- the new tile forwards from the winner banks and the write register,
+    -- two slots ahead its read registers take that tile's record write, and
+    -- three slots ahead the record is written before the read.
+    fifo[next].forward := false;
+    fifo[next].bypass := false;
+    if same < queued then
+      if fifo[same].stage = 5 & MUTANT != 3 then
+        fifo[next].forward := true;
+      elsif fifo[same].stage = 9 then
+        fifo[next].bypass := true;
+      end;
     end;
 
     -- A tile replayed after its own fill is exempt: its line either holds
@@ -404,6 +408,7 @@ begin
 
     if stall then
       undefine fifo[next].forward;
+      undefine fifo[next].bypass;
     else
       if !pipe_busy() then
         grid := 0;
@@ -412,6 +417,17 @@ begin
       fifo[next].stage := 1;
       fifo[next].to_raw := false;
       issued := true;
+      if MUTANT != 4 then
+        assert forall i: index_t do
+          i = next | !in_pipe(i) | fifo[i].stage = 5 | fifo[i].stage = 9 | fifo[i].stage = 13
+        end "tile entered off the slot grid";
+      end;
+      if fifo[next].bypass & youngest != same then
+        cover "A-B-A at the slot rate takes in the second A" true;
+      end;
+      if same < queued & !fifo[next].forward & !fifo[next].bypass then
+        cover "tile three slots behind its address reads the record" true;
+      end;
       if fifo[next].forward then
         if fifo[youngest].stage = 5 then
           cover "same address back to back forwards at the slot rate" true;
@@ -566,6 +582,14 @@ begin
               undefine lines[t.way].data;
             else
               lines[t.way].data := write_reg;
+              -- the read registers of the tile two slots behind, which read
+              -- in the cycle before, take the written record
+              for j: index_t do
+                if in_pipe(j) & fifo[j].stage = READ_STAGE + 1 & fifo[j].bypass & MUTANT != 2 then
+                  cover "tile two slots behind takes the record write" true;
+                  fifo[j].input := write_reg;
+                end;
+              end;
             end;
           end;
           if !t.to_raw then
