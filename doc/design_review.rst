@@ -155,7 +155,8 @@ models document, section 4.
      - +test=overdraw (A-B-A case, A, B, A, B and A, A, B rate checks),
        ``make model``, ``make model-mutants`` (pipeline MUTANT 2 and
        MUTANT 3)
-     - model and mutants pass, bench passes, its rate checks pending
+     - model and mutants pass, bench passes with every rate check at
+       4.00 cycles a tile
    * - R12
      - Tiles 8 cycles apart. The second tile's record read at cycle 14 meets
        the first tile's write at cycle 14 on the single-port macros.
@@ -502,8 +503,8 @@ listed below.
 5 Surviving mutants
 ===================
 
-Sign-off run signoff_top_04 reports three surviving mutants on the top
-configuration. Mutant 29 is item S3 of section 4. The other two are
+Sign-off run function_02 reports three surviving mutants on the top
+configuration (numbered 29, 100 and 103 in signoff_top_04). Mutant 29 is item S3 of section 4. The other two are
 equivalent at the slice's ports for the reasons listed below, so no test can
 catch them. The RTL was not changed for either.
 
@@ -517,7 +518,7 @@ catch them. The RTL was not changed for either.
      - Fix, or reason for none
      - Covered by
    * - E1
-     - Sign-off mutant 100 holds ``read_pending`` of raw row macro 3 in
+     - Sign-off mutant 99 holds ``read_pending`` of raw row macro 3 in
        slice 3 at 1, so the read register of ``vbw_sram_256x64`` loads the
        macro output in every cycle instead of only in the cycle after a
        read. No bench run catches it.
@@ -548,7 +549,7 @@ catch them. The RTL was not changed for either.
        read, all twelve bench runs pass. The same change on every
        ``vbw_sram_256x64`` wrapper, the mask included, fails 9 of the 12.
    * - E2
-     - Sign-off mutant 103 holds the head compare
+     - Sign-off mutant 102 holds the head compare
        (``head[1:0] == 2'(e)``) of entry 3 in the retire condition of the
        pending-eviction table of ``vbw_evict_packer`` in slice 1 at 1, so
        entry 3 would be freed, and the head advanced, whenever its count is

@@ -188,7 +188,7 @@ Open, with every sign-off miss listed in `signoff/pending`:
 - The slice and the top's own logic are well above the plan's cell
   estimates. The locked limits allow 52,000 and 24,000 cells, and the size
   check passes on the logic cells.
-- Mutant survivors 29, 100 and 103 are argued equivalent at the slice's
+- Mutant survivors 29, 99 and 102 (function_02) are argued equivalent at the slice's
   ports in `doc/design_review.rst` (item S3 and section 5).
 - The plan's double-width trunk on M6 and M7 is not legal on the kit (M6.W.3,
   M7.W.3), so the trunk takes three times the width.
