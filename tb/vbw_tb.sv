@@ -2024,6 +2024,12 @@ module vbw_tb;
     reg_write(REG_L2_BASE, 32'h33);
     flush_check("reset_fabric last flush");
 
+    // a command still open when the pin falls runs once at most
+    open_command_reset(1'b0, 2, 1.2);
+    open_command_reset(1'b0, 3, 0.3);
+    open_command_reset(1'b0, 4, 1.8);
+    open_command_reset(1'b1, 3, 2.3);
+
     // a transfer in each of the first three edges of a fabric reset
     for (int step = 0; step < loop_bound(3); step++)
       for (int kind = 0; kind < loop_bound(4); kind++)
@@ -2129,6 +2135,132 @@ module vbw_tb;
     end
     if (changed != 0)
       fail($sformatf("%s: %0d of the 4 tiles (0..3,20) changed in L2, %s", label, changed, first_change));
+    l2.check(label);
+    model.mark_flushed();
+  endtask
+
+  localparam int        OPEN_X     = 8;
+  localparam int        OPEN_Y     = 40;
+  localparam int        OPEN_WIDTH = 2;
+  localparam bit [23:0] OPEN_DEPTH = 24'hC0_DE00;
+
+  // The address phase is sampled lead edges before the first clk_fabric edge
+  // after the fall, and the pin falls fall_ns ahead of that edge. The core
+  // may take the command once or not at all, and the fall of rast_ready shows
+  // which. Tiles on the rectangle are offered from then on, so one of them
+  // enters in the idle cycle after the first run, ahead of any second run.
+  task automatic open_command_reset(bit flush, int lead, real fall_ns);
+    string     label;
+    string     reason;
+    bit [31:0] data;
+    bit        error;
+    int        waits;
+    bit        taken;
+    bit        accepted;
+    bit        ready_before;
+    bit [31:0] open_id;
+    int        cleared;
+    longint    writes_start;
+    longint    writes_after;
+    int        keys [$];
+    label = $sformatf("reset_fabric %s written %0d edges before the fall, pin %0.1f ns ahead of the edge",
+                      flush ? "flush" : "clear", lead, fall_ns);
+
+    // dirty lines on the rectangle, link idle
+    for (int x = 0; x < loop_bound(OPEN_WIDTH); x++)
+      send(8'(OPEN_X + x), 8'(OPEN_Y), KIND_FULL);
+    wait_tiles_sent(label);
+    wait_core_cycles(60);
+
+    open_id = 32'hC1EA_0000 | 32'(lead);
+    reg_write(REG_CLEAR_DEPTH, 32'(OPEN_DEPTH));
+    reg_write(REG_CLEAR_ID, open_id);
+    set_rect(OPEN_X, OPEN_Y, OPEN_X + OPEN_WIDTH - 1, OPEN_Y);
+    model.load_copy(registers);
+    model.clear_keys(keys);
+    foreach (keys[k])
+      model.modified[keys[k]] = 1'b1;
+    repeat (2) @(posedge clk_fabric);
+    if (!rast_ready)
+      fail($sformatf("%s: rast_ready low on an idle link before the command", label));
+    writes_start = l2.writes;
+    writes_after = l2.writes;
+    taken        = 1'b0;
+
+    fork
+      ahb_transfer(1'b1, REG_COMMAND, flush ? COMMAND_FLUSH : COMMAND_CLEAR, HSIZE_WORD, HTRANS_NONSEQ, 1'b1,
+                   data, error, waits);
+
+      // fall, then release 0.1 ns after the fifth edge with the pin low
+      begin
+        repeat (lead) @(posedge clk_fabric);
+        #(fabric_period - fall_ns);
+        rst_fabric_n = 1'b0;
+        registers.reset();
+        wait (fabric_reset_edges >= 5);
+        #0.1;
+        rst_fabric_n = 1'b1;
+      end
+
+      // acceptance seen at rast_ready, then the tiles behind the first run
+      begin
+        ready_before = 1'b1;
+        for (int cycle = 0; cycle < loop_bound(150) && !taken; cycle++) begin
+          @(negedge clk_core);
+          taken        = ready_before && !rast_ready;
+          ready_before = rast_ready;
+        end
+        if (taken) begin
+          if (flush)
+            model.begin_flush();
+          else
+            model.apply_clear();
+          for (int x = 0; x < loop_bound(OPEN_WIDTH); x++)
+            send(8'(OPEN_X + x), 8'(OPEN_Y), KIND_FULL);
+          wait_tiles_sent(label, 20000);
+          writes_after = l2.writes;
+        end
+      end
+    join
+
+    reg_write(REG_L2_BASE, 32'(model.base));
+    wait_core_cycles(300);
+    wait_idle(label);
+    if (taken)
+      note($sformatf("%s: accepted", label));
+    else
+      note($sformatf("%s: not accepted", label));
+    reason = "although rast_ready never fell";
+    if (taken)
+      reason = "after the tiles that followed the first run, so the command ran again";
+    if (l2.writes != writes_after)
+      fail($sformatf("%s: %0d beats written %s", label, l2.writes - writes_after, reason));
+    if (taken && flush) begin
+      l2.compare(label, model.flushing);
+      model.end_flush();
+    end
+
+    // a second clear leaves its values over the tiles behind the first run
+    command(COMMAND_FLUSH, EXPECT_OKAY, accepted);
+    wait_idle(label);
+    cleared = 0;
+    for (int x = 0; x < loop_bound(OPEN_WIDTH); x++) begin
+      int         key;
+      bit [255:0] beats [16];
+      vbw_slot    seen;
+      key  = slot_key(model.base, 8'(OPEN_X + x), 8'(OPEN_Y));
+      seen = new();
+      l2.slot(key, beats);
+      seen.decode(beats);
+      if (seen.depth(0) == OPEN_DEPTH && seen.pixel_id(0) == open_id && model.slot(key).pixel_id(0) != open_id)
+        cleared++;
+    end
+    if (taken)
+      reason = "over the tiles sent after the first run, so the clear ran again";
+    if (flush)
+      reason = "after a flush";
+    if (cleared != 0)
+      fail($sformatf("%s: %0d of the %0d tiles hold the clear values %s", label, cleared, OPEN_WIDTH, reason));
     l2.check(label);
     model.mark_flushed();
   endtask
