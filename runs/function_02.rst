@@ -59,6 +59,16 @@ and every other check of the bench passed.
    BENCH FAIL overdraw A,B,B: 5.31 cycles per tile against 4
    BENCH FAIL overdraw A,B,A,C: 6.00 cycles per tile against 4
 
+A later check in ``+test=reset_fabric`` (``d94fd76``) writes a clear or a
+flush 2 to 4 edges before the pin falls and holds each command to one run. On
+the RTL before the fabric mend, and with only the mend's core-side arming
+removed, it failed:
+
+.. code-block:: text
+
+   BENCH FAIL 9 checks failed, first: reset_fabric clear written 2 edges before the fall, pin 1.2 ns ahead of the edge: 1 of the 2 tiles hold the clear values over the tiles sent after the first run, so the clear ran again
+   BENCH FAIL 4 checks failed, first: reset_fabric clear written 3 edges before the fall, pin 0.3 ns ahead of the edge: 1 of the 2 tiles hold the clear values over the tiles sent after the first run, so the clear ran again
+
 With each mend alone, its own run passed and the other two failed. The table
 gives the slice rate, in cycles per tile over the last 64 of 96 compressed
 hits in one slice.
@@ -104,4 +114,10 @@ The rate checks of ``+test=overdraw`` use compare ALWAYS with full or
 0xFFFF masks, so a stale read would give the same stored result; the data of
 the two-slot bypass is checked by the run's random overdraw part and its
 flush check. The fabric reset test uses one fall offset (1.8 ns before the
-edge). The L2_BASE tests cover raw fills and raw victims only.
+edge). The L2_BASE tests cover raw fills and raw victims only. The open-command
+check cannot show a flush run twice (a flush outlasts the request), nor tell
+from the ports a command accepted just before the core side entered reset
+from one refused; with the pin held 3 cycles or more and released in step with
+``clk_fabric``, the request has always fallen before the core side leaves
+reset, so a mutant that arms the core side without waiting for the request to
+fall is not caught.
