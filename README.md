@@ -158,6 +158,11 @@ Open, with every sign-off miss listed in `signoff/pending`:
   (runs/slice_cts_03.rst, runs/slice_cts_04.rst). It stays listed with its
   best figure. Sign-off's own `clocks` check, which stops at the slices'
   timing views, passes at all four levels.
+- The writer of the hand-off SDC, with plain port delays for each mode and
+  corner, and its check against the port slacks of the writing session
+  (integration notes, section 11) have run on the slice's clock tree
+  database only (`make handoff-trial`). `make handoff` has not run them on
+  the routed databases of either level.
 - make_signoff_05, the rebuild on the current build machine, repeats the
   release figures but was led by hand from its third hour: the ECO top's
   router was killed for memory, and the frozen top's sign-off ran before
@@ -234,7 +239,10 @@ ECO repair on the extracted wires; the slice's finish reads it when
 second round, `5_4_repair`, by default),
 `make top-place`, `make top-cts`,
 `make top-route`, `make top-final`, `make top-views`, `make top-bumps`,
-`make top-slew`, `make handoff`, `make checks-fault`, `make scan-sim-fault`, `make eco-slice` with
+`make top-slew`, `make handoff`, `make handoff-trial` (the hand-off SDC
+writer and its check on the slice's clock tree database),
+`make handoff-sdc-fault`, `make checks-fault`, `make scan-sim-fault`,
+`make eco-slice` with
 `make eco-slice-views`, `make eco-slice-banned` and `make eco-banned-fault`
 (kit-update ECO of the slice), and `make model` with `make model-mutants`
 (outside CI).
