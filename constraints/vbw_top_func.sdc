@@ -101,26 +101,37 @@ set_output_delay {*}$fabric -min 0   $scan_fabric_out
 # Resets
 # ----------------------------------------------------------------------------
 
-# rst_core_n is asynchronous at the pin and has no hold check. The zero
-# input delay only starts its paths, on the ideal edge: from the mean arrival
-# the bound below would also carry the tree's latency at the launch. Its path
-# to the clk_core synchronizer is bounded to one clk_core period.
+# Each reset pin reaches flops only through two-flop synchronizers, which
+# sample it as data because no ASAP7 scan flop has an asynchronous reset.
+# The logic behind a pin therefore enters reset two clock edges after the
+# pin falls, and until then the pin forces the outputs of its ports through
+# logic.
+
+# rst_core_n may fall and rise at any time relative to clk_core, so its path
+# to the clk_core synchronizer has no hold check and is bounded to one
+# clk_core period. The zero input delay only starts its paths, on the ideal
+# edge: from the mean arrival the bound would also carry the tree's latency
+# at the launch.
 set_input_delay -clock clk_core 0 [get_ports rst_core_n]
 set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_core_n]
 set_false_path -hold -from [get_ports rst_core_n]
 
-# rst_core_n also gates rast_ready, l2w_valid, l2r_req_valid and l2r_rsp_ready
-# directly, from the southwest corner to the north and east edges. The pin
-# stays low for three clk_core cycles at least, so two periods, less the
-# output budget, bound these paths.
+# The fall of rst_core_n forces rast_ready, l2w_valid, l2r_req_valid and
+# l2r_rsp_ready low, from the southwest corner to the north and east edges.
+# The pin stays low for three clk_core cycles at least, so two periods, less
+# the output budget, bound these paths. Its rise changes no output, because
+# the registers behind them stay in reset for two more edges.
 set reset_gated [get_ports {rast_ready l2w_valid l2r_req_valid l2r_rsp_ready}]
 set_max_delay [expr {2 * $core_period}] -ignore_clock_latency -from [get_ports rst_core_n] -to $reset_gated
 
-# rst_fabric_n is asynchronous at the pin. It feeds the clk_fabric and
-# clk_core synchronizers and gates ahb_hreadyout, ahb_hresp and ahb_hrdata
-# directly. The zero input delay only starts its paths, and the bound of one
-# clk_fabric period, less the output budget at the AHB outputs, limits them.
-# It has no hold check.
+# rst_fabric_n may fall at any time and rises on a clk_fabric edge. Its fall
+# forces ahb_hreadyout to 1 and ahb_hresp and ahb_hrdata to 0, and its rise
+# drops ahb_hreadyout, which stays low until the synchronized reset ends.
+# Both edges also reach the clk_fabric synchronizer and the clk_core one of
+# the command handshake, to which even the rise is asynchronous. The zero
+# input delay only starts these paths, on the ideal clk_fabric edge, and the
+# bound of one clk_fabric period, less the output budget at the AHB outputs,
+# limits them. They have no hold check.
 set_input_delay -clock clk_fabric 0 [get_ports rst_fabric_n]
 set_max_delay $fabric_period -ignore_clock_latency -from [get_ports rst_fabric_n]
 set_false_path -hold -from [get_ports rst_fabric_n]
