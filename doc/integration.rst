@@ -226,31 +226,33 @@ SDC             constraints of ``func`` and ``shift`` at SS, TT and FF
 pin order       pins by edge, as in section 8
 =============== =================================================================
 
-The committed constraints set every port budget against the mean clock
-arrival at the registers of whatever netlist the reading session holds,
-through a procedure of the sign-off machine, so they serve only there. The
-hand-off SDC is written instead from the session in which each mode and
-corner is signed off: the routed netlist with its SPEF, and the mode's
-constraints read after the clock tree with propagated clocks. It sources no
-other file and calls no procedure. Each port delay counts from the ideal
-edge of its clock at the block's clock port, and includes the arrival of
-that edge, through the clock port's driving cell and the block's tree, at
-the register nearest the block's mean register clock arrival at that
-corner, which sign-off takes as the reference. The arrival is added to
-input delays and taken from output delays, the late one for ``-max`` and
-the early one for ``-min``. A chip-level STA with propagated clocks
-therefore sees the signed-off budgets whatever netlist it holds. The header
-of each file names the reference register and its two arrivals.
+The committed constraints set every port budget against the mean clock arrival
+at the registers of whatever netlist the reading session holds, through a
+procedure of the sign-off machine, so they serve only there. The hand-off SDC
+is written instead from the session in which each mode and corner is signed
+off: the routed netlist with its SPEF, and the mode's constraints read after
+the clock tree with propagated clocks. It sources no other file and calls no
+procedure. Each port delay counts from the ideal edge of its clock at the
+block's clock port, and includes the arrival of that edge, through the clock
+port's driving cell and the block's tree, at the register nearest the block's
+mean register clock arrival at that corner, which sign-off takes as the
+reference. The arrival is added to input delays and taken from output delays,
+the late one for ``-max`` and the early one for ``-min``. A ``set_max_delay
+-ignore_clock_latency`` leaves that arrival out of an output delay, so each
+such bound into an output (the reset pins' bounds of section 3) is written
+lower by the same arrival. A chip-level STA with propagated clocks therefore
+sees the signed-off budgets whatever netlist it holds. The header of each file
+names the reference register and its two arrivals.
 
 ``make handoff`` checks each file in a fresh ``sta`` session that reads only
 the folder's netlist, SPEF and SDC, with the kit's Liberty and, for the top,
-the slice's hand-off Liberty. Every port must show the setup and hold slack
-of the writing session, which reads the committed constraints, within
-0.01 ps. OpenSTA passes no clock edge
-through an ICG whose SE is held at 1, which leaves the gated registers
+the slice's hand-off Liberty. Every port, and every endpoint of a path under a
+``set_max_delay``, must show the setup and hold slack of the writing session,
+which reads the committed constraints, within 0.01 ps. OpenSTA passes no clock
+edge through an ICG whose SE is held at 1, which leaves the gated registers
 untimed in ``shift``. The check therefore moves the case analysis from
-``scan_en`` to the inputs that it reaches past buffers and clock gates, and
-an OpenSTA user of the ``shift`` files must do the same.
+``scan_en`` to the inputs that it reaches past buffers and clock gates, and an
+OpenSTA user of the ``shift`` files must do the same.
 
 12 Kit-update ECO
 =================

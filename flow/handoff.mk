@@ -44,7 +44,7 @@ handoff_sdc_files = $(foreach mode,func shift,$(foreach corner,ss tt ff,$(1)/$(2
 # extension, $(5) session environment, $(6) views of the hardened blocks
 define handoff_sdc_rule
 $(3)/$(2)_%.sdc: $(4).odb $(4).spef constraints/$(2)_func.sdc constraints/$(2)_shift.sdc \
-    $(FLOW_SCRIPTS)/handoff_sdc.tcl $(FLOW_SCRIPTS)/shift_case.tcl \
+    $(FLOW_SCRIPTS)/handoff_sdc.tcl $(FLOW_SCRIPTS)/handoff_timing.tcl \
     $(if $(6),$(6)/vbw_slice_ss.lib $(6)/vbw_slice_tt.lib $(6)/vbw_slice_ff.lib)
 	@mkdir -p $$(@D) $(HANDOFF_SESSIONS)/$(1)
 	$(5) HANDOFF_CORNER=$$(call handoff_corner,$$*) HANDOFF_MODE_SDC=constraints/$(2)_$$(call handoff_mode,$$*).sdc \
@@ -65,9 +65,9 @@ $(eval $(call handoff_sdc_rule,vbw_top_eco,vbw_top,$(HANDOFF)/vbw_top_eco,$(ECO_
 # folder of the hardened blocks
 define handoff_sdc_check
 	@failed=0; for mode in func shift; do for corner in $(HANDOFF_CORNERS); do \
-	  stem=$(2)_$${mode}_$${corner,,}; log=$(HANDOFF_SESSIONS)/$(1)/$$stem.check.log; \
+	  lower=$${corner,,}; stem=$(2)_$${mode}_$$lower; log=$(HANDOFF_SESSIONS)/$(1)/$$stem.check.log; \
 	  $(4) CHECK_CORNER=$$corner CHECK_FOLDER=$(3) CHECK_SDC=$(3)/$$stem.sdc \
-	    CHECK_SLACKS=$(HANDOFF_SESSIONS)/$(1)/$$stem.slacks CHECK_BLOCK_LIB=$(if $(5),$(5)/vbw_slice_$${corner,,}.lib) \
+	    CHECK_SLACKS=$(HANDOFF_SESSIONS)/$(1)/$$stem.slacks CHECK_BLOCK_LIB=$(if $(5),$(5)/vbw_slice_$$lower.lib) \
 	    $(HANDOFF_STA) flow/checks/handoff_sdc_check.tcl > $$log 2>&1 || failed=1; \
 	  grep -E '^handoff_sdc_check|^Error' $$log || { echo "$$log: no verdict"; failed=1; }; \
 	done; done; test $$failed -eq 0
@@ -151,5 +151,6 @@ handoff-sdc-fault:
 	  CHECK_SLACKS=$(HANDOFF_SESSIONS)/$(HANDOFF_FAULT)/vbw_slice_func_ss.slacks \
 	  $(HANDOFF_STA) flow/checks/handoff_sdc_check.tcl > $(HANDOFF_FAULT_DIR)/check.log 2>&1; then \
 	  echo "hand-off SDC check passed a setup budget of $(HANDOFF_FAULT_PORT) 1 ps long"; exit 1; fi
-	grep -E '^port $(HANDOFF_FAULT_PORT) +setup|^handoff_sdc_check' $(HANDOFF_FAULT_DIR)/check.log
+	grep -E '^port +$(HANDOFF_FAULT_PORT) +setup|^handoff_sdc_check' $(HANDOFF_FAULT_DIR)/check.log
+	grep -q -E '^port +$(HANDOFF_FAULT_PORT) +setup' $(HANDOFF_FAULT_DIR)/check.log
 	grep -q '^handoff_sdc_check FAIL' $(HANDOFF_FAULT_DIR)/check.log

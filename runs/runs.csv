@@ -48,4 +48,4 @@ make_signoff_03,vbw_top_eco,signoff,4.6,0.0,7.8,0,,,ECO top by make (clk_fabric 
 trunk_probe_01,vbw_top,detailed route,,,,,,,probe wires beside the trunk clk_core_centre on the routed frozen top: the router's checker sees the 0.096-um trunk as 0.032 um wide (a wire across its real edge reads as spacing; one 0.016 um from it passes); the ECO route lays wide-rule nets again (eco/eco_route.tcl)
 make_signoff_04,both,signoff,10.2,0.0,7.0,0,0,,whole make signoff from a clean clone on a replacement machine led by hand after a sum-file race and resumed once after a stop; all four configurations SIGNOFF PASS in release runs (ECO top 30 passed with the 13 trunk nets relaid; frozen top 29; slices 29); figures are the ECO top's sign-off setup and hold; ECO top 378 inserted 159 resized 25 Vt swaps 0 moved 0 banned; clock insertion 626.6 / 657.3 ps open
 make_signoff_05,both,signoff,10.2,0.0,7.0,0,0,,whole make signoff from a clean clone of 95f984b on the next replacement machine (slice flow 58 min; top layout 1 h 43 min); ECO top router killed for memory and the frozen top first signed off before the slice report existed; ECO top stages and the frozen top sign-off run again by hand; all four SIGNOFF PASS in release runs with the same figures as make_signoff_04 (figures are the ECO top sign-off setup and hold); stage order corrected in flow/signoff.mk
-handoff_sdc_01,vbw_slice,cts,5.2,0.0,0.4,,,,hand-off SDC writer and check on the 4_cts database with the placement estimate as SPEF; func and shift at SS TT FF all 1540 port slacks within 0.001 ps of the writing session; the check fails on a setup budget 1 ps long; setup at SS and hold at FF from the tree stage
+handoff_sdc_01,vbw_slice,cts,5.2,0.0,0.4,,,,hand-off SDC writer and check on the 4_cts database with the placement estimate as SPEF; func and shift at SS TT FF all 1540 port slacks within 0.001 ps of the writing session; the check fails on a setup budget 1 ps long; top on its floorplan with an empty SPEF: func passes after the reset bounds into outputs were lowered by the reference arrival; shift differs on the unbuffered scan_en net by up to 0.059 ps; setup at SS and hold at FF from the slice tree stage

@@ -67,67 +67,57 @@ if {[regexp -line {^.*(Error|STA-[0-9]+.*not found).*$} $messages line]} {
 }
 read_spef $spef
 
+# ----------------------------------------------------------------------------
+# Slacks
+# ----------------------------------------------------------------------------
+
 # Gated registers are timed in shift mode too, as in the writer's session
-source $::env(FLOW_SCRIPTS)/shift_case.tcl
+source $::env(FLOW_SCRIPTS)/handoff_timing.tcl
 move_shift_case $scan_enable_port
-
-# ----------------------------------------------------------------------------
-# Port slacks
-# ----------------------------------------------------------------------------
-
-proc slack_text {value} {
-  if {abs($value) > 1e20} {
-    return none
-  }
-  return [format %.3f $value]
-}
 
 set expected {}
 set in [open $reference]
 gets $in
 while {[gets $in line] >= 0} {
-  if {[llength $line] != 3} {
+  if {[llength $line] != 4} {
     error "handoff_sdc_check: unparsed line in $reference: $line"
   }
-  lassign $line port setup hold
-  dict set expected $port [list $setup $hold]
+  lassign $line kind name setup hold
+  dict set expected [list $kind $name] [list $setup $hold]
 }
 close $in
 
-set ports     [concat [all_inputs -no_clocks] [all_outputs]]
-set differ    0
-set worst     0.0
-set compared  0
-foreach port $ports {
-  set name [get_full_name $port]
-  if {![dict exists $expected $name]} {
-    puts "port $name is missing from $reference"
+set differ   0
+set worst    0.0
+set compared 0
+dict for {key found} [handoff_slacks] {
+  if {![dict exists $expected $key]} {
+    puts "[join $key] is missing from $reference"
     incr differ
     continue
   }
-  set found [list [slack_text [get_property $port slack_max]] [slack_text [get_property $port slack_min]]]
-  foreach check {setup hold} want [dict get $expected $name] got $found {
+  foreach check {setup hold} want [dict get $expected $key] got $found {
     incr compared
     if {$want eq "none" || $got eq "none"} {
       set same [expr {$want eq $got}]
     } else {
-      set gap  [expr {abs($want - $got)}]
-      set same [expr {$gap <= $tolerance_ps}]
+      set gap   [expr {abs($want - $got)}]
+      set same  [expr {$gap <= $tolerance_ps}]
       set worst [expr {max($worst, $gap)}]
     }
     if {!$same} {
-      puts [format "port %-32s %-5s sign-off %10s  hand-off %10s" $name $check $want $got]
+      puts [format "%-5s %-40s %-5s sign-off %10s  hand-off %10s" {*}$key $check $want $got]
       incr differ
     }
   }
-  dict unset expected $name
+  dict unset expected $key
 }
-foreach name [dict keys $expected] {
-  puts "port $name of $reference is not in the netlist"
+foreach key [dict keys $expected] {
+  puts "[join $key] of $reference has no slack here"
   incr differ
 }
 
 set verdict [expr {$differ == 0 ? "pass" : "FAIL"}]
-puts [format "handoff_sdc_check %s %s: %d port slacks compared, %d differ, largest gap %.4f ps (within %.2f)" \
+puts [format "handoff_sdc_check %s %s: %d slacks compared, %d differ, largest gap %.4f ps (within %.2f)" \
   $verdict [file tail $sdc_file] $compared $differ $worst $tolerance_ps]
 exit [expr {$differ == 0 ? 0 : 1}]

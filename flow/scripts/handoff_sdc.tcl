@@ -3,6 +3,7 @@
 # ----------------------------------------------------------------------------
 
 source $::env(FLOW_SCRIPTS)/common.tcl
+source $::env(FLOW_SCRIPTS)/handoff_timing.tcl
 set corner   $::env(HANDOFF_CORNER)
 set mode_sdc $::env(HANDOFF_MODE_SDC)
 set spef     $::env(HANDOFF_SPEF)
@@ -42,11 +43,26 @@ set_propagated_clock [all_clocks]
 read_spef $spef
 
 # ----------------------------------------------------------------------------
-# Written constraints
+# Port delays
 # ----------------------------------------------------------------------------
 
 set raw [file rootname $slacks].raw.sdc
 write_sdc -no_timestamp -digits 4 $raw
+
+# Commands of the written file, with their continuation lines
+set in       [open $raw]
+set commands {}
+set pending  ""
+foreach line [split [string trimright [read $in] "\n"] "\n"] {
+  append pending $line
+  if {[string index $line end] eq "\\"} {
+    append pending "\n"
+    continue
+  }
+  lappend commands $pending
+  set pending ""
+}
+close $in
 
 # Late or early arrival of the clock's rising edge at a reference pin, from
 # the ideal edge, in ps
@@ -60,20 +76,22 @@ proc reference_arrival {pin clock side} {
 # edge instead, with the pin's arrival at this corner added to an input delay
 # and taken from an output delay. OpenSTA applies the late arrival to -max
 # and the early one to -min, so a delay for both is split in two.
-set in       [open $raw]
-set lines    [split [read $in] "\n"]
-close $in
 set body     {}
+set bounded  {}
 set resolved 0
 set arrivals {}
-foreach line $lines {
+set outputs  {}
+foreach command $commands {
+  if {[regexp {^set_(max|min)_delay\s} $command] && [string match *-ignore_clock_latency* $command]} {
+    lappend bounded [llength $body]
+  }
   if {![regexp {^(set_(?:input|output)_delay) (\S+) (.*) -reference_pin (\[get_pins \{[^\}]*\}\]) (.*)$} \
-        $line -> command delay flags pin_text ports]} {
-    lappend body $line
+        $command -> name delay flags pin_text ports]} {
+    lappend body $command
     continue
   }
   if {![regexp {\-clock \[get_clocks \{([^\}]*)\}\]} $flags -> clock] || [string match *-clock_fall* $flags]} {
-    error "handoff_sdc: unexpected reference delay: $line"
+    error "handoff_sdc: unexpected reference delay: $command"
   }
   set pin   [eval [string range $pin_text 1 end-1]]
   set sides {}
@@ -88,13 +106,160 @@ foreach line $lines {
   foreach side $sides {
     set arrival [reference_arrival $pin $clock [string range $side 1 end]]
     dict set arrivals $clock [get_full_name $pin] $side $arrival
-    set value [expr {$command eq "set_input_delay" ? $delay + $arrival : $delay - $arrival}]
+    if {$name eq "set_output_delay"} {
+      foreach port [eval [string range $ports 1 end-1]] {
+        dict set outputs $port $side $arrival
+        dict set outputs $port clock $clock
+      }
+    }
+    set value [expr {$name eq "set_input_delay" ? $delay + $arrival : $delay - $arrival}]
     set plain [string map [list " -max" "" " -min" ""] $flags]
     regsub {^(-clock \[get_clocks \{[^\}]*\}\])} $plain "\\1 $side" plain
-    lappend body [format "%s %.4f %s %s" $command $value $plain $ports]
+    lappend body [format "%s %.4f %s %s" $name $value $plain $ports]
     incr resolved
   }
 }
+
+# ----------------------------------------------------------------------------
+# Bounds into resolved outputs
+# ----------------------------------------------------------------------------
+
+# A set_max_delay or set_min_delay with -ignore_clock_latency also drops the
+# reference pin's arrival from an output delay, so it bounds a path into that
+# output by its value less the output delay as committed. The written output
+# delay holds the arrival, so each such path needs a bound lower by it: the
+# exception's own value where its -to names only such outputs, and otherwise
+# a narrower exception from each startpoint, which takes precedence.
+proc object_text {objects} {
+  set texts {}
+  foreach object $objects {
+    switch -glob -- $object {
+      *_p_Port     { lappend texts "\[get_ports {[get_full_name $object]}\]" }
+      *_p_Pin      { lappend texts "\[get_pins {[get_full_name $object]}\]" }
+      *_p_Instance { lappend texts "\[get_cells {[get_full_name $object]}\]" }
+      *_p_Clock    { lappend texts "\[get_clocks {[get_property $object name]}\]" }
+      default      { error "handoff_sdc: unknown object $object" }
+    }
+  }
+  if {[llength $texts] == 1} {
+    return [lindex $texts 0]
+  }
+  return "\[list [join [lsort -dictionary $texts] { }]\]"
+}
+
+proc exception_text {name value spec} {
+  set text "$name -ignore_clock_latency"
+  foreach {flag objects} $spec {
+    append text " $flag [object_text $objects]"
+  }
+  return "$text [format %.4f $value]"
+}
+
+# Options of each bound as {flag objects ...}, and for each output named in
+# the -to of a bound, the startpoints from which that bound governs it
+set specs  {}
+set narrow {}
+foreach index $bounded {
+  set command [lindex $body $index]
+  regexp {^(\S+)\s+(.*)$} [string map [list "\\\n" " "] $command] -> name rest
+  set words [eval "list $rest"]
+  set spec  {}
+  for {set i 0} {$i < [llength $words] - 1} {incr i} {
+    set flag [lindex $words $i]
+    if {$flag eq "-ignore_clock_latency"} continue
+    if {$flag ni {-from -through -to}} {
+      error "handoff_sdc: unexpected option $flag in $command"
+    }
+    incr i
+    lappend spec $flag [concat {*}[lindex $words $i]]
+  }
+  dict set specs $index [list $name [lindex $words end] $spec]
+  if {[dict exists $spec -from] && [dict exists $spec -to]} {
+    foreach object [dict get $spec -to] {
+      dict lappend narrow $object {*}[dict get $spec -from]
+    }
+  }
+}
+
+set rewritten 0
+dict for {index entry} $specs {
+  lassign $entry name value spec
+  set side [expr {$name eq "set_max_delay" ? "-max" : "-min"}]
+
+  # Resolved outputs in the bound's reach
+  set to_ports  {}
+  set to_clocks {}
+  set to_pins   0
+  if {[dict exists $spec -to]} {
+    foreach object [dict get $spec -to] {
+      if {[string match *_p_Port $object]} {
+        lappend to_ports $object
+      } elseif {[string match *_p_Clock $object]} {
+        lappend to_clocks [get_property $object name]
+      } else {
+        set to_pins 1
+      }
+    }
+  }
+  set scope {}
+  dict for {port sides} $outputs {
+    if {![dict exists $sides $side]} continue
+    if {$port in $to_ports || ![dict exists $spec -to] || [dict get $sides clock] in $to_clocks} {
+      lappend scope $port
+    }
+  }
+  if {![llength $scope]} continue
+  if {![dict exists $spec -from]} {
+    error "handoff_sdc: a bound without -from may reach resolved outputs: [lindex $body $index]"
+  }
+
+  # Outputs that the bound reaches from each startpoint, by the arrival that
+  # their delay holds, apart from those that a bound naming them governs
+  set reached {}
+  foreach start [dict get $spec -from] {
+    set query [list -from $start -to $scope -path_delay [string range $side 1 end] \
+      -path_group [list "path delay"] -group_path_count 1000000 -endpoint_path_count 1]
+    foreach {flag objects} $spec {
+      if {$flag eq "-through"} {
+        lappend query $flag $objects
+      }
+    }
+    foreach end [find_timing_paths {*}$query] {
+      if {![$end is_path_delay]} continue
+      set port [get_ports [get_full_name [$end pin]]]
+      if {$port ni $to_ports && [dict exists $narrow $port] && $start in [dict get $narrow $port]} continue
+      dict lappend reached [list $start [format %.4f [dict get $outputs $port $side]]] $port
+    }
+  }
+  if {![dict size $reached]} continue
+
+  if {[llength $to_ports]} {
+    set arrivals_seen [lsort -unique [lmap key [dict keys $reached] {lindex $key 1}]]
+    if {$to_pins || [llength $to_clocks] || [llength $arrivals_seen] != 1} {
+      error "handoff_sdc: cannot lower the bound to part of its endpoints: [lindex $body $index]"
+    }
+    lset body $index [exception_text $name [expr {$value - [lindex $arrivals_seen 0]}] $spec]
+  } else {
+    set extra {}
+    dict for {key ports} $reached {
+      lassign $key start arrival
+      set narrower [list -from [list $start]]
+      foreach {flag objects} $spec {
+        if {$flag eq "-through"} {
+          lappend narrower $flag $objects
+        }
+      }
+      lappend narrower -to $ports
+      lappend extra [exception_text $name [expr {$value - $arrival}] $narrower]
+    }
+    lset body $index [join [concat [list [lindex $body $index]] $extra] "\n"]
+  }
+  incr rewritten
+}
+
+# ----------------------------------------------------------------------------
+# Written file
+# ----------------------------------------------------------------------------
 
 # Header: source, units and the reference of the port delays
 set out [open $written w]
@@ -107,7 +272,9 @@ puts $out "# Each port delay counts from the ideal clock edge and includes the a
 puts $out "# of that edge, through the clock port's driving cell and the block's tree,"
 puts $out "# at the register nearest the mean register clock arrival at this corner."
 puts $out "# The arrival is added to input delays and taken from output delays, late"
-puts $out "# for -max and early for -min:"
+puts $out "# for -max and early for -min. A set_max_delay or set_min_delay with"
+puts $out "# -ignore_clock_latency into such an output is lower by the same arrival."
+puts $out "#"
 dict for {clock pins} $arrivals {
   dict for {pin sides} $pins {
     set text "#   $clock  $pin"
@@ -125,27 +292,18 @@ close $out
 if {[regexp -line {\-reference_pin|^\s*source\s} [join $body "\n"]]} {
   error "handoff_sdc: $written still depends on the build session"
 }
-puts "handoff_sdc: $resolved port delays resolved into $written"
+puts "handoff_sdc: $resolved port delays resolved and $rewritten bounds lowered in $written"
 
 # ----------------------------------------------------------------------------
-# Port slacks for the hand-off check
+# Slacks for the hand-off check
 # ----------------------------------------------------------------------------
-
-proc slack_text {value} {
-  if {abs($value) > 1e20} {
-    return none
-  }
-  return [format %.3f $value]
-}
 
 # Gated registers are timed in shift mode too, as in the check's session
-source $::env(FLOW_SCRIPTS)/shift_case.tcl
 move_shift_case $scan_enable_port
 
 set out [open $slacks w]
-puts $out [format "%-40s %12s %12s" port setup_ps hold_ps]
-foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
-  puts $out [format "%-40s %12s %12s" [get_full_name $port] \
-    [slack_text [get_property $port slack_max]] [slack_text [get_property $port slack_min]]]
+puts $out [format "%-6s %-60s %12s %12s" kind name setup_ps hold_ps]
+dict for {key pair} [handoff_slacks] {
+  puts $out [format "%-6s %-60s %12s %12s" {*}$key {*}$pair]
 }
 close $out

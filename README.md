@@ -159,10 +159,12 @@ Open, with every sign-off miss listed in `signoff/pending`:
   best figure. Sign-off's own `clocks` check, which stops at the slices'
   timing views, passes at all four levels.
 - The writer of the hand-off SDC, with plain port delays for each mode and
-  corner, and its check against the port slacks of the writing session
+  corner, and its check against the slacks of the writing session
   (integration notes, section 11) have run on the slice's clock tree
-  database only (`make handoff-trial`). `make handoff` has not run them on
-  the routed databases of either level.
+  database (`make handoff-trial`) and on the top's floorplan without
+  parasitics (runs/handoff_sdc_01.rst), where `shift` still differs on the
+  unbuffered `scan_en` net by up to 0.059 ps. `make handoff` has not run
+  them on the routed databases of either level.
 - make_signoff_05, the rebuild on the current build machine, repeats the
   release figures but was led by hand from its third hour: the ECO top's
   router was killed for memory, and the frozen top's sign-off ran before
