@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# handoff_timing.tcl : slacks shared by the hand-off writer and check
+# handoff_timing.tcl : slacks of the hand-off writer and its check
 # ----------------------------------------------------------------------------
 
 # OpenSTA passes no clock edge through an ICG whose SE is held at 1, which
