@@ -116,6 +116,9 @@ reason in the commit, are listed below.
 | `053f309` | a raw-line tile behind a parked, running or finishing raw tile of its line parks behind it, and a one-plane tail takes such a tile out again | `+test=raw` read "raw_rate one raw line: 25 cycles per tile over 48 tiles" against the specified 16 (pending row `raw-same-line`) |
 | `053f309` | the checks of every slice module wait for the first reset | top gate simulation in sign-off failed at 0 ns with "vbw_fill.sv:218: Assertion failed in vbw_tb.dut.u_g_slice[0].u_slice.u_fill", because the checks ran before the first reset; no behaviour changes |
 | `0e8d501` | the checks of every slice module wait for four reset cycles in a row | top gate simulation in sign-off failed from seed 3 at 2 ns with "vbw_evict_packer.sv:271: Assertion failed in vbw_tb.dut.u_g_slice[1].u_slice.u_packer": the slice's reset passes four registers that start random, and a one-cycle low pulse from them enabled the checks; no behaviour changes and the netlists hold none of this code |
+| `6260c38` | every lasting effect of an AHB transfer waits for the edge at which the synchronized fabric reset can cancel it (one more wait state on a COMMAND write), and the core side of the command handshake ignores a request still high when it leaves reset | `+test=reset_fabric` read "BENCH FAIL reset_fabric clear with its address phase at edge E+0 of the reset: 4 of the 4 tiles (0..3,20) changed in L2" (function_02): a COMMAND write at the first edge after the pin fell started its command |
+| `a57a6bb` | the L2 port keeps the L2_BASE of each fill's and eviction's beat 0 for its later beats | `+test=clear_flush` read "BENCH FAIL fill of tile (193,16) in slice 1: beat 2 requested at L2_BASE 01, its beat 0 at 00" (function_02) |
+| `658ad3b` | a compressed tile forwards from the youngest in-flight tile of its address; two slots ahead, the record and mask read registers take that tile's record write | `+test=overdraw` read "BENCH FAIL overdraw A,B,A,B: 6.00 cycles per tile against 4" (function_02) |
 
 The slice outline and its pin placement are frozen with the RTL:
 
