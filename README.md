@@ -57,6 +57,24 @@ stage order of `flow/signoff.mk`, which now runs the sign-off stages in
 pairs, each top after its own slice (commit `a6d9c48`); that order has not
 yet run whole.
 
+**After release 1.0.** Three faults of the RTL are mended since the
+release, each with a check in the sign-off bench that failed before its mend
+(runs/function_02.rst and the table of RTL changes below): a COMMAND write at
+the first `clk_fabric` edge after `rst_fabric_n` fell started its command; a
+fill or an eviction open when a command applied a new L2_BASE was split
+between the two regions; and a slice took a compressed tile every 6 cycles
+on A, B, A, B. The hand-off SDC is now written for each mode and corner with
+plain port delays (integration notes, section 11). The RTL at the head
+therefore differs from the signed-off design. Every layout and sign-off
+figure in the table below comes from release 1.0 (commit `95f984b`), as do
+the committed slice views, unless its row names function_02. The mended
+RTL is not yet laid out and signed off at any level: its slice was routed
+once, at -6.8 ps of setup at SS (estimate) with 11 endpoints on the
+encoder's record select and 5 ps of input hold missed at FF, which the
+repair stage after routing did not yet run to take up (slice_route_04), and a
+trial of its top on the release slice views held setup through its first
+repair round (top_route_10).
+
 Rows and figures marked (estimate) are timing and power that rest on the
 SRAMs' one typical Liberty view, which is used at SS and at FF with a 10%
 derate. They are estimates on the typical-only SRAM model.
@@ -65,6 +83,7 @@ derate. They are estimates on the typical-only SRAM model.
 |---|---|---|---|
 | Throughput, evenly spread workload | at least 990 tiles per 1000 cycles | 1000 | sign-off bench (`+test=workload`) |
 | Raw tiles on an existing raw line | one every 16 cycles | one every 16 cycles on distinct lines and on one line, one pair every 32 alternating with one-plane tiles (open) | sign-off bench (`+test=raw`) |
+| Compressed tiles in one slice, same address or not | one every 4 cycles | 4.00 cycles a tile on A, B, A, B, on A, A, B, on A, B, B and on A, B, A, C (6.00 to 5.31 before the hazard mend) | sign-off bench (`+test=overdraw`), function_02 |
 | Compressed hit latency, slice edge to record write | at most 17 cycles | 15 cycles, 128 isolated tiles | `make latency` |
 | L2 write beats, flush of all slices | about one a cycle | 1.00 a cycle for two-plane lines (`bench_l2w_beats_per_kcycle` 1000), 0.93 to 0.98 for raw and one-plane lines mixed, and about 0.8 for one-plane lines alone, the format of every fully covered tile (2048 beats in 2721 cycles), because a line eviction waits for its packer job | sign-off bench (`+test=evict_sat`, two-plane lines), which does not measure the other two |
 | Slice cells at synthesis | about 26,000 | 71,172 | slice_route_03 |
@@ -155,6 +174,12 @@ all four configurations in release runs of make_signoff_04, release 1.0.
 
 Open, with every sign-off miss listed in `signoff/pending`:
 
+- The mended RTL of function_02 needs a new layout and sign-off of both
+  levels, frozen and after the kit-update ECO. The slice of slice_route_04
+  misses setup by 6.8 ps and input hold by 5 ps after routing; the top has
+  only a trial on the release slice views (top_route_10). The slice views in
+  `views/vbw_slice` stay those of release 1.0 until the mended slice closes,
+  so the slice's `rebuilt` check fails at the head until then.
 - Clock insertion misses the specified 595 ps at the latest slice flops:
   626.6 ps flat, 645.9 ps with the kit update's scaled extraction, and
   657.3 ps flat after the ECO (make_signoff_04; 657.7 in make_signoff_03). The slice pins arrive
