@@ -3,9 +3,9 @@
    function_02.rst : bench, coverage and mutants after three RTL mends
    ---------------------------------------------------------------------------
 
-=================================================
+==================================================
 function_02: Three RTL Mends and Their Bench Tests
-=================================================
+==================================================
 
 1 Faults
 ========

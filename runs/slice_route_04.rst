@@ -94,9 +94,39 @@ record (section 4).
 
 .. image:: slice_route_04.png
 
-4 Not checked here
+4 Partial sign-off
 ==================
 
-The full sign-off, the gate simulations, power and IR drop, and the scan
-shift simulation were not run on this database. The top's trial
+``signoff run signoff/vbw_slice.toml --only equiv,crossings,slack,clocks,
+electrical,sdc,constrained,exceptions,lvs,drc,routing,antenna,placement,macros,
+grid,parasitics,corners -j 6`` on this database (32 min):
+
+.. code-block:: text
+
+   PASS  placement    4 of 4 items passed, 111 s
+   PASS  crossings    2 of 2 items passed, 135 s
+   PASS  equiv        6 of 6 items passed, 140 s
+   PASS  grid         7 of 7 items passed, 162 s
+   PASS  lvs          7 of 7 items passed, 391 s
+   PASS  electrical   13 of 13 items passed, 556 s
+   PASS  parasitics   3 of 3 items passed, 556 s
+   PASS  corners      11 of 11 items passed, 559 s
+   FAIL  slack        29 of 36 items passed, 559 s
+         fail setup/func/SS: -0.006758 ns (at least 0), encoder_forward$_DFF_P_/QN to u_encoder.write_a[73]$_DFF_P_/D; 11 of 22614 endpoints miss, by 0.03825 ns in all
+         fail hold/func/FF: -0.004957 ns (at least 0), fill_rsp_data[185] to fill_rsp_data_q[185]$_DFF_P_/D; 2 of 22614 endpoints miss, by 0.004982 ns in all
+   PASS  macros       15 of 15 items passed, 1320 s
+   PASS  clocks       10 of 10 items passed, 1332 s
+   PASS  sdc          20 of 20 items passed, 1333 s
+   PASS  routing      6 of 6 items passed, 1456 s
+   PASS  drc          3 of 3 items passed, 1915 s
+
+Hold also misses by 2.0 to 2.2 ps at SS and TT on the same input, in both
+modes. Both misses stand in ``signoff/pending`` under ``vbw_slice:slack``.
+
+5 Not checked here
+==================
+
+The rest of sign-off (gate simulations, power and IR drop, size, rebuilt,
+levels, goals, record) and the scan shift simulation were not run on this
+database. The top's trial
 (top_route_10) used the release views, not these.
