@@ -81,11 +81,20 @@ About 500 ps of logic decides the select of the write register's record
 source, which then drives 80 loads through one buffer over the width of the
 encoder, and the last of its wires adds 167 ps to one AO21. The repair stage
 after routing (``make slice-repair``, read by the finish with
-``SLICE_FINAL_SOURCE=5_3_repair``) rebuffers such a net on the extracted
-wires; it was not run here, because it routes the slice again (about 1 h 45
-min on this machine) and the session could not hold it. Duplicating the
-select per record field in the RTL would take the net off the path
-altogether.
+``SLICE_FINAL_SOURCE=5_3_repair``) is meant to rebuffer such a net on the
+extracted wires, but it routes the slice again (about 1 h 45 min on this
+machine). Duplicating the select per record field in the RTL would take the
+net off the path altogether.
+
+The repair stage was started at the end of the session and did not finish.
+Its report read the same -6.8 ps before repair (``5_3_before_timing.txt``),
+but its ``repair_timing -setup -setup_margin 5`` answered "[INFO RSZ-0098] No
+setup violations found" after repairing 7 slew nets, and it then began to
+route the whole slice again (4,403 violations at 30% of the first pass). The
+cause was not traced. The stage reads the extracted SPEF again after an
+estimate on placement for the new nets, and the timer may still be using the
+placement estimate, on which this path passes (+35.2 ps at placement). This
+needs a look before the repair stage is counted on to close the slice.
 
 The views were written, one session a corner, but not committed: the
 committed views in ``views/vbw_slice`` are still those of release 1.0 until

@@ -41,8 +41,8 @@ After repair round 1: setup, hold SS/FF   +13.4 ps, -2.6 / -10.7 ps
 ========================================= =====================
 
 The first repair round buffered 99 input ports and changed 4,262 nets, and
-its route ended with no violations. The second round was running when the
-record was written; the finish, the views and the sign-off of this trial
+its route ended with no violations. The second round found no setup violation, inserted one hold buffer and
+changed 238 nets, and was routing again when the record was written; the finish, the views and the sign-off of this trial
 were not reached. The hold misses after routing are the ones that the two
 repair rounds of the frozen flow take up (top_route_09), and setup keeps a
 margin at every stage, so neither mend of the top's RTL shows a timing
