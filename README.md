@@ -71,7 +71,8 @@ the committed slice views, unless its row names function_02. The mended
 RTL is not yet laid out and signed off at any level: its slice was routed
 once, at -6.8 ps of setup at SS (estimate) with 11 endpoints on the
 encoder's record select and 5 ps of input hold missed at FF, which the
-repair stage after routing did not yet run to take up (slice_route_04), and a
+repair stage after routing has not taken up (its setup repair reported no
+violation, a fault not yet traced; slice_route_04), and a
 trial of its top on the release slice views held setup through its first
 repair round (top_route_10).
 
