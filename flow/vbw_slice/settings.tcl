@@ -63,11 +63,13 @@ set setup_margin_ps   0
 # Global routing
 # ----------------------------------------------------------------------------
 
-# The routed slice read 56 ps of setup and up to 9 ps of input hold worse
-# than its global route (slice_route_02, signoff_slice_03), and its long
+# The routed slice read up to 56 ps of setup worse than its global route
+# (slice_route_02), and 39 ps on the encoder's record select, which missed by
+# 6.8 ps at a 30 ps margin (slice_route_04). Input hold at sign-off read 17 ps
+# below the global route's figure there (fill_rsp_data, FF). The long
 # scan-enable nets broke the slew limit once routed. The hold margin also
 # covers flat timing inside the top, where a block's hold reads up to 6 ps
 # worse than the block alone.
-set route_setup_margin_ps 30
+set route_setup_margin_ps 50
 set route_slew_margin     20
-set hold_margin_ps        12
+set hold_margin_ps        22
