@@ -85,7 +85,28 @@ set route_options [list -output_drc $reports/${step}_route_drc.rpt -drc_report_i
 if {[info exists route_end_iter]} {
   lappend route_options -droute_end_iter $route_end_iter
 }
-detailed_route {*}$route_options
+
+# Among the frozen wires the router can lose every access point of a pin
+# whose own net was not touched, and stop with DRT-1231 (the mended slice's
+# ECO, 30% into its first pass, on a lane flop's SE pin). Every signal wire
+# is then removed and the nets are routed afresh along their guides, as the
+# repair stage after routing does. Placement stays as it is.
+if {[catch {detailed_route {*}$route_options} message]} {
+  if {![string match *DRT-1231* $message]} {
+    error $message
+  }
+  set removed 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr removed
+    }
+  }
+  puts "ECO route: DRT-1231 among the frozen wires, $removed nets routed afresh along their guides"
+  detailed_route {*}$route_options
+}
 
 set antenna_nets [check_antennas -report_file $reports/${step}_antenna.txt]
 if {$antenna_nets > 0} {
