@@ -1,22 +1,22 @@
 name,figure,value
 vbw_slice,bench_l2w_beats_per_kcycle,1000
-vbw_slice,bench_miss_workload_fills_per_ktile,71
-vbw_slice,bench_miss_workload_tiles_per_kcycle,674
+vbw_slice,bench_miss_workload_fills_per_ktile,72
+vbw_slice,bench_miss_workload_tiles_per_kcycle,669
 vbw_slice,bench_overdraw_tiles_per_kcycle,1000
 vbw_slice,bench_raw_cycles_per_tile,16
 vbw_slice,bench_tiles_per_kcycle,1000
-vbw_slice,cell_area_um2,10382.6
+vbw_slice,cell_area_um2,10873.2
 vbw_slice,core_area_um2,34637.4
-vbw_slice,die_area_um2,36269
+vbw_slice,die_area_um2,36268.5
 vbw_slice,excepted_endpoints,0
 vbw_slice,exceptions,2
-vbw_slice,hold_slack_ns,0.001723
+vbw_slice,hold_slack_ns,0.007426
 vbw_slice,period_ns,0.943
-vbw_slice,power_mw,54.714
-vbw_slice,setup_slack_ns,0.00247
-vbw_slice,synth_cells,71172
-vbw_slice,timed_endpoints,45804
-vbw_slice,wire_length_um,701243
+vbw_slice,power_mw,54.9466
+vbw_slice,setup_slack_ns,0.027993
+vbw_slice,synth_cells,70448
+vbw_slice,timed_endpoints,45824
+vbw_slice,wire_length_um,714338
 vbw_slice_eco,bench_l2w_beats_per_kcycle,1000
 vbw_slice_eco,bench_miss_workload_fills_per_ktile,71
 vbw_slice_eco,bench_miss_workload_tiles_per_kcycle,674
