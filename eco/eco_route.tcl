@@ -88,13 +88,13 @@ if {[info exists route_end_iter]} {
 
 # Among the frozen wires the router can lose every access point of a pin
 # whose own net was not touched, and stop with DRT-1231 (the mended slice's
-# ECO, 30% into its first pass, on a lane flop's SE pin). Every signal wire
-# is then removed and the nets are routed afresh along their guides, as the
-# repair stage after routing does. Placement stays as it is.
-if {[catch {detailed_route {*}$route_options} message]} {
-  if {![string match *DRT-1231* $message]} {
-    error $message
-  }
+# ECO, 30% into its first pass, on a lane flop's SE pin). Make then runs the
+# stage again with ECO_ROUTE_AFRESH set, which removes every signal wire so
+# that the nets are routed afresh along their guides, as the repair stage
+# after routing does. Placement stays as it is. A second detailed_route in
+# the session that stopped kept that run's 2,420 violations through every
+# pass, so the new run needs a session of its own.
+if {[info exists ::env(ECO_ROUTE_AFRESH)] && $::env(ECO_ROUTE_AFRESH)} {
   set removed 0
   foreach net [$block getNets] {
     if {[$net isSpecial]} continue
@@ -104,9 +104,9 @@ if {[catch {detailed_route {*}$route_options} message]} {
       incr removed
     }
   }
-  puts "ECO route: DRT-1231 among the frozen wires, $removed nets routed afresh along their guides"
-  detailed_route {*}$route_options
+  puts "ECO route: $removed nets routed afresh along their guides"
 }
+detailed_route {*}$route_options
 
 set antenna_nets [check_antennas -report_file $reports/${step}_antenna.txt]
 if {$antenna_nets > 0} {

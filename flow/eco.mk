@@ -69,8 +69,14 @@ $(ECO_SLICE_DIR)/7_1_eco_repair.odb: $(ECO_SLICE_DIR)/7_0_frozen.odb $(SLICE_DIR
 	  $(OPENROAD) -log $(ECO_SLICE_DIR)/logs/7_1_extract.log flow/checks/extract.tcl
 	$(ECO_SLICE_ENV) $(OPENROAD) -log $(ECO_SLICE_DIR)/logs/7_1_eco_repair.log eco/eco_repair.tcl
 
+# A route that loses a pin's access among the frozen wires (DRT-1231) runs
+# again in a new session with every signal wire removed (eco_route.tcl)
+eco_route = $(1) $(OPENROAD) -log $(2)/logs/$(3).log eco/eco_route.tcl || \
+  { grep -q 'ERROR DRT-1231' $(2)/logs/$(3).log && \
+    $(1) ECO_ROUTE_AFRESH=1 $(OPENROAD) -log $(2)/logs/$(3)_afresh.log eco/eco_route.tcl; }
+
 $(ECO_SLICE_DIR)/7_2_eco_route.odb: $(ECO_SLICE_DIR)/7_1_eco_repair.odb $(ECO_SLICE_DIR)/sums/route.sum
-	$(ECO_SLICE_ENV) $(OPENROAD) -log $(ECO_SLICE_DIR)/logs/7_2_eco_route.log eco/eco_route.tcl
+	$(call eco_route,$(ECO_SLICE_ENV),$(ECO_SLICE_DIR),7_2_eco_route)
 
 # Round 2 repairs on the extracted wires of round 1's route, and routes again
 # only the nets that it changed
@@ -81,7 +87,7 @@ $(ECO_SLICE_DIR)/7_3_eco_repair.odb: $(ECO_SLICE_DIR)/7_2_eco_route.odb $(ECO_SL
 	$(ECO_SLICE_ENV) ECO_ROUND=2 $(OPENROAD) -log $(ECO_SLICE_DIR)/logs/7_3_eco_repair.log eco/eco_repair.tcl
 
 $(ECO_SLICE_DIR)/7_4_eco_route.odb: $(ECO_SLICE_DIR)/7_3_eco_repair.odb $(ECO_SLICE_DIR)/sums/route.sum
-	$(ECO_SLICE_ENV) ECO_ROUND=2 $(OPENROAD) -log $(ECO_SLICE_DIR)/logs/7_4_eco_route.log eco/eco_route.tcl
+	$(call eco_route,$(ECO_SLICE_ENV) ECO_ROUND=2,$(ECO_SLICE_DIR),7_4_eco_route)
 
 # Threshold-voltage swaps on round 2's routed and extracted wires, which keep
 # every wire, for the slew and setup that its own reroute left
@@ -184,7 +190,7 @@ $(ECO_TOP_DIR)/7_1_eco_repair.odb: $(ECO_TOP_DIR)/7_0_frozen.odb $(TOP_DIR)/kit/
 	$(ECO_TOP_ENV) $(OPENROAD) -log $(ECO_TOP_DIR)/logs/7_1_eco_repair.log eco/eco_repair.tcl
 
 $(ECO_TOP_DIR)/7_2_eco_route.odb: $(ECO_TOP_DIR)/7_1_eco_repair.odb $(ECO_TOP_DIR)/sums/route.sum
-	$(ECO_TOP_ENV) $(OPENROAD) -log $(ECO_TOP_DIR)/logs/7_2_eco_route.log eco/eco_route.tcl
+	$(call eco_route,$(ECO_TOP_ENV),$(ECO_TOP_DIR),7_2_eco_route)
 
 # Round 2 repairs on the extracted wires of round 1's route, and routes again
 # only the nets that it changed
@@ -195,7 +201,7 @@ $(ECO_TOP_DIR)/7_3_eco_repair.odb: $(ECO_TOP_DIR)/7_2_eco_route.odb $(ECO_TOP_DI
 	$(ECO_TOP_ENV) ECO_ROUND=2 $(OPENROAD) -log $(ECO_TOP_DIR)/logs/7_3_eco_repair.log eco/eco_repair.tcl
 
 $(ECO_TOP_DIR)/7_4_eco_route.odb: $(ECO_TOP_DIR)/7_3_eco_repair.odb $(ECO_TOP_DIR)/sums/route.sum
-	$(ECO_TOP_ENV) ECO_ROUND=2 $(OPENROAD) -log $(ECO_TOP_DIR)/logs/7_4_eco_route.log eco/eco_route.tcl
+	$(call eco_route,$(ECO_TOP_ENV) ECO_ROUND=2,$(ECO_TOP_DIR),7_4_eco_route)
 
 # Threshold-voltage swaps on round 2's routed and extracted wires, which keep
 # every wire, for the slew and setup that its own reroute left
