@@ -64,17 +64,17 @@ the first `clk_fabric` edge after `rst_fabric_n` fell started its command; a
 fill or an eviction open when a command applied a new L2_BASE was split
 between the two regions; and a slice took a compressed tile every 6 cycles
 on A, B, A, B. The hand-off SDC is now written for each mode and corner with
-plain port delays (integration notes, section 11). The RTL at the head
-therefore differs from the signed-off design. Every layout and sign-off
-figure in the table below comes from release 1.0 (commit `95f984b`), as do
-the committed slice views, unless its row names function_02. The mended
-RTL is not yet laid out and signed off at any level: its slice was routed
-once, at -6.8 ps of setup at SS (estimate) with 11 endpoints on the
-encoder's record select and 5 ps of input hold missed at FF, which the
-repair stage after routing has not taken up (its setup repair reported no
-violation, a fault not yet traced; slice_route_04), and a
-trial of its top on the release slice views held setup through its first
-repair round (top_route_10).
+plain port delays (integration notes, section 11). The mended design is
+being laid out and signed off again in make_signoff_06
+(runs/make_signoff_06.rst), from commit `89a4d51`. Its frozen slice is
+signed off (SIGNOFF PASS in a `--record` run, after the global route's
+margins were widened in slice_route_05), and its views in `views/vbw_slice`
+are the mended slice's. Its frozen top is laid out on those views. The
+top's sign-off, both kit-update ECOs with their sign-offs, the flat timing
+runs and the hand-off views of the mended design have not finished, and no
+release run has been made of it. Rows that name make_signoff_06 or
+slice_route_05 give the mended design's figures. Every other layout and
+sign-off figure below is release 1.0's (commit `95f984b`).
 
 Rows and figures marked (estimate) are timing and power that rest on the
 SRAMs' one typical Liberty view, which is used at SS and at FF with a 10%
@@ -87,28 +87,28 @@ derate. They are estimates on the typical-only SRAM model.
 | Compressed tiles in one slice, same address or not | one every 4 cycles | 4.00 cycles a tile on A, B, A, B, on A, A, B, on A, B, B and on A, B, A, C (6.00 to 5.31 before the hazard mend) | sign-off bench (`+test=overdraw`), function_02 |
 | Compressed hit latency, slice edge to record write | at most 17 cycles | 15 cycles, 128 isolated tiles | `make latency` |
 | L2 write beats, flush of all slices | about one a cycle | 1.00 a cycle for two-plane lines (`bench_l2w_beats_per_kcycle` 1000), 0.93 to 0.98 for raw and one-plane lines mixed, and about 0.8 for one-plane lines alone, the format of every fully covered tile (2048 beats in 2721 cycles), because a line eviction waits for its packer job | sign-off bench (`+test=evict_sat`, two-plane lines), which does not measure the other two |
-| Slice cells at synthesis | about 26,000 | 71,172 | slice_route_03 |
-| Top's own cells at synthesis | about 12,000 | 29,596 | make_signoff_03 |
-| Slice starting utilization | 52% | 52.40% | `make check-utilization` on slice_route_03 |
-| Plain channels between slices | at most 12 um | 10.368 um | `make check-channel` on top_route_06 (same floorplan in top_route_07) |
-| Placed setup WNS at SS, slice (estimate) | no worse than -47 ps | +7.2 ps | slice_route_03 (its placement) |
-| Placed setup WNS at SS, top (estimate) | no worse than -47 ps | +66.0 ps (`clk_core`) | top_route_06 (its placement) |
-| Slice insertion, pin to flop or SRAM | at most 230 ps (plan) | 156.2 to 209.5 ps to flops, 174.7 to 207.6 ps to SRAMs (tree estimate, late) | slice_route_03 |
+| Slice cells at synthesis | about 26,000 | 70,459 | slice_route_05 |
+| Top's own cells at synthesis | about 12,000 | 29,948 | make_signoff_06 |
+| Slice starting utilization | 52% | 52.25% | `make check-utilization` in make_signoff_06 |
+| Plain channels between slices | at most 12 um | 10.368 um | `make check-channel` in make_signoff_06 |
+| Placed setup WNS at SS, slice (estimate) | no worse than -47 ps | +35.2 ps | slice_route_05 (its placement) |
+| Placed setup WNS at SS, top (estimate) | no worse than -47 ps | +40.8 ps (`clk_core`) | make_signoff_06 (the top's placement) |
+| Slice insertion, pin to flop or SRAM | at most 230 ps (plan) | 160.7 to 206.1 ps to flops, 183.2 to 193.3 ps to SRAMs (tree estimate, late) | slice_route_05 |
 | Root to slice clock pin | 330 ps (plan) | 384.9 to 400.8 ps late, 338.0 to 351.9 ps early, routed (open) | top_route_06 |
 | Root to any flop or macro, SS | at most 595 ps | 626.6 ps flat, at a slice flop; 645.9 ps with the kit update's scaled extraction; 657.3 ps flat after the ECO (open after three attempts: runs/clock_insertion_01.rst, slice_cts_03.rst, slice_cts_04.rst) | `make check-flat-SS`, `make check-insertion-eco` and `make eco-own-checks` in make_signoff_04 (626.6, 645.9 and 657.7 ps in make_signoff_03) |
 | Skew within `clk_core` | at most 100 ps | 74.5 ps late-arrival spread, flat | `make check-flat-SS` in make_signoff_03 |
-| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS in a release run (`--release`), 29 checks passed, the committed views equal the rebuilt ones | make_signoff_05 and make_signoff_04 (make_signoff_01 to _03 before) |
-| Routed setup and hold, slice (estimate) | no negative slack | +2.47 ps setup at SS, +1.72 ps hold at FF (`slack` 36 of 36) | make_signoff_03 (signoff_slice_04 and _05 before) |
-| Slice clock latency and skew, routed | within the block's 595 ps and 100 ps | 196.7 ps and 52.9 ps (`clocks` 10 of 10) | make_signoff_03 |
-| Slice clock-pin slew at TT | at most 60 ps | 45.3 ps (`clocks` 10 of 10) | make_signoff_03 |
-| Slice slew, capacitance, fanout | Liberty and SDC limits | passed (`electrical` 13 of 13) | make_signoff_03 |
-| Static IR drop, slice share | at most 1.0% | 0.647% | make_signoff_03 |
-| Slice power, workload at SS (estimate) | not specified | 54.7 mW | make_signoff_03 |
-| SLVT share | at most 32% of cells | slice 16.18%, top 7.61% | `make check-slvt` in make_signoff_03 |
-| Hold buffers | under 10% of cell area | slice 4.38%, top 8.40% | `make check-hold` in make_signoff_03 |
-| Router violations and DRC, slice | none | 0 and 0 | make_signoff_03 |
+| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS in a `--record` run, 29 checks passed; no release run yet of the mended slice | make_signoff_06 (release runs of release 1.0 in make_signoff_05 and _04) |
+| Routed setup and hold, slice (estimate) | no negative slack | +27.99 ps setup at SS, +7.43 ps hold at FF (`slack` 36 of 36) | make_signoff_06 (slice_route_05) |
+| Slice clock latency and skew, routed | within the block's 595 ps and 100 ps | 201.8 ps and 60.3 ps (`clocks` 10 of 10) | make_signoff_06 |
+| Slice clock-pin slew at TT | at most 60 ps | 48.6 ps (`clocks` 10 of 10) | make_signoff_06 |
+| Slice slew, capacitance, fanout | Liberty and SDC limits | passed (`electrical` 13 of 13) | make_signoff_06 |
+| Static IR drop, slice share | at most 1.0% | 0.658% | make_signoff_06 |
+| Slice power, workload at SS (estimate) | not specified | 54.9 mW | make_signoff_06 |
+| SLVT share | at most 32% of cells | slice 15.85%, top 8.91% | `make check-slvt` in make_signoff_06 |
+| Hold buffers | under 10% of cell area | slice 9.89%, top 7.96% | `make check-hold` in make_signoff_06 |
+| Router violations and DRC, slice | none | 0 and 0 | make_signoff_06 (slice_route_05) |
 | Router violations and DRC, top | none | 0 and 0 (`routing`, `drc`, `lvs` pass) | make_signoff_03 (top_route_09 before) |
-| Scan chains, routed slice and top | every chain shifts | slice 4 chains, 10,493 flops; top 36 chains, 95,383 flops | `make scan-sim-slice`, `make scan-sim-top` in make_signoff_03 |
+| Scan chains, routed slice and top | every chain shifts | slice 4 chains, 10,499 flops; top 36 chains, 95,546 flops | `make scan-sim-slice`, `make scan-sim-top` in make_signoff_06 |
 | Flat timing, SS (estimate) | no negative slack | `func` setup +1.1 ps, hold +15.7 ps; `shift` setup +1407.5 ps, hold +14.0 ps | `make check-flat-SS` in make_signoff_03 (with the top's slew stage) |
 | Flat timing, FF (estimate) | no negative hold slack | `func` +3.3 ps, `shift` +3.3 ps | `make check-flat-FF` in make_signoff_03 |
 | Top sign-off | SIGNOFF PASS | SIGNOFF PASS in a release run (`--release`), 29 checks passed | make_signoff_05 and make_signoff_04 (make_signoff_03 and top_route_09 before) |
@@ -175,12 +175,15 @@ all four configurations in release runs of make_signoff_04, release 1.0.
 
 Open, with every sign-off miss listed in `signoff/pending`:
 
-- The mended RTL of function_02 needs a new layout and sign-off of both
-  levels, frozen and after the kit-update ECO. The slice of slice_route_04
-  misses setup by 6.8 ps and input hold by 5 ps after routing; the top has
-  only a trial on the release slice views (top_route_10). The slice views in
-  `views/vbw_slice` stay those of release 1.0 until the mended slice closes,
-  so the slice's `rebuilt` check fails at the head until then.
+- The mended RTL of function_02 is signed off at the slice only
+  (make_signoff_06, a `--record` run). Its top is laid out and its sign-off
+  had not ended at this record; both kit-update ECOs, their sign-offs, the
+  flat timing runs, `make handoff` and the release runs of all four
+  configurations remain. The ECO slice's route stopped on DRT-1231 among
+  the frozen wires and now runs again with every signal wire removed, which
+  has not yet finished. The slice's hold buffers stand at 9.89% of its cell
+  area against the limit of 10%, after the wider hold margin of
+  slice_route_05.
 - Clock insertion misses the specified 595 ps at the latest slice flops:
   626.6 ps flat, 645.9 ps with the kit update's scaled extraction, and
   657.3 ps flat after the ECO (make_signoff_04; 657.7 in make_signoff_03). The slice pins arrive
