@@ -52,7 +52,8 @@ check-hold, -slvt,       06:03     06:06     3 min       0
 scan-sim-top             06:06     06:11     5 min       0
 eco-slice route 1        05:42     06:09     27 min      137 (killed for memory)
 signoff-top              06:02
-eco-slice route 1        06:12
+eco-slice route 1        06:12     06:40     28 min      143 (stopped by hand for memory)
+handoff-slice, -top      06:49
 =======================  ========  ========  ==========  ==============================
 
 3 Frozen slice
@@ -98,7 +99,11 @@ own with every signal wire removed (``ECO_ROUTE_AFRESH``, commit
 ``89a4d51``), which make starts after a route that stopped on DRT-1231. In
 this run that new session was started by hand. Its first start was killed
 by the kernel for memory after 27 minutes, beside the top's sign-off and
-the top's scan simulation, and it was started again at 06:12.
+the top's scan simulation. The second start was stopped by hand at 06:40,
+in its first pass at 27.6 GB, when the top's sign-off reached its timing
+sessions (12.0 GB for the runner and 7.1 GB for each session) and the
+machine had no memory left. The ECO slice was not started again in this
+run, so the ECO levels have no result here.
 
 5 Top
 =====
