@@ -53,7 +53,10 @@ scan-sim-top             06:06     06:11     5 min       0
 eco-slice route 1        05:42     06:09     27 min      137 (killed for memory)
 signoff-top              06:02
 eco-slice route 1        06:12     06:40     28 min      143 (stopped by hand for memory)
-handoff-slice, -top      06:49
+handoff-slice, -top      06:49     07:10     20 min      0 (handoff_sdc_02)
+check-flat-SS            07:02     07:17     15 min      2 (insertion, pending)
+check-flat-FF            07:17     07:32     14 min      0
+check-insertion-eco      07:32
 =======================  ========  ========  ==========  ==============================
 
 3 Frozen slice
@@ -131,3 +134,23 @@ Round 2 took the one failing endpoint (``u_rast_in.input_valid``) from
 SLVT 8.91% of the standard cells, hold buffers 7.96%, the widest channel
 between slices 10.368 um, 8 slices legal, and the scan shift through 36
 chains and 95,546 flops.
+
+6 Flat timing of the frozen levels
+==================================
+
+``make check-flat-SS`` and ``make check-flat-FF`` on the routed slice and
+top, with the slice's SPEF stitched into each of the eight copies:
+
+.. code-block:: text
+
+   flat_timing      func   SS  setup WNS ps                       12.8   limit >= 0       pass
+   flat_timing      func   SS  hold WNS ps                        13.1   limit >= 0       pass
+   clock_insertion  func   SS  latest arrival ps                 637.1   limit 595        FAIL
+   clock_skew       func   SS  spread of late arrivals ps         83.7   limit 100        pass
+   flat_timing      shift  SS  hold WNS ps                         2.8   limit >= 0       pass
+   flat_timing      func   FF  hold WNS ps                         6.8   limit >= 0       pass
+   flat_timing      shift  FF  hold WNS ps                         6.8   limit >= 0       pass
+
+The clock insertion stays open in ``signoff/pending`` (``check-flat-SS``),
+now at 637.1 ps against 626.6 ps at release 1.0. Its three attempts are
+those of the release.

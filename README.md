@@ -95,8 +95,8 @@ derate. They are estimates on the typical-only SRAM model.
 | Placed setup WNS at SS, top (estimate) | no worse than -47 ps | +40.8 ps (`clk_core`) | make_signoff_06 (the top's placement) |
 | Slice insertion, pin to flop or SRAM | at most 230 ps (plan) | 160.7 to 206.1 ps to flops, 183.2 to 193.3 ps to SRAMs (tree estimate, late) | slice_route_05 |
 | Root to slice clock pin | 330 ps (plan) | 384.9 to 400.8 ps late, 338.0 to 351.9 ps early, routed (open) | top_route_06 |
-| Root to any flop or macro, SS | at most 595 ps | 626.6 ps flat, at a slice flop; 645.9 ps with the kit update's scaled extraction; 657.3 ps flat after the ECO (open after three attempts: runs/clock_insertion_01.rst, slice_cts_03.rst, slice_cts_04.rst) | `make check-flat-SS`, `make check-insertion-eco` and `make eco-own-checks` in make_signoff_04 (626.6, 645.9 and 657.7 ps in make_signoff_03) |
-| Skew within `clk_core` | at most 100 ps | 74.5 ps late-arrival spread, flat | `make check-flat-SS` in make_signoff_03 |
+| Root to any flop or macro, SS | at most 595 ps | 637.1 ps flat, at a slice flop (open after three attempts: runs/clock_insertion_01.rst, slice_cts_03.rst, slice_cts_04.rst); at release 1.0, 626.6 ps flat, 645.9 ps with the kit update's scaled extraction and 657.3 ps flat after the ECO | `make check-flat-SS` in make_signoff_06; `make check-insertion-eco` and `make eco-own-checks` in make_signoff_04 |
+| Skew within `clk_core` | at most 100 ps | 83.7 ps late-arrival spread, flat | `make check-flat-SS` in make_signoff_06 |
 | Slice sign-off | SIGNOFF PASS | SIGNOFF PASS in a `--record` run, 29 checks passed; no release run yet of the mended slice | make_signoff_06 (release runs of release 1.0 in make_signoff_05 and _04) |
 | Routed setup and hold, slice (estimate) | no negative slack | +27.99 ps setup at SS, +7.43 ps hold at FF (`slack` 36 of 36) | make_signoff_06 (slice_route_05) |
 | Slice clock latency and skew, routed | within the block's 595 ps and 100 ps | 201.8 ps and 60.3 ps (`clocks` 10 of 10) | make_signoff_06 |
@@ -109,8 +109,8 @@ derate. They are estimates on the typical-only SRAM model.
 | Router violations and DRC, slice | none | 0 and 0 | make_signoff_06 (slice_route_05) |
 | Router violations and DRC, top | none | 0 and 0 (`routing`, `drc`, `lvs` pass) | make_signoff_03 (top_route_09 before) |
 | Scan chains, routed slice and top | every chain shifts | slice 4 chains, 10,499 flops; top 36 chains, 95,546 flops | `make scan-sim-slice`, `make scan-sim-top` in make_signoff_06 |
-| Flat timing, SS (estimate) | no negative slack | `func` setup +1.1 ps, hold +15.7 ps; `shift` setup +1407.5 ps, hold +14.0 ps | `make check-flat-SS` in make_signoff_03 (with the top's slew stage) |
-| Flat timing, FF (estimate) | no negative hold slack | `func` +3.3 ps, `shift` +3.3 ps | `make check-flat-FF` in make_signoff_03 |
+| Flat timing, SS (estimate) | no negative slack | `func` setup +12.8 ps, hold +13.1 ps; `shift` setup +1125.7 ps, hold +2.8 ps | `make check-flat-SS` in make_signoff_06 |
+| Flat timing, FF (estimate) | no negative hold slack | `func` +6.8 ps, `shift` +6.8 ps | `make check-flat-FF` in make_signoff_06 |
 | Top sign-off | SIGNOFF PASS | SIGNOFF PASS in a release run (`--release`), 29 checks passed | make_signoff_05 and make_signoff_04 (make_signoff_03 and top_route_09 before) |
 | Routed setup and hold, top (estimate) | no negative slack | +2.16 ps setup at SS, +6.71 ps hold at FF | make_signoff_03 |
 | Static IR drop, top share | at most 2.0% | 1.626% (VDD), 1.640% (VSS) at the slices' pins | make_signoff_03 |
@@ -185,9 +185,10 @@ Open, with every sign-off miss listed in `signoff/pending`:
   area against the limit of 10%, after the wider hold margin of
   slice_route_05.
 - Clock insertion misses the specified 595 ps at the latest slice flops:
+  637.1 ps flat on the mended design (make_signoff_06), and at release 1.0
   626.6 ps flat, 645.9 ps with the kit update's scaled extraction, and
-  657.3 ps flat after the ECO (make_signoff_04; 657.7 in make_signoff_03). The slice pins arrive
-  390.7 ps after the root and the slice tree adds 235.9 ps, over about
+  657.3 ps flat after the ECO (make_signoff_04). At release 1.0 the slice pins arrived
+  390.7 ps after the root and the slice tree added 235.9 ps, over about
   1,210 um of clock wire from the corner root (runs/clock_insertion_01.rst).
   Three attempts did not close it: a wider trunk with longer segments, four
   settings of the slice's tree builder, and a planned slice tree
@@ -196,11 +197,10 @@ Open, with every sign-off miss listed in `signoff/pending`:
   timing views, passes at all four levels.
 - The writer of the hand-off SDC, with plain port delays for each mode and
   corner, and its check against the slacks of the writing session
-  (integration notes, section 11) have run on the slice's clock tree
-  database (`make handoff-trial`) and on the top's floorplan without
-  parasitics (runs/handoff_sdc_01.rst), where `shift` still differs on the
-  unbuffered `scan_en` net by up to 0.059 ps. `make handoff` has not run
-  them on the routed databases of either level.
+  (integration notes, section 11) pass on the routed frozen slice and top
+  of make_signoff_06, all twelve files within 0.002 ps
+  (runs/handoff_sdc_02.rst). The ECO levels' hand-off has not run on the
+  mended design.
 - make_signoff_05, the rebuild on the current build machine, repeats the
   release figures but was led by hand from its third hour: the ECO top's
   router was killed for memory, and the frozen top's sign-off ran before
