@@ -56,7 +56,7 @@ eco-slice route 1        06:12     06:40     28 min      143 (stopped by hand fo
 handoff-slice, -top      06:49     07:10     20 min      0 (handoff_sdc_02)
 check-flat-SS            07:02     07:17     15 min      2 (insertion, pending)
 check-flat-FF            07:17     07:32     14 min      0
-check-insertion-eco      07:32
+check-insertion-eco      07:50     07:59     9 min       2 (insertion and setup, pending)
 =======================  ========  ========  ==========  ==============================
 
 3 Frozen slice
@@ -153,4 +153,26 @@ top, with the slice's SPEF stitched into each of the eight copies:
 
 The clock insertion stays open in ``signoff/pending`` (``check-flat-SS``),
 now at 637.1 ps against 626.6 ps at release 1.0. Its three attempts are
-those of the release.
+those of the release. ``make check-insertion-eco``, the same timing with
+the kit update's scaled extraction on the frozen databases, read 655.1 ps
+and setup -14.5 ps (TNS -27.8 ps), against 645.9 ps and -17.8 ps at
+release 1.0; the ECO's repair, which met setup at release 1.0, has not run
+on the mended design.
+
+7 Not finished or not run
+=========================
+
+The top's sign-off (``signoff run signoff/vbw_top.toml --record -j 4``)
+had passed every check it had reported at 08:05, when the record was written,
+with ``drc`` still running and no verdict. The run was stopped with the
+session, so no top row of
+``runs/signoff.csv`` was written and the top is not signed off here. Passed
+by then: lock, size, structure, design, equiv, bench, coverage, rtl,
+placement, crossings, lvs, gatesim, grid, macros, power, parasitics,
+electrical, slack (30 of 30), corners, mutants, clocks, constrained,
+exceptions, sdc, ir and routing.
+
+Not run: both kit-update ECOs (the ECO slice's round 1 route never
+finished, section 4), their sign-offs and own checks, the ECO levels'
+hand-off, and any release run. The ECO databases and every database of
+this run are in the build folder only.

@@ -69,10 +69,11 @@ being laid out and signed off again in make_signoff_06
 (runs/make_signoff_06.rst), from commit `89a4d51`. Its frozen slice is
 signed off (SIGNOFF PASS in a `--record` run, after the global route's
 margins were widened in slice_route_05), and its views in `views/vbw_slice`
-are the mended slice's. Its frozen top is laid out on those views. The
-top's sign-off, both kit-update ECOs with their sign-offs, the flat timing
-runs and the hand-off views of the mended design have not finished, and no
-release run has been made of it. Rows that name make_signoff_06 or
+are the mended slice's. Its frozen top is laid out on those views, with
+flat timing and the hand-off views of both frozen levels (handoff_sdc_02).
+The top's sign-off had no verdict when the run was stopped, both
+kit-update ECOs with their sign-offs have not finished, and no release run
+has been made of the mended design. Rows that name make_signoff_06 or
 slice_route_05 give the mended design's figures. Every other layout and
 sign-off figure below is release 1.0's (commit `95f984b`).
 
@@ -176,14 +177,15 @@ all four configurations in release runs of make_signoff_04, release 1.0.
 Open, with every sign-off miss listed in `signoff/pending`:
 
 - The mended RTL of function_02 is signed off at the slice only
-  (make_signoff_06, a `--record` run). Its top is laid out and its sign-off
-  had not ended at this record; both kit-update ECOs, their sign-offs, the
-  flat timing runs, `make handoff` and the release runs of all four
-  configurations remain. The ECO slice's route stopped on DRT-1231 among
-  the frozen wires and now runs again with every signal wire removed, which
-  has not yet finished. The slice's hold buffers stand at 9.89% of its cell
-  area against the limit of 10%, after the wider hold margin of
-  slice_route_05.
+  (make_signoff_06, a `--record` run). Its top is laid out, and its
+  sign-off had passed 26 checks, slack among them, with `drc` still running
+  when the run was stopped, so it has no verdict. Both kit-update ECOs,
+  their sign-offs and own checks, the ECO levels' hand-off and the release
+  runs of all four configurations remain. The ECO slice's route stopped on
+  DRT-1231 among the frozen wires and now runs again with every signal
+  wire removed, which has not yet finished. The slice's hold buffers stand
+  at 9.89% of its cell area against the limit of 10%, after the wider hold
+  margin of slice_route_05, which leaves the ECO little room.
 - Clock insertion misses the specified 595 ps at the latest slice flops:
   637.1 ps flat on the mended design (make_signoff_06), and at release 1.0
   626.6 ps flat, 645.9 ps with the kit update's scaled extraction, and
