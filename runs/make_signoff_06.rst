@@ -170,7 +170,9 @@ session, so no top row of
 by then: lock, size, structure, design, equiv, bench, coverage, rtl,
 placement, crossings, lvs, gatesim, grid, macros, power, parasitics,
 electrical, slack (30 of 30), corners, mutants, clocks, constrained,
-exceptions, sdc, ir and routing.
+exceptions, sdc, ir and routing. Its `func` timing reports read setup
++6.8 ps at SS and hold +13.1 ps at SS and +6.8 ps at FF (estimate); the
+`shift` reports were not read.
 
 Not run: both kit-update ECOs (the ECO slice's round 1 route never
 finished, section 4), their sign-offs and own checks, the ECO levels'

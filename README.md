@@ -178,7 +178,8 @@ Open, with every sign-off miss listed in `signoff/pending`:
 
 - The mended RTL of function_02 is signed off at the slice only
   (make_signoff_06, a `--record` run). Its top is laid out, and its
-  sign-off had passed 26 checks, slack among them, with `drc` still running
+  sign-off had passed 26 checks, slack among them (`func` setup +6.8 ps at
+  SS, hold +6.8 ps at FF, estimate), with `drc` still running
   when the run was stopped, so it has no verdict. Both kit-update ECOs,
   their sign-offs and own checks, the ECO levels' hand-off and the release
   runs of all four configurations remain. The ECO slice's route stopped on
