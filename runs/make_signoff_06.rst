@@ -51,7 +51,7 @@ check-hold, -slvt,       06:03     06:06     3 min       0
 -channel
 scan-sim-top             06:06     06:11     5 min       0
 eco-slice route 1        05:42     06:09     27 min      137 (killed for memory)
-signoff-top              06:02
+signoff-top              06:02     08:07     2 h 05 min  0 (SIGNOFF PASS, record)
 eco-slice route 1        06:12     06:40     28 min      143 (stopped by hand for memory)
 handoff-slice, -top      06:49     07:10     20 min      0 (handoff_sdc_02)
 check-flat-SS            07:02     07:17     15 min      2 (insertion, pending)
@@ -159,20 +159,25 @@ and setup -14.5 ps (TNS -27.8 ps), against 645.9 ps and -17.8 ps at
 release 1.0; the ECO's repair, which met setup at release 1.0, has not run
 on the mended design.
 
-7 Not finished or not run
-=========================
+7 Frozen top sign-off
+=====================
 
-The top's sign-off (``signoff run signoff/vbw_top.toml --record -j 4``)
-had passed every check it had reported at 08:05, when the record was written,
-with ``drc`` still running and no verdict. The run was stopped with the
-session, so no top row of
-``runs/signoff.csv`` was written and the top is not signed off here. Passed
-by then: lock, size, structure, design, equiv, bench, coverage, rtl,
-placement, crossings, lvs, gatesim, grid, macros, power, parasitics,
-electrical, slack (30 of 30), corners, mutants, clocks, constrained,
-exceptions, sdc, ir and routing. Its `func` timing reports read setup
-+6.8 ps at SS and hold +13.1 ps at SS and +6.8 ps at FF (estimate); the
-`shift` reports were not read.
+The top's sign-off (``signoff run signoff/vbw_top.toml --record -j 4``),
+from 06:02 to 08:07, passed every check and wrote the top's rows of
+``runs/signoff.csv``:
+
+.. code-block:: text
+
+   PASS  slack        30 of 30 items passed, 3433 s
+   PASS  routing      6 of 6 items passed, 5048 s
+   figures: ... synth_cells=29940 ... cell_area_um2=7715.4 ... power_mw=449.66 period_ns=0.943
+            setup_slack_ns=0.006847 hold_slack_ns=0.006804 timed_endpoints=54810 exceptions=24
+   SIGNOFF PASS vbw_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Setup reads +6.8 ps at SS against the flow's +10.0 ps.
+
+8 Not run
+=========
 
 Not run: both kit-update ECOs (the ECO slice's round 1 route never
 finished, section 4), their sign-offs and own checks, the ECO levels'

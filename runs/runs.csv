@@ -54,4 +54,4 @@ slice_route_04,vbw_slice,final,-6.8,-38.2,4.1,0,0,19147,mended RTL at 658ad3b (h
 top_route_10,vbw_top,repair round 1,13.4,0.0,-10.7,0,0,,trial of the mended top RTL at a57a6bb on the release slice views; GRT +31.7 ps hold +15.7/+6.0 ps; routed +28.0 ps hold -23.8/-26.5 ps before repair; second repair round not finished at the record
 slice_route_05,vbw_slice,final,28.0,0.0,12.5,0,0,19726,mended RTL at 605da8c with route margins 50 ps setup and 22 ps hold at global route (30 and 12 before); GRT +41.1 ps hold +46.5/+22.0 ps; 12298 hold cells 8.2% of cell area; route 0 violations in 6 passes; sign-off slack passes setup +27.99 ps hold +7.43 ps; views committed at 5b9e2e2
 handoff_sdc_02,both,handoff,,,,,,,make handoff-slice handoff-top on the routed frozen databases of make_signoff_06; all 12 hand-off SDC checks pass (1540 slice and 2292 top port slacks within 0.002 ps of the writing session); writer sessions 1.0 to 1.4 min each; ECO levels not run
-make_signoff_06,both,signoff,10.0,0.0,6.8,0,0,,mended RTL from 605da8c to 89a4d51; make signoff with --record then led by hand; frozen slice SIGNOFF PASS (record); frozen top laid out (flow +10.0 ps setup hold +13.1/+6.8 ps) and its sign-off passed 26 checks with drc unfinished at the stop; flat SS +12.8 ps hold +13.1 ps FF +6.8 ps insertion 637.1 ps; ECO slice route stopped on DRT-1231 then killed for memory; ECOs not rebuilt
+make_signoff_06,both,signoff,6.8,0.0,6.8,0,0,,mended RTL from 605da8c to 89a4d51; make signoff with --record then led by hand; frozen slice SIGNOFF PASS (record); frozen top laid out (flow +10.0 ps setup hold +13.1/+6.8 ps) and SIGNOFF PASS (record) setup +6.85 ps hold +6.80 ps; flat SS +12.8 ps hold +13.1 ps FF +6.8 ps insertion 637.1 ps; ECO slice route stopped on DRT-1231 then killed for memory; ECOs not rebuilt

@@ -71,7 +71,7 @@ signed off (SIGNOFF PASS in a `--record` run, after the global route's
 margins were widened in slice_route_05), and its views in `views/vbw_slice`
 are the mended slice's. Its frozen top is laid out on those views, with
 flat timing and the hand-off views of both frozen levels (handoff_sdc_02).
-The top's sign-off had no verdict when the run was stopped, both
+The top's sign-off gave SIGNOFF PASS in a `--record` run as well. Both
 kit-update ECOs with their sign-offs have not finished, and no release run
 has been made of the mended design. Rows that name make_signoff_06 or
 slice_route_05 give the mended design's figures. Every other layout and
@@ -108,15 +108,15 @@ derate. They are estimates on the typical-only SRAM model.
 | SLVT share | at most 32% of cells | slice 15.85%, top 8.91% | `make check-slvt` in make_signoff_06 |
 | Hold buffers | under 10% of cell area | slice 9.89%, top 7.96% | `make check-hold` in make_signoff_06 |
 | Router violations and DRC, slice | none | 0 and 0 | make_signoff_06 (slice_route_05) |
-| Router violations and DRC, top | none | 0 and 0 (`routing`, `drc`, `lvs` pass) | make_signoff_03 (top_route_09 before) |
+| Router violations and DRC, top | none | 0 and 0 (`routing`, `drc`, `lvs` pass) | make_signoff_06 |
 | Scan chains, routed slice and top | every chain shifts | slice 4 chains, 10,499 flops; top 36 chains, 95,546 flops | `make scan-sim-slice`, `make scan-sim-top` in make_signoff_06 |
 | Flat timing, SS (estimate) | no negative slack | `func` setup +12.8 ps, hold +13.1 ps; `shift` setup +1125.7 ps, hold +2.8 ps | `make check-flat-SS` in make_signoff_06 |
 | Flat timing, FF (estimate) | no negative hold slack | `func` +6.8 ps, `shift` +6.8 ps | `make check-flat-FF` in make_signoff_06 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS in a release run (`--release`), 29 checks passed | make_signoff_05 and make_signoff_04 (make_signoff_03 and top_route_09 before) |
-| Routed setup and hold, top (estimate) | no negative slack | +2.16 ps setup at SS, +6.71 ps hold at FF | make_signoff_03 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS in a `--record` run, 29 checks passed; no release run yet of the mended top | make_signoff_06 (release runs of release 1.0 in make_signoff_05 and _04) |
+| Routed setup and hold, top (estimate) | no negative slack | +6.85 ps setup at SS, +6.80 ps hold at FF | make_signoff_06 |
 | Static IR drop, top share | at most 2.0% | 1.626% (VDD), 1.640% (VSS) at the slices' pins | make_signoff_03 |
 | Top slew, capacitance, fanout | Liberty and SDC limits | passed (`electrical` 13 of 13; worst slew 316.9 ps against 320) | make_signoff_03 |
-| Top power, workload at SS (estimate) | not specified | 447.5 mW, slices included | make_signoff_03 |
+| Top power, workload at SS (estimate) | not specified | 449.7 mW, slices included | make_signoff_06 |
 | `make signoff` wall time, clean checkout | at most 6 h | make_signoff_05, on the current machine: make's own count 5 h 19 min, to the end of the ECO top's sign-off, with the ECO top's stages, the frozen top's sign-off and the own ECO checks run again by hand after a memory kill and a fault of the stage order, all ended after 5 h 53 min (open: the corrected order has not run whole, and its critical path is about 5 h 45 min, plan section 14). make_signoff_03 took 5 h 48 min with hand steps; on the slower machine of make_signoff_04 the slice's flow took 2 h 18 min and the top's layout 4 h 20 min | make_signoff_05 |
 | Banned cells after the ECO | none at any level | 0 in the top's 2,421,571 instances and in the ECO slice's netlist (81,992 instances), counted once for each of the 8 placements; the check caught one banned flop planted in a copy of each level | `make eco-top-banned`, `make eco-top-banned-fault` in make_signoff_05 and make_signoff_04 (make_signoff_03 before) |
 | ECO slice sign-off | SIGNOFF PASS | SIGNOFF PASS in a release run (`--release`), 29 checks passed: setup +6.5 ps at SS, hold +1.8 ps at FF (estimate), IR 0.656%, clock 207.6 ps and skew 68.2 ps, `frozen` passed | make_signoff_05 and make_signoff_04 (make_signoff_03 and eco_slice_02 before) |
@@ -176,11 +176,8 @@ all four configurations in release runs of make_signoff_04, release 1.0.
 
 Open, with every sign-off miss listed in `signoff/pending`:
 
-- The mended RTL of function_02 is signed off at the slice only
-  (make_signoff_06, a `--record` run). Its top is laid out, and its
-  sign-off had passed 26 checks, slack among them (`func` setup +6.8 ps at
-  SS, hold +6.8 ps at FF, estimate), with `drc` still running
-  when the run was stopped, so it has no verdict. Both kit-update ECOs,
+- The mended RTL of function_02 is signed off at the frozen slice and
+  the frozen top (make_signoff_06, `--record` runs). Both kit-update ECOs,
   their sign-offs and own checks, the ECO levels' hand-off and the release
   runs of all four configurations remain. The ECO slice's route stopped on
   DRT-1231 among the frozen wires and now runs again with every signal
