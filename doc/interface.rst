@@ -86,8 +86,8 @@ In the RTL, ``scan_out[35:32]`` and the ``scan_out`` of every slice are tied to
 The slice has the parameter ``LANES``, which is 16 and is not overridden at the
 top. Only 16 is implemented. Its ports are listed below. The credit and
 acknowledge inputs and outputs are one-cycle pulses, one pulse per item.
-Every input except ``clk``, ``rst_n`` and ``scan_en`` is registered at the
-slice edge, and every output comes from a flop.
+Every input except ``clk`` and ``scan_en`` is registered at the slice edge
+(``rst_n`` as ``rst_edge_n``), and every output comes from a flop.
 
 ================ ===== ===== ===== ======================================================================
 Port             Dir   Width Clock Description
@@ -381,7 +381,8 @@ CLEAR_ID as its ID. The bounds are inclusive. When x0 > x1 or y0 > y1 no tile is
 issued. A tile with a full mask and ALWAYS that misses needs no fill, because it
 overwrites every pixel. A clear tile that misses costs its slice a miss with the
 victim's write-back, about 27 cycles, so a clear of lines that are not cached
-is slower. A clear of the whole screen takes about 3.4 cycles a tile.
+is slower. A clear of the whole screen takes about 6.8 cycles a tile, because
+the tiles of one row go to four slices.
 
 A flush makes every slice write back every dirty line and invalidate every
 line. It ends when every slice has finished its walk and every eviction beat
