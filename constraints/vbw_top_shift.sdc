@@ -124,17 +124,29 @@ set_false_path -hold -from [get_ports rst_core_n]
 set reset_gated [get_ports {rast_ready l2w_valid l2r_req_valid l2r_rsp_ready}]
 set_max_delay [expr {2 * $core_period}] -ignore_clock_latency -from [get_ports rst_core_n] -to $reset_gated
 
-# rst_fabric_n may fall at any time and rises on a clk_fabric edge. Its fall
-# forces ahb_hreadyout to 1 and ahb_hresp and ahb_hrdata to 0, and its rise
-# drops ahb_hreadyout, which stays low until the synchronized reset ends.
+# rst_fabric_n falls at any time and rises on a clk_fabric edge, as HRESETn
+# does. Its fall forces ahb_hreadyout to 1 and ahb_hresp and ahb_hrdata to 0.
+# Its rise drops ahb_hreadyout until the synchronized reset ends, and the
+# master samples that at the next clk_fabric edge, so the rise is a clocked
+# input with the budget of ports outside the named interfaces, and keeps its
+# hold check into the AHB outputs.
+set fabric_reset [get_ports rst_fabric_n]
+set_input_delay {*}$fabric -rise -max 2000 $fabric_reset
+set_input_delay {*}$fabric -rise -min 0 $fabric_reset
+set_input_delay {*}$fabric -fall 0 $fabric_reset
+
+# The fall is asynchronous. It starts on the ideal clk_fabric edge, since the
+# bound ignores clock latency, and one clk_fabric period, less the output
+# budget at the AHB outputs, bounds it, without a hold check.
+set_max_delay $fabric_period -ignore_clock_latency -fall_from $fabric_reset
+set_false_path -hold -fall_from $fabric_reset
+
 # Both edges also reach the clk_fabric synchronizer and the clk_core one of
-# the command handshake, to which even the rise is asynchronous. The zero
-# input delay only starts these paths, on the ideal clk_fabric edge, and the
-# bound of one clk_fabric period, less the output budget at the AHB outputs,
-# limits them. They have no hold check.
-set_input_delay -clock clk_fabric 0 [get_ports rst_fabric_n]
-set_max_delay $fabric_period -ignore_clock_latency -from [get_ports rst_fabric_n]
-set_false_path -hold -from [get_ports rst_fabric_n]
+# the command handshake, to which even the rise is asynchronous. These paths
+# keep the bound of one clk_fabric period, without a hold check.
+set fabric_reset_syncs [get_pins {u_fabric_reset_sync.*stage1*/D u_fabric_reset_core_sync.*stage1*/D}]
+set_max_delay $fabric_period -ignore_clock_latency -rise_from $fabric_reset -to $fabric_reset_syncs
+set_false_path -hold -rise_from $fabric_reset -to $fabric_reset_syncs
 
 # ----------------------------------------------------------------------------
 # Clock crossings

@@ -50,26 +50,28 @@ and output delay to every signal of its interface, because each ready and
 request output goes to the same neighbour as the inputs. Every input is driven
 by ``BUFx4_ASAP7_75t_R`` and every output drives 5 fF.
 
-=================== =========== ============ ==========================
-Interface           Ports       Clock        Budget, in and out
-=================== =========== ============ ==========================
-raster link         ``rast_*``  clk_core     470 ps
-L2 write port       ``l2w_*``   clk_core     425 ps
-L2 read port        ``l2r_*``   clk_core     380 ps
-AHB-Lite            ``ahb_*``   clk_fabric   1.0 ns
-scan                ``scan_*``  both         470 ps
-every port, shift   all         both         2.0 ns
-=================== =========== ============ ==========================
+================= ================ ========== =====================
+Interface         Ports            Clock      Budget, in and out
+================= ================ ========== =====================
+raster link       ``rast_*``       clk_core   470 ps
+L2 write port     ``l2w_*``        clk_core   425 ps
+L2 read port      ``l2r_*``        clk_core   380 ps
+AHB-Lite          ``ahb_*``        clk_fabric 1.0 ns
+scan              ``scan_*``       both       470 ps
+fabric reset      ``rst_fabric_n`` clk_fabric 470 ps, its rise only
+every port, shift all              both       2.0 ns
+================= ================ ========== =====================
 
-The resets have no budget of their own. Each pin reaches
-its synchronizers within one period of its clock. ``rst_core_n`` also forces
-``rast_ready``, ``l2w_valid``, ``l2r_req_valid`` and ``l2r_rsp_ready`` low
-through logic alone, across the die from the southwest corner, and these
-paths are bounded to two ``clk_core`` periods, which the minimum reset width of
-three cycles covers. ``rst_fabric_n`` forces the AHB outputs in the same way
-within one ``clk_fabric`` period. These bounds are timed from an edge of the
-pin's clock, which holds for the synchronous release of ``rst_fabric_n``
-(section 4).
+Each reset pin reaches its synchronizers within one period of its clock.
+``rst_core_n`` also forces ``rast_ready``, ``l2w_valid``, ``l2r_req_valid``
+and ``l2r_rsp_ready`` low through logic alone, across the die from the
+southwest corner, and these paths are bounded to two ``clk_core`` periods,
+which the minimum reset width of three cycles covers. Its release changes no
+output, so it has no budget. The fall of ``rst_fabric_n`` forces the AHB
+outputs within one ``clk_fabric`` period. Its release drops
+``ahb_hreadyout`` (section 4), so the rise of ``rst_fabric_n`` is a
+``clk_fabric`` input with the budget in the table, and its path into the AHB
+outputs is timed in setup and hold against the AHB output budget.
 
 4 Clocks and resets
 ===================

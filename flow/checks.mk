@@ -30,7 +30,7 @@ CHECK_ENV = FLOW_HOME=$(FLOW_HOME) FLOW_SCRIPTS=$(FLOW_SCRIPTS) LEVEL_DIR=$(SLIC
             KIT_DIR=$(SLICE_DIR)/kit TOP_SCRIPTS=$(TOP_SCRIPTS)
 CHECK_OPENROAD = openroad -no_init -no_splash -threads $(CHECKS_THREADS) -exit
 CHECK_STA      = sta -no_init -no_splash -threads $(CHECKS_THREADS) -exit
-CHECK_VERDICTS = '^(flat_timing|clock_insertion|clock_skew|slvt_share|hold_buffers|slice_utilization|channel_width) |^flat timing|^report_clock_skew|^Error'
+CHECK_VERDICTS = '^(flat_timing|reset_release|clock_insertion|clock_balance|clock_skew|slvt_share|hold_buffers|slice_utilization|channel_width) |^flat timing|^report_clock_skew|^Error'
 
 CHECK_STEPS := check-flat-SS check-flat-FF check-insertion-eco check-slvt check-hold check-utilization check-channel
 CHECK_FAULT_STEPS := check-flat-fault check-slvt-fault check-hold-fault check-utilization-fault \
@@ -141,7 +141,9 @@ check-channel:
 expect_failure = if grep -qE '$(2)' $(1); then echo "$@: caught, $$(grep -m1 -E '$(2)' $(1))"; \
                  else echo "$@: $(1) lacks '$(2)'"; exit 1; fi
 
-# A slice SPEF that is missing, and slice 3 clocked about 220 ps late
+# A slice SPEF that is missing; slice 3 clocked about 220 ps late, the top's
+# registers of column 1 clocked 400 ps late, and the rise of rst_fabric_n
+# without a hold check
 check-flat-fault: $(CHECKS_DIR)/joined_SS.spef
 	@mkdir -p $(CHECKS_FAULTS)
 	@if FLAT_MODE=func FLAT_CORNER=SS FLAT_SDC=constraints/vbw_top_func.sdc \
@@ -149,7 +151,8 @@ check-flat-fault: $(CHECKS_DIR)/joined_SS.spef
 	  $(CHECK_FLAT) > $(CHECKS_FAULTS)/flat_missing.log 2>&1; then \
 	  echo "$@: flat timing passed without a slice SPEF"; exit 1; fi
 	@$(call expect_failure,$(CHECKS_FAULTS)/flat_missing.log,missing input .*missing.spef)
-	@cat constraints/vbw_top_func.sdc tests/cases/flat_clock_fault.sdc > $(CHECKS_FAULTS)/late_slice.sdc
+	@cat constraints/vbw_top_func.sdc tests/cases/flat_clock_fault.sdc tests/cases/flat_top_fault.sdc \
+	  > $(CHECKS_FAULTS)/late_slice.sdc
 	@if FLAT_MODE=func FLAT_CORNER=SS FLAT_SDC=$(CHECKS_FAULTS)/late_slice.sdc \
 	  FLAT_SLICE_SPEF=$(CHECK_SLICE_SPEF_SS) FLAT_JOINED_SPEF=$< \
 	  $(CHECK_FLAT) > $(CHECKS_FAULTS)/flat_late_slice.log 2>&1; then \
@@ -157,6 +160,8 @@ check-flat-fault: $(CHECKS_DIR)/joined_SS.spef
 	@grep -E $(CHECK_VERDICTS) $(CHECKS_FAULTS)/flat_late_slice.log
 	@$(call expect_failure,$(CHECKS_FAULTS)/flat_late_slice.log,^clock_insertion .* FAIL$$)
 	@$(call expect_failure,$(CHECKS_FAULTS)/flat_late_slice.log,^clock_skew .* FAIL$$)
+	@$(call expect_failure,$(CHECKS_FAULTS)/flat_late_slice.log,^clock_balance .* FAIL$$)
+	@$(call expect_failure,$(CHECKS_FAULTS)/flat_late_slice.log,^reset_release .*hold.* FAIL$$)
 
 # Every RVT cell of the slice swapped to SLVT
 check-slvt-fault:

@@ -111,7 +111,7 @@ reason = "status levels and the four-phase command and reload handshakes, each b
 scheme = "reset"
 from   = ["rst_fabric_n"]
 to     = ["u_fabric_reset_core_sync.u_sync.stage1", "u_fabric_reset_sync.u_sync.stage1"]
-reason = "the pin reaches flops only through a two-flop synchronizer on clk_fabric and one on clk_core, which sample it as data because no ASAP7 scan flop has an asynchronous reset, so the logic behind each enters and leaves reset two edges of its clock after the pin. The pin may fall at any time and rises on a clk_fabric edge, which is asynchronous to clk_core, so either first stage may go metastable and its second stage gives it a cycle to settle. While the pin is low it forces ahb_hreadyout to 1 and ahb_hresp and ahb_hrdata to 0 through logic, which covers the two edges before the synchronized reset asserts, and its rise drops ahb_hreadyout until the synchronized reset ends"
+reason = "the pin reaches flops only through a two-flop synchronizer on clk_fabric and one on clk_core, which sample it as data because no ASAP7 scan flop has an asynchronous reset, so the logic behind each enters and leaves reset two edges of its clock after the pin. The pin may fall at any time and rises on a clk_fabric edge, which is asynchronous to clk_core, so either first stage may go metastable and its second stage gives it a cycle to settle. While the pin is low it forces ahb_hreadyout to 1 and ahb_hresp and ahb_hrdata to 0 through logic, which covers the two edges before the synchronized reset asserts, and its rise, on a clk_fabric edge, drops ahb_hreadyout until the synchronized reset ends, so the rise is also timed as a clk_fabric input into the AHB outputs"
 
 [[crossing]]
 scheme = "reset"

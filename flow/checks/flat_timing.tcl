@@ -186,6 +186,37 @@ judge flat_timing "hold WNS ps" [ps $worst] ">= 0" [expr {$worst >= 0 && $worst 
 report_checks -path_delay min -group_path_count 5 -digits 1
 
 # ----------------------------------------------------------------------------
+# Release of rst_fabric_n
+# ----------------------------------------------------------------------------
+
+# The rise of rst_fabric_n drops ahb_hreadyout, which the AHB master samples
+# at the next clk_fabric edge, so it must be timed as a clk_fabric input with
+# the port budget of the limits, in setup at SS and in hold at both corners.
+# A path under an exception, or none, fails.
+set release_budget [dict get {func 470.0 shift 2000.0} $mode]
+set release_sides [expr {$corner eq "SS" ? {max min} : {min}}]
+foreach side $release_sides {
+  set report [capture [list report_checks -rise_from [get_ports rst_fabric_n] \
+    -to [get_ports ahb_hreadyout] -path_delay $side -digits 1]]
+  set item [expr {$side eq "max" ? "release setup slack ps" : "release hold slack ps"}]
+  if {[string match "*No paths found*" $report]} {
+    judge reset_release $item none ">= 0" 0
+    continue
+  }
+  if {![regexp {Path Group: ([^\n]+)} $report -> group] ||
+      ![regexp -line {^\s*(-?[0-9.]+)\s+-?[0-9.]+\s+\^ input external delay$} $report -> external] ||
+      ![regexp -line {^\s*(-?[0-9.]+)\s+slack \((MET|VIOLATED)\)} $report -> slack]} {
+    error "unparsed report of the rst_fabric_n release"
+  }
+  set expected [expr {$side eq "max" ? $release_budget : 0.0}]
+  if {$group ne "clk_fabric" || $external != $expected} {
+    judge reset_release $item "$group, input $external" "clk_fabric, input $expected" 0
+    continue
+  }
+  judge reset_release $item $slack ">= 0" [expr {$slack >= 0}]
+}
+
+# ----------------------------------------------------------------------------
 # Clock insertion and skew
 # ----------------------------------------------------------------------------
 
@@ -216,11 +247,21 @@ if {$corner eq "SS"} {
   # Clock paths stage by stage to the latest pin of the top's own registers
   # and of each slice, for the insertion breakdown
   set latest_of {}
+  set latest_at {}
   foreach entry $arrivals {
     lassign $entry arrival pin
     set owner [expr {[regexp {^(g_slice\[\d+\]\.u_slice)/} $pin -> slice] ? $slice : "top"}]
     dict set latest_of $owner $pin
+    dict set latest_at [expr {$owner eq "top" ? "top" : "slices"}] $arrival
   }
+
+  # The top's own registers are balanced to the slices and must never set
+  # the latest arrival
+  if {![dict exists $latest_at top] || ![dict exists $latest_at slices]} {
+    error "no clk_core register of the top or of the slices"
+  }
+  set beyond [expr {[dict get $latest_at top] - [dict get $latest_at slices]}]
+  judge clock_balance "top latest past slices ps" [format %.1f $beyond] "<= 0" [expr {$beyond <= 0}]
   dict for {owner pin} $latest_of {
     puts "clock path to the latest pin of $owner: $pin"
     report_checks -from [get_pins $pin] -path_delay max -format full_clock_expanded \
