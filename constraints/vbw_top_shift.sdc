@@ -127,17 +127,16 @@ set_max_delay [expr {2 * $core_period}] -ignore_clock_latency -from [get_ports r
 # rst_fabric_n falls at any time and rises on a clk_fabric edge, as HRESETn
 # does. Its fall forces ahb_hreadyout to 1 and ahb_hresp and ahb_hrdata to 0.
 # Its rise drops ahb_hreadyout until the synchronized reset ends, and the
-# master samples that at the next clk_fabric edge, so the rise is a clocked
-# input with the budget of ports outside the named interfaces, and keeps its
-# hold check into the AHB outputs.
+# master samples that at the next clk_fabric edge, so the pin is a clocked
+# input with the budget of ports outside the named interfaces, and its rise
+# keeps the hold check into the AHB outputs.
 set fabric_reset [get_ports rst_fabric_n]
-set_input_delay {*}$fabric -rise -max 2000 $fabric_reset
-set_input_delay {*}$fabric -rise -min 0 $fabric_reset
-set_input_delay {*}$fabric -fall 0 $fabric_reset
+set_input_delay {*}$fabric -max 2000 $fabric_reset
+set_input_delay {*}$fabric -min 0   $fabric_reset
 
-# The fall is asynchronous. It starts on the ideal clk_fabric edge, since the
-# bound ignores clock latency, and one clk_fabric period, less the output
-# budget at the AHB outputs, bounds it, without a hold check.
+# The fall is asynchronous. One clk_fabric period from the ideal edge, since
+# the bound ignores clock latency, less the input budget and the output budget
+# at the AHB outputs, bounds it, without a hold check.
 set_max_delay $fabric_period -ignore_clock_latency -fall_from $fabric_reset
 set_false_path -hold -fall_from $fabric_reset
 

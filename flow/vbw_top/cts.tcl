@@ -24,7 +24,9 @@ set pad_stage_ps      13.0             ;# first guess of one pad at SS
 set pad_rounds        3
 set tree_buffers      {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set tree_root_buffer  BUFx12f_ASAP7_75t_SL
-set gate_master       ICGx2_ASAP7_75t_L
+set gate_master       ICGx5_ASAP7_75t_L
+set gate_sinks        24               ;# registers a gate clone drives, at most
+set gate_span         16.0             ;# um, largest side of a clone's group
 set clock_wire_layer  M6
 set trunk_clock_layer M6               ;# lowest layer of clock nets that drive no register, as in routing
 set hold_margin_ps    6
@@ -161,6 +163,42 @@ foreach net $tree_nets {
 }
 
 # ----------------------------------------------------------------------------
+# Gate clones
+# ----------------------------------------------------------------------------
+
+# Each gate is cloned once for every group of up to gate_sinks registers
+# within gate_span, and each clone drives its group directly. The builder
+# gave a gate a subtree of up to four levels behind three above it, and the
+# fill gate of node 2, 263 registers over the spine, had none of the
+# balance pads and clocked the block's latest register (637.1 ps flat in
+# make_signoff_06, 23.9 ps after the top's latest register at release 1.0).
+# That gate stood nearest column 3 and its registers under column 2, so its
+# tree also ran back 215 um from column 3's region. The clones are cut before
+# the column regions, so that each goes to the column nearest its registers.
+# The clones share clock, enable and test enable, so each register keeps its
+# enable, and the tree above them balances them like any other sink.
+set gated_nets {}
+foreach gate $gates {
+  foreach copy [clone_gate $gate [[ord::get_db] findMaster $gate_master] $gate_sinks $gate_span] {
+    lappend gated_nets [[$copy findITerm GCLK] getNet]
+    if {$copy ne $gate && [[$copy findITerm CLK] getNet] eq $core_net} {
+      lappend sinks [$copy findITerm CLK]
+    }
+  }
+}
+
+# The clones stretch the enable and test-enable nets along the spine
+estimate_parasitics -placement
+with_case_lifted $scan_enable_port {
+  repair_design
+}
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+foreach net $gated_nets {
+  cts::set_skip_clock_nets $net
+}
+
+# ----------------------------------------------------------------------------
 # Column regions
 # ----------------------------------------------------------------------------
 
@@ -185,24 +223,15 @@ foreach iterm $sinks {
   $iterm connect [dict get $region_nets $nearest $kind]
 }
 
-# Every gated branch passes one clock gate, and the synthesized ICGx1 in RVT
-# is slow to drive the root buffer of its subtree.
-foreach gate $gates {
-  $gate swapMaster [[ord::get_db] findMaster $gate_master]
-}
-
 # ----------------------------------------------------------------------------
 # Leaf trees
 # ----------------------------------------------------------------------------
 
-# The trunk is finished, so only the region nets, the gated nets and the
-# fabric clock get trees. Gated nets are balanced later by pads.
+# The trunk is finished, so only the region nets and the fabric clock get
+# trees, with the gate clones among their sinks.
 set leaf_nets [list clk_fabric]
 dict for {column kinds} $region_nets {
   dict for {kind net} $kinds { lappend leaf_nets [$net getName] }
-}
-foreach gate $gates {
-  lappend leaf_nets [[[$gate findITerm GCLK] getNet] getName]
 }
 # The tree builder splits its net list on spaces, so escaped names go in bare.
 # Its own rule on the leaf trees' root nets is left off: the router keeps

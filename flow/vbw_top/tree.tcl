@@ -138,6 +138,68 @@ proc launching_flop {latch} {
 }
 
 # ----------------------------------------------------------------------------
+# Gate clones
+# ----------------------------------------------------------------------------
+
+# Clock pins {iterm x y} (dbu) cut in halves across the longer side until
+# each part holds at most count pins within span
+proc sink_groups {sinks count span} {
+  set xs [lmap sink $sinks { lindex $sink 1 }]
+  set ys [lmap sink $sinks { lindex $sink 2 }]
+  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $sinks] <= $count && $width <= $span && $height <= $span} {
+    return [list $sinks]
+  }
+  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $sinks]
+  set half   [expr {[llength $sinks] / 2}]
+  return [concat [sink_groups [lrange $sorted 0 [expr {$half - 1}]] $count $span] \
+    [sink_groups [lrange $sorted $half end] $count $span]]
+}
+
+# One copy of a clock gate for each group of its registers, at the group's
+# centre, sharing the original's clock, enable and test enable. Returns the
+# copies, the original first.
+proc clone_gate {gate master count span} {
+  set block [ord::get_db_block]
+  set gated [[$gate findITerm GCLK] getNet]
+  set sinks {}
+  foreach pin [$gated getITerms] {
+    if {[$pin isOutputSignal]} continue
+    lassign [$pin getAvgXY] - x y
+    lappend sinks [list $pin $x $y]
+  }
+  $gate swapMaster $master
+  set copies {}
+  set index 0
+  foreach group [sink_groups $sinks $count [to_dbu $span]] {
+    if {$index == 0} {
+      set copy $gate
+      set net  $gated
+    } else {
+      set copy [odb::dbInst_create $block $master [$gate getName]_$index]
+      set net  [odb::dbNet_create $block [$gated getName]_$index]
+      $net setSigType CLOCK
+      foreach term {CLK ENA SE} {
+        [$copy findITerm $term] connect [[$gate findITerm $term] getNet]
+      }
+      [$copy findITerm GCLK] connect $net
+      foreach sink $group {
+        [lindex $sink 0] disconnect
+        [lindex $sink 0] connect $net
+      }
+    }
+    set x [expr {round([tcl::mathop::+ {*}[lmap sink $group { lindex $sink 1 }]] / double([llength $group]))}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap sink $group { lindex $sink 2 }]] / double([llength $group]))}]
+    $copy setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+    $copy setPlacementStatus PLACED
+    lappend copies $copy
+    incr index
+  }
+  return $copies
+}
+
+# ----------------------------------------------------------------------------
 # Delay pads
 # ----------------------------------------------------------------------------
 
