@@ -1085,7 +1085,11 @@ nor four times is legal, and three times is the narrowest legal width above
 double. Each column node also feeds a
 region buffer one stage ahead of the slice pins, under which the leaf trees of the
 top's flops are built, and chains of pad buffers bring each group of top flops
-to the slices' mean flop arrival, read from the slice's timing view.
+to the slices' mean flop arrival, read from the slice's timing view. The
+top's clock gates are cloned like the slice's, per group of at most 24
+registers within 16 um (``ICGx5`` LVT), and each clone hangs on the region of
+the column nearest its registers, so no gated register is reached through a
+subtree of its own.
 ``top_cts_01`` reached the slice pins at 359.7 to 363.9 ps, 34 ps after the
 planned 330 ps, and the latest register at 577.5 ps, within the specified
 595 ps. These are the tree stage's estimates, which take every clock wire as
