@@ -89,13 +89,17 @@ $(TOP_DIR)/5_5_eco.odb: $(TOP_DIR)/5_4_repair.odb $(TOP_DIR)/stamps/eco.md5 $(TO
 # of channel wire from a repair buffer to the output buffer at the south
 # edge (make_signoff_01). A repeater halves such a wire. Only the split nets
 # are routed again, so the wires are extracted in a session of their own
-# first (route_slew.tcl).
+# first (route_slew.tcl). A route that stops on a pin with no access point
+# (DRT-1231) runs again in a new session with every net routed afresh.
 $(TOP_DIR)/5_6_slew.odb: $(TOP_DIR)/5_5_eco.odb $(TOP_DIR)/stamps/slew.md5 $(TOP_ROUTE_DEPS)
 	EXTRACT_DB=$(TOP_DIR)/5_5_eco.odb EXTRACT_RULES=$(TOP_PLATFORM)/rcx_patterns.rules \
 	  EXTRACT_SPEF=$(TOP_DIR)/5_6_slew_routed.spef \
 	  $(TOP_OPENROAD) flow/checks/extract.tcl $(call TOP_LOG,5_6_extract)
 	SLEW_SOURCE=5_5_eco SLEW_STAGE=5_6_slew SLEW_SPEF=$(TOP_DIR)/5_6_slew_routed.spef \
-	  $(call TOP_STAGE,$(TOP_SHARED)/route_slew.tcl) $(call TOP_LOG,5_6_slew)
+	  $(call TOP_STAGE,$(TOP_SHARED)/route_slew.tcl) $(call TOP_LOG,5_6_slew) || \
+	{ grep -q 'ERROR DRT-1231' $(TOP_DIR)/logs/5_6_slew.log && \
+	  SLEW_ROUTE_AFRESH=1 SLEW_SOURCE=5_5_eco SLEW_STAGE=5_6_slew SLEW_SPEF=$(TOP_DIR)/5_6_slew_routed.spef \
+	  $(call TOP_STAGE,$(TOP_SHARED)/route_slew.tcl) $(call TOP_LOG,5_6_slew_afresh); }
 
 # ----------------------------------------------------------------------------
 # Fill, netlist, DEF and parasitics

@@ -135,14 +135,22 @@ foreach inst [$block getInsts] {
     dict set touched [$net getName] $net
   }
 }
-dict for {name net} $touched {
+# Among the kept wires the router can lose every access point of a pin whose
+# own net was not touched, and stop with DRT-1231 (make_signoff_07, on a
+# scan flop's SE pin beside a repeater). Make then runs the stage again with
+# SLEW_ROUTE_AFRESH set, which removes every signal wire, as the repair
+# stage does, so that every net is routed afresh along its guides.
+set afresh [expr {[info exists ::env(SLEW_ROUTE_AFRESH)] && $::env(SLEW_ROUTE_AFRESH)}]
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  if {!$afresh && ![dict exists $touched [$net getName]]} continue
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
 }
 global_route -end_incremental
-puts "route slew: [dict size $touched] nets routed again"
+puts "route slew: [dict size $touched] nets touched, [expr {$afresh ? "every net" : "those"}] routed again"
 
 # ----------------------------------------------------------------------------
 # Detailed routing
