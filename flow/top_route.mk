@@ -15,6 +15,7 @@ top-route: $(TOP_DIR)/5_1_grt.odb $(TOP_DIR)/5_2_route.odb
 top-repair: $(TOP_DIR)/5_4_repair.odb
 top-eco: $(TOP_DIR)/5_5_eco.odb
 top-slew: $(TOP_DIR)/5_6_slew.odb
+top-repair-last: $(TOP_DIR)/5_7_repair.odb
 top-final: $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.v \
            $(TOP_DIR)/6_final.spef $(TOP_DIR)/6_final.gds
 top-views: $(TOP_DIR)/final/vbw_top.lef $(TOP_DIR)/final/vbw_top_ss.lib $(TOP_DIR)/final/vbw_top_ff.lib
@@ -101,6 +102,14 @@ $(TOP_DIR)/5_6_slew.odb: $(TOP_DIR)/5_5_eco.odb $(TOP_DIR)/stamps/slew.md5 $(TOP
 	  SLEW_ROUTE_AFRESH=1 SLEW_SOURCE=5_5_eco SLEW_STAGE=5_6_slew SLEW_SPEF=$(TOP_DIR)/5_6_slew_routed.spef \
 	  $(call TOP_STAGE,$(TOP_SHARED)/route_slew.tcl) $(call TOP_LOG,5_6_slew_afresh); }
 
+# A third round on the slew stage's wires. When that stage's route stops on
+# DRT-1231 it routes every net afresh, and in make_signoff_07 those wires
+# left an input hold miss of -3.9 ps at FF (l2r_rsp_data[236] to fill_data),
+# which only a repair with its own route can mend.
+$(TOP_DIR)/5_7_repair.odb: $(TOP_DIR)/5_6_slew.odb $(TOP_DIR)/stamps/repair.md5 $(TOP_ROUTE_DEPS)
+	REPAIR_SOURCE=5_6_slew REPAIR_STAGE=5_7_repair \
+	  $(call TOP_STAGE,$(TOP_SHARED)/route_repair.tcl) $(call TOP_LOG,5_7_repair)
+
 # ----------------------------------------------------------------------------
 # Fill, netlist, DEF and parasitics
 # ----------------------------------------------------------------------------
@@ -112,7 +121,7 @@ $(TOP_DIR)/5_6_slew.odb: $(TOP_DIR)/5_5_eco.odb $(TOP_DIR)/stamps/slew.md5 $(TOP
 # register clock pin off the tree's upper levels (flow/vbw_top/route/repair.tcl;
 # signoff_top_03 read 48 slew faults and a lockup latch's clock at 79.1 ps).
 # TOP_FINAL_SOURCE = 5_2_route finishes without the repair stage.
-TOP_FINAL_SOURCE ?= 5_6_slew
+TOP_FINAL_SOURCE ?= 5_7_repair
 
 $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.v $(TOP_DIR)/6_final.spef &: \
     $(TOP_DIR)/$(TOP_FINAL_SOURCE).odb $(TOP_DIR)/stamps/final.md5 $(TOP_ROUTE_DEPS)
