@@ -300,18 +300,32 @@ proc eco_repeaters {} {
         set far_y $y
       }
     }
-    if {$pins eq {}} {
-      lappend rows [format "%-28s %-40s within %.0f um of its driver, left to repair" - $net_name $reach]
-      continue
+    # Late loads that all lie near their driver share a repeater at their
+    # centre instead. repair_design left such a net of the mended slice, a
+    # BUFx24 with 87 loads, at 344 ps against 320 at FF (make_signoff_07).
+    set near [expr {$pins eq {}}]
+    if {$near} {
+      set sum_x 0
+      set sum_y 0
+      foreach load $loads {
+        set iterm [lindex $load 0]
+        lassign [[$iterm getInst] getLocation] x y
+        lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        incr sum_x $x
+        incr sum_y $y
+      }
+      set x [expr {$sum_x / double([llength $loads]) / $dbu}]
+      set y [expr {$sum_y / double([llength $loads]) / $dbu}]
+    } else {
+      set x [expr {($driver_x + $far_x) / 2.0 / $dbu}]
+      set y [expr {($driver_y + $far_y) / 2.0 / $dbu}]
     }
     incr index
     set name eco${::round}_repeater_$index
-    set x [expr {($driver_x + $far_x) / 2.0 / $dbu}]
-    set y [expr {($driver_y + $far_y) / 2.0 / $dbu}]
     insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net $net_name -load_pins $pins -location [list $x $y] \
       -buffer_name $name -net_name eco${::round}_repeater_net_$index
-    lappend rows [format "%-28s %-40s %6.1f um %3d loads  at %.1f %.1f" $name $net_name \
-      [expr {$far / double($dbu)}] [llength $pins] $x $y]
+    lappend rows [format "%-28s %-40s %6.1f um %3d loads  at %.1f %.1f%s" $name $net_name \
+      [expr {$far / double($dbu)}] [llength $pins] $x $y [expr {$near ? ", near loads at their centre" : ""}]]
   }
   set out [open $::reports/${::step}_repeaters.txt w]
   puts $out [join $rows "\n"]
