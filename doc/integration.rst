@@ -164,13 +164,16 @@ y = 248.13 um and the south row at y = 10.26 um. The channels between them are
 7 Clock insertion and port timing
 =================================
 
-The latest ``clk_core`` arrival at a register or macro is 626.6 ps after the
-clock pin at SS, and the earliest 552.1 ps (flat timing of make_signoff_02,
-``make check-flat-SS``). That is 31.6 ps over the 595 ps that the
-specification allows for balancing with the neighbouring blocks, and 645.8
-ps under the kit update's wire capacitance. The integrator must allow for the
-measured figure, or place the block's clock entry nearer its far slices. The
-slices' clock pins are reached 390.7 ps after the top's clock pin.
+The latest ``clk_core`` arrival at a register or macro is 631.1 ps after the
+clock pin at SS, and the earliest 556.1 ps, in the flat timing of
+make_signoff_07 (``make check-flat-SS`` on the layout of commit ``e2d7336``).
+That is 36.1 ps over the 595 ps that the specification allows for balancing
+with the neighbouring blocks. Under the kit update's wire capacitance the
+same layout reads 649.5 ps (``make check-insertion-eco``). The kit-update
+ECO of this layout has not been built yet, so no figure after the ECO is
+given. The integrator must allow for the measured figure, or place the
+block's clock entry nearer its far slices. The column buffers that drive the
+slices' clock pins switch 378.4 to 383.4 ps after the top's clock pin.
 
 The port budgets of section 3 are met in both modes at SS and FF by the
 signed-off top (top_route_09). The slack figures per interface are in that
@@ -291,8 +294,7 @@ after its pin at the latest, against the frozen slice's 196.7 ps
 =============
 
 The open items are listed in ``signoff/pending`` with their figures. For
-integration they are the clock insertion of section 7 (626.6 ps flat
-frozen, 657.3 ps after the ECO, against 595). All four configurations, the
+integration they are the clock insertion of section 7. All four configurations, the
 slice and the top, frozen and after the ECO, are signed off in release runs
 of make_signoff_04 (release 1.0). That run's ECO top has 378 inserted, 159
 resized and 25 threshold-voltage swaps on the top's own cells, and the ECO
