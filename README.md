@@ -91,13 +91,13 @@ derate. They are estimates on the typical-only SRAM model.
 | Slice cells at synthesis | about 26,000 | 70,459 | slice_route_05 |
 | Top's own cells at synthesis | about 12,000 | 29,948 | make_signoff_06 |
 | Slice starting utilization | 52% | 52.25% | `make check-utilization` in make_signoff_06 |
-| Plain channels between slices | at most 12 um | 10.368 um | `make check-channel` in make_signoff_06 |
+| Plain channels between slices | at most 12 um | 10.368 um | `make check-channel` in make_signoff_07 |
 | Placed setup WNS at SS, slice (estimate) | no worse than -47 ps | +35.2 ps | slice_route_05 (its placement) |
-| Placed setup WNS at SS, top (estimate) | no worse than -47 ps | +40.8 ps (`clk_core`) | make_signoff_06 (the top's placement) |
+| Placed setup WNS at SS, top (estimate) | no worse than -47 ps | +40.8 ps (`clk_core`) | make_signoff_07 (the top's placement) |
 | Slice insertion, pin to flop or SRAM | at most 230 ps (plan) | 160.7 to 206.1 ps to flops, 183.2 to 193.3 ps to SRAMs (tree estimate, late) | slice_route_05 |
 | Root to slice clock pin | 330 ps (plan) | 384.9 to 400.8 ps late, 338.0 to 351.9 ps early, routed (open) | top_route_06 |
-| Root to any flop or macro, SS | at most 595 ps | 637.1 ps flat, at a slice flop (open after three attempts: runs/clock_insertion_01.rst, slice_cts_03.rst, slice_cts_04.rst); at release 1.0, 626.6 ps flat, 645.9 ps with the kit update's scaled extraction and 657.3 ps flat after the ECO | `make check-flat-SS` in make_signoff_06; `make check-insertion-eco` and `make eco-own-checks` in make_signoff_04 |
-| Skew within `clk_core` | at most 100 ps | 83.7 ps late-arrival spread, flat | `make check-flat-SS` in make_signoff_06 |
+| Root to any flop or macro, SS | at most 595 ps | 631.1 ps flat, at a slice flop, and 649.5 ps with the kit update's scaled extraction; the top's own registers 608.7 ps, 22.4 ps before the slices' latest (open after three attempts and the top's gate clones: runs/clock_insertion_01.rst, slice_cts_03.rst, slice_cts_04.rst, clock_insertion_02.rst); at release 1.0, 626.6 ps flat, 645.9 ps with the scaled extraction and 657.3 ps flat after the ECO | `make check-flat-SS` and `make check-insertion-eco` in make_signoff_07; `make eco-own-checks` in make_signoff_04 |
+| Skew within `clk_core` | at most 100 ps | 75.1 ps late-arrival spread, flat | `make check-flat-SS` in make_signoff_07 |
 | Slice sign-off | SIGNOFF PASS | SIGNOFF PASS in a `--record` run, 29 checks passed; no release run yet of the mended slice | make_signoff_06 (release runs of release 1.0 in make_signoff_05 and _04) |
 | Routed setup and hold, slice (estimate) | no negative slack | +27.99 ps setup at SS, +7.43 ps hold at FF (`slack` 36 of 36) | make_signoff_06 (slice_route_05) |
 | Slice clock latency and skew, routed | within the block's 595 ps and 100 ps | 201.8 ps and 60.3 ps (`clocks` 10 of 10) | make_signoff_06 |
@@ -105,13 +105,14 @@ derate. They are estimates on the typical-only SRAM model.
 | Slice slew, capacitance, fanout | Liberty and SDC limits | passed (`electrical` 13 of 13) | make_signoff_06 |
 | Static IR drop, slice share | at most 1.0% | 0.658% | make_signoff_06 |
 | Slice power, workload at SS (estimate) | not specified | 54.9 mW | make_signoff_06 |
-| SLVT share | at most 32% of cells | slice 15.85%, top 8.91% | `make check-slvt` in make_signoff_06 |
-| Hold buffers | under 10% of cell area | slice 9.89%, top 7.96% | `make check-hold` in make_signoff_06 |
+| SLVT share | at most 32% of cells | slice 15.85%, top 4.36% | `make check-slvt` in make_signoff_07 |
+| Hold buffers | under 10% of cell area | slice 9.89%, top 5.47% | `make check-hold` in make_signoff_07 |
 | Router violations and DRC, slice | none | 0 and 0 | make_signoff_06 (slice_route_05) |
 | Router violations and DRC, top | none | 0 and 0 (`routing`, `drc`, `lvs` pass) | make_signoff_06 |
-| Scan chains, routed slice and top | every chain shifts | slice 4 chains, 10,499 flops; top 36 chains, 95,546 flops | `make scan-sim-slice`, `make scan-sim-top` in make_signoff_06 |
-| Flat timing, SS (estimate) | no negative slack | `func` setup +12.8 ps, hold +13.1 ps; `shift` setup +1125.7 ps, hold +2.8 ps | `make check-flat-SS` in make_signoff_06 |
-| Flat timing, FF (estimate) | no negative hold slack | `func` +6.8 ps, `shift` +6.8 ps | `make check-flat-FF` in make_signoff_06 |
+| Scan chains, routed slice and top | every chain shifts | slice 4 chains, 10,499 flops; top 36 chains, 95,546 flops | `make scan-sim-slice` in make_signoff_06, `make scan-sim-top` in make_signoff_07 |
+| Flat timing, SS (estimate) | no negative slack | `func` setup +5.2 ps, hold +22.2 ps; `shift` setup +1012.3 ps, hold +12.5 ps | `make check-flat-SS` in make_signoff_07 |
+| Flat timing, FF (estimate) | no negative hold slack | `func` +6.0 ps, `shift` +6.0 ps | `make check-flat-FF` in make_signoff_07 |
+| Release of `rst_fabric_n` into `ahb_hreadyout` | a clocked `clk_fabric` input at the port budget (470 ps `func`, 2.0 ns `shift`), timed in setup and hold (integration notes, sections 3 and 4) | `func` setup +470.5 ps, hold +448.5 ps at SS and +300.9 ps at FF; `shift` setup +5440.5 ps | `make check-flat-SS`, `make check-flat-FF` in make_signoff_07 |
 | Top sign-off | SIGNOFF PASS | SIGNOFF PASS in a `--record` run, 29 checks passed; no release run yet of the mended top | make_signoff_06 (release runs of release 1.0 in make_signoff_05 and _04) |
 | Routed setup and hold, top (estimate) | no negative slack | +6.85 ps setup at SS, +6.80 ps hold at FF | make_signoff_06 |
 | Static IR drop, top share | at most 2.0% | 1.626% (VDD), 1.640% (VSS) at the slices' pins | make_signoff_03 |
