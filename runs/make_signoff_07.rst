@@ -162,3 +162,53 @@ The insertion is discussed in runs/clock_insertion_02.rst. Under the scaled
 extraction, setup reads -35.8 ps before the ECO's repair, against -14.5 ps
 on make_signoff_06's top. The ECO top of this layout has not been built, so
 whether its repair meets setup is not known.
+
+5 Frozen Top Sign-off
+=====================
+
+``signoff run signoff/vbw_top.toml --record -j 8`` ran from 12:42 to 14:12
+on the new top and the frozen slice's report of make_signoff_06, with the
+ECO slice's build paused beside it:
+
+.. code-block:: text
+
+   PASS  slack        30 of 30 items passed, 2852 s
+   PASS  constrained  19 of 19 items passed, 4843 s
+         note: timed by set_max_delay alone, with no port budget: rst_core_n
+   PASS  sdc          21 of 21 items passed, 4844 s
+   PASS  routing      6 of 6 items passed, 5297 s
+   figures: ... cell_area_um2=7398.5 power_mw=451.81 setup_slack_ns=0.002421 hold_slack_ns=0.006044 exceptions=28
+   SIGNOFF PASS vbw_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+``rst_fabric_n`` is no longer among the ports that only a
+``set_max_delay`` times. In its timing tables (``timing/*/sta.tsv``) the
+rise into ``ahb_hreadyout`` stands as an output check against the port
+budgets, at +470.5 ps (``func``) and +5440.5 ps (``shift``) at SS. Its hold
+is timed too, but the tables list only the worst hold paths, and the
+release's (+448.5 ps at SS and +300.9 ps at FF in flat timing) is not among
+them. Setup reads +2.42 ps against the flow's +7.2 ps.
+
+6 ECO Slice, Second Build
+=========================
+
+The repeater pass of round 2 gave ``net10685`` its repeater:
+
+.. code-block:: text
+
+   eco2_repeater_1  net10685   0.0 um  20 loads  at 144.8 100.1, near loads at their centre
+
+Round 2's route then ran out of memory twice beside the top's sign-off
+(the kernel killed the router, whose ``oom_score_adj`` was raised so that
+the sign-off would be spared), and was started again once the sign-off had
+ended.
+
+7 Not Run
+=========
+
+Not run in this record: the ECO slice's sign-off on its second build, the
+ECO top on the new top, the own ECO checks, the hand-off of the new top and
+of both ECO levels, and any release run. The slew stage of the top ran with
+an earlier wording of one comment in ``flow/scripts/route_slew.tcl``, which
+was corrected afterwards; the code is the same, but the stage's content
+stamp now differs, so the next make of the top runs it again from that
+stage.

@@ -41,19 +41,19 @@ vbw_top,bench_miss_workload_tiles_per_kcycle,669
 vbw_top,bench_overdraw_tiles_per_kcycle,1000
 vbw_top,bench_raw_cycles_per_tile,16
 vbw_top,bench_tiles_per_kcycle,1000
-vbw_top,cell_area_um2,7715.4
+vbw_top,cell_area_um2,7398.46
 vbw_top,core_area_um2,373432
 vbw_top,die_area_um2,379244
-vbw_top,excepted_endpoints,600
-vbw_top,exceptions,24
-vbw_top,hold_slack_ns,0.006804
+vbw_top,excepted_endpoints,608
+vbw_top,exceptions,28
+vbw_top,hold_slack_ns,0.006044
 vbw_top,max_delays_ns,35.329
 vbw_top,period_ns,0.943
-vbw_top,power_mw,449.658
-vbw_top,setup_slack_ns,0.006847
+vbw_top,power_mw,451.81
+vbw_top,setup_slack_ns,0.002421
 vbw_top,synth_cells,29940
-vbw_top,timed_endpoints,54810
-vbw_top,wire_length_um,1.01061e+06
+vbw_top,timed_endpoints,56108
+vbw_top,wire_length_um,1.01053e+06
 vbw_top_eco,bench_l2w_beats_per_kcycle,1000
 vbw_top_eco,bench_miss_workload_fills_per_ktile,71
 vbw_top_eco,bench_miss_workload_tiles_per_kcycle,674

@@ -115,9 +115,8 @@ foreach inst [$block getInsts] {
   $inst setPlacementStatus LOCKED
   lappend locked $inst
 }
-# The repeaters keep a site free on each side. Abutted to a scan flop, one
-# left the router no access point on the flop's SE pin among the kept wires
-# (DRT-1231 in make_signoff_07).
+# The repeaters keep a site free on each side, so that they take no access
+# point from a neighbour's pins
 set_placement_padding -global -left 0 -right 0
 if {$index > 0} {
   set_placement_padding -instances [get_cells slew_repeater_*] -left 1 -right 1

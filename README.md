@@ -11,7 +11,7 @@ backed by L2. It is implemented on ASAP7 for `clk_core` at 0.943 ns
 the spine and the L2 ports) and eight copies of the hardened slice
 `vbw_slice`, each with 16 depth-test lanes and 11 SRAM macros (88 in all).
 
-![vbw_top routed: eight slices in two rows around the spine, which holds the top's own cells (run top_route_09)](runs/top_route_09.png)
+![vbw_top routed: eight slices in two rows around the spine, which holds the top's own cells (run make_signoff_07)](runs/make_signoff_07.png)
 
 The specification is in `doc/plan.rst` (architecture, floorplan, clocking,
 budgets), `doc/interface.rst` (ports, formats, registers, ordering rules),
@@ -65,15 +65,20 @@ fill or an eviction open when a command applied a new L2_BASE was split
 between the two regions; and a slice took a compressed tile every 6 cycles
 on A, B, A, B. The hand-off SDC is now written for each mode and corner with
 plain port delays (integration notes, section 11). The mended design is
-being laid out and signed off again in make_signoff_06
-(runs/make_signoff_06.rst), from commit `89a4d51`. Its frozen slice is
-signed off (SIGNOFF PASS in a `--record` run, after the global route's
-margins were widened in slice_route_05), and its views in `views/vbw_slice`
-are the mended slice's. Its frozen top is laid out on those views, with
-flat timing and the hand-off views of both frozen levels (handoff_sdc_02).
-The top's sign-off gave SIGNOFF PASS in a `--record` run as well. Both
-kit-update ECOs with their sign-offs have not finished, and no release run
-has been made of the mended design. Rows that name make_signoff_06 or
+laid out and signed off again in two runs. make_signoff_06
+(runs/make_signoff_06.rst, from commit `89a4d51`) built the frozen slice,
+which is signed off (SIGNOFF PASS in a `--record` run, after the global
+route's margins were widened in slice_route_05), and its views in
+`views/vbw_slice` are the mended slice's. make_signoff_07
+(runs/make_signoff_07.rst, the layout of commit `e2d7336`) laid the top out
+again on those views, with its clock gates cloned per group of registers
+(runs/clock_insertion_02.rst) and the release of `rst_fabric_n` timed as a
+clocked `clk_fabric` input. The top's sign-off gave SIGNOFF PASS in a
+`--record` run (29 checks). The kit-update ECO slice
+was built again with a mend of its first build's slew miss, but its second
+build has not finished, and neither ECO level is signed off. The ECO top
+has not been built on the new top, and no release run has been made of the
+mended design. Rows that name make_signoff_06, make_signoff_07 or
 slice_route_05 give the mended design's figures. Every other layout and
 sign-off figure below is release 1.0's (commit `95f984b`).
 
@@ -108,16 +113,16 @@ derate. They are estimates on the typical-only SRAM model.
 | SLVT share | at most 32% of cells | slice 15.85%, top 4.36% | `make check-slvt` in make_signoff_07 |
 | Hold buffers | under 10% of cell area | slice 9.89%, top 5.47% | `make check-hold` in make_signoff_07 |
 | Router violations and DRC, slice | none | 0 and 0 | make_signoff_06 (slice_route_05) |
-| Router violations and DRC, top | none | 0 and 0 (`routing`, `drc`, `lvs` pass) | make_signoff_06 |
+| Router violations and DRC, top | none | 0 and 0 (`routing`, `drc`, `lvs` pass) | make_signoff_07 |
 | Scan chains, routed slice and top | every chain shifts | slice 4 chains, 10,499 flops; top 36 chains, 95,546 flops | `make scan-sim-slice` in make_signoff_06, `make scan-sim-top` in make_signoff_07 |
 | Flat timing, SS (estimate) | no negative slack | `func` setup +5.2 ps, hold +22.2 ps; `shift` setup +1012.3 ps, hold +12.5 ps | `make check-flat-SS` in make_signoff_07 |
 | Flat timing, FF (estimate) | no negative hold slack | `func` +6.0 ps, `shift` +6.0 ps | `make check-flat-FF` in make_signoff_07 |
 | Release of `rst_fabric_n` into `ahb_hreadyout` | a clocked `clk_fabric` input at the port budget (470 ps `func`, 2.0 ns `shift`), timed in setup and hold (integration notes, sections 3 and 4) | `func` setup +470.5 ps, hold +448.5 ps at SS and +300.9 ps at FF; `shift` setup +5440.5 ps | `make check-flat-SS`, `make check-flat-FF` in make_signoff_07 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS in a `--record` run, 29 checks passed; no release run yet of the mended top | make_signoff_06 (release runs of release 1.0 in make_signoff_05 and _04) |
-| Routed setup and hold, top (estimate) | no negative slack | +6.85 ps setup at SS, +6.80 ps hold at FF | make_signoff_06 |
-| Static IR drop, top share | at most 2.0% | 1.626% (VDD), 1.640% (VSS) at the slices' pins | make_signoff_03 |
-| Top slew, capacitance, fanout | Liberty and SDC limits | passed (`electrical` 13 of 13; worst slew 316.9 ps against 320) | make_signoff_03 |
-| Top power, workload at SS (estimate) | not specified | 449.7 mW, slices included | make_signoff_06 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS in a `--record` run, 29 checks passed; no release run yet of the mended top | make_signoff_07 (release runs of release 1.0 in make_signoff_05 and _04) |
+| Routed setup and hold, top (estimate) | no negative slack | +2.42 ps setup at SS, +6.04 ps hold at FF (`slack` 30 of 30) | make_signoff_07 |
+| Static IR drop, top share | at most 2.0% | 1.633% (VDD), 1.648% (VSS) at the slices' pins | make_signoff_07 |
+| Top slew, capacitance, fanout | Liberty and SDC limits | passed (`electrical` 13 of 13; worst slew 319.4 ps against 320) | make_signoff_07 |
+| Top power, workload at SS (estimate) | not specified | 451.8 mW, slices included | make_signoff_07 |
 | `make signoff` wall time, clean checkout | at most 6 h | make_signoff_05, on the current machine: make's own count 5 h 19 min, to the end of the ECO top's sign-off, with the ECO top's stages, the frozen top's sign-off and the own ECO checks run again by hand after a memory kill and a fault of the stage order, all ended after 5 h 53 min (open: the corrected order has not run whole, and its critical path is about 5 h 45 min, plan section 14). make_signoff_03 took 5 h 48 min with hand steps; on the slower machine of make_signoff_04 the slice's flow took 2 h 18 min and the top's layout 4 h 20 min | make_signoff_05 |
 | Banned cells after the ECO | none at any level | 0 in the top's 2,421,571 instances and in the ECO slice's netlist (81,992 instances), counted once for each of the 8 placements; the check caught one banned flop planted in a copy of each level | `make eco-top-banned`, `make eco-top-banned-fault` in make_signoff_05 and make_signoff_04 (make_signoff_03 before) |
 | ECO slice sign-off | SIGNOFF PASS | SIGNOFF PASS in a release run (`--release`), 29 checks passed: setup +6.5 ps at SS, hold +1.8 ps at FF (estimate), IR 0.656%, clock 207.6 ps and skew 68.2 ps, `frozen` passed | make_signoff_05 and make_signoff_04 (make_signoff_03 and eco_slice_02 before) |
@@ -177,25 +182,32 @@ all four configurations in release runs of make_signoff_04, release 1.0.
 
 Open, with every sign-off miss listed in `signoff/pending`:
 
-- The mended RTL of function_02 is signed off at the frozen slice and
-  the frozen top (make_signoff_06, `--record` runs). Both kit-update ECOs,
-  their sign-offs and own checks, the ECO levels' hand-off and the release
-  runs of all four configurations remain. The ECO slice's route stopped on
-  DRT-1231 among the frozen wires and now runs again with every signal
-  wire removed, which has not yet finished. The slice's hold buffers stand
-  at 9.89% of its cell area against the limit of 10%, after the wider hold
-  margin of slice_route_05, which leaves the ECO little room.
+- The mended RTL of function_02 is signed off at the frozen slice
+  (make_signoff_06) and at the frozen top's new layout (make_signoff_07),
+  both in `--record` runs. Both kit-update ECOs, their
+  sign-offs and own checks, the ECO levels' hand-off and the release runs
+  of all four configurations remain. The ECO slice's first build failed
+  `electrical` in its sign-off on one net of 87 loads that the repeater
+  pass had left to `repair_design`; the pass now gives such a net a
+  repeater, and the second build was stopped for memory in its round 2
+  route. The slice's hold buffers stand at 9.89% of its cell area against
+  the limit of 10% (9.88% in the ECO slice's first build).
 - Clock insertion misses the specified 595 ps at the latest slice flops:
-  637.1 ps flat on the mended design (make_signoff_06), and at release 1.0
-  626.6 ps flat, 645.9 ps with the kit update's scaled extraction, and
-  657.3 ps flat after the ECO (make_signoff_04). At release 1.0 the slice pins arrived
-  390.7 ps after the root and the slice tree added 235.9 ps, over about
-  1,210 um of clock wire from the corner root (runs/clock_insertion_01.rst).
-  Three attempts did not close it: a wider trunk with longer segments, four
-  settings of the slice's tree builder, and a planned slice tree
-  (runs/slice_cts_03.rst, runs/slice_cts_04.rst). It stays listed with its
-  best figure. Sign-off's own `clocks` check, which stops at the slices'
-  timing views, passes at all four levels.
+  631.1 ps flat on the mended design (make_signoff_07), 649.5 ps with the
+  kit update's scaled extraction, and at release 1.0 626.6 ps flat, 645.9
+  ps with the scaled extraction and 657.3 ps flat after the ECO
+  (make_signoff_04). The column buffers that drive the slice pins switch
+  378.4 to 383.4 ps after the root and the slice tree adds 247.7 ps, over
+  about 1,210 um of clock wire from the corner root. Three attempts did not
+  close it: a wider trunk with longer segments, four settings of the
+  slice's tree builder, and a planned slice tree
+  (runs/clock_insertion_01.rst, runs/slice_cts_03.rst,
+  runs/slice_cts_04.rst). The top's gate clones took its own registers
+  under the slices' (runs/clock_insertion_02.rst), and the rest of the
+  difference from release 1.0 lies in the mended slice's leaf stage, 11.8 ps
+  slower, which a new slice layout is needed to mend. It stays listed with
+  its best figure. Sign-off's own `clocks` check, which stops at the
+  slices' timing views, passes at every level signed off.
 - The writer of the hand-off SDC, with plain port delays for each mode and
   corner, and its check against the slacks of the writing session
   (integration notes, section 11) pass on the routed frozen slice and top
