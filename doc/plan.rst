@@ -1265,7 +1265,8 @@ in a session of their own, because ``extract_parasitics`` reorders the wires of
 the database it reads and drops the router's patches. A wire that is still
 over its slew limit after the first repair, and whose driver stands at least
 60 um from the load, gets a repeater at the middle, as in the frozen top's
-slew stage.
+slew stage. A net whose late loads all lie nearer their driver gets one
+repeater at the centre of those loads.
 
 The repair runs in two rounds (``eco/eco_repair.tcl``, ``ECO_ROUND``). The
 first swaps and repairs on the frozen wires, and judges the nets that it makes
