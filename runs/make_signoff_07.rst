@@ -200,7 +200,15 @@ The repeater pass of round 2 gave ``net10685`` its repeater:
 Round 2's route then ran out of memory twice beside the top's sign-off
 (the kernel killed the router, whose ``oom_score_adj`` was raised so that
 the sign-off would be spared), and was started again once the sign-off had
-ended.
+ended. It routed with 0 violations (14:13 to 14:36), and the finished ECO
+slice reads:
+
+.. code-block:: text
+
+   7_6_timing   SS  wns_ps  6.4   hold_ps 8.6    FF  hold_ps 4.2   shift hold ps 0.9
+   7_6_electrical  (no violator listed)
+   7_6_banned   total 0
+   hold_buffers  vbw_slice  14748 cells, 1075.3 of 10883.4 um2, 9.88%   limit under 10%   pass
 
 7 Not Run
 =========

@@ -56,4 +56,4 @@ slice_route_05,vbw_slice,final,28.0,0.0,12.5,0,0,19726,mended RTL at 605da8c wit
 handoff_sdc_02,both,handoff,,,,,,,make handoff-slice handoff-top on the routed frozen databases of make_signoff_06; all 12 hand-off SDC checks pass (1540 slice and 2292 top port slacks within 0.002 ps of the writing session); writer sessions 1.0 to 1.4 min each; ECO levels not run
 make_signoff_06,both,signoff,6.8,0.0,6.8,0,0,,mended RTL from 605da8c to 89a4d51; make signoff with --record then led by hand; frozen slice SIGNOFF PASS (record); frozen top laid out (flow +10.0 ps setup hold +13.1/+6.8 ps) and SIGNOFF PASS (record) setup +6.85 ps hold +6.80 ps; flat SS +12.8 ps hold +13.1 ps FF +6.8 ps insertion 637.1 ps; ECO slice route stopped on DRT-1231 then killed for memory; ECOs not rebuilt
 clock_insertion_02,vbw_top,cts,5.0,0.0,5.7,,,,top gate clones per 24 registers within 16 um on the column region nearest their registers; tree stage on make_signoff_07's placement: least group need -41.0 to +44.6 ps; top register latest 667.8 to 655.7 ps (estimate); flat latest 637.1 (top register) to 631.1 ps (slice flop); top registers 608.7 ps; skew 83.7 to 75.1 ps
-make_signoff_07,vbw_top,final,7.2,0.0,6.0,0,0,7398.5,new top layout at e2d7336 on the slice views of 5b9e2e2; rst_fabric_n release clocked; GRT +26.9 ps; slew stage stopped on DRT-1231 and routed afresh (hold -3.9 ps FF); third repair round 123 nets; flat SS +5.2 ps hold +22.2 ps FF +6.0 ps insertion 631.1 ps (649.5 ps scaled RC); ECO slice first build failed electrical (net10685 344.4 ps) and was mended; second build stopped for memory
+make_signoff_07,vbw_top,final,7.2,0.0,6.0,0,0,7398.5,new top layout at e2d7336 on the slice views of 5b9e2e2; rst_fabric_n release clocked; GRT +26.9 ps; slew stage stopped on DRT-1231 and routed afresh (hold -3.9 ps FF); third repair round 123 nets; flat SS +5.2 ps hold +22.2 ps FF +6.0 ps insertion 631.1 ps (649.5 ps scaled RC); ECO slice first build failed electrical (net10685 344.4 ps) and was mended; second build +6.4 ps hold +4.2 ps FF with no electrical violator, not signed off

@@ -75,8 +75,9 @@ again on those views, with its clock gates cloned per group of registers
 (runs/clock_insertion_02.rst) and the release of `rst_fabric_n` timed as a
 clocked `clk_fabric` input. The top's sign-off gave SIGNOFF PASS in a
 `--record` run (29 checks). The kit-update ECO slice
-was built again with a mend of its first build's slew miss, but its second
-build has not finished, and neither ECO level is signed off. The ECO top
+was built again with a mend of its first build's slew miss (the flow's own
+report of the second build lists no slew or capacitance violator), and
+neither ECO level is signed off. The ECO top
 has not been built on the new top, and no release run has been made of the
 mended design. Rows that name make_signoff_06, make_signoff_07 or
 slice_route_05 give the mended design's figures. Every other layout and
@@ -189,8 +190,9 @@ Open, with every sign-off miss listed in `signoff/pending`:
   of all four configurations remain. The ECO slice's first build failed
   `electrical` in its sign-off on one net of 87 loads that the repeater
   pass had left to `repair_design`; the pass now gives such a net a
-  repeater, and the second build was stopped for memory in its round 2
-  route. The slice's hold buffers stand at 9.89% of its cell area against
+  repeater, and the second build (setup +6.4 ps, hold +4.2 ps at FF, no
+  violator in its electrical report, 0 banned cells) has not been signed
+  off. The slice's hold buffers stand at 9.89% of its cell area against
   the limit of 10% (9.88% in the ECO slice's first build).
 - Clock insertion misses the specified 595 ps at the latest slice flops:
   631.1 ps flat on the mended design (make_signoff_07), 649.5 ps with the
