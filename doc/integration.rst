@@ -169,15 +169,16 @@ clock pin at SS, and the earliest 556.1 ps, in the flat timing of
 make_signoff_07 (``make check-flat-SS`` on the layout of commit ``e2d7336``).
 That is 36.1 ps over the 595 ps that the specification allows for balancing
 with the neighbouring blocks. Under the kit update's wire capacitance the
-same layout reads 649.5 ps (``make check-insertion-eco``). The kit-update
-ECO of this layout has not been built yet, so no figure after the ECO is
-given. The integrator must allow for the measured figure, or place the
+same layout reads 649.5 ps (``make check-insertion-eco``), and after the
+kit-update ECO 657.8 ps (``make eco-own-checks`` in make_signoff_07). The
+integrator must allow for the measured figure, or place the
 block's clock entry nearer its far slices. The column buffers that drive the
 slices' clock pins switch 378.4 to 383.4 ps after the top's clock pin.
 
 The port budgets of section 3 are met in both modes at SS and FF by the
-signed-off top (top_route_09). The slack figures per interface are in that
-run's record.
+signed-off top and ECO top of make_signoff_07, in sign-off's ``slack`` check
+on the slices' timing views. Flat timing of the ECO levels misses three
+raster inputs by up to 2.8 ps (section 13).
 
 8 Pin orders
 ============
@@ -203,9 +204,9 @@ um, near the slices' vertical centre lines, and the VSS rows are offset from
 the VDD rows by 18.6 um. ``signoff/vbw_top_bumps.toml`` lists the feed points.
 The static drop of 3% per rail is shared as 1.0% inside a slice and 2.0% in
 the top. Measured at SS with the workload's activity and 1.4 mW per
-``fakeram_256x128`` and 0.8 mW per other SRAM: 0.647% in the slice
-(signoff_slice_05) and 1.626% on VDD and 1.640% on VSS in the top
-(top_route_09), for 447.5 mW in all (an estimate on the typical-only SRAM
+``fakeram_256x128`` and 0.8 mW per other SRAM: 0.658% in the slice
+(make_signoff_06) and 1.633% on VDD and 1.648% on VSS in the top
+(make_signoff_07), for 451.8 mW in all (an estimate on the typical-only SRAM
 model).
 
 10 Scan
@@ -275,27 +276,26 @@ The ECO versions swap every banned cell (the xp33 drive of every cell and
 every SLVT flop, latch and clock gate) for its LVT twin, which keeps the
 footprint, and repair timing under the updated wire capacitance by resizing,
 inserting and taking cells to another threshold voltage, in two rounds and a
-final stage on the routed wires. In the slice (eco_slice_02, rebuilt
-with the same counts in make_signoff_03), 741 cells took their twins, 5
-banned cells were replaced by another cell and moved, 178 cells took
-another threshold voltage in place, 5 were resized and 41 inserted. The
-top's own cells had no banned cell; its two rounds and final stage
-(make_signoff_03) resized 159 cells, took 26 to another threshold voltage
-and inserted 393, four of them repeaters: three at the middle of channel
-wires of 140 to 158 um and one on the 199 um wire from the ``clk_fabric``
-port to the root of its tree, which the updated capacitance took over the
-slew limit. No banned instance remains at either level, and every other
-instance keeps its place and its wires, except where the router moved
-neighbouring wires of rerouted nets. The ECO slice's clock arrives 207.6 ps
-after its pin at the latest, against the frozen slice's 196.7 ps
-(make_signoff_03).
+final stage on the routed wires. In the slice of make_signoff_07, 752 cells
+took their twins, 2 banned cells were replaced by another cell and moved, 25
+cells took another threshold voltage in place, 2 were resized and 50
+inserted. The top's own cells had no banned cell. Its two rounds and final
+stage resized 138 cells, took 43 to another threshold voltage and inserted
+196, five of them repeaters at the middle of channel wires of 149 to 164 um.
+No banned instance remains at either level, and every other instance keeps
+its place and its wires, except where the router moved neighbouring wires of
+rerouted nets. The ECO slice's clock arrives 213.1 ps after its pin on the
+mean at SS, against the frozen slice's 201.8 ps (the sign-off runs of
+make_signoff_07 and make_signoff_06).
 
 13 Open items
 =============
 
 The open items are listed in ``signoff/pending`` with their figures. For
-integration they are the clock insertion of section 7. All four configurations, the
-slice and the top, frozen and after the ECO, are signed off in release runs
-of make_signoff_04 (release 1.0). That run's ECO top has 378 inserted, 159
-resized and 25 threshold-voltage swaps on the top's own cells, and the ECO
-route laid the 13 clock trunk nets again.
+integration they are the clock insertion of section 7, and a setup miss of
+2.8 ps in flat timing of the ECO levels at three raster inputs, whose budget
+counts from the mean register arrival over the slices' registers as well.
+All four configurations of the mended design, the slice and the top, frozen
+and after the ECO, give SIGNOFF PASS in the ``--record`` runs of
+make_signoff_06 (frozen slice) and make_signoff_07 (the others, layouts of
+commit ``e2d7336`` and ECO of commit ``28e3c6f``).

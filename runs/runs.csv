@@ -57,3 +57,5 @@ handoff_sdc_02,both,handoff,,,,,,,make handoff-slice handoff-top on the routed f
 make_signoff_06,both,signoff,6.8,0.0,6.8,0,0,,mended RTL from 605da8c to 89a4d51; make signoff with --record then led by hand; frozen slice SIGNOFF PASS (record); frozen top laid out (flow +10.0 ps setup hold +13.1/+6.8 ps) and SIGNOFF PASS (record) setup +6.85 ps hold +6.80 ps; flat SS +12.8 ps hold +13.1 ps FF +6.8 ps insertion 637.1 ps; ECO slice route stopped on DRT-1231 then killed for memory; ECOs not rebuilt
 clock_insertion_02,vbw_top,cts,5.0,0.0,5.7,,,,top gate clones per 24 registers within 16 um on the column region nearest their registers; tree stage on make_signoff_07's placement: least group need -41.0 to +44.6 ps; top register latest 667.8 to 655.7 ps (estimate); flat latest 637.1 (top register) to 631.1 ps (slice flop); top registers 608.7 ps; skew 83.7 to 75.1 ps
 make_signoff_07,vbw_top,final,7.2,0.0,6.0,0,0,7398.5,new top layout at e2d7336 on the slice views of 5b9e2e2; rst_fabric_n release clocked; GRT +26.9 ps; slew stage stopped on DRT-1231 and routed afresh (hold -3.9 ps FF); third repair round 123 nets; flat SS +5.2 ps hold +22.2 ps FF +6.0 ps insertion 631.1 ps (649.5 ps scaled RC); ECO slice first build failed electrical (net10685 344.4 ps) and was mended; second build +6.4 ps hold +4.2 ps FF with no electrical violator, not signed off
+make_signoff_07,vbw_slice_eco,signoff,6.4,0.0,6.0,0,0,10883.4,ECO slice second build (near-load repeater on net10685): 752 twins; 2 replaced; 25 Vt swaps; 2 resized; 50 inserted; SIGNOFF PASS (record) 29 checks setup +6.36 ps hold +6.01 ps IR 0.667% clock 213.1 ps skew 70.3 ps; 0 banned
+make_signoff_07,vbw_top_eco,signoff,3.0,0.0,8.0,0,0,7424.9,ECO top on the new top: scaled RC -35.8 ps to flow +6.5 ps hold +8.0 ps FF; 138 resized; 43 Vt swaps; 196 inserted (5 repeaters); 0 moved; SIGNOFF PASS (record) 30 checks setup +3.01 ps hold +8.02 ps IR 1.634% skew 96.7 ps; flat after ECO setup -2.8 ps insertion 657.8 ps; hand-off 24 SDC files pass

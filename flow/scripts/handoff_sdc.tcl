@@ -156,7 +156,32 @@ proc exception_text {name value spec} {
 }
 
 # Options of each bound as {flag objects ...}, and for each output named in
-# the -to of a bound, the startpoints from which that bound governs it
+# the -to of a bound, the startpoints from which that bound governs it. A
+# bound from one edge of its startpoints (-rise_from, -fall_from) governs only
+# that edge.
+set from_flags {-from -rise_from -fall_from}
+
+proc from_flag {spec} {
+  foreach flag $::from_flags {
+    if {[dict exists $spec $flag]} {
+      return $flag
+    }
+  }
+  return ""
+}
+
+proc governs {narrow port flag start} {
+  if {![dict exists $narrow $port]} {
+    return 0
+  }
+  foreach {other_flag other_start} [dict get $narrow $port] {
+    if {$other_start eq $start && $other_flag in [list -from $flag]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set specs  {}
 set narrow {}
 foreach index $bounded {
@@ -167,16 +192,19 @@ foreach index $bounded {
   for {set i 0} {$i < [llength $words] - 1} {incr i} {
     set flag [lindex $words $i]
     if {$flag eq "-ignore_clock_latency"} continue
-    if {$flag ni {-from -through -to}} {
+    if {$flag ni [concat $from_flags {-through -to}]} {
       error "handoff_sdc: unexpected option $flag in $command"
     }
     incr i
     lappend spec $flag [concat {*}[lindex $words $i]]
   }
   dict set specs $index [list $name [lindex $words end] $spec]
-  if {[dict exists $spec -from] && [dict exists $spec -to]} {
+  set start_flag [from_flag $spec]
+  if {$start_flag ne "" && [dict exists $spec -to]} {
     foreach object [dict get $spec -to] {
-      dict lappend narrow $object {*}[dict get $spec -from]
+      foreach start [dict get $spec $start_flag] {
+        dict lappend narrow $object $start_flag $start
+      }
     }
   }
 }
@@ -209,15 +237,16 @@ dict for {index entry} $specs {
     }
   }
   if {![llength $scope]} continue
-  if {![dict exists $spec -from]} {
+  set start_flag [from_flag $spec]
+  if {$start_flag eq ""} {
     error "handoff_sdc: a bound without -from may reach resolved outputs: [lindex $body $index]"
   }
 
   # Outputs that the bound reaches from each startpoint, by the arrival that
   # their delay holds, apart from those that a bound naming them governs
   set reached {}
-  foreach start [dict get $spec -from] {
-    set query [list -from $start -to $scope -path_delay [string range $side 1 end] \
+  foreach start [dict get $spec $start_flag] {
+    set query [list $start_flag $start -to $scope -path_delay [string range $side 1 end] \
       -path_group [list "path delay"] -group_path_count 1000000 -endpoint_path_count 1]
     foreach {flag objects} $spec {
       if {$flag eq "-through"} {
@@ -227,7 +256,7 @@ dict for {index entry} $specs {
     foreach end [find_timing_paths {*}$query] {
       if {![$end is_path_delay]} continue
       set port [get_ports [get_full_name [$end pin]]]
-      if {$port ni $to_ports && [dict exists $narrow $port] && $start in [dict get $narrow $port]} continue
+      if {$port ni $to_ports && [governs $narrow $port $start_flag $start]} continue
       dict lappend reached [list $start [format %.4f [dict get $outputs $port $side]]] $port
     }
   }
@@ -243,7 +272,7 @@ dict for {index entry} $specs {
     set extra {}
     dict for {key ports} $reached {
       lassign $key start arrival
-      set narrower [list -from [list $start]]
+      set narrower [list $start_flag [list $start]]
       foreach {flag objects} $spec {
         if {$flag eq "-through"} {
           lappend narrower $flag $objects

@@ -74,13 +74,13 @@ route's margins were widened in slice_route_05), and its views in
 again on those views, with its clock gates cloned per group of registers
 (runs/clock_insertion_02.rst) and the release of `rst_fabric_n` timed as a
 clocked `clk_fabric` input. The top's sign-off gave SIGNOFF PASS in a
-`--record` run (29 checks). The kit-update ECO slice
-was built again with a mend of its first build's slew miss (the flow's own
-report of the second build lists no slew or capacitance violator), and
-neither ECO level is signed off. The ECO top
-has not been built on the new top, and no release run has been made of the
-mended design. Rows that name make_signoff_06, make_signoff_07 or
-slice_route_05 give the mended design's figures. Every other layout and
+`--record` run (29 checks). The kit-update ECO of both levels was built
+again on these layouts in make_signoff_07, from commit `28e3c6f`, after a
+mend of the ECO slice's first build's slew miss, and both ECO levels gave
+SIGNOFF PASS in `--record` runs (29 checks at the slice, 30 at the top).
+Release runs of the mended design follow below where they were made. Rows
+that name make_signoff_06, make_signoff_07 or slice_route_05 give the
+mended design's figures. Every other layout and
 sign-off figure below is release 1.0's (commit `95f984b`).
 
 Rows and figures marked (estimate) are timing and power that rest on the
@@ -102,7 +102,7 @@ derate. They are estimates on the typical-only SRAM model.
 | Placed setup WNS at SS, top (estimate) | no worse than -47 ps | +40.8 ps (`clk_core`) | make_signoff_07 (the top's placement) |
 | Slice insertion, pin to flop or SRAM | at most 230 ps (plan) | 160.7 to 206.1 ps to flops, 183.2 to 193.3 ps to SRAMs (tree estimate, late) | slice_route_05 |
 | Root to slice clock pin | 330 ps (plan) | 384.9 to 400.8 ps late, 338.0 to 351.9 ps early, routed (open) | top_route_06 |
-| Root to any flop or macro, SS | at most 595 ps | 631.1 ps flat, at a slice flop, and 649.5 ps with the kit update's scaled extraction; the top's own registers 608.7 ps, 22.4 ps before the slices' latest (open after three attempts and the top's gate clones: runs/clock_insertion_01.rst, slice_cts_03.rst, slice_cts_04.rst, clock_insertion_02.rst); at release 1.0, 626.6 ps flat, 645.9 ps with the scaled extraction and 657.3 ps flat after the ECO | `make check-flat-SS` and `make check-insertion-eco` in make_signoff_07; `make eco-own-checks` in make_signoff_04 |
+| Root to any flop or macro, SS | at most 595 ps | 631.1 ps flat, at a slice flop, 649.5 ps with the kit update's scaled extraction and 657.8 ps flat after the ECO; the top's own registers 608.7 ps, 22.4 ps before the slices' latest (open after three attempts and the top's gate clones: runs/clock_insertion_01.rst, slice_cts_03.rst, slice_cts_04.rst, clock_insertion_02.rst); at release 1.0, 626.6 ps flat, 645.9 ps with the scaled extraction and 657.3 ps flat after the ECO (make_signoff_04) | `make check-flat-SS`, `make check-insertion-eco` and `make eco-own-checks` in make_signoff_07 |
 | Skew within `clk_core` | at most 100 ps | 75.1 ps late-arrival spread, flat | `make check-flat-SS` in make_signoff_07 |
 | Slice sign-off | SIGNOFF PASS | SIGNOFF PASS in a `--record` run, 29 checks passed; no release run yet of the mended slice | make_signoff_06 (release runs of release 1.0 in make_signoff_05 and _04) |
 | Routed setup and hold, slice (estimate) | no negative slack | +27.99 ps setup at SS, +7.43 ps hold at FF (`slack` 36 of 36) | make_signoff_06 (slice_route_05) |
@@ -125,10 +125,10 @@ derate. They are estimates on the typical-only SRAM model.
 | Top slew, capacitance, fanout | Liberty and SDC limits | passed (`electrical` 13 of 13; worst slew 319.4 ps against 320) | make_signoff_07 |
 | Top power, workload at SS (estimate) | not specified | 451.8 mW, slices included | make_signoff_07 |
 | `make signoff` wall time, clean checkout | at most 6 h | make_signoff_05, on the current machine: make's own count 5 h 19 min, to the end of the ECO top's sign-off, with the ECO top's stages, the frozen top's sign-off and the own ECO checks run again by hand after a memory kill and a fault of the stage order, all ended after 5 h 53 min (open: the corrected order has not run whole, and its critical path is about 5 h 45 min, plan section 14). make_signoff_03 took 5 h 48 min with hand steps; on the slower machine of make_signoff_04 the slice's flow took 2 h 18 min and the top's layout 4 h 20 min | make_signoff_05 |
-| Banned cells after the ECO | none at any level | 0 in the top's 2,421,571 instances and in the ECO slice's netlist (81,992 instances), counted once for each of the 8 placements; the check caught one banned flop planted in a copy of each level | `make eco-top-banned`, `make eco-top-banned-fault` in make_signoff_05 and make_signoff_04 (make_signoff_03 before) |
-| ECO slice sign-off | SIGNOFF PASS | SIGNOFF PASS in a release run (`--release`), 29 checks passed: setup +6.5 ps at SS, hold +1.8 ps at FF (estimate), IR 0.656%, clock 207.6 ps and skew 68.2 ps, `frozen` passed | make_signoff_05 and make_signoff_04 (make_signoff_03 and eco_slice_02 before) |
-| ECO top sign-off | SIGNOFF PASS | SIGNOFF PASS in a release run (`--release`), 30 checks passed, after its `--record` run (29 passed) wrote its rows: setup +10.2 ps at SS, hold +7.0 ps at FF (estimate), IR 1.627%, clock 562.0 ps and skew 86.6 ps, 444.4 mW (estimate); `routing` 6 of 6 and `drc` with the trunk's nets laid again by the ECO route, `frozen` 6 of 6 | make_signoff_05 (release run) and make_signoff_04 (make_signoff_03 failed `routing` on 4 M6 markers beside the trunk) |
-| Own checks on the ECO databases | as for the frozen design | flat SS setup +0.9 ps, hold +10.0 ps (estimate), skew 90.6 ps; FF hold +1.8 ps (estimate); insertion 657.3 ps (open); SLVT 15.46% / 7.61%; hold buffers 4.38% / 8.60%; scan shift passes on every chain | `make eco-own-checks` in make_signoff_05 and make_signoff_04 (make_signoff_03 before) |
+| Banned cells after the ECO | none at any level | 0 in the top's 2,426,508 instances and in the ECO slice's netlist (88,719 instances), counted once for each of the 8 placements; the check caught one banned flop planted in a copy of each level | `make eco-top-banned`, `make eco-top-banned-fault` in make_signoff_07 (make_signoff_05 and _04 at release 1.0) |
+| ECO slice sign-off | SIGNOFF PASS | SIGNOFF PASS in a `--record` run, 29 checks passed: setup +6.36 ps at SS, hold +6.01 ps at FF (estimate), IR 0.667%, clock 213.1 ps and skew 70.3 ps, 54.5 mW (estimate), `frozen` passed (2 cells changed place, both replaced banned cells) | make_signoff_07 (release runs of release 1.0 in make_signoff_05 and _04) |
+| ECO top sign-off | SIGNOFF PASS | SIGNOFF PASS in a `--record` run, 30 checks passed: setup +3.01 ps at SS, hold +8.02 ps at FF (estimate), IR 1.634%, clock 565.9 ps and skew 96.7 ps, 448.5 mW (estimate); `routing` 6 of 6, `drc` passed; `frozen` 6 of 6 (196 cells inserted, 181 resized or taken to another threshold voltage, none moved) | make_signoff_07 (release runs of release 1.0 in make_signoff_05 and _04) |
+| Own checks on the ECO databases | as for the frozen design | flat SS setup -2.8 ps at three raster inputs (open), hold +23.0 ps (estimate), skew 86.9 ps; FF hold +6.0 ps (estimate); insertion 657.8 ps (open); SLVT 14.99% / 4.49%; hold buffers 9.88% / 5.51%; scan shift passes on every chain; at release 1.0 setup +0.9 ps and insertion 657.3 ps | `make eco-own-checks` in make_signoff_07 (make_signoff_05 and _04 at release 1.0) |
 
 ## Outline and RTL freeze
 
@@ -183,20 +183,28 @@ all four configurations in release runs of make_signoff_04, release 1.0.
 
 Open, with every sign-off miss listed in `signoff/pending`:
 
-- The mended RTL of function_02 is signed off at the frozen slice
-  (make_signoff_06) and at the frozen top's new layout (make_signoff_07),
-  both in `--record` runs. Both kit-update ECOs, their
-  sign-offs and own checks, the ECO levels' hand-off and the release runs
-  of all four configurations remain. The ECO slice's first build failed
-  `electrical` in its sign-off on one net of 87 loads that the repeater
-  pass had left to `repair_design`; the pass now gives such a net a
-  repeater, and the second build (setup +6.4 ps, hold +4.2 ps at FF, no
-  violator in its electrical report, 0 banned cells) has not been signed
-  off. The slice's hold buffers stand at 9.89% of its cell area against
-  the limit of 10% (9.88% in the ECO slice's first build).
+- The mended RTL of function_02 is signed off in `--record` runs at all
+  four levels: the frozen slice (make_signoff_06), and the frozen top, the
+  ECO slice and the ECO top (make_signoff_07). The ECO slice's first build
+  failed `electrical` in its sign-off on one net of 87 loads that the
+  repeater pass had left to `repair_design`; the pass now gives such a net
+  a repeater, and the second build passed. The slice's hold buffers stand
+  at 9.89% of its cell area against the limit of 10% (9.88% in the ECO
+  slice).
+- Flat timing of the ECO levels misses setup by 2.8 ps (TNS -5.0 ps) at
+  three raster inputs (pending row `eco-own-checks`), where the ECO top's
+  own timing reads +6.5 ps and its sign-off +3.01 ps. The raster budget
+  counts from the mean register arrival, and flat timing takes the mean
+  over the slices' registers as well. Under the updated capacitance the
+  ECO slice's tree runs 11.3 ps slower than the frozen slice's, while the
+  top's registers keep the frozen tree's balance, so the flat reference
+  lies 9.3 ps after the one that the ECO's repair saw (2.0 ps on the
+  frozen design). The ECO's repair does not yet time the ports against the
+  flat mean.
 - Clock insertion misses the specified 595 ps at the latest slice flops:
   631.1 ps flat on the mended design (make_signoff_07), 649.5 ps with the
-  kit update's scaled extraction, and at release 1.0 626.6 ps flat, 645.9
+  kit update's scaled extraction and 657.8 ps flat after the ECO, and at
+  release 1.0 626.6 ps flat, 645.9
   ps with the scaled extraction and 657.3 ps flat after the ECO
   (make_signoff_04). The column buffers that drive the slice pins switch
   378.4 to 383.4 ps after the root and the slice tree adds 247.7 ps, over
@@ -212,10 +220,10 @@ Open, with every sign-off miss listed in `signoff/pending`:
   slices' timing views, passes at every level signed off.
 - The writer of the hand-off SDC, with plain port delays for each mode and
   corner, and its check against the slacks of the writing session
-  (integration notes, section 11) pass on the routed frozen slice and top
-  of make_signoff_06, all twelve files within 0.002 ps
-  (runs/handoff_sdc_02.rst). The ECO levels' hand-off has not run on the
-  mended design.
+  (integration notes, section 11) pass on all four levels of
+  make_signoff_07, all 24 files within 0.002 ps. The writer now reads
+  bounds from one edge of a pin, which the top's `rst_fabric_n` bounds
+  use.
 - make_signoff_05, the rebuild on the current build machine, repeats the
   release figures but was led by hand from its third hour: the ECO top's
   router was killed for memory, and the frozen top's sign-off ran before
