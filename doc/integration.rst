@@ -298,4 +298,5 @@ counts from the mean register arrival over the slices' registers as well.
 All four configurations of the mended design, the slice and the top, frozen
 and after the ECO, give SIGNOFF PASS in the ``--record`` runs of
 make_signoff_06 (frozen slice) and make_signoff_07 (the others, layouts of
-commit ``e2d7336`` and ECO of commit ``28e3c6f``).
+commit ``e2d7336`` and ECO of commit ``28e3c6f``), and in release runs of
+make_signoff_07.

@@ -362,10 +362,28 @@ each of the top's files, and the check passed every file:
    handoff_sdc_check pass vbw_top_func_ss.sdc: 2292 slacks compared, 0 differ, largest gap 0.0010 ps (within 0.01)
    handoff_sdc_check pass vbw_top_shift_ff.sdc: 2292 slacks compared, 0 differ, largest gap 0.0020 ps (within 0.01)
 
-12 Not Run
+12 Release Runs
+===============
+
+``signoff run --release`` of each configuration, into a folder of its own
+(``build/signoff_release``), so that the two tops read the slices' reports
+of the ``--record`` runs on the same databases. The frozen slice and top ran
+side by side, then the ECO slice and ECO top:
+
+.. code-block:: text
+
+   17:02 to 17:47  SIGNOFF PASS vbw_slice: 30 passed; not applicable: frozen, antenna, levels, faults
+   17:02 to 18:13  SIGNOFF PASS vbw_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   17:48 to 18:32  SIGNOFF PASS vbw_slice_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   18:13 to 19:22  SIGNOFF PASS vbw_top_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+``record`` passed in each (20 or 21 figures within 2% of
+``runs/signoff.csv``), and ``rebuilt`` passed at the frozen slice (4 of 4).
+
+13 Not Run
 ==========
 
-No release run (``--release``) of the four configurations is part of this
-record. The ECO top's repair was not run again with the flat reference of
-section 9, and the slice was not laid out again for its leaf stage
-(runs/clock_insertion_02.rst).
+The stages were led by hand on a kept build folder, so this is not one
+untouched ``make signoff``. The ECO top's repair was not run again with the
+flat reference of section 9, and the slice was not laid out again for its
+leaf stage (runs/clock_insertion_02.rst).

@@ -59,3 +59,4 @@ clock_insertion_02,vbw_top,cts,5.0,0.0,5.7,,,,top gate clones per 24 registers w
 make_signoff_07,vbw_top,final,7.2,0.0,6.0,0,0,7398.5,new top layout at e2d7336 on the slice views of 5b9e2e2; rst_fabric_n release clocked; GRT +26.9 ps; slew stage stopped on DRT-1231 and routed afresh (hold -3.9 ps FF); third repair round 123 nets; flat SS +5.2 ps hold +22.2 ps FF +6.0 ps insertion 631.1 ps (649.5 ps scaled RC); ECO slice first build failed electrical (net10685 344.4 ps) and was mended; second build +6.4 ps hold +4.2 ps FF with no electrical violator, not signed off
 make_signoff_07,vbw_slice_eco,signoff,6.4,0.0,6.0,0,0,10883.4,ECO slice second build (near-load repeater on net10685): 752 twins; 2 replaced; 25 Vt swaps; 2 resized; 50 inserted; SIGNOFF PASS (record) 29 checks setup +6.36 ps hold +6.01 ps IR 0.667% clock 213.1 ps skew 70.3 ps; 0 banned
 make_signoff_07,vbw_top_eco,signoff,3.0,0.0,8.0,0,0,7424.9,ECO top on the new top: scaled RC -35.8 ps to flow +6.5 ps hold +8.0 ps FF; 138 resized; 43 Vt swaps; 196 inserted (5 repeaters); 0 moved; SIGNOFF PASS (record) 30 checks setup +3.01 ps hold +8.02 ps IR 1.634% skew 96.7 ps; flat after ECO setup -2.8 ps insertion 657.8 ps; hand-off 24 SDC files pass
+make_signoff_07,both,release,3.0,0.0,6.0,0,0,,release runs (--release) of the frozen slice of make_signoff_06 and the frozen top and both ECO levels of make_signoff_07: all four SIGNOFF PASS (30; 30; 30; 31 passed); record within 2% at each; rebuilt 4 of 4 at the frozen slice; tops read the slices' --record reports

@@ -78,7 +78,11 @@ clocked `clk_fabric` input. The top's sign-off gave SIGNOFF PASS in a
 again on these layouts in make_signoff_07, from commit `28e3c6f`, after a
 mend of the ECO slice's first build's slew miss, and both ECO levels gave
 SIGNOFF PASS in `--record` runs (29 checks at the slice, 30 at the top).
-Release runs of the mended design follow below where they were made. Rows
+Release runs (`signoff run --release`) of the same four databases then
+gave SIGNOFF PASS at every level, with their `record` check holding every
+figure within 2% of `runs/signoff.csv` (30 checks each at the frozen slice,
+frozen top and ECO slice, 31 at the ECO top). The two tops' release runs
+read the slices' reports of the `--record` runs, of the same databases. Rows
 that name make_signoff_06, make_signoff_07 or slice_route_05 give the
 mended design's figures. Every other layout and
 sign-off figure below is release 1.0's (commit `95f984b`).
@@ -104,7 +108,7 @@ derate. They are estimates on the typical-only SRAM model.
 | Root to slice clock pin | 330 ps (plan) | 384.9 to 400.8 ps late, 338.0 to 351.9 ps early, routed (open) | top_route_06 |
 | Root to any flop or macro, SS | at most 595 ps | 631.1 ps flat, at a slice flop, 649.5 ps with the kit update's scaled extraction and 657.8 ps flat after the ECO; the top's own registers 608.7 ps, 22.4 ps before the slices' latest (open after three attempts and the top's gate clones: runs/clock_insertion_01.rst, slice_cts_03.rst, slice_cts_04.rst, clock_insertion_02.rst); at release 1.0, 626.6 ps flat, 645.9 ps with the scaled extraction and 657.3 ps flat after the ECO (make_signoff_04) | `make check-flat-SS`, `make check-insertion-eco` and `make eco-own-checks` in make_signoff_07 |
 | Skew within `clk_core` | at most 100 ps | 75.1 ps late-arrival spread, flat | `make check-flat-SS` in make_signoff_07 |
-| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS in a `--record` run, 29 checks passed; no release run yet of the mended slice | make_signoff_06 (release runs of release 1.0 in make_signoff_05 and _04) |
+| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS in a `--record` run (29 checks) and in a release run (30 checks, `rebuilt` and `record` passed) | make_signoff_06 (`--record`), make_signoff_07 (release run) |
 | Routed setup and hold, slice (estimate) | no negative slack | +27.99 ps setup at SS, +7.43 ps hold at FF (`slack` 36 of 36) | make_signoff_06 (slice_route_05) |
 | Slice clock latency and skew, routed | within the block's 595 ps and 100 ps | 201.8 ps and 60.3 ps (`clocks` 10 of 10) | make_signoff_06 |
 | Slice clock-pin slew at TT | at most 60 ps | 48.6 ps (`clocks` 10 of 10) | make_signoff_06 |
@@ -119,15 +123,15 @@ derate. They are estimates on the typical-only SRAM model.
 | Flat timing, SS (estimate) | no negative slack | `func` setup +5.2 ps, hold +22.2 ps; `shift` setup +1012.3 ps, hold +12.5 ps | `make check-flat-SS` in make_signoff_07 |
 | Flat timing, FF (estimate) | no negative hold slack | `func` +6.0 ps, `shift` +6.0 ps | `make check-flat-FF` in make_signoff_07 |
 | Release of `rst_fabric_n` into `ahb_hreadyout` | a clocked `clk_fabric` input at the port budget (470 ps `func`, 2.0 ns `shift`), timed in setup and hold (integration notes, sections 3 and 4) | `func` setup +470.5 ps, hold +448.5 ps at SS and +300.9 ps at FF; `shift` setup +5440.5 ps | `make check-flat-SS`, `make check-flat-FF` in make_signoff_07 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS in a `--record` run, 29 checks passed; no release run yet of the mended top | make_signoff_07 (release runs of release 1.0 in make_signoff_05 and _04) |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS in a `--record` run (29 checks) and in a release run (30 checks, `record` passed) | make_signoff_07 |
 | Routed setup and hold, top (estimate) | no negative slack | +2.42 ps setup at SS, +6.04 ps hold at FF (`slack` 30 of 30) | make_signoff_07 |
 | Static IR drop, top share | at most 2.0% | 1.633% (VDD), 1.648% (VSS) at the slices' pins | make_signoff_07 |
 | Top slew, capacitance, fanout | Liberty and SDC limits | passed (`electrical` 13 of 13; worst slew 319.4 ps against 320) | make_signoff_07 |
 | Top power, workload at SS (estimate) | not specified | 451.8 mW, slices included | make_signoff_07 |
 | `make signoff` wall time, clean checkout | at most 6 h | make_signoff_05, on the current machine: make's own count 5 h 19 min, to the end of the ECO top's sign-off, with the ECO top's stages, the frozen top's sign-off and the own ECO checks run again by hand after a memory kill and a fault of the stage order, all ended after 5 h 53 min (open: the corrected order has not run whole, and its critical path is about 5 h 45 min, plan section 14). make_signoff_03 took 5 h 48 min with hand steps; on the slower machine of make_signoff_04 the slice's flow took 2 h 18 min and the top's layout 4 h 20 min | make_signoff_05 |
 | Banned cells after the ECO | none at any level | 0 in the top's 2,426,508 instances and in the ECO slice's netlist (88,719 instances), counted once for each of the 8 placements; the check caught one banned flop planted in a copy of each level | `make eco-top-banned`, `make eco-top-banned-fault` in make_signoff_07 (make_signoff_05 and _04 at release 1.0) |
-| ECO slice sign-off | SIGNOFF PASS | SIGNOFF PASS in a `--record` run, 29 checks passed: setup +6.36 ps at SS, hold +6.01 ps at FF (estimate), IR 0.667%, clock 213.1 ps and skew 70.3 ps, 54.5 mW (estimate), `frozen` passed (2 cells changed place, both replaced banned cells) | make_signoff_07 (release runs of release 1.0 in make_signoff_05 and _04) |
-| ECO top sign-off | SIGNOFF PASS | SIGNOFF PASS in a `--record` run, 30 checks passed: setup +3.01 ps at SS, hold +8.02 ps at FF (estimate), IR 1.634%, clock 565.9 ps and skew 96.7 ps, 448.5 mW (estimate); `routing` 6 of 6, `drc` passed; `frozen` 6 of 6 (196 cells inserted, 181 resized or taken to another threshold voltage, none moved) | make_signoff_07 (release runs of release 1.0 in make_signoff_05 and _04) |
+| ECO slice sign-off | SIGNOFF PASS | SIGNOFF PASS in a `--record` run (29 checks) and in a release run (30 checks): setup +6.36 ps at SS, hold +6.01 ps at FF (estimate), IR 0.667%, clock 213.1 ps and skew 70.3 ps, 54.5 mW (estimate), `frozen` passed (2 cells changed place, both replaced banned cells) | make_signoff_07 (release runs of release 1.0 in make_signoff_05 and _04) |
+| ECO top sign-off | SIGNOFF PASS | SIGNOFF PASS in a `--record` run (30 checks) and in a release run (31 checks): setup +3.01 ps at SS, hold +8.02 ps at FF (estimate), IR 1.634%, clock 565.9 ps and skew 96.7 ps, 448.5 mW (estimate); `routing` 6 of 6, `drc` passed; `frozen` 6 of 6 (196 cells inserted, 181 resized or taken to another threshold voltage, none moved) | make_signoff_07 (release runs of release 1.0 in make_signoff_05 and _04) |
 | Own checks on the ECO databases | as for the frozen design | flat SS setup -2.8 ps at three raster inputs (open), hold +23.0 ps (estimate), skew 86.9 ps; FF hold +6.0 ps (estimate); insertion 657.8 ps (open); SLVT 14.99% / 4.49%; hold buffers 9.88% / 5.51%; scan shift passes on every chain; at release 1.0 setup +0.9 ps and insertion 657.3 ps | `make eco-own-checks` in make_signoff_07 (make_signoff_05 and _04 at release 1.0) |
 
 ## Outline and RTL freeze
@@ -183,9 +187,11 @@ all four configurations in release runs of make_signoff_04, release 1.0.
 
 Open, with every sign-off miss listed in `signoff/pending`:
 
-- The mended RTL of function_02 is signed off in `--record` runs at all
-  four levels: the frozen slice (make_signoff_06), and the frozen top, the
-  ECO slice and the ECO top (make_signoff_07). The ECO slice's first build
+- The mended RTL of function_02 is signed off at all four levels: the
+  frozen slice (make_signoff_06), and the frozen top, the ECO slice and the
+  ECO top (make_signoff_07), in `--record` runs and then in release runs.
+  These were separate runs led stage by stage on a kept build folder, not
+  one untouched `make signoff`. The ECO slice's first build
   failed `electrical` in its sign-off on one net of 87 loads that the
   repeater pass had left to `repair_design`; the pass now gives such a net
   a repeater, and the second build passed. The slice's hold buffers stand
