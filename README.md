@@ -82,7 +82,10 @@ Release runs (`signoff run --release`) of the same four databases then
 gave SIGNOFF PASS at every level, with their `record` check holding every
 figure within 2% of `runs/signoff.csv` (30 checks each at the frozen slice,
 frozen top and ECO slice, 31 at the ECO top). The two tops' release runs
-read the slices' reports of the `--record` runs, of the same databases. Rows
+read the slices' reports of the `--record` runs, of the same databases.
+The project's own checks still miss the clock insertion in all three
+checks and, after the ECO, flat setup by 2.8 ps (`signoff/pending`), so
+the mended design is not signed off in full. Rows
 that name make_signoff_06, make_signoff_07 or slice_route_05 give the
 mended design's figures. Every other layout and
 sign-off figure below is release 1.0's (commit `95f984b`).
