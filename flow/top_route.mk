@@ -27,7 +27,8 @@ top-views: $(TOP_DIR)/final/vbw_top.lef $(TOP_DIR)/final/vbw_top_ss.lib $(TOP_DI
 TOP_ROUTE_COMMON := $(TOP_SCRIPTS)/route/settings.tcl $(TOP_SCRIPTS)/settings.tcl \
                     $(TOP_SHARED)/common.tcl $(TOP_SHARED)/kit.tcl
 
-$(TOP_DIR)/stamps/grt.md5: $(TOP_SHARED)/global_route.tcl $(TOP_SHARED)/corners.tcl $(TOP_ROUTE_COMMON) top-force
+$(TOP_DIR)/stamps/grt.md5: $(TOP_SHARED)/global_route.tcl $(TOP_SHARED)/corners.tcl $(TOP_SCRIPTS)/route/clock_pins.tcl \
+                         $(TOP_ROUTE_COMMON) top-force
 	$(top_stamp)
 $(TOP_DIR)/stamps/route.md5: $(TOP_SHARED)/detail_route.tcl $(TOP_ROUTE_COMMON) top-force
 	$(top_stamp)
@@ -63,8 +64,10 @@ TOP_ROUTE_DEPS := $(TOP_STAGE_DEPS) $(TOP_DIR)/stamps/slice_ff.md5
 # Routing
 # ----------------------------------------------------------------------------
 
+# The nets to the slice clock pins are then guided on the top layers
 $(TOP_DIR)/5_1_grt.odb: $(TOP_DIR)/4_cts.odb $(TOP_DIR)/stamps/grt.md5 $(TOP_ROUTE_DEPS)
 	$(call TOP_STAGE,$(TOP_SHARED)/global_route.tcl) $(call TOP_LOG,5_1_grt)
+	$(call TOP_STAGE,$(TOP_SCRIPTS)/route/clock_pins.tcl) $(call TOP_LOG,5_1_clock_pins)
 
 $(TOP_DIR)/5_2_route.odb: $(TOP_DIR)/5_1_grt.odb $(TOP_DIR)/stamps/route.md5 $(TOP_ROUTE_DEPS)
 	$(call TOP_STAGE,$(TOP_SHARED)/detail_route.tcl) $(call TOP_LOG,5_2_route)
