@@ -35,6 +35,9 @@ $(TOP_DIR)/stamps/route.md5: $(TOP_SHARED)/detail_route.tcl $(TOP_ROUTE_COMMON) 
 $(TOP_DIR)/stamps/repair.md5: $(TOP_SHARED)/route_repair.tcl $(TOP_SHARED)/corners.tcl $(TOP_SCRIPTS)/route/repair.tcl \
                            $(TOP_ROUTE_COMMON) top-force
 	$(top_stamp)
+$(TOP_DIR)/stamps/repair_last.md5: $(TOP_SCRIPTS)/route/repair_last.tcl $(TOP_SHARED)/route_repair.tcl \
+                                 $(TOP_SHARED)/corners.tcl $(TOP_SCRIPTS)/route/repair.tcl $(TOP_ROUTE_COMMON) top-force
+	$(top_stamp)
 $(TOP_DIR)/stamps/eco.md5: $(TOP_SHARED)/route_eco.tcl $(TOP_SHARED)/corners.tcl $(TOP_ROUTE_COMMON) top-force
 	$(top_stamp)
 $(TOP_DIR)/stamps/slew.md5: $(TOP_SHARED)/route_slew.tcl flow/checks/extract.tcl $(TOP_SHARED)/corners.tcl \
@@ -109,9 +112,9 @@ $(TOP_DIR)/5_6_slew.odb: $(TOP_DIR)/5_5_eco.odb $(TOP_DIR)/stamps/slew.md5 $(TOP
 # DRT-1231 it routes every net afresh, and in make_signoff_07 those wires
 # left an input hold miss of -3.9 ps at FF (l2r_rsp_data[236] to fill_data),
 # which only a repair with its own route can mend.
-$(TOP_DIR)/5_7_repair.odb: $(TOP_DIR)/5_6_slew.odb $(TOP_DIR)/stamps/repair.md5 $(TOP_ROUTE_DEPS)
+$(TOP_DIR)/5_7_repair.odb: $(TOP_DIR)/5_6_slew.odb $(TOP_DIR)/stamps/repair_last.md5 $(TOP_ROUTE_DEPS)
 	REPAIR_SOURCE=5_6_slew REPAIR_STAGE=5_7_repair \
-	  $(call TOP_STAGE,$(TOP_SHARED)/route_repair.tcl) $(call TOP_LOG,5_7_repair)
+	  $(call TOP_STAGE,$(TOP_SCRIPTS)/route/repair_last.tcl) $(call TOP_LOG,5_7_repair)
 
 # ----------------------------------------------------------------------------
 # Fill, netlist, DEF and parasitics

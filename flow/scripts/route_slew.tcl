@@ -164,8 +164,35 @@ puts "route slew: [dict size $touched] nets touched, [expr {$afresh ? "every net
 if {![info exists route_end_iter]} {
   set route_end_iter 20
 }
+
+# In make_signoff_08 the afresh route ran a wire up the last M3 track beside
+# slice 6's west edge, and the M2 enclosure of its via lay 13 nm from the
+# slice's M2 obstruction. That one spacing fault stayed through 30 passes. So
+# a strip of edge_strip_um on M3 beside the west and east edge of every block
+# is barred while this route runs, and the strips are removed before the
+# stage is saved.
+set edge_strip_um 0.06
+set edge_layer    [[ord::get_db_tech] findLayer M3]
+set strip         [expr {round($edge_strip_um * $dbu)}]
+set edge_strips   {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  lappend edge_strips [odb::dbObstruction_create $block $edge_layer \
+    [expr {[$box xMin] - $strip}] [$box yMin] [$box xMin] [$box yMax]]
+  lappend edge_strips [odb::dbObstruction_create $block $edge_layer \
+    [$box xMax] [$box yMin] [expr {[$box xMax] + $strip}] [$box yMax]]
+}
+
+# This route may run past the level's last pass, because after the first
+# passes only the regions that hold violations are routed again, a second or
+# two each
+set slew_end_iter [expr {max($route_end_iter, 30)}]
 detailed_route -output_drc $reports/${slew_stage}_route_drc.rpt -drc_report_iter_step 5 -verbose 1 \
-  -droute_end_iter $route_end_iter
+  -droute_end_iter $slew_end_iter
+foreach obstruction $edge_strips {
+  odb::dbObstruction_destroy $obstruction
+}
 
 set violations 0
 if {[file exists $reports/${slew_stage}_route_drc.rpt]} {
