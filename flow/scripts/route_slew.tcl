@@ -165,12 +165,11 @@ if {![info exists route_end_iter]} {
   set route_end_iter 20
 }
 
-# In make_signoff_08 the afresh route ran a wire up the last M3 track beside
-# slice 6's west edge, and the M2 enclosure of its via lay 13 nm from the
-# slice's M2 obstruction. That one spacing fault stayed through 30 passes. So
-# a strip of edge_strip_um on M3 beside the west and east edge of every block
-# is barred while this route runs, and the strips are removed before the
-# stage is saved.
+# A wire on the last M3 track beside a block's west or east edge puts the M2
+# enclosure of its via 13 nm from the block's M2 obstruction, a spacing fault
+# that later passes do not clear. So a strip of edge_strip_um on M3 beside
+# the west and east edge of every block is barred while this route runs, and
+# the strips are removed before the stage is saved.
 set edge_strip_um 0.06
 set edge_layer    [[ord::get_db_tech] findLayer M3]
 set strip         [expr {round($edge_strip_um * $dbu)}]

@@ -7,13 +7,12 @@ open_stage 5_1_grt
 set reports $stage_dir/reports
 set block   [ord::get_db_block]
 
-# The global router gave the nets from the column buffers to the slice pins
+# The global router gives the nets from the column buffers to the slice pins
 # the signal layers, as it does with leaf clock nets, although the tree was
-# built and balanced on M6 wire. In make_signoff_07 three of the four ran
-# their 30 um to the pins on M3 (950 ohm against 576 ohm on column 0's M5),
-# and their slices' flops were clocked 2.6 to 7.2 ps after column 0's. Each
-# net that reaches a slice clock pin is therefore guided on the top two
-# layers, where the trunk's wide rule applies.
+# built and balanced on M6 wire. A 30 um branch to a pin on M3 has about
+# 950 ohm, against 576 ohm on M5, and clocks its slice's flops several ps
+# late. Each net that reaches a slice clock pin is therefore guided on the
+# top two layers, where the trunk's wide rule applies.
 set pin_nets {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue

@@ -2,12 +2,12 @@
 # repair_last.tcl : third repair round, slice edges barred on M3
 # ----------------------------------------------------------------------------
 
-# The third round's route is laid afresh like the slew stage's, and in
-# make_signoff_08 it held the same fault as that stage's first try: a wire on
-# the last M3 track beside slice 6's west edge, whose via's M2 enclosure lay
-# 13 nm from the slice's M2 obstruction. So a strip of edge_strip_um on M3
-# beside the west and east edge of every block is barred while the router
-# runs, and removed before the stage is saved.
+# The third round's route is laid afresh like the slew stage's and can meet
+# the same fault: a wire on the last M3 track beside a block's west or east
+# edge, whose via's M2 enclosure lies 13 nm from the block's M2 obstruction.
+# So a strip of edge_strip_um on M3 beside the west and east edge of every
+# block is barred while the router runs, and removed before the stage is
+# saved.
 set edge_strip_um 0.06
 
 rename ::detailed_route ::detailed_route_unbarred
