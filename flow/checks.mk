@@ -30,13 +30,15 @@ CHECK_ENV = FLOW_HOME=$(FLOW_HOME) FLOW_SCRIPTS=$(FLOW_SCRIPTS) LEVEL_DIR=$(SLIC
             KIT_DIR=$(SLICE_DIR)/kit TOP_SCRIPTS=$(TOP_SCRIPTS)
 CHECK_OPENROAD = openroad -no_init -no_splash -threads $(CHECKS_THREADS) -exit
 CHECK_STA      = sta -no_init -no_splash -threads $(CHECKS_THREADS) -exit
-CHECK_VERDICTS = '^(flat_timing|reset_release|clock_insertion|clock_balance|clock_skew|slvt_share|hold_buffers|slice_utilization|channel_width) |^flat timing|^report_clock_skew|^Error'
+CHECK_VERDICTS = '^(flat_timing|reset_release|clock_insertion|clock_balance|clock_skew|slvt_share|hold_buffers|slice_utilization|channel_width|clock_pin_wires) |^flat timing|^report_clock_skew|^Error'
 
-CHECK_STEPS := check-flat-SS check-flat-FF check-insertion-eco check-slvt check-hold check-utilization check-channel
+CHECK_STEPS := check-flat-SS check-flat-FF check-insertion-eco check-slvt check-hold check-utilization check-channel \
+               check-clock-pins
 CHECK_FAULT_STEPS := check-flat-fault check-slvt-fault check-hold-fault check-utilization-fault \
-                     check-channel-fault
+                     check-channel-fault check-clock-pins-fault
 
 .PHONY: checks checks-fault checks-force check-insertion-eco check-slvt check-hold check-utilization check-channel \
+        check-clock-pins \
         $(CHECK_FAULT_STEPS)
 
 checks-force:
@@ -134,6 +136,17 @@ check-channel:
 	test $$status -eq 0
 
 # ----------------------------------------------------------------------------
+# Wires into the slice clock pins
+# ----------------------------------------------------------------------------
+
+check-clock-pins:
+	@mkdir -p $(CHECKS_DIR)
+	@CHECK_DB=$(CHECK_TOP_DB) $(CHECK_OPENROAD) flow/checks/clock_pin_wires.tcl \
+	  > $(CHECKS_DIR)/clock_pin_wires.log 2>&1; status=$$?; \
+	grep -E $(CHECK_VERDICTS)'|^  ' $(CHECKS_DIR)/clock_pin_wires.log; \
+	test $$status -eq 0
+
+# ----------------------------------------------------------------------------
 # Bad inputs, each of which must fail with its message
 # ----------------------------------------------------------------------------
 
@@ -203,14 +216,25 @@ check-channel-fault:
 	@$(call expect_failure,$(CHECKS_FAULTS)/channel.log,^channel_width .* FAIL$$)
 	@rm -f $(CHECKS_FAULTS)/channel.odb
 
+# The first net into the slice clock pins laid 30 um on M3 from each pin
+check-clock-pins-fault:
+	@mkdir -p $(CHECKS_FAULTS)
+	@DAMAGE=clock_pins CHECK_DB=$(CHECK_TOP_DB) DAMAGED_DB=$(CHECKS_FAULTS)/clock_pins.odb \
+	  $(CHECK_OPENROAD) flow/checks/damage_copy.tcl > $(CHECKS_FAULTS)/clock_pins_damage.log 2>&1
+	@if CHECK_DB=$(CHECKS_FAULTS)/clock_pins.odb $(CHECK_OPENROAD) flow/checks/clock_pin_wires.tcl \
+	  > $(CHECKS_FAULTS)/clock_pins.log 2>&1; then echo "$@: clock pin check passed the damaged copy"; exit 1; fi
+	@$(call expect_failure,$(CHECKS_FAULTS)/clock_pins.log,^clock_pin_wires .* FAIL$$)
+	@rm -f $(CHECKS_FAULTS)/clock_pins.odb
+
 # ----------------------------------------------------------------------------
 # The same checks on the kit-update ECO databases
 # ----------------------------------------------------------------------------
 
 # Both levels after the ECO, with the SPEF that each ECO stage extracted with
 # the updated rules, in folders of their own. Flat timing at SS also judges
-# the clock insertion and skew; the SLVT share, the hold buffers and the scan
-# shift read the ECO databases and netlists. The four-state reset check reads
+# the clock insertion and skew; the SLVT share, the hold buffers, the wires
+# into the slice clock pins and the scan shift read the ECO databases and
+# netlists. The four-state reset check reads
 # the RTL, which the ECO leaves as it is, and is not repeated here.
 ECO_CHECK_VARS = CHECKS_DIR=$(BUILD)/checks_eco SCAN_DIR=$(BUILD)/scan_eco \
   CHECK_SLICE_DB=$(ECO_SLICE_DIR)/7_eco_final.odb CHECK_SLICE_V=$(ECO_SLICE_DIR)/7_eco_final.v \
@@ -218,7 +242,7 @@ ECO_CHECK_VARS = CHECKS_DIR=$(BUILD)/checks_eco SCAN_DIR=$(BUILD)/scan_eco \
   CHECK_TOP_DB=$(ECO_TOP_DIR)/7_eco_final.odb CHECK_TOP_V=$(ECO_TOP_DIR)/7_eco_final.v \
   CHECK_TOP_SPEF_SS=$(ECO_TOP_DIR)/7_eco_final.spef CHECK_TOP_SPEF_FF=$(ECO_TOP_DIR)/7_eco_final.spef \
   SCAN_SLICE_NETLIST=$(ECO_SLICE_DIR)/7_eco_final.v SCAN_TOP_NETLIST=$(ECO_TOP_DIR)/7_eco_final.v
-ECO_CHECK_STEPS = check-flat-SS check-flat-FF check-slvt check-hold scan-sim-slice scan-sim-top
+ECO_CHECK_STEPS = check-flat-SS check-flat-FF check-slvt check-hold check-clock-pins scan-sim-slice scan-sim-top
 
 .PHONY: eco-own-checks
 eco-own-checks:

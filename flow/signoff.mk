@@ -48,7 +48,7 @@ signoff-top:
 
 SIGNOFF_STEPS := slice-final slice-final-views top-layout top-final top-views top-bumps \
                  signoff-slice signoff-top check-flat-SS check-flat-FF check-insertion-eco check-slvt check-hold \
-                 check-utilization check-channel scan-sim-slice scan-sim-top xcheck latency \
+                 check-utilization check-channel check-clock-pins scan-sim-slice scan-sim-top xcheck latency \
                  eco-slice eco-slice-checks signoff-slice-eco eco-top eco-top-checks eco-own-checks signoff-top-eco handoff
 
 # Thread counts are pinned here, not taken from the machine, because the
@@ -71,6 +71,7 @@ SIGNOFF_GOAL_check-slvt        := check-slvt CHECKS_THREADS=2
 SIGNOFF_GOAL_check-hold        := check-hold CHECKS_THREADS=2
 SIGNOFF_GOAL_check-utilization := check-utilization CHECKS_THREADS=2
 SIGNOFF_GOAL_check-channel     := check-channel CHECKS_THREADS=2
+SIGNOFF_GOAL_check-clock-pins  := check-clock-pins CHECKS_THREADS=2
 SIGNOFF_GOAL_scan-sim-slice    := scan-sim-slice SCAN_THREADS=2
 SIGNOFF_GOAL_scan-sim-top      := scan-sim-top SCAN_THREADS=2
 SIGNOFF_GOAL_xcheck            := xcheck
@@ -96,6 +97,7 @@ SIGNOFF_AFTER_check-slvt        := slice-final top-layout
 SIGNOFF_AFTER_check-hold        := slice-final top-layout
 SIGNOFF_AFTER_check-utilization := slice-final
 SIGNOFF_AFTER_check-channel     := top-layout
+SIGNOFF_AFTER_check-clock-pins  := top-layout
 SIGNOFF_AFTER_scan-sim-slice    := slice-final
 SIGNOFF_AFTER_scan-sim-top      := slice-final top-layout
 
@@ -137,7 +139,7 @@ SIGNOFF_AFTER_handoff           := slice-final-views top-views eco-slice eco-top
 # The slice's flow and both sign-off runs make the critical path. The other
 # stages run at a lower priority and take the cores that those leave idle.
 SIGNOFF_LOW := top-layout top-final top-views top-bumps check-flat-SS check-flat-FF check-insertion-eco check-slvt \
-               check-hold check-utilization check-channel scan-sim-slice scan-sim-top xcheck latency \
+               check-hold check-utilization check-channel check-clock-pins scan-sim-slice scan-sim-top xcheck latency \
                eco-slice-checks eco-top-checks eco-own-checks handoff
 
 # Stages that run one at a time: the flat timing runs and the own checks

@@ -55,6 +55,39 @@ switch $damage {
     }
     puts "damage: slices 1 to 3 moved east"
   }
+  clock_pins {
+    # The first net into a slice clock pin runs 30 um on M3 from each pin
+    set nets {}
+    foreach inst [$block getInsts] {
+      if {![[$inst getMaster] isBlock]} continue
+      foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] ne "CLOCK" || [$iterm getNet] eq "NULL"} continue
+        dict set nets [[$iterm getNet] getName] [$iterm getNet]
+      }
+    }
+    if {![dict size $nets]} {
+      error "no net reaches a slice clock pin"
+    }
+    set net [dict get $nets [lindex [lsort [dict keys $nets]] 0]]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    set layer   [[ord::get_db_tech] findLayer M3]
+    set run     [expr {round(30.0 * [$block getDbUnitsPerMicron])}]
+    set encoder [odb::dbWireEncoder]
+    $encoder begin [odb::dbWire_create $net]
+    set branches 0
+    foreach iterm [$net getITerms] {
+      if {![[[$iterm getInst] getMaster] isBlock]} continue
+      lassign [$iterm getAvgXY] - x y
+      $encoder newPath $layer ROUTED
+      $encoder addPoint $x $y
+      $encoder addPoint $x [expr {$y + $run}]
+      incr branches
+    }
+    $encoder end
+    puts "damage: net [$net getName] runs 30 um on M3 from each of its $branches slice pins"
+  }
   default {
     error "unknown damage $damage"
   }
