@@ -164,16 +164,18 @@ y = 248.13 um and the south row at y = 10.26 um. The channels between them are
 7 Clock insertion and port timing
 =================================
 
-The latest ``clk_core`` arrival at a register or macro is 631.1 ps after the
-clock pin at SS, and the earliest 556.1 ps, in the flat timing of
-make_signoff_07 (``make check-flat-SS`` on the layout of commit ``e2d7336``).
-That is 36.1 ps over the 595 ps that the specification allows for balancing
-with the neighbouring blocks. Under the kit update's wire capacitance the
-same layout reads 649.5 ps (``make check-insertion-eco``), and after the
-kit-update ECO 657.8 ps (``make eco-own-checks`` in make_signoff_07). The
-integrator must allow for the measured figure, or place the
-block's clock entry nearer its far slices. The column buffers that drive the
-slices' clock pins switch 378.4 to 383.4 ps after the top's clock pin.
+The latest ``clk_core`` arrival at a register or macro is 626.4 ps after the
+clock pin at SS, in the flat timing of make_signoff_08 (``make
+check-flat-SS`` on the layout of commit ``8022361``). That is 31.4 ps over
+the 595 ps that the specification allows for balancing with the
+neighbouring blocks. Under the kit update's wire capacitance the same
+layout reads 644.5 ps (``make check-insertion-eco``). The ECO of this
+layout has not been built. After the ECO of the previous layout
+(make_signoff_07) flat timing read 657.8 ps. The integrator must allow for
+the measured figure, or place the block's clock entry nearer its far
+slices. The column buffers that drive the slices' clock pins switch about
+380 ps after the top's clock pin. Their nets run to the slice pins on M7,
+but for one 30.4 um branch of column 2 on M5.
 
 The port budgets of section 3 are met in both modes at SS and FF by the
 signed-off top and ECO top of make_signoff_07, in sign-off's ``slack`` check
@@ -293,10 +295,12 @@ make_signoff_07 and make_signoff_06).
 
 The open items are listed in ``signoff/pending`` with their figures. For
 integration they are the clock insertion of section 7, and a setup miss of
-2.8 ps in flat timing of the ECO levels at three raster inputs, whose budget
-counts from the mean register arrival over the slices' registers as well.
-All four configurations of the mended design, the slice and the top, frozen
-and after the ECO, give SIGNOFF PASS in the ``--record`` runs of
-make_signoff_06 (frozen slice) and make_signoff_07 (the others, layouts of
-commit ``e2d7336`` and ECO of commit ``28e3c6f``), and in release runs of
-make_signoff_07.
+2.8 ps in flat timing of make_signoff_07's ECO levels at three raster
+inputs, whose budget counts from the mean register arrival over the
+slices' registers as well. The slice of the mended design gives SIGNOFF
+PASS in the ``--record`` run of make_signoff_06 and in the release run of
+make_signoff_08. The top of make_signoff_08 (commit ``8022361``), which
+the flow now builds, has not yet been signed off, and neither level's ECO
+has been built on it. The frozen top, ECO slice and ECO top of
+make_signoff_07 (layouts of commit ``e2d7336``, ECO of commit ``28e3c6f``)
+gave SIGNOFF PASS in ``--record`` and release runs.

@@ -85,9 +85,23 @@ frozen top and ECO slice, 31 at the ECO top). The two tops' release runs
 read the slices' reports of the `--record` runs, of the same databases.
 The project's own checks still miss the clock insertion in all three
 checks and, after the ECO, flat setup by 2.8 ps (`signoff/pending`), so
-the mended design is not signed off in full. Rows
-that name make_signoff_06, make_signoff_07 or slice_route_05 give the
-mended design's figures. Every other layout and
+the mended design is not signed off in full.
+
+make_signoff_08 (runs/make_signoff_08.rst) lays the top out again with the
+nets from the column buffers to the slice clock pins guided on M6 and M7,
+where the global router had given three of them 30 um branches on M3. It
+was started as one `make signoff` from a clean checkout on a replacement
+build machine and led by hand after its first hour. The frozen slice was
+rebuilt equal to its committed views and gave SIGNOFF PASS in a release
+run (30 checks). On the new top, flat timing reads a latest clock arrival
+of 626.4 ps (631.1 ps in make_signoff_07) and 644.5 ps with the scaled
+extraction, both within release 1.0's listed figures, and every other own
+check on the frozen levels passes. The new top's sign-off, the
+kit-update ECO of both levels on it and the hand-off were not run, so the
+sign-off rows of the top and the ECO rows below are make_signoff_07's,
+whose top layout the flow no longer builds. Rows that name
+make_signoff_06, make_signoff_07, make_signoff_08 or slice_route_05 give
+the mended design's figures. Every other layout and
 sign-off figure below is release 1.0's (commit `95f984b`).
 
 Rows and figures marked (estimate) are timing and power that rest on the
@@ -104,28 +118,29 @@ derate. They are estimates on the typical-only SRAM model.
 | Slice cells at synthesis | about 26,000 | 70,459 | slice_route_05 |
 | Top's own cells at synthesis | about 12,000 | 29,948 | make_signoff_06 |
 | Slice starting utilization | 52% | 52.25% | `make check-utilization` in make_signoff_06 |
-| Plain channels between slices | at most 12 um | 10.368 um | `make check-channel` in make_signoff_07 |
+| Plain channels between slices | at most 12 um | 10.368 um | `make check-channel` in make_signoff_08 |
 | Placed setup WNS at SS, slice (estimate) | no worse than -47 ps | +35.2 ps | slice_route_05 (its placement) |
 | Placed setup WNS at SS, top (estimate) | no worse than -47 ps | +40.8 ps (`clk_core`) | make_signoff_07 (the top's placement) |
 | Slice insertion, pin to flop or SRAM | at most 230 ps (plan) | 160.7 to 206.1 ps to flops, 183.2 to 193.3 ps to SRAMs (tree estimate, late) | slice_route_05 |
 | Root to slice clock pin | 330 ps (plan) | 384.9 to 400.8 ps late, 338.0 to 351.9 ps early, routed (open) | top_route_06 |
-| Root to any flop or macro, SS | at most 595 ps | 631.1 ps flat, at a slice flop, 649.5 ps with the kit update's scaled extraction and 657.8 ps flat after the ECO; the top's own registers 608.7 ps, 22.4 ps before the slices' latest (open after three attempts and the top's gate clones: runs/clock_insertion_01.rst, slice_cts_03.rst, slice_cts_04.rst, clock_insertion_02.rst); at release 1.0, 626.6 ps flat, 645.9 ps with the scaled extraction and 657.3 ps flat after the ECO (make_signoff_04) | `make check-flat-SS`, `make check-insertion-eco` and `make eco-own-checks` in make_signoff_07 |
-| Skew within `clk_core` | at most 100 ps | 75.1 ps late-arrival spread, flat | `make check-flat-SS` in make_signoff_07 |
-| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS in a `--record` run (29 checks) and in a release run (30 checks, `rebuilt` and `record` passed) | make_signoff_06 (`--record`), make_signoff_07 (release run) |
+| Root to any flop or macro, SS | at most 595 ps | 626.4 ps flat, at a slice flop, and 644.5 ps with the kit update's scaled extraction (make_signoff_08, the clock wires into the slice pins on M6 and M7); after the ECO 657.8 ps flat on make_signoff_07's layout, whose ECO is the last built; at release 1.0 626.6 ps flat, 645.9 ps with the scaled extraction and 657.3 ps flat after the ECO (make_signoff_04); open after three attempts and the top's gate clones (runs/clock_insertion_01.rst, slice_cts_03.rst, slice_cts_04.rst, clock_insertion_02.rst) | `make check-flat-SS` and `make check-insertion-eco` in make_signoff_08, `make eco-own-checks` in make_signoff_07 |
+| Skew within `clk_core` | at most 100 ps | 74.0 ps late-arrival spread, flat | `make check-flat-SS` in make_signoff_08 |
+| Wires into the slice clock pins | on the clock layers (own check, at most 5 um on M1 to M4 a net) | 0.3 um at most; three nets on M7 and one with a 30.4 um branch on M5 | `make check-clock-pins` in make_signoff_08 |
+| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS in a `--record` run (29 checks) and in a release run (30 checks, `rebuilt` and `record` passed) | make_signoff_06 (`--record`), make_signoff_07 and make_signoff_08 (release runs; make_signoff_08 rebuilt the slice from a clean checkout) |
 | Routed setup and hold, slice (estimate) | no negative slack | +27.99 ps setup at SS, +7.43 ps hold at FF (`slack` 36 of 36) | make_signoff_06 (slice_route_05) |
 | Slice clock latency and skew, routed | within the block's 595 ps and 100 ps | 201.8 ps and 60.3 ps (`clocks` 10 of 10) | make_signoff_06 |
 | Slice clock-pin slew at TT | at most 60 ps | 48.6 ps (`clocks` 10 of 10) | make_signoff_06 |
 | Slice slew, capacitance, fanout | Liberty and SDC limits | passed (`electrical` 13 of 13) | make_signoff_06 |
 | Static IR drop, slice share | at most 1.0% | 0.658% | make_signoff_06 |
 | Slice power, workload at SS (estimate) | not specified | 54.9 mW | make_signoff_06 |
-| SLVT share | at most 32% of cells | slice 15.85%, top 4.36% | `make check-slvt` in make_signoff_07 |
-| Hold buffers | under 10% of cell area | slice 9.89%, top 5.47% | `make check-hold` in make_signoff_07 |
+| SLVT share | at most 32% of cells | slice 15.85%, top 4.36% | `make check-slvt` in make_signoff_08 |
+| Hold buffers | under 10% of cell area | slice 9.89%, top 5.49% | `make check-hold` in make_signoff_08 |
 | Router violations and DRC, slice | none | 0 and 0 | make_signoff_06 (slice_route_05) |
 | Router violations and DRC, top | none | 0 and 0 (`routing`, `drc`, `lvs` pass) | make_signoff_07 |
-| Scan chains, routed slice and top | every chain shifts | slice 4 chains, 10,499 flops; top 36 chains, 95,546 flops | `make scan-sim-slice` in make_signoff_06, `make scan-sim-top` in make_signoff_07 |
-| Flat timing, SS (estimate) | no negative slack | `func` setup +5.2 ps, hold +22.2 ps; `shift` setup +1012.3 ps, hold +12.5 ps | `make check-flat-SS` in make_signoff_07 |
-| Flat timing, FF (estimate) | no negative hold slack | `func` +6.0 ps, `shift` +6.0 ps | `make check-flat-FF` in make_signoff_07 |
-| Release of `rst_fabric_n` into `ahb_hreadyout` | a clocked `clk_fabric` input at the port budget (470 ps `func`, 2.0 ns `shift`), timed in setup and hold (integration notes, sections 3 and 4) | `func` setup +470.5 ps, hold +448.5 ps at SS and +300.9 ps at FF; `shift` setup +5440.5 ps | `make check-flat-SS`, `make check-flat-FF` in make_signoff_07 |
+| Scan chains, routed slice and top | every chain shifts | slice 4 chains, 10,499 flops; top 36 chains, 95,546 flops | `make scan-sim-slice` in make_signoff_06, `make scan-sim-top` in make_signoff_08 |
+| Flat timing, SS (estimate) | no negative slack | `func` setup +14.6 ps, hold +17.9 ps; `shift` setup +1045.3 ps, hold +6.5 ps | `make check-flat-SS` in make_signoff_08 |
+| Flat timing, FF (estimate) | no negative hold slack | `func` +6.9 ps, `shift` +6.9 ps | `make check-flat-FF` in make_signoff_08 |
+| Release of `rst_fabric_n` into `ahb_hreadyout` | a clocked `clk_fabric` input at the port budget (470 ps `func`, 2.0 ns `shift`), timed in setup and hold (integration notes, sections 3 and 4) | `func` setup +471.1 ps, hold +447.9 ps at SS and +300.7 ps at FF; `shift` setup +5441.1 ps | `make check-flat-SS`, `make check-flat-FF` in make_signoff_08 |
 | Top sign-off | SIGNOFF PASS | SIGNOFF PASS in a `--record` run (29 checks) and in a release run (30 checks, `record` passed) | make_signoff_07 |
 | Routed setup and hold, top (estimate) | no negative slack | +2.42 ps setup at SS, +6.04 ps hold at FF (`slack` 30 of 30) | make_signoff_07 |
 | Static IR drop, top share | at most 2.0% | 1.633% (VDD), 1.648% (VSS) at the slices' pins | make_signoff_07 |
@@ -211,20 +226,23 @@ Open, with every sign-off miss listed in `signoff/pending`:
   frozen design). The ECO's repair does not yet time the ports against the
   flat mean.
 - Clock insertion misses the specified 595 ps at the latest slice flops:
-  631.1 ps flat on the mended design (make_signoff_07), 649.5 ps with the
-  kit update's scaled extraction and 657.8 ps flat after the ECO, and at
-  release 1.0 626.6 ps flat, 645.9
-  ps with the scaled extraction and 657.3 ps flat after the ECO
-  (make_signoff_04). The column buffers that drive the slice pins switch
-  378.4 to 383.4 ps after the root and the slice tree adds 247.7 ps, over
+  626.4 ps flat on the mended design and 644.5 ps with the kit update's
+  scaled extraction (make_signoff_08), 657.8 ps flat after the ECO of
+  make_signoff_07's layout, and at release 1.0 626.6 ps flat, 645.9 ps
+  with the scaled extraction and 657.3 ps flat after the ECO
+  (make_signoff_04). The ECO of make_signoff_08's layout has not been
+  built, so its figure after the ECO is not known. The column buffers
+  that drive the slice pins switch about 380 ps after the root and the
+  slice tree adds about 240 ps, over
   about 1,210 um of clock wire from the corner root. Three attempts did not
   close it: a wider trunk with longer segments, four settings of the
   slice's tree builder, and a planned slice tree
   (runs/clock_insertion_01.rst, runs/slice_cts_03.rst,
   runs/slice_cts_04.rst). The top's gate clones took its own registers
-  under the slices' (runs/clock_insertion_02.rst), and the rest of the
-  difference from release 1.0 lies in the mended slice's leaf stage, 11.8 ps
-  slower, which a new slice layout is needed to mend. It stays listed with
+  under the slices' (runs/clock_insertion_02.rst), and guides on M6 and M7
+  for the nets into the slice clock pins took back the 4.7 ps that their
+  M3 branches had cost (runs/make_signoff_08.rst). The mended slice's
+  leaf stage (87.1 ps) was not laid out again. It stays listed with
   its best figure. Sign-off's own `clocks` check, which stops at the
   slices' timing views, passes at every level signed off.
 - The writer of the hand-off SDC, with plain port delays for each mode and
