@@ -198,6 +198,11 @@ flop of slice 6 at 619.9 ps through 240.2 ps of slice tree, 87.1 ps of it
 in the leaf buffer ``clkbuf_leaf_31_clk``. The slice's tree was not laid
 out again.
 
+The layout picture (``runs/make_signoff_08.png``) was drawn from
+``6_final.odb`` by the commands of the ``%.png`` rule of ``flow/top.mk``
+(``flow/vbw_top/image.tcl`` and ``image.py``). It equals make_signoff_07's
+picture byte for byte, since only wires changed.
+
 6 Not Run
 =========
 

@@ -11,7 +11,7 @@ backed by L2. It is implemented on ASAP7 for `clk_core` at 0.943 ns
 the spine and the L2 ports) and eight copies of the hardened slice
 `vbw_slice`, each with 16 depth-test lanes and 11 SRAM macros (88 in all).
 
-![vbw_top routed: eight slices in two rows around the spine, which holds the top's own cells (run make_signoff_07)](runs/make_signoff_07.png)
+![vbw_top routed: eight slices in two rows around the spine, which holds the top's own cells (run make_signoff_08)](runs/make_signoff_08.png)
 
 The specification is in `doc/plan.rst` (architecture, floorplan, clocking,
 budgets), `doc/interface.rst` (ports, formats, registers, ordering rules),
