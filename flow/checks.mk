@@ -30,7 +30,7 @@ CHECK_ENV = FLOW_HOME=$(FLOW_HOME) FLOW_SCRIPTS=$(FLOW_SCRIPTS) LEVEL_DIR=$(SLIC
             KIT_DIR=$(SLICE_DIR)/kit TOP_SCRIPTS=$(TOP_SCRIPTS)
 CHECK_OPENROAD = openroad -no_init -no_splash -threads $(CHECKS_THREADS) -exit
 CHECK_STA      = sta -no_init -no_splash -threads $(CHECKS_THREADS) -exit
-CHECK_VERDICTS = '^(flat_timing|reset_release|clock_insertion|clock_balance|clock_skew|slvt_share|hold_buffers|slice_utilization|channel_width|clock_pin_wires) |^flat timing|^report_clock_skew|^Error'
+CHECK_VERDICTS = '^(flat_timing|reset_release|clock_insertion|clock_balance|clock_skew|slvt_share|hold_buffers|slice_utilization|channel_width|clock_pin_wires) |^flat timing|^report_clock_skew|^port reference|^Error'
 
 CHECK_STEPS := check-flat-SS check-flat-FF check-insertion-eco check-slvt check-hold check-utilization check-channel \
                check-clock-pins

@@ -29,6 +29,7 @@ ECO_INPUTS_vt     := eco/eco_vt.tcl eco/banned.tcl eco/vt.tcl flow/checks/extrac
 ECO_INPUTS_final  := eco/eco_finish.tcl eco/banned.tcl $(FLOW_SCRIPTS)/corners.tcl $(SLICE_SDC) $(SLICE_COMMON)
 ECO_INPUTS_gds    := $(FLOW_SCRIPTS)/stream.py $(SLICE_LEVEL)/settings.tcl
 ECO_INPUTS_views  := $(FLOW_SCRIPTS)/abstract.tcl $(SLICE_SDC) $(SLICE_COMMON)
+ECO_INPUTS_clock  := eco/slice_clock.tcl eco/clock_arrivals.tcl $(FLOW_SCRIPTS)/corners.tcl $(SLICE_SDC) $(SLICE_COMMON)
 
 $(ECO_KIT)/sums/%.sum: eco-force
 	@mkdir -p $(@D)
@@ -121,6 +122,13 @@ $(ECO_SLICE_DIR)/final/vbw_slice_%.lib: $(ECO_SLICE_DIR)/7_eco_final.odb $(ECO_S
 	$(ECO_SLICE_ENV) VIEW_DB=7_eco_final VIEW=$* VIEW_SPEF=$(ECO_SLICE_DIR)/7_eco_final.spef VIEW_FILE=$@ \
 	  $(OPENROAD) -log $(ECO_SLICE_DIR)/logs/final_view_$*.log $(FLOW_SCRIPTS)/abstract.tcl
 
+# The slice's register count and mean clock arrival after its pin, from
+# which the top's ECO stages build the flat reference of its port delays
+ECO_SLICE_CLOCK := $(ECO_SLICE_DIR)/reports/clock_latency.txt
+
+$(ECO_SLICE_CLOCK): $(ECO_SLICE_DIR)/7_eco_final.odb $(ECO_SLICE_DIR)/7_eco_final.spef $(ECO_SLICE_DIR)/sums/clock.sum
+	$(ECO_SLICE_ENV) CLOCK_FILE=$@ $(OPENROAD) -log $(ECO_SLICE_DIR)/logs/clock_latency.log eco/slice_clock.tcl
+
 # ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
@@ -156,13 +164,14 @@ ECO_TOP_VIEW_LIBS := $(ECO_TOP_VIEWS)/vbw_slice_ss.lib $(ECO_TOP_VIEWS)/vbw_slic
 
 ECO_TOP_ENV = FLOW_HOME=$(FLOW_HOME) FLOW_SCRIPTS=$(TOP_SHARED) LEVEL_DIR=$(TOP_SCRIPTS)/route \
               STAGE_DIR=$(ECO_TOP_DIR) KIT_DIR=$(TOP_DIR)/kit THREADS=$(THREADS) ECO_KIT=$(ECO_KIT) \
-              TOP_VIEW_LIB_SS=$(ECO_TOP_VIEWS)/vbw_slice_ss.lib TOP_VIEW_LIB_FF=$(ECO_TOP_VIEWS)/vbw_slice_ff.lib
+              TOP_VIEW_LIB_SS=$(ECO_TOP_VIEWS)/vbw_slice_ss.lib TOP_VIEW_LIB_FF=$(ECO_TOP_VIEWS)/vbw_slice_ff.lib \
+              ECO_SLICE_CLOCK=$(ECO_SLICE_CLOCK)
 
 .PHONY: eco-top eco-top-banned eco-top-banned-fault signoff-top-eco
 
 eco-top: $(ECO_TOP_DIR)/7_eco_final.odb $(ECO_TOP_DIR)/7_eco_final.gds
 
-ECO_TOP_COMMON        := eco/vbw_top.tcl $(TOP_SHARED)/corners.tcl $(TOP_SDC) $(TOP_ROUTE_COMMON)
+ECO_TOP_COMMON        := eco/vbw_top.tcl eco/clock_arrivals.tcl $(TOP_SHARED)/corners.tcl $(TOP_SDC) $(TOP_ROUTE_COMMON)
 ECO_TOP_INPUTS_repair := eco/eco_repair.tcl eco/banned.tcl eco/vt.tcl flow/checks/extract.tcl $(TOP_SCRIPTS)/route/repair.tcl $(ECO_TOP_COMMON)
 ECO_TOP_INPUTS_route  := eco/eco_route.tcl $(TOP_ROUTE_COMMON)
 ECO_TOP_INPUTS_vt     := eco/eco_vt.tcl eco/banned.tcl eco/vt.tcl flow/checks/extract.tcl $(ECO_TOP_COMMON)
@@ -182,7 +191,7 @@ $(ECO_TOP_DIR)/7_0_frozen.odb: $(ECO_TOP_START)
 	@mkdir -p $(@D)/logs $(@D)/reports
 	ln -sf $(abspath $<) $@
 
-$(ECO_TOP_DIR)/7_1_eco_repair.odb: $(ECO_TOP_DIR)/7_0_frozen.odb $(TOP_DIR)/kit/.done $(ECO_TOP_VIEW_LIBS) \
+$(ECO_TOP_DIR)/7_1_eco_repair.odb: $(ECO_TOP_DIR)/7_0_frozen.odb $(TOP_DIR)/kit/.done $(ECO_TOP_VIEW_LIBS) $(ECO_SLICE_CLOCK) \
     $(ECO_KIT)/banned.txt $(ECO_KIT)/setRC.tcl $(ECO_KIT)/rcx_patterns.rules $(ECO_TOP_DIR)/sums/repair.sum
 	EXTRACT_DB=$(ECO_TOP_DIR)/7_0_frozen.odb EXTRACT_RULES=$(ECO_KIT)/rcx_patterns.rules \
 	  EXTRACT_SPEF=$(ECO_TOP_DIR)/7_1_frozen.spef \
@@ -194,7 +203,7 @@ $(ECO_TOP_DIR)/7_2_eco_route.odb: $(ECO_TOP_DIR)/7_1_eco_repair.odb $(ECO_TOP_DI
 
 # Round 2 repairs on the extracted wires of round 1's route, and routes again
 # only the nets that it changed
-$(ECO_TOP_DIR)/7_3_eco_repair.odb: $(ECO_TOP_DIR)/7_2_eco_route.odb $(ECO_TOP_DIR)/sums/repair.sum
+$(ECO_TOP_DIR)/7_3_eco_repair.odb: $(ECO_TOP_DIR)/7_2_eco_route.odb $(ECO_TOP_DIR)/sums/repair.sum $(ECO_SLICE_CLOCK)
 	EXTRACT_DB=$(ECO_TOP_DIR)/7_2_eco_route.odb EXTRACT_RULES=$(ECO_KIT)/rcx_patterns.rules \
 	  EXTRACT_SPEF=$(ECO_TOP_DIR)/7_3_routed.spef \
 	  $(OPENROAD) -log $(ECO_TOP_DIR)/logs/7_3_extract.log flow/checks/extract.tcl
@@ -205,14 +214,14 @@ $(ECO_TOP_DIR)/7_4_eco_route.odb: $(ECO_TOP_DIR)/7_3_eco_repair.odb $(ECO_TOP_DI
 
 # Threshold-voltage swaps on round 2's routed and extracted wires, which keep
 # every wire, for the slew and setup that its own reroute left
-$(ECO_TOP_DIR)/7_5_eco_vt.odb: $(ECO_TOP_DIR)/7_4_eco_route.odb $(ECO_TOP_DIR)/sums/vt.sum
+$(ECO_TOP_DIR)/7_5_eco_vt.odb: $(ECO_TOP_DIR)/7_4_eco_route.odb $(ECO_TOP_DIR)/sums/vt.sum $(ECO_SLICE_CLOCK)
 	EXTRACT_DB=$(ECO_TOP_DIR)/7_4_eco_route.odb EXTRACT_RULES=$(ECO_KIT)/rcx_patterns.rules \
 	  EXTRACT_SPEF=$(ECO_TOP_DIR)/7_5_routed.spef \
 	  $(OPENROAD) -log $(ECO_TOP_DIR)/logs/7_5_extract.log flow/checks/extract.tcl
 	$(ECO_TOP_ENV) $(OPENROAD) -log $(ECO_TOP_DIR)/logs/7_5_eco_vt.log eco/eco_vt.tcl
 
 $(ECO_TOP_DIR)/7_eco_final.odb $(ECO_TOP_DIR)/7_eco_final.def $(ECO_TOP_DIR)/7_eco_final.v \
-    $(ECO_TOP_DIR)/7_eco_final.spef &: $(ECO_TOP_DIR)/7_5_eco_vt.odb $(ECO_TOP_DIR)/sums/final.sum
+    $(ECO_TOP_DIR)/7_eco_final.spef &: $(ECO_TOP_DIR)/7_5_eco_vt.odb $(ECO_TOP_DIR)/sums/final.sum $(ECO_SLICE_CLOCK)
 	$(ECO_TOP_ENV) $(OPENROAD) -log $(ECO_TOP_DIR)/logs/7_6_eco_final.log eco/eco_finish.tcl
 
 # The slices take their shapes from the ECO slice's GDS

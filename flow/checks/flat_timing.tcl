@@ -217,6 +217,31 @@ foreach side $release_sides {
 }
 
 # ----------------------------------------------------------------------------
+# Port reference
+# ----------------------------------------------------------------------------
+
+# The port delays count from the register nearest the mean clock arrival of
+# every register of the block, which the constraints chose through the
+# sign-off machine's at_mean_arrival. Its arrivals are printed for
+# comparison with the top's own timing, whose mean counts the top's
+# registers alone.
+foreach clock {clk_core clk_fabric} {
+  set words [at_mean_arrival $clock]
+  if {[lindex $words 2] ne "-reference_pin"} {
+    if {$dry_run} {
+      puts "port reference of $clock: none before the clock tree (dry run)"
+      continue
+    }
+    error "no reference register of $clock"
+  }
+  set pin  [lindex $words 3]
+  set edge [sta::time_sta_ui [[sta::find_clock $clock] time rise]]
+  puts [format "port reference of %s: %s, late %.1f ps, early %.1f ps after the ideal edge (information)" \
+    $clock [get_full_name $pin] [expr {[get_property $pin arrival_max_rise] - $edge}] \
+    [expr {[get_property $pin arrival_min_rise] - $edge}]]
+}
+
+# ----------------------------------------------------------------------------
 # Clock insertion and skew
 # ----------------------------------------------------------------------------
 
