@@ -16,6 +16,7 @@ top-repair: $(TOP_DIR)/5_4_repair.odb
 top-eco: $(TOP_DIR)/5_5_eco.odb
 top-slew: $(TOP_DIR)/5_6_slew.odb
 top-repair-last: $(TOP_DIR)/5_7_repair.odb
+top-eco-last: $(TOP_DIR)/5_8_eco.odb
 top-final: $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.v \
            $(TOP_DIR)/6_final.spef $(TOP_DIR)/6_final.gds
 top-views: $(TOP_DIR)/final/vbw_top.lef $(TOP_DIR)/final/vbw_top_ss.lib $(TOP_DIR)/final/vbw_top_ff.lib
@@ -116,6 +117,15 @@ $(TOP_DIR)/5_7_repair.odb: $(TOP_DIR)/5_6_slew.odb $(TOP_DIR)/stamps/repair_last
 	REPAIR_SOURCE=5_6_slew REPAIR_STAGE=5_7_repair \
 	  $(call TOP_STAGE,$(TOP_SCRIPTS)/route/repair_last.tcl) $(call TOP_LOG,5_7_repair)
 
+# The third round's route can leave a load just over its slew limit: in
+# make_signoff_08 output22946/A read 320.6 ps against 320 at SS after it,
+# at the end of a 32.4 fF channel wire from a BUFx16f. The swaps of 5_5 run
+# once more on its extracted wires, so the driver of such a net takes its
+# SLVT twin, which keeps every wire.
+$(TOP_DIR)/5_8_eco.odb: $(TOP_DIR)/5_7_repair.odb $(TOP_DIR)/stamps/eco.md5 $(TOP_ROUTE_DEPS)
+	ECO_SOURCE=5_7_repair ECO_STAGE=5_8_eco \
+	  $(call TOP_STAGE,$(TOP_SHARED)/route_eco.tcl) $(call TOP_LOG,5_8_eco)
+
 # ----------------------------------------------------------------------------
 # Fill, netlist, DEF and parasitics
 # ----------------------------------------------------------------------------
@@ -127,7 +137,7 @@ $(TOP_DIR)/5_7_repair.odb: $(TOP_DIR)/5_6_slew.odb $(TOP_DIR)/stamps/repair_last
 # register clock pin off the tree's upper levels (flow/vbw_top/route/repair.tcl;
 # signoff_top_03 read 48 slew faults and a lockup latch's clock at 79.1 ps).
 # TOP_FINAL_SOURCE = 5_2_route finishes without the repair stage.
-TOP_FINAL_SOURCE ?= 5_7_repair
+TOP_FINAL_SOURCE ?= 5_8_eco
 
 $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.v $(TOP_DIR)/6_final.spef &: \
     $(TOP_DIR)/$(TOP_FINAL_SOURCE).odb $(TOP_DIR)/stamps/final.md5 $(TOP_ROUTE_DEPS)
