@@ -169,18 +169,20 @@ clock pin at SS, in the flat timing of make_signoff_08 (``make
 check-flat-SS`` on the layout of commit ``8022361``). That is 31.4 ps over
 the 595 ps that the specification allows for balancing with the
 neighbouring blocks. Under the kit update's wire capacitance the same
-layout reads 644.5 ps (``make check-insertion-eco``). The ECO of this
-layout has not been built. After the ECO of the previous layout
-(make_signoff_07) flat timing read 657.8 ps. The integrator must allow for
+layout reads 644.5 ps (``make check-insertion-eco``), and after the
+kit-update ECO of this layout (commit ``4bd70d5``) flat timing reads
+653.2 ps (``make eco-own-checks``). The integrator must allow for
 the measured figure, or place the block's clock entry nearer its far
 slices. The column buffers that drive the slices' clock pins switch about
 380 ps after the top's clock pin. Their nets run to the slice pins on M7,
 but for one 30.4 um branch of column 2 on M5.
 
 The port budgets of section 3 are met in both modes at SS and FF by the
-signed-off top and ECO top of make_signoff_07, in sign-off's ``slack`` check
-on the slices' timing views. Flat timing of the ECO levels misses three
-raster inputs by up to 2.8 ps (section 13).
+top of make_signoff_08, in sign-off's ``slack`` check on the slices' timing
+views (30 of 30, in a sign-off run that was stopped before its end, section
+13), and by the signed-off ECO top of make_signoff_07. Flat timing meets
+them on the frozen levels of make_signoff_08 (setup +14.6 ps at SS) and on
+their ECO levels (+7.4 ps).
 
 8 Pin orders
 ============
@@ -245,7 +247,12 @@ pin order       pins by edge, as in section 8
 
 The committed constraints set every port budget against the mean clock arrival
 at the registers of whatever netlist the reading session holds, through a
-procedure of the sign-off machine, so they serve only there. The hand-off SDC
+procedure of the sign-off machine, so they serve only there. In the top's
+sign-off the slices are timing views, and the mean is taken over the top's
+own registers. Flat timing (``make check-flat-SS``) takes it over every
+register of the block, the slices' included. The top's hand-off SDC counts
+from the top's own registers, as its sign-off does. The top's ECO repairs
+its ports against the flat reference (section 12). The hand-off SDC
 is written instead from the session in which each mode and corner is signed
 off: the routed netlist with its SPEF, and the mode's constraints read after
 the clock tree with propagated clocks. It sources no other file and calls no
@@ -278,29 +285,41 @@ The ECO versions swap every banned cell (the xp33 drive of every cell and
 every SLVT flop, latch and clock gate) for its LVT twin, which keeps the
 footprint, and repair timing under the updated wire capacitance by resizing,
 inserting and taking cells to another threshold voltage, in two rounds and a
-final stage on the routed wires. In the slice of make_signoff_07, 752 cells
-took their twins, 2 banned cells were replaced by another cell and moved, 25
-cells took another threshold voltage in place, 2 were resized and 50
-inserted. The top's own cells had no banned cell. Its two rounds and final
-stage resized 138 cells, took 43 to another threshold voltage and inserted
-196, five of them repeaters at the middle of channel wires of 149 to 164 um.
+final stage on the routed wires. In the slice of make_signoff_08 (ECO of
+commit ``4bd70d5``), 752 cells took their twins, 2 banned cells were
+replaced by another cell and moved, 25 cells took another threshold
+voltage in place, 2 were resized and 50 inserted. The top's own cells had
+no banned cell. Its two rounds and final stage resized 139 cells, took 19
+to another threshold voltage and inserted 192, six of them repeaters at
+the middle of channel wires of 149 to 164 um.
 No banned instance remains at either level, and every other instance keeps
 its place and its wires, except where the router moved neighbouring wires of
-rerouted nets. The ECO slice's clock arrives 213.1 ps after its pin on the
-mean at SS, against the frozen slice's 201.8 ps (the sign-off runs of
-make_signoff_07 and make_signoff_06).
+rerouted nets. In make_signoff_07 the ECO slice's clock arrived 213.1 ps
+after its pin on the mean at SS, against the frozen slice's 201.8 ps (the
+sign-off runs of make_signoff_07 and make_signoff_06).
+
+The top's ECO judges its ports against the reference of flat timing,
+which takes the mean clock arrival over the slices' registers as well
+(section 11). Each ECO stage of the top builds that mean from the top's
+registers, the arrival and slew at each slice's clock pin and the ECO
+slice's mean arrival after its pin, and moves its port delays by the
+distance between the two references: at SS for setup, at FF for hold. In
+the final stage of make_signoff_08's ECO top that distance was 6.4 ps at SS
+(the flat reference 609.2 ps late against the top's 602.8 ps), and flat
+timing read its reference at 607.1 ps.
 
 13 Open items
 =============
 
 The open items are listed in ``signoff/pending`` with their figures. For
-integration they are the clock insertion of section 7, and a setup miss of
-2.8 ps in flat timing of make_signoff_07's ECO levels at three raster
-inputs, whose budget counts from the mean register arrival over the
-slices' registers as well. The slice of the mended design gives SIGNOFF
-PASS in the ``--record`` run of make_signoff_06 and in the release run of
-make_signoff_08. The top of make_signoff_08 (commit ``8022361``), which
-the flow now builds, has not yet been signed off, and neither level's ECO
-has been built on it. The frozen top, ECO slice and ECO top of
+integration they are the clock insertion of section 7. The slice of the
+mended design gives SIGNOFF PASS in the ``--record`` run of make_signoff_06
+and in the release run of make_signoff_08. The top of make_signoff_08
+(layout of commit ``8022361``, with the final swap stage of commit
+``57c1ce7``), which the flow now builds, is not yet signed off: its
+``--record`` run was killed for memory after 21 checks had passed, among
+them ``slack``, ``electrical``, ``lvs``, ``power`` and ``ir``. Of the
+ECO levels built on it (commit ``4bd70d5``), the ECO slice gives SIGNOFF PASS in a ``--record``
+run (29 checks), and the ECO top has not been signed off. The frozen top, ECO slice and ECO top of
 make_signoff_07 (layouts of commit ``e2d7336``, ECO of commit ``28e3c6f``)
 gave SIGNOFF PASS in ``--record`` and release runs.

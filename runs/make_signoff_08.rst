@@ -203,11 +203,219 @@ The layout picture (``runs/make_signoff_08.png``) was drawn from
 (``flow/vbw_top/image.tcl`` and ``image.py``). It equals make_signoff_07's
 picture byte for byte, since only wires changed.
 
-6 Not Run
+6 Slew Fault of the Finished Top
+================================
+
+The top of section 4 finished with one slew fault, which its own final
+report listed (``reports/6_final_electrical.txt``) and which the run did
+not stop on. A timing-only sign-off run (``signoff run signoff/vbw_top.toml
+--only slack,clocks,electrical,sdc,constrained,exceptions``, not a
+sign-off) failed it in both modes, with ``slack`` 30 of 30 passed:
+
+.. code-block:: text
+
+   FAIL  electrical   11 of 13 items passed, 2254 s
+           fail slew/func/SS: 1 pins over; worst output22946/A 0.3206 ns (at most 0.32)
+           fail slew/shift/SS: 1 pins over; worst output22946/A 0.3206 ns (at most 0.32)
+
+The pin is an AHB output buffer's input, at the end of a 32.4 fF channel
+wire from ``wire26981`` (``BUFx16f_ASAP7_75t_R``). The load was under its
+limit before the third repair round (``5_7_before_electrical.txt`` lists
+none), and that round's route changed 132 nets. The swaps of stage 5_5
+(``route_eco.tcl``: the driver of each net over its slew or capacitance
+limit, and each cell of a path under its setup target, takes its SLVT
+twin on the extracted wires) now run again on 5_7's wires as stage
+``5_8_eco`` (commit ``57c1ce7``), and the final stage starts from it. It
+swapped ``wire26981`` to ``BUFx16f_ASAP7_75t_SL`` and nothing else, and
+the final report lists no fault. Timing of the final stage is unchanged:
+SS setup +11.9 ps, hold +21.5 ps, FF hold +6.9 ps, shift hold 6.9 ps. The
+top's GDS, views and bump file were written again; the bump file is
+unchanged. The own checks of section 5 ran again on this top (section 9).
+
+7 Port Reference of the ECO Top
+===============================
+
+After the ECO of make_signoff_07, flat timing missed setup by 2.8 ps at
+three raster inputs that the ECO top had repaired to +6.5 ps. Its input
+paths counted from a reference register 9.3 ps later (611.2 ps late at
+SS, against 601.9 ps in the ECO top's own timing). The constraints count
+every port delay from the register nearest the mean clock arrival of the
+session's registers. The top's session holds the slices as timing views,
+so its mean is taken over the top's 11,425 registers only. Flat timing
+takes it over all 95,417 registers that the mean counts, 83,992 of them in
+the slices. Under the
+updated capacitance the ECO slice's tree runs slower, while the top's
+registers keep the frozen balance, and the flat reference moves later.
+
+Each ECO stage of the top (commit ``4bd70d5``) now moves its port delays to
+the flat reference as soon as it has read its wires for every corner, before
+it repairs or reports:
+
+- ``eco/slice_clock.tcl`` gives the ECO slice's register count and its
+  mean late and early arrival after the clock pin at SS and FF, on its
+  wires extracted with the updated rules, for slews of 0 to 80 ps at the
+  pin. The arrival grows with the slew, by 4.8 ps at SS from 0 to 40 ps.
+- ``eco/vbw_top.tcl`` builds the flat mean from the top's registers, and
+  from each slice pin's arrival and slew with the slice's table. It gives
+  every ``clk_core`` port delay again from the constraints' own reference
+  register, moved by the distance between the references. A ``-max``
+  delay moves by the late distance at the slow corner, and a ``-min``
+  delay by the early distance at the fast corner. The stage writes
+  ``reports/flat_reference_STAGE.txt``.
+
+The constraints choose their reference register when they are read, which
+each stage does before it reads its wires. The register is therefore taken
+from the delays themselves (on the frozen top, 587.4 ps late at SS, where
+the register nearest the mean after the wires reads 591.0 ps).
+
+A session like the ECO's on the frozen top of section 4 (before stage
+5_8) and the frozen slice, with no ECO, gave:
+
+.. code-block:: text
+
+   flat reference of clk_core: 11425 top registers, 8 slices of 10499 registers, ps from the ideal edge
+     top reference pin u_l2_port.g_job[1].write_held[0]$_DFF_P_/CLK
+     SS  late  top reference  587.4  slice pins  391.3 to  397.6, slew 47.0 to 50.8, after pin  191.4 to  191.7  flat mean  586.5  distance  -0.9
+     SS  early top reference  510.1  slice pins  344.0 to  350.0, slew 46.9 to 50.6, after pin  160.9 to  161.2  flat mean  508.4  distance  -1.7
+     FF  late  top reference  413.2  slice pins  296.5 to  302.2, slew 36.2 to 40.9, after pin  131.8 to  132.0  flat mean  429.3  distance  16.1
+     FF  early top reference  360.9  slice pins  260.6 to  265.9, slew 36.1 to 40.9, after pin  111.9 to  112.1  flat mean  373.6  distance  12.8
+     1830 port delays moved as if the reference came later by -0.9 ps for -max (SS late) and 12.8 ps for -min (FF early)
+   raster input setup at SS: +11.9 ps before the move, +12.8 ps after; flat timing (check-flat-SS) +14.6 ps
+
+Flat timing's own reference register reads 584.7 ps late at SS, so the
+estimate of 586.5 ps lies 1.8 ps late, on the safe side for inputs. The
+distance is not alike at both corners: at FF the flat reference comes
+16.1 ps after the top's, so the other corner keeps a difference in each
+direction.
+
+8 Sign-off and ECO, 2026-12-26
+==============================
+
+The build folder of section 4 was kept. Its global route database
+(``5_1_grt.odb``) had been deleted in the fault of section 4, and the
+stamps of the global route, slew and third repair stages had been taken
+again after comment-only edits of their scripts (``git diff 8022361
+57c1ce7`` on ``clock_pins.tcl``, ``route_slew.tcl`` and
+``repair_last.tcl`` changes comments alone). The databases of stages 5_2
+to 6_final were therefore kept, with their dates set after the stamps,
+and a placeholder file stands for ``5_1_grt.odb``. The stages below were
+started by hand, in an order that fitted the memory.
+
+=========================  ========  ========  ======================================
+Stage                      Start     End       Result
+=========================  ========  ========  ======================================
+top-views, top-bumps       05:58     06:09     0
+eco-slice, views           05:58     09:08     0; both routes' first try stopped on
+                                               DRT-1231 and was laid afresh (7_2)
+top 5_8_eco to views       07:40     07:52     0 (section 6)
+frozen own checks          07:52     09:52     as section 5 (below)
+signoff-top (--record)     08:42     10:56     killed for memory after 21 checks
+eco-top                    09:08     11:17     0; both routes' first try stopped on
+                                               DRT-1231 and was laid afresh
+eco-slice-banned, -fault   09:08     09:09     0
+signoff-slice-eco          10:48     11:45     SIGNOFF PASS (--record, 29 checks)
+eco-top-banned, -fault     11:17     11:20     0
+eco-own-checks             11:17     (running at the stop; below)
+=========================  ========  ========  ======================================
+
+The frozen own checks of section 5 ran again on the top with stage 5_8
+and gave the same figures, but for the top's SLVT share (1,906 of 43,654
+cells, 4.37%, one more than before). Flat timing now prints its port
+reference: ``g_slice[3].u_slice/u_lanes.g_group[2].g_lane[0].u_lane.old1_sx[28]$_DFF_P_/CLK``,
+584.7 ps late and 506.5 ps early at SS.
+
+The ECO slice (ECO of commit ``4bd70d5`` on the frozen slice of
+make_signoff_06) counts, against the frozen database, 752 cells on their
+LVT twins, 2 banned cells replaced by another cell (the two that moved,
+``u_encoder.u_base_gate.u_icg`` and ``_icg_11``), 25 cells on another
+threshold voltage (12 in round 2, 13 in the final swaps), 2 resized and
+50 inserted. Its final stage reads SS
+setup +6.4 ps, FF hold +4.2 ps and shift hold +0.9 ps, with no slew or
+capacitance fault; no banned instance remains (501,402 instances
+checked), and the check caught the banned flop planted in a copy.
+
+The ECO top's stages moved their port delays to the flat reference. With
+the ECO slice's tree under the updated capacitance, the flat reference
+came after the top's own at both corners:
+
+.. code-block:: text
+
+   flat reference of clk_core (eco_repair_2): 11425 top registers, 8 slices of 10499 registers, ps from the ideal edge
+     top reference pin u_l2_port.g_job[1].write_held[0]$_DFF_P_/CLK
+     SS  late  top reference  601.7  top mean  605.2  slice pins  404.2 to  410.0, slew 49.4 to 53.3, after pin  202.3 to  202.6  flat mean  609.0  distance   7.2
+     SS  early top reference  523.3  top mean  525.2  slice pins  355.8 to  361.3, slew 49.2 to 53.2, after pin  170.1 to  170.4  flat mean  528.2  distance   5.0
+     FF  late  top reference  423.8  top mean  425.9  slice pins  306.5 to  312.0, slew 37.9 to 43.0, after pin  137.1 to  137.3  flat mean  443.9  distance  20.1
+     FF  early top reference  370.5  top mean  371.8  slice pins  269.6 to  274.7, slew 37.9 to 42.9, after pin  116.5 to  116.8  flat mean  386.6  distance  16.2
+     1830 port delays moved as if the reference came later by 7.2 ps for -max (SS late) and 16.2 ps for -min (FF early)
+
+   7_1 frozen wires, moved delays   SS  input setup -18.3 ps  output setup -18.3 ps
+   7_1 repaired                     SS  input setup  +7.7 ps  output setup +16.5 ps   FF input hold +10.0 ps
+   7_3 round 1's wires              SS  input setup -12.7 ps
+   7_3 repaired                     SS  input setup  +5.6 ps  output setup +17.0 ps   FF input hold +24.7 ps
+
+Round 1 resized 139 cells, inserted 176 and took 12 to another threshold
+voltage; round 2 inserted 16 more and took 6 more to another threshold
+voltage; the final stage took one more. Six repeaters were set at the
+middle of channel wires of 149 to 164 um. The final stage reads, against
+the flat reference (6.4 ps for ``-max``, 15.6 ps for ``-min``), raster
+input setup +5.3 ps at SS and input hold +23.7 ps at FF. No banned
+instance remains in the top's 2,426,518 instances or in the ECO slice's
+netlist, and the check caught the banned flop planted in a copy of each.
+
+The frozen top's ``--record`` sign-off started at 08:42 beside the ECO
+slice's last stages and the frozen own checks. At 10:48 the ECO slice's
+sign-off was started by hand beside it and the ECO top's router, outside
+the memory plan of ``flow/signoff.mk``, and at 10:56 the kernel killed the
+top run's DRC worker (14.1 GB), which ended the run. Its 21 checks that
+had ended all passed: ``lock``, ``size``, ``design``, ``structure``,
+``bench``, ``coverage``, ``equiv``, ``crossings``, ``placement``, ``rtl``,
+``gatesim``, ``mutants``, ``grid``, ``power``, ``macros``, ``lvs``,
+``electrical`` (13 of 13), ``parasitics``, ``corners``, ``slack`` (30 of
+30) and ``ir``. The run gave no verdict and wrote no record.
+
+
+The ECO slice's ``--record`` sign-off gave SIGNOFF PASS (29 checks passed;
+antenna, rebuilt, levels, faults and record not applicable) with the
+figures of make_signoff_07's ECO slice: setup +6.36 ps at SS, hold +6.01
+ps at FF, IR 0.667%, clock 213.1 ps and skew 70.3 ps on the mean, 54.5 mW.
+The record in ``runs/signoff.csv`` was written again unchanged.
+
+``make eco-own-checks`` on the two ECO levels, to the point where the
+session stopped:
+
+.. code-block:: text
+
+   flat_timing      func   SS  setup WNS ps                        7.4   limit >= 0       pass
+   flat_timing      func   SS  hold WNS ps                        23.2   limit >= 0       pass
+   reset_release    func   SS  release setup slack ps            335.8   limit >= 0       pass
+   reset_release    func   SS  release hold slack ps             568.6   limit >= 0       pass
+   port reference of clk_core: g_node[0].u_node.east_fill_data[241]$_DFF_P_/CLK, late 607.1 ps, early 526.9 ps after the ideal edge (information)
+   clock_insertion  func   SS  latest arrival ps                 653.2   limit 595        FAIL
+   clock_balance    func   SS  top latest past slices ps         -30.5   limit <= 0       pass
+   clock_skew       func   SS  spread of late arrivals ps         83.8   limit 100        pass
+   flat_timing      shift  SS  setup WNS ps                      951.8   limit >= 0       pass
+   flat_timing      shift  SS  hold WNS ps                         6.4   limit >= 0       pass
+
+=============================  ===================  ===================
+Port reference, SS, late       make_signoff_07 ECO  make_signoff_08 ECO
+=============================  ===================  ===================
+Flat timing                    611.2 ps             607.1 ps
+ECO top's own timing           601.9 ps             602.8 ps
+ECO's estimate of flat's       (none)               609.2 ps
+Flat setup, func SS            -2.8 ps              +7.4 ps
+Latest clock arrival, flat     657.8 ps             653.2 ps
+=============================  ===================  ===================
+
+The ECO top's own figure is its final stage's reference register,
+chosen when the constraints were read. The estimate lies 2.1 ps after
+flat timing's reference, on the safe side for inputs, as on the frozen
+levels (1.8 ps).
+
+9 Not Run
 =========
 
-The new top's sign-off, the kit-update ECO of both levels on the new top,
-their sign-off, the own checks on the ECO databases (``make
-eco-own-checks``) and the hand-off were not run in this run, so the
-figure after the ECO is not known for this layout. The run was not one
+The frozen top's sign-off ended without a verdict (above), and the ECO
+top's sign-off and the hand-off were not started. ``make eco-own-checks``
+had ended flat timing at SS when the session stopped; its FF, SLVT, hold
+buffer, clock pin and scan steps were stopped with it. The run was not one
 untouched ``make signoff``.

@@ -61,3 +61,6 @@ make_signoff_07,vbw_slice_eco,signoff,6.4,0.0,6.0,0,0,10883.4,ECO slice second b
 make_signoff_07,vbw_top_eco,signoff,3.0,0.0,8.0,0,0,7424.9,ECO top on the new top: scaled RC -35.8 ps to flow +6.5 ps hold +8.0 ps FF; 138 resized; 43 Vt swaps; 196 inserted (5 repeaters); 0 moved; SIGNOFF PASS (record) 30 checks setup +3.01 ps hold +8.02 ps IR 1.634% skew 96.7 ps; flat after ECO setup -2.8 ps insertion 657.8 ps; hand-off 24 SDC files pass
 make_signoff_07,both,release,3.0,0.0,6.0,0,0,,release runs (--release) of the frozen slice of make_signoff_06 and the frozen top and both ECO levels of make_signoff_07: all four SIGNOFF PASS (30; 30; 30; 31 passed); record within 2% at each; rebuilt 4 of 4 at the frozen slice; tops read the slices' --record reports
 make_signoff_08,vbw_top,final,11.9,0.0,6.9,0,0,7399.3,nets into the slice clock pins guided on M6 and M7 (clock_pins.tcl) and M3 strips beside the slice edges in the afresh routes; whole rebuild from a clean checkout led by hand after 1 h; slice rebuilt equal to its views and SIGNOFF PASS (release) 30 checks; flat SS +14.6 ps hold +17.9 ps FF +6.9 ps insertion 626.4 ps (644.5 ps scaled RC; setup -25.7 ps before ECO); check-clock-pins 0.3 um; ECO slice router killed for memory; top sign-off and ECOs not run
+make_signoff_08,vbw_top,final,11.9,0.0,6.9,0,0,7399.3,stage 5_8_eco swapped wire26981 to SLVT for the one slew fault (output22946/A 320.6 ps); frozen own checks unchanged (SLVT 4.37%); --record sign-off killed for memory at 10:56 after 21 checks passed (slack 30 of 30; electrical 13 of 13; lvs; ir); no verdict
+make_signoff_08,vbw_slice_eco,signoff,6.4,0.0,4.2,0,0,10883.4,ECO of commit 4bd70d5 on make_signoff_06's slice; both routes laid afresh after DRT-1231; 752 twins 2 replaced 25 Vt swaps 2 resized 50 inserted; SIGNOFF PASS (record) 29 checks setup +6.36 ps hold +6.01 ps as make_signoff_07
+make_signoff_08,vbw_top_eco,final,5.3,0.0,7.1,0,0,,ECO of commit 4bd70d5; ports repaired against the flat reference (6.4 ps later at SS); 139 resized 19 Vt swaps 192 inserted (6 repeaters); 0 banned; flat SS setup +7.4 ps hold +23.2 ps insertion 653.2 ps skew 83.8 ps; sign-off not run

@@ -84,8 +84,8 @@ figure within 2% of `runs/signoff.csv` (30 checks each at the frozen slice,
 frozen top and ECO slice, 31 at the ECO top). The two tops' release runs
 read the slices' reports of the `--record` runs, of the same databases.
 The project's own checks still miss the clock insertion in all three
-checks and, after the ECO, flat setup by 2.8 ps (`signoff/pending`), so
-the mended design is not signed off in full.
+checks (`signoff/pending`), so the mended design is not signed off in
+full.
 
 make_signoff_08 (runs/make_signoff_08.rst) lays the top out again with the
 nets from the column buffers to the slice clock pins guided on M6 and M7,
@@ -96,10 +96,23 @@ rebuilt equal to its committed views and gave SIGNOFF PASS in a release
 run (30 checks). On the new top, flat timing reads a latest clock arrival
 of 626.4 ps (631.1 ps in make_signoff_07) and 644.5 ps with the scaled
 extraction, both within release 1.0's listed figures, and every other own
-check on the frozen levels passes. The new top's sign-off, the
-kit-update ECO of both levels on it and the hand-off were not run, so the
-sign-off rows of the top and the ECO rows below are make_signoff_07's,
-whose top layout the flow no longer builds. Rows that name
+check on the frozen levels passes. The finished top had one slew fault
+(320.6 ps against 320 at an AHB output buffer), which a final pass of
+SLVT swaps on the routed wires (stage `5_8_eco`, commit `57c1ce7`) now
+mends; the own checks gave the same figures on the mended top. Its
+`--record` sign-off was killed for memory after 21 of its checks had
+passed (`slack`, `electrical`, `lvs`, `ir` and `power` among them), so
+the new top is not yet signed off. The kit-update ECO of both levels was
+built on it from commit `4bd70d5`, whose top stages repair the ports
+against the reference of flat timing (integration notes, sections 11 and
+12). On these ECO levels flat timing passes setup at SS (+7.4 ps, where
+make_signoff_07's ECO missed three raster inputs by 2.8 ps), with its port
+reference 607.1 ps late against the 602.8 ps of the ECO top's own
+timing, and reads a latest clock arrival of 653.2 ps, within release
+1.0's 657.3 ps. The ECO slice gave SIGNOFF PASS in a `--record` run (29
+checks) with make_signoff_07's figures. The ECO top's sign-off and the hand-off were not run,
+so the sign-off rows of the top and of the ECO top below are
+make_signoff_07's, whose top layout the flow no longer builds. Rows that name
 make_signoff_06, make_signoff_07, make_signoff_08 or slice_route_05 give
 the mended design's figures. Every other layout and
 sign-off figure below is release 1.0's (commit `95f984b`).
@@ -123,7 +136,7 @@ derate. They are estimates on the typical-only SRAM model.
 | Placed setup WNS at SS, top (estimate) | no worse than -47 ps | +40.8 ps (`clk_core`) | make_signoff_07 (the top's placement) |
 | Slice insertion, pin to flop or SRAM | at most 230 ps (plan) | 160.7 to 206.1 ps to flops, 183.2 to 193.3 ps to SRAMs (tree estimate, late) | slice_route_05 |
 | Root to slice clock pin | 330 ps (plan) | 384.9 to 400.8 ps late, 338.0 to 351.9 ps early, routed (open) | top_route_06 |
-| Root to any flop or macro, SS | at most 595 ps | 626.4 ps flat, at a slice flop, and 644.5 ps with the kit update's scaled extraction (make_signoff_08, the clock wires into the slice pins on M6 and M7); after the ECO 657.8 ps flat on make_signoff_07's layout, whose ECO is the last built; at release 1.0 626.6 ps flat, 645.9 ps with the scaled extraction and 657.3 ps flat after the ECO (make_signoff_04); open after three attempts and the top's gate clones (runs/clock_insertion_01.rst, slice_cts_03.rst, slice_cts_04.rst, clock_insertion_02.rst) | `make check-flat-SS` and `make check-insertion-eco` in make_signoff_08, `make eco-own-checks` in make_signoff_07 |
+| Root to any flop or macro, SS | at most 595 ps | 626.4 ps flat, at a slice flop, and 644.5 ps with the kit update's scaled extraction (make_signoff_08, the clock wires into the slice pins on M6 and M7); 653.2 ps flat after the ECO (make_signoff_08, ECO of commit `4bd70d5`); at release 1.0 626.6 ps flat, 645.9 ps with the scaled extraction and 657.3 ps flat after the ECO (make_signoff_04); open after three attempts and the top's gate clones (runs/clock_insertion_01.rst, slice_cts_03.rst, slice_cts_04.rst, clock_insertion_02.rst) | `make check-flat-SS`, `make check-insertion-eco` and `make eco-own-checks` in make_signoff_08 |
 | Skew within `clk_core` | at most 100 ps | 74.0 ps late-arrival spread, flat | `make check-flat-SS` in make_signoff_08 |
 | Wires into the slice clock pins | on the clock layers (own check, at most 5 um on M1 to M4 a net) | 0.3 um at most; three nets on M7 and one with a 30.4 um branch on M5 | `make check-clock-pins` in make_signoff_08 |
 | Slice sign-off | SIGNOFF PASS | SIGNOFF PASS in a `--record` run (29 checks) and in a release run (30 checks, `rebuilt` and `record` passed) | make_signoff_06 (`--record`), make_signoff_07 and make_signoff_08 (release runs; make_signoff_08 rebuilt the slice from a clean checkout) |
@@ -148,9 +161,9 @@ derate. They are estimates on the typical-only SRAM model.
 | Top power, workload at SS (estimate) | not specified | 451.8 mW, slices included | make_signoff_07 |
 | `make signoff` wall time, clean checkout | at most 6 h | make_signoff_05, on the current machine: make's own count 5 h 19 min, to the end of the ECO top's sign-off, with the ECO top's stages, the frozen top's sign-off and the own ECO checks run again by hand after a memory kill and a fault of the stage order, all ended after 5 h 53 min (open: the corrected order has not run whole, and its critical path is about 5 h 45 min, plan section 14). make_signoff_03 took 5 h 48 min with hand steps; on the slower machine of make_signoff_04 the slice's flow took 2 h 18 min and the top's layout 4 h 20 min | make_signoff_05 |
 | Banned cells after the ECO | none at any level | 0 in the top's 2,426,508 instances and in the ECO slice's netlist (88,719 instances), counted once for each of the 8 placements; the check caught one banned flop planted in a copy of each level | `make eco-top-banned`, `make eco-top-banned-fault` in make_signoff_07 (make_signoff_05 and _04 at release 1.0) |
-| ECO slice sign-off | SIGNOFF PASS | SIGNOFF PASS in a `--record` run (29 checks) and in a release run (30 checks): setup +6.36 ps at SS, hold +6.01 ps at FF (estimate), IR 0.667%, clock 213.1 ps and skew 70.3 ps, 54.5 mW (estimate), `frozen` passed (2 cells changed place, both replaced banned cells) | make_signoff_07 (release runs of release 1.0 in make_signoff_05 and _04) |
+| ECO slice sign-off | SIGNOFF PASS | SIGNOFF PASS in a `--record` run (29 checks) and in a release run (30 checks): setup +6.36 ps at SS, hold +6.01 ps at FF (estimate), IR 0.667%, clock 213.1 ps and skew 70.3 ps, 54.5 mW (estimate), `frozen` passed (2 cells changed place, both replaced banned cells) | make_signoff_07, and make_signoff_08 (`--record`, 29 checks, the same figures) (release runs of release 1.0 in make_signoff_05 and _04) |
 | ECO top sign-off | SIGNOFF PASS | SIGNOFF PASS in a `--record` run (30 checks) and in a release run (31 checks): setup +3.01 ps at SS, hold +8.02 ps at FF (estimate), IR 1.634%, clock 565.9 ps and skew 96.7 ps, 448.5 mW (estimate); `routing` 6 of 6, `drc` passed; `frozen` 6 of 6 (196 cells inserted, 181 resized or taken to another threshold voltage, none moved) | make_signoff_07 (release runs of release 1.0 in make_signoff_05 and _04) |
-| Own checks on the ECO databases | as for the frozen design | flat SS setup -2.8 ps at three raster inputs (open), hold +23.0 ps (estimate), skew 86.9 ps; FF hold +6.0 ps (estimate); insertion 657.8 ps (open); SLVT 14.99% / 4.49%; hold buffers 9.88% / 5.51%; scan shift passes on every chain; at release 1.0 setup +0.9 ps and insertion 657.3 ps | `make eco-own-checks` in make_signoff_07 (make_signoff_05 and _04 at release 1.0) |
+| Own checks on the ECO databases | as for the frozen design | flat SS setup +7.4 ps (estimate), hold +23.2 ps (estimate), skew 83.8 ps, insertion 653.2 ps (open), `shift` setup +951.8 ps and hold +6.4 ps; the FF, SLVT, hold-buffer, clock-pin and scan steps were stopped with the session (make_signoff_07: FF hold +6.0 ps, SLVT 14.99% / 4.49%, hold buffers 9.88% / 5.51%, scan shift passed); at release 1.0 setup +0.9 ps and insertion 657.3 ps | `make eco-own-checks` in make_signoff_08 (flat timing at SS), make_signoff_07 (make_signoff_05 and _04 at release 1.0) |
 
 ## Outline and RTL freeze
 
@@ -215,23 +228,21 @@ Open, with every sign-off miss listed in `signoff/pending`:
   a repeater, and the second build passed. The slice's hold buffers stand
   at 9.89% of its cell area against the limit of 10% (9.88% in the ECO
   slice).
-- Flat timing of the ECO levels misses setup by 2.8 ps (TNS -5.0 ps) at
-  three raster inputs (pending row `eco-own-checks`), where the ECO top's
-  own timing reads +6.5 ps and its sign-off +3.01 ps. The raster budget
-  counts from the mean register arrival, and flat timing takes the mean
-  over the slices' registers as well. Under the updated capacitance the
-  ECO slice's tree runs 11.3 ps slower than the frozen slice's, while the
-  top's registers keep the frozen tree's balance, so the flat reference
-  lies 9.3 ps after the one that the ECO's repair saw (2.0 ps on the
-  frozen design). The ECO's repair does not yet time the ports against the
-  flat mean.
+- Flat timing of the ECO levels passes setup at SS (+7.4 ps) on the ECO
+  of make_signoff_08. The port budgets count from the mean register
+  arrival, which flat timing takes over the slices' registers as well,
+  and the top's own timing over the top's registers alone. Each ECO stage
+  of the top now moves its port delays to the flat reference before it
+  repairs (commit `4bd70d5`). Under the updated capacitance the ECO's
+  final stage put the flat reference 6.4 ps after the top's own at SS
+  (609.2 against 602.8 ps, late), and flat timing read it at 607.1 ps. In
+  make_signoff_07's ECO, repaired against the top's own reference, flat
+  setup missed three raster inputs by 2.8 ps.
 - Clock insertion misses the specified 595 ps at the latest slice flops:
   626.4 ps flat on the mended design and 644.5 ps with the kit update's
-  scaled extraction (make_signoff_08), 657.8 ps flat after the ECO of
-  make_signoff_07's layout, and at release 1.0 626.6 ps flat, 645.9 ps
-  with the scaled extraction and 657.3 ps flat after the ECO
-  (make_signoff_04). The ECO of make_signoff_08's layout has not been
-  built, so its figure after the ECO is not known. The column buffers
+  scaled extraction and 653.2 ps flat after the ECO (make_signoff_08), and
+  at release 1.0 626.6 ps flat, 645.9 ps with the scaled extraction and
+  657.3 ps flat after the ECO (make_signoff_04). The column buffers
   that drive the slice pins switch about 380 ps after the root and the
   slice tree adds about 240 ps, over
   about 1,210 um of clock wire from the corner root. Three attempts did not
